@@ -1,0 +1,377 @@
+Aalborg-FMT specification
+=========================
+
+Aalborg-FMT is the formatter of a 16-track tape drive, built in IHP SG13G2 with a 115 MHz core clock.
+On write it takes user data from the host, adds a C2 column code and a C1 row code, and streams rows as
+codewords on 16 write lanes. The read heads return every track while it writes, so each codeword is
+decoded again (read-while-write, RWW) and failed rows are rewritten. On read it deskews the 16 read lanes,
+corrects rows with C1, turns failed rows into erasures and corrects columns with C2 before the host drains
+the set. The pins and registers are specified in doc/interface.rst, which the testbench is written from.
+
+Data format
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - sub-data set (user data)
+     - 54 rows x 112 bytes = 6,048 bytes
+   * - after C2, RS(64,54) per column
+     - 64 rows x 112 bytes
+   * - after C1, RS(120,112) per row
+     - 64 rows x 120 bytes
+   * - codeword on tape
+     - 8-byte header + 120 bytes = 128 bytes = 1,024 bits
+
+Both codes are Reed-Solomon codes over GF(2^8) with the primitive polynomial x^8 + x^4 + x^3 + x^2 + 1
+(0x11D) and alpha = 0x02. The generator of a code with n - k parity symbols is
+g(x) = (x - alpha^0)(x - alpha^1)...(x - alpha^(n-k-1)). The first byte of a codeword is the coefficient
+of x^(n-1), data comes first and parity last, and the syndromes are S_j = c(alpha^j) for j = 0 to n-k-1.
+
+- C2 protects each of the 112 columns. Rows 0 to 53 carry data and rows 54 to 63 the C2 parity.
+- C1 protects each row: its 112 bytes (columns 0 to 111) followed by 8 parity bytes. It corrects up to
+  t = 4 symbols.
+
+The header is eight bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - H0, H1
+     - sync mark 0xE25B
+   * - H2, H3
+     - set number, most significant byte first
+   * - H4
+     - bit 7 rewrite flag, bit 6 zero, bits 5:0 row number
+   * - H5
+     - write-pass number (register PASS)
+   * - H6, H7
+     - CRC-16 over H2 to H5: polynomial 0x1021, initial value 0xFFFF, MSB first, no reflection, no final XOR
+
+Bits go out MSB first. The pass number lets verification and reading reject codewords of an older
+recording, which would otherwise carry a valid CRC, a plausible set number and valid parity.
+
+Lane rotation
+~~~~~~~~~~~~~
+
+The stream is a sequence of codeword positions, and position p goes out on lane p mod 16. Sixteen
+positions form a slot, which starts on all lanes at once. Without rewrites, row r of set s takes position
+64s + (r + s) mod 16 + 16 floor(r/16), so slot k of a set carries rows 16k to 16k+15 and the rows rotate by
+one lane from set to set. Losing two tracks then erases 8 rows of every set, which C2 (up to 10 erasures)
+corrects.
+
+A rewrite takes the next free position whose lane is neither the lane that failed the row nor a dead
+lane, and the rows queued behind it move up by one position. A rewrite therefore costs one codeword and
+never a whole slot. A position with nothing to send carries zeros.
+
+SRAM layout
+~~~~~~~~~~~
+
+A set is held in two 512x64 SRAMs: rows 0 to 31 in the first and rows 32 to 63 in the second. Row quad
+q = row/4 and column pair p = column/2 select the word at address (q mod 8) x 56 + p, so 448 of the 512
+words are used. A word holds four rows of two columns. Byte b = (row mod 4) x 2 + (column mod 2) occupies
+bits [63 - 8b -: 8].
+
+- The host writes one row of one column pair a word, as two bytes with a byte mask.
+- C2 reads eight symbols of two columns a word.
+- A write lane reads the two bytes of its row, and the C1 decoder writes two bytes of a row.
+
+The deskew SRAMs (2P 512x32) hold tracks 0 to 7 and 8 to 15. Track t owns words (t mod 8) x 64 to
+(t mod 8) x 64 + 63, two slots of 32 words, and word w of a slot holds codeword bytes 4w to 4w+3 with byte
+4w in bits [31:24].
+
+Rates and budgets
+-----------------
+
+Write
+~~~~~
+
+A write lane sends one bit per period of the 57.5 MHz forwarded clock, so a codeword takes 2,048 core
+cycles and a set of 64 codewords on 16 lanes takes 8,192 cycles (71.2 us), which is 84.9 MB/s of user
+data. The tape rate of 80 MB/s allows 8,694 cycles a set. The 502 spare cycles pay for 3.9 rewrites a
+set, at 128 cycles of set time each. The host fills a set in 3,024 words, 6,955 core cycles at the full
+50 MHz, so it keeps ahead of the lanes.
+
+Head gap and verify timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The head gap G is the time from a codeword's last bit on a write lane to its last bit on the read lane.
+We design for G up to 1,024 core cycles. The codewords of slot k end together at time T. With track skew
+up to one codeword the last of them is held in the deskew buffer by T + G + skew, and the C1 decoder takes
+the 16 in turn at up to 64 cycles each (32 cycles to stream a codeword, 82 to a verdict with the next
+codeword's streaming overlapping). The last verdict of slot k is therefore due by about
+T + G + 16 x 64 + 82, which is T + 2,130 for G = 1,024 and no skew. Rewrites are placed when the
+assignment of a slot is loaded, 128 cycles before it starts, so a failed row of slot k goes out in slot
+k + 2. Both rotations keep running for G + skew + 1,106 < 2 x 2,048 - 128, that is G + skew below 2,862
+cycles.
+
+The verify timeout (VERIFY_TIMEOUT, default 6,144 cycles = three slots from the end of a row's slot)
+covers the head gap, a skew of one codeword and the decoder queue with margin.
+
+Write buffer rotation
+~~~~~~~~~~~~~~~~~~~~~
+
+Three write buffers rotate through the roles filling, streaming and verify. Rows of the last slot of set
+s get their verdicts during slot 0 of set s+1 and their rewrites go out in slot 1 of s+1, so with at most
+one rewrite per row the set is released during slot 2 of s+1. The host then has slots 2 and 3 of s+1 and
+all of s+2 streaming (about 12,000 cycles) to fill it for s+3, against 6,955 cycles at full rate. A row
+that needs all three rewrites keeps its set in verify until slot 2 of s+2, and the host fill then sees a
+stall of at most one slot. Write throughput is guaranteed for up to 3.9 rewrites a set of which at most
+one is a repeat rewrite.
+
+Read
+~~~~
+
+On read the tape brings a set every 8,192 cycles (7,851 if the lanes run at the full 60 MHz). C1 takes
+pass 1 (32 cycles) and pass 2 (56 cycles of writes) per codeword, 1,408 cycles per slot, 69% of the
+decoder. C2 must finish a set within 8,400/N cycles with N = C2_COLUMNS columns at a time, which at
+N = 2 is 4,200 cycles. The host drains a set in 6,955 cycles behind C2.
+
+A read set is complete when every row has a good copy, or READ_DEADLINE cycles (default 2,560) after the
+first codeword of the next set arrives. Rewrites of a set's last slot go out in slot 1 of the next set,
+which ends 4,096 cycles after the next set's first codeword, and with the head gap they land up to about
+5,000 cycles after it. The deadline is chosen shorter so that the buffer is free in time, which makes the
+guaranteed case: two lost tracks together with rewrites that arrive within the deadline (rewrites of
+slots 0 to 2, and of slot 3 only when the lanes carry them early). Timeline of set s in slots of 2,048
+cycles, from the start of its first codeword on tape at 0, with G = 1,024 (0.5 slot):
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - slot time
+   * - first codeword of s+1 arrives
+     - 4.5
+   * - s complete (deadline 1.25 slots)
+     - 5.75
+   * - C2 done (4,200 cycles)
+     - 7.8
+   * - host drain done (6,955 cycles behind C2's first pair)
+     - 9.2
+   * - first codeword of s+2 waits in the deskew buffer
+     - 8.5 to 9.2
+   * - s+2's slot 0 codewords decoded (16 x 88 cycles)
+     - 9.9
+   * - s+2's slot 2 needs the deskew slot that slot 0 held
+     - 10.5
+
+The buffer of s is free at 9.2, and the held codewords are out of the deskew buffer by 9.9, before they
+are overwritten at 10.5. At 60 MHz lanes the tape events come 4% sooner and the margin is 0.2 slots.
+
+Verdict latency
+~~~~~~~~~~~~~~~
+
+A verdict is due 82 core cycles after the codeword's last byte leaves the deskew buffer: 2 to close the
+syndromes, 16 for the key equation (8 iterations of 2 cycles), 15 for the Chien search (120 positions at
+8 a cycle), 3 to decide, and 46 to spare. An assertion in fmt_c1_dec checks the bound on every codeword.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - domain
+     - function
+   * - fmt_rlane (x16)
+     - lane
+     - bit capture, sync-mark hunt, header CRC check, word assembly, deskew slot writes
+   * - fmt_deskew
+     - lane + core
+     - two 2P SRAMs, slot flags crossing by toggle synchronisers, offers complete codewords oldest first
+   * - fmt_c1_dec
+     - core
+     - RS(120,112) decoder: syndromes, inversionless Berlekamp-Massey, Chien, Forney, verdict, pass 2
+   * - fmt_c2_dec
+     - core
+     - RS(64,54) erasure decoder, C2_COLUMNS columns at once, remaining-syndrome check
+   * - fmt_c2_enc (x2)
+     - core
+     - column encoder, one byte a cycle
+   * - fmt_wlane (x16)
+     - core + wl_qclk
+     - row fetch buffer, header and CRC, C1 encoder, serialiser, output register on wl_qclk
+   * - fmt_wbank, fmt_rbank
+     - core
+     - registered bank muxes at the SRAM pins, shared BIST input registers
+   * - fmt_host_if
+     - host + core
+     - pad control, asynchronous FIFOs with Gray pointers, fill and drain sequencers, reset handling
+   * - fmt_set_ctrl
+     - core
+     - buffer roles, verdict table, rewrite queue, stream scheduler, read-set completion
+   * - fmt_spi, fmt_regs
+     - core
+     - SPI slave, registers, counters, interrupt
+   * - fmt_mbist
+     - core
+     - March C- on all twelve SRAMs through their BIST ports
+   * - fmt_clock_reset
+     - all
+     - reset synchronisers and crossing resets, wl_clk and wl_qclk, test clock muxes, group clock gates
+
+SRAMs, clock gates, clock muxes and synchronisers are used only through the wrappers fmt_sram_sp,
+fmt_sram_dp, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync.
+
+C2_COLUMNS
+~~~~~~~~~~
+
+C2_COLUMNS sets how many columns the C2 decoder corrects at once. It is chosen among the values whose
+read run keeps up with back-to-back sets at a 60 MHz lane rate, as the one whose first synthesis comes
+nearest the planned size. The choice and its cell counts are recorded in runs/.
+
+Timing rules
+~~~~~~~~~~~~
+
+- Every SRAM pin has a register on both sides, next to the macro, with nothing but wire between DOUT and
+  its register. The slow-corner access time is 6.4 to 6.7 ns.
+- Each SRAM is clocked at least 0.9 ns ahead of its pin registers, because its input hold time is about
+  1.05 ns at the slow corner. The early clock also widens the read window.
+- A pipeline stage holds at most one general GF(2^8) multiply and a 5-input XOR sum, and inverts by
+  table only at its start.
+- A wire that crosses more than half the core has a register stage.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - core_clk
+     - pad core_clk
+     - 8.695 ns (func, mbist)
+   * - host_clk
+     - pad host_clk
+     - 20.0 ns
+   * - rl_clk
+     - pad rl_clk, forwarded by the channel chip
+     - 16.666 ns
+   * - wl_clk
+     - core_clk / 2, rising-edge divider, output on pad wl_clk
+     - 17.39 ns
+   * - wl_qclk
+     - the wl_clk divider state sampled on the falling core_clk edge; clocks the 16 lane output registers
+     - 17.39 ns
+   * - test_clk
+     - pad core_clk in shift and capture
+     - 10.0 ns
+
+The three input clocks are asynchronous. wl_qclk follows wl_clk by half a core period because it is
+made from the wl_clk divider's state and not by a second divider, which could start in the opposite
+phase after reset without static timing seeing it. wl_data then changes 4.35 ns after each rising edge of
+wl_clk, which leaves about 6.0 ns of setup margin against 7.0 ns and 3.35 ns of hold margin against 1.0 ns.
+
+Each domain has its own reset pin, asserted asynchronously and released through a synchroniser. Every
+crossing (the host FIFOs and the deskew slot flags) is reset on both sides when either side's pin is
+asserted: the reset of each side is the AND of both pins, asserted at once and released through a
+synchroniser in that side's clock. A crossing's ports stay not ready until both sides are out of reset.
+This also catches a reset pulse shorter than a period of the other clock. In test_mode each domain's
+reset comes from its pin through a mux after the synchroniser, so scan data never resets a domain during
+shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - clocks
+   * - func
+     - 0
+     - 0
+     - as above
+   * - shift
+     - 1
+     - 1
+     - test_clk reaches every domain through the test muxes; one group clock gate open per cycle
+   * - capture
+     - 1
+     - 0
+     - as shift, all group gates open
+   * - mbist
+     - 0
+     - 0
+     - functional, with every SRAM port clocked from core_clk
+
+Each SRAM port's CLK and BIST_CLK pins come from one gated clock, so the macro's internal BIST_EN
+switch never changes source. Deskew port A's gated clock comes through an fmt_clock_mux (rl_clk, or
+core_clk in MBIST) that switches only while the gate is closed. BIST_EN is forced low in test_mode, and
+the SRAM clock gates are held closed in shift.
+
+Scan
+~~~~
+
+Sixteen chains in four groups of four, stitched by location to equal length (within one flop) and
+ordered by clock domain, with a lockup latch (sg13g2_dllrq_1) at each change of domain tree. Each group
+takes its clock from its own group clock gate in each domain. In shift the sequencer opens one group per
+test_clk cycle, so at most a quarter of the flops clock on any edge. Scan-in i is rl_data[i] and scan-out
+i is wl_data[i]. The sequencer and the synchronisers' first stages are not on chains.
+
+Pinout
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - order
+     - pads
+   * - west, north to south
+     - host_data[15:8], VDD, host_valid, host_ready, VSS, host_data[7:0]
+     - 18 signal (sg13g2_IOPadInOut16mA), 2 supply
+   * - north, west to east
+     - IOVDD, wl_data[0:7], VDD, wl_clk, VSS, wl_data[8:15]
+     - 17 signal (sg13g2_IOPadOut16mA), 3 supply
+   * - south, west to east
+     - IOVSS, rl_data[0:7], rl_clk, rl_data[8:15], VDD, VSS
+     - 17 signal (sg13g2_IOPadIn), 3 supply
+   * - east, north to south
+     - VDD, VSS, spi_cs_n, spi_sck, spi_mosi, spi_miso, irq, core_clk, host_clk, VDD, VSS, core_rst_n,
+       host_rst_n, rl_rst_n, test_mode, scan_en, IOVDD, IOVSS, IOVDD, IOVSS
+     - 12 signal, 8 supply
+
+Five core VDD and five VSS pads, two of each on the east. Every output drives a 5 pF board load.
+
+Floorplan
+---------
+
+The chip is flat: one level, aalborg_fmt, holding the pad ring and fmt_core. The 1P 512x64 SRAM is
+784.5 x 191.3 um and the 2P 512x32 is 685.5 x 219.8 um, both with their signal pins on Metal2 along one
+long edge and their power pins on Metal4. Utilization is (cells + macros) / (core area - keep-out), and
+the floorplan stage derives the core from the synthesized cell area at 54%. The positions below are
+fractions of the core width W (for the planned W of 2.22 mm, in um from the core's south-west corner).
+
+- Keep-out: the south-east square of side W/4. No cells, macros, signal routing, or grid below TopMetal2.
+  TopMetal2 straps may cross it. The pads facing it are supply and static pins.
+- North strip (y 2,020 to 2,220): the 16 write lanes under their pads, the wl dividers at the centre next
+  to the wl_clk pad.
+- Write bank (y 1,235 to 2,020): six SRAMs in portrait as three face-to-face pairs (R90 and R270), each
+  pair 191 + 120 + 191 um across a north-south channel that holds the pair's bank muxes and opens on the
+  lane strip at the top and the fill bus at the bottom.
+- East column above the keep-out: fmt_set_ctrl, fmt_regs, fmt_spi, fmt_mbist, near the east pads.
+- Read bank (y 370 to 1,155): four SRAMs as two portrait pairs in the west centre, fmt_host_if along the
+  west edge.
+- Centre: fmt_c1_dec, fmt_c2_dec and the C2 encoders.
+- Deskew (y 20 to 240): the two 2P SRAMs in landscape with their pins facing north, the read lanes in the
+  band above their pin edge.
+- Halo 40 um around every macro, pin channels at least 120 um.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed by the 5 + 5 core supply pads. Metal1 follow-pins carry the
+rows, with TopMetal1 vertical and TopMetal2 horizontal straps over the whole core. Each SRAM has a Metal5
+grid whose straps cross its Metal4 power pins and connect up to TopMetal1; these straps stay out of the
+pin channels. In the keep-out only TopMetal2 straps run.
+
+The static drop target is 2% per rail at 1.25 times the power of each workload, which is 1.6% at the
+workload's own power since static drop scales with current. The workloads are sustained write with RWW
+verify (the testbench's workload run) and random-fill shift.

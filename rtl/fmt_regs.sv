@@ -1,0 +1,356 @@
+// SPI-visible register file, interrupt logic and mode control.
+module fmt_regs #(
+  parameter int C2_COLUMNS = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // SPI access
+  input  logic        reg_read,
+  input  logic        reg_write,
+  input  logic [6:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+
+  // Configuration
+  output logic [1:0]  cfg_mode,
+  output logic        cfg_host_dir,
+  output logic [15:0] cfg_set_start,
+  output logic [7:0]  cfg_pass,
+  output logic [3:0]  cfg_rewrite_limit,
+  output logic [2:0]  cfg_c1_threshold,
+  output logic [7:0]  cfg_dead_count,
+  output logic [15:0] cfg_verify_timeout,
+  output logic [15:0] cfg_read_deadline,
+  output logic        mbist_start,
+
+  // Status
+  input  logic        host_port_up,
+  input  logic        lane_port_up,
+  input  logic        write_idle,
+  input  logic        read_idle,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic        mbist_pass,
+  input  logic [13:0] mbist_result,
+  input  logic [2:0]  wbuf_busy,
+  input  logic [1:0]  rbuf_busy,
+
+  // Events
+  input  logic        ev_set_released,
+  input  logic        ev_row_failed,
+  input  logic        ev_lane_dead,
+  input  logic        ev_set_complete,
+  input  logic        ev_set_corrected,
+  input  logic        ev_set_bad,
+  input  logic        ev_overrun,
+  input  logic        ev_mbist_done,
+  input  logic        ev_host_reset,
+  input  logic        ev_lane_reset,
+  input  logic        ev_rewrite,
+
+  // Dead lanes (marked by set control)
+  input  logic [15:0] dead_lanes,
+  output logic [15:0] dead_lanes_clear,
+
+  // Verdict latency
+  input  logic        vd_valid,
+  input  logic [6:0]  vd_latency,
+
+  // Failed-row log
+  input  logic        log_push,
+  input  logic [15:0] log_set,
+  input  logic [5:0]  log_row,
+
+  // Last corrected set
+  input  logic [15:0] rs_set,
+  input  logic [4:0]  rs_erasures,
+  input  logic        rs_bad,
+
+  output logic        irq
+);
+
+  // ADDRESSES
+  localparam logic [6:0] ADDR_ID             = 7'h00;
+  localparam logic [6:0] ADDR_CTRL           = 7'h01;
+  localparam logic [6:0] ADDR_STATUS         = 7'h02;
+  localparam logic [6:0] ADDR_IRQ_STATUS     = 7'h03;
+  localparam logic [6:0] ADDR_IRQ_ENABLE     = 7'h04;
+  localparam logic [6:0] ADDR_SET_START      = 7'h05;
+  localparam logic [6:0] ADDR_PASS           = 7'h06;
+  localparam logic [6:0] ADDR_VERIFY_CFG     = 7'h07;
+  localparam logic [6:0] ADDR_VERIFY_TIMEOUT = 7'h08;
+  localparam logic [6:0] ADDR_READ_DEADLINE  = 7'h09;
+  localparam logic [6:0] ADDR_DEAD_LANES     = 7'h0A;
+  localparam logic [6:0] ADDR_VERIFY_LATENCY = 7'h0B;
+  localparam logic [6:0] ADDR_WRITE_STATS    = 7'h0C;
+  localparam logic [6:0] ADDR_FAIL_LOG       = 7'h0D;
+  localparam logic [6:0] ADDR_READ_STATUS    = 7'h0E;
+  localparam logic [6:0] ADDR_READ_STATS     = 7'h0F;
+  localparam logic [6:0] ADDR_MBIST_RESULT   = 7'h10;
+  localparam logic [6:0] ADDR_SCRATCH        = 7'h11;
+
+  localparam logic [15:0] CHIP_ID  = 16'hAF7D;
+  localparam logic [7:0]  REVISION = 8'h01;
+
+  logic write_ctrl;
+  logic write_irq_status;
+  logic write_irq_enable;
+  logic write_set_start;
+  logic write_pass;
+  logic write_verify_cfg;
+  logic write_verify_timeout;
+  logic write_read_deadline;
+  logic write_dead_lanes;
+  logic write_verify_latency;
+  logic write_scratch;
+  logic read_fail_log;
+
+  assign write_ctrl           = reg_write && reg_addr == ADDR_CTRL;
+  assign write_irq_status     = reg_write && reg_addr == ADDR_IRQ_STATUS;
+  assign write_irq_enable     = reg_write && reg_addr == ADDR_IRQ_ENABLE;
+  assign write_set_start      = reg_write && reg_addr == ADDR_SET_START;
+  assign write_pass           = reg_write && reg_addr == ADDR_PASS;
+  assign write_verify_cfg     = reg_write && reg_addr == ADDR_VERIFY_CFG;
+  assign write_verify_timeout = reg_write && reg_addr == ADDR_VERIFY_TIMEOUT;
+  assign write_read_deadline  = reg_write && reg_addr == ADDR_READ_DEADLINE;
+  assign write_dead_lanes     = reg_write && reg_addr == ADDR_DEAD_LANES;
+  assign write_verify_latency = reg_write && reg_addr == ADDR_VERIFY_LATENCY;
+  assign write_scratch        = reg_write && reg_addr == ADDR_SCRATCH;
+  assign read_fail_log        = reg_read && reg_addr == ADDR_FAIL_LOG;
+
+  // MODE CONTROL
+  logic       chip_idle;
+  logic [1:0] new_mode;
+  logic       new_dir;
+  logic       mode_ok;
+  logic       dir_ok;
+  logic       ctrl_accept;
+
+  assign chip_idle = write_idle && read_idle && !mbist_busy;
+  assign new_mode  = reg_wdata[1:0];
+  assign new_dir   = reg_wdata[2];
+
+  always_comb begin
+    mode_ok = 1'b0;
+    if (new_mode == cfg_mode) begin
+      mode_ok = 1'b1;
+    end else if (new_mode == 2'd0) begin
+      mode_ok = !(cfg_mode == 2'd3 && mbist_busy);
+    end else if (cfg_mode == 2'd0) begin
+      mode_ok = chip_idle;
+    end
+  end
+
+  assign dir_ok = (new_dir == cfg_host_dir) || (cfg_mode == 2'd0 && new_mode == 2'd0 && chip_idle);
+  assign ctrl_accept = write_ctrl && mode_ok && dir_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_mode <= 2'd0;
+      cfg_host_dir <= 1'b0;
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= ctrl_accept && reg_wdata[3] && new_mode == 2'd3 && !mbist_busy;
+      if (ctrl_accept) begin
+        cfg_mode <= new_mode;
+        cfg_host_dir <= new_dir;
+      end
+    end
+  end
+
+  // CONFIGURATION REGISTERS
+  logic [31:0] scratch;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_set_start <= 16'd0;
+      cfg_pass <= 8'd0;
+      cfg_rewrite_limit <= 4'd3;
+      cfg_c1_threshold <= 3'd2;
+      cfg_dead_count <= 8'd8;
+      cfg_verify_timeout <= 16'd6144;
+      cfg_read_deadline <= 16'd2560;
+      scratch <= 32'd0;
+    end else begin
+      if (write_set_start) begin
+        cfg_set_start <= reg_wdata[15:0];
+      end
+      if (write_pass) begin
+        cfg_pass <= reg_wdata[7:0];
+      end
+      if (write_verify_cfg) begin
+        cfg_rewrite_limit <= reg_wdata[3:0];
+        cfg_c1_threshold <= reg_wdata[6:4];
+        cfg_dead_count <= reg_wdata[15:8];
+      end
+      if (write_verify_timeout) begin
+        cfg_verify_timeout <= reg_wdata[15:0];
+      end
+      if (write_read_deadline) begin
+        cfg_read_deadline <= reg_wdata[15:0];
+      end
+      if (write_scratch) begin
+        scratch <= reg_wdata;
+      end
+    end
+  end
+
+  // INTERRUPTS
+  // An event in the cycle of a write-one-to-clear keeps its bit set.
+  logic [9:0] irq_status;
+  logic [9:0] irq_enable;
+  logic [9:0] irq_events;
+
+  assign irq_events = {ev_lane_reset, ev_host_reset, ev_mbist_done, ev_overrun, ev_set_bad,
+                       ev_set_corrected, ev_set_complete, ev_lane_dead, ev_row_failed, ev_set_released};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq_enable <= '0;
+      irq <= 1'b0;
+    end else begin
+      if (write_irq_status) begin
+        irq_status <= (irq_status & ~reg_wdata[9:0]) | irq_events;
+      end else begin
+        irq_status <= irq_status | irq_events;
+      end
+      if (write_irq_enable) begin
+        irq_enable <= reg_wdata[9:0];
+      end
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  assign dead_lanes_clear = write_dead_lanes ? reg_wdata[15:0] : 16'd0;
+
+  // VERIFY LATENCY
+  // A write clears the register, and a verdict in the same cycle is kept.
+  logic [6:0] verify_latency;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      verify_latency <= '0;
+    end else if (write_verify_latency) begin
+      verify_latency <= vd_valid ? vd_latency : 7'd0;
+    end else if (vd_valid && vd_latency > verify_latency) begin
+      verify_latency <= vd_latency;
+    end
+  end
+
+  // COUNTERS
+  logic [15:0] rewrite_count;
+  logic [15:0] released_count;
+  logic [15:0] corrected_count;
+  logic [15:0] overrun_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rewrite_count <= '0;
+      released_count <= '0;
+      corrected_count <= '0;
+      overrun_count <= '0;
+    end else begin
+      if (ev_rewrite && rewrite_count != 16'hFFFF) begin
+        rewrite_count <= rewrite_count + 16'd1;
+      end
+      if (ev_set_released && released_count != 16'hFFFF) begin
+        released_count <= released_count + 16'd1;
+      end
+      if (ev_set_corrected && corrected_count != 16'hFFFF) begin
+        corrected_count <= corrected_count + 16'd1;
+      end
+      if (ev_overrun && overrun_count != 16'hFFFF) begin
+        overrun_count <= overrun_count + 16'd1;
+      end
+    end
+  end
+
+  // FAILED-ROW LOG
+  logic [21:0] log_entry [8];
+  logic [2:0]  log_head;
+  logic [2:0]  log_tail;
+  logic [3:0]  log_count;
+  logic        log_pop;
+  logic        log_accept;
+
+  assign log_pop    = read_fail_log && log_count != 4'd0;
+  assign log_accept = log_push && (log_count != 4'd8 || log_pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      log_head <= '0;
+      log_tail <= '0;
+      log_count <= '0;
+      for (int i = 0; i < 8; i++) begin
+        log_entry[i] <= '0;
+      end
+    end else begin
+      if (log_accept) begin
+        log_entry[log_tail] <= {log_set, log_row};
+        log_tail <= log_tail + 3'd1;
+      end
+      if (log_pop) begin
+        log_head <= log_head + 3'd1;
+      end
+      if (log_accept && !log_pop) begin
+        log_count <= log_count + 4'd1;
+      end else if (log_pop && !log_accept) begin
+        log_count <= log_count - 4'd1;
+      end
+    end
+  end
+
+  // READ STATUS
+  logic [15:0] read_set;
+  logic [4:0]  read_erasures;
+  logic        read_bad;
+  logic        read_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_set <= '0;
+      read_erasures <= '0;
+      read_bad <= 1'b0;
+      read_valid <= 1'b0;
+    end else if (ev_set_corrected) begin
+      read_set <= rs_set;
+      read_erasures <= rs_erasures;
+      read_bad <= rs_bad;
+      read_valid <= 1'b1;
+    end
+  end
+
+  // READ MUX
+  logic [31:0] status_word;
+
+  assign status_word = {10'd0, rbuf_busy, 1'b0, wbuf_busy, 5'd0, mbist_pass, mbist_done, mbist_busy,
+                        1'b0, read_idle, write_idle, lane_port_up, host_port_up, cfg_host_dir, cfg_mode};
+
+  always_comb begin
+    reg_rdata = 32'd0;
+    case (reg_addr)
+      ADDR_ID:             reg_rdata = {CHIP_ID, REVISION, 4'd0, 4'(C2_COLUMNS)};
+      ADDR_CTRL:           reg_rdata = {29'd0, cfg_host_dir, cfg_mode};
+      ADDR_STATUS:         reg_rdata = status_word;
+      ADDR_IRQ_STATUS:     reg_rdata = {22'd0, irq_status};
+      ADDR_IRQ_ENABLE:     reg_rdata = {22'd0, irq_enable};
+      ADDR_SET_START:      reg_rdata = {16'd0, cfg_set_start};
+      ADDR_PASS:           reg_rdata = {24'd0, cfg_pass};
+      ADDR_VERIFY_CFG:     reg_rdata = {16'd0, cfg_dead_count, 1'b0, cfg_c1_threshold, cfg_rewrite_limit};
+      ADDR_VERIFY_TIMEOUT: reg_rdata = {16'd0, cfg_verify_timeout};
+      ADDR_READ_DEADLINE:  reg_rdata = {16'd0, cfg_read_deadline};
+      ADDR_DEAD_LANES:     reg_rdata = {16'd0, dead_lanes};
+      ADDR_VERIFY_LATENCY: reg_rdata = {25'd0, verify_latency};
+      ADDR_WRITE_STATS:    reg_rdata = {released_count, rewrite_count};
+      ADDR_FAIL_LOG:       reg_rdata = {log_count != 4'd0, 7'd0, log_entry[log_head][21:6], 2'd0, log_entry[log_head][5:0]};
+      ADDR_READ_STATUS:    reg_rdata = {6'd0, read_valid, read_bad, 3'd0, read_erasures, read_set};
+      ADDR_READ_STATS:     reg_rdata = {overrun_count, corrected_count};
+      ADDR_MBIST_RESULT:   reg_rdata = {18'd0, mbist_result};
+      ADDR_SCRATCH:        reg_rdata = scratch;
+      default:             reg_rdata = 32'd0;
+    endcase
+  end
+
+endmodule
