@@ -156,10 +156,11 @@ Turnaround
 ~~~~~~~~~~
 
 CTRL.host_dir can be changed only while CTRL.mode is 0 and STATUS.write_idle and STATUS.read_idle are
-1; a write that changes it at another time leaves host_dir unchanged. After a change, the chip turns all
-its host pin drivers off for two host_clk cycles, then enables the drivers of the new direction. The
-host must stop driving its pins before it writes the new direction, and may drive the pins of the new
-direction from the third host_clk rising edge after the SPI write completes.
+1; a write that changes it at another time leaves host_dir unchanged. The new value reaches the host
+clock domain through a synchroniser. The chip then turns all its host pin drivers off for two host_clk
+cycles and enables the drivers of the new direction. The host must stop driving its pins before it writes
+the new direction, and may drive the pins of the new direction from the seventh host_clk rising edge
+after the SPI write completes.
 
 SPI register port
 -----------------

@@ -133,8 +133,6 @@ module fmt_mbist (
       mb_din <= '0;
       mb_bm <= '0;
       mb_port <= 1'b0;
-      mb_cmp <= 1'b0;
-      mb_expect <= '0;
     end else begin
       mb_en <= cfg_mode == 2'd3;
       mb_men <= state == RUN;
@@ -144,8 +142,25 @@ module fmt_mbist (
       mb_din <= {64{op_value}};
       mb_bm <= {64{1'b1}};
       mb_port <= port_pass;
-      mb_cmp <= state == RUN && op_is_read;
-      mb_expect <= {64{op_value}};
+    end
+  end
+
+  // COMPARE ALIGNMENT
+  // The banks expect mb_cmp and mb_expect two cycles after the read.
+  logic        cmp_delay;
+  logic [63:0] expect_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_delay <= 1'b0;
+      expect_delay <= '0;
+      mb_cmp <= 1'b0;
+      mb_expect <= '0;
+    end else begin
+      cmp_delay <= mb_ren;
+      expect_delay <= mb_din;
+      mb_cmp <= cmp_delay;
+      mb_expect <= expect_delay;
     end
   end
 

@@ -46,7 +46,6 @@ module fmt_regs #(
   input  logic        ev_overrun,
   input  logic        ev_mbist_done,
   input  logic        ev_host_reset,
-  input  logic        ev_lane_reset,
   input  logic        ev_rewrite,
 
   // Dead lanes (marked by set control)
@@ -201,6 +200,21 @@ module fmt_regs #(
   logic [9:0] irq_status;
   logic [9:0] irq_enable;
   logic [9:0] irq_events;
+
+  // LANE RESET EVENT
+  // lane_port_up falls while the core runs only when the lane side was reset.
+  logic lane_port_up_q;
+  logic ev_lane_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_port_up_q <= 1'b0;
+    end else begin
+      lane_port_up_q <= lane_port_up;
+    end
+  end
+
+  assign ev_lane_reset = lane_port_up_q && !lane_port_up;
 
   assign irq_events = {ev_lane_reset, ev_host_reset, ev_mbist_done, ev_overrun, ev_set_bad,
                        ev_set_corrected, ev_set_complete, ev_lane_dead, ev_row_failed, ev_set_released};

@@ -1,0 +1,520 @@
+// Deskew buffer: 16 read lanes into two 2P SRAMs, codewords offered to C1 oldest first.
+module fmt_deskew (
+  input  logic        core_clk,
+  input  logic        lane_clk,
+  input  logic        rl_clk_raw,
+  input  logic        core_clk_raw,
+  input  logic        core_rst_n,
+  input  logic        lane_rst_n,
+  input  logic        test_mode,
+  input  logic        scan_en,
+  input  logic        mbist_active,
+
+  input  logic [15:0] rl_bits,
+
+  output logic        dsk_cw_avail,
+  output logic [3:0]  dsk_cw_track,
+  input  logic        c1_cw_take,
+  output logic        dsk_word_valid,
+  output logic [31:0] dsk_word,
+  output logic [4:0]  dsk_word_index,
+  input  logic        c1_cw_reread,
+  input  logic        c1_cw_release,
+  output logic [15:0] dsk_overrun,
+  output logic        dsk_codewords,
+  output logic [15:0] lane_sync,
+
+  input  logic        mb_en,
+  input  logic        mb_men,
+  input  logic        mb_wen,
+  input  logic        mb_ren,
+  input  logic [8:0]  mb_addr,
+  input  logic [63:0] mb_din,
+  input  logic [63:0] mb_bm,
+  input  logic        mb_port,
+  input  logic        mb_cmp,
+  input  logic [63:0] mb_expect,
+  output logic [3:0]  mb_err_d
+);
+
+  // Slot flags are indexed track * 2 + slot.
+  logic        lane_mbist;
+  logic [15:0] wr_valid;
+  logic [8:0]  wr_addr [16];
+  logic [31:0] wr_data [16];
+  logic [15:0] wr_last;
+  logic [15:0] lane_overrun;
+  logic [15:0] lane_locked;
+  logic [31:0] fill_q;               // lane side, toggles when a slot is written
+  logic [31:0] free_lane;            // free toggles seen by the lane side
+  logic [31:0] slot_busy;
+  logic [15:0] overrun_toggle_q;
+  logic [15:0] pending_q;            // lane word waiting for its write turn
+  logic [2:0]  turn_q;
+  logic [1:0]  a_men_q;
+  logic [8:0]  a_addr_q [2];
+  logic [31:0] a_din_q [2];
+  logic [1:0]  a_last_q;
+  logic [1:0]  a_men_pin;
+  logic [31:0] a_dout [2];
+  logic [31:0] b_dout [2];
+
+  logic [31:0] fill_core;
+  logic [31:0] seen_q;
+  logic [31:0] batch_q;
+  logic [31:0] pending_core;
+  logic        batch_empty;
+  logic [4:0]  batch_first;
+  logic        push;
+  logic        pop;
+  logic [3:0]  queue_q [32];
+  logic [5:0]  queue_count_q;
+  logic [31:0] free_q;               // core side, toggles when a slot is released
+  logic [15:0] read_slot_q;
+  logic        held_q;
+  logic        take;
+  logic        start;
+  logic        head_slot;
+  logic [1:0]  b_men_q;
+  logic [8:0]  b_addr_q;
+  logic        mem_valid_q;
+  logic        mem_sram_q;
+  logic [4:0]  mem_index_q;
+  logic        out_valid_q;
+  logic        out_sram_q;
+  logic [4:0]  out_index_q;
+  logic [31:0] a_dout_q [2];
+  logic [31:0] b_dout_q [2];
+  logic [15:0] overrun_core;
+  logic [15:0] overrun_seen_q;
+
+  logic [3:0]  mbist_delay_q;
+  logic        porta_block_q;
+  logic        porta_select;
+  logic        porta_clk;
+  logic        mb_en_q;
+  logic        mb_men_a_q;
+  logic        mb_men_b_q;
+  logic        mb_wen_q;
+  logic        mb_ren_q;
+  logic [8:0]  mb_addr_q;
+  logic [31:0] mb_din_q;
+  logic [31:0] mb_bm_q;
+  logic        mb_cmp_q;
+  logic [31:0] mb_expect_q;
+
+  // LANE SIDE
+  // MBIST HOLD
+  fmt_sync u_mbist_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (mbist_active),
+    .q     (lane_mbist)
+  );
+
+  // LANE RECEIVERS
+  for (genvar t = 0; t < 16; t++) begin : g_lane
+    fmt_rlane #(
+      .LANE (t)
+    ) u_rlane (
+      .clk       (lane_clk),
+      .rst_n     (lane_rst_n),
+      .enable    (!lane_mbist),
+      .rl_bit    (rl_bits[t]),
+      .slot_busy (slot_busy[2*t+1:2*t]),
+      .wr_valid  (wr_valid[t]),
+      .wr_addr   (wr_addr[t]),
+      .wr_data   (wr_data[t]),
+      .wr_last   (wr_last[t]),
+      .overrun   (lane_overrun[t]),
+      .locked    (lane_locked[t])
+    );
+  end
+
+  // FREE FLAGS INTO LANE DOMAIN
+  fmt_sync #(
+    .WIDTH (32)
+  ) u_free_sync (
+    .clk   (lane_clk),
+    .rst_n (lane_rst_n),
+    .d     (free_q),
+    .q     (free_lane)
+  );
+
+  assign slot_busy = fill_q ^ free_lane;
+
+  // WRITE TURNS
+  // Each SRAM serves its eight lanes in turn, one per lane_clk. A lane writes
+  // one word every 32 cycles, so its output register is the one-word buffer.
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      turn_q <= 3'd0;
+      pending_q <= 16'h0000;
+    end else begin
+      turn_q <= turn_q + 3'd1;
+
+      for (int t = 0; t < 16; t++) begin
+        if (wr_valid[t]) begin
+          pending_q[t] <= 1'b1;
+        end else if (3'(t % 8) == turn_q) begin
+          pending_q[t] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // A lane word is written before the lane's next word arrives.
+  always_ff @(posedge lane_clk) begin
+    if (lane_rst_n) begin
+      assert ((wr_valid & pending_q) == 16'h0000)
+        else $error("fmt_deskew: lane word overwritten before its write turn");
+    end
+  end
+
+  // PORT A PIN REGISTERS
+  for (genvar g = 0; g < 2; g++) begin : g_port_a
+    always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+      if (!lane_rst_n) begin
+        a_men_q[g] <= 1'b0;
+        a_addr_q[g] <= 9'd0;
+        a_din_q[g] <= 32'h0000_0000;
+        a_last_q[g] <= 1'b0;
+      end else begin
+        a_men_q[g] <= pending_q[g*8 + turn_q];
+
+        if (pending_q[g*8 + turn_q]) begin
+          a_addr_q[g] <= wr_addr[g*8 + turn_q];
+          a_din_q[g] <= wr_data[g*8 + turn_q];
+          a_last_q[g] <= wr_last[g*8 + turn_q];
+        end
+      end
+    end
+
+    assign a_men_pin[g] = a_men_q[g] & !porta_block_q;
+  end
+
+  // FILL TOGGLES
+  // A slot toggles on the clock edge that writes its word 31.
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      fill_q <= 32'h0000_0000;
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if (a_men_q[i/16] && a_last_q[i/16] && a_addr_q[i/16][8:5] == 4'(i % 16)) begin
+          fill_q[i] <= !fill_q[i];
+        end
+      end
+    end
+  end
+
+  // OVERRUN TOGGLES
+  always_ff @(posedge lane_clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
+      overrun_toggle_q <= 16'h0000;
+    end else begin
+      overrun_toggle_q <= overrun_toggle_q ^ lane_overrun;
+    end
+  end
+
+  // CROSSINGS TO CORE
+  fmt_sync #(
+    .WIDTH (32)
+  ) u_fill_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (fill_q),
+    .q     (fill_core)
+  );
+
+  fmt_sync #(
+    .WIDTH (16)
+  ) u_overrun_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (overrun_toggle_q),
+    .q     (overrun_core)
+  );
+
+  fmt_sync #(
+    .WIDTH (16)
+  ) u_locked_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (lane_locked),
+    .q     (lane_sync)
+  );
+
+  // CORE SIDE
+  // COMPLETION ORDER
+  // Newly full slots are collected in batches. A batch is queued lowest track
+  // first before the next one is opened, which keeps completion order.
+  assign pending_core = fill_core ^ seen_q;
+  assign batch_empty = batch_q == 32'h0000_0000;
+  assign push = !batch_empty;
+
+  always_comb begin
+    batch_first = 5'd0;
+    for (int i = 31; i >= 0; i--) begin
+      if (batch_q[i]) begin
+        batch_first = 5'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      seen_q <= 32'h0000_0000;
+      batch_q <= 32'h0000_0000;
+    end else begin
+      if (batch_empty) begin
+        batch_q <= pending_core;
+        seen_q <= fill_core;
+      end else begin
+        batch_q[batch_first] <= 1'b0;
+      end
+    end
+  end
+
+  // CODEWORD QUEUE
+  // At most 32 slots are full, so the queue of tracks cannot overflow.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_count_q <= 6'd0;
+      for (int i = 0; i < 32; i++) begin
+        queue_q[i] <= 4'd0;
+      end
+    end else begin
+      queue_count_q <= queue_count_q + 6'(push) - 6'(pop);
+
+      for (int i = 0; i < 32; i++) begin
+        if (pop) begin
+          if (push && 6'(i + 1) == queue_count_q) begin
+            queue_q[i] <= batch_first[4:1];
+          end else if (i < 31) begin
+            queue_q[i] <= queue_q[i+1];
+          end
+        end else if (push && 6'(i) == queue_count_q) begin
+          queue_q[i] <= batch_first[4:1];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && push && !pop) begin
+      assert (queue_count_q != 6'd32)
+        else $error("fmt_deskew: codeword queue overflow");
+    end
+  end
+
+  assign dsk_cw_track = queue_q[0];
+  assign dsk_cw_avail = !held_q && queue_count_q != 6'd0;
+
+  // OFFER AND RELEASE
+  assign take = c1_cw_take && dsk_cw_avail;
+  assign start = take || (c1_cw_reread && held_q);
+  assign pop = c1_cw_release && held_q;
+  assign head_slot = read_slot_q[queue_q[0]];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      held_q <= 1'b0;
+      read_slot_q <= 16'h0000;
+      free_q <= 32'h0000_0000;
+      dsk_codewords <= 1'b0;
+    end else begin
+      dsk_codewords <= take;
+
+      if (take) begin
+        held_q <= 1'b1;
+      end else if (pop) begin
+        held_q <= 1'b0;
+      end
+
+      if (pop) begin
+        read_slot_q[queue_q[0]] <= !head_slot;
+        free_q[{queue_q[0], head_slot}] <= !free_q[{queue_q[0], head_slot}];
+      end
+    end
+  end
+
+  // PORT B PIN REGISTERS
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      b_men_q <= 2'b00;
+      b_addr_q <= 9'd0;
+    end else begin
+      if (start) begin
+        b_men_q <= {queue_q[0][3], !queue_q[0][3]};
+        b_addr_q <= {queue_q[0][2:0], head_slot, 5'd0};
+      end else if (b_men_q != 2'b00) begin
+        if (b_addr_q[4:0] == 5'd31) begin
+          b_men_q <= 2'b00;
+        end else begin
+          b_addr_q[4:0] <= b_addr_q[4:0] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // READ PIPELINE
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mem_valid_q <= 1'b0;
+      mem_sram_q <= 1'b0;
+      mem_index_q <= 5'd0;
+      out_valid_q <= 1'b0;
+      out_sram_q <= 1'b0;
+      out_index_q <= 5'd0;
+      dsk_word_valid <= 1'b0;
+      dsk_word_index <= 5'd0;
+      dsk_word <= 32'h0000_0000;
+    end else begin
+      mem_valid_q <= b_men_q != 2'b00;
+      mem_sram_q <= b_men_q[1];
+      mem_index_q <= b_addr_q[4:0];
+      out_valid_q <= mem_valid_q;
+      out_sram_q <= mem_sram_q;
+      out_index_q <= mem_index_q;
+      dsk_word_valid <= out_valid_q;
+      dsk_word_index <= out_index_q;
+      dsk_word <= out_sram_q ? b_dout_q[1] : b_dout_q[0];
+    end
+  end
+
+  // OUTPUT REGISTERS AT SRAM DOUT
+  // Port A is read only in MBIST, when it runs on core_clk.
+  for (genvar g = 0; g < 2; g++) begin : g_dout
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        a_dout_q[g] <= 32'h0000_0000;
+        b_dout_q[g] <= 32'h0000_0000;
+      end else begin
+        a_dout_q[g] <= a_dout[g];
+        b_dout_q[g] <= b_dout[g];
+      end
+    end
+  end
+
+  // OVERRUN PULSES
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      overrun_seen_q <= 16'h0000;
+      dsk_overrun <= 16'h0000;
+    end else begin
+      overrun_seen_q <= overrun_core;
+      dsk_overrun <= overrun_core ^ overrun_seen_q;
+    end
+  end
+
+  // PORT A CLOCK
+  // Port A writes are blocked from the cycle after mbist_active changes until
+  // two cycles after the clock select has followed, and BIST_EN opens two
+  // cycles after the select, so the port gate is closed while the mux
+  // switches. The block acts at the MEN pin so that it also holds with
+  // rl_clk stopped.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mbist_delay_q <= 4'h0;
+      porta_block_q <= 1'b0;
+    end else begin
+      mbist_delay_q <= {mbist_delay_q[2:0], mbist_active};
+      porta_block_q <= mbist_active | mbist_delay_q[3];
+    end
+  end
+
+  assign porta_select = mbist_delay_q[2];
+
+  fmt_clock_mux u_porta_mux (
+    .clk0    (rl_clk_raw),
+    .clk1    (core_clk_raw),
+    .select  (porta_select),
+    .clk_out (porta_clk)
+  );
+
+  // MBIST
+  // BIST INPUT REGISTERS
+  // BIST_EN of both ports follows mb_en only once port A runs on core_clk, and
+  // it stays set for the whole test, so it never changes next to an access.
+  // mb_port selects the port through BIST_MEN. mb_cmp and mb_expect arrive two
+  // cycles after their mb_ren cycle, and mb_err_d pulses four cycles after it.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mb_en_q <= 1'b0;
+      mb_men_a_q <= 1'b0;
+      mb_men_b_q <= 1'b0;
+      mb_wen_q <= 1'b0;
+      mb_ren_q <= 1'b0;
+      mb_addr_q <= 9'd0;
+      mb_din_q <= 32'h0000_0000;
+      mb_bm_q <= 32'h0000_0000;
+      mb_cmp_q <= 1'b0;
+      mb_expect_q <= 32'h0000_0000;
+    end else begin
+      mb_en_q <= mb_en && mbist_active && mbist_delay_q[3];
+      mb_men_a_q <= mb_men && !mb_port;
+      mb_men_b_q <= mb_men && mb_port;
+      mb_wen_q <= mb_wen;
+      mb_ren_q <= mb_ren;
+      mb_addr_q <= mb_addr;
+      mb_din_q <= mb_din[31:0];
+      mb_bm_q <= mb_bm[31:0];
+      mb_cmp_q <= mb_cmp;
+      mb_expect_q <= mb_expect[31:0];
+    end
+  end
+
+  // BIST COMPARE
+  // Both ports are compared on every mb_cmp, and fmt_mbist keeps the bits of
+  // the port under test, so the last reads before a port switch still count.
+  for (genvar g = 0; g < 2; g++) begin : g_compare
+    always_ff @(posedge core_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        mb_err_d[2*g] <= 1'b0;
+        mb_err_d[2*g+1] <= 1'b0;
+      end else begin
+        mb_err_d[2*g] <= mb_cmp_q && a_dout_q[g] != mb_expect_q;
+        mb_err_d[2*g+1] <= mb_cmp_q && b_dout_q[g] != mb_expect_q;
+      end
+    end
+  end
+
+  // SRAMS
+  for (genvar g = 0; g < 2; g++) begin : g_sram
+    fmt_sram_dp u_sram (
+      .a_clk       (porta_clk),
+      .b_clk       (core_clk),
+      .test_mode   (test_mode),
+      .scan_en     (scan_en),
+      .a_men       (a_men_pin[g]),
+      .a_wen       (1'b1),
+      .a_ren       (1'b0),
+      .a_addr      (a_addr_q[g]),
+      .a_din       (a_din_q[g]),
+      .a_bm        (32'hFFFF_FFFF),
+      .a_dout      (a_dout[g]),
+      .a_bist_en   (mb_en_q),
+      .a_bist_men  (mb_men_a_q),
+      .a_bist_wen  (mb_wen_q),
+      .a_bist_ren  (mb_ren_q),
+      .a_bist_addr (mb_addr_q),
+      .a_bist_din  (mb_din_q),
+      .a_bist_bm   (mb_bm_q),
+      .b_men       (b_men_q[g]),
+      .b_wen       (1'b0),
+      .b_ren       (1'b1),
+      .b_addr      (b_addr_q),
+      .b_din       (32'h0000_0000),
+      .b_bm        (32'h0000_0000),
+      .b_dout      (b_dout[g]),
+      .b_bist_en   (mb_en_q),
+      .b_bist_men  (mb_men_b_q),
+      .b_bist_wen  (mb_wen_q),
+      .b_bist_ren  (mb_ren_q),
+      .b_bist_addr (mb_addr_q),
+      .b_bist_din  (mb_din_q),
+      .b_bist_bm   (mb_bm_q)
+    );
+  end
+
+endmodule

@@ -1,0 +1,681 @@
+// Unit testbench for fmt_deskew with 16 serial read lanes and an emulated C1 side.
+`timescale 1ps / 1ps
+
+module fmt_deskew_tb;
+
+  localparam int LANES = 16;
+  localparam int CODEWORDS = 26;                 // per lane
+  localparam int STREAM_BITS = 32768;
+  localparam int MAX_SKEW = 900;
+  localparam int CORE_HALF = 4348;               // 115 MHz
+  localparam int LANE_HALF = 8333;               // 60 MHz
+  localparam realtime ORDER_SLACK = 600ns;       // synchroniser, write turn and batch delays
+  localparam int STALL_AT = 4000;                // lane bit of the long C1 stall
+  localparam int STALL_BITS = 2800;              // its length in lane bits
+  localparam int RESET_STALL_BITS = 1500;        // C1 stall that fills slots before a reset
+  localparam int FIRST_RESET_AT = 13000;         // lane bits of the two crossing resets
+  localparam int SECOND_RESET_AT = 20000;
+  localparam realtime LANE_PERIOD = 16.666ns;
+  localparam realtime RELEASE_SLACK = 80ns;      // release seen by the lane (free toggle synchroniser)
+  localparam realtime SLOT_SLACK = 50ns;         // slot check after the last bit of word 0 is driven
+
+  // DUT SIGNALS
+  logic        core_clk = 1'b0;
+  logic        rl_clk = 1'b0;
+  logic        core_rst_n = 1'b0;
+  logic        lane_rst_n = 1'b0;
+  logic        mbist_active = 1'b0;
+  logic [15:0] rl_bits = 16'h0000;
+  logic        dsk_cw_avail;
+  logic [3:0]  dsk_cw_track;
+  logic        c1_cw_take = 1'b0;
+  logic        dsk_word_valid;
+  logic [31:0] dsk_word;
+  logic [4:0]  dsk_word_index;
+  logic        c1_cw_reread = 1'b0;
+  logic        c1_cw_release = 1'b0;
+  logic [15:0] dsk_overrun;
+  logic        dsk_codewords;
+  logic [15:0] lane_sync;
+  logic        mb_en = 1'b0;
+  logic        mb_men = 1'b0;
+  logic        mb_wen = 1'b0;
+  logic        mb_ren = 1'b0;
+  logic [8:0]  mb_addr = 9'd0;
+  logic [63:0] mb_din = 64'd0;
+  logic [63:0] mb_bm = 64'd0;
+  logic        mb_port = 1'b0;
+  logic        mb_cmp = 1'b0;
+  logic [63:0] mb_expect = 64'd0;
+  logic [3:0]  mb_err_d;
+
+  always #(CORE_HALF * 1ps) core_clk = !core_clk;
+  bit          rl_clk_run = 1'b1;
+
+  always #(LANE_HALF * 1ps) begin
+    if (rl_clk_run) begin
+      rl_clk = !rl_clk;
+    end
+  end
+
+  fmt_deskew dut (
+    .core_clk       (core_clk),
+    .lane_clk       (rl_clk),
+    .rl_clk_raw     (rl_clk),
+    .core_clk_raw   (core_clk),
+    .core_rst_n     (core_rst_n),
+    .lane_rst_n     (lane_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .mbist_active   (mbist_active),
+    .rl_bits        (rl_bits),
+    .dsk_cw_avail   (dsk_cw_avail),
+    .dsk_cw_track   (dsk_cw_track),
+    .c1_cw_take     (c1_cw_take),
+    .dsk_word_valid (dsk_word_valid),
+    .dsk_word       (dsk_word),
+    .dsk_word_index (dsk_word_index),
+    .c1_cw_reread   (c1_cw_reread),
+    .c1_cw_release  (c1_cw_release),
+    .dsk_overrun    (dsk_overrun),
+    .dsk_codewords  (dsk_codewords),
+    .lane_sync      (lane_sync),
+    .mb_en          (mb_en),
+    .mb_men         (mb_men),
+    .mb_wen         (mb_wen),
+    .mb_ren         (mb_ren),
+    .mb_addr        (mb_addr),
+    .mb_din         (mb_din),
+    .mb_bm          (mb_bm),
+    .mb_port        (mb_port),
+    .mb_cmp         (mb_cmp),
+    .mb_expect      (mb_expect),
+    .mb_err_d       (mb_err_d)
+  );
+
+  // STIMULUS STORE
+  bit          stream [LANES][STREAM_BITS];
+  int          stream_length [LANES];
+  logic [7:0]  cw_byte [LANES][CODEWORDS][128];
+  bit          cw_good [LANES][CODEWORDS];
+  int          cw_start [LANES][CODEWORDS];
+  realtime     cw_start_time [LANES][CODEWORDS];
+  realtime     cw_slot_time [LANES][CODEWORDS];   // last bit of word 0, when the lane checks its slot
+  realtime     cw_end_time [LANES][CODEWORDS];
+  realtime     cw_take_time [LANES][CODEWORDS];
+  realtime     cw_release_time [LANES][CODEWORDS];
+  int          cw_received [LANES][CODEWORDS];
+  realtime     stall_start [2];
+  realtime     reset_assert [2];
+  realtime     lane_release [2];
+  int          resets_done = 0;
+  int          overrun_count [LANES];
+  int          errors = 0;
+  int          taken = 0;
+  int          rereads = 0;
+  int          valid_cycles = 0;
+  int          codeword_pulses = 0;
+  int          bit_position = 0;
+  bit          stall = 1'b0;
+  bit          sync_seen_all = 1'b0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t: %s", $time, message);
+  endtask
+
+  function automatic logic [15:0] header_crc(input logic [7:0] h2, input logic [7:0] h3,
+                                             input logic [7:0] h4, input logic [7:0] h5);
+    logic [15:0] crc;
+    logic [31:0] data;
+    crc = 16'hFFFF;
+    data = {h2, h3, h4, h5};
+    for (int i = 31; i >= 0; i--) begin
+      if (crc[15] ^ data[i]) begin
+        crc = {crc[14:0], 1'b0} ^ 16'h1021;
+      end else begin
+        crc = {crc[14:0], 1'b0};
+      end
+    end
+    return crc;
+  endfunction
+
+  // A window of 16 bits ending at position last, with zeros before the stream.
+  function automatic logic [15:0] window(input int lane, input int last);
+    logic [15:0] value;
+    value = 16'h0000;
+    for (int i = last - 15; i <= last; i++) begin
+      value = {value[14:0], (i >= 0) ? logic'(stream[lane][i]) : 1'b0};
+    end
+    return value;
+  endfunction
+
+  // BUILD ONE LANE
+  // Lane 5 codeword 3 has a wrong CRC byte and lane 11 codeword 6 a wrong
+  // row byte. The lane hunts through those and through the skew prefix, so
+  // they are redrawn until no false sync mark lies there.
+  function automatic bit build_lane(input int lane);
+    int position;
+    int skew;
+    int gap;
+    bit noisy;
+    logic [15:0] crc;
+    position = 0;
+    skew = $urandom_range(MAX_SKEW, 0);
+    noisy = ($urandom_range(1, 0) == 1);
+    for (int i = 0; i < STREAM_BITS; i++) begin
+      stream[lane][i] = 1'b0;
+    end
+    for (int i = 0; i < skew; i++) begin
+      stream[lane][i] = noisy ? 1'($urandom_range(1, 0)) : 1'b0;
+    end
+    position = skew;
+    for (int k = 0; k < CODEWORDS; k++) begin
+      gap = (k == 0) ? 0 : $urandom_range(90, 0);
+      if ($urandom_range(3, 0) == 0) begin
+        gap = 0;
+      end
+      if (k > 0 && !cw_good[lane][k-1]) begin
+        gap = gap + 16;
+      end
+      position = position + gap;
+      cw_start[lane][k] = position;
+      cw_good[lane][k] = 1'b1;
+      cw_byte[lane][k][0] = 8'hE2;
+      cw_byte[lane][k][1] = 8'h5B;
+      cw_byte[lane][k][2] = 8'(lane);
+      cw_byte[lane][k][3] = 8'(k);
+      cw_byte[lane][k][4] = {2'b00, 6'((lane * 4 + k) % 64)};
+      cw_byte[lane][k][5] = 8'h3C ^ 8'(lane);
+      crc = header_crc(cw_byte[lane][k][2], cw_byte[lane][k][3], cw_byte[lane][k][4], cw_byte[lane][k][5]);
+      cw_byte[lane][k][6] = crc[15:8];
+      cw_byte[lane][k][7] = crc[7:0];
+      for (int b = 8; b < 128; b++) begin
+        cw_byte[lane][k][b] = 8'($urandom);
+      end
+      if (lane == 5 && k == 3) begin
+        cw_byte[lane][k][7] = cw_byte[lane][k][7] ^ 8'h01;
+        cw_good[lane][k] = 1'b0;
+      end
+      if (lane == 11 && k == 6) begin
+        cw_byte[lane][k][4] = cw_byte[lane][k][4] ^ 8'h20;
+        cw_good[lane][k] = 1'b0;
+      end
+      for (int b = 0; b < 128; b++) begin
+        for (int i = 0; i < 8; i++) begin
+          stream[lane][position + b * 8 + i] = cw_byte[lane][k][b][7 - i];
+        end
+      end
+      position = position + 1024;
+    end
+    stream_length[lane] = position;
+
+    for (int last = 0; last < cw_start[lane][0] + 15; last++) begin
+      if (window(lane, last) == 16'hE25B) begin
+        return 1'b0;
+      end
+    end
+    for (int k = 0; k < CODEWORDS; k++) begin
+      if (!cw_good[lane][k]) begin
+        for (int last = cw_start[lane][k] + 64; last < cw_start[lane][k] + 1024; last++) begin
+          if (window(lane, last) == 16'hE25B) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  initial begin
+    // CRC-16 with polynomial 0x1021 and initial value 0xFFFF of the bytes "1234"
+    if (header_crc(8'h31, 8'h32, 8'h33, 8'h34) != 16'h5349) begin
+      fail("bench header CRC does not match the reference value");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      while (!build_lane(lane)) begin
+      end
+      overrun_count[lane] = 0;
+      for (int k = 0; k < CODEWORDS; k++) begin
+        cw_received[lane][k] = 0;
+        cw_start_time[lane][k] = 0;
+        cw_slot_time[lane][k] = 0;
+        cw_end_time[lane][k] = 0;
+        cw_take_time[lane][k] = 0;
+        cw_release_time[lane][k] = 0;
+      end
+    end
+  end
+
+  // LANE DRIVERS
+  always @(negedge rl_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      rl_bits[lane] <= (bit_position < stream_length[lane]) ? stream[lane][bit_position] : 1'b0;
+      for (int k = 0; k < CODEWORDS; k++) begin
+        if (cw_start[lane][k] == bit_position) begin
+          cw_start_time[lane][k] = $realtime;
+        end
+        if (cw_start[lane][k] + 31 == bit_position) begin
+          cw_slot_time[lane][k] = $realtime;
+        end
+        if (cw_start[lane][k] + 1023 == bit_position) begin
+          cw_end_time[lane][k] = $realtime;
+        end
+      end
+    end
+    bit_position <= bit_position + 1;
+  end
+
+  // CROSSING RESETS
+  initial begin
+    #(100ns);
+    @(posedge rl_clk);
+    lane_rst_n <= 1'b1;
+    @(posedge core_clk);
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+  end
+
+  // MONITORS
+  always @(posedge core_clk) begin
+    if (dsk_word_valid) begin
+      valid_cycles++;
+    end
+    if (dsk_codewords) begin
+      codeword_pulses++;
+    end
+    if (mb_err_d != 4'b0000 && !mbist_active) begin
+      fail("mb_err_d outside MBIST");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (dsk_overrun[lane]) begin
+        overrun_count[lane]++;
+        $display("INFO %0t: overrun on track %0d", $time, lane);
+      end
+    end
+    if (lane_sync == 16'hFFFF) begin
+      sync_seen_all = 1'b1;
+    end
+  end
+
+  // C1 SIDE
+  task automatic collect(output logic [31:0][31:0] words);
+    int guard;
+    guard = 0;
+    while (!dsk_word_valid) begin
+      @(posedge core_clk);
+      guard++;
+      if (guard > 16) begin
+        fail("no words after take or reread");
+        return;
+      end
+    end
+    for (int w = 0; w < 32; w++) begin
+      if (!dsk_word_valid || dsk_word_index != 5'(w)) begin
+        fail($sformatf("word %0d missing or out of order (valid %0b index %0d)", w, dsk_word_valid, dsk_word_index));
+      end
+      words[w] = dsk_word;
+      @(posedge core_clk);
+    end
+    if (dsk_word_valid) begin
+      fail("more than 32 words streamed");
+    end
+  endtask
+
+  task automatic check_codeword(input logic [3:0] track, input logic [31:0][31:0] words);
+    int lane;
+    int k;
+    logic [7:0] value;
+    lane = int'(words[0][15:8]);
+    k = int'(words[0][7:0]);
+    if (words[0][31:16] != 16'hE25B || lane >= LANES || k >= CODEWORDS) begin
+      fail($sformatf("bad header word 0 %08h", words[0]));
+      return;
+    end
+    if (4'(lane) != track) begin
+      fail($sformatf("offered track %0d but codeword is from lane %0d", track, lane));
+    end
+    if (!cw_good[lane][k]) begin
+      fail($sformatf("codeword %0d of lane %0d has a bad header and was delivered", k, lane));
+    end
+    if (cw_received[lane][k] != 0) begin
+      fail($sformatf("codeword %0d of lane %0d delivered twice", k, lane));
+    end
+    cw_received[lane][k]++;
+    for (int b = 0; b < 128; b++) begin
+      value = 8'(words[b / 4] >> (24 - 8 * (b % 4)));
+      if (value != cw_byte[lane][k][b]) begin
+        fail($sformatf("lane %0d codeword %0d byte %0d is %02h, expected %02h", lane, k, b, value, cw_byte[lane][k][b]));
+        break;
+      end
+    end
+  endtask
+
+  realtime last_end_time = 0;
+
+  // CROSSING RESET IN MID-TRAFFIC
+  // Both sides are asserted together, as either reset pin does. The first
+  // reset releases the lane side first, the second the core side first, and
+  // the C1 side pulses take, reread and release in the first core cycle.
+  task automatic crossing_reset(input int index);
+    stall_start[index] = $realtime;
+    $display("INFO %0t: C1 stalls, then crossing reset %0d", $time, index);
+    repeat (RESET_STALL_BITS) @(posedge rl_clk);
+    #(3ns);
+    reset_assert[index] = $realtime;
+    core_rst_n <= 1'b0;
+    lane_rst_n <= 1'b0;
+    #(300ns);
+    if (index == 0) begin
+      @(posedge rl_clk);
+      lane_rst_n <= 1'b1;
+      lane_release[index] = $realtime;
+      repeat (5) @(posedge core_clk);
+    end
+    @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    c1_cw_take <= 1'b1;
+    c1_cw_reread <= 1'b1;
+    c1_cw_release <= 1'b1;
+    @(posedge core_clk);
+    c1_cw_take <= 1'b0;
+    c1_cw_reread <= 1'b0;
+    c1_cw_release <= 1'b0;
+    if (index == 1) begin
+      repeat (10) @(posedge rl_clk);
+      lane_rst_n <= 1'b1;
+      lane_release[index] = $realtime;
+    end
+    repeat (12) begin
+      @(posedge core_clk);
+      if (dsk_word_valid || dsk_cw_avail) begin
+        fail("words or an offer right after the crossing reset");
+      end
+    end
+    last_end_time = 0;
+    resets_done++;
+  endtask
+
+  initial begin : c1_side
+    logic [31:0][31:0] first;
+    logic [31:0][31:0] second;
+    logic [3:0]  track;
+    bit stalled_once;
+    int lane;
+    int k;
+    stalled_once = 1'b0;
+    @(posedge core_rst_n);
+    forever begin
+      @(posedge core_clk);
+      if (dsk_cw_avail && !stall && !mbist_active) begin
+        repeat ($urandom_range(4, 0)) @(posedge core_clk);
+        track = dsk_cw_track;
+        c1_cw_take <= 1'b1;
+        @(posedge core_clk);
+        c1_cw_take <= 1'b0;
+        taken++;
+        collect(first);
+        lane = int'(first[0][15:8]);
+        k = int'(first[0][7:0]);
+        if (lane < LANES && k < CODEWORDS) begin
+          cw_take_time[lane][k] = $realtime;
+          if (cw_end_time[lane][k] + ORDER_SLACK < last_end_time) begin
+            fail($sformatf("lane %0d codeword %0d offered out of completion order", lane, k));
+          end
+          last_end_time = cw_end_time[lane][k];
+        end
+        check_codeword(track, first);
+        if ($urandom_range(1, 0) == 1) begin
+          repeat ($urandom_range(30, 1)) @(posedge core_clk);
+          if (dsk_cw_avail) begin
+            fail("next codeword offered before release");
+          end
+          c1_cw_reread <= 1'b1;
+          @(posedge core_clk);
+          c1_cw_reread <= 1'b0;
+          rereads++;
+          collect(second);
+          for (int w = 0; w < 32; w++) begin
+            if (second[w] != first[w]) begin
+              fail($sformatf("reread word %0d differs", w));
+              break;
+            end
+          end
+        end
+        repeat ($urandom_range(20, 0)) @(posedge core_clk);
+        c1_cw_release <= 1'b1;
+        @(posedge core_clk);
+        c1_cw_release <= 1'b0;
+        if (lane < LANES && k < CODEWORDS) begin
+          cw_release_time[lane][k] = $realtime;
+        end
+      end
+      if (!stalled_once && bit_position >= STALL_AT) begin
+        stalled_once = 1'b1;
+        stall = 1'b1;
+        $display("INFO %0t: C1 stalls for %0d lane bits", $time, STALL_BITS);
+        repeat (STALL_BITS) @(posedge rl_clk);
+        stall = 1'b0;
+      end
+      if (resets_done < 2 && bit_position >= ((resets_done == 0) ? FIRST_RESET_AT : SECOND_RESET_AT)) begin
+        stall = 1'b1;
+        crossing_reset(resets_done);
+        stall = 1'b0;
+      end
+    end
+  end
+
+  // MBIST ACCESS
+  // As from fmt_mbist: mb_en follows mbist_active, mb_port picks the deskew
+  // port, and mb_cmp with mb_expect come two cycles after their read.
+  task automatic mbist_cycle(input bit men, input bit wen, input bit ren, input logic [8:0] addr,
+                             input logic [31:0] data, input bit cmp, input logic [31:0] expect_data);
+    mb_men <= men;
+    mb_wen <= wen;
+    mb_ren <= ren;
+    mb_addr <= addr;
+    mb_din <= {32'h0, data};
+    mb_bm <= {32'h0, 32'hFFFF_FFFF};
+    mb_cmp <= cmp;
+    mb_expect <= {32'h0, expect_data};
+    @(posedge core_clk);
+  endtask
+
+  function automatic logic [31:0] pattern(input int address, input int seed);
+    return (32'hA5C3_0000 + 32'(seed)) ^ (32'(address) * 32'h0001_0011);
+  endfunction
+
+  // Writes eight words through one port, reads them back through the same
+  // port, and returns the mb_err_d bits of that port, as fmt_mbist keeps them.
+  // A nonzero flip is applied to the expected value of read 5.
+  task automatic mbist_port(input bit port, input int seed, input logic [31:0] flip, output logic [3:0] seen);
+    logic [3:0] port_bits;
+    port_bits = port ? 4'b1010 : 4'b0101;
+    seen = 4'b0000;
+    mb_port <= port;
+    repeat (2) mbist_cycle(0, 0, 0, 0, 0, 0, 0);
+    for (int a = 0; a < 8; a++) begin
+      mbist_cycle(1, 1, 0, 9'(a * 61 + seed), pattern(a, seed), 0, 0);
+    end
+    mbist_cycle(0, 0, 0, 0, 0, 0, 0);
+    for (int a = 0; a < 10; a++) begin
+      mbist_cycle(a < 8, 0, a < 8, 9'(a * 61 + seed), 0, a >= 2,
+                  pattern(a - 2, seed) ^ ((a - 2 == 5) ? flip : 32'h0));
+      seen = seen | (mb_err_d & port_bits);
+    end
+    repeat (4) begin
+      mbist_cycle(0, 0, 0, 0, 0, 0, 0);
+      seen = seen | (mb_err_d & port_bits);
+    end
+  endtask
+
+  task automatic mbist_run(input int seed, input string label);
+    logic [3:0] seen;
+    mbist_active <= 1'b1;
+    mb_en <= 1'b1;
+    repeat (8) @(posedge core_clk);
+    mbist_port(1'b0, seed, 32'h0, seen);
+    if (seen != 4'b0000) begin
+      fail($sformatf("MBIST %s: port A mismatch %04b on good data", label, seen));
+    end
+    mbist_port(1'b1, seed + 1, 32'h0, seen);
+    if (seen != 4'b0000) begin
+      fail($sformatf("MBIST %s: port B mismatch %04b on good data", label, seen));
+    end
+    mbist_port(1'b0, seed + 2, 32'h0000_0100, seen);
+    if (seen != 4'b0101) begin
+      fail($sformatf("MBIST %s: wrong expected value on port A gave mb_err_d %04b", label, seen));
+    end
+    mbist_port(1'b1, seed + 3, 32'h8000_0000, seen);
+    if (seen != 4'b1010) begin
+      fail($sformatf("MBIST %s: wrong expected value on port B gave mb_err_d %04b", label, seen));
+    end
+    mbist_active <= 1'b0;
+    mb_en <= 1'b0;
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  // SEQUENCE AND FINAL CHECKS
+  initial begin : sequence_and_checks
+    int longest;
+    int missing;
+    int delivered;
+    int overruns;
+    int zone_missing;
+    int definite;
+    int ambiguous;
+    int after_reset;
+    int recent;
+    int second;
+    int next_reset;
+    int expectation;
+    bit zone;
+    longest = 0;
+    #1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longest = (stream_length[lane] > longest) ? stream_length[lane] : longest;
+    end
+    wait (bit_position > longest + 200);
+    repeat (400) @(posedge core_clk);
+    if (dsk_cw_avail) begin
+      fail("codewords still offered at the end");
+    end
+
+    // Slot model: a good codeword is accepted unless the second latest
+    // accepted codeword of its track is still unreleased when word 0 is in.
+    // Near a crossing reset only delivery checks apply.
+    delivered = 0;
+    overruns = 0;
+    ambiguous = 0;
+    after_reset = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      recent = -1;
+      second = -1;
+      next_reset = 0;
+      missing = 0;
+      zone_missing = 0;
+      definite = 0;
+      for (int k = 0; k < CODEWORDS; k++) begin
+        delivered += cw_received[lane][k];
+        for (int r = 0; r < resets_done; r++) begin
+          if (cw_received[lane][k] != 0 && cw_slot_time[lane][k] < reset_assert[r] && cw_take_time[lane][k] > reset_assert[r]) begin
+            fail($sformatf("lane %0d codeword %0d taken after a reset that followed its header", lane, k));
+          end
+        end
+        if (cw_good[lane][k]) begin
+          while (next_reset < resets_done && cw_start_time[lane][k] > reset_assert[next_reset]) begin
+            recent = -1;
+            second = -1;
+            next_reset++;
+          end
+          zone = 1'b0;
+          for (int r = 0; r < resets_done; r++) begin
+            if (cw_end_time[lane][k] > reset_assert[r] - (RESET_STALL_BITS + 1024) * LANE_PERIOD &&
+                cw_start_time[lane][k] < lane_release[r] + 20 * LANE_PERIOD) begin
+              zone = 1'b1;
+            end
+          end
+          if (second < 0) begin
+            expectation = 0;
+          end else if (cw_release_time[lane][second] > cw_slot_time[lane][k] + SLOT_SLACK) begin
+            expectation = 1;
+          end else if (cw_release_time[lane][second] + RELEASE_SLACK < cw_slot_time[lane][k]) begin
+            expectation = 0;
+          end else begin
+            expectation = 2;
+            ambiguous++;
+          end
+          if (!zone && expectation == 0 && cw_received[lane][k] == 0) begin
+            fail($sformatf("lane %0d codeword %0d lost although a slot was free", lane, k));
+          end
+          if (!zone && expectation == 1 && cw_received[lane][k] != 0) begin
+            fail($sformatf("lane %0d codeword %0d delivered although both slots were full", lane, k));
+          end
+          if (!zone && expectation == 1) begin
+            definite++;
+          end
+          if (cw_received[lane][k] == 0 && zone) begin
+            zone_missing++;
+          end
+          if (cw_received[lane][k] == 0 && !zone) begin
+            missing++;
+          end
+          if (cw_received[lane][k] != 0) begin
+            second = recent;
+            recent = k;
+          end
+          if (cw_received[lane][k] != 0 && resets_done == 2 && cw_start_time[lane][k] > lane_release[1]) begin
+            after_reset++;
+          end
+        end
+      end
+      if (overrun_count[lane] < missing || overrun_count[lane] > missing + zone_missing || definite > overrun_count[lane]) begin
+        fail($sformatf("lane %0d: %0d overruns flagged, %0d codewords missing, %0d more near a reset, %0d certain overruns",
+                       lane, overrun_count[lane], missing, zone_missing, definite));
+      end
+      overruns += overrun_count[lane];
+    end
+    if (overruns == 0) begin
+      fail("the C1 stall caused no overrun");
+    end
+    if (resets_done != 2 || after_reset < 4 * LANES) begin
+      fail($sformatf("%0d crossing resets, %0d codewords delivered after the last", resets_done, after_reset));
+    end
+    if (valid_cycles != 32 * (taken + rereads)) begin
+      fail($sformatf("%0d word cycles for %0d takes and %0d rereads", valid_cycles, taken, rereads));
+    end
+    if (codeword_pulses != taken) begin
+      fail($sformatf("%0d dsk_codewords pulses for %0d takes", codeword_pulses, taken));
+    end
+    if (!sync_seen_all) begin
+      fail("lane_sync never showed all 16 lanes");
+    end
+
+    // MBIST with rl_clk running, then stopped high
+    mbist_run(0, "with rl_clk running");
+    @(posedge rl_clk);
+    rl_clk_run = 1'b0;
+    mbist_run(7, "with rl_clk stopped");
+    rl_clk_run = 1'b1;
+    repeat (8) @(posedge core_clk);
+
+    $display("FIGURE deskew_codewords_delivered %0d", delivered);
+    $display("FIGURE deskew_overruns %0d", overruns);
+    $display("FIGURE deskew_rereads %0d", rereads);
+    $display("FIGURE deskew_slot_model_ambiguous %0d", ambiguous);
+    $display("FIGURE deskew_delivered_after_reset %0d", after_reset);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin : watchdog
+    #(5ms);
+    $display("BENCH FAIL (time-out)");
+    $finish;
+  end
+
+endmodule
