@@ -102,11 +102,11 @@ Head gap and verify timing
 The head gap G is the time from a codeword's last bit on a write lane to its last bit on the read lane.
 We design for G up to 1,024 core cycles. The codewords of slot k end together at time T. With track skew
 up to one codeword the last of them is held in the deskew buffer by T + G + skew, and the C1 decoder takes
-the 16 in turn at up to 64 cycles each (32 cycles to stream a codeword, 82 to a verdict with the next
-codeword's streaming overlapping). The last verdict of slot k is therefore due by about
-T + G + 16 x 64 + 82, which is T + 2,130 for G = 1,024 and no skew. Rewrites are placed when the
+the 16 in turn at 78 cycles each in write mode, with a verdict 35 cycles after a codeword's last word.
+The last verdict of slot k is therefore due by about T + G + 16 x 78 + 35, which is T + 2,307 for
+G = 1,024 and no skew. Rewrites are placed when the
 assignment of a slot is loaded, 128 cycles before it starts, so a failed row of slot k goes out in slot
-k + 2. Both rotations keep running for G + skew + 1,106 < 2 x 2,048 - 128, that is G + skew below 2,862
+k + 2. Both rotations keep running for G + skew + 1,283 < 2 x 2,048 - 128, that is G + skew below 2,685
 cycles.
 
 The verify timeout (VERIFY_TIMEOUT, default 6,144 cycles = three slots from the end of a row's slot)
@@ -126,9 +126,10 @@ one is a repeat rewrite.
 Read
 ~~~~
 
-On read the tape brings a set every 8,192 cycles (7,851 if the lanes run at the full 60 MHz). C1 takes
-pass 1 (32 cycles) and pass 2 (56 cycles of writes) per codeword, 1,408 cycles per slot, 69% of the
-decoder. C2 must finish a set within 8,400/N cycles with N = C2_COLUMNS columns at a time, which at
+On read the tape brings a set every 8,192 cycles (7,851 if the lanes run at the full 60 MHz). C1 holds
+one codeword at a time and takes 117 cycles for a correctable codeword in read mode (pass 1, the verdict,
+the answer of set control and the reread), so a slot of 16 codewords keeps it busy for 1,872 cycles, 91%
+of a slot at 57.5 MHz and 95% at 60 MHz. In write mode it takes 78 cycles a codeword. C2 must finish a set within 8,400/N cycles with N = C2_COLUMNS columns at a time, which at
 N = 2 is 4,200 cycles. The host drains a set in 6,955 cycles behind C2.
 
 A read set is complete when every row has a good copy, or READ_DEADLINE cycles (default 2,560) after the
@@ -154,20 +155,22 @@ cycles, from the start of its first codeword on tape at 0, with G = 1,024 (0.5 s
      - 9.2
    * - first codeword of s+2 waits in the deskew buffer
      - 8.5 to 9.2
-   * - s+2's slot 0 codewords decoded (16 x 88 cycles)
-     - 9.9
+   * - s+2's slot 0 codewords decoded (16 x 117 cycles)
+     - 10.1
    * - s+2's slot 2 needs the deskew slot that slot 0 held
      - 10.5
 
-The buffer of s is free at 9.2, and the held codewords are out of the deskew buffer by 9.9, before they
-are overwritten at 10.5. At 60 MHz lanes the tape events come 4% sooner and the margin is 0.2 slots.
+The buffer of s is free at 9.2, and the held codewords are out of the deskew buffer by 10.1, before
+they are overwritten at 10.5. At 60 MHz lanes the tape events come 4% sooner while the host drain does
+not, and the margin is about 0.2 slots (370 cycles).
 
 Verdict latency
 ~~~~~~~~~~~~~~~
 
 A verdict is due 82 core cycles after the codeword's last byte leaves the deskew buffer: 2 to close the
 syndromes, 16 for the key equation (8 iterations of 2 cycles), 15 for the Chien search (120 positions at
-8 a cycle), 3 to decide, and 46 to spare. An assertion in fmt_c1_dec checks the bound on every codeword.
+8 a cycle), 3 to decide, and 46 to spare. The decoder as built gives its verdict 35 cycles after the
+last word on every codeword, and an assertion in fmt_c1_dec checks the bound of 82.
 
 Units
 -----
