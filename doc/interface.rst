@@ -332,7 +332,8 @@ not held takes a free read buffer; two sets can be held. A row's first copy that
 a later copy of a failed row (a rewrite) replaces it, and later copies of a good row are ignored.
 Codewords of a set that has completed are ignored. A codeword of a third set waits in the deskew buffer
 until a read buffer is free; if the deskew buffer then overflows, the codewords that do not fit are
-lost, IRQ_STATUS.overrun is set, READ_STATS counts it, and the sets concerned are marked bad.
+lost, IRQ_STATUS.overrun is set and READ_STATS counts it. Their rows become erasures unless another copy
+arrives, and a set that then has more than ten erasures is marked bad by C2.
 
 A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the first codeword
 of a newer set arrived, whichever comes first. Rows without a good copy become erasures.

@@ -36,35 +36,30 @@ module fmt_regs #(
   input  logic [2:0]  wbuf_busy,
   input  logic [1:0]  rbuf_busy,
 
-  // Events
-  input  logic        ev_set_released,
-  input  logic        ev_row_failed,
-  input  logic        ev_lane_dead,
-  input  logic        ev_set_complete,
-  input  logic        ev_set_corrected,
-  input  logic        ev_set_bad,
+  // Events and status from set control
+  input  logic [5:0]  sc_irq_event,
+  input  logic [15:0] sc_dead_lanes,
+  output logic [15:0] sc_dead_lanes_clear,
+  input  logic [15:0] sc_rewrites,
+  input  logic [15:0] sc_sets_released,
+  input  logic [15:0] sc_sets_corrected,
+  input  logic        sc_fail_log_valid,
+  input  logic [15:0] sc_fail_log_set,
+  input  logic [5:0]  sc_fail_log_row,
+  output logic        sc_fail_log_pop,
+  input  logic [15:0] sc_read_set,
+  input  logic [4:0]  sc_read_erasures,
+  input  logic        sc_read_bad,
+  input  logic        sc_read_valid,
+
+  // Other events
   input  logic        ev_overrun,
   input  logic        ev_mbist_done,
   input  logic        ev_host_reset,
-  input  logic        ev_rewrite,
-
-  // Dead lanes (marked by set control)
-  input  logic [15:0] dead_lanes,
-  output logic [15:0] dead_lanes_clear,
 
   // Verdict latency
   input  logic        vd_valid,
   input  logic [6:0]  vd_latency,
-
-  // Failed-row log
-  input  logic        log_push,
-  input  logic [15:0] log_set,
-  input  logic [5:0]  log_row,
-
-  // Last corrected set
-  input  logic [15:0] rs_set,
-  input  logic [4:0]  rs_erasures,
-  input  logic        rs_bad,
 
   output logic        irq
 );
@@ -216,8 +211,7 @@ module fmt_regs #(
 
   assign ev_lane_reset = lane_port_up_q && !lane_port_up;
 
-  assign irq_events = {ev_lane_reset, ev_host_reset, ev_mbist_done, ev_overrun, ev_set_bad,
-                       ev_set_corrected, ev_set_complete, ev_lane_dead, ev_row_failed, ev_set_released};
+  assign irq_events = {ev_lane_reset, ev_host_reset, ev_mbist_done, ev_overrun, sc_irq_event};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -237,7 +231,7 @@ module fmt_regs #(
     end
   end
 
-  assign dead_lanes_clear = write_dead_lanes ? reg_wdata[15:0] : 16'd0;
+  assign sc_dead_lanes_clear = write_dead_lanes ? reg_wdata[15:0] : 16'd0;
 
   // VERIFY LATENCY
   // A write clears the register, and a verdict in the same cycle is kept.
@@ -253,88 +247,20 @@ module fmt_regs #(
     end
   end
 
-  // COUNTERS
-  logic [15:0] rewrite_count;
-  logic [15:0] released_count;
-  logic [15:0] corrected_count;
+  // OVERRUN COUNTER
   logic [15:0] overrun_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rewrite_count <= '0;
-      released_count <= '0;
-      corrected_count <= '0;
       overrun_count <= '0;
-    end else begin
-      if (ev_rewrite && rewrite_count != 16'hFFFF) begin
-        rewrite_count <= rewrite_count + 16'd1;
-      end
-      if (ev_set_released && released_count != 16'hFFFF) begin
-        released_count <= released_count + 16'd1;
-      end
-      if (ev_set_corrected && corrected_count != 16'hFFFF) begin
-        corrected_count <= corrected_count + 16'd1;
-      end
-      if (ev_overrun && overrun_count != 16'hFFFF) begin
-        overrun_count <= overrun_count + 16'd1;
-      end
+    end else if (ev_overrun && overrun_count != 16'hFFFF) begin
+      overrun_count <= overrun_count + 16'd1;
     end
   end
 
   // FAILED-ROW LOG
-  logic [21:0] log_entry [8];
-  logic [2:0]  log_head;
-  logic [2:0]  log_tail;
-  logic [3:0]  log_count;
-  logic        log_pop;
-  logic        log_accept;
-
-  assign log_pop    = read_fail_log && log_count != 4'd0;
-  assign log_accept = log_push && (log_count != 4'd8 || log_pop);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      log_head <= '0;
-      log_tail <= '0;
-      log_count <= '0;
-      for (int i = 0; i < 8; i++) begin
-        log_entry[i] <= '0;
-      end
-    end else begin
-      if (log_accept) begin
-        log_entry[log_tail] <= {log_set, log_row};
-        log_tail <= log_tail + 3'd1;
-      end
-      if (log_pop) begin
-        log_head <= log_head + 3'd1;
-      end
-      if (log_accept && !log_pop) begin
-        log_count <= log_count + 4'd1;
-      end else if (log_pop && !log_accept) begin
-        log_count <= log_count - 4'd1;
-      end
-    end
-  end
-
-  // READ STATUS
-  logic [15:0] read_set;
-  logic [4:0]  read_erasures;
-  logic        read_bad;
-  logic        read_valid;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_set <= '0;
-      read_erasures <= '0;
-      read_bad <= 1'b0;
-      read_valid <= 1'b0;
-    end else if (ev_set_corrected) begin
-      read_set <= rs_set;
-      read_erasures <= rs_erasures;
-      read_bad <= rs_bad;
-      read_valid <= 1'b1;
-    end
-  end
+  // The log itself is kept by set control; a read of FAIL_LOG pops it.
+  assign sc_fail_log_pop = read_fail_log && sc_fail_log_valid;
 
   // READ MUX
   logic [31:0] status_word;
@@ -355,12 +281,12 @@ module fmt_regs #(
       ADDR_VERIFY_CFG:     reg_rdata = {16'd0, cfg_dead_count, 1'b0, cfg_c1_threshold, cfg_rewrite_limit};
       ADDR_VERIFY_TIMEOUT: reg_rdata = {16'd0, cfg_verify_timeout};
       ADDR_READ_DEADLINE:  reg_rdata = {16'd0, cfg_read_deadline};
-      ADDR_DEAD_LANES:     reg_rdata = {16'd0, dead_lanes};
+      ADDR_DEAD_LANES:     reg_rdata = {16'd0, sc_dead_lanes};
       ADDR_VERIFY_LATENCY: reg_rdata = {25'd0, verify_latency};
-      ADDR_WRITE_STATS:    reg_rdata = {released_count, rewrite_count};
-      ADDR_FAIL_LOG:       reg_rdata = {log_count != 4'd0, 7'd0, log_entry[log_head][21:6], 2'd0, log_entry[log_head][5:0]};
-      ADDR_READ_STATUS:    reg_rdata = {6'd0, read_valid, read_bad, 3'd0, read_erasures, read_set};
-      ADDR_READ_STATS:     reg_rdata = {overrun_count, corrected_count};
+      ADDR_WRITE_STATS:    reg_rdata = {sc_sets_released, sc_rewrites};
+      ADDR_FAIL_LOG:       reg_rdata = {sc_fail_log_valid, 7'd0, sc_fail_log_set, 2'd0, sc_fail_log_row};
+      ADDR_READ_STATUS:    reg_rdata = {6'd0, sc_read_valid, sc_read_bad, 3'd0, sc_read_erasures, sc_read_set};
+      ADDR_READ_STATS:     reg_rdata = {overrun_count, sc_sets_corrected};
       ADDR_MBIST_RESULT:   reg_rdata = {18'd0, mbist_result};
       ADDR_SCRATCH:        reg_rdata = scratch;
       default:             reg_rdata = 32'd0;
