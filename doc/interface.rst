@@ -228,7 +228,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
    * - 0x08
      - VERIFY_TIMEOUT
      - RW
-     - [15:0] core cycles (6144)
+     - [15:0] core cycles (6144); values above 26,623 act as 26,623
    * - 0x09
      - READ_DEADLINE
      - RW

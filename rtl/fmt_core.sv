@@ -149,6 +149,7 @@ module fmt_core #(
   logic              st_bit_en;
 
   logic              write_idle;
+  logic              sc_write_idle;
   logic              read_idle;
   logic [2:0]        wbuf_busy;
   logic [1:0]        rbuf_busy;
@@ -331,11 +332,14 @@ module fmt_core #(
     .sc_read_bad         (sc_read_bad),
     .sc_read_valid       (sc_read_valid),
     .sc_sets_corrected   (sc_sets_corrected),
-    .sc_write_idle       (write_idle),
+    .sc_write_idle       (sc_write_idle),
     .sc_read_idle        (read_idle),
     .sc_write_busy       (wbuf_busy),
     .sc_read_busy        (rbuf_busy)
   );
+
+  // Write mode is idle only once the host FIFO has no words either.
+  assign write_idle = sc_write_idle && fifo_empty;
 
   // HOST INTERFACE AND FILL, DRAIN
   logic        wf_req;

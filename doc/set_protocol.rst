@@ -1,0 +1,362 @@
+Set-buffer protocol
+===================
+
+fmt_set_ctrl owns the roles of the three write sets and the two read sets. On write it
+keeps a verdict table for every set that is streaming or in verify, places rewrites in
+the stream and releases a set to the host fill when every row is resolved. On read it
+routes each C1 verdict to a read set, decides when a set is complete and hands it to C2
+and the drain. The rules below were checked in two Murphi models before the RTL was
+written, and every counterexample the models gave is now a rule here and a case in the
+unit testbench.
+
+Write operation
+---------------
+
+A write set moves through five roles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - entered when
+     - left when
+   * - free
+     - reset, or the set is released
+     - ``sc_fill_go`` names the buffer
+   * - fill
+     - ``sc_fill_go``
+     - ``hif_fill_done``
+   * - full
+     - ``hif_fill_done``
+     - its first row is placed in the stream
+   * - stream
+     - first row placed
+     - its 64th own row is placed
+   * - verify
+     - 64th own row placed
+     - release
+
+A new fill starts as soon as a buffer is free and no fill is running, so the host waits
+only while all three sets are full, streaming or in verify. Set numbers start at
+SET_START when write mode is entered and increase by one per fill. A mode change to idle
+stops new fills, and the sets already filled are streamed and verified to the end.
+
+Slots are 2,048 core cycles. The scheduler builds the assignment of the next slot from
+slot cycle 1,856, one position every two cycles in lane order, and ``st_load`` is
+asserted at slot cycle 1,920. Each position takes, in this order of preference:
+
+- the oldest queued rewrite that may use the lane (oldest set first, then lowest row);
+- the next own row of the streaming set, in the queue order of the contract;
+- the first row of the next full set, so that sets follow each other without a gap;
+- nothing (the lane sends zeros).
+
+A rewrite may not use the lane that failed it, nor a dead lane, unless every lane other
+than the failed one is dead. A verdict processed before the build of a slot starts has
+its rewrite placed in that slot, so with the stated head gap the rewrite of a row from
+slot k goes out in slot k + 2.
+
+Verdict table
+-------------
+
+Each of the 64 rows of a streaming or verify set has a state, the number of rewrites
+placed, the lane of its latest copy and the slot tag (slot number modulo 16) of that
+copy. The rewrite queue is the set of rows in state queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - meaning
+     - next states
+   * - new
+     - not placed yet
+     - wait (placed)
+   * - wait
+     - latest copy placed, no decision
+     - pass, queued, limit
+   * - queued
+     - failed, rewrite not placed yet
+     - wait (rewrite placed), pass
+   * - pass
+     - a copy passed verify
+     - none
+   * - limit
+     - the copy sent as the last allowed rewrite failed
+     - none
+
+We decided the following rules.
+
+- A verdict is taken only when its header pass byte equals PASS. Any other verdict is
+  answered and otherwise ignored, so an old recording under a dead write head never
+  passes a row.
+- A verdict passes when the codeword is correctable and corrected at most the C1
+  threshold of symbols. A passing verdict from any copy moves a waiting or queued row to
+  pass, which also cancels its queued rewrite.
+- A failing verdict counts only if the row is waiting, its track is the lane of the latest
+  copy, its rewrite flag matches that copy, and that copy's slot has ended (its tag is
+  neither the current nor the loaded slot). Other failing verdicts belong to older copies
+  and are dropped.
+- A row still waiting when its copy's slot has been over for VERIFY_TIMEOUT cycles fails.
+  The sweep of slot tag t starts at slot cycle ``timeout[10:0]`` of slot
+  t + 1 + ``timeout[15:11]`` and visits the rows of live sets, one per spare cycle.
+  Values above 26,623 act as 26,623, which keeps the 4-bit tags free of aliasing.
+- A failure moves the row to queued while it has had fewer rewrites than the limit, and
+  to limit otherwise. The limit is therefore counted at the verdict (or time-out) of the
+  last rewrite, never when a rewrite is queued. A row reaching the limit pushes (set,
+  row) into the FAIL_LOG FIFO and raises row_failed.
+- Every taken verdict updates its lane's run of failed verdicts, and a time-out counts
+  as a failure on the lane of the latest copy. A pass clears the run. The lane is marked
+  dead, once, when the run reaches the dead-lane count. A count of 0 never marks a lane.
+- A set in verify is released when every row is in pass or limit, no lane reads the
+  buffer in the slot on air or in the loaded slot, and neither pipeline stage holds an
+  operation on the buffer. No row in queued and no rewrite still on air is implied.
+
+Read operation
+--------------
+
+Read verdicts are routed by set number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - verdict
+     - answer
+   * - pass byte differs from PASS
+     - go = 0
+   * - set is filling, row not yet good, codeword correctable
+     - go = 1 to that buffer, row marked good
+   * - set is filling, otherwise
+     - go = 0
+   * - set newer than any seen, a buffer free, read mode
+     - the buffer starts filling this set, then as above
+   * - set newer than any seen, no buffer free
+     - no answer until a buffer is free (the codeword waits in the deskew)
+   * - older set, or not read mode
+     - go = 0
+
+A set completes when all 64 rows are good, or READ_DEADLINE cycles after the first
+codeword of a newer set (taken or waiting), or READ_DEADLINE cycles after the mode leaves
+read. Rows that are not good become erasures (bit r of ``sc_c2_erasures`` is row r). C2
+takes complete sets in set order, so a complete set waits for an older set that is still
+filling. C2 also waits until every pass-2 word granted for the buffer has been written,
+counted as 56 words per go answer at the decision and one per ``rb_c1_gnt`` with
+``c1_wr_buf`` equal to the buffer. ``sc_drain_go`` goes out with ``sc_c2_start`` for the
+same buffer, the next C2 start waits for ``hif_drain_done``, and the buffer becomes free
+at ``hif_drain_done``.
+
+Pipeline
+--------
+
+The write tables are read and written by one pipeline.
+
+- Stage 0 chooses one operation a cycle: a captured verdict, then a build operation (at
+  most one in flight), then the time-out sweep. The rewrite choice reads the table as it
+  is at the start of the cycle. The verdict's set is looked up in the role table here.
+- Stage 1 reads the chosen row, decides and writes it back in the same cycle, so two
+  operations on one row never overlap.
+- A rewrite chosen in stage 0 is checked again in stage 1 and dropped if the row is no
+  longer queued, and the position is built again.
+- The build window is 64 cycles. It needs 32 cycles for 16 positions plus at most 3
+  cycles for each of the two verdicts that C1 (32 cycles a codeword) can deliver in it.
+
+Models
+------
+
+Both models are in ``model/murphi`` and run with ``make model`` (rumur, C compiled with
+``-O2 -mcx16``, five-minute limit each, the run fails on an error, a deadlock or a
+time-out). The figures below are from one run on 15 threads. Fields of idle rows,
+positions and messages are undefined so that equal states merge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - contents
+     - size
+     - result
+   * - set_msgs
+     - messages of host fill, stream scheduler, verify (passing and failing verdicts,
+       old recordings, time-outs), read fill, C1 pass 2, C2 and drain; a message that a
+       state does not expect (a failure of a copy other than the latest, a pass-2 write to
+       a buffer that C2 or the drain owns) is an error
+     - 3 write buffers, 2 rows a set, 2 lanes, 4 sets written, rewrite limit 1,
+       2 read buffers, 3 sets read
+     - 15,892,906 states in 131 s, no error
+   * - set_pipe
+     - stage 0 and stage 1 of the write pipeline cycle by cycle, role table, verdict
+       table, rewrite queue, build sequence, time-out sweep and release
+     - 3 write buffers, 1 row a set, 2 lanes, rewrite limit 2, 12-cycle slot,
+       verdicts at most every 6 cycles
+     - 29,504,770 states in 89 s, no error
+
+The properties checked are: no lane reads a free buffer, and no fill
+starts on a buffer a lane reads (ownership); a lane never fetches a set from a refilled
+buffer, a pass-2 write never goes to a buffer owned by C2 or the drain, and the erasure
+mask equals the rows written (data); own rows in queue order, sets streamed, decoded and
+drained in set order, and no rewrite on the lane that failed it (order); and no reachable
+state without a move in set_msgs (deadlock).
+
+The models leave out the following.
+
+- set_msgs uses a rewrite limit of 1, because limit 2 with 2 rows did not finish in five
+  minutes. Limit 2 is covered in set_pipe with one row a set.
+- Time is abstract in set_msgs. A verdict arrives within two slot ends of its copy or is
+  replaced by an old recording, and the time-out fires at the next slot end, which gives
+  verdicts before and after their time-out. Longer time-outs are not modelled, and a
+  verdict that never comes is the same to the protocol as a late failing one.
+- The host fill is one step in set_msgs, checked when it starts.
+- Dead lanes are fixed for a run (none, or lane 1 dead) in both models. With two lanes
+  only the rule for a dead only-other lane can apply, and the skipping of one dead lane
+  among several is left to the testbench.
+- Stopping a write early is not modelled separately, because it equals writing fewer
+  sets. The read side has one outstanding pass-2 write-back and at most one rewrite of a
+  row on tape, before the first codeword of the set after next.
+- set_pipe does not model read verdicts or set numbers (a verdict names its buffer), and
+  it checks safety only. Deadlock freedom comes from set_msgs and from the testbench.
+- Starting the read deadline at a codeword that waits for a buffer is a timing rule. The
+  models have no read time, so a copy without it passes them.
+
+Counterexamples and rules
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - found by
+     - failing case
+     - rule now
+     - testbench case
+   * - set_msgs
+     - set 1 completed by its deadline while set 0 was still filling, and C2 decoded set 1
+       first
+     - C2 takes complete sets in set order
+     - ``read_c2_waits``
+   * - set_pipe
+     - a verdict captured for a set in the cycle the set was released wrote the table of
+       the free buffer
+     - the verdict's set is looked up at issue, and release waits for both stages
+     - ``verdict_at_release``
+   * - set_pipe
+     - a verdict and a retried rewrite in one build window pushed the last position past
+       the load
+     - build window derived from the verdict rate (64 cycles in the RTL), assertion at
+       ``st_load``
+     - every write case (assertion)
+
+We also planted each of the following faults in a copy of a model to see that the
+property catches it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - planted fault
+     - model result
+     - testbench case
+   * - release without waiting for lanes on the buffer
+     - set released while a copy is on air
+     - ``late_pass_after_rewrite``
+   * - a late pass does not cancel a queued rewrite
+     - rewrite placed for a row that has passed
+     - ``late_pass_cancels_rewrite``
+   * - verify accepts any pass byte
+     - passed rows passed with the current pass byte (invariant)
+     - ``old_pass_rejected``
+   * - read accepts any pass byte
+     - read set takes a codeword of another pass
+     - ``read_rewrite_and_deadline``
+   * - failing verdict taken without the lane and copy checks
+     - failure attributed to a copy other than the latest
+     - ``stale_fail_ignored``
+   * - limit counted when the last rewrite is queued
+     - set released with a row unresolved
+     - ``row_reaches_limit``
+   * - C2 starts with pass-2 writes pending
+     - erasure mask differs from the rows written
+     - ``read_c2_waits``
+   * - no recheck in stage 1
+     - rewrite placed for a row that has passed
+     - ``pass_during_build``
+   * - release ignores stage 1, or verdict looked up at capture
+     - table write to a buffer that is not streaming or in verify
+     - ``verdict_at_release``
+   * - rewrite never uses a dead lane
+     - deadlock (a row queued with no lane it may use)
+     - ``all_other_lanes_dead``
+   * - leaving read mode does not start the deadline
+     - deadlock (the last set never completes)
+     - not in the testbench (mode changes are left to the top-level testbench)
+
+Testbench cases
+---------------
+
+``tb/unit/fmt_set_ctrl_tb.sv`` models the lanes, the verify path, the host fill, C1 pass
+2, C2 and the drain, and prints ``BENCH PASS``. Every case checks the stream on each
+``st_load`` (data source, queue order, set order, rewrite lanes, dead lanes) and the
+alignment of ``st_bit_en`` and ``st_slot_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - what it shows
+   * - ``stream_no_rewrites``
+     - four sets back to back, contiguous positions, no rewrite
+   * - ``rewrite_every_set``
+     - one failed slot-3 row in each of ten sets: no gap, 8,307 cycles a set
+   * - ``late_pass_cancels_rewrite``
+     - a row timed out, its late pass cancels the queued rewrite
+   * - ``late_pass_after_rewrite``
+     - the late pass comes after the rewrite is placed, release waits for its slot
+   * - ``stale_fail_ignored``
+     - a late failing verdict of the original does not fail the rewrite
+   * - ``row_reaches_limit``
+     - a row that always fails is sent three times (limit 2), logged, set released
+   * - ``old_pass_rejected``
+     - a good codeword with another pass byte does not verify the row
+   * - ``dead_lane_skipped``
+     - lane 5 fails, is marked dead once, rewrites avoid it, the mark clears
+   * - ``all_other_lanes_dead``
+     - lanes 1 to 15 dead, then lane 0 dead: every rewrite is still placed
+   * - ``verdict_at_release``
+     - a repeated verdict reaches the pipeline as its set is released
+   * - ``pass_during_build``
+     - a pass arrives between the rewrite choice and its placement
+   * - ``read_in_order``
+     - three read sets decoded and drained in order
+   * - ``read_rewrite_and_deadline``
+     - a later good copy replaces a failed one, a missing row becomes an erasure
+   * - ``read_c2_waits``
+     - C2 waits for the older set and for the last pass-2 write-back
+   * - ``read_third_set_waits``
+     - a codeword of a third set is held until a read buffer is free
+
+Status and interface notes
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - meaning
+   * - ``wl_phase``
+     - wl_clk divider state (1 while wl_clk is high); ``st_bit_en`` is high in the cycles
+       where it is 0, so each lane bit starts at a wl_clk rising edge
+   * - ``c1_wr_req``, ``c1_wr_buf``, ``rb_c1_gnt``
+     - observed to count pass-2 words still to be written per read buffer
+   * - ``sc_irq_event[5:0]``
+     - one-cycle events for IRQ_STATUS bits 5 to 0
+   * - ``sc_dead_lanes``, ``sc_dead_lanes_clear``
+     - DEAD_LANES and its write-1-to-clear bits (a clear also resets the lane's run)
+   * - ``sc_rewrites``, ``sc_sets_released``
+     - WRITE_STATS fields
+   * - ``sc_fail_log_valid``, ``sc_fail_log_set``, ``sc_fail_log_row``, ``sc_fail_log_pop``
+     - head of the FAIL_LOG FIFO, which is in fmt_set_ctrl (8 entries, a row failing
+       while it is full is not logged); a FAIL_LOG read pops it
+   * - ``sc_read_set``, ``sc_read_erasures``, ``sc_read_bad``, ``sc_read_valid``,
+       ``sc_sets_corrected``
+     - READ_STATUS and READ_STATS[15:0], updated at ``c2_done``
+   * - ``sc_write_idle``, ``sc_read_idle``, ``sc_write_busy``, ``sc_read_busy``
+     - STATUS fields before the FIFO terms
+
+In read mode ``sc_wb_valid`` is withheld while a codeword of a new set has no free read
+buffer, so C1 must wait for the answer for longer than four cycles in that case.
