@@ -10,9 +10,9 @@ SP_SRAM := $(SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAMS)/RM_IHPSG13_1P_cor
 DP_SRAM := $(SRAMS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_PASS = grep -qx "BENCH PASS" $@.log && ! grep -q "BENCH FAIL" $@.log || { tail -20 $@.log; exit 1; }
 
-.PHONY: unit unit-c1 unit-c2 unit-deskew unit-host-if unit-wlane
+.PHONY: unit unit-c1 unit-c2 unit-deskew unit-host-if unit-wlane unit-set-ctrl
 
-unit: unit-c1 unit-c2 unit-deskew unit-host-if unit-wlane
+unit: unit-c1 unit-c2 unit-deskew unit-host-if unit-wlane unit-set-ctrl
 
 unit-c1: $(UNIT)/c1
 $(UNIT)/c1: rtl/fmt_c1_dec.sv rtl/fmt_gf_mul.sv tb/unit/fmt_c1_dec_tb.sv $(wildcard tests/cases/c1/*)
@@ -50,4 +50,11 @@ $(UNIT)/wlane: rtl/fmt_clock_gate.sv rtl/fmt_sram_sp.sv rtl/fmt_wbank.sv rtl/fmt
 	@mkdir -p $(UNIT)
 	$(VERILATE) --top-module fmt_wlane_tb -Mdir $@.obj $(KIT_CELLS) $(SP_SRAM) $(filter %.sv,$^) > $@.build.log 2>&1 || { tail -20 $@.build.log; exit 1; }
 	$@.obj/Vfmt_wlane_tb > $@.log 2>&1; $(CHECK_PASS)
+	@touch $@
+
+unit-set-ctrl: $(UNIT)/set_ctrl
+$(UNIT)/set_ctrl: rtl/fmt_set_ctrl.sv tb/unit/fmt_set_ctrl_tb.sv
+	@mkdir -p $(UNIT)
+	$(VERILATE) --top-module fmt_set_ctrl_tb -Mdir $@.obj $^ > $@.build.log 2>&1 || { tail -20 $@.build.log; exit 1; }
+	$@.obj/Vfmt_set_ctrl_tb > $@.log 2>&1; $(CHECK_PASS)
 	@touch $@
