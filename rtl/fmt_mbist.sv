@@ -98,7 +98,7 @@ module fmt_mbist (
               address <= element_down ? address - 9'd1 : address + 9'd1;
             end else if (element != 3'(LAST_ELEMENT)) begin
               element <= element + 3'd1;
-              address <= (element == 3'd2) ? 9'd511 : 9'd0;
+              address <= (element == 3'd2 || element == 3'd3) ? 9'd511 : 9'd0;
             end else if (!port_pass) begin
               port_pass <= 1'b1;
               element <= '0;
