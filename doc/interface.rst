@@ -232,7 +232,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
    * - 0x09
      - READ_DEADLINE
      - RW
-     - [15:0] core cycles (2560)
+     - [15:0] core cycles (768)
    * - 0x0A
      - DEAD_LANES
      - RW1C
@@ -335,8 +335,8 @@ until a read buffer is free; if the deskew buffer then overflows, the codewords 
 lost, IRQ_STATUS.overrun is set and READ_STATS counts it. Their rows become erasures unless another copy
 arrives, and a set that then has more than ten erasures is marked bad by C2.
 
-A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the first codeword
-of a newer set arrived, whichever comes first. Rows without a good copy become erasures.
+A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the C1 verdict of
+the first codeword of a newer set, whichever comes first. Leaving read mode completes the sets held. Rows without a good copy become erasures.
 IRQ_STATUS.set_complete is then set and C2 corrects the set column by column. With ten erasures or fewer
 it fills in the erased rows. If there are more than ten, or the remaining C2 syndromes show that a
 column is still wrong, the set is marked bad. IRQ_STATUS.set_corrected (and set_bad for a bad set) is set
@@ -345,9 +345,10 @@ when C2 is done, and READ_STATUS records the set.
 The host drains each set in host order, following C2, so draining can start before C2 is done. A bad set
 is drained all the same; READ_STATUS tells the host. The buffer is freed after its last word.
 
-The guaranteed case: with the head gap of the plan, a full-rate host, lanes at up to 60 MHz and the
-default READ_DEADLINE, a stream with two lost tracks is corrected without overrun when every rewrite of a
-set arrives within READ_DEADLINE of the first codeword of the next set.
+The guaranteed case: with a full-rate host, lanes at up to 60 MHz and the default READ_DEADLINE, a
+stream with two lost tracks is read without overrun, and every set is corrected when at most two further
+rows of it have no good copy by its deadline (for example rows of its last slot whose rewrites went out in
+the next set).
 
 MBIST
 -----

@@ -104,10 +104,10 @@ We design for G up to 1,024 core cycles. The codewords of slot k end together at
 up to one codeword the last of them is held in the deskew buffer by T + G + skew, and the C1 decoder takes
 the 16 in turn at 78 cycles each in write mode, with a verdict 35 cycles after a codeword's last word.
 The last verdict of slot k is therefore due by about T + G + 16 x 78 + 35, which is T + 2,307 for
-G = 1,024 and no skew. Rewrites are placed when the
-assignment of a slot is loaded, 128 cycles before it starts, so a failed row of slot k goes out in slot
-k + 2. Both rotations keep running for G + skew + 1,283 < 2 x 2,048 - 128, that is G + skew below 2,685
-cycles.
+G = 1,024 and no skew. Rewrites are placed when the assignment of a slot is loaded, 128 cycles before it
+starts. A failed row of slot k therefore goes out in slot k + 2 when G + skew + 1,283 < 2,048 - 128, that
+is G + skew below 637 cycles, and in slot k + 3 for a head gap of up to 2,685 cycles, which is the largest
+for which the write rotation below keeps running.
 
 The verify timeout (VERIFY_TIMEOUT, default 6,144 cycles = three slots from the end of a row's slot)
 covers the head gap, a skew of one codeword and the decoder queue with margin.
@@ -115,13 +115,13 @@ covers the head gap, a skew of one codeword and the decoder queue with margin.
 Write buffer rotation
 ~~~~~~~~~~~~~~~~~~~~~
 
-Three write buffers rotate through the roles filling, streaming and verify. Rows of the last slot of set
-s get their verdicts during slot 0 of set s+1 and their rewrites go out in slot 1 of s+1, so with at most
-one rewrite per row the set is released during slot 2 of s+1. The host then has slots 2 and 3 of s+1 and
-all of s+2 streaming (about 12,000 cycles) to fill it for s+3, against 6,955 cycles at full rate. A row
-that needs all three rewrites keeps its set in verify until slot 2 of s+2, and the host fill then sees a
-stall of at most one slot. Write throughput is guaranteed for up to 3.9 rewrites a set of which at most
-one is a repeat rewrite.
+Three write buffers rotate through the roles filling, streaming and verify. With G = 1,024, rows of the
+last slot of set s get their verdicts during slot 0 of set s+1 and their rewrites go out in slot 2 of s+1,
+so with at most one rewrite per row the set is released during slot 3 of s+1. The host then has slot 3 of
+s+1 and all of s+2 streaming (about 10,000 cycles) to fill it for s+3, against 6,955 cycles at full rate.
+A row that needs further rewrites keeps its set in verify longer, and the host fill can then stall and
+leave positions empty. Write throughput is guaranteed for up to 3.9 rewrites a set of which none is a
+repeat rewrite of a last-slot row.
 
 Read
 ~~~~
@@ -132,37 +132,26 @@ the answer of set control and the reread), so a slot of 16 codewords keeps it bu
 of a slot at 57.5 MHz and 95% at 60 MHz. In write mode it takes 78 cycles a codeword. C2 must finish a set within 8,400/N cycles with N = C2_COLUMNS columns at a time, which at
 N = 2 is 4,200 cycles. The host drains a set in 6,955 cycles behind C2.
 
-A read set is complete when every row has a good copy, or READ_DEADLINE cycles (default 2,560) after the
-first codeword of the next set arrives. Rewrites of a set's last slot go out in slot 1 of the next set,
-which ends 4,096 cycles after the next set's first codeword, and with the head gap they land up to about
-5,000 cycles after it. The deadline is chosen shorter so that the buffer is free in time, which makes the
-guaranteed case: two lost tracks together with rewrites that arrive within the deadline (rewrites of
-slots 0 to 2, and of slot 3 only when the lanes carry them early). Timeline of set s in slots of 2,048
-cycles, from the start of its first codeword on tape at 0, with G = 1,024 (0.5 slot):
+A read buffer is taken when the first codeword of its set has been received, at time A, one slot after
+the set starts on tape. The set completes when every row has a good copy, or a deadline D (READ_DEADLINE)
+after the verdict of the first codeword of the next set, which is received at A + 4 slots. C2 (at most
+3,208 cycles at N = 2) runs ahead of the host drain, so the buffer is free 6,955 cycles after completion,
+at A + 4 slots + D + 6,955 at the latest. The next use of the buffer is by set s+2, whose first slot is
+received at A + 8 slots. Those 16 codewords can wait in the deskew buffer until the codewords of s+2's
+third slot start to arrive at A + 9 slots, and C1 needs 1,872 cycles to take them. No overrun therefore
+needs
 
-.. list-table::
-   :header-rows: 1
+    4 slots + D + 6,955 <= 9 slots - 1,872, that is D <= 5 slots - 8,827.
 
-   * - event
-     - slot time
-   * - first codeword of s+1 arrives
-     - 4.5
-   * - s complete (deadline 1.25 slots)
-     - 5.75
-   * - C2 done (4,200 cycles)
-     - 7.8
-   * - host drain done (6,955 cycles behind C2's first pair)
-     - 9.2
-   * - first codeword of s+2 waits in the deskew buffer
-     - 8.5 to 9.2
-   * - s+2's slot 0 codewords decoded (16 x 117 cycles)
-     - 10.1
-   * - s+2's slot 2 needs the deskew slot that slot 0 held
-     - 10.5
+With 2,048-cycle slots (57.5 MHz lanes) D may be up to 1,413 cycles, and with 1,963-cycle slots (60 MHz)
+up to 988. The default D of 768 cycles leaves about 180 cycles at 60 MHz for the verdict latency, the
+drain's start behind C2 and track skew.
 
-The buffer of s is free at 9.2, and the held codewords are out of the deskew buffer by 10.1, before
-they are overwritten at 10.5. At 60 MHz lanes the tape events come 4% sooner while the host drain does
-not, and the margin is about 0.2 slots (370 cycles).
+Waiting for late rewrites would need a longer D, so the guaranteed case is: two lost tracks (8 erasures a
+set) together with at most two more rows that have no good copy by the deadline. Rows of slots 0 to 2
+whose first copy fails are rewritten within the set or in the first slot of the next set and are usually
+in by then. A row of the last slot whose rewrite goes out in the second slot of the next set arrives after
+the deadline and counts as one of the two.
 
 Verdict latency
 ~~~~~~~~~~~~~~~

@@ -164,7 +164,7 @@ module fmt_regs #(
       cfg_c1_threshold <= 3'd2;
       cfg_dead_count <= 8'd8;
       cfg_verify_timeout <= 16'd6144;
-      cfg_read_deadline <= 16'd2560;
+      cfg_read_deadline <= 16'd768;
       scratch <= 32'd0;
     end else begin
       if (write_set_start) begin
@@ -259,8 +259,19 @@ module fmt_regs #(
   end
 
   // FAILED-ROW LOG
-  // The log itself is kept by set control; a read of FAIL_LOG pops it.
-  assign sc_fail_log_pop = read_fail_log && sc_fail_log_valid;
+  // The log itself is kept by set control. The pop waits one cycle, because
+  // the SPI slave captures the read word in the cycle after reg_read.
+  logic fail_log_read_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fail_log_read_q <= 1'b0;
+    end else begin
+      fail_log_read_q <= read_fail_log;
+    end
+  end
+
+  assign sc_fail_log_pop = fail_log_read_q && sc_fail_log_valid;
 
   // READ MUX
   logic [31:0] status_word;
