@@ -73,7 +73,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/top/reference.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
