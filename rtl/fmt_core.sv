@@ -126,6 +126,9 @@ module fmt_core #(
   logic              sc_wb_valid;
   logic              sc_wb_go;
   logic              sc_wb_buf;
+  logic              c1_wr_req;
+  logic              c1_wr_buf;
+  logic              rb_c1_gnt;
   logic              sc_c2_start;
   logic              sc_c2_buf;
   logic [63:0]       sc_c2_erasures;
@@ -481,12 +484,9 @@ module fmt_core #(
   logic        c1_cw_release;
   logic        dsk_codewords;
   logic [15:0] lane_sync;
-  logic        c1_wr_req;
-  logic        c1_wr_buf;
   logic [5:0]  c1_wr_row;
   logic [5:0]  c1_wr_pair;
   logic [15:0] c1_wr_data;
-  logic        rb_c1_gnt;
   logic        c1_busy;
 
   fmt_deskew u_deskew (
