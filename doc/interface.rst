@@ -335,8 +335,11 @@ until a read buffer is free; if the deskew buffer then overflows, the codewords 
 lost, IRQ_STATUS.overrun is set and READ_STATS counts it. Their rows become erasures unless another copy
 arrives, and a set that then has more than ten erasures is marked bad by C2.
 
-A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the C1 verdict of
-the first codeword of a newer set, whichever comes first. Leaving read mode completes the sets held. Rows without a good copy become erasures.
+A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the later of the
+C1 verdict of the first codeword of a newer set and the set's own latest verdict, whichever comes first.
+Rewrites move set boundaries into the middle of a slot, so the last codewords of a set can be decoded after
+the first of the next. Leaving read mode completes the sets held, and they are corrected and drained as
+usual. Rows without a good copy become erasures.
 IRQ_STATUS.set_complete is then set and C2 corrects the set column by column. With ten erasures or fewer
 it fills in the erased rows. If there are more than ten, or the remaining C2 syndromes show that a
 column is still wrong, the set is marked bad. IRQ_STATUS.set_corrected (and set_bad for a bad set) is set

@@ -134,7 +134,11 @@ N = 2 is 4,200 cycles. The host drains a set in 6,955 cycles behind C2.
 
 A read buffer is taken when the first codeword of its set has been received, at time A, one slot after
 the set starts on tape. The set completes when every row has a good copy, or a deadline D (READ_DEADLINE)
-after the verdict of the first codeword of the next set, which is received at A + 4 slots. C2 (at most
+after the later of the verdict of the first codeword of the next set and the set's own last verdict. With
+no rewrites the next set's first codeword is received at A + 4 slots. Rewrites move the set boundary into
+a slot, and the older set's last codewords of that slot can then be decoded up to 15 x 117 cycles after
+the next set's first one; the same rewrites also move the following sets later on tape, so the budget
+below is the no-rewrite case and the bench's 60 MHz stream run measures the rest. C2 (at most
 3,208 cycles at N = 2) runs ahead of the host drain, so the buffer is free 6,955 cycles after completion,
 at A + 4 slots + D + 6,955 at the latest. The next use of the buffer is by set s+2, whose first slot is
 received at A + 8 slots. Those 16 codewords can wait in the deskew buffer until the codewords of s+2's

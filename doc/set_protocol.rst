@@ -25,7 +25,7 @@ A write set moves through five roles.
      - ``sc_fill_go`` names the buffer
    * - fill
      - ``sc_fill_go``
-     - ``hif_fill_done``
+     - ``hif_fill_done``, or the end of write mode
    * - full
      - ``hif_fill_done``
      - its first row is placed in the stream
@@ -39,7 +39,12 @@ A write set moves through five roles.
 A new fill starts as soon as a buffer is free and no fill is running, so the host waits
 only while all three sets are full, streaming or in verify. Set numbers start at
 SET_START when write mode is entered and increase by one per fill. A mode change to idle
-stops new fills, and the sets already filled are streamed and verified to the end.
+stops new fills, and the sets already filled are streamed and verified to the end. A fill
+still running when write mode ends is discarded and its buffer returns to free, because
+the host fill stops with the mode and ``hif_fill_done`` never comes. This holds for a
+partly filled set and for a fill that has started without a word from the host. A
+``hif_fill_done`` in the cycle the mode ends still makes the set full. ``sc_write_idle``
+rises once the filled sets are released.
 
 Slots are 2,048 core cycles. The scheduler builds the assignment of the next slot from
 slot cycle 1,856, one position every two cycles in lane order, and ``st_load`` is
@@ -91,7 +96,9 @@ We decided the following rules.
   passes a row.
 - A verdict passes when the codeword is correctable and corrected at most the C1
   threshold of symbols. A passing verdict from any copy moves a waiting or queued row to
-  pass, which also cancels its queued rewrite.
+  pass, which also cancels its queued rewrite. A rewrite is cancelled only until it is
+  placed in an assignment (from slot cycle 1,856 of the slot before it goes out), because
+  the lanes take the assignment at ``st_load``.
 - A failing verdict counts only if the row is waiting, its track is the lane of the latest
   copy, its rewrite flag matches that copy, and that copy's slot has ended (its tag is
   neither the current nor the loaded slot). Other failing verdicts belong to older copies
@@ -134,15 +141,24 @@ Read verdicts are routed by set number.
    * - older set, or not read mode
      - go = 0
 
-A set completes when all 64 rows are good, or READ_DEADLINE cycles after the first
-codeword of a newer set (taken or waiting), or READ_DEADLINE cycles after the mode leaves
-read. Rows that are not good become erasures (bit r of ``sc_c2_erasures`` is row r). C2
+A set completes when all 64 rows are good, or READ_DEADLINE cycles after the C1 verdict
+(``c1_vd_valid``) of the first codeword of a newer set, or when the mode leaves read. The
+verdict counts whether its codeword takes a buffer or waits for one, so neither the
+buffer allocation nor the deskew offer starts the deadline. The completion is decided in
+the cycle READ_DEADLINE cycles after the one in which ``c1_vd_valid`` is high. Leaving
+read mode completes every set held at once, since no codeword is taken after it. Rows
+that are not good become erasures (bit r of ``sc_c2_erasures`` is row r). C2
 takes complete sets in set order, so a complete set waits for an older set that is still
 filling. C2 also waits until every pass-2 word granted for the buffer has been written,
 counted as 56 words per go answer at the decision and one per ``rb_c1_gnt`` with
 ``c1_wr_buf`` equal to the buffer. ``sc_drain_go`` goes out with ``sc_c2_start`` for the
 same buffer, the next C2 start waits for ``hif_drain_done``, and the buffer becomes free
 at ``hif_drain_done``.
+
+C1 skips pass 2 when ``cfg_read_mode`` is low at the answer. A go answer decided in the
+last cycle of read mode reaches C1 one cycle later, so set control then takes the row
+back out of the good rows and removes its 56 words from the pending count. The row
+becomes an erasure and C2 does not wait for words that never come.
 
 Pipeline
 --------
@@ -164,8 +180,8 @@ Models
 
 Both models are in ``model/murphi`` and run with ``make model`` (rumur, C compiled with
 ``-O2 -mcx16``, five-minute limit each, the run fails on an error, a deadlock or a
-time-out). The figures below are from one run on 15 threads. Fields of idle rows,
-positions and messages are undefined so that equal states merge.
+time-out). The figures below are from one run on 15 threads of a loaded machine. Fields
+of idle rows, positions and messages are undefined so that equal states merge.
 
 .. list-table::
    :header-rows: 1
@@ -176,18 +192,19 @@ positions and messages are undefined so that equal states merge.
      - result
    * - set_msgs
      - messages of host fill, stream scheduler, verify (passing and failing verdicts,
-       old recordings, time-outs), read fill, C1 pass 2, C2 and drain; a message that a
-       state does not expect (a failure of a copy other than the latest, a pass-2 write to
-       a buffer that C2 or the drain owns) is an error
+       old recordings, time-outs), read fill, C1 pass 2, C2 and drain, the end of write
+       mode during a fill and the end of read mode; a message that a state does not
+       expect (a failure of a copy other than the latest, a pass-2 write to a buffer that
+       C2 or the drain owns) is an error
      - 3 write buffers, 2 rows a set, 2 lanes, 4 sets written, rewrite limit 1,
        2 read buffers, 3 sets read
-     - 15,892,906 states in 131 s, no error
+     - 15,988,486 states in 240 s, no error
    * - set_pipe
      - stage 0 and stage 1 of the write pipeline cycle by cycle, role table, verdict
        table, rewrite queue, build sequence, time-out sweep and release
      - 3 write buffers, 1 row a set, 2 lanes, rewrite limit 2, 12-cycle slot,
        verdicts at most every 6 cycles
-     - 29,504,770 states in 89 s, no error
+     - 29,504,770 states in 135 s, no error
 
 The properties checked are: no lane reads a free buffer, and no fill
 starts on a buffer a lane reads (ownership); a lane never fetches a set from a refilled
@@ -204,15 +221,20 @@ The models leave out the following.
   replaced by an old recording, and the time-out fires at the next slot end, which gives
   verdicts before and after their time-out. Longer time-outs are not modelled, and a
   verdict that never comes is the same to the protocol as a late failing one.
-- The host fill is one step in set_msgs, checked when it starts.
+- The host fill is one step in set_msgs, checked when it starts. The end of write mode
+  is modelled only during the fill of the last set, as fill go followed by the stop in
+  one step. The buffer must then return to free, and an earlier stop equals writing
+  fewer sets.
 - Dead lanes are fixed for a run (none, or lane 1 dead) in both models. With two lanes
   only the rule for a dead only-other lane can apply, and the skipping of one dead lane
   among several is left to the testbench.
-- Stopping a write early is not modelled separately, because it equals writing fewer
-  sets. The read side has one outstanding pass-2 write-back and at most one rewrite of a
-  row on tape, before the first codeword of the set after next.
+- The read side has one outstanding pass-2 write-back and at most one rewrite of a
+  row on tape, before the first codeword of the set after next. A go answer that C1
+  drops after read mode has ended may happen at any time after the stop in set_msgs,
+  although the RTL drops it only in the cycle after the stop.
 - set_pipe does not model read verdicts or set numbers (a verdict names its buffer), and
-  it checks safety only. Deadlock freedom comes from set_msgs and from the testbench.
+  it checks safety only. Deadlock freedom comes from set_msgs and from the testbench. Its
+  host fill is one step, so the end of write mode during a fill is only in set_msgs.
 - Starting the read deadline at a codeword that waits for a buffer is a timing rule. The
   models have no read time, so a copy without it passes them.
 
@@ -282,17 +304,25 @@ property catches it.
    * - rewrite never uses a dead lane
      - deadlock (a row queued with no lane it may use)
      - ``all_other_lanes_dead``
-   * - leaving read mode does not start the deadline
+   * - leaving read mode does not complete the sets held
      - deadlock (the last set never completes)
-     - not in the testbench (mode changes are left to the top-level testbench)
+     - ``read_deadline_from_verdict``
+   * - the end of write mode leaves the partial fill in its buffer
+     - deadlock (the write side never goes idle)
+     - ``write_stop_partial_fill``, ``write_stop_empty_fill``
+   * - a dropped go answer keeps the row good
+     - erasure mask differs from the rows written
+     - not in the unit testbench (needs C1's answer timing)
 
 Testbench cases
 ---------------
 
-``tb/unit/fmt_set_ctrl_tb.sv`` models the lanes, the verify path, the host fill, C1 pass
-2, C2 and the drain, and prints ``BENCH PASS``. Every case checks the stream on each
-``st_load`` (data source, queue order, set order, rewrite lanes, dead lanes) and the
-alignment of ``st_bit_en`` and ``st_slot_start``.
+``tb/unit/fmt_set_ctrl_tb.sv`` models the lanes, the verify path, the host fill (which
+stops without ``hif_fill_done`` when write mode ends), C1 pass 2, C2 and the drain, and
+prints ``BENCH PASS``. Every case checks the stream on each ``st_load`` (data source,
+queue order, set order, rewrite lanes, dead lanes), the alignment of ``st_bit_en`` and
+``st_slot_start``, and at each slot start that ``sc_rewrites`` counts the rewrites of
+the slots that have ended and none of the slot starting.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +341,9 @@ alignment of ``st_bit_en`` and ``st_slot_start``.
      - a late failing verdict of the original does not fail the rewrite
    * - ``row_reaches_limit``
      - a row that always fails is sent three times (limit 2), logged, set released
+   * - ``fail_log_full``
+     - 12 rows reach a limit of 0; a pop in the cycle of a push into the full log keeps
+       both, and later rows are dropped
    * - ``old_pass_rejected``
      - a good codeword with another pass byte does not verify the row
    * - ``dead_lane_skipped``
@@ -321,14 +354,25 @@ alignment of ``st_bit_en`` and ``st_slot_start``.
      - a repeated verdict reaches the pipeline as its set is released
    * - ``pass_during_build``
      - a pass arrives between the rewrite choice and its placement
+   * - ``write_stop_partial_fill``
+     - write mode ends 3,000 cycles into the second fill: the set is discarded and never
+       streamed, the first is released, the write side goes idle and then writes again
+       from SET_START
+   * - ``write_stop_empty_fill``
+     - write mode ends in the cycle after the third fill starts: the same with an
+       empty set
    * - ``read_in_order``
      - three read sets decoded and drained in order
    * - ``read_rewrite_and_deadline``
      - a later good copy replaces a failed one, a missing row becomes an erasure
+   * - ``read_deadline_from_verdict``
+     - a set completes exactly READ_DEADLINE cycles after the verdict of the next set's
+       first codeword, and the next set completes in the cycle read mode ends
    * - ``read_c2_waits``
      - C2 waits for the older set and for the last pass-2 write-back
    * - ``read_third_set_waits``
-     - a codeword of a third set is held until a read buffer is free
+     - a codeword of a third set is held until a read buffer is free, and its verdict
+       starts the deadline of the set before it
 
 Status and interface notes
 --------------------------
@@ -348,13 +392,16 @@ Status and interface notes
    * - ``sc_dead_lanes``, ``sc_dead_lanes_clear``
      - DEAD_LANES and its write-1-to-clear bits (a clear also resets the lane's run)
    * - ``sc_rewrites``, ``sc_sets_released``
-     - WRITE_STATS fields
+     - WRITE_STATS fields, saturating. A rewrite is counted when it has been sent, at the
+       end of the slot that carries it, and a set when it is released
    * - ``sc_fail_log_valid``, ``sc_fail_log_set``, ``sc_fail_log_row``, ``sc_fail_log_pop``
      - head of the FAIL_LOG FIFO, which is in fmt_set_ctrl (8 entries, a row failing
-       while it is full is not logged); a FAIL_LOG read pops it
+       while it is full is not logged unless a pop in the same cycle makes room); a
+       FAIL_LOG read pops it one cycle after ``reg_read``, in the cycle the SPI slave
+       captures the word, so the word read is the entry popped
    * - ``sc_read_set``, ``sc_read_erasures``, ``sc_read_bad``, ``sc_read_valid``,
        ``sc_sets_corrected``
-     - READ_STATUS and READ_STATS[15:0], updated at ``c2_done``
+     - READ_STATUS and READ_STATS[15:0] (saturating), updated at ``c2_done``
    * - ``sc_write_idle``, ``sc_read_idle``, ``sc_write_busy``, ``sc_read_busy``
      - STATUS fields before the FIFO terms
 

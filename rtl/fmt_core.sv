@@ -377,7 +377,6 @@ module fmt_core #(
     .host_ready_oe   (host_ready_oe),
     .cfg_host_dir    (cfg_host_dir),
     .cfg_write_mode  (cfg_write_mode),
-    .cfg_read_mode   (cfg_read_mode),
     .sc_fill_go      (sc_fill_go),
     .sc_fill_buf     (sc_fill_buf),
     .hif_fill_done   (hif_fill_done),

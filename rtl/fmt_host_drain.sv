@@ -7,7 +7,6 @@ module fmt_host_drain #(
 
   input  logic                   host_up,
   input  logic                   port_up,
-  input  logic                   cfg_read_mode,
   input  logic                   sc_drain_go,
   input  logic                   sc_drain_buf,
   output logic                   hif_drain_done,
@@ -95,7 +94,7 @@ module fmt_host_drain #(
     end else begin
       hif_drain_done <= 1'b0;
       if (!draining) begin
-        if (sc_drain_go && cfg_read_mode) begin
+        if (sc_drain_go) begin
           draining   <= 1'b1;
           buffer     <= sc_drain_buf;
           pair       <= 6'd0;

@@ -20,7 +20,6 @@ module fmt_host_if (
 
   input  logic        cfg_host_dir,
   input  logic        cfg_write_mode,
-  input  logic        cfg_read_mode,
 
   input  logic        sc_fill_go,
   input  logic [1:0]  sc_fill_buf,
@@ -219,7 +218,6 @@ module fmt_host_if (
     .rst_n          (rst_n),
     .host_up        (host_up),
     .port_up        (host_port_up),
-    .cfg_read_mode  (cfg_read_mode),
     .sc_drain_go    (sc_drain_go),
     .sc_drain_buf   (sc_drain_buf),
     .hif_drain_done (hif_drain_done),

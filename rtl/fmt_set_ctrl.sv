@@ -641,10 +641,19 @@ module fmt_set_ctrl (
         fill_active <= 1'b1;
         sc_fill_buf <= fill_pick;
       end
+      // A fill that has not finished when write mode ends is discarded, because the host
+      // fill stops with the mode. A fill done in the same cycle still counts as full.
       if (hif_fill_done && fill_active) begin
         for (int b = 0; b < 3; b++) begin
           if (wrole[b] == W_FILL) begin
             wrole[b] <= W_FULL;
+          end
+        end
+        fill_active <= 1'b0;
+      end else if (fill_active && !write_mode) begin
+        for (int b = 0; b < 3; b++) begin
+          if (wrole[b] == W_FILL) begin
+            wrole[b] <= W_FREE;
           end
         end
         fill_active <= 1'b0;
@@ -713,7 +722,8 @@ module fmt_set_ctrl (
   end
 
   // FAIL LOG
-  // Eight entries, popped by a FAIL_LOG read. A row failing while the log is full is not logged.
+  // Eight entries, popped by a FAIL_LOG read. A row failing while the log is full is not logged,
+  // unless a pop in the same cycle makes room for it.
   logic [15:0] log_set [8];
   logic [5:0]  log_row [8];
   logic [2:0]  log_head;
@@ -722,8 +732,8 @@ module fmt_set_ctrl (
   logic        log_push;
   logic        log_pop;
 
-  assign log_push = t_fail && t_limit && log_count != 4'd8;
   assign log_pop = sc_fail_log_pop && log_count != 4'd0;
+  assign log_push = t_fail && t_limit && (log_count != 4'd8 || log_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -757,15 +767,31 @@ module fmt_set_ctrl (
   assign sc_fail_log_row = log_row[log_head];
 
   // WRITE COUNTERS
+  // Rewrites are counted when their slot ends, once the codewords have left on the lanes.
+  logic [4:0]  load_rewrites;                      // rewrites in the loaded assignment
+  logic [4:0]  air_rewrites;                       // rewrites in the slot on air
+  logic [16:0] rewrites_sum;
+
+  always_comb begin
+    load_rewrites = 5'd0;
+    for (int l = 0; l < 16; l++) begin
+      load_rewrites = load_rewrites + 5'(st_lane_valid[l] && st_lane_rewrite[l]);
+    end
+  end
+
+  assign rewrites_sum = {1'b0, sc_rewrites} + 17'(air_rewrites);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      air_rewrites <= 5'd0;
       sc_rewrites <= 16'd0;
       sc_sets_released <= 16'd0;
     end else begin
-      if (s1_kind == K_REWRITE && t_place) begin
-        sc_rewrites <= sc_rewrites + 16'd1;
+      if (wr_run && slot_last) begin
+        air_rewrites <= nxt_any ? load_rewrites : 5'd0;
+        sc_rewrites <= rewrites_sum[16] ? 16'hFFFF : rewrites_sum[15:0];
       end
-      if (release_any) begin
+      if (release_any && sc_sets_released != 16'hFFFF) begin
         sc_sets_released <= sc_sets_released + 16'd1;
       end
     end
@@ -837,11 +863,14 @@ module fmt_set_ctrl (
     r_go = r_use && !vd_uncorrectable && !(r_alloc ? 1'b0 : rgood[r_use_buf][vd_row]);
   end
 
-  // The first codeword of a newer set, waiting or taken, starts the deadline of the sets filling.
-  logic r_next_seen;
+  // The verdict of the first codeword of a newer set, waiting or taken, starts the deadline of
+  // the sets filling. It is decided one cycle after c1_vd_valid, so the count starts at 2.
+  logic       r_next_seen;
   logic [1:0] r_complete_now;
+  logic       r_dropped;                           // go answer that C1 drops, read mode ended meanwhile
 
-  assign r_next_seen = (vd_valid && read_mode && vd_pass_ok && !r_hit && r_newer) || !read_mode;
+  assign r_next_seen = vd_valid && read_mode && vd_pass_ok && !r_hit && r_newer;
+  assign r_dropped = sc_wb_valid && sc_wb_go && !read_mode;
 
   // ANSWER TO C1
   always_ff @(posedge clk or negedge rst_n) begin
@@ -883,7 +912,8 @@ module fmt_set_ctrl (
     for (int b = 0; b < 2; b++) begin
       r_complete_now[b] = rrole[b] == B_FILL
                           && ((&(rgood[b] | ((r_go && r_use_buf == 1'(b)) ? (64'd1 << vd_row) : 64'd0)))
-                              || (rdead_on[b] && rdead_cnt[b] >= cfg_read_deadline));
+                              || (rdead_on[b] && rdead_cnt[b] >= cfg_read_deadline)
+                              || !read_mode);
     end
   end
 
@@ -909,18 +939,17 @@ module fmt_set_ctrl (
         newest_valid <= 1'b0;
       end
       for (int b = 0; b < 2; b++) begin
-        if (rrole[b] == B_FILL && r_next_seen && !(r_alloc && r_use_buf == 1'(b))) begin
+        if (rrole[b] == B_FILL && !rdead_on[b] && r_next_seen && !(r_alloc && r_use_buf == 1'(b))) begin
           rdead_on[b] <= 1'b1;
-        end
-        if (rdead_on[b] && rdead_cnt[b] != 16'hFFFF) begin
+          rdead_cnt[b] <= 16'd2;
+        end else if (rdead_on[b] && rdead_cnt[b] != 16'hFFFF) begin
           rdead_cnt[b] <= rdead_cnt[b] + 16'd1;
         end
         // pass-2 words are counted from the decision, so C2 never starts ahead of them
-        if (r_answer && r_go && r_use_buf == 1'(b)) begin
-          rpend[b] <= rpend[b] + 9'(ROW_WORDS) - ((c1_wr_req && rb_c1_gnt && c1_wr_buf == 1'(b)) ? 9'd1 : 9'd0);
-        end else if (c1_wr_req && rb_c1_gnt && c1_wr_buf == 1'(b) && rpend[b] != 9'd0) begin
-          rpend[b] <= rpend[b] - 9'd1;
-        end
+        rpend[b] <= rpend[b]
+                    + ((r_answer && r_go && r_use_buf == 1'(b)) ? 9'(ROW_WORDS) : 9'd0)
+                    - ((r_dropped && sc_wb_buf == 1'(b)) ? 9'(ROW_WORDS) : 9'd0)
+                    - ((c1_wr_req && rb_c1_gnt && c1_wr_buf == 1'(b) && rpend[b] != 9'd0) ? 9'd1 : 9'd0);
         if (r_complete_now[b]) begin
           rrole[b] <= B_COMPLETE;
           rdead_on[b] <= 1'b0;
@@ -937,6 +966,11 @@ module fmt_set_ctrl (
       end
       if (r_answer && r_go) begin
         rgood[r_use_buf][vd_row] <= 1'b1;
+      end
+      // C1 writes nothing back for a go answer that reaches it after read mode has ended,
+      // so the row becomes an erasure again.
+      if (r_dropped) begin
+        rgood[sc_wb_buf][vd_row] <= 1'b0;
       end
       if (c2_start_ok) begin
         rrole[c2_pick] <= B_DECODE;
@@ -982,7 +1016,9 @@ module fmt_set_ctrl (
       sc_read_erasures <= dec_erasures > 7'd31 ? 5'd31 : dec_erasures[4:0];
       sc_read_bad <= c2_bad;
       sc_read_valid <= 1'b1;
-      sc_sets_corrected <= sc_sets_corrected + 16'd1;
+      if (sc_sets_corrected != 16'hFFFF) begin
+        sc_sets_corrected <= sc_sets_corrected + 16'd1;
+      end
     end
   end
 

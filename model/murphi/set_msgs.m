@@ -18,7 +18,7 @@ type
   lane_t: 0..NL-1;
   set_t: 0..NS-1;
   copy_t: 0..LIMIT;
-  wrole_t: enum {W_FREE, W_FULL, W_STREAM, W_VERIFY};
+  wrole_t: enum {W_FREE, W_FILL, W_FULL, W_STREAM, W_VERIFY};
   rowst_t: enum {R_NEW, R_WAIT, R_QUEUED, R_PASS, R_LIMIT};
   entry_t: record
     st: rowst_t;
@@ -463,6 +463,28 @@ begin
   nfill := nfill + 1;
 end;
 
+-- Write mode ends while the last set is filling. The fill starts (fill go), the mode ends
+-- before fill done, and the partial set is discarded.
+rule "stop write in a fill"
+  mode = M_WRITE & nfill = NS - 1 & (exists b: wbuf_t do wb[b].role = W_FREE end)
+==>
+var f: wbuf_t;
+begin
+  for b: wbuf_t do
+    if wb[b].role = W_FREE then
+      f := b;
+    end;
+  end;
+  assert !in_use(f) "fill into a buffer that a lane still reads";
+  wb[f].role := W_FILL;
+  mode := M_IDLE;
+  for b: wbuf_t do
+    if wb[b].role = W_FILL then
+      free_wbuf(b);
+    end;
+  end;
+end;
+
 -- STREAM SCHEDULER
 
 -- Rewrites take the first positions they may use, oldest set first, then own rows in queue order.
@@ -687,13 +709,34 @@ begin
   undefine wbq_q;
 end;
 
--- The last set of a read completes at its deadline once the mode leaves read.
+-- Leaving read mode completes the sets held at once.
 rule "stop read"
   mode = M_READ
 ==>
 begin
   mode := M_IDLE;
-  start_deadlines();
+  for b: rbuf_t do
+    if rb[b].role = B_FILL then
+      rb[b].role := B_COMPLETE;
+      undefine rb[b].deadline;
+    end;
+  end;
+end;
+
+-- C1 writes nothing back for a go answer that reaches it after read mode has ended, and
+-- the row is an erasure again.
+rule "c1 write-back dropped"
+  wbq_valid & mode != M_READ
+==>
+begin
+  assert (rb[wbq_buf].role = B_FILL | rb[wbq_buf].role = B_COMPLETE) & rcontent[wbq_buf] = wbq_set "dropped write-back for a buffer owned by C2 or drain";
+  rb[wbq_buf].good[wbq_row] := false;
+  rb[wbq_buf].pendwb := rb[wbq_buf].pendwb - 1;
+  wbq_valid := false;
+  undefine wbq_buf;
+  undefine wbq_set;
+  undefine wbq_row;
+  undefine wbq_q;
 end;
 
 -- READ: COMPLETION, C2, DRAIN

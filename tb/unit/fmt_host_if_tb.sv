@@ -150,7 +150,6 @@ module fmt_host_if_tb;
     .host_ready_oe   (host_ready_oe),
     .cfg_host_dir    (cfg_host_dir),
     .cfg_write_mode  (cfg_write_mode),
-    .cfg_read_mode   (cfg_read_mode),
     .sc_fill_go      (sc_fill_go),
     .sc_fill_buf     (sc_fill_buf),
     .hif_fill_done   (hif_fill_done),

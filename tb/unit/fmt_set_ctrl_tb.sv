@@ -91,27 +91,38 @@ module fmt_set_ctrl_tb;
   endtask
 
   // HOST FILL MODEL
+  // Like the host fill, a fill stops without hif_fill_done when write mode ends.
   int fill_cycles = 6955;
   int fill_next = 0;
+  int fills_stopped = 0;
   int content [4];                                 // set held by each write buffer
   bit filling [4];
 
   initial begin
     forever begin
       @(posedge clk);
-      if (sc_fill_go) begin
+      if (sc_fill_go && cfg_mode == 2'd1) begin
         content[sc_fill_buf] = fill_next;
         filling[sc_fill_buf] = 1'b1;
         fill_next++;
         fork
           begin
             automatic int b = sc_fill_buf;
-            repeat (fill_cycles) @(posedge clk);
+            automatic bit stopped = 1'b0;
+            for (int i = 0; i < fill_cycles && !stopped; i++) begin
+              @(posedge clk);
+              stopped = cfg_mode != 2'd1;
+            end
             filling[b] = 1'b0;
-            @(negedge clk);
-            hif_fill_done = 1'b1;
-            @(negedge clk);
-            hif_fill_done = 1'b0;
+            if (stopped) begin
+              content[b] = -1;
+              fills_stopped++;
+            end else begin
+              @(negedge clk);
+              hif_fill_done = 1'b1;
+              @(negedge clk);
+              hif_fill_done = 1'b0;
+            end
           end
         join_none
       end
@@ -291,9 +302,18 @@ module fmt_set_ctrl_tb;
   int positions_total = 0;
   int last_own_set_started = -1;
 
+  int rewrites_loaded = 0;
+  int sets_loaded [int];
+
   always @(posedge clk) begin
     if (rst_n && st_load) begin
       for (int l = 0; l < 16; l++) begin
+        if (st_lane_valid[l]) begin
+          sets_loaded[int'(st_lane_set[l])] = 1;
+        end
+        if (st_lane_valid[l] && st_lane_rewrite[l]) begin
+          rewrites_loaded++;
+        end
         loaded[l].valid = st_lane_valid[l];
         loaded[l].buf_index = st_lane_buf[l];
         loaded[l].row = st_lane_row[l];
@@ -340,6 +360,16 @@ module fmt_set_ctrl_tb;
     if (rst_n && st_slot_start) begin
       if (!st_bit_en) begin
         fail("st_slot_start without st_bit_en");
+      end
+      // WRITE_STATS has every rewrite of the slots that have ended, and none of the slot starting
+      begin
+        automatic int starting = 0;
+        for (int l = 0; l < 16; l++) begin
+          starting += int'(loaded[l].valid && loaded[l].rewrite);
+        end
+        if (int'(sc_rewrites) != rewrites_loaded - starting) begin
+          fail($sformatf("WRITE_STATS %0d rewrites at a slot start, %0d sent", sc_rewrites, rewrites_loaded - starting));
+        end
       end
       if (slot_time >= 0 && (cycle - slot_time) % 2048 != 0) begin
         fail($sformatf("slot start %0d cycles after the last", cycle - slot_time));
@@ -439,6 +469,52 @@ module fmt_set_ctrl_tb;
     end
     if (rst_n && sc_irq_event[2]) begin
       lane_dead_events++;
+    end
+  end
+
+  // FAIL_LOG POP AGAINST A PUSH
+  // Once armed, pops in the cycle of the first push into the full log.
+  bit log_pop_armed = 1'b0;
+  bit log_pop_driven = 1'b0;
+  int log_collision_set = -1;
+  int log_collision_row = -1;
+
+  always @(negedge clk) begin
+    if (log_pop_driven) begin
+      sc_fail_log_pop = 1'b0;
+      log_pop_driven = 1'b0;
+    end else if (rst_n && log_pop_armed && dut.log_count == 4'd8 && dut.t_fail && dut.t_limit) begin
+      sc_fail_log_pop = 1'b1;
+      log_pop_driven = 1'b1;
+      log_pop_armed = 1'b0;
+      log_collision_set = int'(dut.wset[dut.s1_buf]);
+      log_collision_row = int'(dut.s1_row);
+    end
+  end
+
+  task automatic pop_fail_log(output int set, output int row, output bit valid);
+    @(negedge clk);
+    valid = sc_fail_log_valid;
+    set = int'(sc_fail_log_set);
+    row = int'(sc_fail_log_row);
+    sc_fail_log_pop = 1'b1;
+    @(negedge clk);
+    sc_fail_log_pop = 1'b0;
+  endtask
+
+  // READ COMPLETION TIMES
+  // Cycle of the first verdict of each set, and of the completion decision of each read set.
+  int first_vd_cycle [int];
+  int complete_cycle [int];
+
+  always @(posedge clk) begin
+    if (rst_n && c1_vd_valid && !first_vd_cycle.exists(int'(c1_vd_set))) begin
+      first_vd_cycle[int'(c1_vd_set)] = cycle;
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (rst_n && dut.r_complete_now[b]) begin
+        complete_cycle[int'(dut.rset[b])] = cycle;
+      end
     end
   end
 
@@ -551,6 +627,13 @@ module fmt_set_ctrl_tb;
     c2_order.delete();
     c2_masks.delete();
     c2_count = 0;
+    first_vd_cycle.delete();
+    complete_cycle.delete();
+    sets_loaded.delete();
+    rewrites_loaded = 0;
+    fills_stopped = 0;
+    log_pop_armed = 1'b0;
+    log_collision_set = -1;
     for (int l = 0; l < 16; l++) begin
       lane_fail_once[l] = 1'b0;
     end
@@ -633,6 +716,30 @@ module fmt_set_ctrl_tb;
 
   int write_set_cycles;
   bit third_answered;
+  int stop_cycle;
+  int log_set;
+  int log_row;
+  bit log_valid;
+
+  // write mode ends while set `stop_set` is filling; the sets before it stream and are released
+  task automatic write_stop(input int stop_set, input int fill_wait);
+    int limit;
+    cfg_mode = 2'd1;
+    limit = cycle + (stop_set + 4) * 12000;
+    while (fill_next <= stop_set && cycle < limit) begin
+      @(negedge clk);
+    end
+    repeat (fill_wait) @(negedge clk);
+    cfg_mode = 2'd0;
+    while (!sc_write_idle && cycle < limit) begin
+      @(negedge clk);
+    end
+    repeat (4) @(negedge clk);
+    if (!sc_write_idle || sc_write_busy != 3'd0) fail($sformatf("write side not idle after the stop, buffers busy %b", sc_write_busy));
+    if (released != stop_set) fail($sformatf("%0d sets released, expected %0d", released, stop_set));
+    if (fills_stopped != 1) fail("the fill in progress was not stopped");
+    if (sets_loaded.exists(stop_set)) fail($sformatf("set %0d, discarded while filling, was streamed", stop_set));
+  endtask
 
   // TESTS
   initial begin
@@ -714,6 +821,24 @@ module fmt_set_ctrl_tb;
     @(negedge clk);
     if (sc_fail_log_valid) fail("FAIL_LOG not empty after the pop");
 
+    // (c) a FAIL_LOG pop in the cycle of a push into the full log: both take place
+    restart("fail_log_full");
+    cfg_rewrite_limit = 4'd0;
+    bad_lane = 5;
+    log_pop_armed = 1'b1;
+    write_sets(3);
+    if (row_failed_events != 12) fail($sformatf("%0d rows failed, expected 12", row_failed_events));
+    if (log_collision_set < 0) fail("no push met the full log");
+    for (int i = 0; i < 8; i++) begin
+      pop_fail_log(log_set, log_row, log_valid);
+      if (!log_valid) fail($sformatf("FAIL_LOG empty after %0d entries", i));
+      if (i == 7 && (log_set != log_collision_set || log_row != log_collision_row)) begin
+        fail($sformatf("last FAIL_LOG entry set %0d row %0d, expected set %0d row %0d", log_set, log_row, log_collision_set, log_collision_row));
+      end
+    end
+    @(negedge clk);
+    if (sc_fail_log_valid) fail("FAIL_LOG holds more than eight entries");
+
     // (b) an old recording with another pass byte is not accepted by verify
     restart("old_pass_rejected");
     wrong_set = 0;
@@ -776,6 +901,30 @@ module fmt_set_ctrl_tb;
     if (seen_rewrite.exists(key(1, 40))) fail("rewrite placed for a row that passed during the build");
     if (rechecks == 0) fail("pass during the build did not meet the placement in stage 1");
 
+    // write mode ends in the middle of a fill: the partial set is discarded, the write side goes idle
+    restart("write_stop_partial_fill");
+    write_stop(1, 3000);
+    if (sc_sets_released != 16'd1) fail("sets_released counter");
+
+    // the write side works again after the stop, numbered from SET_START
+    cfg_set_start = 16'(fill_next);
+    last_own_set_started = fill_next - 1;
+    cfg_mode = 2'd1;
+    stop_cycle = cycle + 60000;
+    while (fill_next < 4 && cycle < stop_cycle) begin
+      @(negedge clk);
+    end
+    wait (dut.fill_active == 1'b0);
+    cfg_mode = 2'd0;
+    while (!(sc_write_idle && released == 3) && cycle < stop_cycle) begin
+      @(negedge clk);
+    end
+    if (released != 3 || !sets_loaded.exists(2) || !sets_loaded.exists(3)) fail("sets after the stop not streamed and released");
+
+    // write mode ends as the fill of the next set starts, before any word of it
+    restart("write_stop_empty_fill");
+    write_stop(2, 0);
+
     // (d) read: all good, in order, no erasures
     restart("read_in_order");
     cfg_mode = 2'd2;
@@ -808,6 +957,33 @@ module fmt_set_ctrl_tb;
     repeat (5000) @(negedge clk);
     if (c2_masks[0] != 64'd0) fail("rewritten row erased");
     if (c2_masks[1] != (64'd1 << 7)) fail($sformatf("set 1 erasures %h, expected row 7", c2_masks[1]));
+
+    // (d) the deadline counts from the verdict of the newer set's first codeword, and leaving
+    // read mode completes the sets held at once
+    restart("read_deadline_from_verdict");
+    cfg_mode = 2'd2;
+    cfg_read_deadline = 16'd700;
+    feed_set(0, 9);
+    feed(1, 0, 0, 1'b0);
+    repeat (1000) @(negedge clk);
+    if (!complete_cycle.exists(0) || complete_cycle[0] - first_vd_cycle[1] != 700) begin
+      fail($sformatf("set 0 completed %0d cycles after the first verdict of set 1, expected 700",
+                     complete_cycle.exists(0) ? complete_cycle[0] - first_vd_cycle[1] : -1));
+    end
+    for (int r = 1; r < 11; r++) begin
+      feed(1, r, 0, 1'b0);
+    end
+    @(negedge clk);
+    stop_cycle = cycle;
+    cfg_mode = 2'd0;
+    wait (c2_count == 2);
+    repeat (5000) @(negedge clk);
+    if (!complete_cycle.exists(1) || complete_cycle[1] != stop_cycle) begin
+      fail($sformatf("set 1 completed %0d cycles after read mode ended", complete_cycle.exists(1) ? complete_cycle[1] - stop_cycle : -1));
+    end
+    if (c2_masks[0] != (64'd1 << 9)) fail($sformatf("set 0 erasures %h, expected row 9", c2_masks[0]));
+    if (c2_masks[1] != ~64'h7FF) fail($sformatf("set 1 erasures %h, expected rows 11 to 63", c2_masks[1]));
+    if (!sc_read_idle) fail("read side not idle");
 
     // (d) C2 waits for an older set still filling, and for the last pass-2 write-back
     restart("read_c2_waits");
@@ -850,6 +1026,7 @@ module fmt_set_ctrl_tb;
     wait (c2_count == 3);
     repeat (9500) @(negedge clk);
     if (c2_masks[1] != (64'd1 << 5)) fail("set 1 not completed with row 5 erased");
+    if (!complete_cycle.exists(1) || complete_cycle[1] - first_vd_cycle[2] != 2560) fail("deadline of set 1 not counted from the waiting codeword's verdict");
 
     if (errors == 0) begin
       $display("BENCH PASS");
