@@ -195,7 +195,7 @@ module aalborg_fmt_tb;
   logic [7:0]  old_pass;
   int          random_error_rate;   // per 256 codewords
   int          random_error_max;
-  int          forced_mode;         // 0 none, 1 one row per set, 2 slot-3 row per set, 3 one row always
+  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always
   int          forced_set;
   int          forced_row;
   int          fault_low;
@@ -217,6 +217,7 @@ module aalborg_fmt_tb;
   bit          drain_on;
   int          drain_stall_rate;
   logic [15:0] drained [$];
+  real         drained_set_end [$];
   int          read_status_sets [$];
   int          read_status_erasures [$];
   bit          read_status_bad [$];
@@ -514,7 +515,7 @@ module aalborg_fmt_tb;
   function automatic int forced_errors(int set_number, int row, bit rewrite);
     case (forced_mode)
       1: if (!rewrite && row == (set_number * 23 + 5) % 64) return (set_number % 2) ? 6 : 3;
-      2: if (!rewrite && row == 48 + (set_number * 5) % 16) return 6;
+      2: if (!rewrite && (row == 48 + (set_number * 5) % 16 || row == 48 + (set_number * 5 + 7) % 16)) return 6;
       3: if (set_number == forced_set && row == forced_row) return 6;
       default: ;
     endcase
@@ -899,7 +900,10 @@ module aalborg_fmt_tb;
     forever begin
       @(posedge host_clk);
       if (drain_on && bench_ready_oe) begin
-        if (bench_ready && valid_seen && core_rst_n && host_rst_n) drained.push_back(data_seen);
+        if (bench_ready && valid_seen && core_rst_n && host_rst_n) begin
+          drained.push_back(data_seen);
+          if (drained.size() % WORDS == 0) drained_set_end.push_back($realtime);
+        end
         #(2.0);
         bench_ready = (drain_stall_rate == 0) || (random_below(256) >= drain_stall_rate);
         if (drain_stall_rate >= 256) bench_ready = 1'b0;
@@ -926,7 +930,7 @@ module aalborg_fmt_tb;
   endtask
 
   // TURNAROUND
-  // The bench takes the pins of the new direction at the third rising
+  // The bench takes the pins of the new direction at the seventh rising
   // host_clk edge after the write's 40th sck edge, the earliest time allowed.
   task automatic host_to_read_direction();
     @(posedge host_clk);
@@ -938,7 +942,7 @@ module aalborg_fmt_tb;
       spi_write(REG_CTRL, 32'h4);
       begin
         @(spi_frame_applied);
-        wait_third_edge();
+        wait_host_edge_after_write(7);
         take_pins(18'h00001);
         bench_ready = 1'b0;
         bench_ready_oe = 1'b1;
@@ -954,7 +958,7 @@ module aalborg_fmt_tb;
       spi_write(REG_CTRL, 32'h0);
       begin
         @(spi_frame_applied);
-        wait_third_edge();
+        wait_host_edge_after_write(7);
         take_pins(18'h3FFFE);
         bench_valid = 1'b0;
         bench_valid_oe = 1'b1;
@@ -963,12 +967,12 @@ module aalborg_fmt_tb;
     join
   endtask
 
-  // The host may drive from the third rising host_clk edge after the SPI
-  // write completes (its 40th rising sck edge); host_clk rises at 13.1 + 20n ns.
-  task automatic wait_third_edge();
-    real third_edge;
-    third_edge = 13.1 + 20.0 * ($floor((spi_last_rise - 13.1) / 20.0) + 3.0);
-    if (third_edge + 0.5 > $realtime) #(third_edge + 0.5 - $realtime);
+  // Half a nanosecond past the n-th rising host_clk edge after the SPI write
+  // completes (its 40th rising sck edge); host_clk rises at 13.1 + 20k ns.
+  task automatic wait_host_edge_after_write(input int edge_count);
+    real edge_time;
+    edge_time = 13.1 + 20.0 * ($floor((spi_last_rise - 13.1) / 20.0) + edge_count);
+    if (edge_time + 0.5 > $realtime) #(edge_time + 0.5 - $realtime);
   endtask
 
   // Just before the bench takes pins, the chip must have released them.
@@ -977,7 +981,7 @@ module aalborg_fmt_tb;
     logic [17:0] contention;
     bus_sample(chip_drives, contention);
     if ((chip_drives & pins) != 0)
-      fail($sformatf("chip still drives pins 0x%05h at the third host_clk edge after the direction change", chip_drives & pins));
+      fail($sformatf("chip still drives pins 0x%05h at the seventh host_clk edge after the direction change", chip_drives & pins));
     #(0.5);
   endtask
 
@@ -1083,6 +1087,21 @@ module aalborg_fmt_tb;
     end
   endtask
 
+  // Byte errors beyond C1 in one copy on tape.
+  task automatic spoil_copy(input int index, input int count);
+    int position;
+    logic [7:0] mask;
+    bit used [128];
+    for (int b = 0; b < 128; b++) used[b] = 1'b0;
+    for (int e = 0; e < count; e++) begin
+      do position = 8 + random_below(120); while (used[position]);
+      used[position] = 1'b1;
+      mask = byte_t'(1 + random_below(255));
+      for (int b = 0; b < 8; b++) tape[copies[index].tape_start + position * 8 + b][copies[index].lane] ^= mask[7 - b];
+    end
+    copies[index].errors += count;
+  endtask
+
   // Tape written by the bench itself: sets in nominal rotation, no rewrites.
   task automatic generate_tape(input int first_set, input int count, input logic [7:0] pass_number, input int base);
     byte_t codeword [128];
@@ -1122,59 +1141,96 @@ module aalborg_fmt_tb;
     return !lost[copy.lane] && !copy.old && copy.errors <= 4;
   endfunction
 
-  // Expected erasure range of a set on read, from the copies on tape and the
-  // deadline after the next set's first codeword. A codeword reaches C1 up
-  // to two slots of 117-cycle decodes after it arrives, so a copy within
-  // that distance of the deadline may count either way.
+  // Expected erasures of a set on read, judged at the pins: the deadline
+  // runs from the verdict of the next set's first codeword, which follows
+  // that codeword's arrival on the read lanes. A row is late when no good
+  // copy of it arrives before that arrival plus READ_DEADLINE, and a late
+  // row counts as a further row unless its first copy is on a lost track.
+  // A codeword reaches C1 up to two slots of 117-cycle decodes after it
+  // arrives, so a copy within that distance of the deadline may count
+  // either way in the erasure range.
   task automatic expected_erasures(input int set_number, input logic [15:0] lost, input int deadline_cycles,
-                                   output int low, output int high);
+                                   output int low, output int high, output int further, output string near_rows);
     real next_first;
     real queue;
     real earliest;
-    next_first = 1.0e30;
+    int first_lane;
+    next_first = first_arrival(set_number + 1, lost);
     queue = (2 * 16 * 117 + 117) * core_period;
-    foreach (copies[i])
-      if (copies[i].set_number == set_number + 1 && !lost[copies[i].lane] && !copies[i].old)
-        if (arrival_time(copies[i]) < next_first) next_first = arrival_time(copies[i]);
     low = 0;
     high = 0;
+    further = 0;
+    near_rows = "";
     for (int r = 0; r < set_rows; r++) begin
       earliest = 1.0e30;
+      first_lane = -1;
       foreach (copies[i])
-        if (copies[i].set_number == set_number && copies[i].row == r && good_on_read(copies[i], lost))
-          if (arrival_time(copies[i]) < earliest) earliest = arrival_time(copies[i]);
+        if (copies[i].set_number == set_number && copies[i].row == r) begin
+          if (first_lane < 0) first_lane = copies[i].lane;
+          if (good_on_read(copies[i], lost) && arrival_time(copies[i]) < earliest) earliest = arrival_time(copies[i]);
+        end
       if (earliest + queue >= next_first + deadline_cycles * core_period) high++;
       if (earliest > next_first + queue + deadline_cycles * core_period) low++;
+      if (earliest >= next_first + deadline_cycles * core_period && !(first_lane >= 0 && lost[first_lane])) further++;
+      if (earliest < 1.0e29 && earliest > next_first - 200.0 * core_period)
+        near_rows = {near_rows, $sformatf(" %0d (%0d)", r, $rtoi((earliest - next_first) / core_period))};
     end
   endtask
 
   // READ-SIDE INTERRUPT WATCH
   // set_complete and set_corrected are told apart by switching IRQ_ENABLE
-  // between them; each leg then times one edge of the irq pin.
+  // between them; each leg then times one edge of the irq pin. With
+  // watch_overrun the overrun bit stays enabled until its first rise, which
+  // IRQ_STATUS then tells apart from the awaited event.
+  real         read_complete_time [$];
+  real         read_corrected_time [$];
+  real         overrun_time;
+  bit          watch_overrun;
+
+  task automatic wait_read_event(input int irq_bit, input real limit, output bit seen, output real when);
+    logic [31:0] status;
+    seen = 1'b0;
+    when = 0.0;
+    forever begin
+      spi_write(REG_IRQ_ENABLE, (1 << irq_bit) | ((watch_overrun && overrun_time < 0.0) ? (1 << IRQ_OVERRUN) : 0));
+      while (irq !== 1'b1 && $realtime < limit) @(posedge core_clk);
+      if (irq !== 1'b1) return;
+      when = $realtime;
+      if (!watch_overrun || overrun_time >= 0.0) begin
+        seen = 1'b1;
+        return;
+      end
+      spi_read(REG_IRQ_STATUS, status);
+      if (status[IRQ_OVERRUN]) overrun_time = when;
+      if (status[irq_bit]) begin
+        seen = 1'b1;
+        return;
+      end
+    end
+  endtask
+
   task automatic watch_read_sets(input int count, input int required, input int timeout_cycles);
     real complete_time;
     real corrected_time;
     real limit;
+    bit seen;
     logic [31:0] status;
     int cycles;
     for (int k = 0; k < count; k++) begin
-      spi_write(REG_IRQ_ENABLE, 1 << IRQ_SET_COMPLETE);
       limit = $realtime + timeout_cycles * core_period;
-      while (irq !== 1'b1 && $realtime < limit) @(posedge core_clk);
-      if (irq !== 1'b1) begin
+      wait_read_event(IRQ_SET_COMPLETE, limit, seen, complete_time);
+      if (!seen) begin
         if (k < required) fail($sformatf("no set_complete interrupt for read set %0d", k));
         spi_write(REG_IRQ_ENABLE, 0);
         return;
       end
-      complete_time = $realtime;
-      spi_write(REG_IRQ_ENABLE, 1 << IRQ_SET_CORRECTED);
       spi_write(REG_IRQ_STATUS, 1 << IRQ_SET_COMPLETE);
-      while (irq !== 1'b1 && $realtime < limit + 20000.0 * core_period) @(posedge core_clk);
-      if (irq !== 1'b1) begin
+      wait_read_event(IRQ_SET_CORRECTED, limit + 20000.0 * core_period, seen, corrected_time);
+      if (!seen) begin
         fail($sformatf("no set_corrected interrupt for read set %0d", k));
+        spi_write(REG_IRQ_ENABLE, 0);
         return;
       end
-      corrected_time = $realtime;
       cycles = $rtoi((corrected_time - complete_time) / core_period + 0.5);
       if (cycles > figure_c2_cycles) figure_c2_cycles = cycles;
       spi_read(REG_READ_STATUS, status);
@@ -1182,10 +1238,110 @@ module aalborg_fmt_tb;
       read_status_sets.push_back(status[15:0]);
       read_status_erasures.push_back(status[20:16]);
       read_status_bad.push_back(status[24]);
+      read_complete_time.push_back(complete_time);
+      read_corrected_time.push_back(corrected_time);
       $display("read set %0d: erasures %0d bad %0d, C2 %0d cycles", status[15:0], status[20:16], status[24], cycles);
       spi_write(REG_IRQ_STATUS, (1 << IRQ_SET_CORRECTED) | (1 << IRQ_SET_BAD));
     end
     spi_write(REG_IRQ_ENABLE, 0);
+  endtask
+
+  // READ TIMELINE
+  // C1 verdicts are not seen at the pins, so the deadline is judged from the
+  // arrival of the next set's first codeword on the read lanes. Times are
+  // core cycles from the start of playback.
+  typedef struct {
+    real   time_ns;
+    string text;
+  } timeline_event_t;
+
+  function automatic int playback_cycle(real time_ns);
+    return $rtoi((time_ns - play_time0) / core_period + 0.5);
+  endfunction
+
+  function automatic real first_arrival(int set_number, logic [15:0] lost);
+    real first;
+    first = 1.0e30;
+    foreach (copies[i])
+      if (copies[i].set_number == set_number && !lost[copies[i].lane] && !copies[i].old)
+        if (arrival_time(copies[i]) < first) first = arrival_time(copies[i]);
+    return first;
+  endfunction
+
+  // The read buffer of set s is next needed by set s+2: its first slot can
+  // wait in the deskew buffer until its third slot starts to arrive, less
+  // the 16 C1 decodes of 117 cycles that take the first slot.
+  function automatic real buffer_needed(int set_number, logic [15:0] lost);
+    int first_slot;
+    real needed;
+    real start;
+    first_slot = 1 << 30;
+    foreach (copies[i])
+      if (copies[i].set_number == set_number + 2 && !copies[i].rewrite && copies[i].slot < first_slot)
+        first_slot = copies[i].slot;
+    needed = 1.0e30;
+    foreach (copies[i])
+      if (copies[i].slot == first_slot + 2 && !lost[copies[i].lane]) begin
+        start = arrival_time(copies[i]) - 1024 * 2.0 * rl_half;
+        if (start < needed) needed = start;
+      end
+    if (needed < 1.0e29) needed = needed - 16 * 117 * core_period;
+    return needed;
+  endfunction
+
+  task automatic read_timeline(input int set_start, input int count, input logic [15:0] lost, input int deadline_cycles);
+    timeline_event_t events [$];
+    timeline_event_t event_entry;
+    real next_first;
+    real needed;
+    int queue_cycles;
+    int after;
+    queue_cycles = 2 * 16 * 117 + 117;
+    for (int k = 0; k < count && k < read_status_sets.size(); k++) begin
+      next_first = first_arrival(set_start + k + 1, lost);
+      if (next_first < 1.0e29) begin
+        event_entry.time_ns = next_first;
+        event_entry.text = $sformatf("set %0d first codeword on the read lanes", set_start + k + 1);
+        events.push_back(event_entry);
+        after = playback_cycle(read_complete_time[k]) - playback_cycle(next_first);
+        event_entry.time_ns = read_complete_time[k];
+        event_entry.text = $sformatf("set %0d set_complete, %0d cycles after set %0d first codeword (READ_DEADLINE %0d)",
+                                     read_status_sets[k], after, set_start + k + 1, deadline_cycles);
+        events.push_back(event_entry);
+        // Rows are missing, so the deadline completes the set: not before
+        // the next set's first codeword plus the deadline, and not after
+        // that codeword's verdict behind two slots of decodes.
+        if (read_status_erasures[k] > 0 && (after < deadline_cycles || after > deadline_cycles + queue_cycles))
+          fail($sformatf("read set %0d completed %0d cycles after set %0d first codeword, expected %0d to %0d",
+                         read_status_sets[k], after, set_start + k + 1, deadline_cycles, deadline_cycles + queue_cycles));
+      end else begin
+        event_entry.time_ns = read_complete_time[k];
+        event_entry.text = $sformatf("set %0d set_complete", read_status_sets[k]);
+        events.push_back(event_entry);
+      end
+      event_entry.time_ns = read_corrected_time[k];
+      event_entry.text = $sformatf("set %0d set_corrected, erasures %0d", read_status_sets[k], read_status_erasures[k]);
+      events.push_back(event_entry);
+      if (k < drained_set_end.size()) begin
+        needed = buffer_needed(set_start + k, lost);
+        event_entry.time_ns = drained_set_end[k];
+        if (needed < 1.0e29)
+          event_entry.text = $sformatf("set %0d last word drained, buffer needed by set %0d at cycle %0d by the plan's budget (margin %0d)",
+                                       read_status_sets[k], set_start + k + 2, playback_cycle(needed),
+                                       playback_cycle(needed) - playback_cycle(drained_set_end[k]));
+        else
+          event_entry.text = $sformatf("set %0d last word drained", read_status_sets[k]);
+        events.push_back(event_entry);
+      end
+    end
+    if (overrun_time >= 0.0) begin
+      event_entry.time_ns = overrun_time;
+      event_entry.text = "first overrun, seen on the irq pin";
+      events.push_back(event_entry);
+    end
+    events.sort(item) with (item.time_ns);
+    foreach (events[i]) $display("TIMELINE cycle %0d: %s", playback_cycle(events[i].time_ns), events[i].text);
+    if (overrun_time < 0.0) $display("TIMELINE no overrun");
   endtask
 
   // Compares drained words set by set with what was written.
@@ -1278,57 +1434,57 @@ module aalborg_fmt_tb;
     if (value[6:0] > 82 || value[6:0] == 0) fail($sformatf("VERIFY_LATENCY %0d", value[6:0]));
   endtask
 
-  // Read back with two dead tracks. The sets are written first with a
-  // forced failure in slot 3 of each.
-  task automatic test_read();
-    int sets;
-    int set_start;
-    int logged;
-    int possible;
-    int low;
-    int high;
-    logic [15:0] lost;
-    logic [31:0] value;
-    sets = sets_option();
-    set_start = 16'h0340;
-    forced_mode = 2;
-    check_rewrite_slot = 1'b1;
-    rl_write_rate();
-    spi_read(REG_ID, value);
-    c2_columns = value[3:0];
-    start_write(set_start, 8'h5A);
-    start_host_writer(set_start, sets + 1);
-    wait_released(sets + 1, (sets + 4) * 9000 + 8000);
-    check_rows_done(set_start, sets + 1, logged, possible);
-    if (logged != 0) fail($sformatf("%0d rows failed for good while writing", logged));
-    spi_write(REG_CTRL, 32'h0);
-    poll_reg(REG_STATUS, 32'h63, 32'h60, 20000, "idle after write", value);
-    monitor_on = 1'b0;
-    tape_end = wl_count;
+  // READ BACK
+  // Plays the tape at the lane rate of +rl_period_ns with two lost tracks
+  // and a full-rate host, then checks every set of the guaranteed case.
+  localparam logic [15:0] LOST_TRACKS = 16'h0808;
+  int          read_deadline = 768;
 
-    host_to_read_direction();
-    lost = 16'h0808;
+  function automatic real lane_half_option();
+    real period;
+    period = 16.666;
+    void'($value$plusargs("rl_period_ns=%f", period));
+    return period / 2.0;
+  endfunction
+
+  task automatic lose_two_tracks();
     read_silent = 16'h0008;
     read_noise = 16'h0800;
-    damage_tape(64, 2);
-    for (int t = 0; t < 16; t++) skew_bits[t] = (t * 29) % 61;
-    gap_bits = 0;
+  endtask
+
+  task automatic read_back(input int set_start, input int sets, input int play_from);
+    int low;
+    int high;
+    int further;
+    string near_rows;
+    logic [31:0] value;
+    spi_read(REG_ID, value);
+    c2_columns = value[3:0];
     spi_write(REG_CTRL, 32'h6);
     poll_reg(REG_STATUS, 32'h7, 32'h6, 2000, "read mode entry", value);
+    watch_overrun = 1'b1;
+    overrun_time = -1.0;
     drain_stall_rate = 0;
     drain_on = 1'b1;
-    start_playback(copies[0].tape_start - 300, 8.333);
+    start_playback(play_from, lane_half_option());
+    $display("read of %0d sets at a %.1f MHz lane rate", sets, 500.0 / rl_half);
     watch_read_sets(sets, sets, 4 * 8192 + 20000);
     while (drained.size() < sets * WORDS && errors <= 20) @(posedge host_clk);
     wait_host(20);
     check_drained(0, sets);
     for (int k = 0; k < sets && k < read_status_sets.size(); k++) begin
       if (read_status_sets[k] != set_start + k) fail($sformatf("read set %0d is set %0d, expected %0d", k, read_status_sets[k], set_start + k));
-      expected_erasures(set_start + k, lost, 2560, low, high);
-      if (read_status_bad[k]) fail($sformatf("read set %0d marked bad", read_status_sets[k]));
+      expected_erasures(set_start + k, LOST_TRACKS, read_deadline, low, high, further, near_rows);
+      $display("read set %0d: %0d further rows late, first good copy after set %0d first codeword (row, cycles):%s",
+               set_start + k, further, set_start + k + 1, near_rows);
+      if (further > 2) fail($sformatf("bench error: read set %0d has %0d further late rows, outside the guaranteed case", set_start + k, further));
+      if (read_status_bad[k] || read_status_erasures[k] > 10)
+        fail($sformatf("read set %0d: %0d erasures, bad %0d, in the guaranteed case (%0d further late rows)",
+                       read_status_sets[k], read_status_erasures[k], read_status_bad[k], further));
       if (read_status_erasures[k] < low || read_status_erasures[k] > high)
         fail($sformatf("read set %0d: %0d erasures, expected %0d to %0d", read_status_sets[k], read_status_erasures[k], low, high));
     end
+    read_timeline(set_start, sets, LOST_TRACKS, read_deadline);
     spi_read(REG_READ_STATS, value);
     if (value[31:16] != 0) fail($sformatf("%0d overruns in the guaranteed case", value[31:16]));
     if (value[15:0] < sets) fail($sformatf("READ_STATS counts %0d corrected sets", value[15:0]));
@@ -1338,6 +1494,62 @@ module aalborg_fmt_tb;
     $display("FIGURE c2_columns %0d", c2_columns);
     if (c2_columns < 1 || c2_columns > 4) fail($sformatf("ID reports C2_COLUMNS %0d", c2_columns));
     else if (figure_c2_cycles * c2_columns > 8400) fail($sformatf("C2 took %0d cycles with %0d columns", figure_c2_cycles, c2_columns));
+  endtask
+
+  // Write with two forced failures in slot 3 of every set, so that two rows
+  // of each set have their good copy in the next set, then read the sets
+  // back with two lost tracks.
+  task automatic test_read();
+    int sets;
+    int set_start;
+    int logged;
+    int possible;
+    logic [31:0] value;
+    sets = sets_option();
+    set_start = 16'h0340;
+    forced_mode = 2;
+    check_rewrite_slot = 1'b1;
+    rl_write_rate();
+    start_write(set_start, 8'h5A);
+    start_host_writer(set_start, sets + 1);
+    wait_released(sets + 1, (sets + 4) * 9000 + 8000);
+    check_rows_done(set_start, sets + 1, logged, possible);
+    if (logged != 0) fail($sformatf("%0d rows failed for good while writing", logged));
+    if (rewrites_seen < 2 * (sets + 1)) fail($sformatf("%0d rewrites for %0d forced failures", rewrites_seen, 2 * (sets + 1)));
+    spi_write(REG_CTRL, 32'h0);
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 20000, "idle after write", value);
+    monitor_on = 1'b0;
+    tape_end = wl_count;
+
+    host_to_read_direction();
+    lose_two_tracks();
+    damage_tape(64, 2);
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t * 29) % 61;
+    gap_bits = 0;
+    read_back(set_start, sets, copies[0].tape_start - 300);
+  endtask
+
+  // Back-to-back sets from a tape the bench writes itself, with two lost
+  // tracks and two further rows of every set beyond C1.
+  task automatic test_read_stream();
+    int sets;
+    int set_start;
+    int row;
+    sets = sets_option();
+    set_start = 16'h0A00;
+    spi_write(REG_PASS, 8'h3C);
+    generate_tape(set_start, sets + 1, 8'h3C, 3000);
+    foreach (copies[i]) begin
+      row = copies[i].row;
+      if (row == 48 + (copies[i].set_number * 5) % 16 || row == 48 + (copies[i].set_number * 5 + 7) % 16)
+        spoil_copy(i, 6);
+    end
+    damage_tape(64, 2);
+    lose_two_tracks();
+    gap_bits = 0;
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t * 29) % 61;
+    host_to_read_direction();
+    read_back(set_start, sets, 3000 - 300);
   endtask
 
   task automatic expect_reset_values(input string what);
@@ -1353,7 +1565,7 @@ module aalborg_fmt_tb;
     expect_reg(REG_PASS, 32'hFFFF_FFFF, 32'h0, what);
     expect_reg(REG_VERIFY_CFG, 32'hFFFF_FFFF, 32'h823, what);
     expect_reg(REG_VERIFY_TIMEOUT, 32'hFFFF_FFFF, 32'd6144, what);
-    expect_reg(REG_READ_DEADLINE, 32'hFFFF_FFFF, 32'd2560, what);
+    expect_reg(REG_READ_DEADLINE, 32'hFFFF_FFFF, 32'd768, what);
     expect_reg(REG_DEAD_LANES, 32'hFFFF_FFFF, 32'h0, what);
     expect_reg(REG_VERIFY_LATENCY, 32'hFFFF_FFFF, 32'h0, what);
     expect_reg(REG_WRITE_STATS, 32'hFFFF_FFFF, 32'h0, what);
@@ -1381,7 +1593,7 @@ module aalborg_fmt_tb;
     // RW registers
     rw_address = '{REG_IRQ_ENABLE, REG_SET_START, REG_PASS, REG_VERIFY_CFG, REG_VERIFY_TIMEOUT, REG_READ_DEADLINE, REG_SCRATCH};
     rw_mask = '{32'h3FF, 32'hFFFF, 32'hFF, 32'hFF7F, 32'hFFFF, 32'hFFFF, 32'hFFFF_FFFF};
-    rw_reset = '{32'h0, 32'h0, 32'h0, 32'h823, 32'd6144, 32'd2560, 32'h0};
+    rw_reset = '{32'h0, 32'h0, 32'h0, 32'h823, 32'd6144, 32'd768, 32'h0};
     for (int i = 0; i < 7; i++) begin
       if (rw_address[i] == REG_IRQ_ENABLE) continue;
       spi_write(rw_address[i], 32'hFFFF_FFFF);
@@ -1511,7 +1723,10 @@ module aalborg_fmt_tb;
     read_status_sets.delete();
     read_status_erasures.delete();
     read_status_bad.delete();
+    read_complete_time.delete();
+    read_corrected_time.delete();
     drained.delete();
+    drained_set_end.delete();
     spi_write(REG_PASS, pass_number);
     generate_tape(set_number, 1, pass_number, 2000);
     gap_bits = 0;
@@ -1820,8 +2035,10 @@ module aalborg_fmt_tb;
     known_dead_lanes = '0;
     maybe_dead_lanes = '0;
 
-    // rl_clk stopped for three slots: rows fail at a limit of one rewrite,
-    // no lane is marked dead, and the sets are still released
+    // rl_clk stopped for six slots: rows of the first two slots time out,
+    // and so do their rewrites, which go out while the clock is still
+    // stopped. They fail at a limit of one rewrite, no lane is marked dead,
+    // and the sets are still released.
     read_silent = '0;
     dead_head = '0;
     forced_mode = 0;
@@ -1831,14 +2048,14 @@ module aalborg_fmt_tb;
     start_host_writer(16'h0610, 2);
     while (sets_streamed.size() < 3) @(posedge core_clk);
     low = wl_count;
-    high = low + 3 * 1024;
+    high = low + 6 * 1024;
     declare_fault(low, high);
     rl_running = 1'b0;
     wait (wl_count >= high);
     rl_running = 1'b1;
     wait_released(4, 8 * 9000);
     check_rows_done(16'h0610, 2, logged, possible);
-    if (logged + possible < 8) fail($sformatf("bench expects only %0d rows at the limit with rl_clk stopped", logged + possible));
+    if (logged + possible < 8) fail($sformatf("only %0d rows can be at the rewrite limit with rl_clk stopped, expected at least 8", logged + possible));
     check_fail_log(8, 8);
     expect_reg(REG_IRQ_STATUS, 1 << IRQ_ROW_FAILED, 1 << IRQ_ROW_FAILED, "row_failed with rl_clk stopped");
     expect_reg(REG_DEAD_LANES, 32'hFFFF, 32'h0, "no dead lane at count 255");
@@ -1873,7 +2090,9 @@ module aalborg_fmt_tb;
 
   function automatic int sets_option();
     int sets;
-    sets = (test_name == "read") ? 3 : 10;
+    sets = 10;
+    if (test_name == "read") sets = 3;
+    if (test_name == "read_stream") sets = 20;
     void'($value$plusargs("sets=%d", sets));
     return sets;
   endfunction
@@ -1923,6 +2142,8 @@ module aalborg_fmt_tb;
     host_restart = 1'b0;
     drain_stall_rate = 0;
     figure_c2_cycles = 0;
+    overrun_time = -1.0;
+    watch_overrun = 1'b0;
     phase_errors = 0;
     wl_rise_time = 0.0;
     core_reset_change = 0.0;
@@ -1938,6 +2159,7 @@ module aalborg_fmt_tb;
     case (test_name)
       "workload":        watchdog_cycles = 60000 + 10000 * sets_option();
       "read":            watchdog_cycles = 120000 + 20000 * sets_option();
+      "read_stream":     watchdog_cycles = 60000 + 10000 * sets_option();
       "spi_regs":        watchdog_cycles = 90000;
       "mbist":           watchdog_cycles = 150000;
       "host_turnaround": watchdog_cycles = 40000;
@@ -1958,6 +2180,7 @@ module aalborg_fmt_tb;
     case (test_name)
       "workload":        test_workload();
       "read":            test_read();
+      "read_stream":     test_read_stream();
       "core_reset":      test_core_reset();
       "host_reset":      test_host_reset();
       "lane_reset":      test_lane_reset();
