@@ -555,6 +555,25 @@ module fmt_c1_dec (
   logic       target_buf;
   logic       buffer_load;
   logic       buffer_shift;
+  logic [3:0] stream_idle;
+  logic       stream_lost;
+
+  // STREAM WATCHDOG
+  // A lane reset clears the deskew buffer but not the decoder, and ends a word
+  // stream or drops a take or reread. After 15 cycles without a word the
+  // codeword is taken as lost: LOAD ends without a verdict, PASS2 without the
+  // write-back unless word 29 was in, and the release goes out all the same.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_idle <= '0;
+    end else if ((state == LOAD || state == PASS2) && !dsk_word_valid) begin
+      stream_idle <= stream_idle + 4'd1;
+    end else begin
+      stream_idle <= '0;
+    end
+  end
+
+  assign stream_lost = stream_idle == 4'd15;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -579,6 +598,9 @@ module fmt_c1_dec (
         LOAD: begin
           if (last_word) begin
             state <= DECODE;
+          end else if (stream_lost) begin
+            c1_cw_release <= 1'b1;
+            state         <= IDLE;
           end
         end
         DECODE: begin
@@ -609,7 +631,7 @@ module fmt_c1_dec (
           end
         end
         PASS2: begin
-          if (dsk_word_valid && dsk_word_index == 5'd31) begin
+          if ((dsk_word_valid && dsk_word_index == 5'd31) || stream_lost) begin
             c1_cw_release <= 1'b1;
             state         <= IDLE;
           end

@@ -98,6 +98,22 @@ module fmt_c1_dec_tb;
   int takes;
   int last_take_cycle;
   int take_interval_max;
+  int decode_case;      // last codeword taken, the one a verdict belongs to
+  bit first_pass_done;  // word 31 of the first stream went out
+  bit pass2_row_in;     // word 29 of the reread went out
+
+  // LANE RESET MODEL
+  // A lane reset clears the deskew buffer alone: the offer, the held codeword
+  // and its stream are dropped, and take, reread and release pulses that
+  // follow are ignored, as by fmt_deskew. Resets are placed a planned number of
+  // cycles after every fourth take, offset 0 dropping the take itself.
+  int reset_offsets [$];
+  int reset_countdown;  // edges to the next reset, -1 when none is planned
+  bit buffer_cleared;   // no take since the last reset
+  int lane_resets;
+  int lost_codewords;   // removed before word 31 of their first stream
+  int cancelled_write;  // case whose reread the reset cut before word 29
+  int cancels;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,17 +129,60 @@ module fmt_c1_dec_tb;
       stream_count   <= 0;
       offer_wait     <= 0;
       takes          <= 0;
+      decode_case    <= -1;
+      reset_countdown <= -1;
+      buffer_cleared <= 1'b0;
+      lane_resets    <= 0;
+      lost_codewords <= 0;
+      cancelled_write <= -1;
+      cancels        <= 0;
     end else begin
       int start_case;
       int start_delay;
+      bit lane_reset;
       start_case  = -1;
       start_delay = (stream_delay < 0) ? $urandom_range(3, 0) : stream_delay;
       dsk_word_valid <= 1'b0;
-
-      if (c1_cw_take) begin
-        if (!dsk_cw_avail || offer_case < 0) begin
-          fail("take without an offered codeword");
+      lane_reset = (reset_countdown == 0);
+      if (reset_countdown > 0) begin
+        reset_countdown <= reset_countdown - 1;
+      end else if (reset_countdown == 0) begin
+        reset_countdown <= -1;
+      end
+      if (c1_cw_take && reset_countdown < 0 && reset_offsets.size() > 0 && takes % 4 == 3) begin
+        if (reset_offsets[0] == 0) begin
+          lane_reset = 1'b1;
         end else begin
+          reset_countdown <= reset_offsets[0] - 1;
+        end
+        void'(reset_offsets.pop_front());
+      end
+
+      if (lane_reset) begin
+        // what the reset removes before word 31 gets no verdict
+        if (offer_case >= 0 || (current_case >= 0 && !first_pass_done)) begin
+          lost_codewords <= lost_codewords + 1;
+        end
+        if (cfg_read_mode && current_case >= 0 && first_pass_done && !pass2_row_in) begin
+          cancelled_write <= current_case;
+          cancels         <= cancels + 1;
+        end
+        lane_resets    <= lane_resets + 1;
+        buffer_cleared <= 1'b1;
+        current_case   <= -1;
+        offer_case     <= -1;
+        dsk_cw_avail   <= 1'b0;
+        stream_word    <= -1;
+      end else if (c1_cw_take) begin
+        if (!dsk_cw_avail || offer_case < 0) begin
+          if (!buffer_cleared) begin
+            fail("take without an offered codeword");
+          end
+        end else begin
+          decode_case     <= offer_case;
+          first_pass_done <= 1'b0;
+          pass2_row_in    <= 1'b0;
+          buffer_cleared  <= 1'b0;
           current_case <= offer_case;
           offer_case   <= -1;
           dsk_cw_avail <= 1'b0;
@@ -137,9 +196,11 @@ module fmt_c1_dec_tb;
         end
       end
 
-      if (c1_cw_reread) begin
+      if (c1_cw_reread && !lane_reset) begin
         if (current_case < 0 || stream_word >= 0) begin
-          fail("reread while no codeword is held or a stream runs");
+          if (!buffer_cleared) begin
+            fail("reread while no codeword is held or a stream runs");
+          end
         end else begin
           start_case   = current_case;
           stream_count <= stream_count + 1;
@@ -159,8 +220,8 @@ module fmt_c1_dec_tb;
         end
       end
 
-      if (c1_cw_release) begin
-        if (current_case < 0 || stream_word >= 0) begin
+      if (c1_cw_release && !lane_reset) begin
+        if ((current_case < 0 && !buffer_cleared) || stream_word >= 0) begin
           fail("release while no codeword is held or a stream runs");
         end
         current_case <= -1;
@@ -168,7 +229,7 @@ module fmt_c1_dec_tb;
       end
 
       // offer the next codeword once the slot is free
-      if (current_case < 0 && offer_case < 0 && !c1_cw_release && queue_cases.size() > 0) begin
+      if (current_case < 0 && offer_case < 0 && !c1_cw_release && !lane_reset && queue_cases.size() > 0) begin
         if (offer_wait > 0) begin
           offer_wait <= offer_wait - 1;
         end else begin
@@ -181,13 +242,19 @@ module fmt_c1_dec_tb;
       end
 
       // word stream
-      if (stream_word >= 0 && !c1_cw_take && !c1_cw_reread) begin
+      if (stream_word >= 0 && !c1_cw_take && !c1_cw_reread && !lane_reset) begin
         if (stream_wait > 0) begin
           stream_wait <= stream_wait - 1;
         end else begin
           dsk_word_valid <= 1'b1;
           dsk_word       <= words[current_case * 32 + stream_word];
           dsk_word_index <= 5'(stream_word);
+          if (stream_count == 1 && stream_word == 31) begin
+            first_pass_done <= 1'b1;
+          end
+          if (stream_count > 1 && stream_word == 29) begin
+            pass2_row_in <= 1'b1;
+          end
           if (stream_word == 31) begin
             stream_word <= -1;
             if (stream_count == 1) begin
@@ -209,6 +276,8 @@ module fmt_c1_dec_tb;
   int write_queue [$];
   int write_buf_queue [$];
   logic expect_reread;
+  int   cancels_seen;
+  logic cancel_pending;  // no write-back is expected for cancelled_write
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,34 +289,47 @@ module fmt_c1_dec_tb;
       verdicts_seen <= 0;
       latency_max   <= 0;
       expect_reread <= 1'b0;
+      cancels_seen  <= 0;
+      cancel_pending <= 1'b0;
     end else begin
       sc_wb_valid <= 1'b0;
+      if (cancels != cancels_seen) begin
+        cancels_seen <= cancels;
+        if (write_queue.size() > 0 && write_queue[$] == cancelled_write) begin
+          void'(write_queue.pop_back());
+          void'(write_buf_queue.pop_back());
+        end else begin
+          cancel_pending <= 1'b1;
+        end
+      end else if (cancel_pending && decode_case != cancelled_write) begin
+        cancel_pending <= 1'b0;
+      end
       if (c1_vd_valid) begin
         logic [63:0] expected;
         int latency;
-        expected = (current_case < 0) ? '0 : verdicts[current_case];
+        expected = (decode_case < 0) ? '0 : verdicts[decode_case];
         latency  = cycle - 1 - word31_cycle;
-        if (current_case < 0 || expected[38] || expected[27:25] != '0 || expected[23] || expected[19:0] != '0) begin
+        if (decode_case < 0 || expected[38] || expected[27:25] != '0 || expected[23] || expected[19:0] != '0) begin
           fail("verdict without a codeword, or a malformed verdict vector");
         end else begin
           if (c1_vd_set !== expected[63:48] || c1_vd_pass !== expected[47:40] || c1_vd_rewrite !== expected[39]
               || c1_vd_row !== expected[37:32] || c1_vd_track !== expected[31:28]) begin
-            fail($sformatf("case %0d header fields %h %h %b %h %h", current_case, c1_vd_set, c1_vd_pass,
+            fail($sformatf("case %0d header fields %h %h %b %h %h", decode_case, c1_vd_set, c1_vd_pass,
                            c1_vd_rewrite, c1_vd_row, c1_vd_track));
           end
           if (c1_vd_uncorrectable !== expected[24] || c1_vd_nerr !== expected[22:20]) begin
-            fail($sformatf("case %0d verdict uncorrectable %b nerr %0d, expected %b %0d", current_case,
+            fail($sformatf("case %0d verdict uncorrectable %b nerr %0d, expected %b %0d", decode_case,
                            c1_vd_uncorrectable, c1_vd_nerr, expected[24], expected[22:20]));
           end
           if (int'(c1_vd_latency) != latency || latency > LATENCY_LIMIT) begin
-            fail($sformatf("case %0d latency %0d, counted %0d", current_case, c1_vd_latency, latency));
+            fail($sformatf("case %0d latency %0d, counted %0d", decode_case, c1_vd_latency, latency));
           end
           if (latency > latency_max) begin
             latency_max <= latency;
           end
         end
         verdicts_seen <= verdicts_seen + 1;
-        answer_case   <= current_case;
+        answer_case   <= decode_case;
         answer_wait   <= $urandom_range(3, 0);
       end else if (answer_wait >= 0 && answer_case >= 0) begin
         if (answer_wait > 0) begin
@@ -262,8 +344,10 @@ module fmt_c1_dec_tb;
           sc_wb_buf   <= buffer;
           answer_case <= -1;
           if (go && cfg_read_mode && !verdicts[answer_case][24]) begin
-            write_queue.push_back(answer_case);
-            write_buf_queue.push_back(int'(buffer));
+            if (!((cancel_pending || cancels != cancels_seen) && answer_case == cancelled_write)) begin
+              write_queue.push_back(answer_case);
+              write_buf_queue.push_back(int'(buffer));
+            end
             expect_reread <= 1'b1;
           end
         end
@@ -334,6 +418,9 @@ module fmt_c1_dec_tb;
                            input logic correctable_only);
     int start_verdicts;
     int start_takes;
+    int start_lost;
+    int start_resets;
+    int start_cancels;
     int first_take;
     int idle;
     cfg_read_mode = read_mode;
@@ -343,6 +430,9 @@ module fmt_c1_dec_tb;
     stream_delay  = delay;
     start_verdicts = verdicts_seen;
     start_takes    = takes;
+    start_lost     = lost_codewords;
+    start_resets   = lane_resets;
+    start_cancels  = cancels;
     for (int i = 0; i < count; i++) begin
       if (!correctable_only || !verdicts[(first + i) % num_cases][24]) begin
         queue_cases.push_back((first + i) % num_cases);
@@ -365,13 +455,30 @@ module fmt_c1_dec_tb;
     if (idle >= TIMEOUT) begin
       fail($sformatf("%s stalled", name));
     end
-    if (verdicts_seen - start_verdicts != count) begin
-      fail($sformatf("%s gave %0d verdicts for %0d codewords", name, verdicts_seen - start_verdicts, count));
+    if (verdicts_seen - start_verdicts != count - (lost_codewords - start_lost)) begin
+      fail($sformatf("%s gave %0d verdicts for %0d codewords, %0d of them lost in lane resets", name,
+                     verdicts_seen - start_verdicts, count, lost_codewords - start_lost));
+    end
+    if (reset_offsets.size() != 0) begin
+      fail($sformatf("%s placed %0d of its lane resets", name, lane_resets - start_resets));
+      reset_offsets.delete();
+    end
+    if (lane_resets != start_resets) begin
+      $display("FIGURE c1_%s_resets %0d (codewords lost %0d, write-backs cut %0d)", name,
+               lane_resets - start_resets, lost_codewords - start_lost, cancels - start_cancels);
     end
     $display("FIGURE c1_%s_cycles_per_codeword %0.1f (longest %0d, word 0 %s cycles after take)", name,
              real'(last_take_cycle - first_take) / real'(takes - start_takes - 1), take_interval_max,
              (delay < 0) ? "1 to 4" : $sformatf("%0d", delay + 1));
     repeat (8) @(posedge clk);
+  endtask
+
+  // Offsets from the take cover every decoder state: the dropped take, the
+  // first stream, decode and answer, the reread and its stream.
+  task automatic plan_lane_resets();
+    for (int offset = 0; offset <= 120; offset += 5) begin
+      reset_offsets.push_back(offset);
+    end
   endtask
 
   initial begin
@@ -395,6 +502,10 @@ module fmt_c1_dec_tb;
       run_phase("read_sustained", 1'b1, 0, 64, 100, 100, 0, 3, 1'b0);
       run_phase("read_correctable", 1'b1, 0, 128, 100, 100, 0, 3, 1'b1);
       run_phase("read_correctable_fast_stream", 1'b1, 128, 128, 100, 100, 0, 0, 1'b1);
+      plan_lane_resets();
+      run_phase("write_lane_reset", 1'b0, 0, 128, 100, 100, 0, 3, 1'b0);
+      plan_lane_resets();
+      run_phase("read_lane_reset", 1'b1, 128, 256, 100, 100, 0, 3, 1'b1);
     end
     $display("FIGURE c1_latency_max %0d", latency_max);
     $display("cases %0d, verdicts %0d, rows written %0d, errors %0d", num_cases, verdicts_seen, writes_done, errors);

@@ -13,8 +13,11 @@ module fmt_deskew_tb;
   localparam int STALL_AT = 4000;                // lane bit of the long C1 stall
   localparam int STALL_BITS = 2800;              // its length in lane bits
   localparam int RESET_STALL_BITS = 1500;        // C1 stall that fills slots before a reset
-  localparam int FIRST_RESET_AT = 13000;         // lane bits of the two crossing resets
-  localparam int SECOND_RESET_AT = 20000;
+  localparam int FIRST_RESET_AT = 13000;         // lane bits of the three crossing resets
+  localparam int MID_RESET_AT = 17000;           // at the next take, C1 mid-codeword
+  localparam int THIRD_RESET_AT = 20000;
+  localparam int RESETS = 3;
+  localparam int CUT_WORD = 11;                  // cycles of its word stream before the reset
   localparam realtime LANE_PERIOD = 16.666ns;
   localparam realtime RELEASE_SLACK = 80ns;      // release seen by the lane (free toggle synchroniser)
   localparam realtime SLOT_SLACK = 50ns;         // slot check after the last bit of word 0 is driven
@@ -105,10 +108,11 @@ module fmt_deskew_tb;
   realtime     cw_take_time [LANES][CODEWORDS];
   realtime     cw_release_time [LANES][CODEWORDS];
   int          cw_received [LANES][CODEWORDS];
-  realtime     stall_start [2];
-  realtime     reset_assert [2];
-  realtime     lane_release [2];
+  realtime     stall_start [RESETS];
+  realtime     reset_assert [RESETS];
+  realtime     lane_release [RESETS];
   int          resets_done = 0;
+  int          cut_words = 0;                    // words a reset kept from the stream
   int          overrun_count [LANES];
   int          errors = 0;
   int          taken = 0;
@@ -355,7 +359,7 @@ module fmt_deskew_tb;
 
   // CROSSING RESET IN MID-TRAFFIC
   // Both sides are asserted together, as either reset pin does. The first
-  // reset releases the lane side first, the second the core side first, and
+  // reset releases the lane side first, the last the core side first, and
   // the C1 side pulses take, reread and release in the first core cycle.
   task automatic crossing_reset(input int index);
     stall_start[index] = $realtime;
@@ -381,7 +385,7 @@ module fmt_deskew_tb;
     c1_cw_take <= 1'b0;
     c1_cw_reread <= 1'b0;
     c1_cw_release <= 1'b0;
-    if (index == 1) begin
+    if (index != 0) begin
       repeat (10) @(posedge rl_clk);
       lane_rst_n <= 1'b1;
       lane_release[index] = $realtime;
@@ -390,6 +394,63 @@ module fmt_deskew_tb;
       @(posedge core_clk);
       if (dsk_word_valid || dsk_cw_avail) begin
         fail("words or an offer right after the crossing reset");
+      end
+    end
+    last_end_time = 0;
+    resets_done++;
+  endtask
+
+  // CROSSING RESET WITH C1 MID-CODEWORD
+  // The reset cuts the word stream of a taken codeword. The stream must stop
+  // at once, and the reread and release that the decoder still sends for it
+  // must bring neither words nor an offer. The lanes then deliver again.
+  task automatic cut_codeword_reset(input int index);
+    int guard;
+    int words_before;
+    guard = 0;
+    words_before = valid_cycles;
+    while (!dsk_word_valid && guard <= 16) begin
+      @(posedge core_clk);
+      guard++;
+    end
+    repeat (CUT_WORD) @(posedge core_clk);
+    #(1ns);
+    $display("INFO %0t: crossing reset %0d after %0d words of a taken codeword", $time, index,
+             valid_cycles - words_before);
+    if (valid_cycles - words_before < 2 || valid_cycles - words_before > 30) begin
+      fail("the crossing reset does not cut the codeword in its word stream");
+    end
+    reset_assert[index] = $realtime;
+    core_rst_n <= 1'b0;
+    lane_rst_n <= 1'b0;
+    cut_words += 32 - (valid_cycles - words_before);
+    #(1ns);
+    if (dsk_word_valid) begin
+      fail("word stream goes on in the crossing reset");
+    end
+    #(300ns);
+    @(posedge rl_clk);
+    lane_rst_n <= 1'b1;
+    lane_release[index] = $realtime;
+    repeat (3) @(posedge core_clk);
+    core_rst_n <= 1'b1;
+    repeat (20) begin
+      @(posedge core_clk);
+      if (dsk_word_valid || dsk_cw_avail) begin
+        fail("words or an offer after the reset cut a codeword");
+      end
+    end
+    c1_cw_reread <= 1'b1;
+    @(posedge core_clk);
+    c1_cw_reread <= 1'b0;
+    repeat (15) @(posedge core_clk);
+    c1_cw_release <= 1'b1;
+    @(posedge core_clk);
+    c1_cw_release <= 1'b0;
+    repeat (40) begin
+      @(posedge core_clk);
+      if (dsk_word_valid || dsk_cw_avail) begin
+        fail("words or an offer after the reread and release of a cut codeword");
       end
     end
     last_end_time = 0;
@@ -414,6 +475,10 @@ module fmt_deskew_tb;
         @(posedge core_clk);
         c1_cw_take <= 1'b0;
         taken++;
+        if (resets_done == 1 && bit_position >= MID_RESET_AT) begin
+          cut_codeword_reset(resets_done);
+          continue;
+        end
         collect(first);
         lane = int'(first[0][15:8]);
         k = int'(first[0][7:0]);
@@ -457,7 +522,7 @@ module fmt_deskew_tb;
         repeat (STALL_BITS) @(posedge rl_clk);
         stall = 1'b0;
       end
-      if (resets_done < 2 && bit_position >= ((resets_done == 0) ? FIRST_RESET_AT : SECOND_RESET_AT)) begin
+      if ((resets_done == 0 && bit_position >= FIRST_RESET_AT) || (resets_done == 2 && bit_position >= THIRD_RESET_AT)) begin
         stall = 1'b1;
         crossing_reset(resets_done);
         stall = 1'b0;
@@ -624,7 +689,7 @@ module fmt_deskew_tb;
             second = recent;
             recent = k;
           end
-          if (cw_received[lane][k] != 0 && resets_done == 2 && cw_start_time[lane][k] > lane_release[1]) begin
+          if (cw_received[lane][k] != 0 && resets_done == RESETS && cw_start_time[lane][k] > lane_release[RESETS-1]) begin
             after_reset++;
           end
         end
@@ -638,11 +703,12 @@ module fmt_deskew_tb;
     if (overruns == 0) begin
       fail("the C1 stall caused no overrun");
     end
-    if (resets_done != 2 || after_reset < 4 * LANES) begin
+    if (resets_done != RESETS || after_reset < 4 * LANES) begin
       fail($sformatf("%0d crossing resets, %0d codewords delivered after the last", resets_done, after_reset));
     end
-    if (valid_cycles != 32 * (taken + rereads)) begin
-      fail($sformatf("%0d word cycles for %0d takes and %0d rereads", valid_cycles, taken, rereads));
+    if (valid_cycles + cut_words != 32 * (taken + rereads)) begin
+      fail($sformatf("%0d word cycles for %0d takes and %0d rereads, %0d words cut", valid_cycles, taken, rereads,
+                     cut_words));
     end
     if (codeword_pulses != taken) begin
       fail($sformatf("%0d dsk_codewords pulses for %0d takes", codeword_pulses, taken));
