@@ -11,6 +11,7 @@ module fmt_c1_dec (
   input  logic [4:0]  dsk_word_index,
   output logic        c1_cw_reread,
   output logic        c1_cw_release,
+  output logic        c1_cw_defer,
   output logic        c1_vd_valid,
   output logic [15:0] c1_vd_set,
   output logic [5:0]  c1_vd_row,
@@ -23,6 +24,7 @@ module fmt_c1_dec (
   input  logic        sc_wb_valid,
   input  logic        sc_wb_go,
   input  logic        sc_wb_buf,
+  input  logic        sc_wb_defer,
   output logic        c1_wr_req,
   output logic        c1_wr_buf,
   output logic [5:0]  c1_wr_row,
@@ -581,6 +583,7 @@ module fmt_c1_dec (
       c1_cw_take    <= 1'b0;
       c1_cw_reread  <= 1'b0;
       c1_cw_release <= 1'b0;
+      c1_cw_defer   <= 1'b0;
       c1_wr_buf     <= 1'b0;
       c1_wr_row     <= '0;
       target_buf    <= 1'b0;
@@ -588,6 +591,7 @@ module fmt_c1_dec (
       c1_cw_take    <= 1'b0;
       c1_cw_reread  <= 1'b0;
       c1_cw_release <= 1'b0;
+      c1_cw_defer   <= 1'b0;
       case (state)
         IDLE: begin
           if (dsk_cw_avail) begin
@@ -609,9 +613,14 @@ module fmt_c1_dec (
           end
         end
         ANSWER: begin
+          // A defer voids the verdict and hands the codeword back with its slot
+          // still full. It is offered again later and decoded from the start.
           // An uncorrectable row is never written back, whatever the answer.
           if (sc_wb_valid) begin
-            if (sc_wb_go && cfg_read_mode && !c1_vd_uncorrectable) begin
+            if (sc_wb_defer) begin
+              c1_cw_defer <= 1'b1;
+              state       <= IDLE;
+            end else if (sc_wb_go && cfg_read_mode && !c1_vd_uncorrectable) begin
               target_buf <= sc_wb_buf;
               state      <= REREAD;
             end else begin

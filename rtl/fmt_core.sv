@@ -341,6 +341,10 @@ module fmt_core #(
     .sc_read_busy        (rbuf_busy)
   );
 
+  logic sc_wb_defer;
+
+  assign sc_wb_defer = 1'b0;
+
   // Write mode is idle only once the host FIFO has no words either.
   assign write_idle = sc_write_idle && fifo_empty;
 
@@ -481,6 +485,7 @@ module fmt_core #(
   logic [4:0]  dsk_word_index;
   logic        c1_cw_reread;
   logic        c1_cw_release;
+  logic        c1_cw_defer;
   logic        dsk_codewords;
   logic [15:0] lane_sync;
   logic [5:0]  c1_wr_row;
@@ -507,6 +512,7 @@ module fmt_core #(
     .dsk_word_index (dsk_word_index),
     .c1_cw_reread   (c1_cw_reread),
     .c1_cw_release  (c1_cw_release),
+    .c1_cw_defer    (c1_cw_defer),
     .dsk_overrun    (dsk_overrun),
     .dsk_codewords  (dsk_codewords),
     .lane_sync      (lane_sync),
@@ -537,6 +543,7 @@ module fmt_core #(
     .dsk_word_index      (dsk_word_index),
     .c1_cw_reread        (c1_cw_reread),
     .c1_cw_release       (c1_cw_release),
+    .c1_cw_defer         (c1_cw_defer),
     .c1_vd_valid         (c1_vd_valid),
     .c1_vd_set           (c1_vd_set),
     .c1_vd_row           (c1_vd_row),
@@ -549,6 +556,7 @@ module fmt_core #(
     .sc_wb_valid         (sc_wb_valid),
     .sc_wb_go            (sc_wb_go),
     .sc_wb_buf           (sc_wb_buf),
+    .sc_wb_defer         (sc_wb_defer),
     .c1_wr_req           (c1_wr_req),
     .c1_wr_buf           (c1_wr_buf),
     .c1_wr_row           (c1_wr_row),

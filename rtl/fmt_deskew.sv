@@ -20,6 +20,7 @@ module fmt_deskew (
   output logic [4:0]  dsk_word_index,
   input  logic        c1_cw_reread,
   input  logic        c1_cw_release,
+  input  logic        c1_cw_defer,
   output logic [15:0] dsk_overrun,
   output logic        dsk_codewords,
   output logic [15:0] lane_sync,
@@ -67,14 +68,16 @@ module fmt_deskew (
   logic [4:0]  batch_first;
   logic        push;
   logic        pop;
-  logic [3:0]  queue_q [32];
+  logic        requeue;
+  logic        shift;
+  logic        tail_write;
+  logic [4:0]  tail_entry;
+  logic [4:0]  queue_q [32];          // slot index, track * 2 + slot
   logic [5:0]  queue_count_q;
   logic [31:0] free_q;               // core side, toggles when a slot is released
-  logic [15:0] read_slot_q;
   logic        held_q;
   logic        take;
   logic        start;
-  logic        head_slot;
   logic [1:0]  b_men_q;
   logic [8:0]  b_addr_q;
   logic        mem_valid_q;
@@ -250,7 +253,7 @@ module fmt_deskew (
   // first before the next one is opened, which keeps completion order.
   assign pending_core = fill_core ^ seen_q;
   assign batch_empty = batch_q == 32'h0000_0000;
-  assign push = !batch_empty;
+  assign push = !batch_empty && !requeue;
 
   always_comb begin
     batch_first = 5'd0;
@@ -269,32 +272,38 @@ module fmt_deskew (
       if (batch_empty) begin
         batch_q <= pending_core;
         seen_q <= fill_core;
-      end else begin
+      end else if (push) begin
         batch_q[batch_first] <= 1'b0;
       end
     end
   end
 
   // CODEWORD QUEUE
-  // At most 32 slots are full, so the queue of tracks cannot overflow.
+  // Every entry is a full slot, so the queue cannot overflow. Entries carry
+  // their slot because a deferred codeword can be offered after a later
+  // codeword of its own track.
+  assign shift = pop || requeue;
+  assign tail_write = push || requeue;
+  assign tail_entry = requeue ? queue_q[0] : batch_first;
+
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       queue_count_q <= 6'd0;
       for (int i = 0; i < 32; i++) begin
-        queue_q[i] <= 4'd0;
+        queue_q[i] <= 5'd0;
       end
     end else begin
       queue_count_q <= queue_count_q + 6'(push) - 6'(pop);
 
       for (int i = 0; i < 32; i++) begin
-        if (pop) begin
-          if (push && 6'(i + 1) == queue_count_q) begin
-            queue_q[i] <= batch_first[4:1];
+        if (shift) begin
+          if (tail_write && 6'(i + 1) == queue_count_q) begin
+            queue_q[i] <= tail_entry;
           end else if (i < 31) begin
             queue_q[i] <= queue_q[i+1];
           end
-        end else if (push && 6'(i) == queue_count_q) begin
-          queue_q[i] <= batch_first[4:1];
+        end else if (tail_write && 6'(i) == queue_count_q) begin
+          queue_q[i] <= tail_entry;
         end
       end
     end
@@ -307,19 +316,23 @@ module fmt_deskew (
     end
   end
 
-  assign dsk_cw_track = queue_q[0];
+  assign dsk_cw_track = queue_q[0][4:1];
   assign dsk_cw_avail = !held_q && queue_count_q != 6'd0;
 
-  // OFFER AND RELEASE
+  // OFFER, RELEASE AND DEFER
+  // A deferred codeword keeps its slot and goes to the tail, behind every
+  // queued codeword, and the batch waits that cycle. With only deferred
+  // codewords queued, C1 keeps taking and deferring them in turn. This is
+  // accepted because they wait for a read buffer either way. Pulses for a
+  // codeword that a lane reset removed find held_q low and are ignored.
   assign take = c1_cw_take && dsk_cw_avail;
   assign start = take || (c1_cw_reread && held_q);
   assign pop = c1_cw_release && held_q;
-  assign head_slot = read_slot_q[queue_q[0]];
+  assign requeue = c1_cw_defer && held_q;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held_q <= 1'b0;
-      read_slot_q <= 16'h0000;
       free_q <= 32'h0000_0000;
       dsk_codewords <= 1'b0;
     end else begin
@@ -327,14 +340,20 @@ module fmt_deskew (
 
       if (take) begin
         held_q <= 1'b1;
-      end else if (pop) begin
+      end else if (shift) begin
         held_q <= 1'b0;
       end
 
       if (pop) begin
-        read_slot_q[queue_q[0]] <= !head_slot;
-        free_q[{queue_q[0], head_slot}] <= !free_q[{queue_q[0], head_slot}];
+        free_q[queue_q[0]] <= !free_q[queue_q[0]];
       end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n) begin
+      assert (!(c1_cw_release && c1_cw_defer))
+        else $error("fmt_deskew: release and defer together");
     end
   end
 
@@ -345,8 +364,8 @@ module fmt_deskew (
       b_addr_q <= 9'd0;
     end else begin
       if (start) begin
-        b_men_q <= {queue_q[0][3], !queue_q[0][3]};
-        b_addr_q <= {queue_q[0][2:0], head_slot, 5'd0};
+        b_men_q <= {queue_q[0][4], !queue_q[0][4]};
+        b_addr_q <= {queue_q[0][3:0], 5'd0};
       end else if (b_men_q != 2'b00) begin
         if (b_addr_q[4:0] == 5'd31) begin
           b_men_q <= 2'b00;

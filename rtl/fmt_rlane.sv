@@ -34,7 +34,8 @@ module fmt_rlane #(
   logic [9:0]  count_q;            // codeword bit index of bit_q, hunt length in HUNT
   logic [15:0] crc_q;
   logic [15:0] crc_next;
-  logic        slot_q;             // slot of the next codeword
+  logic        slot_q;             // preferred slot of the next codeword
+  logic        slot_pick;
   logic        started_q;          // word 0 went into a free slot
   logic        hunt_ready;
   logic        sync_found;
@@ -82,10 +83,16 @@ module fmt_rlane #(
     end
   end
 
+  // SLOT CHOICE
+  // Slots are used in turn, but a codeword that C1 deferred can hold the
+  // preferred slot after the other one was released, and word 0 then goes to
+  // the other slot.
+  assign slot_pick = slot_busy[slot_q] && !slot_busy[!slot_q] ? !slot_q : slot_q;
+
   // FRAMING
-  // Word 0 is written when it is complete if its slot is free, before the
+  // Word 0 is written when it is complete if a slot is free, before the
   // header is checked. A bad header leaves the slot free, and a good header
-  // whose slot was still full at word 0 is an overrun.
+  // that found both slots full at word 0 is an overrun.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state_q <= HUNT;
@@ -117,7 +124,8 @@ module fmt_rlane #(
           count_q <= count_q + 10'd1;
 
           if (count_q == 10'd31) begin
-            started_q <= !slot_busy[slot_q];
+            started_q <= !slot_busy[slot_pick];
+            slot_q <= slot_pick;
           end
 
           if (header_done) begin
@@ -160,7 +168,7 @@ module fmt_rlane #(
   always_comb begin
     write_word = 1'b0;
     if (state_q == HEADER && count_q == 10'd31) begin
-      write_word = !slot_busy[slot_q];
+      write_word = !slot_busy[slot_pick];
     end else if (state_q == HEADER && header_done) begin
       write_word = header_good && started_q;
     end else if (state_q == DATA && word_done) begin
@@ -178,7 +186,7 @@ module fmt_rlane #(
       wr_valid <= write_word && enable;
 
       if (write_word) begin
-        wr_addr <= {SRAM_TRACK, slot_q, count_q[9:5]};
+        wr_addr <= {SRAM_TRACK, slot_pick, count_q[9:5]};
         wr_data <= shift_next;
         wr_last <= codeword_done;
       end

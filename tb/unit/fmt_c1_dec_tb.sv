@@ -17,6 +17,7 @@ module fmt_c1_dec_tb;
   logic [4:0]  dsk_word_index;
   logic        c1_cw_reread;
   logic        c1_cw_release;
+  logic        c1_cw_defer;
   logic        c1_vd_valid;
   logic [15:0] c1_vd_set;
   logic [5:0]  c1_vd_row;
@@ -29,6 +30,7 @@ module fmt_c1_dec_tb;
   logic        sc_wb_valid;
   logic        sc_wb_go;
   logic        sc_wb_buf;
+  logic        sc_wb_defer;
   logic        c1_wr_req;
   logic        c1_wr_buf;
   logic [5:0]  c1_wr_row;
@@ -72,6 +74,7 @@ module fmt_c1_dec_tb;
   int cycle;
   int gnt_percent;     // read bank grant probability
   int go_percent;      // set_ctrl go probability
+  int defer_percent;   // set_ctrl defer probability
   int offer_gap_max;   // idle cycles between release and the next offer
   int stream_delay;    // extra cycles from take or reread to word 0, -1 for random 0..3
 
@@ -114,6 +117,8 @@ module fmt_c1_dec_tb;
   int lost_codewords;   // removed before word 31 of their first stream
   int cancelled_write;  // case whose reread the reset cut before word 29
   int cancels;
+  int requeues;         // deferred codewords put back at the tail of the queue
+  int dropped_defers;   // defers of a codeword that a lane reset had removed
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,6 +141,8 @@ module fmt_c1_dec_tb;
       lost_codewords <= 0;
       cancelled_write <= -1;
       cancels        <= 0;
+      requeues       <= 0;
+      dropped_defers <= 0;
     end else begin
       int start_case;
       int start_delay;
@@ -228,8 +235,29 @@ module fmt_c1_dec_tb;
         offer_wait   <= (offer_gap_max > 0) ? $urandom_range(offer_gap_max, 0) : 0;
       end
 
+      // A deferred codeword goes behind every codeword waiting and keeps its words.
+      if (c1_cw_defer && lane_reset) begin
+        dropped_defers <= dropped_defers + 1;
+      end else if (c1_cw_defer) begin
+        if (c1_cw_release) begin
+          fail("defer and release together");
+        end
+        if ((current_case < 0 && !buffer_cleared) || stream_word >= 0) begin
+          fail("defer while no codeword is held or a stream runs");
+        end
+        if (current_case >= 0) begin
+          queue_cases.push_back(current_case);
+          requeues <= requeues + 1;
+        end else begin
+          dropped_defers <= dropped_defers + 1;
+        end
+        current_case <= -1;
+        offer_wait   <= (offer_gap_max > 0) ? $urandom_range(offer_gap_max, 0) : 0;
+      end
+
       // offer the next codeword once the slot is free
-      if (current_case < 0 && offer_case < 0 && !c1_cw_release && !lane_reset && queue_cases.size() > 0) begin
+      if (current_case < 0 && offer_case < 0 && !c1_cw_release && !c1_cw_defer && !lane_reset
+          && queue_cases.size() > 0) begin
         if (offer_wait > 0) begin
           offer_wait <= offer_wait - 1;
         end else begin
@@ -276,6 +304,8 @@ module fmt_c1_dec_tb;
   int write_queue [$];
   int write_buf_queue [$];
   logic expect_reread;
+  int   defer_wait;      // cycles since a defer answer, -1 when none is open
+  int   defers;
   int   cancels_seen;
   logic cancel_pending;  // no write-back is expected for cancelled_write
 
@@ -284,6 +314,9 @@ module fmt_c1_dec_tb;
       sc_wb_valid   <= 1'b0;
       sc_wb_go      <= 1'b0;
       sc_wb_buf     <= 1'b0;
+      sc_wb_defer   <= 1'b0;
+      defer_wait    <= -1;
+      defers        <= 0;
       answer_wait   <= 0;
       answer_case   <= -1;
       verdicts_seen <= 0;
@@ -293,6 +326,7 @@ module fmt_c1_dec_tb;
       cancel_pending <= 1'b0;
     end else begin
       sc_wb_valid <= 1'b0;
+      sc_wb_defer <= (defer_percent > 0) ? 1'($urandom_range(1, 0)) : 1'b0;
       if (cancels != cancels_seen) begin
         cancels_seen <= cancels;
         if (write_queue.size() > 0 && write_queue[$] == cancelled_write) begin
@@ -337,13 +371,19 @@ module fmt_c1_dec_tb;
         end else begin
           logic go;
           logic buffer;
+          logic defer;
           go     = ($urandom_range(99, 0) < go_percent);
           buffer = 1'($urandom_range(1, 0));
+          defer  = ($urandom_range(99, 0) < defer_percent);
           sc_wb_valid <= 1'b1;
           sc_wb_go    <= go;
           sc_wb_buf   <= buffer;
+          sc_wb_defer <= defer;
           answer_case <= -1;
-          if (go && cfg_read_mode && !verdicts[answer_case][24]) begin
+          if (defer) begin
+            defer_wait <= 0;
+            defers     <= defers + 1;
+          end else if (go && cfg_read_mode && !verdicts[answer_case][24]) begin
             if (!((cancel_pending || cancels != cancels_seen) && answer_case == cancelled_write)) begin
               write_queue.push_back(answer_case);
               write_buf_queue.push_back(int'(buffer));
@@ -360,6 +400,23 @@ module fmt_c1_dec_tb;
       end
       if (c1_cw_release && expect_reread) begin
         fail("release before the expected reread");
+      end
+
+      // The defer pulse follows the answer by one cycle, in place of the release.
+      if (defer_wait >= 0) begin
+        defer_wait <= defer_wait + 1;
+      end
+      if (c1_cw_defer) begin
+        if (defer_wait != 1) begin
+          fail($sformatf("defer pulse %0d cycles after a defer answer", defer_wait));
+        end
+        defer_wait <= -1;
+      end else if (defer_wait >= 1) begin
+        fail("no defer pulse after a defer answer");
+        defer_wait <= -1;
+      end
+      if (c1_cw_release && defer_wait >= 0) begin
+        fail("release after a defer answer");
       end
     end
   end
@@ -415,17 +472,21 @@ module fmt_c1_dec_tb;
   // PHASES
   task automatic run_phase(input string name, input logic read_mode, input int first, input int count,
                            input int gnt, input int go, input int gap, input int delay,
-                           input logic correctable_only);
+                           input logic correctable_only, input int defer = 0);
     int start_verdicts;
     int start_takes;
     int start_lost;
     int start_resets;
     int start_cancels;
+    int start_defers;
+    int start_requeues;
+    int start_dropped;
     int first_take;
     int idle;
     cfg_read_mode = read_mode;
     gnt_percent   = gnt;
     go_percent    = go;
+    defer_percent = defer;
     offer_gap_max = gap;
     stream_delay  = delay;
     start_verdicts = verdicts_seen;
@@ -433,6 +494,9 @@ module fmt_c1_dec_tb;
     start_lost     = lost_codewords;
     start_resets   = lane_resets;
     start_cancels  = cancels;
+    start_defers   = defers;
+    start_requeues = requeues;
+    start_dropped  = dropped_defers;
     for (int i = 0; i < count; i++) begin
       if (!correctable_only || !verdicts[(first + i) % num_cases][24]) begin
         queue_cases.push_back((first + i) % num_cases);
@@ -455,9 +519,18 @@ module fmt_c1_dec_tb;
     if (idle >= TIMEOUT) begin
       fail($sformatf("%s stalled", name));
     end
-    if (verdicts_seen - start_verdicts != count - (lost_codewords - start_lost)) begin
-      fail($sformatf("%s gave %0d verdicts for %0d codewords, %0d of them lost in lane resets", name,
-                     verdicts_seen - start_verdicts, count, lost_codewords - start_lost));
+    if (verdicts_seen - start_verdicts != count + (requeues - start_requeues) - (lost_codewords - start_lost)) begin
+      fail($sformatf("%s gave %0d verdicts for %0d codewords and %0d returned by a defer, %0d lost in lane resets",
+                     name, verdicts_seen - start_verdicts, count, requeues - start_requeues,
+                     lost_codewords - start_lost));
+    end
+    if (defers - start_defers != (requeues - start_requeues) + (dropped_defers - start_dropped)) begin
+      fail($sformatf("%s answered %0d defers, %0d codewords returned and %0d defers after a lane reset", name,
+                     defers - start_defers, requeues - start_requeues, dropped_defers - start_dropped));
+    end
+    if (defer > 0) begin
+      $display("FIGURE c1_%s_defers %0d (codewords returned %0d)", name, defers - start_defers,
+               requeues - start_requeues);
     end
     if (reset_offsets.size() != 0) begin
       fail($sformatf("%s placed %0d of its lane resets", name, lane_resets - start_resets));
@@ -487,6 +560,7 @@ module fmt_c1_dec_tb;
     cfg_read_mode = 1'b0;
     gnt_percent   = 100;
     go_percent    = 100;
+    defer_percent = 0;
     offer_gap_max = 0;
     rst_n         = 1'b0;
     repeat (4) @(posedge clk);
@@ -506,6 +580,10 @@ module fmt_c1_dec_tb;
       run_phase("write_lane_reset", 1'b0, 0, 128, 100, 100, 0, 3, 1'b0);
       plan_lane_resets();
       run_phase("read_lane_reset", 1'b1, 128, 256, 100, 100, 0, 3, 1'b1);
+      run_phase("read_defer", 1'b1, 0, 256, 60, 80, 6, -1, 1'b0, 30);
+      run_phase("read_defer_sustained", 1'b1, 256, 128, 100, 100, 0, 3, 1'b1, 50);
+      plan_lane_resets();
+      run_phase("read_defer_lane_reset", 1'b1, 384, 256, 100, 100, 0, 3, 1'b1, 30);
     end
     $display("FIGURE c1_latency_max %0d", latency_max);
     $display("cases %0d, verdicts %0d, rows written %0d, errors %0d", num_cases, verdicts_seen, writes_done, errors);

@@ -21,6 +21,8 @@ module fmt_deskew_tb;
   localparam realtime LANE_PERIOD = 16.666ns;
   localparam realtime RELEASE_SLACK = 80ns;      // release seen by the lane (free toggle synchroniser)
   localparam realtime SLOT_SLACK = 50ns;         // slot check after the last bit of word 0 is driven
+  localparam int DEFER_LIMIT = 3;                // random defers of one codeword
+  localparam int MAX_TAKES = 256;                // takes logged per codeword
 
   // DUT SIGNALS
   logic        core_clk = 1'b0;
@@ -37,6 +39,7 @@ module fmt_deskew_tb;
   logic [4:0]  dsk_word_index;
   logic        c1_cw_reread = 1'b0;
   logic        c1_cw_release = 1'b0;
+  logic        c1_cw_defer = 1'b0;
   logic [15:0] dsk_overrun;
   logic        dsk_codewords;
   logic [15:0] lane_sync;
@@ -80,6 +83,7 @@ module fmt_deskew_tb;
     .dsk_word_index (dsk_word_index),
     .c1_cw_reread   (c1_cw_reread),
     .c1_cw_release  (c1_cw_release),
+    .c1_cw_defer    (c1_cw_defer),
     .dsk_overrun    (dsk_overrun),
     .dsk_codewords  (dsk_codewords),
     .lane_sync      (lane_sync),
@@ -105,9 +109,18 @@ module fmt_deskew_tb;
   realtime     cw_start_time [LANES][CODEWORDS];
   realtime     cw_slot_time [LANES][CODEWORDS];   // last bit of word 0, when the lane checks its slot
   realtime     cw_end_time [LANES][CODEWORDS];
-  realtime     cw_take_time [LANES][CODEWORDS];
+  realtime     cw_take_time [LANES][CODEWORDS][MAX_TAKES];
+  int          cw_takes [LANES][CODEWORDS];
   realtime     cw_release_time [LANES][CODEWORDS];
-  int          cw_received [LANES][CODEWORDS];
+  int          cw_received [LANES][CODEWORDS];   // releases
+  logic [31:0][31:0] cw_first_words [LANES][CODEWORDS];
+  bit          cw_deferred [LANES][CODEWORDS];   // deferred and not taken since
+  int          cw_defers [LANES][CODEWORDS];
+  int          defer_lane [$];                   // defer log
+  int          defer_k [$];
+  realtime     defer_time [$];
+  int          reoffers = 0;
+  int          spins = 0;                        // a deferred codeword offered again at once
   realtime     stall_start [RESETS];
   realtime     reset_assert [RESETS];
   realtime     lane_release [RESETS];
@@ -245,8 +258,10 @@ module fmt_deskew_tb;
         cw_start_time[lane][k] = 0;
         cw_slot_time[lane][k] = 0;
         cw_end_time[lane][k] = 0;
-        cw_take_time[lane][k] = 0;
         cw_release_time[lane][k] = 0;
+        cw_takes[lane][k] = 0;
+        cw_deferred[lane][k] = 1'b0;
+        cw_defers[lane][k] = 0;
       end
     end
   end
@@ -343,9 +358,22 @@ module fmt_deskew_tb;
       fail($sformatf("codeword %0d of lane %0d has a bad header and was delivered", k, lane));
     end
     if (cw_received[lane][k] != 0) begin
-      fail($sformatf("codeword %0d of lane %0d delivered twice", k, lane));
+      fail($sformatf("codeword %0d of lane %0d offered again after its release", k, lane));
     end
-    cw_received[lane][k]++;
+    if (cw_takes[lane][k] == 0) begin
+      cw_first_words[lane][k] = words;
+    end else if (!cw_deferred[lane][k]) begin
+      fail($sformatf("codeword %0d of lane %0d offered again without a defer", k, lane));
+    end else if (words != cw_first_words[lane][k]) begin
+      fail($sformatf("deferred codeword %0d of lane %0d came back with other words", k, lane));
+    end
+    cw_deferred[lane][k] = 1'b0;
+    if (cw_takes[lane][k] == MAX_TAKES) begin
+      fail($sformatf("codeword %0d of lane %0d taken more than %0d times", k, lane, MAX_TAKES));
+    end else begin
+      cw_take_time[lane][k][cw_takes[lane][k]] = $realtime;
+      cw_takes[lane][k]++;
+    end
     for (int b = 0; b < 128; b++) begin
       value = 8'(words[b / 4] >> (24 - 8 * (b % 4)));
       if (value != cw_byte[lane][k][b]) begin
@@ -390,6 +418,9 @@ module fmt_deskew_tb;
       lane_rst_n <= 1'b1;
       lane_release[index] = $realtime;
     end
+    c1_cw_defer <= 1'b1;
+    @(posedge core_clk);
+    c1_cw_defer <= 1'b0;
     repeat (12) begin
       @(posedge core_clk);
       if (dsk_word_valid || dsk_cw_avail) begin
@@ -447,24 +478,47 @@ module fmt_deskew_tb;
     c1_cw_release <= 1'b1;
     @(posedge core_clk);
     c1_cw_release <= 1'b0;
+    repeat (10) @(posedge core_clk);
+    c1_cw_defer <= 1'b1;
+    @(posedge core_clk);
+    c1_cw_defer <= 1'b0;
     repeat (40) begin
       @(posedge core_clk);
       if (dsk_word_valid || dsk_cw_avail) begin
-        fail("words or an offer after the reread and release of a cut codeword");
+        fail("words or an offer after the reread, release and defer of a cut codeword");
       end
     end
     last_end_time = 0;
     resets_done++;
   endtask
 
+  // DEFER CHOICE
+  // Set control defers the first codeword of a set that has no read buffer
+  // until one is free. Three tracks keep codeword 7 and two keep codeword 21
+  // deferred until codeword k + 3 of their track has started, so a later
+  // codeword is released first and often only deferred codewords wait. Other
+  // codewords are deferred at random, at most DEFER_LIMIT times.
+  function automatic bit held_back(input int lane, input int k);
+    if (!(((lane == 2 || lane == 7 || lane == 12) && k == 7) || ((lane == 4 || lane == 9) && k == 21))) begin
+      return 1'b0;
+    end
+    return bit_position < cw_start[lane][k+3] + 100;
+  endfunction
+
   initial begin : c1_side
     logic [31:0][31:0] first;
     logic [31:0][31:0] second;
     logic [3:0]  track;
     bit stalled_once;
+    bit defer;
+    bit reoffer;
     int lane;
     int k;
+    int previous_lane;
+    int previous_k;
     stalled_once = 1'b0;
+    previous_lane = -1;
+    previous_k = -1;
     @(posedge core_rst_n);
     forever begin
       @(posedge core_clk);
@@ -482,37 +536,66 @@ module fmt_deskew_tb;
         collect(first);
         lane = int'(first[0][15:8]);
         k = int'(first[0][7:0]);
+        defer = 1'b0;
+        reoffer = 1'b0;
         if (lane < LANES && k < CODEWORDS) begin
-          cw_take_time[lane][k] = $realtime;
-          if (cw_end_time[lane][k] + ORDER_SLACK < last_end_time) begin
+          reoffer = cw_takes[lane][k] != 0;
+          if (!reoffer && cw_end_time[lane][k] + ORDER_SLACK < last_end_time) begin
             fail($sformatf("lane %0d codeword %0d offered out of completion order", lane, k));
           end
-          last_end_time = cw_end_time[lane][k];
-        end
-        check_codeword(track, first);
-        if ($urandom_range(1, 0) == 1) begin
-          repeat ($urandom_range(30, 1)) @(posedge core_clk);
-          if (dsk_cw_avail) begin
-            fail("next codeword offered before release");
+          if (!reoffer) begin
+            last_end_time = cw_end_time[lane][k];
           end
-          c1_cw_reread <= 1'b1;
+          defer = held_back(lane, k) || (cw_defers[lane][k] < DEFER_LIMIT && $urandom_range(4, 0) == 0);
+        end
+        if (reoffer) begin
+          reoffers++;
+        end
+        if (reoffer && lane == previous_lane && k == previous_k) begin
+          spins++;
+        end
+        previous_lane = lane;
+        previous_k = k;
+        check_codeword(track, first);
+        if (defer) begin
+          repeat ($urandom_range(20, 0)) @(posedge core_clk);
+          if (dsk_cw_avail) begin
+            fail("next codeword offered before the defer");
+          end
+          c1_cw_defer <= 1'b1;
           @(posedge core_clk);
-          c1_cw_reread <= 1'b0;
-          rereads++;
-          collect(second);
-          for (int w = 0; w < 32; w++) begin
-            if (second[w] != first[w]) begin
-              fail($sformatf("reread word %0d differs", w));
-              break;
+          c1_cw_defer <= 1'b0;
+          cw_deferred[lane][k] = 1'b1;
+          cw_defers[lane][k]++;
+          defer_lane.push_back(lane);
+          defer_k.push_back(k);
+          defer_time.push_back($realtime);
+        end else begin
+          if ($urandom_range(1, 0) == 1) begin
+            repeat ($urandom_range(30, 1)) @(posedge core_clk);
+            if (dsk_cw_avail) begin
+              fail("next codeword offered before release");
+            end
+            c1_cw_reread <= 1'b1;
+            @(posedge core_clk);
+            c1_cw_reread <= 1'b0;
+            rereads++;
+            collect(second);
+            for (int w = 0; w < 32; w++) begin
+              if (second[w] != first[w]) begin
+                fail($sformatf("reread word %0d differs", w));
+                break;
+              end
             end
           end
-        end
-        repeat ($urandom_range(20, 0)) @(posedge core_clk);
-        c1_cw_release <= 1'b1;
-        @(posedge core_clk);
-        c1_cw_release <= 1'b0;
-        if (lane < LANES && k < CODEWORDS) begin
-          cw_release_time[lane][k] = $realtime;
+          repeat ($urandom_range(20, 0)) @(posedge core_clk);
+          c1_cw_release <= 1'b1;
+          @(posedge core_clk);
+          c1_cw_release <= 1'b0;
+          if (lane < LANES && k < CODEWORDS) begin
+            cw_release_time[lane][k] = $realtime;
+            cw_received[lane][k]++;
+          end
         end
       end
       if (!stalled_once && bit_position >= STALL_AT) begin
@@ -610,8 +693,15 @@ module fmt_deskew_tb;
     int definite;
     int ambiguous;
     int after_reset;
-    int recent;
-    int second;
+    int accepted [$];
+    int other_slot;
+    bit waiting;
+    bit served;
+    realtime back;
+    int held_definite;
+    int held_possible;
+    bit offered;
+    bit cleared;
     int next_reset;
     int expectation;
     bit zone;
@@ -626,31 +716,49 @@ module fmt_deskew_tb;
       fail("codewords still offered at the end");
     end
 
-    // Slot model: a good codeword is accepted unless the second latest
-    // accepted codeword of its track is still unreleased when word 0 is in.
+    // Slot model: a good codeword is accepted unless two accepted codewords
+    // of its track are still unreleased when word 0 is in. A codeword counts
+    // as accepted once it was offered, and a deferred one stays in its slot.
     // Near a crossing reset only delivery checks apply.
     delivered = 0;
     overruns = 0;
     ambiguous = 0;
     after_reset = 0;
+    other_slot = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      recent = -1;
-      second = -1;
+      accepted.delete();
       next_reset = 0;
       missing = 0;
       zone_missing = 0;
       definite = 0;
       for (int k = 0; k < CODEWORDS; k++) begin
+        offered = cw_takes[lane][k] != 0;
         delivered += cw_received[lane][k];
+        if (cw_received[lane][k] > 1) begin
+          fail($sformatf("lane %0d codeword %0d released %0d times", lane, k, cw_received[lane][k]));
+        end
         for (int r = 0; r < resets_done; r++) begin
-          if (cw_received[lane][k] != 0 && cw_slot_time[lane][k] < reset_assert[r] && cw_take_time[lane][k] > reset_assert[r]) begin
-            fail($sformatf("lane %0d codeword %0d taken after a reset that followed its header", lane, k));
+          for (int t = 0; t < cw_takes[lane][k]; t++) begin
+            if (cw_slot_time[lane][k] < reset_assert[r] && cw_take_time[lane][k][t] > reset_assert[r]) begin
+              fail($sformatf("lane %0d codeword %0d taken after a reset that followed its header", lane, k));
+            end
+          end
+        end
+        if (offered && cw_received[lane][k] == 0) begin
+          cleared = 1'b0;
+          for (int r = 0; r < resets_done; r++) begin
+            if (reset_assert[r] > cw_take_time[lane][k][cw_takes[lane][k] - 1]) begin
+              cleared = 1'b1;
+            end
+          end
+          if (!cleared) begin
+            fail($sformatf("lane %0d codeword %0d offered %0d times and never released", lane, k,
+                           cw_takes[lane][k]));
           end
         end
         if (cw_good[lane][k]) begin
           while (next_reset < resets_done && cw_start_time[lane][k] > reset_assert[next_reset]) begin
-            recent = -1;
-            second = -1;
+            accepted.delete();
             next_reset++;
           end
           zone = 1'b0;
@@ -660,34 +768,48 @@ module fmt_deskew_tb;
               zone = 1'b1;
             end
           end
-          if (second < 0) begin
+          held_definite = 0;
+          held_possible = 0;
+          foreach (accepted[i]) begin
+            if (cw_received[lane][accepted[i]] == 0 ||
+                cw_release_time[lane][accepted[i]] > cw_slot_time[lane][k] + SLOT_SLACK) begin
+              held_definite++;
+            end
+            if (cw_received[lane][accepted[i]] == 0 ||
+                cw_release_time[lane][accepted[i]] + RELEASE_SLACK >= cw_slot_time[lane][k]) begin
+              held_possible++;
+            end
+          end
+          if (held_possible < 2) begin
             expectation = 0;
-          end else if (cw_release_time[lane][second] > cw_slot_time[lane][k] + SLOT_SLACK) begin
+          end else if (held_definite >= 2) begin
             expectation = 1;
-          end else if (cw_release_time[lane][second] + RELEASE_SLACK < cw_slot_time[lane][k]) begin
-            expectation = 0;
           end else begin
             expectation = 2;
             ambiguous++;
           end
-          if (!zone && expectation == 0 && cw_received[lane][k] == 0) begin
+          if (!zone && expectation == 0 && !offered) begin
             fail($sformatf("lane %0d codeword %0d lost although a slot was free", lane, k));
           end
-          if (!zone && expectation == 1 && cw_received[lane][k] != 0) begin
+          if (!zone && expectation == 1 && offered) begin
             fail($sformatf("lane %0d codeword %0d delivered although both slots were full", lane, k));
           end
           if (!zone && expectation == 1) begin
             definite++;
           end
-          if (cw_received[lane][k] == 0 && zone) begin
+          if (!offered && zone) begin
             zone_missing++;
           end
-          if (cw_received[lane][k] == 0 && !zone) begin
+          if (!offered && !zone) begin
             missing++;
           end
-          if (cw_received[lane][k] != 0) begin
-            second = recent;
-            recent = k;
+          if (offered && accepted.size() >= 2 && held_definite == 1 && held_possible == 1 &&
+              (cw_received[lane][accepted[$-1]] == 0 ||
+               cw_release_time[lane][accepted[$-1]] > cw_slot_time[lane][k] + SLOT_SLACK)) begin
+            other_slot++;
+          end
+          if (offered) begin
+            accepted.push_back(k);
           end
           if (cw_received[lane][k] != 0 && resets_done == RESETS && cw_start_time[lane][k] > lane_release[RESETS-1]) begin
             after_reset++;
@@ -717,6 +839,60 @@ module fmt_deskew_tb;
       fail("lane_sync never showed all 16 lanes");
     end
 
+    // Defer order: a deferred codeword is offered again only after every
+    // codeword that waited at its defer has been offered, unless a reset
+    // cleared the buffer in between.
+    foreach (defer_time[e]) begin
+      back = 0;
+      for (int t = 0; t < cw_takes[defer_lane[e]][defer_k[e]]; t++) begin
+        if (back == 0 && cw_take_time[defer_lane[e]][defer_k[e]][t] > defer_time[e]) begin
+          back = cw_take_time[defer_lane[e]][defer_k[e]][t];
+        end
+      end
+      cleared = 1'b0;
+      for (int r = 0; r < resets_done; r++) begin
+        if (reset_assert[r] > defer_time[e] && (back == 0 || reset_assert[r] < back)) begin
+          cleared = 1'b1;
+        end
+      end
+      if (back == 0 && !cleared) begin
+        fail($sformatf("lane %0d codeword %0d deferred at %0t and never offered again", defer_lane[e], defer_k[e],
+                       defer_time[e]));
+      end
+      if (back != 0 && !cleared) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int k = 0; k < CODEWORDS; k++) begin
+            waiting = cw_takes[lane][k] != 0 && !(lane == defer_lane[e] && k == defer_k[e]) &&
+                      cw_end_time[lane][k] + ORDER_SLACK < defer_time[e] &&
+                      (cw_received[lane][k] == 0 || cw_release_time[lane][k] > defer_time[e]);
+            for (int r = 0; r < resets_done; r++) begin
+              if (reset_assert[r] > cw_end_time[lane][k] && reset_assert[r] < defer_time[e]) begin
+                waiting = 1'b0;
+              end
+            end
+            if (waiting) begin
+              served = 1'b0;
+              for (int t = 0; t < cw_takes[lane][k]; t++) begin
+                if (cw_take_time[lane][k][t] > defer_time[e] && cw_take_time[lane][k][t] < back) begin
+                  served = 1'b1;
+                end
+              end
+              if (!served) begin
+                fail($sformatf("lane %0d codeword %0d, deferred at %0t, came back at %0t before lane %0d codeword %0d",
+                               defer_lane[e], defer_k[e], defer_time[e], back, lane, k));
+              end
+            end
+          end
+        end
+      end
+    end
+    if (spins == 0) begin
+      fail("no deferred codeword was offered again with nothing else waiting");
+    end
+    if (other_slot == 0) begin
+      fail("no codeword found its preferred slot held by a deferred codeword");
+    end
+
     // MBIST with rl_clk running, then stopped high
     mbist_run(0, "with rl_clk running");
     @(posedge rl_clk);
@@ -728,6 +904,8 @@ module fmt_deskew_tb;
     $display("FIGURE deskew_codewords_delivered %0d", delivered);
     $display("FIGURE deskew_overruns %0d", overruns);
     $display("FIGURE deskew_rereads %0d", rereads);
+    $display("FIGURE deskew_defers %0d (offered again %0d, at once %0d)", defer_time.size(), reoffers, spins);
+    $display("FIGURE deskew_preferred_slot_held %0d", other_slot);
     $display("FIGURE deskew_slot_model_ambiguous %0d", ambiguous);
     $display("FIGURE deskew_delivered_after_reset %0d", after_reset);
     if (errors == 0) begin
