@@ -1,0 +1,15 @@
+run,netlist,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,cell_area_um2,utilisation_pct,record
+flow-01,interim core netlist,global placement (RSZ-0169),,,,,,,,flow-01_sram_liberty.rst
+flow-02,interim core netlist,place; report stopped (PSM-0069),-1.388,,,,,,,flow-02_keepout_rail.rst
+flow-03,interim core netlist,place; report failed (16040 open supply pins),,,,,,764710,56.2,flow-03_repair_supplies.rst
+flow-04,interim core netlist,place; report passed; floorplan check failed (channel),-0.408,-0.849,,,,764710,56.2,flow-04_channel_snap.rst
+flow-05,interim core netlist,signoff --early (constrained failed),,,,,,,,flow-05_pad_liberty.rst
+flow-06,core RTL with a port model of fmt_set_ctrl,place; report passed,-0.498,-8.494,,,,1127944,57.6,flow-06_bist_fanout.rst
+flow-07,core RTL with a port model of fmt_set_ctrl,floorplan check on a planted fault (failed as intended),,,,,,,,flow-07_floorplan_check_fault.rst
+flow-08,core RTL with a port model of fmt_set_ctrl,place; report passed,-0.317,-1.261,,,,1127132,57.6,flow-08_placement_adjustment.rst
+flow-09,core RTL with a port model of fmt_set_ctrl,report on a planted constraint fault (failed as intended),,,,,,,,flow-09_report_fault.rst
+flow-10,complete core RTL,place; report passed,-2.692,-1593.433,,,,1664358,58.7,flow-10_core_rtl.rst
+flow-11,complete core RTL,signoff --early on the placed database (PARTIAL: lock sdc constrained exceptions passed),,,,,,,,flow-10_core_rtl.rst
+flow-12,complete core RTL,make ci: place; report passed; early PARTIAL; floorplan check passed,-3.296,-3292.138,,,,1663787,58.7,flow-12_ci.rst
+flow-13,complete core RTL,place; report passed; floorplan check failed (core not square),-1.145,-25.717,,,,1604066,59.4,flow-13_core_snap.rst
+flow-14,complete core RTL,place; report passed; early PARTIAL; floorplan check passed,-0.998,-24.646,,,,1630483,58.1,flow-14_core_rtl_place.rst

@@ -1,0 +1,82 @@
+include = "signoff/aalborg_fmt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
+
+# The pad cells' Liberty, beside the kit's cells at each locked corner.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+# The kit's SRAM library folder carries this macro's Liberty with the DOUT
+# capacitance limit in picofarads; the flow platform's copy gives it in farads.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+# Test modes: scan data on rl_data and wl_data and the host port against
+# test_clk, with the tester's windows.
+[[timing.port]]
+name = ["rl_data", "host_data", "host_valid", "host_ready"]
+modes = ["shift", "capture"]
+input_ns = [1.0, 3.0]
+
+[[timing.port]]
+name = ["wl_data", "host_data", "host_valid", "host_ready"]
+modes = ["shift", "capture"]
+output_ns = [0.0, 0.0]
+
+[[timing.macro_pin]]
+name = ["g_host_data*.u_pad/pad", "u_pad_host_valid/pad", "u_pad_host_ready/pad", "g_wl_data*.u_pad/pad", "u_pad_wl_clk/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad"]
+reason = "the board's 5 pF load lies above the output pads' Liberty limit and within their delay tables"
+
+# Asynchronous pins. In shift and capture the resets are held inactive.
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n", "spi_sck", "spi_mosi"]
+reason = "the SPI pins are sampled on core_clk through fmt_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "host_rst_n", "rl_rst_n"]
+modes = ["func", "mbist"]
+reason = "each reset pin asserts asynchronously and releases through fmt_reset_sync in every domain it clears"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_en"]
+stage = "layout"
+reason = "scan flops and chain stitching are added by the flow after synthesis"
+
+[power]
+mode = "func"
