@@ -16,7 +16,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow FORCE
+.PHONY: all synth floorplan scan pdn place report ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -38,7 +38,7 @@ $(FLOW)/scan.stamp: $(FLOW)/floorplan.odb FORCE
 $(FLOW)/pdn.stamp: $(FLOW)/scan.odb FORCE
 	$(call stamp,$(FLOW)/scan.odb $(OPENROAD_SETUP) flow/pdn.tcl)
 $(FLOW)/place.stamp: $(FLOW)/pdn.odb FORCE
-	$(call stamp,$(FLOW)/pdn.odb $(OPENROAD_SETUP) $(SDC) flow/place.tcl)
+	$(call stamp,$(FLOW)/pdn.odb $(OPENROAD_SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
 	$(call stamp,$(FLOW)/place.odb $(OPENROAD_SETUP) $(SDC) flow/report.tcl)
 
@@ -94,3 +94,11 @@ clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v
 
 include tests/unit.mk
+
+# OWN CHECKS
+# The scan shift simulation takes about 20 minutes on the placed netlist, so
+# it runs with the sign-off checks and not in CI.
+scan-sim: $(FLOW)/place.odb
+	scripts/scan_shift_sim $(FLOW)/place.v $(FLOW)/scan_chains.txt --work build/scan_sim
+
+include model/murphi/model.mk

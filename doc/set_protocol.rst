@@ -56,9 +56,12 @@ asserted at slot cycle 1,920. Each position takes, in this order of preference:
 - nothing (the lane sends zeros).
 
 A rewrite may not use the lane that failed it, nor a dead lane, unless every lane other
-than the failed one is dead. A verdict processed before the build of a slot starts has
+than the failed one is dead. A failure written to the table before slot cycle 1,854 has
 its rewrite placed in that slot, so with the stated head gap the rewrite of a row from
-slot k goes out in slot k + 2.
+slot k goes out in slot k + 2. A failure written during the build can take the positions
+whose candidate is chosen from the next cycle on. The dead lanes are those marked when the
+candidate is chosen, two cycles before the position is issued, so a lane marked within the
+last few cycles can still take one rewrite.
 
 Verdict table
 -------------
@@ -98,7 +101,8 @@ We decided the following rules.
   threshold of symbols. A passing verdict from any copy moves a waiting or queued row to
   pass, which also cancels its queued rewrite. A rewrite is cancelled only until it is
   placed in an assignment (from slot cycle 1,856 of the slot before it goes out), because
-  the lanes take the assignment at ``st_load``.
+  the lanes take the assignment at ``st_load``. A pass that reaches the table between the
+  choice of a rewrite and its placement drops the placement in stage 1.
 - A failing verdict counts only if the row is waiting, its track is the lane of the latest
   copy, its rewrite flag matches that copy, and that copy's slot has ended (its tag is
   neither the current nor the loaded slot). Other failing verdicts belong to older copies
@@ -110,13 +114,17 @@ We decided the following rules.
 - A failure moves the row to queued while it has had fewer rewrites than the limit, and
   to limit otherwise. The limit is therefore counted at the verdict (or time-out) of the
   last rewrite, never when a rewrite is queued. A row reaching the limit pushes (set,
-  row) into the FAIL_LOG FIFO and raises row_failed.
+  row) into the FAIL_LOG FIFO and raises row_failed, one cycle after the decision.
 - Every taken verdict updates its lane's run of failed verdicts, and a time-out counts
   as a failure on the lane of the latest copy. A pass clears the run. The lane is marked
   dead, once, when the run reaches the dead-lane count. A count of 0 never marks a lane.
+  Runs and marks are updated one cycle after the decision. A DEAD_LANES clear in the
+  cycle a lane is marked leaves that lane marked.
 - A set in verify is released when every row is in pass or limit, no lane reads the
-  buffer in the slot on air or in the loaded slot, and neither pipeline stage holds an
-  operation on the buffer. No row in queued and no rewrite still on air is implied.
+  buffer in the slot on air or in the loaded slot, and no pipeline stage holds an
+  operation on the buffer. The release sees the final rows one cycle late, which is safe
+  because a row in pass or limit keeps its state until the buffer is filled again. No row
+  in queued and no rewrite still on air is implied.
 
 Read operation
 --------------
@@ -141,17 +149,21 @@ Read verdicts are routed by set number.
    * - older set, or not read mode
      - go = 0
 
-A set completes when all 64 rows are good, or READ_DEADLINE cycles after the C1 verdict
-(``c1_vd_valid``) of the first codeword of a newer set, or when the mode leaves read. The
+A set completes when all 64 rows are good, or READ_DEADLINE cycles after the later of
+two C1 verdicts (``c1_vd_valid``): that of the first codeword of a newer set, and the
+set's own latest one. It also completes when the mode leaves read. The newer set's
 verdict counts whether its codeword takes a buffer or waits for one, so neither the
-buffer allocation nor the deskew offer starts the deadline. The completion is decided in
-the cycle READ_DEADLINE cycles after the one in which ``c1_vd_valid`` is high. Leaving
-read mode completes every set held at once, since no codeword is taken after it. Rows
-that are not good become erasures (bit r of ``sc_c2_erasures`` is row r). C2
-takes complete sets in set order, so a complete set waits for an older set that is still
-filling. C2 also waits until every pass-2 word granted for the buffer has been written,
-counted as 56 words per go answer at the decision and one per ``rb_c1_gnt`` with
-``c1_wr_buf`` equal to the buffer. ``sc_drain_go`` goes out with ``sc_c2_start`` for the
+buffer allocation nor the deskew offer starts the deadline. Rewrites move set boundaries
+into the middle of a slot, so C1 can decode the older set's last codewords up to about
+15 codewords after the first of the newer set. Each of them restarts the older set's
+deadline, whether it is correctable or not, while verdicts with another pass byte do
+not. The completion is decided in the cycle READ_DEADLINE cycles after the one in which
+``c1_vd_valid`` of the later verdict is high. Leaving read mode completes every set held
+at once, since no codeword is taken after it. Rows that are not good become erasures
+(bit r of ``sc_c2_erasures`` is row r). C2 takes complete sets in set order, so a
+complete set waits for an older set that is still filling. C2 also waits until every
+pass-2 word granted for the buffer has been written, counted as 56 words per go answer
+at the decision and one per ``rb_c1_gnt`` with ``c1_wr_buf`` equal to the buffer. ``sc_drain_go`` goes out with ``sc_c2_start`` for the
 same buffer, the next C2 start waits for ``hif_drain_done``, and the buffer becomes free
 at ``hif_drain_done``.
 
@@ -163,17 +175,57 @@ becomes an erasure and C2 does not wait for words that never come.
 Pipeline
 --------
 
-The write tables are read and written by one pipeline.
+The write tables are read and written by one pipeline. Its stages are registered so
+that no path from a register to a register crosses both a 192-row selection and the
+decision that depends on it.
 
-- Stage 0 chooses one operation a cycle: a captured verdict, then a build operation (at
-  most one in flight), then the time-out sweep. The rewrite choice reads the table as it
-  is at the start of the cycle. The verdict's set is looked up in the role table here.
-- Stage 1 reads the chosen row, decides and writes it back in the same cycle, so two
-  operations on one row never overlap.
-- A rewrite chosen in stage 0 is checked again in stage 1 and dropped if the row is no
-  longer queued, and the position is built again.
-- The build window is 64 cycles. It needs 32 cycles for 16 positions plus at most 3
-  cycles for each of the two verdicts that C1 (32 cycles a codeword) can deliver in it.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - candidate 1
+     - for the next position to issue, the first eligible row of each group of 16 rows,
+       from the table as it is at the start of the cycle
+   * - candidate 2
+     - the oldest set with an eligible row, its first group and the row, tagged with the
+       position
+   * - 0
+     - one operation a cycle: a captured verdict, then a build operation, then the
+       time-out sweep; the verdict's set is looked up in the role table here
+   * - read
+     - reads the row of the operation from the table
+   * - 1
+     - decides, writes the row back, places positions in the assignment
+   * - 2
+     - lane runs, DEAD_LANES and the FAIL_LOG push
+
+These are the only stalls and bypasses:
+
+- The read stage takes the entry that stage 1 writes in the same cycle when both are on
+  one row, so the table behaves as if every operation read and wrote it in one cycle and
+  two operations on one row never overlap.
+- The candidate stages leave out the rows that stage 0, the read stage and stage 1 are
+  placing, since their writes are not yet in the table. They check every row against
+  both positions that can be next, and stage 0 picks one of the results in the same
+  cycle.
+- Stage 0 issues a build operation only when the read stage holds none, stage 1 is not
+  dropping a rewrite, and the candidate is tagged with the position to issue. One
+  position is therefore issued every two cycles.
+- A rewrite is checked again in stage 1 and dropped if the row is no longer queued. The
+  position is then issued again with a candidate chosen afresh, five cycles after the
+  first issue.
+- The build window is 64 cycles from slot cycle 1,856, and the positions are cleared at
+  slot cycle 1,853 so that the first candidate is ready. It needs 32 cycles for
+  16 positions plus at most 6 cycles for each passing verdict that meets a candidate.
+  C1 (32 cycles a codeword) delivers at most three verdicts that can do so, one of them
+  just before the window, so 50 cycles are needed. An assertion checks that the build is
+  complete at ``st_load``.
+
+A verdict's set number is compared with the set numbers of all write and read buffers
+when the verdict is captured, and the roles are checked when it is used. This is safe
+because a buffer's set number changes only while the buffer is free, or when the verdict
+in hand allocates a read buffer.
 
 Models
 ------
@@ -198,13 +250,14 @@ of idle rows, positions and messages are undefined so that equal states merge.
        C2 or the drain owns) is an error
      - 3 write buffers, 2 rows a set, 2 lanes, 4 sets written, rewrite limit 1,
        2 read buffers, 3 sets read
-     - 15,988,486 states in 240 s, no error
+     - 15,988,486 states in 123 s, no error
    * - set_pipe
-     - stage 0 and stage 1 of the write pipeline cycle by cycle, role table, verdict
-       table, rewrite queue, build sequence, time-out sweep and release
-     - 3 write buffers, 1 row a set, 2 lanes, rewrite limit 2, 12-cycle slot,
-       verdicts at most every 6 cycles
-     - 29,504,770 states in 135 s, no error
+     - the write pipeline cycle by cycle (both candidate stages, stage 0, the read stage
+       and stage 1), role table, verdict table, rewrite queue, build sequence, time-out
+       sweep and release
+     - 3 write buffers, 1 row a set, 2 lanes, rewrite limit 2, 18-cycle slot,
+       verdicts at most every 10 cycles
+     - 80,848,210 states in 220 s, no error
 
 The properties checked are: no lane reads a free buffer, and no fill
 starts on a buffer a lane reads (ownership); a lane never fetches a set from a refilled
@@ -235,8 +288,16 @@ The models leave out the following.
 - set_pipe does not model read verdicts or set numbers (a verdict names its buffer), and
   it checks safety only. Deadlock freedom comes from set_msgs and from the testbench. Its
   host fill is one step, so the end of write mode during a fill is only in set_msgs.
-- Starting the read deadline at a codeword that waits for a buffer is a timing rule. The
-  models have no read time, so a copy without it passes them.
+- With two lanes in set_pipe a queued row is eligible for one position only, so the
+  candidate stages never meet a row that another stage is placing. Leaving those rows
+  out saves a dropped placement and is not needed for safety, because stage 1 checks
+  every rewrite again. Stage 2 is not in set_pipe, since its dead lanes are fixed.
+- set_pipe has a verdict at most every 10 cycles against positions every 2 cycles, which
+  is far denser than the RTL (32 cycles a codeword), so its slot is longer in proportion
+  to the build than in the RTL.
+- Starting the read deadline at a codeword that waits for a buffer, and restarting it at
+  each later verdict of the set itself, are timing rules. The models have no read time,
+  so a copy without them passes them.
 
 Counterexamples and rules
 -------------------------
@@ -264,6 +325,13 @@ Counterexamples and rules
      - build window derived from the verdict rate (64 cycles in the RTL), assertion at
        ``st_load``
      - every write case (assertion)
+   * - set_pipe
+     - with the candidate and read stages, passing verdicts that met candidates left a
+       position unbuilt at the load: two in a 14-cycle slot, and three in an 18-cycle
+       slot with a verdict every 6 cycles
+     - 6 cycles for each such verdict in the build window (50 of 64 cycles in the RTL),
+       positions cleared at slot cycle 1,853
+     - ``pass_during_build`` and every write case (assertion)
 
 We also planted each of the following faults in a copy of a model to see that the
 property catches it.
@@ -299,6 +367,9 @@ property catches it.
      - rewrite placed for a row that has passed
      - ``pass_during_build``
    * - release ignores stage 1, or verdict looked up at capture
+     - table write to a buffer that is not streaming or in verify
+     - ``verdict_at_release``
+   * - release ignores the read stage
      - table write to a buffer that is not streaming or in verify
      - ``verdict_at_release``
    * - rewrite never uses a dead lane
@@ -347,11 +418,13 @@ the slots that have ended and none of the slot starting.
    * - ``old_pass_rejected``
      - a good codeword with another pass byte does not verify the row
    * - ``dead_lane_skipped``
-     - lane 5 fails, is marked dead once, rewrites avoid it, the mark clears
+     - lane 5 fails, is marked dead once and stays marked through a clear of every lane
+       in the same cycle, rewrites avoid it, a later clear removes the mark
    * - ``all_other_lanes_dead``
      - lanes 1 to 15 dead, then lane 0 dead: every rewrite is still placed
    * - ``verdict_at_release``
-     - a repeated verdict reaches the pipeline as its set is released
+     - a repeated verdict is in stage 1, the read stage or stage 0 (one run each) when its
+       set could be released
    * - ``pass_during_build``
      - a pass arrives between the rewrite choice and its placement
    * - ``write_stop_partial_fill``
@@ -368,6 +441,10 @@ the slots that have ended and none of the slot starting.
    * - ``read_deadline_from_verdict``
      - a set completes exactly READ_DEADLINE cycles after the verdict of the next set's
        first codeword, and the next set completes in the cycle read mode ends
+   * - ``read_deadline_rearmed``
+     - twelve codewords of set 0, the last one uncorrectable, are decoded between codewords
+       of set 1 after its first verdict, and set 0 completes exactly READ_DEADLINE cycles
+       after its own last verdict with only that row erased
    * - ``read_c2_waits``
      - C2 waits for the older set and for the last pass-2 write-back
    * - ``read_third_set_waits``

@@ -13,6 +13,11 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # buffers and the clock tree.
 global_placement -density 0.65 -timing_driven -routability_driven
 
+# SCAN CHAINS
+# Chains are stitched by location on the globally placed cells, before
+# repair and legalisation.
+source flow/scan_stitch.tcl
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -25,3 +30,4 @@ optimize_mirroring
 check_placement -verbose
 
 write_db build/flow/place.odb
+write_verilog build/flow/place.v

@@ -126,6 +126,7 @@ module fmt_core #(
   logic              sc_wb_valid;
   logic              sc_wb_go;
   logic              sc_wb_buf;
+  logic              sc_wb_defer;
   logic              c1_wr_req;
   logic              c1_wr_buf;
   logic              rb_c1_gnt;
@@ -298,6 +299,7 @@ module fmt_core #(
     .sc_wb_valid         (sc_wb_valid),
     .sc_wb_go            (sc_wb_go),
     .sc_wb_buf           (sc_wb_buf),
+    .sc_wb_defer         (sc_wb_defer),
     .c1_wr_req           (c1_wr_req),
     .c1_wr_buf           (c1_wr_buf),
     .rb_c1_gnt           (rb_c1_gnt),
@@ -340,10 +342,6 @@ module fmt_core #(
     .sc_write_busy       (wbuf_busy),
     .sc_read_busy        (rbuf_busy)
   );
-
-  logic sc_wb_defer;
-
-  assign sc_wb_defer = 1'b0;
 
   // Write mode is idle only once the host FIFO has no words either.
   assign write_idle = sc_write_idle && fifo_empty;

@@ -27,6 +27,7 @@ module fmt_set_ctrl (
   output logic              sc_wb_valid,
   output logic              sc_wb_go,
   output logic              sc_wb_buf,
+  output logic              sc_wb_defer,
   input  logic              c1_wr_req,
   input  logic              c1_wr_buf,
   input  logic              rb_c1_gnt,
@@ -122,6 +123,21 @@ module fmt_set_ctrl (
   assign write_mode = cfg_mode == 2'd1;
   assign read_mode = cfg_mode == 2'd2;
 
+  // ROLE TABLES
+  logic [2:0]  wrole [3];
+  logic [15:0] wset [3];
+  logic [2:0]  wlive;
+  logic [1:0]  rrole [2];
+  logic [15:0] rset [2];
+  logic        newest_valid;
+  logic [15:0] newest_set;
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      wlive[b] = wrole[b] == W_STREAM || wrole[b] == W_VERIFY;
+    end
+  end
+
   // VERDICT CAPTURE
   logic        vd_valid;
   logic [15:0] vd_set;
@@ -131,6 +147,9 @@ module fmt_set_ctrl (
   logic [3:0]  vd_track;
   logic        vd_uncorrectable;
   logic        vd_good;
+  logic [2:0]  vd_wmatch;                          // set of each write buffer
+  logic [1:0]  vd_rmatch;                          // set of each read buffer
+  logic        vd_newer;                           // newer than the newest read set
   logic        vd_take;                            // write side takes the verdict
   logic        r_answer;                           // read side answers it
 
@@ -144,6 +163,8 @@ module fmt_set_ctrl (
     end
   end
 
+  // Set numbers are compared at capture. A buffer's number changes only while the buffer is
+  // free or when the verdict in hand allocates it, and roles are checked when the verdict is used.
   always_ff @(posedge clk) begin
     if (c1_vd_valid) begin
       vd_set <= c1_vd_set;
@@ -153,41 +174,44 @@ module fmt_set_ctrl (
       vd_track <= c1_vd_track;
       vd_uncorrectable <= c1_vd_uncorrectable;
       vd_good <= !c1_vd_uncorrectable && c1_vd_nerr <= cfg_c1_threshold;
+      for (int b = 0; b < 3; b++) begin
+        vd_wmatch[b] <= c1_vd_set == wset[b];
+      end
+      for (int b = 0; b < 2; b++) begin
+        vd_rmatch[b] <= c1_vd_set == rset[b];
+      end
+      vd_newer <= set_before(newest_set, c1_vd_set);
     end
   end
 
   // WRITE SIDE
 
-  // ROLE TABLE
-  logic [2:0]  wrole [3];
-  logic [15:0] wset [3];
-  logic [2:0]  wlive;
+  // ROLE STATE
   logic [6:0]  stream_qidx;
   logic        fill_active;
   logic [15:0] fill_set;
   logic [15:0] stream_set;                         // set number of the next set to stream
   logic        write_mode_q;
   logic [2:0]  older [3];                          // older[a][b]: set of a was streamed before set of b
-
-  always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      wlive[b] = wrole[b] == W_STREAM || wrole[b] == W_VERIFY;
-    end
-  end
+  logic [2:0]  full_match;                         // wset[b] equals stream_set, one cycle late
 
   // VERDICT TABLE
   logic [2:0] row_state [3][64];
   logic [3:0] row_count [3][64];                   // rewrites placed
   logic [3:0] row_lane [3][64];                    // lane of the latest copy
   logic [3:0] row_tag [3][64];                     // slot tag of the latest copy
-  logic [2:0] all_final;
+  logic [2:0] all_final;                           // one cycle late, final rows stay final
 
-  always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      all_final[b] = 1'b1;
-      for (int r = 0; r < 64; r++) begin
-        if (row_state[b][r] != R_PASS && row_state[b][r] != R_LIMIT) begin
-          all_final[b] = 1'b0;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      all_final <= '0;
+    end else begin
+      for (int b = 0; b < 3; b++) begin
+        all_final[b] <= 1'b1;
+        for (int r = 0; r < 64; r++) begin
+          if (row_state[b][r] != R_PASS && row_state[b][r] != R_LIMIT) begin
+            all_final[b] <= 1'b0;
+          end
         end
       end
     end
@@ -255,26 +279,29 @@ module fmt_set_ctrl (
   assign timeout_eff = cfg_verify_timeout > TIMEOUT_MAX ? TIMEOUT_MAX[14:0] : cfg_verify_timeout[14:0];
   assign sweep_due = wr_run && slot_cycle == timeout_eff[10:0];
 
-  // STAGE 0
+  // PIPELINE STATE
   logic [2:0]  s0_kind;
   logic [1:0]  s0_buf;
   logic [5:0]  s0_row;
   logic [3:0]  s0_lane;
-  logic [1:0]  vd_match_buf;
-  logic        vd_match;
   logic        build_on;
-  logic [4:0]  build_pos;
-  logic        s1_build;
-  logic [15:0] lane_ok_by_fail;                    // rewrite failed on lane f may use the position lane
-  logic [63:0] eligible [3];
-  logic [2:0]  eligible_any;
-  logic [5:0]  eligible_row [3];
-  logic [2:0]  pick;
-  logic [1:0]  own_buf;
-  logic        own_start;
-  logic        own_found;
-  logic [1:0]  full_buf;
-  logic        full_found;
+  logic [4:0]  build_pos;                          // positions placed
+  logic [4:0]  issue_pos;                          // next position to issue
+  logic [4:0]  issue_inc;                          // issue_pos + 1
+  logic [4:0]  issue_next;
+  logic        build_clear;
+  logic        build_issue;
+  logic        build_advance;
+  logic        build_retry;                        // stage 1 drops a rewrite, its position is issued again
+
+  logic [2:0]  r_kind;                             // read stage
+  logic [1:0]  r_buf;
+  logic [5:0]  r_row;
+  logic [3:0]  r_lane;
+  logic        r_good;
+  logic        r_rewrite;
+  logic [3:0]  r_tag;
+  logic        r_build;
 
   logic [2:0]  s1_kind;
   logic [1:0]  s1_buf;
@@ -284,50 +311,186 @@ module fmt_set_ctrl (
   logic        s1_rewrite;
   logic [3:0]  s1_tag;
 
-  assign s1_build = s1_kind == K_REWRITE || s1_kind == K_OWN || s1_kind == K_EMPTY;
+  assign r_build = r_kind == K_REWRITE || r_kind == K_OWN || r_kind == K_EMPTY;
+
+  // DEAD LANE SUMMARY
+  logic        dead_all;                           // every lane dead
+  logic        dead_one;                           // exactly one lane alive
+  logic [3:0]  alive_lane;                         // that lane
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dead_all <= 1'b0;
+      dead_one <= 1'b0;
+      alive_lane <= 4'd0;
+    end else begin
+      dead_all <= &sc_dead_lanes;
+      dead_one <= 1'b0;
+      alive_lane <= 4'd0;
+      for (int l = 0; l < 16; l++) begin
+        if (&(sc_dead_lanes | (16'd1 << l)) && !sc_dead_lanes[l]) begin
+          dead_one <= 1'b1;
+          alive_lane <= 4'(l);
+        end
+      end
+    end
+  end
+
+  // REWRITE CANDIDATE
+  // The rewrite for a position is chosen in the two cycles before stage 0 issues it: the first
+  // row of each group of 16 rows, then the oldest set and its first group. Rows that a stage
+  // is placing are left out, and a row that has passed meanwhile is caught by the check in
+  // stage 1. Each result carries the position it was chosen for.
+  logic [5:0]  rule_issue;                         // {enable, equal, target} for issue_inc
+  logic [5:0]  rule_hold;                          // the same for issue_pos
+  logic        lane_issue [3][64];
+  logic        lane_hold [3][64];
+  logic        pre_elig [3][64];
+  logic        late_rewrite;                       // a rewrite in the read stage or stage 1
+  logic [1:0]  late_buf;
+  logic [5:0]  late_row;
+  logic [3:0]  group_any [3];
+  logic [3:0]  group_first [3][4];
+  logic [4:0]  group_pos;
+  logic [2:0]  set_any;
+  logic [5:0]  set_row [3];
+  logic [2:0]  set_pick;
+  logic        cand_rewrite;
+  logic [1:0]  cand_buf;
+  logic [5:0]  cand_row;
+  logic        cand_due;                           // chosen for the position stage 0 issues next
+
+  // The read stage and stage 1 never hold build operations at the same time, so one
+  // register follows the build operation after stage 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_rewrite <= 1'b0;
+    end else begin
+      late_rewrite <= build_issue ? s0_kind == K_REWRITE : r_kind == K_REWRITE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_buf <= build_issue ? cand_buf : r_buf;
+    late_row <= build_issue ? cand_row : r_row;
+  end
+
+  // A rewrite avoids the lane that failed it and dead lanes, unless every other lane is dead.
+  // The result is {enable, equal, target}.
+  function automatic logic [5:0] lane_rule(input logic [3:0] lane);
+    logic dead;
+    logic equal;
+    dead = sc_dead_lanes[lane];
+    equal = dead && dead_one;
+    return {!dead || dead_all || dead_one, equal, equal ? alive_lane : lane};
+  endfunction
+
+  // Every row is checked against both positions the candidate can be for, and the issue in
+  // stage 0 picks one late. After a dropped rewrite the candidate is one cycle late.
+  always_comb begin
+    rule_issue = lane_rule(issue_inc[3:0]);
+    rule_hold = lane_rule(issue_pos[3:0]);
+    for (int b = 0; b < 3; b++) begin
+      for (int r = 0; r < 64; r++) begin
+        lane_issue[b][r] = rule_issue[5] && ((row_lane[b][r] == rule_issue[3:0]) == rule_issue[4]);
+        lane_hold[b][r] = rule_hold[5] && ((row_lane[b][r] == rule_hold[3:0]) == rule_hold[4]);
+        pre_elig[b][r] = wlive[b] && row_state[b][r] == R_QUEUED
+                         && (build_issue ? lane_issue[b][r] : lane_hold[b][r])
+                         && !(s0_kind == K_REWRITE && cand_buf == 2'(b) && cand_row == 6'(r))
+                         && !(late_rewrite && late_buf == 2'(b) && late_row == 6'(r));
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_pos <= 5'h1F;
+      for (int b = 0; b < 3; b++) begin
+        group_any[b] <= 4'd0;
+      end
+    end else begin
+      group_pos <= build_issue ? issue_inc : issue_pos;
+      for (int b = 0; b < 3; b++) begin
+        for (int g = 0; g < 4; g++) begin
+          group_any[b][g] <= 1'b0;
+          for (int i = 15; i >= 0; i--) begin
+            if (pre_elig[b][16 * g + i]) begin
+              group_any[b][g] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      for (int g = 0; g < 4; g++) begin
+        group_first[b][g] <= 4'd0;
+        for (int i = 15; i >= 0; i--) begin
+          if (pre_elig[b][16 * g + i]) begin
+            group_first[b][g] <= 4'(i);
+          end
+        end
+      end
+    end
+  end
+
+  // oldest set first, then its lowest row
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      set_any[b] = |group_any[b];
+      set_row[b] = 6'd0;
+      for (int g = 3; g >= 0; g--) begin
+        if (group_any[b][g]) begin
+          set_row[b] = {2'(g), group_first[b][g]};
+        end
+      end
+    end
+    for (int b = 0; b < 3; b++) begin
+      set_pick[b] = set_any[b];
+      for (int a = 0; a < 3; a++) begin
+        if (a != b && set_any[a] && older[a][b]) begin
+          set_pick[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_due <= 1'b0;
+      cand_rewrite <= 1'b0;
+      cand_buf <= 2'd0;
+      cand_row <= 6'd0;
+    end else begin
+      cand_due <= group_pos == issue_next;
+      cand_rewrite <= |set_pick;
+      for (int b = 2; b >= 0; b--) begin
+        if (set_pick[b]) begin
+          cand_buf <= 2'(b);
+          cand_row <= set_row[b];
+        end
+      end
+    end
+  end
+
+  // STAGE 0
+  logic [1:0]  vd_match_buf;
+  logic        vd_match;
+  logic [1:0]  own_buf;
+  logic        own_start;
+  logic        own_found;
+  logic [1:0]  full_buf;
+  logic        full_found;
 
   always_comb begin
     vd_match = 1'b0;
     vd_match_buf = 2'd0;
     for (int b = 2; b >= 0; b--) begin
-      if (wlive[b] && wset[b] == vd_set) begin
+      if (wlive[b] && vd_wmatch[b]) begin
         vd_match = 1'b1;
         vd_match_buf = 2'(b);
-      end
-    end
-  end
-
-  // A rewrite avoids the lane that failed it and dead lanes, unless every other lane is dead.
-  always_comb begin
-    for (int f = 0; f < 16; f++) begin
-      lane_ok_by_fail[f] = build_pos[3:0] != 4'(f) && (!sc_dead_lanes[build_pos[3:0]] || &(sc_dead_lanes | (16'd1 << f)));
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      eligible_any[b] = 1'b0;
-      eligible_row[b] = 6'd0;
-      for (int r = 0; r < 64; r++) begin
-        eligible[b][r] = wlive[b] && row_state[b][r] == R_QUEUED && lane_ok_by_fail[row_lane[b][r]];
-      end
-      for (int r = 63; r >= 0; r--) begin
-        if (eligible[b][r]) begin
-          eligible_any[b] = 1'b1;
-          eligible_row[b] = 6'(r);
-        end
-      end
-    end
-  end
-
-  // oldest set first
-  always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      pick[b] = eligible_any[b];
-      for (int a = 0; a < 3; a++) begin
-        if (a != b && eligible_any[a] && older[a][b]) begin
-          pick[b] = 1'b0;
-        end
       end
     end
   end
@@ -342,7 +505,7 @@ module fmt_set_ctrl (
         own_found = 1'b1;
         own_buf = 2'(b);
       end
-      if (wrole[b] == W_FULL && wset[b] == stream_set) begin
+      if (wrole[b] == W_FULL && full_match[b]) begin
         full_found = 1'b1;
         full_buf = 2'(b);
       end
@@ -355,8 +518,9 @@ module fmt_set_ctrl (
     s0_kind = K_NONE;
     s0_buf = 2'd0;
     s0_row = 6'd0;
-    s0_lane = build_pos[3:0];
+    s0_lane = issue_pos[3:0];
     vd_take = 1'b0;
+    build_issue = 1'b0;
     sweep_issue = 1'b0;
     if (vd_valid && !read_mode) begin
       vd_take = 1'b1;
@@ -366,15 +530,12 @@ module fmt_set_ctrl (
         s0_row = vd_row;
         s0_lane = vd_track;
       end
-    end else if (build_on && build_pos < 5'd16 && !s1_build) begin
-      if (|pick) begin
+    end else if (build_on && !issue_pos[4] && !r_build && !build_retry && cand_due) begin
+      build_issue = 1'b1;
+      if (cand_rewrite && wlive[cand_buf]) begin
         s0_kind = K_REWRITE;
-        for (int b = 2; b >= 0; b--) begin
-          if (pick[b]) begin
-            s0_buf = 2'(b);
-            s0_row = eligible_row[b];
-          end
-        end
+        s0_buf = cand_buf;
+        s0_row = cand_row;
       end else if (own_found || own_start) begin
         s0_kind = K_OWN;
         s0_buf = own_found ? own_buf : full_buf;
@@ -401,14 +562,15 @@ module fmt_set_ctrl (
   logic        t_pass;
   logic        t_place;
   logic        t_limit;
+  logic        t_write;
   logic        t_lane_fail;
   logic        t_lane_good;
   logic [3:0]  t_lane_index;
+  logic [2:0]  w_state;
+  logic [3:0]  w_count;
+  logic [3:0]  w_lane;
+  logic [3:0]  w_tag;
 
-  assign t_state = row_state[s1_buf][s1_row];
-  assign t_count = row_count[s1_buf][s1_row];
-  assign t_lane = row_lane[s1_buf][s1_row];
-  assign t_tag = row_tag[s1_buf][s1_row];
   assign t_on_air = t_tag == cur_tag || t_tag == nxt_tag;
 
   always_comb begin
@@ -439,50 +601,110 @@ module fmt_set_ctrl (
         t_place = 1'b1;
       end
       K_REWRITE: begin
-        // checked again because a verdict in the cycle before can have passed the row
+        // checked again because a verdict after the choice can have passed the row
         t_place = t_state == R_QUEUED;
       end
       default: begin
       end
     endcase
     t_limit = t_count >= cfg_rewrite_limit;
+    t_write = t_place || t_pass || t_fail;
+  end
+
+  assign build_advance = s1_kind == K_EMPTY || s1_kind == K_OWN || (s1_kind == K_REWRITE && t_place);
+  assign build_retry = s1_kind == K_REWRITE && !t_place;
+
+  // new row entry
+  always_comb begin
+    w_state = t_state;
+    w_count = t_count;
+    w_lane = t_lane;
+    w_tag = t_tag;
+    if (t_place) begin
+      w_state = R_WAIT;
+      w_count = s1_kind == K_REWRITE ? t_count + 4'd1 : 4'd0;
+      w_lane = s1_lane;
+      w_tag = nxt_tag;
+    end else if (t_pass) begin
+      w_state = R_PASS;
+    end else if (t_fail) begin
+      w_state = t_limit ? R_LIMIT : R_QUEUED;
+    end
   end
 
   // PIPELINE REGISTERS
+  // The read stage reads the row for stage 1, and takes the entry that stage 1 writes in the
+  // same cycle when both are on one row.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      r_kind <= K_NONE;
       s1_kind <= K_NONE;
     end else begin
-      s1_kind <= s0_kind;
+      r_kind <= s0_kind;
+      s1_kind <= r_kind;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_buf <= s0_buf;
-    s1_row <= s0_row;
-    s1_lane <= s0_lane;
-    s1_good <= vd_good;
-    s1_rewrite <= vd_rewrite;
-    s1_tag <= sweep_tag;
+    r_buf <= s0_buf;
+    r_row <= s0_row;
+    r_lane <= s0_lane;
+    r_good <= vd_good;
+    r_rewrite <= vd_rewrite;
+    r_tag <= sweep_tag;
+    s1_buf <= r_buf;
+    s1_row <= r_row;
+    s1_lane <= r_lane;
+    s1_good <= r_good;
+    s1_rewrite <= r_rewrite;
+    s1_tag <= r_tag;
+    if (t_write && s1_buf == r_buf && s1_row == r_row) begin
+      t_state <= w_state;
+      t_count <= w_count;
+      t_lane <= w_lane;
+      t_tag <= w_tag;
+    end else begin
+      t_state <= row_state[r_buf][r_row];
+      t_count <= row_count[r_buf][r_row];
+      t_lane <= row_lane[r_buf][r_row];
+      t_tag <= row_tag[r_buf][r_row];
+    end
   end
 
   // BUILD SEQUENCE
-  logic build_advance;
+  // The positions are cleared two cycles before the build starts, so that the candidate for
+  // the first position is ready in its first cycle.
+  assign build_clear = wr_run && slot_cycle == 11'(BUILD_CYCLE - 3);
 
-  assign build_advance = s1_kind == K_EMPTY || s1_kind == K_OWN || (s1_kind == K_REWRITE && t_place);
+  always_comb begin
+    if (build_clear) begin
+      issue_next = 5'd0;
+    end else if (build_retry) begin
+      issue_next = build_pos;
+    end else if (build_issue) begin
+      issue_next = issue_inc;
+    end else begin
+      issue_next = issue_pos;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       build_on <= 1'b0;
-      build_pos <= 5'd0;
-    end else if (wr_run && slot_cycle == 11'(BUILD_CYCLE - 1)) begin
-      build_on <= 1'b1;
-      build_pos <= 5'd0;
-    end else if (build_on) begin
-      if (build_advance) begin
+      build_pos <= 5'd16;
+      issue_pos <= 5'd16;
+      issue_inc <= 5'd17;
+    end else begin
+      issue_pos <= issue_next;
+      issue_inc <= issue_next + 5'd1;
+      if (build_clear) begin
+        build_pos <= 5'd0;
+      end else if (build_on && build_advance) begin
         build_pos <= build_pos + 5'd1;
       end
-      if (st_load) begin
+      if (wr_run && slot_cycle == 11'(BUILD_CYCLE - 1)) begin
+        build_on <= 1'b1;
+      end else if (build_on && st_load) begin
         build_on <= 1'b0;
       end
     end
@@ -537,22 +759,45 @@ module fmt_set_ctrl (
           row_state[fill_init_buf][r] <= R_NEW;
         end
       end
-      if (t_place) begin
-        row_state[s1_buf][s1_row] <= R_WAIT;
-      end else if (t_pass) begin
-        row_state[s1_buf][s1_row] <= R_PASS;
-      end else if (t_fail) begin
-        row_state[s1_buf][s1_row] <= t_limit ? R_LIMIT : R_QUEUED;
+      if (t_write) begin
+        row_state[s1_buf][s1_row] <= w_state;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (t_place) begin
-      row_count[s1_buf][s1_row] <= s1_kind == K_REWRITE ? t_count + 4'd1 : 4'd0;
-      row_lane[s1_buf][s1_row] <= s1_lane;
-      row_tag[s1_buf][s1_row] <= nxt_tag;
+      row_count[s1_buf][s1_row] <= w_count;
+      row_lane[s1_buf][s1_row] <= w_lane;
+      row_tag[s1_buf][s1_row] <= w_tag;
     end
+  end
+
+  // STAGE 2
+  // Lane runs and the fail log are updated one cycle after the decision.
+  logic        s2_lane_fail;
+  logic        s2_lane_good;
+  logic [3:0]  s2_lane;
+  logic        s2_limit;                           // a row reached the rewrite limit
+  logic [15:0] s2_set;
+  logic [5:0]  s2_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s2_lane_fail <= 1'b0;
+      s2_lane_good <= 1'b0;
+      s2_limit <= 1'b0;
+    end else begin
+      s2_lane_fail <= t_lane_fail;
+      s2_lane_good <= t_lane_good;
+      s2_limit <= t_fail && t_limit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_lane <= t_lane_index;
+    s2_set <= wset[s1_buf];
+    s2_row <= s1_row;
   end
 
   // SWEEP POINTER
@@ -597,13 +842,14 @@ module fmt_set_ctrl (
     fill_start = write_mode && write_mode_q && !fill_active && fill_free;
   end
 
-  // A buffer is released only while neither pipeline stage holds an operation on it.
+  // A buffer is released only while no pipeline stage holds an operation on it.
   always_comb begin
     release_any = 1'b0;
     release_buf = 2'd0;
     for (int b = 2; b >= 0; b--) begin
       if (wrole[b] == W_VERIFY && all_final[b] && !cur_mask[b] && !nxt_mask[b]
           && !(s1_kind != K_NONE && s1_kind != K_EMPTY && s1_buf == 2'(b))
+          && !(r_kind != K_NONE && r_kind != K_EMPTY && r_buf == 2'(b))
           && !(s0_kind != K_NONE && s0_kind != K_EMPTY && s0_buf == 2'(b))) begin
         release_any = 1'b1;
         release_buf = 2'(b);
@@ -676,23 +922,30 @@ module fmt_set_ctrl (
     end
   end
 
+  // A set number changes only at the start of a fill, and stream_set only when a set starts
+  // streaming, so both comparisons can be a cycle old.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int a = 0; a < 3; a++) begin
         older[a] <= 3'd0;
       end
+      full_match <= '0;
     end else begin
       for (int a = 0; a < 3; a++) begin
         for (int b = 0; b < 3; b++) begin
           older[a][b] <= a != b && wlive[a] && set_before(wset[a], wset[b]);
         end
+        full_match[a] <= wset[a] == stream_set;
       end
     end
   end
 
   // DEAD LANES
   logic [7:0] dead_run [16];
+  logic [7:0] dead_next;
   logic       lane_dead_event;
+
+  assign dead_next = dead_run[s2_lane] + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -703,19 +956,20 @@ module fmt_set_ctrl (
       lane_dead_event <= 1'b0;
     end else begin
       lane_dead_event <= 1'b0;
-      if (t_lane_good) begin
-        dead_run[t_lane_index] <= 8'd0;
-      end else if (t_lane_fail && dead_run[t_lane_index] != 8'hFF) begin
-        dead_run[t_lane_index] <= dead_run[t_lane_index] + 8'd1;
-        if (dead_run[t_lane_index] + 8'd1 == cfg_dead_count && !sc_dead_lanes[t_lane_index]) begin
-          sc_dead_lanes[t_lane_index] <= 1'b1;
-          lane_dead_event <= 1'b1;
-        end
-      end
       for (int l = 0; l < 16; l++) begin
         if (sc_dead_lanes_clear[l]) begin
           sc_dead_lanes[l] <= 1'b0;
           dead_run[l] <= 8'd0;
+        end
+      end
+      // a lane marked in the cycle of a clear stays marked
+      if (s2_lane_good) begin
+        dead_run[s2_lane] <= 8'd0;
+      end else if (s2_lane_fail && dead_run[s2_lane] != 8'hFF) begin
+        dead_run[s2_lane] <= dead_next;
+        if (dead_next == cfg_dead_count && !sc_dead_lanes[s2_lane]) begin
+          sc_dead_lanes[s2_lane] <= 1'b1;
+          lane_dead_event <= 1'b1;
         end
       end
     end
@@ -733,7 +987,7 @@ module fmt_set_ctrl (
   logic        log_pop;
 
   assign log_pop = sc_fail_log_pop && log_count != 4'd0;
-  assign log_push = t_fail && t_limit && (log_count != 4'd8 || log_pop);
+  assign log_push = s2_limit && (log_count != 4'd8 || log_pop);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -757,8 +1011,8 @@ module fmt_set_ctrl (
 
   always_ff @(posedge clk) begin
     if (log_push) begin
-      log_set[log_tail] <= wset[s1_buf];
-      log_row[log_tail] <= s1_row;
+      log_set[log_tail] <= s2_set;
+      log_row[log_tail] <= s2_row;
     end
   end
 
@@ -799,18 +1053,13 @@ module fmt_set_ctrl (
 
   // READ SIDE
 
-  logic [1:0]  rrole [2];
-  logic [15:0] rset [2];
   logic [63:0] rgood [2];
   logic        rdead_on [2];                       // read deadline running
   logic [15:0] rdead_cnt [2];
   logic [8:0]  rpend [2];                          // pass-2 words granted to C1, not yet written
-  logic        newest_valid;
-  logic [15:0] newest_set;
   logic        dec_on;
   logic        dec_buf;
   logic [6:0]  dec_erasures;
-  logic        rd_stall;
 
   // READ ROUTE
   logic       r_hit;
@@ -822,7 +1071,20 @@ module fmt_set_ctrl (
   logic       r_use_buf;
   logic       r_alloc;
   logic       r_go;
+  logic       r_defer;                             // no buffer for a newer set yet: C1 returns the codeword
   logic       read_mode_q;
+  logic [1:0] r_row_good;                          // the verdict's row is good in the buffer
+  logic [1:0] r_all_good;
+  logic [1:0] r_others_good;                       // every row but the verdict's is good
+
+  // row terms that do not wait for the route
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      r_row_good[b] = rgood[b][vd_row];
+      r_all_good[b] = &rgood[b];
+      r_others_good[b] = &(rgood[b] | (64'd1 << vd_row));
+    end
+  end
 
   always_comb begin
     r_hit = 1'b0;
@@ -830,7 +1092,7 @@ module fmt_set_ctrl (
     r_free = 1'b0;
     r_free_buf = 1'b0;
     for (int b = 1; b >= 0; b--) begin
-      if (rrole[b] == B_FILL && rset[b] == vd_set) begin
+      if (rrole[b] == B_FILL && vd_rmatch[b]) begin
         r_hit = 1'b1;
         r_hit_buf = 1'(b);
       end
@@ -839,12 +1101,12 @@ module fmt_set_ctrl (
         r_free_buf = 1'(b);
       end
     end
-    r_newer = !newest_valid || set_before(newest_set, vd_set);
+    r_newer = !newest_valid || vd_newer;
     r_alloc = 1'b0;
     r_use = 1'b0;
     r_use_buf = r_hit_buf;
     r_answer = 1'b0;
-    rd_stall = 1'b0;
+    r_defer = 1'b0;
     if (vd_valid && read_mode) begin
       r_answer = 1'b1;
       if (vd_pass_ok && r_hit) begin
@@ -855,21 +1117,24 @@ module fmt_set_ctrl (
           r_use = 1'b1;
           r_use_buf = r_free_buf;
         end else begin
-          r_answer = 1'b0;
-          rd_stall = 1'b1;
+          r_defer = 1'b1;
         end
       end
     end
-    r_go = r_use && !vd_uncorrectable && !(r_alloc ? 1'b0 : rgood[r_use_buf][vd_row]);
+    r_go = r_use && !vd_uncorrectable && !(r_alloc ? 1'b0 : r_row_good[r_use_buf]);
   end
-
   // The verdict of the first codeword of a newer set, waiting or taken, starts the deadline of
-  // the sets filling. It is decided one cycle after c1_vd_valid, so the count starts at 2.
+  // the sets filling, and every later verdict of a set restarts its own deadline, because
+  // rewrites leave codewords of the older set behind the first of the next. Both are decided
+  // one cycle after c1_vd_valid, so the count starts at 2.
   logic       r_next_seen;
+  logic [1:0] r_own_seen;
   logic [1:0] r_complete_now;
   logic       r_dropped;                           // go answer that C1 drops, read mode ended meanwhile
 
   assign r_next_seen = vd_valid && read_mode && vd_pass_ok && !r_hit && r_newer;
+  assign r_own_seen[0] = r_answer && r_use && !r_alloc && !r_use_buf;
+  assign r_own_seen[1] = r_answer && r_use && !r_alloc && r_use_buf;
   assign r_dropped = sc_wb_valid && sc_wb_go && !read_mode;
 
   // ANSWER TO C1
@@ -878,10 +1143,12 @@ module fmt_set_ctrl (
       sc_wb_valid <= 1'b0;
       sc_wb_go <= 1'b0;
       sc_wb_buf <= 1'b0;
+      sc_wb_defer <= 1'b0;
     end else begin
       sc_wb_valid <= vd_take || r_answer;
       sc_wb_go <= r_answer && r_go;
       sc_wb_buf <= r_use_buf;
+      sc_wb_defer <= r_answer && r_defer;
     end
   end
 
@@ -899,20 +1166,26 @@ module fmt_set_ctrl (
     c2_pick = !rcand[0];
   end
 
-  logic [6:0] pick_erasures;
+  // The erasure count is needed only when C2 is done, so it is counted behind the start.
+  logic [6:0] erasure_count;
 
   always_comb begin
-    pick_erasures = 7'd0;
+    erasure_count = 7'd0;
     for (int r = 0; r < 64; r++) begin
-      pick_erasures = pick_erasures + 7'(!rgood[c2_pick][r]);
+      erasure_count = erasure_count + 7'(!rgood[dec_buf][r]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    dec_erasures <= erasure_count;
   end
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       r_complete_now[b] = rrole[b] == B_FILL
-                          && ((&(rgood[b] | ((r_go && r_use_buf == 1'(b)) ? (64'd1 << vd_row) : 64'd0)))
-                              || (rdead_on[b] && rdead_cnt[b] >= cfg_read_deadline)
+                          && (r_all_good[b]
+                              || (r_others_good[b] && r_go && r_use_buf == 1'(b))
+                              || (rdead_on[b] && rdead_cnt[b] >= cfg_read_deadline && !r_own_seen[b])
                               || !read_mode);
     end
   end
@@ -931,7 +1204,6 @@ module fmt_set_ctrl (
       newest_set <= 16'd0;
       dec_on <= 1'b0;
       dec_buf <= 1'b0;
-      dec_erasures <= 7'd0;
       read_mode_q <= 1'b0;
     end else begin
       read_mode_q <= read_mode;
@@ -941,6 +1213,8 @@ module fmt_set_ctrl (
       for (int b = 0; b < 2; b++) begin
         if (rrole[b] == B_FILL && !rdead_on[b] && r_next_seen && !(r_alloc && r_use_buf == 1'(b))) begin
           rdead_on[b] <= 1'b1;
+          rdead_cnt[b] <= 16'd2;
+        end else if (rdead_on[b] && r_own_seen[b]) begin
           rdead_cnt[b] <= 16'd2;
         end else if (rdead_on[b] && rdead_cnt[b] != 16'hFFFF) begin
           rdead_cnt[b] <= rdead_cnt[b] + 16'd1;
@@ -976,7 +1250,6 @@ module fmt_set_ctrl (
         rrole[c2_pick] <= B_DECODE;
         dec_on <= 1'b1;
         dec_buf <= c2_pick;
-        dec_erasures <= pick_erasures;
       end
       if (hif_drain_done && dec_on) begin
         rrole[dec_buf] <= B_FREE;
@@ -1046,7 +1319,7 @@ module fmt_set_ctrl (
   end
 
   assign sc_write_idle = !(|sc_write_busy);
-  assign sc_read_idle = !(|sc_read_busy) && !rd_stall;
+  assign sc_read_idle = !(|sc_read_busy);
 
   // ASSERTIONS
   always_ff @(posedge clk) begin

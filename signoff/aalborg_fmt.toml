@@ -72,6 +72,11 @@ from = ["core_rst_n", "host_rst_n", "rl_rst_n"]
 modes = ["func", "mbist"]
 reason = "each reset pin asserts asynchronously and releases through fmt_reset_sync in every domain it clears"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) at each change of domain tree on a scan chain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_en"]

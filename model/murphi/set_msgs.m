@@ -327,7 +327,9 @@ begin
   return RT_REJECT;
 end;
 
--- The first codeword of a newer set starts the deadline of every set still filling.
+-- The first codeword of a newer set starts the deadline of every set still filling. A later
+-- verdict of the set itself restarts it, which only moves the completion later and so adds
+-- no state while time is abstract.
 procedure start_deadlines();
 begin
   for b: rbuf_t do

@@ -5,9 +5,9 @@ const
   NL: 2;                                 -- lanes
   LIMIT: 2;                              -- rewrite limit
   NT: 4;                                 -- slot tags
-  SL: 12;                                -- cycles per slot
+  SL: 18;                                -- cycles per slot
   BUILD: 2;                              -- first cycle of the assignment build
-  VGAP: 6;                               -- cycles between verdicts (C1 pass 1 takes 32)
+  VGAP: 10;                              -- cycles between verdicts (C1 pass 1 takes 32)
 
 type
   buf_t: 0..NB-1;
@@ -37,6 +37,12 @@ type
     buf: buf_t;
     row: row_t;
   end;
+  cand_t: record                         -- rewrite candidate for one position
+    pos: 0..NL;
+    any: boolean;
+    buf: buf_t;
+    row: row_t;
+  end;
 
 var
   role: array[buf_t] of role_t;
@@ -49,12 +55,16 @@ var
   cur: array[lane_t] of pos_t;
   nxt: array[lane_t] of pos_t;
   pos: 0..NL;                            -- next position of the build
+  sr: op_t;                              -- read stage
   s1: op_t;                              -- stage 1
   vreg: op_t;                            -- verdict waiting for issue
   vwait: 0..VGAP;
   sweep_on: boolean;
   sweep_ptr: 0..NB*NR;
   sweep_tag: tag_t;
+  pre: cand_t;                           -- first candidate stage
+  cand: cand_t;                          -- second candidate stage, read by stage 0
+  fin: array[buf_t] of boolean;          -- every row final, one cycle late
 
 -- HELPERS
 
@@ -73,6 +83,13 @@ begin
   p.valid := false;
   undefine p.buf;
   undefine p.row;
+end;
+
+procedure clear_cand(var c: cand_t);
+begin
+  c.any := false;
+  undefine c.buf;
+  undefine c.row;
 end;
 
 function live(b: buf_t): boolean;
@@ -103,6 +120,64 @@ end;
 function eligible(b: buf_t; r: row_t; l: lane_t): boolean;
 begin
   return live(b) & rows[b][r].st = R_QUEUED & lane_ok(rows[b][r].lane, l);
+end;
+
+function is_build(o: op_t): boolean;
+begin
+  return o.kind = K_REWRITE | o.kind = K_OWN | o.kind = K_EMPTY;
+end;
+
+function placing(o: op_t; b: buf_t; r: row_t): boolean;
+begin
+  return o.kind = K_REWRITE & o.buf = b & o.row = r;
+end;
+
+-- Stage 1 drops a rewrite whose row is no longer queued, and its position is issued again.
+function retry(): boolean;
+begin
+  return s1.kind = K_REWRITE & rows[s1.buf][s1.row].st != R_QUEUED;
+end;
+
+-- next position to issue: the positions placed and those still in the read stage or stage 1
+function issue_pos(): 0..NL + 1;
+var p: 0..NL + 1;
+begin
+  p := pos;
+  if s1.kind = K_OWN | s1.kind = K_EMPTY | (s1.kind = K_REWRITE & !retry()) then
+    p := p + 1;
+  end;
+  if is_build(sr) then
+    p := p + 1;
+  end;
+  return p;
+end;
+
+-- The candidate for the next position is chosen from the table as it is at the start of the
+-- cycle, leaving out the rows that any stage is placing. In the cycle a rewrite is dropped,
+-- it is chosen for the position after the dropped one, which is of no use.
+procedure choose(o: op_t; var c: cand_t);
+var l: lane_t;
+    p: 0..NL + 2;
+begin
+  clear_cand(c);
+  p := issue_pos();
+  if is_build(o) | retry() then
+    p := p + 1;
+  end;
+  c.pos := NL;
+  if p < NL then
+    c.pos := p;
+    l := p;
+    for b: buf_t do
+      for r: row_t do
+        if !c.any & eligible(b, r, l) & !placing(o, b, r) & !placing(sr, b, r) & !placing(s1, b, r) then
+          c.any := true;
+          c.buf := b;
+          c.row := r;
+        end;
+      end;
+    end;
+  end;
 end;
 
 function streaming(): 0..NB;
@@ -227,19 +302,16 @@ begin
     clear_op(vreg);
     return;
   end;
-  if cyc >= BUILD & pos < NL & !(s1.kind = K_REWRITE | s1.kind = K_OWN | s1.kind = K_EMPTY) then
-    l := pos;
+  if cyc >= BUILD & issue_pos() < NL & !is_build(sr) & !retry() & cand.pos = issue_pos() then
+    l := issue_pos();
     done := false;
-    for b: buf_t do
-      for r: row_t do
-        if !done & eligible(b, r, l) then
-          o.kind := K_REWRITE;
-          o.buf := b;
-          o.row := r;
-          o.lane := l;
-          done := true;
-        end;
-      end;
+    -- the candidate is two cycles old, so its set is looked up here
+    if cand.any & live(cand.buf) then
+      o.kind := K_REWRITE;
+      o.buf := cand.buf;
+      o.row := cand.row;
+      o.lane := l;
+      done := true;
     end;
     if !done then
       sb := streaming();
@@ -304,12 +376,20 @@ ruleset d1: boolean do
       clear_pos(nxt[l]);
     end;
     pos := 0;
+    clear_op(sr);
     clear_op(s1);
     clear_op(vreg);
     vwait := 0;
     sweep_on := false;
     undefine sweep_ptr;
     undefine sweep_tag;
+    pre.pos := NL;
+    clear_cand(pre);
+    cand.pos := NL;
+    clear_cand(cand);
+    for b: buf_t do
+      fin[b] := false;
+    end;
   end;
 end;
 
@@ -325,13 +405,17 @@ ruleset v: 0..2; vb: buf_t; vr: row_t; vl: lane_t; fill: boolean do
   ==>
   var o: op_t;
       f: 0..NB;
+      c: cand_t;
   begin
-    -- stage 0 reads the table as it is at the start of the cycle
+    -- stage 0 issues from the candidate chosen two cycles before
     issue(o);
+    choose(o, c);
+    cand := pre;
+    pre := c;
 
-    -- release needs both stages clear of the buffer
+    -- release needs every stage clear of the buffer, and sees the final rows a cycle late
     for b: buf_t do
-      if role[b] = W_VERIFY & (forall r: row_t do rows[b][r].st = R_PASS | rows[b][r].st = R_LIMIT end) & !in_use(b) & !op_on(s1, b) & !op_on(o, b) then
+      if role[b] = W_VERIFY & fin[b] & !in_use(b) & !op_on(s1, b) & !op_on(sr, b) & !op_on(o, b) then
         role[b] := W_FREE;
         for r: row_t do
           rows[b][r].st := R_NEW;
@@ -341,7 +425,11 @@ ruleset v: 0..2; vb: buf_t; vr: row_t; vl: lane_t; fill: boolean do
     end;
 
     stage1();
-    s1 := o;
+    s1 := sr;
+    sr := o;
+    for b: buf_t do
+      fin[b] := forall r: row_t do rows[b][r].st = R_PASS | rows[b][r].st = R_LIMIT end;
+    end;
 
     -- verdict input
     if vwait > 0 then

@@ -33,6 +33,7 @@ module fmt_set_ctrl_tb;
   logic        sc_wb_valid;
   logic        sc_wb_go;
   logic        sc_wb_buf;
+  logic        sc_wb_defer;
   logic        c1_wr_req = 1'b0;
   logic        c1_wr_buf = 1'b0;
   logic        rb_c1_gnt = 1'b0;
@@ -80,6 +81,7 @@ module fmt_set_ctrl_tb;
   // BOOKKEEPING
   int cycle = 0;
   int errors = 0;
+  int defer_count = 0;
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
@@ -168,6 +170,7 @@ module fmt_set_ctrl_tb;
   int bad_lane_sets = 1000;                        // bad lane fails only for sets below this
   bit lane_fail_once [16];                         // first verdict on the lane fails
   int dup_set = -1;                                // repeat the last verdict of this set
+  int dup_offset = 2;                              // cycles after that verdict
   int pass_in_build_set = -1;
   int pass_in_build_row = -1;
 
@@ -272,7 +275,7 @@ module fmt_set_ctrl_tb;
           delivered[int'(vq[best].set)] = delivered.exists(int'(vq[best].set)) ? delivered[int'(vq[best].set)] + 1 : 1;
           if (int'(vq[best].set) == dup_set && delivered[dup_set] == 64) begin
             dup_verdict = vq[best];
-            dup_due = cycle + 2;
+            dup_due = cycle + dup_offset;
             dup_set = -1;
           end
           vq.delete(best);
@@ -483,12 +486,29 @@ module fmt_set_ctrl_tb;
     if (log_pop_driven) begin
       sc_fail_log_pop = 1'b0;
       log_pop_driven = 1'b0;
-    end else if (rst_n && log_pop_armed && dut.log_count == 4'd8 && dut.t_fail && dut.t_limit) begin
+    end else if (rst_n && log_pop_armed && dut.log_count == 4'd8 && dut.s2_limit) begin
       sc_fail_log_pop = 1'b1;
       log_pop_driven = 1'b1;
       log_pop_armed = 1'b0;
-      log_collision_set = int'(dut.wset[dut.s1_buf]);
-      log_collision_row = int'(dut.s1_row);
+      log_collision_set = int'(dut.s2_set);
+      log_collision_row = int'(dut.s2_row);
+    end
+  end
+
+  // DEAD_LANES CLEAR AGAINST A MARK
+  // Once armed, clears every lane in the cycle the first lane is marked.
+  bit dead_clear_armed = 1'b0;
+  bit dead_clear_driven = 1'b0;
+
+  always @(negedge clk) begin
+    if (dead_clear_driven) begin
+      sc_dead_lanes_clear = 16'h0000;
+      dead_clear_driven = 1'b0;
+    end else if (rst_n && dead_clear_armed && dut.s2_lane_fail && dut.dead_next == cfg_dead_count
+                 && !dut.sc_dead_lanes[dut.s2_lane]) begin
+      sc_dead_lanes_clear = 16'hFFFF;
+      dead_clear_driven = 1'b1;
+      dead_clear_armed = 1'b0;
     end
   end
 
@@ -503,13 +523,18 @@ module fmt_set_ctrl_tb;
   endtask
 
   // READ COMPLETION TIMES
-  // Cycle of the first verdict of each set, and of the completion decision of each read set.
+  // Cycle of the first and the latest verdict of each set, and of the completion decision of
+  // each read set.
   int first_vd_cycle [int];
+  int last_vd_cycle [int];
   int complete_cycle [int];
 
   always @(posedge clk) begin
     if (rst_n && c1_vd_valid && !first_vd_cycle.exists(int'(c1_vd_set))) begin
       first_vd_cycle[int'(c1_vd_set)] = cycle;
+    end
+    if (rst_n && c1_vd_valid && c1_vd_pass == cfg_pass) begin
+      last_vd_cycle[int'(c1_vd_set)] = cycle;
     end
     for (int b = 0; b < 2; b++) begin
       if (rst_n && dut.r_complete_now[b]) begin
@@ -570,20 +595,35 @@ module fmt_set_ctrl_tb;
   int wb_delay = 0;
 
   // one codeword through C1: verdict, answer, then the 56 pass-2 writes
+  // A deferred codeword goes back to the deskew, which offers it again when
+  // nothing else waits, so the same verdict is repeated until it is taken.
   task automatic feed(input int set, input int row, input int quality, input bit is_rewrite);
-    @(negedge clk);
-    c1_vd_valid = 1'b1;
-    c1_vd_set = 16'(set);
-    c1_vd_row = 6'(row);
-    c1_vd_rewrite = is_rewrite;
-    c1_vd_pass = quality == 2 ? cfg_pass + 8'd1 : cfg_pass;
-    c1_vd_track = 4'(row % 16);
-    c1_vd_uncorrectable = quality == 1;
-    c1_vd_nerr = 3'd0;
-    @(negedge clk);
-    c1_vd_valid = 1'b0;
-    while (!sc_wb_valid) begin
+    bit deferred;
+    deferred = 1'b1;
+    while (deferred) begin
       @(negedge clk);
+      c1_vd_valid = 1'b1;
+      c1_vd_set = 16'(set);
+      c1_vd_row = 6'(row);
+      c1_vd_rewrite = is_rewrite;
+      c1_vd_pass = quality == 2 ? cfg_pass + 8'd1 : cfg_pass;
+      c1_vd_track = 4'(row % 16);
+      c1_vd_uncorrectable = quality == 1;
+      c1_vd_nerr = 3'd0;
+      @(negedge clk);
+      c1_vd_valid = 1'b0;
+      while (!sc_wb_valid) begin
+        @(negedge clk);
+      end
+      deferred = sc_wb_defer;
+      if (deferred) begin
+        defer_count++;
+        if (sc_wb_go) begin
+          $display("ERROR: defer answer with go set for set %0d row %0d", set, row);
+          errors++;
+        end
+        repeat (75) @(negedge clk);
+      end
     end
     answer_go = sc_wb_go;
     answer_buf = sc_wb_buf;
@@ -628,12 +668,14 @@ module fmt_set_ctrl_tb;
     c2_masks.delete();
     c2_count = 0;
     first_vd_cycle.delete();
+    last_vd_cycle.delete();
     complete_cycle.delete();
     sets_loaded.delete();
     rewrites_loaded = 0;
     fills_stopped = 0;
     log_pop_armed = 1'b0;
     log_collision_set = -1;
+    dead_clear_armed = 1'b0;
     for (int l = 0; l < 16; l++) begin
       lane_fail_once[l] = 1'b0;
     end
@@ -853,8 +895,10 @@ module fmt_set_ctrl_tb;
     bad_lane = 5;
     bad_lane_sets = 2;
     group_set = 2;
+    dead_clear_armed = 1'b1;
     write_sets(4);
-    if (!sc_dead_lanes[5] || lane_dead_events != 1) fail("lane 5 not marked dead once");
+    if (dead_clear_armed) fail("no clear in the cycle of the mark");
+    if (!sc_dead_lanes[5] || lane_dead_events != 1) fail("lane 5 not marked dead once, or a clear in its cycle removed it");
     if (group_rows.size() != 6) fail("six rows of one slot did not fail");
     foreach (group_rows[i]) begin
       if (!seen_rewrite.exists(key(2, group_rows[i]))) fail($sformatf("set 2 row %0d not rewritten", group_rows[i]));
@@ -888,11 +932,15 @@ module fmt_set_ctrl_tb;
     if (sc_dead_lanes != 16'hFFFF) fail($sformatf("dead lanes %h, expected FFFF", sc_dead_lanes));
 
     // pipeline: a verdict arriving as its set is released, and a pass during the build
-    restart("verdict_at_release");
-    dup_set = 0;
-    write_sets(3);
-    if (!dup_seen) fail("repeated verdict not sent");
-    $display("release %0d cycles after the repeated verdict", release_cycle[0] - dup_due);
+    // the repeated verdict is in stage 1, the read stage or stage 0 when the set could go
+    for (int offset = 2; offset <= 4; offset++) begin
+      restart($sformatf("verdict_at_release (%0d cycles)", offset));
+      dup_set = 0;
+      dup_offset = offset;
+      write_sets(3);
+      if (!dup_seen) fail("repeated verdict not sent");
+      $display("release %0d cycles after the repeated verdict", release_cycle[0] - dup_due);
+    end
     restart("pass_during_build");
     cfg_verify_timeout = 16'd1200;
     pass_in_build_set = 1;
@@ -985,6 +1033,31 @@ module fmt_set_ctrl_tb;
     if (c2_masks[1] != ~64'h7FF) fail($sformatf("set 1 erasures %h, expected rows 11 to 63", c2_masks[1]));
     if (!sc_read_idle) fail("read side not idle");
 
+    // (d) codewords of the older set that are decoded after the first verdict of the newer set
+    // restart its deadline, failing ones too
+    restart("read_deadline_rearmed");
+    cfg_mode = 2'd2;
+    cfg_read_deadline = 16'd700;
+    for (int r = 0; r < 52; r++) begin
+      feed(0, r, 0, 1'b0);
+    end
+    feed(1, 0, 0, 1'b0);
+    for (int r = 52; r < 64; r++) begin
+      feed(0, r, r == 63 ? 1 : 0, 1'b0);
+      feed(1, r - 51, 0, 1'b0);
+    end
+    repeat (1000) @(negedge clk);
+    if (!complete_cycle.exists(0) || complete_cycle[0] - last_vd_cycle[0] != 700) begin
+      fail($sformatf("set 0 completed %0d cycles after its latest verdict, expected 700",
+                     complete_cycle.exists(0) ? complete_cycle[0] - last_vd_cycle[0] : -1));
+    end
+    if (last_vd_cycle[0] - first_vd_cycle[1] <= 700) fail("older verdicts do not outlast the first deadline");
+    cfg_mode = 2'd0;
+    wait (c2_count == 2);
+    repeat (5000) @(negedge clk);
+    if (c2_masks[0] != (64'd1 << 63)) fail($sformatf("set 0 erasures %h, expected row 63", c2_masks[0]));
+    if (!sc_read_idle) fail("read side not idle");
+
     // (d) C2 waits for an older set still filling, and for the last pass-2 write-back
     restart("read_c2_waits");
     cfg_mode = 2'd2;
@@ -1002,7 +1075,7 @@ module fmt_set_ctrl_tb;
     if (c2_order.size() != 3 || c2_order[0] != 0 || c2_order[1] != 1) fail("read sets decoded out of order");
     if (c2_masks[0] != 64'd0) fail("late row of set 0 erased");
 
-    // (d) a codeword of a third set waits while both read buffers are busy
+    // (d) a codeword of a third set is deferred while both read buffers are busy
     restart("read_third_set_waits");
     cfg_mode = 2'd2;
     c2_cycles = 3000;
@@ -1017,7 +1090,7 @@ module fmt_set_ctrl_tb;
       end
     join_none
     repeat (200) @(negedge clk);
-    if (dut.vd_valid != 1'b1 || sc_read_idle) fail("third set codeword not held");
+    if (defer_count == 0) fail("third set codeword not deferred while both read buffers are busy");
     wait (third_answered);
     if (!answer_go) fail("held codeword not written once a read buffer was free");
     if (c2_count != 1 || c2_order[0] != 0) fail("third set taken before the first set was drained");
