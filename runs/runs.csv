@@ -13,3 +13,6 @@ flow-11,complete core RTL,signoff --early on the placed database (PARTIAL: lock 
 flow-12,complete core RTL,make ci: place; report passed; early PARTIAL; floorplan check passed,-3.296,-3292.138,,,,1663787,58.7,flow-12_ci.rst
 flow-13,complete core RTL,place; report passed; floorplan check failed (core not square),-1.145,-25.717,,,,1604066,59.4,flow-13_core_snap.rst
 flow-14,complete core RTL,place; report passed; early PARTIAL; floorplan check passed,-0.998,-24.646,,,,1630483,58.1,flow-14_core_rtl_place.rst
+bench-01,complete RTL (commit 19fd570),bench: 3 of 11 runs pass,,,,,,,,bench-01_integration.rst
+bench-02,complete RTL (commit efe906f),bench: 10 of 11 runs pass,,,,,,,,bench-01_integration.rst
+bench-03,complete RTL (commit efe906f),bench read run: read buffer budget missed after three attempts,,,,,,,,bench-03_read_budget.rst
