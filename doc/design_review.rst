@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the requirements and the plan. They
 worked concrete cases through it and reported the faults they could show. A second review of the plan
 added cases C1 to C5. Each row gives the failing case, its severity, the fix now in the specification,
-and the test or run that covers it. The status column says whether that test has run on the current
-design; runs/ has the figures.
+and the test or run that covers it, with its result on the trial netlist (runs/ has the records).
+Rows whose covering run belongs to the first full pass (clock tree, routing, sign-off) say so.
 
 .. list-table::
    :header-rows: 1
@@ -21,99 +21,105 @@ design; runs/ has the figures.
      - high
      - The stream is a sequence of positions. A rewrite takes the next free position on another lane and
        costs one codeword; 502 spare cycles a set pay for 3.9 rewrites.
-     - bench run workload (one forced RWW failure per set, FIGURE write_set_cycles, goal 8,694)
+     - bench run workload (one forced RWW failure per set): passes, write_set_cycles 8,320 against 8,694
    * - R2
      - A slot-3 row's rewrite lands in the next set. Waiting for it on read overran the deskew buffer,
        not waiting gave 11 erasures with two lost tracks.
      - high
      - Head gap stated (1,024 cycles), both rotations derived in the plan. A later good copy replaces a
        failed one, and a read set completes at READ_DEADLINE. The guaranteed case is stated.
-     - bench run read (forced failure in slot 3, two dead tracks); set-buffer Murphi models
+     - bench run read (two slot-3 failures a set, two dead tracks, 60 MHz): fails, listed in
+       signoff/pending (runs/bench-03_read_budget.rst); set-buffer Murphi models pass
    * - R3
      - A dead read head or stopped rl_clk made every row of a lane fail for good; the verify set was never
        released and the host stalled with no error.
      - high
      - Rewrite limit per row (default 3), release at the limit with FAIL_LOG and row_failed, dead-lane
        count that marks a lane dead and skips it for rewrites.
-     - bench run rww_faults; Murphi model of the messages
+     - bench run rww_faults: passes; Murphi model of the messages passes
    * - R4
      - A host reset alone left the core side of the FIFO with stale words; a lane reset made a consumed
        deskew slot look full again.
      - high
      - Every crossing is reset on both sides when either side's reset is asserted, and its ports stay not
        ready until both sides are up.
-     - bench runs core_reset, host_reset, lane_reset
+     - bench runs core_reset, host_reset, lane_reset: pass
    * - R5
      - Reset synchroniser flops on the chains load scan data and clear their domain in random-fill shift.
      - high
      - In test_mode each domain's reset comes from its pin through a mux after the synchroniser.
-     - scan shift simulation with random fill on the final netlist
+     - scan shift simulation with random fill (make scan-sim): passed on a placed netlist of an
+       earlier synthesis; to rerun on the final netlist
    * - R6
      - wl_data launched on the falling edge of wl_clk left 0.25 to 0.6 ns for pad, clock-to-output and
        tree.
      - high
      - The lane output registers clock on wl_qclk, half a core period after wl_clk: 6.0 ns setup and
        3.35 ns hold margin.
-     - func and mbist STA after the clock tree, slow and fast corners, 5 pF
+     - func and mbist STA after the clock tree, slow and fast corners, 5 pF: first full pass
    * - R7
      - SRAM input hold of about 1.05 ns at the slow corner would cost 6.7 to 14% of cell area in delay
        cells.
      - high
      - Each SRAM is clocked at least 0.9 ns ahead of its pin registers; BIST inputs come from shared
        registers per bank.
-     - post-tree hold at slow and fast in func and mbist; hold-buffer area script (8%)
+     - post-tree hold at slow and fast in func and mbist; hold-buffer area script (8%): first full
+       pass
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.
      - medium
      - CLK and BIST_CLK from one gated clock; deskew port A clock muxed ahead of its gate and switched only
        while closed; BIST_EN forced low in test_mode.
-     - mbist STA (every DOUT path core_clk to core_clk); bench run mbist with rl_clk running and stopped
+     - bench run mbist with rl_clk running and stopped: passes; mbist STA: first full pass
    * - R9
      - The banks did not fit as drawn, and two rows of the write bank faced no channel.
      - medium
      - Portrait face-to-face pairs for both banks, deskew along the south edge, coordinates in the plan.
-     - floorplan check script in CI; congestion and timing at global route
+     - floorplan check script in CI: passes (and fails on a macro planted in the keep-out); global
+       route: first full pass
    * - R10
      - "C2_COLUMNS nearest 31,000" could pick N = 1, too slow for the tape.
      - high
      - C2_COLUMNS chosen only among values that keep up with back-to-back sets at 60 MHz lanes.
-     - read run of 20 back-to-back sets at 60 MHz (own long run); goal c2_set_cycles x c2_columns
+     - long run R10 (20 back-to-back sets at 60 MHz, scripts/long_runs.sh): passes, c2_set_cycles
+       3,209 x 2 = 6,418 against 8,400
    * - R11
      - Chains crossing trees make shift hold depend on skew between trees; a falling-edge output register
        after a rising-edge flop loses a bit.
      - medium
      - Chains ordered by domain with a lockup latch at each change of tree; in test_mode both wl dividers
        pass test_clk.
-     - shift-mode hold at the fast corner on extracted parasitics; shift simulation of all 16 chains
+     - shift-mode hold at the fast corner on extracted parasitics: first full pass; shift simulation
+       of all 16 chains: passed on an earlier netlist
    * - C1
      - An old recording under a dead write head returns valid codewords and passes verification.
      - high
      - Header byte H5 carries the write-pass number from register PASS; verify and read ignore codewords
        with another number.
-     - bench run rww_faults (dead write head over an old recording)
+     - bench run rww_faults (dead write head over an old recording): passes
    * - C2
      - A set was released and refilled while a timed-out row's rewrite was still queued, so the rewrite
        fetched another set's data.
      - high
      - A set is released only when no rewrite of it is queued or on the lanes; a queued rewrite is
        cancelled when its row passes; the limit counts at the last rewrite's verdict.
-     - set-control unit bench (late original); Murphi model of the pipeline
+     - set-control unit bench (late original): passes; Murphi model of the pipeline passes
    * - C3
      - Rows miscorrected by C1 reach the host as good data because C2 never checks its spare syndromes.
      - high
      - C2 checks the 10 - e remaining syndrome conditions in every column, also with no erasures, and marks
        the set bad.
-     - C2 unit bench (wrong byte in a non-erased row)
+     - C2 unit bench (wrong byte in a non-erased row, with 0, 5 and 9 erasures): passes
    * - C4
      - Two free-running dividers can start in opposite phase, so wl_qclk leads wl_clk; STA cannot see it.
      - high
      - wl_qclk samples the wl_clk divider state on the falling core edge.
-     - bench run wl_phase
+     - bench run wl_phase: passes, and fails on a planted second divider
    * - C5
      - After a core reset the host port kept accepting words for two or three host cycles, and a 5 ns
        reset could be missed by the host side.
      - high
      - Both sides of a crossing are reset asynchronously from either pin; only the release is
        synchronised.
-     - bench run core_reset; host interface unit bench (5 ns pulse)
+     - bench run core_reset and host interface unit bench (5 ns pulses): pass

@@ -151,6 +151,11 @@ With 2,048-cycle slots (57.5 MHz lanes) D may be up to 1,413 cycles, and with 1,
 up to 988. The default D of 768 cycles leaves about 180 cycles at 60 MHz for the verdict latency, the
 drain's start behind C2 and track skew.
 
+C1 holds one codeword at a time. When the first codewords of a set arrive while both read buffers are
+busy, set control answers their verdicts with a defer, and C1 hands each codeword back to the deskew
+buffer, which queues it behind the codewords then waiting. Older codewords behind it are therefore not
+held up, and the deferred ones are decoded again once a buffer is free.
+
 Waiting for late rewrites would need a longer D, so the guaranteed case is: two lost tracks (8 erasures a
 set) together with at most two more rows that have no good copy by the deadline. Rows of slots 0 to 2
 whose first copy fails are rewritten within the set or in the first slot of the next set and are usually
