@@ -284,36 +284,62 @@ verdict routing_layers [expr {[llength $settings] > 0 && [llength $bad] == 0}] \
 # Every flop is a scan flop once scan_replace has run. Stitched chains number
 # 16, with lengths within one flop of each other.
 set plain {}
+# SCAN
+# Plain flops are allowed only where the scan stage leaves them: off the group
+# clocks (sequencer, dividers, wl_qclk registers, reset synchronisers) or on a
+# synchroniser's first stage. Chains are traced back from each SCD pin through
+# repair buffers and lockup latches.
+proc driver_through_buffers {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set source [$driver getInst]
+    if {![string match sg13g2_buf* [[$source getMaster] getName]]} {
+      return $source
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return "NULL"
+}
+
 set scan_flops {}
+set wrong_plain {}
+set plain_count 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
     lappend scan_flops $inst
   } elseif {[string match sg13g2_df* $master]} {
-    lappend plain [$inst getName]
+    incr plain_count
+    set clock_source [driver_through_buffers [[$inst findITerm CLK] getNet]]
+    set on_group [expr {$clock_source ne "NULL" && [string match *g_group* [$clock_source getName]]}]
+    set plain_name [string map [list "\\" ""] [$inst getName]]
+    if {$on_group && ![regexp {\.stage1(\[\d+\])?\$} $plain_name]} {
+      lappend wrong_plain [$inst getName]
+    }
   }
 }
-verdict scan_flops [expr {[llength $plain] == 0}] "[llength $scan_flops] scan flops, [llength $plain] plain [lrange $plain 0 2]"
+verdict scan_flops [expr {[llength $wrong_plain] == 0}] \
+  "[llength $scan_flops] scan flops, $plain_count plain, [llength $wrong_plain] plain on a group clock [lrange $wrong_plain 0 2]"
+
 set predecessor {}
 set stitched 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SCD] getNet]
   if {$net eq "NULL"} continue
   incr stitched
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set source [$driver getInst]
-  if {[string match sg13g2_dllrq* [[$source getMaster] getName]]} {
-    set latch_net [[$source findITerm D] getNet]
-    set driver [expr {$latch_net eq "NULL" ? "NULL" : [$latch_net getFirstOutput]}]
-    set source [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+  set source [driver_through_buffers $net]
+  if {$source ne "NULL" && [string match sg13g2_dllrq* [[$source getMaster] getName]]} {
+    set source [driver_through_buffers [[$source findITerm D] getNet]]
   }
   if {$source ne "NULL" && [string match sg13g2_sdf* [[$source getMaster] getName]]} {
     dict set predecessor [$inst getName] [$source getName]
   }
 }
 if {$stitched == 0} {
-  puts "NOTE scan chains are not stitched yet"
+  verdict scan_chains 0 "chains are not stitched"
 } else {
   set successor {}
   dict for {flop before} $predecessor {
