@@ -9,10 +9,11 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Placed chip, flow run flow-10](doc/layout.png)
+![Placed chip, flow run flow-14](doc/layout.png)
 
-The picture is the placed database of flow run flow-10 (pad ring, ten 1P and two 2P SRAMs, the
-south-east keep-out); it is not routed.
+The picture is the placed and scan-stitched database of flow run flow-14: the 80-pad ring, the six
+write-bank and four read-bank SRAMs in portrait, the two deskew SRAMs along the south edge and the empty
+south-east keep-out. It is not routed.
 
 ## Targets and results
 
@@ -24,39 +25,50 @@ Figures come from the runs named, on the commit given under Status.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read, long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
 | MBIST on every SRAM over SPI | pass | passes on RTL; final netlist not run | bench mbist |
-| setup and hold in func, shift, capture, mbist | met | not yet timed after a clock tree; placed slow-corner setup WNS -2.69 ns, ideal clocks | flow-10 |
-| hold buffers | < 8% of cell area | not yet measured | |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | not yet measured | |
-| planned size | 62,000 cells (x1.5 allowed) | about 64,000 logic cells after synthesis | flow-10 |
+| setup and hold in func, shift, capture, mbist | met | not timed after a clock tree yet; placed slow-corner setup WNS -0.924 ns (reset recovery before any reset-tree repair), worst data path -0.440 ns | flow-14 |
+| hold buffers | < 8% of cell area | not measured yet | |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | not measured yet | |
+| planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 63,400 placed (48,100 logic, 15,288 flops) and 12,500 buffers | flow-14 |
 
 ## Status
 
 The design is **not signed off**. This landing is the trial netlist: the specification, the reference
 model, the whole RTL at full size with unit benches, the top-level testbench, constraints for the four
-modes and the flow through placement. Routing, GDS and the full sign-off run come next.
+modes, scan chains and the flow through detailed placement. Figures are from commit 78e45ad. Routing,
+GDS and the full sign-off run come next.
 
 Closed:
 
 - Every unit of the plan in RTL, at full size, under `fmt_core` and the chip top `aalborg_fmt` with all
-  80 pads. `make unit` runs seven unit benches; all pass.
-- The set-buffer protocol is model-checked in Murphi (`make model`, outside CI).
-- Top-level bench: 10 of 11 runs pass under `signoff run ... --only bench`.
-- The flow reaches detailed placement from a clean checkout with `make place`; the report stage holds it
-  to no unconstrained endpoint, no unmatched constraint, legal macros and connected supplies.
+  80 pads. `make unit` runs six unit benches (C1, C2 decoder and encoder, deskew, host interface, write
+  lanes and banks, set control); all pass, and each was seen to fail on planted bugs.
+- The set-buffer protocol is model-checked in Murphi (`make model`, outside CI): set_msgs 16.0 M states,
+  set_pipe 80.8 M states, no error.
+- Top-level bench: 10 of 11 runs pass under `signoff run ... --only lock,design,bench`. The long run R10
+  (20 back-to-back sets at 60 MHz with two lost tracks) passes.
+- The flow reaches detailed placement from a clean checkout with `make place`, with 16 scan chains of
+  946 to 947 flops in four clock groups. The report stage finds no unconstrained endpoint, no unmatched
+  constraint and no unconnected supply; `signoff run --early` passes lock, sdc, constrained and
+  exceptions in all four modes; the floorplan and scan check passes.
+- The five cases of the second plan review are fixed and covered (doc/design_review.rst, C1 to C5).
 
-Open (each is in `signoff/pending` where the sign-off command judges it):
+Open:
 
-- Bench run `read` and long run R2 fail: when a newer set waits for a read buffer, C1 stalls with its
-  codeword and older-set rows queued behind it miss their deadline (extra erasures). A defer handshake
-  between set control, C1 and the deskew is the fix in progress.
-- Placed setup WNS is -2.69 ns (flow-10), almost all in `fmt_set_ctrl`'s rewrite selection over the
-  verdict table; the block is being pipelined. The plan's target is within 5% of 8.695 ns at placement.
+- Bench run `read` and long run R2 (read-back with two lost tracks and two last-slot rewrites a set at
+  60 MHz) miss the guaranteed case after three attempts: the third set ends with 11 erasures and 3
+  overruns. C1's 117 cycles a codeword in read mode and the host drain leave no room for the slot that
+  rewrites share between two sets (runs/bench-03_read_budget.rst). Listed in `signoff/pending`.
+- Placed setup: reset recovery from the core reset synchroniser (-0.92 ns, no reset-tree repair yet)
+  and a C1 path at -0.44 ns, 5.1% of the period.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000; its verdict table is in
-  flops.
+  flops. The whole design is about 1.63 mm2 of cells, so the core is 2.51 mm and the die 3.30 mm, not
+  the planned 2.22 mm and 3.0 mm.
 - A lane reset during a read-mode reread can leave set control waiting for write-back words that never
   come (found by reading the code; no bench run covers it).
+- Mutants and coverage are not in CI yet; they join when the bench passes whole.
 - Not run yet: clock tree, routing, GDS, gate-level simulation, coverage, mutants, equivalence,
-  crossings, IR drop, hold-buffer area, DRC and LVS.
+  crossings, IR drop, hold-buffer area, DRC and LVS. The scan shift simulation (`make scan-sim`) passed
+  on the stitched netlist of an earlier synthesis and has not been rerun on this one.
 
 ## Use
 
@@ -69,10 +81,13 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench`, the flow through placement,
-`signoff run --early` on the placed database and the floorplan and scan check.
+`signoff run --early` on the placed database and the floorplan and scan check (also on a database with
+a macro planted in the keep-out, where it must fail). It takes about 25 minutes on 8 threads.
 
 Other targets: `make unit` (unit benches), `make model` (Murphi models), `make place` (flow to detailed
-placement), `scripts/long_runs.sh` (R2 and R10 long runs).
+placement), `make scan-sim` (scan shift simulation, about 20 minutes), `scripts/long_runs.sh` (R2 and
+R10 long runs). `python3 tests/test_model.py` runs the model's self-tests. build/ may be a link to a
+cache folder; every result is rebuilt from the committed files.
 
 ## Layout
 
