@@ -44,3 +44,20 @@ The worst path is now the recovery of the write bank's DOUT registers from
 the core reset synchroniser, through a fan-out-of-8 buffer tree to 15,000
 flops that no timing repair has seen yet (-0.924 ns). The worst data path is
 in C1, syndrome to key-equation register, at -0.440 ns.
+
+Cut undone
+----------
+
+A second clean-clone CI run (commit 78e45ad) placed with the SCD pins cut
+and gave the same -0.924 ns, but the early sign-off run then failed::
+
+    FAIL  constrained  31 of 33 items passed, 174 s
+        fail crossings/func: host_clk to core_clk: no bound on the paths to u_core.u_c1_dec.row_buffer[580]$_DFFE_PN0P_/SCD, ...
+        note: bound a crossing with set_max_delay -ignore_clock_latency; false paths and clock groups without -allow_paths override it
+
+The false path removed the crossing bound from every chain that changes
+domain, so the cut is undone. The scan-in paths stay timed under the 8 ns
+crossing bound, where the four chains that start on a core-domain flop
+cannot meet it (rl_data arrives 8.3 ns after rl_clk). The fix belongs in the
+scan stage: start every chain on a lane-domain flop, so that its scan-in is
+an rl_clk path.

@@ -17,4 +17,5 @@ bench-01,complete RTL (commit 19fd570),bench: 3 of 11 runs pass,,,,,,,,bench-01_
 bench-02,complete RTL (commit efe906f),bench: 10 of 11 runs pass,,,,,,,,bench-01_integration.rst
 bench-03,complete RTL (commit efe906f),bench read run: read buffer budget missed after three attempts,,,,,,,,bench-03_read_budget.rst
 flow-14,complete RTL (commit efe906f) with scan stitch,place; floorplan check failed (scan checks); SCD path timed in func,-3.873,-56.638,,,,1648932,58.4,flow-14_ci_clone.rst
-flow-15,complete RTL (commit 78e45ad),report on flow-14's placed database with SCD pins cut in func,-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst
+flow-15,complete RTL (commit 78e45ad),report on flow-14 placed database with SCD pins cut in func (later undone),-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst
+flow-16,complete RTL (commit 78e45ad),make ci in a clean clone: SCD cut made early sign-off fail (constrained); cut undone,-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst

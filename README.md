@@ -25,7 +25,7 @@ Figures come from the runs named, on the commit given under Status.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read, long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
 | MBIST on every SRAM over SPI | pass | passes on RTL; final netlist not run | bench mbist |
-| setup and hold in func, shift, capture, mbist | met | not timed after a clock tree yet; placed slow-corner setup WNS -0.924 ns (reset recovery before any reset-tree repair), worst data path -0.440 ns | flow-14 |
+| setup and hold in func, shift, capture, mbist | met | not timed after a clock tree yet; placed slow-corner setup WNS -3.873 ns on scan-in paths, -0.924 ns reset recovery before any reset-tree repair, worst functional data path -0.440 ns | flow-14, flow-16 |
 | hold buffers | < 8% of cell area | not measured yet | |
 | static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | not measured yet | |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 63,400 placed (48,100 logic, 15,288 flops) and 12,500 buffers | flow-14 |
@@ -34,7 +34,8 @@ Figures come from the runs named, on the commit given under Status.
 
 The design is **not signed off**. This landing is the trial netlist: the specification, the reference
 model, the whole RTL at full size with unit benches, the top-level testbench, constraints for the four
-modes, scan chains and the flow through detailed placement. Figures are from commit 78e45ad. Routing,
+modes, scan chains and the flow through detailed placement. Figures are from the RTL of commit efe906f,
+which later commits leave unchanged. Routing,
 GDS and the full sign-off run come next.
 
 Closed:
@@ -58,8 +59,12 @@ Open:
   60 MHz) miss the guaranteed case after three attempts: the third set ends with 11 erasures and 3
   overruns. C1's 117 cycles a codeword in read mode and the host drain leave no room for the slot that
   rewrites share between two sets (runs/bench-03_read_budget.rst). Listed in `signoff/pending`.
-- Placed setup: reset recovery from the core reset synchroniser (-0.92 ns, no reset-tree repair yet)
-  and a C1 path at -0.44 ns, 5.1% of the period.
+- Placed setup WNS is -3.873 ns: four chains start on a core-domain flop, so their scan-in (rl_data,
+  input delay 8.3 ns against rl_clk) reaches an SCD pin under the 8 ns bound of the rl_clk to core_clk
+  crossing. Cutting the SCD pins in func mode was tried and undone, because sign-off then finds those
+  crossings unbounded; the fix is to start every chain on a lane-domain flop. Next come reset recovery
+  from the core reset synchroniser (-0.92 ns, no reset-tree repair yet) and a C1 path at -0.44 ns, 5.1%
+  of the period (flow-16, on the same placed database).
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000; its verdict table is in
   flops. The whole design is about 1.63 mm2 of cells, so the core is 2.51 mm and the die 3.30 mm, not
   the planned 2.22 mm and 3.0 mm.
