@@ -316,6 +316,23 @@ takes its clock from its own group clock gate in each domain. In shift the seque
 test_clk cycle, so at most a quarter of the flops clock on any edge. Scan-in i is rl_data[i] and scan-out
 i is wl_data[i]. The sequencer and the synchronisers' first stages are not on chains.
 
+We stitch the chains on the globally placed database, before repair and detailed placement. Each
+domain's flops are cut into four bands of equal count from west to east, and band g is clocked from group
+gate g of its domain. Synthesis removes the host and lane gates of groups 1 to 3 because the RTL gives
+them no flops, so the scan stage creates them again. The flops of a group are ordered by domain (lane,
+host, core) and by location, and cut into four chains of equal length, with a lockup latch clocked by the
+launching group clock at each change of domain tree. The gate that synthesis made of the wl_data[i] test
+multiplexer is replaced by an sg13g2_mux2_1 whose test input is the end of chain i. The first placement
+with chains gave 15,147 flops on 16 chains of 946 to 947, 8 lockup latches, and 141 flops left as plain
+flops (synchroniser first stages, the wl_qclk output registers, the sequencer, the dividers and the reset
+synchronisers). Chains that start on a core-domain flop take their scan-in across the rl_clk to core_clk
+boundary, so the stage is to be changed to start every chain on a lane-domain flop.
+
+scripts/scan_shift_sim shifts a random fill through all 16 chains of the placed netlist (test_mode = 1,
+scan_en = 1, four test_clk cycles a bit) and checks each chain's output stream, each flop's contents
+against the chain list, and that no reset is asserted during shift. Its activity dump is the random-fill
+shift workload for IR drop.
+
 Pinout
 ------
 
