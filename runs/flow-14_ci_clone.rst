@@ -61,3 +61,9 @@ crossing bound, where the four chains that start on a core-domain flop
 cannot meet it (rl_data arrives 8.3 ns after rl_clk). The fix belongs in the
 scan stage: start every chain on a lane-domain flop, so that its scan-in is
 an rl_clk path.
+
+A third clean-clone run of ``.ci/run`` on commit 015e27d passed (exit 0):
+bench PARTIAL with the read run open, placement and report, the early run
+PARTIAL with lock, sdc, constrained and exceptions passing, and the
+floorplan and scan check passing, with its planted-fault run failing as it
+should. Placed setup WNS -3.873 ns.
