@@ -204,24 +204,31 @@ foreach net [lsort -unique [lmap inst $scan_flops {set old_clock($inst)}]] {
 }
 
 # CHAINS
-# Group g holds chains 4g to 4g+3, cut from its flops in domain order (lane,
-# host, core), so the scan-in side on the south pads starts with the deskew.
+# Group g holds chains 4g to 4g+3. Each domain's flops in the group are cut
+# into four runs along the snake, and every chain takes one run of each domain
+# in the order lane, host, core. Every chain then starts on a lane flop, whose
+# scan-in from rl_data is timed in its own clock, and the run remainders go to
+# the chains in turn, so the four lengths differ by at most one.
 for {set group 0} {$group < 4} {incr group} {
-  set sequence {}
-  foreach domain $domains {
-    if {[info exists group_members($domain,$group)]} {
-      foreach item $group_members($domain,$group) {
-        lappend sequence [list [lindex $item 0] $domain]
-      }
-    }
-  }
-  set count [llength $sequence]
-  set start 0
   for {set k 0} {$k < 4} {incr k} {
-    set chain [expr {4 * $group + $k}]
-    set length [expr {$count / 4 + ($k < $count % 4)}]
-    set chain_items($chain) [lrange $sequence $start [expr {$start + $length - 1}]]
-    incr start $length
+    set chain_items([expr {4 * $group + $k}]) {}
+  }
+  set next_extra 0
+  foreach domain $domains {
+    if {![info exists group_members($domain,$group)]} {
+      continue
+    }
+    set members $group_members($domain,$group)
+    set count [llength $members]
+    set start 0
+    for {set k 0} {$k < 4} {incr k} {
+      set length [expr {$count / 4 + (($k - $next_extra + 4) % 4 < $count % 4)}]
+      foreach item [lrange $members $start [expr {$start + $length - 1}]] {
+        lappend chain_items([expr {4 * $group + $k}]) [list [lindex $item 0] $domain]
+      }
+      incr start $length
+    }
+    set next_extra [expr {($next_extra + $count % 4) % 4}]
   }
 }
 

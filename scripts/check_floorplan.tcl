@@ -281,10 +281,6 @@ verdict routing_layers [expr {[llength $settings] > 0 && [llength $bad] == 0}] \
   [expr {[llength $bad] ? "outside Metal1 to Metal5: $bad" : "[llength $settings] settings within Metal1 to Metal5"}]
 
 # SCAN
-# Every flop is a scan flop once scan_replace has run. Stitched chains number
-# 16, with lengths within one flop of each other.
-set plain {}
-# SCAN
 # Plain flops are allowed only where the scan stage leaves them: off the group
 # clocks (sequencer, dividers, wl_qclk registers, reset synchronisers) or on a
 # synchroniser's first stage. Chains are traced back from each SCD pin through
@@ -346,9 +342,14 @@ if {$stitched == 0} {
     dict set successor $before $flop
   }
   set lengths {}
+  set off_lane_heads {}
   foreach inst $scan_flops {
     set name [$inst getName]
     if {[dict exists $predecessor $name] || [[$inst findITerm SCD] getNet] eq "NULL"} continue
+    set clock_source [driver_through_buffers [[$inst findITerm CLK] getNet]]
+    if {$clock_source eq "NULL" || ![string match *u_lane_gate* [$clock_source getName]]} {
+      lappend off_lane_heads $name
+    }
     set length 1
     while {[dict exists $successor $name]} {
       set name [dict get $successor $name]
@@ -358,6 +359,11 @@ if {$stitched == 0} {
   }
   set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
   verdict scan_chains [expr {[llength $lengths] == 16 && $spread <= 1}] "[llength $lengths] chains, lengths $lengths"
+
+  # A chain head off the lane clock takes its scan-in from rl_data across a
+  # clock crossing, so every head must be a lane flop.
+  verdict scan_heads [expr {[llength $off_lane_heads] == 0}] \
+    "[llength $off_lane_heads] chain heads off the lane clock [lrange $off_lane_heads 0 2]"
 }
 
 if {$failed} {
