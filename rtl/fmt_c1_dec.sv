@@ -101,23 +101,36 @@ module fmt_c1_dec (
   localparam logic [5:0] STEP_FORNEY_FIRST = 6'd34;
   localparam logic [5:0] STEP_POWER_FIRST  = 6'd40;
   localparam logic [5:0] STEP_LAST         = 6'd46;
-  localparam logic [5:0] STEP_REREAD       = 6'd42;
+  localparam logic [5:0] STEP_TAKE         = 6'd18;
   localparam int         LATENCY_LIMIT     = 82;
 
+  // A codeword moves from the load context (first stream) to the decode
+  // context (verdict and answer) and, with a go answer in read mode, to the
+  // pass-2 context (reread and write-back). One codeword can sit in each.
   typedef enum logic [2:0] {
-    IDLE,
-    LOAD,
-    DECODE,
-    ANSWER,
-    REREAD,
-    PASS2
-  } state_t;
+    DECODE_IDLE,
+    DECODE_RUN,
+    DECODE_ANSWER,
+    DECODE_GO,
+    DECODE_RELEASE,
+    DECODE_DEFER
+  } decode_state_t;
 
-  state_t      state;
+  typedef enum logic [1:0] {
+    PASS2_IDLE,
+    PASS2_READY,
+    PASS2_STREAM
+  } pass2_state_t;
+
+  decode_state_t decode_state;
+  pass2_state_t  pass2_state;
+  logic          load_busy;    // take issued, word 31 not yet in
   logic [5:0]  step;
   logic        word_valid;   // input register stage
+  logic        word_pass2;
   logic [31:0] word;
   logic [4:0]  word_index;
+  logic        load_word;
   logic        last_word;
 
   logic key_discrepancy;
@@ -139,7 +152,8 @@ module fmt_c1_dec (
 
   logic [5:0] step_next;
 
-  assign last_word = (state == LOAD) && word_valid && (word_index == 5'd31);
+  assign load_word = load_busy && word_valid && !word_pass2;
+  assign last_word = load_word && (word_index == 5'd31);
 
   always_comb begin
     step_next = '0;
@@ -192,38 +206,104 @@ module fmt_c1_dec (
     end
   end
 
+  // STREAM OWNERS
+  // Streams come back in the order of their take or reread pulses, each 32
+  // words long, and the next may be started while the last words of one are
+  // still in the deskew read pipeline.
+  logic       owner_pass2 [2];
+  logic [1:0] owner_count;
+  logic       owner_push;
+  logic       owner_push_pass2;
+  logic       owner_pop;
+  logic       stream_lost;
+
+  assign owner_push       = c1_cw_take || c1_cw_reread;
+  assign owner_push_pass2 = c1_cw_reread;
+  assign owner_pop        = dsk_word_valid && dsk_word_index == 5'd31 && owner_count != 2'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owner_count    <= '0;
+      owner_pass2[0] <= 1'b0;
+      owner_pass2[1] <= 1'b0;
+    end else if (stream_lost) begin
+      owner_count <= '0;
+    end else begin
+      owner_count <= owner_count + 2'(owner_push) - 2'(owner_pop);
+      if (owner_pop) begin
+        owner_pass2[0] <= owner_pass2[1];
+      end
+      if (owner_push) begin
+        if (owner_count == 2'd0 || (owner_count == 2'd1 && owner_pop)) begin
+          owner_pass2[0] <= owner_push_pass2;
+        end else begin
+          owner_pass2[1] <= owner_push_pass2;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    assert (!(owner_push && owner_count == 2'd2 && !owner_pop));
+    assert (!(dsk_word_valid && owner_count == 2'd0));
+  end
+
   // INPUT REGISTER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid <= 1'b0;
+      word_pass2 <= 1'b0;
       word       <= '0;
       word_index <= '0;
     end else begin
       word_valid <= dsk_word_valid;
+      word_pass2 <= owner_pass2[0];
       word       <= dsk_word;
       word_index <= dsk_word_index;
     end
   end
 
   // HEADER FIELDS
+  // Fields of the codeword being loaded move to the verdict outputs with its
+  // last word, so they hold until the next codeword's last word.
+  logic [15:0] load_set;
+  logic [5:0]  load_row;
+  logic        load_rewrite;
+  logic [7:0]  load_pass;
+  logic [3:0]  load_track;
+  logic        take_now;
+  logic        reread_now;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      load_set      <= '0;
+      load_row      <= '0;
+      load_rewrite  <= 1'b0;
+      load_pass     <= '0;
+      load_track    <= '0;
       c1_vd_set     <= '0;
       c1_vd_row     <= '0;
       c1_vd_rewrite <= 1'b0;
       c1_vd_pass    <= '0;
       c1_vd_track   <= '0;
     end else begin
-      if (state == IDLE && dsk_cw_avail) begin
-        c1_vd_track <= dsk_cw_track;
+      if (take_now) begin
+        load_track <= dsk_cw_track;
       end
-      if (state == LOAD && word_valid && word_index == 5'd0) begin
-        c1_vd_set <= word[15:0];
+      if (load_word && word_index == 5'd0) begin
+        load_set <= word[15:0];
       end
-      if (state == LOAD && word_valid && word_index == 5'd1) begin
-        c1_vd_rewrite <= word[31];
-        c1_vd_row     <= word[29:24];
-        c1_vd_pass    <= word[23:16];
+      if (load_word && word_index == 5'd1) begin
+        load_rewrite <= word[31];
+        load_row     <= word[29:24];
+        load_pass    <= word[23:16];
+      end
+      if (last_word) begin
+        c1_vd_set     <= load_set;
+        c1_vd_row     <= load_row;
+        c1_vd_rewrite <= load_rewrite;
+        c1_vd_pass    <= load_pass;
+        c1_vd_track   <= load_track;
       end
     end
   end
@@ -379,7 +459,7 @@ module fmt_c1_dec (
       for (int i = 0; i < 8; i++) begin
         syndrome[i] <= '0;
       end
-    end else if (state == LOAD && word_valid && word_index >= 5'd2) begin
+    end else if (load_word && word_index >= 5'd2) begin
       for (int i = 0; i < 8; i++) begin
         syndrome[i] <= mul_alpha((word_index == 5'd2) ? 8'd0 : syndrome[i], 4 * i)
                      ^ mul_alpha(word[31:24], 3 * i)
@@ -509,7 +589,7 @@ module fmt_c1_dec (
       assert (c1_vd_latency <= 7'(LATENCY_LIMIT));
     end
     if (last_word) begin
-      assert (step == '0);
+      assert (step == '0 && decode_state == DECODE_IDLE);
     end
   end
 
@@ -552,23 +632,36 @@ module fmt_c1_dec (
   end
 
   // CONTROL
-  logic       draining;
-  logic [5:0] pair;
-  logic       target_buf;
-  logic       buffer_load;
-  logic       buffer_shift;
+  logic [4:0] port_wait;      // cycles until the deskew read port takes the next start
+  logic       port_free;
   logic [3:0] stream_idle;
-  logic       stream_lost;
+  logic       go_buf;
+  logic       handover;
+  logic       pass2_idle;
+  logic       draining;
+  logic       pad;            // write-back of a cut stream
+  logic [5:0] pair;
+  logic [5:0] pass2_row;
+  logic       pass2_buf;
+  logic [2:0] pass2_nerr;
+  logic [6:0] pass2_exp [4];
+  logic [7:0] pass2_value [4];
+
+  assign port_free  = port_wait == 5'd0;
+  assign pass2_idle = pass2_state == PASS2_IDLE;
+  assign handover   = decode_state == DECODE_GO && step == '0 && pass2_idle;
 
   // STREAM WATCHDOG
   // A lane reset clears the deskew buffer but not the decoder, and ends a word
-  // stream or drops a take or reread. After 15 cycles without a word the
-  // codeword is taken as lost: LOAD ends without a verdict, PASS2 without the
-  // write-back unless word 29 was in, and the release goes out all the same.
+  // stream or drops a take or reread. After 15 cycles without a word while a
+  // stream is due, every stream due is taken as lost: the load ends without a
+  // verdict and a cut pass 2 still makes its 56 writes, so that set control's
+  // count of pending writes drains. The deskew ignores pulses while it holds
+  // nothing, so none are sent for the lost codewords.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_idle <= '0;
-    end else if ((state == LOAD || state == PASS2) && !dsk_word_valid) begin
+    end else if (owner_count != 2'd0 && !dsk_word_valid) begin
       stream_idle <= stream_idle + 4'd1;
     end else begin
       stream_idle <= '0;
@@ -577,103 +670,221 @@ module fmt_c1_dec (
 
   assign stream_lost = stream_idle == 4'd15;
 
+  // START CHOICE
+  // The deskew read port takes a start every 32 cycles, so streams follow
+  // each other without a gap. A pending reread goes first. In read mode the
+  // next codeword is taken while the previous one is still decoded, but only
+  // once its syndromes are used, and never while a reread waits, because the
+  // decode context must be free by the new codeword's last word. Write mode
+  // keeps one codeword at a time.
+  always_comb begin
+    reread_now = pass2_state == PASS2_READY && port_free && !draining && stream_idle < 4'd8;
+    take_now   = !reread_now && port_free && dsk_cw_avail && !load_busy && stream_idle < 4'd8;
+    if (cfg_read_mode) begin
+      take_now = take_now && pass2_state != PASS2_READY
+                 && (decode_state == DECODE_IDLE || step == '0 || step >= STEP_TAKE);
+    end else begin
+      take_now = take_now && decode_state == DECODE_IDLE && pass2_idle && !c1_cw_release && !c1_cw_defer;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state         <= IDLE;
-      c1_cw_take    <= 1'b0;
-      c1_cw_reread  <= 1'b0;
-      c1_cw_release <= 1'b0;
-      c1_cw_defer   <= 1'b0;
-      c1_wr_buf     <= 1'b0;
-      c1_wr_row     <= '0;
-      target_buf    <= 1'b0;
+      port_wait <= '0;
+      load_busy <= 1'b0;
+      c1_cw_take   <= 1'b0;
+      c1_cw_reread <= 1'b0;
     end else begin
-      c1_cw_take    <= 1'b0;
-      c1_cw_reread  <= 1'b0;
+      c1_cw_take   <= take_now;
+      c1_cw_reread <= reread_now;
+      if (take_now || reread_now) begin
+        port_wait <= 5'd31;
+      end else if (!port_free) begin
+        port_wait <= port_wait - 5'd1;
+      end
+      if (take_now) begin
+        load_busy <= 1'b1;
+      end else if (last_word || stream_lost) begin
+        load_busy <= 1'b0;
+      end
+    end
+  end
+
+  // DECODE CONTEXT
+  logic release_pass2;
+
+  // Release and defer act on the oldest codeword in the deskew, so a codeword
+  // waits for them while an older one is in pass 2.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decode_state  <= DECODE_IDLE;
+      go_buf        <= 1'b0;
       c1_cw_release <= 1'b0;
       c1_cw_defer   <= 1'b0;
-      case (state)
-        IDLE: begin
-          if (dsk_cw_avail) begin
-            c1_cw_take <= 1'b1;
-            state      <= LOAD;
-          end
-        end
-        LOAD: begin
+    end else begin
+      // the decode context releases only while pass 2 is idle, so the two never meet
+      c1_cw_release <= release_pass2;
+      c1_cw_defer   <= 1'b0;
+      case (decode_state)
+        DECODE_IDLE: begin
           if (last_word) begin
-            state <= DECODE;
-          end else if (stream_lost) begin
-            c1_cw_release <= 1'b1;
-            state         <= IDLE;
+            decode_state <= DECODE_RUN;
           end
         end
-        DECODE: begin
+        DECODE_RUN: begin
           if (decide) begin
-            state <= ANSWER;
+            decode_state <= DECODE_ANSWER;
           end
         end
-        ANSWER: begin
+        DECODE_ANSWER: begin
           // A defer voids the verdict and hands the codeword back with its slot
           // still full. It is offered again later and decoded from the start.
           // An uncorrectable row is never written back, whatever the answer.
           if (sc_wb_valid) begin
             if (sc_wb_defer) begin
-              c1_cw_defer <= 1'b1;
-              state       <= IDLE;
+              if (pass2_idle) begin
+                c1_cw_defer  <= 1'b1;
+                decode_state <= DECODE_IDLE;
+              end else begin
+                decode_state <= DECODE_DEFER;
+              end
             end else if (sc_wb_go && cfg_read_mode && !c1_vd_uncorrectable) begin
-              target_buf <= sc_wb_buf;
-              state      <= REREAD;
-            end else begin
+              go_buf       <= sc_wb_buf;
+              decode_state <= DECODE_GO;
+            end else if (pass2_idle) begin
               c1_cw_release <= 1'b1;
-              state         <= IDLE;
+              decode_state  <= DECODE_IDLE;
+            end else begin
+              decode_state <= DECODE_RELEASE;
             end
           end
         end
-        REREAD: begin
-          // Word 2 cannot reach the correction earlier than four cycles after the reread pulse,
-          // so the reread may go out while the last error values are still being formed.
-          if ((step == '0 || step >= STEP_REREAD) && !draining) begin
-            c1_cw_reread <= 1'b1;
-            c1_wr_buf    <= target_buf;
-            c1_wr_row    <= c1_vd_row;
-            state        <= PASS2;
+        DECODE_GO: begin
+          if (handover) begin
+            decode_state <= DECODE_IDLE;
           end
         end
-        PASS2: begin
-          if ((dsk_word_valid && dsk_word_index == 5'd31) || stream_lost) begin
+        DECODE_RELEASE: begin
+          if (pass2_idle) begin
             c1_cw_release <= 1'b1;
-            state         <= IDLE;
+            decode_state  <= DECODE_IDLE;
+          end
+        end
+        DECODE_DEFER: begin
+          if (pass2_idle) begin
+            c1_cw_defer  <= 1'b1;
+            decode_state <= DECODE_IDLE;
           end
         end
         default: begin
-          state <= IDLE;
+          decode_state <= DECODE_IDLE;
         end
       endcase
     end
   end
 
-  // PASS 2 ROW BUFFER
-  // Data words 2..29 shift in from the tail, corrected on the way. Pairs leave from the head.
-  logic [31:0] row_buffer [28];
+  // PASS-2 CONTEXT
+  // The error locations and values move here once the decode is complete, so
+  // the decoder is free for the next codeword during the reread.
+  assign release_pass2 = pass2_state == PASS2_STREAM && owner_pop && owner_pass2[0] && !stream_lost;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass2_state <= PASS2_IDLE;
+      pass2_row   <= '0;
+      pass2_buf   <= 1'b0;
+      pass2_nerr  <= '0;
+      for (int s = 0; s < 4; s++) begin
+        pass2_exp[s]   <= '0;
+        pass2_value[s] <= '0;
+      end
+      c1_wr_buf <= 1'b0;
+      c1_wr_row <= '0;
+    end else begin
+      case (pass2_state)
+        PASS2_IDLE: begin
+          if (handover) begin
+            pass2_row  <= c1_vd_row;
+            pass2_buf  <= go_buf;
+            pass2_nerr <= c1_vd_nerr;
+            for (int s = 0; s < 4; s++) begin
+              pass2_exp[s]   <= locator_exp[s];
+              pass2_value[s] <= error_value[s];
+            end
+            pass2_state <= PASS2_READY;
+          end
+        end
+        PASS2_READY: begin
+          if (reread_now) begin
+            c1_wr_buf   <= pass2_buf;
+            c1_wr_row   <= pass2_row;
+            pass2_state <= PASS2_STREAM;
+          end
+        end
+        PASS2_STREAM: begin
+          if (stream_lost || release_pass2) begin
+            pass2_state <= PASS2_IDLE;
+          end
+        end
+        default: begin
+          pass2_state <= PASS2_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // CORRECTION
+  // Byte b of word w is symbol 4(w - 2) + b with d = 4(31 - w) + 3 - b, so d[6:2] = ~w and the
+  // byte sits in bits [8 d[1:0] +: 8]. The corrected word is registered before it fans out to
+  // the row buffer.
   logic [31:0] corrected;
   logic [3:0]  slot_hit;
+  logic        fill_valid;
+  logic        fill_first;
+  logic [31:0] fill_word;
 
-  assign buffer_load  = (state == PASS2) && word_valid && (word_index >= 5'd2) && (word_index <= 5'd29);
-  assign buffer_shift = buffer_load || (draining && rb_c1_gnt && pair[0]);
-
-  // Byte b of word w is symbol 4(w - 2) + b with d = 4(31 - w) + 3 - b, so d[6:2] = ~w and the
-  // byte sits in bits [8 d[1:0] +: 8].
   always_comb begin
     corrected = word;
     for (int s = 0; s < 4; s++) begin
-      slot_hit[s] = (3'(s) < c1_vd_nerr) && (locator_exp[s][6:2] == ~word_index);
+      slot_hit[s] = (3'(s) < pass2_nerr) && (pass2_exp[s][6:2] == ~word_index);
     end
     for (int b = 0; b < 4; b++) begin
       for (int s = 0; s < 4; s++) begin
-        if (slot_hit[s] && (locator_exp[s][1:0] == 2'(b))) begin
-          corrected[8 * b +: 8] = corrected[8 * b +: 8] ^ error_value[s];
+        if (slot_hit[s] && (pass2_exp[s][1:0] == 2'(b))) begin
+          corrected[8 * b +: 8] = corrected[8 * b +: 8] ^ pass2_value[s];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      fill_first <= 1'b0;
+      fill_word  <= '0;
+    end else begin
+      fill_valid <= word_valid && word_pass2 && (word_index >= 5'd2) && (word_index <= 5'd29);
+      fill_first <= word_valid && word_pass2 && (word_index == 5'd2);
+      fill_word  <= corrected;
+    end
+  end
+
+  // ROW BUFFER
+  // Data words 2..29 enter at the first free entry and pairs leave from entry 0, so the
+  // write-back starts with the first word and runs beside the stream. Words come in at one a
+  // cycle and leave at one every two grants, so entry 0 is always filled while draining.
+  logic [31:0] row_buffer [28];
+  logic [4:0]  row_count;
+  logic        shift_out;
+  logic [27:0] fill_here;       // entry row_count
+  logic [27:0] fill_below;      // entry row_count - 1, taken when a word leaves in the same cycle
+
+  assign shift_out = draining && rb_c1_gnt && pair[0];
+
+  always_comb begin
+    for (int i = 0; i < 28; i++) begin
+      fill_here[i]  = fill_valid && (row_count == 5'(i));
+      fill_below[i] = fill_valid && (row_count == 5'(i + 1));
     end
   end
 
@@ -682,32 +893,70 @@ module fmt_c1_dec (
       for (int i = 0; i < 28; i++) begin
         row_buffer[i] <= '0;
       end
-    end else if (buffer_shift) begin
-      for (int i = 0; i < 27; i++) begin
-        row_buffer[i] <= row_buffer[i + 1];
+    end else begin
+      for (int i = 0; i < 28; i++) begin
+        if (shift_out) begin
+          if (fill_below[i]) begin
+            row_buffer[i] <= fill_word;
+          end else if (i < 27) begin
+            row_buffer[i] <= row_buffer[(i + 1) % 28];
+          end
+        end else if (fill_here[i]) begin
+          row_buffer[i] <= fill_word;
+        end
       end
-      row_buffer[27] <= corrected;
     end
   end
 
+  // WRITE-BACK
+  // A cut stream (pad) still writes all 56 pairs, the words it did not get as they stand.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      draining <= 1'b0;
-      pair     <= '0;
-    end else if (buffer_load && word_index == 5'd29) begin
-      draining <= 1'b1;
-      pair     <= '0;
-    end else if (draining && rb_c1_gnt) begin
-      if (pair == 6'd55) begin
-        draining <= 1'b0;
+      draining  <= 1'b0;
+      pad       <= 1'b0;
+      pair      <= '0;
+      row_count <= '0;
+    end else begin
+      row_count <= row_count + 5'(fill_valid) - 5'(shift_out && row_count != 5'd0);
+      if (fill_first) begin
+        draining <= 1'b1;
+        pair     <= '0;
+      end else if (draining && rb_c1_gnt) begin
+        if (pair == 6'd55) begin
+          draining  <= 1'b0;
+          pad       <= 1'b0;
+          row_count <= '0;
+          pair      <= '0;
+        end else begin
+          pair <= pair + 6'd1;
+        end
       end
-      pair <= pair + 6'd1;
+
+      // A stream is lost after 15 idle cycles, long after the row's last grant could come.
+      if (pass2_state == PASS2_STREAM && stream_lost) begin
+        draining <= 1'b1;
+        pad      <= 1'b1;
+        if (!draining) begin
+          pair <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_first) begin
+      assert (!draining && row_count == 5'd0);
+    end
+    // the buffer runs dry only while a stream is cut and not yet taken as lost
+    if (draining && !pad) begin
+      assert (row_count != 5'd0 || (pass2_state == PASS2_STREAM && stream_idle != 4'd0));
     end
   end
 
   assign c1_wr_req  = draining;
   assign c1_wr_pair = pair;
   assign c1_wr_data = pair[0] ? row_buffer[0][15:0] : row_buffer[0][31:16];
-  assign c1_busy    = (state != IDLE) || draining;
+  assign c1_busy    = decode_state != DECODE_IDLE || pass2_state != PASS2_IDLE || load_busy || draining
+                      || owner_count != 2'd0;
 
 endmodule

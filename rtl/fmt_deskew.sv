@@ -75,7 +75,8 @@ module fmt_deskew (
   logic [4:0]  queue_q [32];          // slot index, track * 2 + slot
   logic [5:0]  queue_count_q;
   logic [31:0] free_q;               // core side, toggles when a slot is released
-  logic        held_q;
+  logic [1:0]  held_q;               // codewords taken and not yet released, queue entries 0 up
+  logic [4:0]  offer_entry;
   logic        take;
   logic        start;
   logic [1:0]  b_men_q;
@@ -316,33 +317,32 @@ module fmt_deskew (
     end
   end
 
-  assign dsk_cw_track = queue_q[0][4:1];
-  assign dsk_cw_avail = !held_q && queue_count_q != 6'd0;
-
   // OFFER, RELEASE AND DEFER
-  // A deferred codeword keeps its slot and goes to the tail, behind every
-  // queued codeword, and the batch waits that cycle. With only deferred
-  // codewords queued, C1 keeps taking and deferring them in turn. This is
-  // accepted because they wait for a read buffer either way. Pulses for a
-  // codeword that a lane reset removed find held_q low and are ignored.
+  // C1 holds up to three codewords, the oldest at the head of the queue. The
+  // offer is the first entry behind them. Reread, release and defer always
+  // act on the head. A deferred codeword keeps its slot and goes to the tail,
+  // behind every queued codeword, and the batch waits that cycle. With only
+  // deferred codewords queued, C1 keeps taking and deferring them in turn.
+  // This is accepted because they wait for a read buffer either way. Pulses
+  // for a codeword that a lane reset removed find held_q at zero and are
+  // ignored.
+  assign offer_entry = queue_q[held_q];
+  assign dsk_cw_track = offer_entry[4:1];
+  assign dsk_cw_avail = held_q != 2'd3 && queue_count_q > 6'(held_q);
+
   assign take = c1_cw_take && dsk_cw_avail;
-  assign start = take || (c1_cw_reread && held_q);
-  assign pop = c1_cw_release && held_q;
-  assign requeue = c1_cw_defer && held_q;
+  assign start = take || (c1_cw_reread && held_q != 2'd0);
+  assign pop = c1_cw_release && held_q != 2'd0;
+  assign requeue = c1_cw_defer && held_q != 2'd0;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      held_q <= 1'b0;
+      held_q <= 2'd0;
       free_q <= 32'h0000_0000;
       dsk_codewords <= 1'b0;
     end else begin
       dsk_codewords <= take;
-
-      if (take) begin
-        held_q <= 1'b1;
-      end else if (shift) begin
-        held_q <= 1'b0;
-      end
+      held_q <= held_q + 2'(take) - 2'(shift);
 
       if (pop) begin
         free_q[queue_q[0]] <= !free_q[queue_q[0]];
@@ -354,6 +354,12 @@ module fmt_deskew (
     if (core_rst_n) begin
       assert (!(c1_cw_release && c1_cw_defer))
         else $error("fmt_deskew: release and defer together");
+      assert (!(take && c1_cw_reread && held_q != 2'd0))
+        else $error("fmt_deskew: take and reread together");
+      if (start && b_men_q != 2'b00) begin
+        assert (b_addr_q[4:0] == 5'd31)
+          else $error("fmt_deskew: stream started before the last word of the previous one");
+      end
     end
   end
 
@@ -363,7 +369,10 @@ module fmt_deskew (
       b_men_q <= 2'b00;
       b_addr_q <= 9'd0;
     end else begin
-      if (start) begin
+      if (take) begin
+        b_men_q <= {offer_entry[4], !offer_entry[4]};
+        b_addr_q <= {offer_entry[3:0], 5'd0};
+      end else if (start) begin
         b_men_q <= {queue_q[0][4], !queue_q[0][4]};
         b_addr_q <= {queue_q[0][3:0], 5'd0};
       end else if (b_men_q != 2'b00) begin

@@ -75,8 +75,8 @@ module fmt_c1_dec_tb;
   int gnt_percent;     // read bank grant probability
   int go_percent;      // set_ctrl go probability
   int defer_percent;   // set_ctrl defer probability
-  int offer_gap_max;   // idle cycles between release and the next offer
-  int stream_delay;    // extra cycles from take or reread to word 0, -1 for random 0..3
+  int offer_gap_max;   // idle cycles between two arrivals in the deskew
+  int latency;         // cycles from a take or reread to word 0, fixed within a phase
 
   task automatic fail(input string message);
     errors++;
@@ -89,67 +89,90 @@ module fmt_c1_dec_tb;
     cycle <= cycle + 1;
   end
 
+  // CODEWORD TOKENS
+  // Every take makes a token, so a codeword that comes back after a defer is
+  // told apart from its first offer.
+  localparam int MAX_TOKENS = 16384;
+
+  typedef enum int {
+    WAIT_VERDICT,
+    WAIT_ANSWER,
+    DO_RELEASE,
+    DO_DEFER,
+    DO_PASS2,
+    DONE
+  } token_state_t;
+
+  int           token_case [MAX_TOKENS];
+  token_state_t token_state [MAX_TOKENS];
+  int           token_word31 [MAX_TOKENS];   // cycle word 31 of the first stream went out, -1 before
+  bit           token_wiped [MAX_TOKENS];    // a lane reset removed it from the deskew
+  bit           token_row_in [MAX_TOKENS];   // word 29 of its reread went out
+  bit           token_reread [MAX_TOKENS];
+  int           tokens;
+
   // DESKEW MODEL
-  int queue_cases [$];
-  int current_case;     // taken and not released, or -1
-  int offer_case;
-  int stream_count;     // streams of the current codeword
-  int stream_word;      // next word to send, or -1
-  int stream_wait;
-  int offer_wait;
-  int word31_cycle;
+  // Codewords arrive in the waiting list and are offered oldest first. C1
+  // holds up to three: reread, release and defer act on the oldest held one.
+  // The read port plays one stream at a time, at a fixed latency from its
+  // pulse, and a stream that starts before the previous one has ended is an
+  // error, as in fmt_deskew.
+  int waiting_cases [$];
+  int waiting_ready [$];  // cycle from which an entry may be offered
+  int held_tokens [$];
+  int stream_tokens [$];  // streams started and not finished, in order
+  int stream_start [$];   // cycle of word 0
+  bit stream_first [$];   // first stream of the token
+  int stream_last_end;    // cycle of word 31 of the last stream started
+  int stream_word;        // next word of stream_tokens[0]
   int takes;
   int last_take_cycle;
   int take_interval_max;
-  int decode_case;      // last codeword taken, the one a verdict belongs to
-  bit first_pass_done;  // word 31 of the first stream went out
-  bit pass2_row_in;     // word 29 of the reread went out
+  int ignored_pulses;
+  int overlap_writes;     // writes granted while another codeword's words arrive
 
   // LANE RESET MODEL
-  // A lane reset clears the deskew buffer alone: the offer, the held codeword
-  // and its stream are dropped, and take, reread and release pulses that
-  // follow are ignored, as by fmt_deskew. Resets are placed a planned number of
-  // cycles after every fourth take, offset 0 dropping the take itself.
+  // A lane reset clears the deskew alone: held codewords and their streams are
+  // dropped, and pulses that follow are ignored while it holds nothing. The
+  // lanes need more than a slot before they offer again, which the model
+  // shortens to QUIET cycles. Resets are placed a planned number of cycles
+  // after every fourth take, offset 0 dropping the take itself.
+  localparam int QUIET = 300;
+
   int reset_offsets [$];
   int reset_countdown;  // edges to the next reset, -1 when none is planned
-  bit buffer_cleared;   // no take since the last reset
+  int quiet_until;
   int lane_resets;
   int lost_codewords;   // removed before word 31 of their first stream
-  int cancelled_write;  // case whose reread the reset cut before word 29
-  int cancels;
-  int requeues;         // deferred codewords put back at the tail of the queue
-  int dropped_defers;   // defers of a codeword that a lane reset had removed
+  int cut_writes;       // go answers whose reread the reset cut or dropped
+  int requeues;         // deferred codewords put back at the tail of the waiting list
+
+  bit lane_reset;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dsk_cw_avail   <= 1'b0;
-      dsk_cw_track   <= '0;
-      dsk_word_valid <= 1'b0;
-      dsk_word       <= '0;
-      dsk_word_index <= '0;
-      current_case   <= -1;
-      offer_case     <= -1;
-      stream_word    <= -1;
-      stream_wait    <= 0;
-      stream_count   <= 0;
-      offer_wait     <= 0;
-      takes          <= 0;
-      decode_case    <= -1;
+      dsk_cw_avail    <= 1'b0;
+      dsk_cw_track    <= '0;
+      dsk_word_valid  <= 1'b0;
+      dsk_word        <= '0;
+      dsk_word_index  <= '0;
+      held_tokens.delete();
+      stream_tokens.delete();
+      stream_start.delete();
+      stream_first.delete();
+      stream_last_end <= -1;
+      stream_word     <= 0;
+      takes           <= 0;
+      tokens          <= 0;
       reset_countdown <= -1;
-      buffer_cleared <= 1'b0;
-      lane_resets    <= 0;
-      lost_codewords <= 0;
-      cancelled_write <= -1;
-      cancels        <= 0;
-      requeues       <= 0;
-      dropped_defers <= 0;
+      quiet_until     <= 0;
+      lane_resets     <= 0;
+      lost_codewords  <= 0;
+      cut_writes      <= 0;
+      requeues        <= 0;
+      ignored_pulses  <= 0;
     end else begin
-      int start_case;
-      int start_delay;
-      bit lane_reset;
-      start_case  = -1;
-      start_delay = (stream_delay < 0) ? $urandom_range(3, 0) : stream_delay;
-      dsk_word_valid <= 1'b0;
+      int head;
       lane_reset = (reset_countdown == 0);
       if (reset_countdown > 0) begin
         reset_countdown <= reset_countdown - 1;
@@ -166,131 +189,155 @@ module fmt_c1_dec_tb;
       end
 
       if (lane_reset) begin
+        int cut_now;
+        int lost_now;
+        cut_now = 0;
+        lost_now = 0;
         // what the reset removes before word 31 gets no verdict
-        if (offer_case >= 0 || (current_case >= 0 && !first_pass_done)) begin
-          lost_codewords <= lost_codewords + 1;
-        end
-        if (cfg_read_mode && current_case >= 0 && first_pass_done && !pass2_row_in) begin
-          cancelled_write <= current_case;
-          cancels         <= cancels + 1;
-        end
-        lane_resets    <= lane_resets + 1;
-        buffer_cleared <= 1'b1;
-        current_case   <= -1;
-        offer_case     <= -1;
-        dsk_cw_avail   <= 1'b0;
-        stream_word    <= -1;
-      end else if (c1_cw_take) begin
-        if (!dsk_cw_avail || offer_case < 0) begin
-          if (!buffer_cleared) begin
-            fail("take without an offered codeword");
+        foreach (held_tokens[i]) begin
+          token_wiped[held_tokens[i]] = 1'b1;
+          if (token_state[held_tokens[i]] == DO_PASS2 && !token_row_in[held_tokens[i]]) begin
+            cut_now++;
           end
-        end else begin
-          decode_case     <= offer_case;
-          first_pass_done <= 1'b0;
-          pass2_row_in    <= 1'b0;
-          buffer_cleared  <= 1'b0;
-          current_case <= offer_case;
-          offer_case   <= -1;
-          dsk_cw_avail <= 1'b0;
-          start_case   = offer_case;
-          stream_count <= 1;
-          if (takes > 0 && cycle - last_take_cycle > take_interval_max) begin
-            take_interval_max <= cycle - last_take_cycle;
+          if (token_word31[held_tokens[i]] < 0) begin
+            lost_now++;
+            token_state[held_tokens[i]] = DONE;
           end
-          last_take_cycle <= cycle;
-          takes <= takes + 1;
         end
-      end
+        cut_writes     <= cut_writes + cut_now;
+        lost_codewords <= lost_codewords + lost_now;
+        held_tokens.delete();
+        stream_tokens.delete();
+        stream_start.delete();
+        stream_first.delete();
+        stream_last_end <= -1;
+        stream_word     <= 0;
+        lane_resets     <= lane_resets + 1;
+        quiet_until     <= cycle + QUIET;
+        dsk_word_valid  <= 1'b0;
+        dsk_cw_avail    <= 1'b0;
+      end else begin
+        head = (held_tokens.size() > 0) ? held_tokens[0] : -1;
 
-      if (c1_cw_reread && !lane_reset) begin
-        if (current_case < 0 || stream_word >= 0) begin
-          if (!buffer_cleared) begin
-            fail("reread while no codeword is held or a stream runs");
+        // take
+        if (c1_cw_take) begin
+          if (!dsk_cw_avail) begin
+            if (cycle >= quiet_until) begin
+              fail("take without an offered codeword");
+            end
+            ignored_pulses <= ignored_pulses + 1;
+          end else begin
+            token_case[tokens]   = waiting_cases.pop_front();
+            void'(waiting_ready.pop_front());
+            token_state[tokens]  = WAIT_VERDICT;
+            token_word31[tokens] = -1;
+            token_wiped[tokens]  = 1'b0;
+            token_row_in[tokens] = 1'b0;
+            token_reread[tokens] = 1'b0;
+            held_tokens.push_back(tokens);
+            stream_tokens.push_back(tokens);
+            stream_start.push_back(cycle + latency);
+            stream_first.push_back(1'b1);
+            if (cycle + latency <= stream_last_end) begin
+              fail("stream started before the last word of the previous one");
+            end
+            stream_last_end <= cycle + latency + 31;
+            tokens <= tokens + 1;
+            if (takes > 0 && cycle - last_take_cycle > take_interval_max) begin
+              take_interval_max <= cycle - last_take_cycle;
+            end
+            last_take_cycle <= cycle;
+            takes <= takes + 1;
           end
-        end else begin
-          start_case   = current_case;
-          stream_count <= stream_count + 1;
         end
-      end
 
-      // word 0 follows a take or reread after start_delay idle cycles
-      if (start_case >= 0) begin
-        if (start_delay == 0) begin
-          dsk_word_valid <= 1'b1;
-          dsk_word       <= words[start_case * 32];
-          dsk_word_index <= '0;
-          stream_word    <= 1;
-        end else begin
-          stream_wait <= start_delay - 1;
-          stream_word <= 0;
+        // reread of the oldest held codeword
+        if (c1_cw_reread) begin
+          if (head < 0) begin
+            if (cycle >= quiet_until) begin
+              fail("reread while no codeword is held");
+            end
+            ignored_pulses <= ignored_pulses + 1;
+          end else if (token_state[head] != DO_PASS2 || token_reread[head]) begin
+            fail($sformatf("reread of case %0d, which has no go answer for a correctable row", token_case[head]));
+          end else begin
+            token_reread[head] = 1'b1;
+            stream_tokens.push_back(head);
+            stream_start.push_back(cycle + latency);
+            stream_first.push_back(1'b0);
+            if (cycle + latency <= stream_last_end) begin
+              fail("stream started before the last word of the previous one");
+            end
+            stream_last_end <= cycle + latency + 31;
+          end
         end
-      end
-
-      if (c1_cw_release && !lane_reset) begin
-        if ((current_case < 0 && !buffer_cleared) || stream_word >= 0) begin
-          fail("release while no codeword is held or a stream runs");
+        if (c1_cw_take && c1_cw_reread) begin
+          fail("take and reread together");
         end
-        current_case <= -1;
-        offer_wait   <= (offer_gap_max > 0) ? $urandom_range(offer_gap_max, 0) : 0;
-      end
 
-      // A deferred codeword goes behind every codeword waiting and keeps its words.
-      if (c1_cw_defer && lane_reset) begin
-        dropped_defers <= dropped_defers + 1;
-      end else if (c1_cw_defer) begin
-        if (c1_cw_release) begin
+        // release and defer of the oldest held codeword
+        if (c1_cw_release && c1_cw_defer) begin
           fail("defer and release together");
         end
-        if ((current_case < 0 && !buffer_cleared) || stream_word >= 0) begin
-          fail("defer while no codeword is held or a stream runs");
-        end
-        if (current_case >= 0) begin
-          queue_cases.push_back(current_case);
-          requeues <= requeues + 1;
-        end else begin
-          dropped_defers <= dropped_defers + 1;
-        end
-        current_case <= -1;
-        offer_wait   <= (offer_gap_max > 0) ? $urandom_range(offer_gap_max, 0) : 0;
-      end
-
-      // offer the next codeword once the slot is free
-      if (current_case < 0 && offer_case < 0 && !c1_cw_release && !c1_cw_defer && !lane_reset
-          && queue_cases.size() > 0) begin
-        if (offer_wait > 0) begin
-          offer_wait <= offer_wait - 1;
-        end else begin
-          int next_case;
-          next_case = queue_cases.pop_front();
-          offer_case   <= next_case;
-          dsk_cw_track <= verdicts[next_case][31:28];
-          dsk_cw_avail <= 1'b1;
-        end
-      end
-
-      // word stream
-      if (stream_word >= 0 && !c1_cw_take && !c1_cw_reread && !lane_reset) begin
-        if (stream_wait > 0) begin
-          stream_wait <= stream_wait - 1;
-        end else begin
-          dsk_word_valid <= 1'b1;
-          dsk_word       <= words[current_case * 32 + stream_word];
-          dsk_word_index <= 5'(stream_word);
-          if (stream_count == 1 && stream_word == 31) begin
-            first_pass_done <= 1'b1;
+        if (c1_cw_release || c1_cw_defer) begin
+          if (head < 0) begin
+            if (cycle >= quiet_until) begin
+              fail("release or defer while no codeword is held");
+            end
+            ignored_pulses <= ignored_pulses + 1;
+          end else begin
+            foreach (stream_tokens[i]) begin
+              if (stream_tokens[i] == head) begin
+                fail($sformatf("release or defer of case %0d while its stream runs", token_case[head]));
+              end
+            end
+            if (c1_cw_defer) begin
+              if (token_state[head] != DO_DEFER) begin
+                fail($sformatf("defer of case %0d without a defer answer", token_case[head]));
+              end
+              waiting_cases.push_back(token_case[head]);
+              waiting_ready.push_back(cycle + 1);
+              requeues <= requeues + 1;
+            end else if (token_state[head] == DO_PASS2) begin
+              if (!token_row_in[head]) begin
+                fail($sformatf("release of case %0d before its reread", token_case[head]));
+              end
+            end else if (token_state[head] != DO_RELEASE) begin
+              fail($sformatf("release of case %0d in token state %0d", token_case[head], token_state[head]));
+            end
+            token_state[head] = DONE;
+            void'(held_tokens.pop_front());
           end
-          if (stream_count > 1 && stream_word == 29) begin
-            pass2_row_in <= 1'b1;
+        end
+
+        // word stream
+        dsk_word_valid <= 1'b0;
+        if (stream_tokens.size() > 0 && cycle + 1 >= stream_start[0]) begin
+          int token;
+          token = stream_tokens[0];
+          dsk_word_valid <= 1'b1;
+          dsk_word       <= words[token_case[token] * 32 + stream_word];
+          dsk_word_index <= 5'(stream_word);
+          if (stream_first[0] && stream_word == 31) begin
+            token_word31[token] = cycle;
+          end
+          if (!stream_first[0] && stream_word == 29) begin
+            token_row_in[token] = 1'b1;
           end
           if (stream_word == 31) begin
-            stream_word <= -1;
-            if (stream_count == 1) begin
-              word31_cycle <= cycle;
-            end
+            stream_word <= 0;
+            void'(stream_tokens.pop_front());
+            void'(stream_start.pop_front());
+            void'(stream_first.pop_front());
           end else begin
             stream_word <= stream_word + 1;
           end
+        end
+
+        // offer
+        dsk_cw_avail <= held_tokens.size() < 3 && waiting_cases.size() > 0 && waiting_ready[0] <= cycle + 1 && cycle + 1 >= quiet_until;
+        if (waiting_cases.size() > 0) begin
+          dsk_cw_track <= verdicts[waiting_cases[0]][31:28];
         end
       end
     end
@@ -299,15 +346,20 @@ module fmt_c1_dec_tb;
   // SET_CTRL MODEL AND VERDICT CHECK
   int verdicts_seen;
   int answer_wait;
-  int answer_case;
+  int answer_token;
   int latency_max;
-  int write_queue [$];
-  int write_buf_queue [$];
-  logic expect_reread;
-  int   defer_wait;      // cycles since a defer answer, -1 when none is open
-  int   defers;
-  int   cancels_seen;
-  logic cancel_pending;  // no write-back is expected for cancelled_write
+  int write_queue [$];   // tokens with a go answer for a correctable row, in order, buffer in bit 20
+  int defers;
+  int wiped_goes;        // go answers for codewords a lane reset had removed
+
+  function automatic int next_verdict_token();
+    for (int t = 0; t < tokens; t++) begin
+      if (token_state[t] == WAIT_VERDICT && token_word31[t] >= 0) begin
+        return t;
+      end
+    end
+    return -1;
+  endfunction
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,63 +367,57 @@ module fmt_c1_dec_tb;
       sc_wb_go      <= 1'b0;
       sc_wb_buf     <= 1'b0;
       sc_wb_defer   <= 1'b0;
-      defer_wait    <= -1;
       defers        <= 0;
+      wiped_goes    <= 0;
       answer_wait   <= 0;
-      answer_case   <= -1;
+      answer_token  <= -1;
       verdicts_seen <= 0;
       latency_max   <= 0;
-      expect_reread <= 1'b0;
-      cancels_seen  <= 0;
-      cancel_pending <= 1'b0;
     end else begin
       sc_wb_valid <= 1'b0;
       sc_wb_defer <= (defer_percent > 0) ? 1'($urandom_range(1, 0)) : 1'b0;
-      if (cancels != cancels_seen) begin
-        cancels_seen <= cancels;
-        if (write_queue.size() > 0 && write_queue[$] == cancelled_write) begin
-          void'(write_queue.pop_back());
-          void'(write_buf_queue.pop_back());
-        end else begin
-          cancel_pending <= 1'b1;
-        end
-      end else if (cancel_pending && decode_case != cancelled_write) begin
-        cancel_pending <= 1'b0;
-      end
       if (c1_vd_valid) begin
         logic [63:0] expected;
-        int latency;
-        expected = (decode_case < 0) ? '0 : verdicts[decode_case];
-        latency  = cycle - 1 - word31_cycle;
-        if (decode_case < 0 || expected[38] || expected[27:25] != '0 || expected[23] || expected[19:0] != '0) begin
+        int token;
+        int measured;
+        token = next_verdict_token();
+        expected = (token < 0) ? '0 : verdicts[token_case[token]];
+        measured = (token < 0) ? 0 : cycle - 1 - token_word31[token];
+        if (token < 0 || expected[38] || expected[27:25] != '0 || expected[23] || expected[19:0] != '0) begin
           fail("verdict without a codeword, or a malformed verdict vector");
         end else begin
           if (c1_vd_set !== expected[63:48] || c1_vd_pass !== expected[47:40] || c1_vd_rewrite !== expected[39]
               || c1_vd_row !== expected[37:32] || c1_vd_track !== expected[31:28]) begin
-            fail($sformatf("case %0d header fields %h %h %b %h %h", decode_case, c1_vd_set, c1_vd_pass,
+            fail($sformatf("case %0d header fields %h %h %b %h %h", token_case[token], c1_vd_set, c1_vd_pass,
                            c1_vd_rewrite, c1_vd_row, c1_vd_track));
           end
           if (c1_vd_uncorrectable !== expected[24] || c1_vd_nerr !== expected[22:20]) begin
-            fail($sformatf("case %0d verdict uncorrectable %b nerr %0d, expected %b %0d", decode_case,
+            fail($sformatf("case %0d verdict uncorrectable %b nerr %0d, expected %b %0d", token_case[token],
                            c1_vd_uncorrectable, c1_vd_nerr, expected[24], expected[22:20]));
           end
-          if (int'(c1_vd_latency) != latency || latency > LATENCY_LIMIT) begin
-            fail($sformatf("case %0d latency %0d, counted %0d", decode_case, c1_vd_latency, latency));
+          if (int'(c1_vd_latency) != measured || measured > LATENCY_LIMIT) begin
+            fail($sformatf("case %0d latency %0d, counted %0d", token_case[token], c1_vd_latency, measured));
           end
-          if (latency > latency_max) begin
-            latency_max <= latency;
+          if (measured > latency_max) begin
+            latency_max <= measured;
           end
+          token_state[token] = WAIT_ANSWER;
+        end
+        if (answer_token >= 0) begin
+          fail("verdict before the answer to the previous one");
         end
         verdicts_seen <= verdicts_seen + 1;
-        answer_case   <= decode_case;
+        answer_token  <= token;
         answer_wait   <= $urandom_range(3, 0);
-      end else if (answer_wait >= 0 && answer_case >= 0) begin
+      end else if (answer_token >= 0) begin
         if (answer_wait > 0) begin
           answer_wait <= answer_wait - 1;
         end else begin
           logic go;
           logic buffer;
           logic defer;
+          int   row_case;
+          row_case = token_case[answer_token];
           go     = ($urandom_range(99, 0) < go_percent);
           buffer = 1'($urandom_range(1, 0));
           defer  = ($urandom_range(99, 0) < defer_percent);
@@ -379,49 +425,27 @@ module fmt_c1_dec_tb;
           sc_wb_go    <= go;
           sc_wb_buf   <= buffer;
           sc_wb_defer <= defer;
-          answer_case <= -1;
+          answer_token <= -1;
           if (defer) begin
-            defer_wait <= 0;
-            defers     <= defers + 1;
-          end else if (go && cfg_read_mode && !verdicts[answer_case][24]) begin
-            if (!((cancel_pending || cancels != cancels_seen) && answer_case == cancelled_write)) begin
-              write_queue.push_back(answer_case);
-              write_buf_queue.push_back(int'(buffer));
+            token_state[answer_token] = token_wiped[answer_token] ? DONE : DO_DEFER;
+            defers <= defers + 1;
+          end else if (go && cfg_read_mode && !verdicts[row_case][24]) begin
+            token_state[answer_token] = token_wiped[answer_token] ? DONE : DO_PASS2;
+            write_queue.push_back(answer_token | (int'(buffer) << 20));
+            if (token_wiped[answer_token]) begin
+              wiped_goes <= wiped_goes + 1;
             end
-            expect_reread <= 1'b1;
+          end else begin
+            token_state[answer_token] = token_wiped[answer_token] ? DONE : DO_RELEASE;
           end
         end
-      end
-      if (c1_cw_reread) begin
-        if (!expect_reread) begin
-          fail("reread without a go for a correctable row");
-        end
-        expect_reread <= 1'b0;
-      end
-      if (c1_cw_release && expect_reread) begin
-        fail("release before the expected reread");
-      end
-
-      // The defer pulse follows the answer by one cycle, in place of the release.
-      if (defer_wait >= 0) begin
-        defer_wait <= defer_wait + 1;
-      end
-      if (c1_cw_defer) begin
-        if (defer_wait != 1) begin
-          fail($sformatf("defer pulse %0d cycles after a defer answer", defer_wait));
-        end
-        defer_wait <= -1;
-      end else if (defer_wait >= 1) begin
-        fail("no defer pulse after a defer answer");
-        defer_wait <= -1;
-      end
-      if (c1_cw_release && defer_wait >= 0) begin
-        fail("release after a defer answer");
       end
     end
   end
 
   // READ BANK MODEL AND WRITE CHECK
+  // The words of a row whose reread a lane reset cut or dropped are not
+  // checked, but its 56 writes must still come, in order.
   int   write_pair;
   int   writes_done;
   logic held_req;
@@ -434,6 +458,7 @@ module fmt_c1_dec_tb;
       write_pair  <= 0;
       writes_done <= 0;
       held_req    <= 1'b0;
+      overlap_writes <= 0;
     end else begin
       rb_c1_gnt <= ($urandom_range(99, 0) < gnt_percent);
       held_req  <= c1_wr_req && !rb_c1_gnt;
@@ -446,25 +471,46 @@ module fmt_c1_dec_tb;
         if (write_queue.size() == 0) begin
           fail("unexpected write");
         end else begin
+          int token;
           int row_case;
-          row_case = write_queue[0];
+          bit checked;
+          token    = write_queue[0] & 16'hFFFF;
+          row_case = token_case[token];
+          checked  = token_row_in[token];
           if (int'(c1_wr_pair) != write_pair || c1_wr_row !== verdicts[row_case][37:32]
-              || int'(c1_wr_buf) != write_buf_queue[0]) begin
+              || int'(c1_wr_buf) != ((write_queue[0] >> 20) & 1)) begin
             fail($sformatf("case %0d write pair %0d row %0d buf %b", row_case, c1_wr_pair, c1_wr_row, c1_wr_buf));
           end
-          if (c1_wr_data !== rows[row_case * 56 + write_pair]) begin
+          if (checked && c1_wr_data !== rows[row_case * 56 + write_pair]) begin
             fail($sformatf("case %0d pair %0d data %h, expected %h", row_case, write_pair, c1_wr_data,
                            rows[row_case * 56 + write_pair]));
+          end
+          if (dsk_word_valid && stream_tokens.size() > 0 && stream_tokens[0] != token) begin
+            overlap_writes <= overlap_writes + 1;
           end
           if (write_pair == 55) begin
             write_pair <= 0;
             writes_done <= writes_done + 1;
+            if (!token_row_in[token] && !token_wiped[token]) begin
+              fail($sformatf("case %0d written back before its reread got word 29", row_case));
+            end
             void'(write_queue.pop_front());
-            void'(write_buf_queue.pop_front());
           end else begin
             write_pair <= write_pair + 1;
           end
         end
+      end
+    end
+  end
+
+  // A write-back of a row that was not wiped may only run ahead of its own words.
+  always @(posedge clk) begin
+    if (c1_wr_req && write_queue.size() > 0) begin
+      int token;
+      token = write_queue[0] & 16'hFFFF;
+      if (!token_wiped[token] && !token_row_in[token] && stream_tokens.size() > 0 && stream_tokens[0] == token
+          && int'(c1_wr_pair) / 2 + 2 > int'(dsk_word_index)) begin
+        fail($sformatf("case %0d pair %0d requested before its word arrived", token_case[token], c1_wr_pair));
       end
     end
   end
@@ -477,40 +523,46 @@ module fmt_c1_dec_tb;
     int start_takes;
     int start_lost;
     int start_resets;
-    int start_cancels;
+    int start_cuts;
     int start_defers;
     int start_requeues;
-    int start_dropped;
+    int start_overlap;
+    int start_writes;
     int first_take;
     int idle;
+    int ready;
     cfg_read_mode = read_mode;
     gnt_percent   = gnt;
     go_percent    = go;
     defer_percent = defer;
     offer_gap_max = gap;
-    stream_delay  = delay;
+    latency       = 1 + ((delay < 0) ? $urandom_range(3, 0) : delay);
     start_verdicts = verdicts_seen;
     start_takes    = takes;
     start_lost     = lost_codewords;
     start_resets   = lane_resets;
-    start_cancels  = cancels;
+    start_cuts     = cut_writes + wiped_goes;
     start_defers   = defers;
     start_requeues = requeues;
-    start_dropped  = dropped_defers;
+    start_overlap  = overlap_writes;
+    start_writes   = writes_done;
+    ready = cycle + 2;
     for (int i = 0; i < count; i++) begin
       if (!correctable_only || !verdicts[(first + i) % num_cases][24]) begin
-        queue_cases.push_back((first + i) % num_cases);
+        waiting_cases.push_back((first + i) % num_cases);
+        waiting_ready.push_back(ready);
+        ready += (gap > 0) ? $urandom_range(gap, 0) : 0;
       end
     end
-    count = queue_cases.size();
+    count = waiting_cases.size();
     take_interval_max = 0;
     first_take = -1;
     @(posedge clk);
     idle = 0;
-    while (idle < TIMEOUT && (queue_cases.size() > 0 || current_case >= 0 || offer_case >= 0 || c1_busy
-           || write_queue.size() > 0)) begin
+    while (idle < TIMEOUT && (waiting_cases.size() > 0 || held_tokens.size() > 0 || c1_busy
+           || write_queue.size() > 0 || answer_token >= 0)) begin
       @(posedge clk);
-      idle = c1_vd_valid ? 0 : idle + 1;
+      idle = (c1_vd_valid || (c1_wr_req && rb_c1_gnt)) ? 0 : idle + 1;
       if (first_take < 0 && takes > start_takes) begin
         first_take = last_take_cycle;
         take_interval_max = 0;
@@ -524,9 +576,9 @@ module fmt_c1_dec_tb;
                      name, verdicts_seen - start_verdicts, count, requeues - start_requeues,
                      lost_codewords - start_lost));
     end
-    if (defers - start_defers != (requeues - start_requeues) + (dropped_defers - start_dropped)) begin
-      fail($sformatf("%s answered %0d defers, %0d codewords returned and %0d defers after a lane reset", name,
-                     defers - start_defers, requeues - start_requeues, dropped_defers - start_dropped));
+    if (lane_resets == start_resets && defers - start_defers != requeues - start_requeues) begin
+      fail($sformatf("%s answered %0d defers and returned %0d codewords", name, defers - start_defers,
+                     requeues - start_requeues));
     end
     if (defer > 0) begin
       $display("FIGURE c1_%s_defers %0d (codewords returned %0d)", name, defers - start_defers,
@@ -537,19 +589,24 @@ module fmt_c1_dec_tb;
       reset_offsets.delete();
     end
     if (lane_resets != start_resets) begin
-      $display("FIGURE c1_%s_resets %0d (codewords lost %0d, write-backs cut %0d)", name,
-               lane_resets - start_resets, lost_codewords - start_lost, cancels - start_cancels);
+      $display("FIGURE c1_%s_resets %0d (codewords lost %0d, write-backs cut %0d, pulses ignored %0d)", name,
+               lane_resets - start_resets, lost_codewords - start_lost, cut_writes + wiped_goes - start_cuts, ignored_pulses);
     end
-    $display("FIGURE c1_%s_cycles_per_codeword %0.1f (longest %0d, word 0 %s cycles after take)", name,
-             real'(last_take_cycle - first_take) / real'(takes - start_takes - 1), take_interval_max,
-             (delay < 0) ? "1 to 4" : $sformatf("%0d", delay + 1));
+    // In read mode with go answers, write-backs must run beside the next codeword's stream.
+    if (read_mode && go > 0 && writes_done - start_writes > 4 && overlap_writes == start_overlap) begin
+      fail($sformatf("%s: no write-back overlapped another codeword's stream", name));
+    end
+    $display("FIGURE c1_%s_cycles_per_codeword %0.1f (longest %0d, word 0 %0d cycles after take, %0d writes beside another stream)",
+             name, real'(last_take_cycle - first_take) / real'(takes - start_takes - 1), take_interval_max,
+             latency, overlap_writes - start_overlap);
     repeat (8) @(posedge clk);
   endtask
 
   // Offsets from the take cover every decoder state: the dropped take, the
-  // first stream, decode and answer, the reread and its stream.
+  // first stream, decode and answer, the reread and its stream, and the next
+  // take beside them.
   task automatic plan_lane_resets();
-    for (int offset = 0; offset <= 120; offset += 5) begin
+    for (int offset = 0; offset <= 150; offset += 5) begin
       reset_offsets.push_back(offset);
     end
   endtask
@@ -562,6 +619,7 @@ module fmt_c1_dec_tb;
     go_percent    = 100;
     defer_percent = 0;
     offer_gap_max = 0;
+    latency       = 1;
     rst_n         = 1'b0;
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -570,17 +628,18 @@ module fmt_c1_dec_tb;
     if (num_cases == 0) begin
       fail("no vectors read");
     end else begin
-      run_phase("write_random", 1'b0, 0, num_cases / 2, 60, 50, 6, -1, 1'b0);
-      run_phase("read_random", 1'b1, num_cases / 2, num_cases - num_cases / 2, 60, 80, 6, -1, 1'b0);
+      run_phase("write_random", 1'b0, 0, num_cases / 2, 60, 50, 60, -1, 1'b0);
+      run_phase("read_random", 1'b1, num_cases / 2, num_cases - num_cases / 2, 60, 80, 60, -1, 1'b0);
       run_phase("write_sustained", 1'b0, 0, 64, 100, 100, 0, 3, 1'b0);
       run_phase("read_sustained", 1'b1, 0, 64, 100, 100, 0, 3, 1'b0);
       run_phase("read_correctable", 1'b1, 0, 128, 100, 100, 0, 3, 1'b1);
       run_phase("read_correctable_fast_stream", 1'b1, 128, 128, 100, 100, 0, 0, 1'b1);
+      run_phase("read_correctable_slow_grant", 1'b1, 256, 128, 70, 100, 0, 3, 1'b1);
       plan_lane_resets();
       run_phase("write_lane_reset", 1'b0, 0, 128, 100, 100, 0, 3, 1'b0);
       plan_lane_resets();
       run_phase("read_lane_reset", 1'b1, 128, 256, 100, 100, 0, 3, 1'b1);
-      run_phase("read_defer", 1'b1, 0, 256, 60, 80, 6, -1, 1'b0, 30);
+      run_phase("read_defer", 1'b1, 0, 256, 60, 80, 60, -1, 1'b0, 30);
       run_phase("read_defer_sustained", 1'b1, 256, 128, 100, 100, 0, 3, 1'b1, 50);
       plan_lane_resets();
       run_phase("read_defer_lane_reset", 1'b1, 384, 256, 100, 100, 0, 3, 1'b1, 30);

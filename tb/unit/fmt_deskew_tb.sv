@@ -129,6 +129,7 @@ module fmt_deskew_tb;
   int          overrun_count [LANES];
   int          errors = 0;
   int          taken = 0;
+  int          takes_ahead = 0;
   int          rereads = 0;
   int          valid_cycles = 0;
   int          codeword_pulses = 0;
@@ -508,7 +509,11 @@ module fmt_deskew_tb;
   initial begin : c1_side
     logic [31:0][31:0] first;
     logic [31:0][31:0] second;
+    logic [31:0][31:0] ahead_words;
     logic [3:0]  track;
+    logic [3:0]  ahead_track;
+    bit ahead;                     // the next codeword is taken while this one is held
+    bit have;
     bit stalled_once;
     bit defer;
     bit reoffer;
@@ -517,12 +522,19 @@ module fmt_deskew_tb;
     int previous_lane;
     int previous_k;
     stalled_once = 1'b0;
+    ahead = 1'b0;
     previous_lane = -1;
     previous_k = -1;
     @(posedge core_rst_n);
     forever begin
       @(posedge core_clk);
-      if (dsk_cw_avail && !stall && !mbist_active) begin
+      have = 1'b0;
+      if (ahead) begin
+        first = ahead_words;
+        track = ahead_track;
+        ahead = 1'b0;
+        have = 1'b1;
+      end else if (dsk_cw_avail && !stall && !mbist_active) begin
         repeat ($urandom_range(4, 0)) @(posedge core_clk);
         track = dsk_cw_track;
         c1_cw_take <= 1'b1;
@@ -534,6 +546,9 @@ module fmt_deskew_tb;
           continue;
         end
         collect(first);
+        have = 1'b1;
+      end
+      if (have) begin
         lane = int'(first[0][15:8]);
         k = int'(first[0][7:0]);
         defer = 1'b0;
@@ -557,11 +572,24 @@ module fmt_deskew_tb;
         previous_lane = lane;
         previous_k = k;
         check_codeword(track, first);
+
+        // TAKE AHEAD
+        // As C1 in read mode, the model often takes the next offer while it
+        // holds this codeword. Reread, release and defer must still act on the
+        // older one, and the newer one is handled in the next turn.
+        if (dsk_cw_avail && !stall && $urandom_range(1, 0) == 1 && !(resets_done == 1 && bit_position >= MID_RESET_AT)) begin
+          ahead_track = dsk_cw_track;
+          c1_cw_take <= 1'b1;
+          @(posedge core_clk);
+          c1_cw_take <= 1'b0;
+          taken++;
+          takes_ahead++;
+          collect(ahead_words);
+          ahead = 1'b1;
+        end
+
         if (defer) begin
           repeat ($urandom_range(20, 0)) @(posedge core_clk);
-          if (dsk_cw_avail) begin
-            fail("next codeword offered before the defer");
-          end
           c1_cw_defer <= 1'b1;
           @(posedge core_clk);
           c1_cw_defer <= 1'b0;
@@ -573,9 +601,6 @@ module fmt_deskew_tb;
         end else begin
           if ($urandom_range(1, 0) == 1) begin
             repeat ($urandom_range(30, 1)) @(posedge core_clk);
-            if (dsk_cw_avail) begin
-              fail("next codeword offered before release");
-            end
             c1_cw_reread <= 1'b1;
             @(posedge core_clk);
             c1_cw_reread <= 1'b0;
@@ -598,14 +623,14 @@ module fmt_deskew_tb;
           end
         end
       end
-      if (!stalled_once && bit_position >= STALL_AT) begin
+      if (!stalled_once && !ahead && bit_position >= STALL_AT) begin
         stalled_once = 1'b1;
         stall = 1'b1;
         $display("INFO %0t: C1 stalls for %0d lane bits", $time, STALL_BITS);
         repeat (STALL_BITS) @(posedge rl_clk);
         stall = 1'b0;
       end
-      if ((resets_done == 0 && bit_position >= FIRST_RESET_AT) || (resets_done == 2 && bit_position >= THIRD_RESET_AT)) begin
+      if (!ahead && ((resets_done == 0 && bit_position >= FIRST_RESET_AT) || (resets_done == 2 && bit_position >= THIRD_RESET_AT))) begin
         stall = 1'b1;
         crossing_reset(resets_done);
         stall = 1'b0;
@@ -904,6 +929,10 @@ module fmt_deskew_tb;
     $display("FIGURE deskew_codewords_delivered %0d", delivered);
     $display("FIGURE deskew_overruns %0d", overruns);
     $display("FIGURE deskew_rereads %0d", rereads);
+    $display("FIGURE deskew_takes_ahead %0d", takes_ahead);
+    if (takes_ahead < 20) begin
+      fail($sformatf("only %0d codewords taken while another was held", takes_ahead));
+    end
     $display("FIGURE deskew_defers %0d (offered again %0d, at once %0d)", defer_time.size(), reoffers, spins);
     $display("FIGURE deskew_preferred_slot_held %0d", other_slot);
     $display("FIGURE deskew_slot_model_ambiguous %0d", ambiguous);
