@@ -639,7 +639,6 @@ module fmt_c1_dec (
   logic       handover;
   logic       pass2_idle;
   logic       draining;
-  logic       pad;            // write-back of a cut stream
   logic [5:0] pair;
   logic [5:0] pass2_row;
   logic       pass2_buf;
@@ -878,13 +877,16 @@ module fmt_c1_dec (
   logic        shift_out;
   logic [27:0] fill_here;       // entry row_count
   logic [27:0] fill_below;      // entry row_count - 1, taken when a word leaves in the same cycle
+  logic [27:0] fill_entry;
 
   assign shift_out = draining && rb_c1_gnt && pair[0];
 
+  // The entry decodes come from registers alone, so the grant only picks between them.
   always_comb begin
     for (int i = 0; i < 28; i++) begin
       fill_here[i]  = fill_valid && (row_count == 5'(i));
       fill_below[i] = fill_valid && (row_count == 5'(i + 1));
+      fill_entry[i] = shift_out ? fill_below[i] : fill_here[i];
     end
   end
 
@@ -895,50 +897,70 @@ module fmt_c1_dec (
       end
     end else begin
       for (int i = 0; i < 28; i++) begin
-        if (shift_out) begin
-          if (fill_below[i]) begin
-            row_buffer[i] <= fill_word;
-          end else if (i < 27) begin
-            row_buffer[i] <= row_buffer[(i + 1) % 28];
-          end
-        end else if (fill_here[i]) begin
+        if (fill_entry[i]) begin
           row_buffer[i] <= fill_word;
+        end else if (shift_out && i < 27) begin
+          row_buffer[i] <= row_buffer[(i + 1) % 28];
         end
       end
     end
   end
 
   // WRITE-BACK
-  // A cut stream (pad) still writes all 56 pairs, the words it did not get as they stand.
+  // Once its first word is in, a row's 56 writes run to the end even if a lane reset cuts the
+  // stream, with the words that did not come as they stand. A stream cut before its first word
+  // starts the writes when it is taken as lost. Either way set control's count of pending writes
+  // drains. Counts and the next pair are formed from registers, so the grant only selects.
+  logic       row_started;      // the current reread's first word is in
+  logic       row_cut;          // the current row's stream was lost
+  logic       row_done;
+  logic       cut_start;
+  logic [4:0] count_hold;
+  logic [4:0] count_shift;
+  logic [5:0] pair_next;
+
+  assign row_done    = draining && rb_c1_gnt && pair == 6'd55;
+  assign cut_start   = pass2_state == PASS2_STREAM && stream_lost;
+  assign count_hold  = row_count + 5'(fill_valid);
+  assign count_shift = (row_count == 5'd0) ? count_hold : count_hold - 5'd1;
+  assign pair_next   = (pair == 6'd55) ? 6'd0 : pair + 6'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      draining  <= 1'b0;
-      pad       <= 1'b0;
-      pair      <= '0;
-      row_count <= '0;
+      draining    <= 1'b0;
+      row_started <= 1'b0;
+      row_cut     <= 1'b0;
+      pair        <= '0;
+      row_count   <= '0;
     end else begin
-      row_count <= row_count + 5'(fill_valid) - 5'(shift_out && row_count != 5'd0);
-      if (fill_first) begin
-        draining <= 1'b1;
-        pair     <= '0;
-      end else if (draining && rb_c1_gnt) begin
-        if (pair == 6'd55) begin
-          draining  <= 1'b0;
-          pad       <= 1'b0;
-          row_count <= '0;
-          pair      <= '0;
-        end else begin
-          pair <= pair + 6'd1;
-        end
+      if (reread_now) begin
+        row_started <= 1'b0;
+      end else if (fill_first) begin
+        row_started <= 1'b1;
       end
 
-      // A stream is lost after 15 idle cycles, long after the row's last grant could come.
-      if (pass2_state == PASS2_STREAM && stream_lost) begin
+      if (cut_start) begin
+        row_cut <= 1'b1;
+      end else if (row_done) begin
+        row_cut <= 1'b0;
+      end
+
+      if (fill_first || (cut_start && !row_started)) begin
         draining <= 1'b1;
-        pad      <= 1'b1;
-        if (!draining) begin
-          pair <= '0;
-        end
+      end else if (row_done) begin
+        draining <= 1'b0;
+      end
+
+      if (fill_first || (cut_start && !row_started)) begin
+        pair <= '0;
+      end else if (draining && rb_c1_gnt) begin
+        pair <= pair_next;
+      end
+
+      if (row_done) begin
+        row_count <= '0;
+      end else begin
+        row_count <= shift_out ? count_shift : count_hold;
       end
     end
   end
@@ -947,8 +969,8 @@ module fmt_c1_dec (
     if (fill_first) begin
       assert (!draining && row_count == 5'd0);
     end
-    // the buffer runs dry only while a stream is cut and not yet taken as lost
-    if (draining && !pad) begin
+    // the buffer runs dry only while a stream is cut
+    if (draining && !row_cut) begin
       assert (row_count != 5'd0 || (pass2_state == PASS2_STREAM && stream_idle != 4'd0));
     end
   end
