@@ -28,8 +28,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - high
      - Head gap stated (1,024 cycles), both rotations derived in the plan. A later good copy replaces a
        failed one, and a read set completes at READ_DEADLINE. The guaranteed case is stated.
-     - bench run read (two slot-3 failures a set, two dead tracks, 60 MHz): fails, listed in
-       signoff/pending (runs/bench-03_read_budget.rst); set-buffer Murphi models pass
+     - bench run read (two slot-3 failures a set, two dead tracks, 60 MHz): no overrun, but fails on a
+       set that loses nine rows to the dead tracks, listed in signoff/pending
+       (runs/bench-04_c1_overlap.rst); set-buffer Murphi models pass
    * - R3
      - A dead read head or stopped rl_clk made every row of a lane fail for good; the verify set was never
        released and the host stalled with no error.

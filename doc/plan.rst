@@ -126,41 +126,77 @@ repeat rewrite of a last-slot row.
 Read
 ~~~~
 
-On read the tape brings a set every 8,192 cycles (7,851 if the lanes run at the full 60 MHz). C1 holds
-one codeword at a time and takes 117 cycles for a correctable codeword in read mode (pass 1, the verdict,
-the answer of set control and the reread), so a slot of 16 codewords keeps it busy for 1,872 cycles, 91%
-of a slot at 57.5 MHz and 95% at 60 MHz. In write mode it takes 78 cycles a codeword. C2 must finish a set within 8,400/N cycles with N = C2_COLUMNS columns at a time, which at
-N = 2 is 4,200 cycles. The host drains a set in 6,955 cycles behind C2.
+On read the tape brings a set every 8,192 cycles (7,851 if the lanes run at the full 60 MHz). In read
+mode C1 works on three codewords at once: the first stream of one, the decode and answer of the one before,
+and the reread and write-back of the one before that. The error locations and values of a codeword move
+to the pass-2 registers when its decode is complete, so the decoder is free for the next codeword during
+the reread. The deskew read port streams a codeword in 32 cycles and takes the next start on the last
+word's address, so a codeword that is written back costs 64 cycles of port time (first stream and
+reread). Its 56 pair writes start with the first corrected word and run beside the next codeword's first
+stream, and the next reread waits until they are done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - C1 case
+     - cycles a codeword
+     - measured by
+   * - read mode, correctable and written back
+     - 66 (65.8 on average)
+     - C1 unit bench, read_correctable, words 4 cycles after the start
+   * - read mode, write grants at 70%
+     - 89
+     - C1 unit bench, read_correctable_slow_grant
+   * - read mode, half of the answers defers
+     - 60
+     - C1 unit bench, read_defer_sustained
+   * - write mode (verify)
+     - 78
+     - C1 unit bench, write_sustained (longest)
+
+A slot of 16 correctable codewords keeps C1 busy for 16 x 66 = 1,056 cycles, 52% of a slot at 57.5 MHz and
+54% at 60 MHz (the decoder that held one codeword at a time took 117 cycles a codeword, 95% of a 60 MHz
+slot; run record bench-04). C2 must finish a set within 8,400/N cycles with N = C2_COLUMNS columns at a
+time, which at N = 2 is 4,200 cycles. The host drains a set in 6,955 cycles behind C2.
 
 A read buffer is taken when the first codeword of its set has been received, at time A, one slot after
 the set starts on tape. The set completes when every row has a good copy, or a deadline D (READ_DEADLINE)
 after the later of the verdict of the first codeword of the next set and the set's own last verdict. With
 no rewrites the next set's first codeword is received at A + 4 slots. Rewrites move the set boundary into
-a slot, and the older set's last codewords of that slot can then be decoded up to 15 x 117 cycles after
+a slot, and the older set's last codewords of that slot can then be decoded up to 15 x 66 cycles after
 the next set's first one; the same rewrites also move the following sets later on tape, so the budget
 below is the no-rewrite case and the bench's 60 MHz stream run measures the rest. C2 (at most
 3,208 cycles at N = 2) runs ahead of the host drain, so the buffer is free 6,955 cycles after completion,
 at A + 4 slots + D + 6,955 at the latest. The next use of the buffer is by set s+2, whose first slot is
 received at A + 8 slots. Those 16 codewords can wait in the deskew buffer until the codewords of s+2's
-third slot start to arrive at A + 9 slots, and C1 needs 1,872 cycles to take them. No overrun therefore
+third slot start to arrive at A + 9 slots, and C1 needs 1,056 cycles to take them. No overrun therefore
 needs
 
-    4 slots + D + 6,955 <= 9 slots - 1,872, that is D <= 5 slots - 8,827.
+    4 slots + D + 6,955 <= 9 slots - 1,056, that is D <= 5 slots - 8,011.
 
-With 2,048-cycle slots (57.5 MHz lanes) D may be up to 1,413 cycles, and with 1,963-cycle slots (60 MHz)
-up to 988. The default D of 768 cycles leaves about 180 cycles at 60 MHz for the verdict latency, the
-drain's start behind C2 and track skew.
+With 2,048-cycle slots (57.5 MHz lanes) D may be up to 2,229 cycles, and with 1,963-cycle slots (60 MHz)
+up to 1,804. The default D of 768 cycles leaves 1,036 cycles at 60 MHz for the verdict latency, the
+drain's start behind C2, track skew and the rewrites that push a set's completion past the next set's
+first codeword. In long run R2 at 60 MHz sets complete up to 1,653 cycles after that codeword with no
+overrun, while a D of 1,400 overran, so the bound above is not a usable setting when rewrites are
+frequent.
 
-C1 holds one codeword at a time. When the first codewords of a set arrive while both read buffers are
-busy, set control answers their verdicts with a defer, and C1 hands each codeword back to the deskew
-buffer, which queues it behind the codewords then waiting. Older codewords behind it are therefore not
-held up, and the deferred ones are decoded again once a buffer is free.
+C1 holds up to three codewords of the deskew buffer, and reread, release and defer act on the oldest of
+them. A codeword is therefore released or handed back only after the reread of an older one has ended.
+When the first codewords of a set arrive while both read buffers are busy, set control answers their
+verdicts with a defer, and C1 hands each codeword back to the deskew buffer, which queues it behind the
+codewords then waiting. Older codewords behind it are therefore not held up, and the deferred ones are
+decoded again once a buffer is free. A lane reset that cuts a reread still leaves C1 to make the row's 56
+writes, with the words it did not receive as they stood, so that set control's count of pending writes
+drains. Such a row is not turned into an erasure.
 
 Waiting for late rewrites would need a longer D, so the guaranteed case is: two lost tracks (8 erasures a
 set) together with at most two more rows that have no good copy by the deadline. Rows of slots 0 to 2
 whose first copy fails are rewritten within the set or in the first slot of the next set and are usually
 in by then. A row of the last slot whose rewrite goes out in the second slot of the next set arrives after
-the deadline and counts as one of the two.
+the deadline and counts as one of the two. Note that rewrites of earlier sets can shift the rotation in the
+middle of a set, so that its rows span five slots and two lost tracks erase nine of them. Such a set
+has room for one further row only (bench read run, set 834, which ends with 11 erasures).
 
 Verdict latency
 ~~~~~~~~~~~~~~~

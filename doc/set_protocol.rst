@@ -145,7 +145,7 @@ Read verdicts are routed by set number.
    * - set newer than any seen, a buffer free, read mode
      - the buffer starts filling this set, then as above
    * - set newer than any seen, no buffer free
-     - no answer until a buffer is free (the codeword waits in the deskew)
+     - defer (C1 hands the codeword back to the deskew, where it waits for a buffer)
    * - older set, or not read mode
      - go = 0
 
@@ -482,5 +482,5 @@ Status and interface notes
    * - ``sc_write_idle``, ``sc_read_idle``, ``sc_write_busy``, ``sc_read_busy``
      - STATUS fields before the FIFO terms
 
-In read mode ``sc_wb_valid`` is withheld while a codeword of a new set has no free read
-buffer, so C1 must wait for the answer for longer than four cycles in that case.
+Every verdict is answered two cycles after ``c1_vd_valid``. In read mode C1 takes the next
+codeword while it waits, and relies on the answer coming within 12 cycles of the verdict.

@@ -591,6 +591,10 @@ module fmt_c1_dec (
     if (last_word) begin
       assert (step == '0 && decode_state == DECODE_IDLE);
     end
+    // with a codeword loading behind, set control must answer before the decode is complete
+    if (decode_state == DECODE_ANSWER && step == '0) begin
+      assert (!load_busy);
+    end
   end
 
   // FORNEY

@@ -56,9 +56,10 @@ Closed:
 Open:
 
 - Bench run `read` and long run R2 (read-back with two lost tracks and two last-slot rewrites a set at
-  60 MHz) miss the guaranteed case after three attempts: the third set ends with 11 erasures and 3
-  overruns. C1's 117 cycles a codeword in read mode and the host drain leave no room for the slot that
-  rewrites share between two sets (runs/bench-03_read_budget.rst). Listed in `signoff/pending`.
+  60 MHz) miss the guaranteed case. Since C1 overlaps the reread and write-back of one codeword with the
+  next (66 cycles a codeword in read mode, was 117) there is no overrun, but sets whose rows the
+  rewrites spread over five slots lose nine rows to the dead tracks, and with their two late rows they
+  end with 11 erasures (runs/bench-04_c1_overlap.rst). Listed in `signoff/pending`.
 - Placed setup WNS is -3.873 ns: four chains start on a core-domain flop, so their scan-in (rl_data,
   input delay 8.3 ns against rl_clk) reaches an SCD pin under the 8 ns bound of the rl_clk to core_clk
   crossing. Cutting the SCD pins in func mode was tried and undone, because sign-off then finds those
