@@ -41,7 +41,7 @@ unit``. The before figures are the bench binary of commit 775e8b4 run with
 the same arguments.
 
 =============================================  ==================  ==================
-figure                                         before (775e8b4)    after
+figure                                         before (775e8b4)    after (aeb6df7)
 =============================================  ==================  ==================
 C1, read mode, correctable (unit bench)        117                 65.8 (longest 66)
 C1, read mode, words 1 cycle after the start   111                 63.8
@@ -71,7 +71,17 @@ What still fails
 
 The read run and R2 still fail, on sets 834 and 838 only::
 
-    ERROR 733133.1 ns: read set 834: 11 erasures, bad 1, in the guaranteed case (2 further late rows)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    OPEN  bench        15 of 16 items passed, 73 s
+            fail run/test=read: BENCH FAIL, after: ERROR 733133.1 ns: read set 834: 11 erasures, bad 1, in the guaranteed case (2 further late rows)
+    figures: bench_write_set_cycles=8320 bench_verify_latency_cycles=35
+
+    FAIL r2_read: +test=read +sets=10 (see build/long/r2_read.log)
+    ERROR 1761213.1 ns: read set 834: 11 erasures, bad 1, in the guaranteed case (2 further late rows)
+    ERROR 1761213.1 ns: read set 838: 11 erasures, bad 1, in the guaranteed case (2 further late rows)
+      TIMELINE no overrun
+    PASS r10_read_stream: +test=read_stream +sets=20 +rl_period_ns=16.666
 
 These sets lose nine rows to the two dead tracks, not eight. Rewrites of the
 sets before them move the rotation by two lanes in the middle of the set, so

@@ -20,4 +20,4 @@ flow-14,complete RTL (commit efe906f) with scan stitch,place; floorplan check fa
 flow-15,complete RTL (commit 78e45ad),report on flow-14 placed database with SCD pins cut in func (later undone),-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst
 flow-16,complete RTL (commit 78e45ad),make ci in a clean clone: SCD cut made early sign-off fail (constrained); cut undone,-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst
 flow-17,complete RTL (commit 015e27d),.ci/run in a clean clone: bench PARTIAL (read open); place; report; early PARTIAL; floorplan and scan check passed; exit 0,-3.873,,,,,1648932,58.4,flow-14_ci_clone.rst
-bench-04,complete RTL (commit c35012a),bench: 15 of 16 items pass; read: no overrun; set 834 has 11 erasures (9 on the lost tracks),,,,,,,,bench-04_c1_overlap.rst
+bench-04,complete RTL (commit aeb6df7),bench: 15 of 16 items pass; read: no overrun; set 834 has 11 erasures (9 on the lost tracks),,,,,,,,bench-04_c1_overlap.rst
