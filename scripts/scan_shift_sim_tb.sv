@@ -104,6 +104,9 @@ module scan_shift_tb;
     string pattern_file;
     string chain_file;
     string dump_file;
+    bit    dumping;
+    int    dump_from = 0;
+    int    dump_windows;
     int    handle;
     int    chain;
     int    tap;
@@ -132,9 +135,12 @@ module scan_shift_tb;
       longest = chain_tap[c].size() > longest ? chain_tap[c].size() : longest;
     end
 
-    if ($value$plusargs("dump=%s", dump_file)) begin
-      $dumpfile(dump_file);
-      $dumpvars(0, dut);
+    // A dump window starts once every chain holds random fill, and the run
+    // ends with it, since Verilator cannot pause a dump.
+    dumping = $value$plusargs("dump=%s", dump_file);
+    void'($value$plusargs("dump_from=%d", dump_from));
+    if ($value$plusargs("dump_windows=%d", dump_windows)) begin
+      windows = dump_from + dump_windows < windows ? dump_from + dump_windows : windows;
     end
 
     // RESET
@@ -148,6 +154,10 @@ module scan_shift_tb;
     // SHIFT
     for (int w = 0; w < windows; w++) begin
       @(negedge test_clk);
+      if (dumping && w == dump_from) begin
+        $dumpfile(dump_file);
+        $dumpvars(0, dut);
+      end
       if (w > 0) begin
         check_window(w - 1);
       end

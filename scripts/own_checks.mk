@@ -1,0 +1,39 @@
+# HOLD BUFFER AREA
+hold-area: $(FLOW)/final.odb
+	$(OPENROAD) scripts/hold_area.tcl
+
+# The check must fail on the routed design with a planted set of hold buffers
+# an eighth of its cell area, and on the placed design, which has no clock tree.
+hold-area-fault: $(FLOW)/final.odb $(FLOW)/place.odb
+	$(OPENROAD) tests/cases/hold/large_hold_set.tcl > $(FLOW)/large_hold_set.log 2>&1
+	! HOLD_ODB=$(FLOW)/large_hold_set.odb $(OPENROAD) scripts/hold_area.tcl > $(FLOW)/hold_fault.log 2>&1
+	grep "^HOLD AREA FAIL: hold buffers" $(FLOW)/hold_fault.log
+	! HOLD_ODB=$(FLOW)/place.odb $(OPENROAD) scripts/hold_area.tcl > $(FLOW)/hold_place.log 2>&1
+	grep "^HOLD AREA FAIL: no clock tree" $(FLOW)/hold_place.log
+
+# STATIC IR DROP
+# The workload run and the shift window are simulated on the final netlist
+# once, and both analyses read their activity.
+IR_WORK := build/ir_drop
+IR_ACTIVITY := $(IR_WORK)/write/workload.saif $(IR_WORK)/shift/shift.vcd
+IR_INPUTS := $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt
+
+# final.odb's stage also writes final.v, and the placement wrote the chains.
+$(IR_ACTIVITY) &: $(FLOW)/final.odb tb/aalborg_fmt_tb.sv scripts/workload_dump.sv scripts/scan_shift_sim_tb.sv
+	scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK) --jobs $(THREADS) --activity-only
+
+ir-drop: $(IR_ACTIVITY)
+	scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK) --jobs $(THREADS) \
+	  --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd
+
+# The check must fail on the routed design with its VDD straps on the top
+# metals narrowed to a tenth of their width.
+ir-drop-fault: $(IR_ACTIVITY)
+	$(OPENROAD) tests/cases/ir/narrow_straps.tcl > $(FLOW)/narrow_straps.log 2>&1
+	! scripts/ir_drop $(FLOW)/narrow_straps.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt --work $(IR_WORK)_fault \
+	  --jobs $(THREADS) --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd \
+	  > $(FLOW)/ir_fault.log 2>&1
+	grep "^IR DROP FAIL" $(FLOW)/ir_fault.log
+	grep -E "^(write|shift) .* VDD .* FAIL$$" $(FLOW)/ir_fault.log
+
+.PHONY: hold-area hold-area-fault ir-drop ir-drop-fault
