@@ -88,7 +88,8 @@
       "+test=host_turnaround",
       "+test=skew_overrun",
       "+test=rww_faults",
-      "+test=wl_phase"
+      "+test=wl_phase",
+      "+test=read_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -85,3 +85,38 @@ reason = "scan flops and chain stitching are added by the flow after synthesis"
 
 [power]
 mode = "func"
+
+# Coverage: defensive state defaults and the arms that C2_COLUMNS = 2 never
+# takes. The test-mode selects stay counted: they are reachable at the pins.
+[[coverage.exclude]]
+module = "fmt_c1_dec"
+text = ["default: begin"]
+reason = "state takes only the six listed codes of its enumeration; no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "fmt_c2_dec"
+text = ["default: begin"]
+reason = "pre_state takes only the nine listed codes of its enumeration; no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "fmt_host_fill"
+text = ["default: begin"]
+reason = "state takes only the six listed codes of its enumeration; no input leads to an unused code"
+
+[[coverage.exclude]]
+module = "fmt_mbist"
+text = ["default: state <= IDLE;"]
+reason = "state takes only the three listed codes of its enumeration; no input leads to the unused code"
+
+[[coverage.exclude]]
+module = "fmt_c2_dec"
+text = [
+  "issue_slot <= (issue_slot == read_last_slot) ? 1'b0 : 1'b1;",
+  "if (issue_slot == read_last_slot) begin",
+  "receive_slot <= (receive_slot == read_last_slot) ? 1'b0 : 1'b1;",
+  "if (receive_slot == read_last_slot) begin",
+  "((7'(result_base + 7'(j)) >> 1) == {1'b0, write_pair})",
+  "end else if (write_issue) begin",
+  "pass_columns <= (result_base + 7'(C2_COLUMNS) > 7'(COLUMNS))",
+]
+reason = "with C2_COLUMNS = 2 a pass is one column pair in one slot: read_last_slot is constant 0 and result_last_slot constant 1, so issue_slot, receive_slot and write_slot stay 0, both columns always belong to write_pair, and result_base + 2 never passes column 112"

@@ -330,6 +330,31 @@ module aalborg_fmt_tb;
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     #(10.0 * core_period);
+    if (spi_miso !== 1'b0) fail($sformatf("spi_miso %b with spi_cs_n high", spi_miso));
+    spi_lock = 1'b0;
+  endtask
+
+  // A frame of `length` sck cycles, cut short or run on past bit 40 with
+  // extra_level on spi_mosi.
+  task automatic spi_frame_length(input bit write, input logic [6:0] address, input logic [31:0] write_data,
+                                  input int length, input bit extra_level);
+    logic [39:0] shift_out;
+    while (spi_lock) @(posedge core_clk);
+    spi_lock = 1'b1;
+    shift_out = {write, address, write_data};
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      spi_mosi = (i < 40) ? shift_out[39 - i] : extra_level;
+      #(spi_half);
+      spi_sck = 1'b1;
+      #(spi_half);
+      spi_sck = 1'b0;
+    end
+    #(spi_half);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'b0;
+    #(10.0 * core_period);
+    if (spi_miso !== 1'b0) fail($sformatf("spi_miso %b with spi_cs_n high after a frame of %0d bits", spi_miso, length));
     spi_lock = 1'b0;
   endtask
 
@@ -1103,7 +1128,9 @@ module aalborg_fmt_tb;
   endtask
 
   // Tape written by the bench itself: sets in nominal rotation, no rewrites.
-  task automatic generate_tape(input int first_set, input int count, input logic [7:0] pass_number, input int base);
+  // first_gap_slots leaves blank tape between the first set and the next.
+  task automatic generate_tape(input int first_set, input int count, input logic [7:0] pass_number, input int base,
+                               input int first_gap_slots = 0);
     byte_t codeword [128];
     int position;
     int start;
@@ -1114,7 +1141,7 @@ module aalborg_fmt_tb;
       register_set(first_set + k, data_epoch);
       for (int row = 0; row < set_rows; row++) begin
         position = 64 * k + (row + first_set + k) % 16 + 16 * (row / 16);
-        start = base + (position / 16) * 1024;
+        start = base + (position / 16 + ((k > 0) ? first_gap_slots : 0)) * 1024;
         build_codeword(first_set + k, row, 1'b0, pass_number, codeword);
         for (int b = 0; b < 1024; b++) tape[start + b][position % 16] = codeword[b / 8][7 - b % 8];
         copy.set_number = first_set + k;
@@ -1129,8 +1156,18 @@ module aalborg_fmt_tb;
         copies.push_back(copy);
       end
     end
-    tape_end = base + ((64 * count + 15) / 16) * 1024 + 4096;
+    tape_end = base + ((64 * count + 15) / 16 + first_gap_slots) * 1024 + 4096;
   endtask
+
+  // Rewrites one copy on tape as another codeword, bit for bit.
+  task automatic overwrite_copy(input int index, input byte_t codeword [128]);
+    for (int b = 0; b < 1024; b++) tape[copies[index].tape_start + b][copies[index].lane] = codeword[b / 8][7 - b % 8];
+  endtask
+
+  function automatic int copy_index(int set_number, int row);
+    foreach (copies[i]) if (copies[i].set_number == set_number && copies[i].row == row) return i;
+    return -1;
+  endfunction
 
   // Arrival time (ns) of a copy's last bit in playback.
   function automatic real arrival_time(copy_t copy);
@@ -1617,6 +1654,14 @@ module aalborg_fmt_tb;
     expect_reg(7'h7F, 32'hFFFF_FFFF, 32'h0, "unmapped address");
     spi_write(7'h51, 32'h0);
     expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1234_5678, "SCRATCH after writes elsewhere");
+
+    // frames cut short are ignored, and bits past the 40th change nothing
+    spi_frame_length(1'b1, REG_SCRATCH, 32'hDEAD_BEEF, 39, 1'b0);
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1234_5678, "write frame cut after 39 bits");
+    spi_frame_length(1'b1, REG_SCRATCH, 32'h1357_9BDF, 48, 1'b1);
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h1357_9BDF, "write frame with 8 bits past the 40th");
+    spi_frame_length(1'b1, REG_CTRL, 32'h1, 20, 1'b0);
+    expect_reg(REG_STATUS, 32'h7, 32'h0, "CTRL write cut after 20 bits");
     spi_write(REG_SCRATCH, 32'h0);
 
     // RO registers ignore writes; VERIFY_LATENCY clears
@@ -1993,6 +2038,149 @@ module aalborg_fmt_tb;
     check_drained(0, (drained.size() / WORDS < read_status_sets.size()) ? drained.size() / WORDS : read_status_sets.size());
   endtask
 
+  // READ-SIDE RESETS AND DAMAGED COPIES
+  // Three sets from a bench tape, with four blank slots after the first. The
+  // host resets in the first set's drain and the lane domain on the blank
+  // tape. The second set loses one row to a broken header CRC, and the third
+  // carries a row with other data under valid C1 parity, which only the C2
+  // syndromes can find. A core reset then falls into the stalled drain of
+  // the third set.
+  localparam int BROKEN_HEADER_ROW = 20;
+  localparam int FORGED_ROW        = 33;
+
+  task automatic test_read_resets();
+    logic [31:0] value;
+    logic [31:0] id;
+    logic [17:0] chip_drives;
+    logic [17:0] contention;
+    byte_t codeword [128];
+    byte_t message [112];
+    byte_t parity [8];
+    int set_start;
+    int index;
+    int restart_words;
+    int lane_reset_from;
+    int lane_reset_to;
+    real limit;
+    set_start = 16'h0900;
+    spi_write(REG_PASS, 8'h2B);
+    generate_tape(set_start, 3, 8'h2B, 3000, 4);
+
+    index = copy_index(set_start + 1, BROKEN_HEADER_ROW);
+    build_codeword(set_start + 1, BROKEN_HEADER_ROW, 1'b0, 8'h2B, codeword);
+    codeword[7] = codeword[7] ^ 8'h01;
+    overwrite_copy(index, codeword);
+
+    index = copy_index(set_start + 2, FORGED_ROW);
+    build_codeword(set_start + 2, FORGED_ROW, 1'b0, 8'h2B, codeword);
+    for (int i = 0; i < 112; i++) message[i] = codeword[8 + i];
+    message[5] = message[5] ^ 8'h5A;
+    message[77] = message[77] ^ 8'h01;
+    c1_parity(message, parity);
+    for (int i = 0; i < 112; i++) codeword[8 + i] = message[i];
+    for (int i = 0; i < 8; i++) codeword[120 + i] = parity[i];
+    overwrite_copy(index, codeword);
+
+    // lane reset late in the blank slots, well clear of both sets' codewords
+    lane_reset_from = 3000 + 4 * 1024 + 2600;
+    lane_reset_to = lane_reset_from + 400;
+
+    gap_bits = 0;
+    for (int t = 0; t < 16; t++) skew_bits[t] = t * 5;
+    host_to_read_direction();
+    spi_write(REG_CTRL, 32'h6);
+    poll_reg(REG_STATUS, 32'h7, 32'h6, 2000, "read mode", value);
+    drain_stall_rate = 0;
+    drain_on = 1'b1;
+    start_playback(3000 - 200, 8.333);
+    fork
+      watch_read_sets(3, 3, 6 * 8192);
+    join_none
+
+    fork
+      begin
+        while (drained.size() < 600 && errors <= 20) @(posedge host_clk);
+        #(1.3);
+        host_rst_n = 1'b0;
+        restart_words = drained.size();
+        for (int i = 0; i < restart_words; i++)
+          if (drained[i] !== host_word(expected_epoch[entry_of(set_start)], set_start, i)) begin
+            fail($sformatf("word %0d drained before the host reset is wrong", i));
+            break;
+          end
+        drained.delete();
+        drained_set_end.delete();
+        wait_host(3);
+        #(1.0);
+        host_rst_n = 1'b1;
+      end
+      begin
+        while (play_start + play_count < lane_reset_from) @(posedge rl_clk);
+        #(2.1);
+        rl_rst_n = 1'b0;
+        spi_read(REG_STATUS, value);
+        if (value[4]) fail("STATUS.lane_port_up during a lane reset in read mode");
+        while (play_start + play_count < lane_reset_to) @(posedge rl_clk);
+        #(1.0);
+        rl_rst_n = 1'b1;
+      end
+    join
+
+    // stall the host in the third set's drain
+    while (drained.size() < 2 * WORDS + 500 && errors <= 20 && read_status_sets.size() < 3) @(posedge host_clk);
+    drain_stall_rate = 256;
+    limit = $realtime + 4 * 8192 * core_period;
+    while (read_status_sets.size() < 3 && $realtime < limit) @(posedge core_clk);
+    if (read_status_sets.size() < 3) begin
+      fail($sformatf("only %0d of 3 sets corrected", read_status_sets.size()));
+    end else begin
+      for (int k = 0; k < 3; k++)
+        if (read_status_sets[k] != set_start + k) fail($sformatf("read set %0d is set %0d", k, read_status_sets[k]));
+      if (read_status_erasures[0] != 0 || read_status_bad[0])
+        fail($sformatf("set restarted by the host reset: %0d erasures, bad %0d", read_status_erasures[0], read_status_bad[0]));
+      if (read_status_erasures[1] != 1 || read_status_bad[1])
+        fail($sformatf("set with one broken header: %0d erasures, bad %0d, expected 1 and good", read_status_erasures[1], read_status_bad[1]));
+      if (!read_status_bad[2])
+        fail($sformatf("set with a forged row not marked bad (%0d erasures)", read_status_erasures[2]));
+    end
+    check_drained(0, 2);
+    if (drained.size() >= 3 * WORDS) fail("third set drained completely through the stall");
+    expect_reg(REG_IRQ_STATUS, (1 << IRQ_HOST_RESET) | (1 << IRQ_LANE_RESET), (1 << IRQ_HOST_RESET) | (1 << IRQ_LANE_RESET),
+               "host and lane resets in read mode");
+    expect_reg(REG_READ_STATS, 32'hFFFF_0000, 32'h0, "no overrun around the read-side resets");
+    expect_reg(REG_STATUS, 32'h18, 32'h18, "both ports up after the read-side resets");
+
+    // core reset with the drain stalled; the host gives up ready at once and
+    // takes the write-direction pins, which the chip must have released
+    @(posedge host_clk);
+    #(2.0);
+    drain_on = 1'b0;
+    drive_core_reset(1'b0);
+    bench_ready_oe = 1'b0;
+    bench_ready = 1'b0;
+    #(1.0);
+    bus_sample(chip_drives, contention);
+    if (chip_drives != 0) fail($sformatf("chip drives host pins 0x%05h in core reset", chip_drives));
+    bench_valid = 1'b0;
+    bench_valid_oe = 1'b1;
+    bench_data_oe = 1'b1;
+    wait_core(20);
+    @(posedge core_clk);
+    #(1.0);
+    drive_core_reset(1'b1);
+    spi_read(REG_ID, id);
+    if (id[31:8] != 24'hAF7D01) fail($sformatf("ID 0x%08h read right after the core reset", id));
+    wait_host(10);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a core reset in read mode");
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h78, "STATUS after a core reset in read mode");
+    expect_reg(REG_IRQ_STATUS, 32'h3FF, 32'h0, "IRQ_STATUS after a core reset in read mode");
+    expect_reg(REG_READ_STATUS, 32'hFFFF_FFFF, 32'h0, "READ_STATUS after a core reset in read mode");
+    expect_reg(REG_READ_STATS, 32'hFFFF_FFFF, 32'h0, "READ_STATS after a core reset in read mode");
+    bus_sample(chip_drives, contention);
+    if (chip_drives != PINS_READY || contention != 0)
+      fail($sformatf("after the core reset the chip drives pins 0x%05h (contention 0x%05h), expected ready", chip_drives, contention));
+  endtask
+
   task automatic test_rww_faults();
     logic [31:0] value;
     int logged;
@@ -2056,7 +2244,10 @@ module aalborg_fmt_tb;
     wait_released(4, 8 * 9000);
     check_rows_done(16'h0610, 2, logged, possible);
     if (logged + possible < 8) fail($sformatf("only %0d rows can be at the rewrite limit with rl_clk stopped, expected at least 8", logged + possible));
-    check_fail_log(8, 8);
+    // a read cut inside its command byte pops nothing; one cut after it pops an entry
+    spi_frame_length(1'b0, REG_FAIL_LOG, 32'h0, 6, 1'b0);
+    spi_frame_length(1'b0, REG_FAIL_LOG, 32'h0, 12, 1'b0);
+    check_fail_log(7, 7);
     expect_reg(REG_IRQ_STATUS, 1 << IRQ_ROW_FAILED, 1 << IRQ_ROW_FAILED, "row_failed with rl_clk stopped");
     expect_reg(REG_DEAD_LANES, 32'hFFFF, 32'h0, "no dead lane at count 255");
   endtask
@@ -2166,6 +2357,7 @@ module aalborg_fmt_tb;
       "skew_overrun":    watchdog_cycles = 160000;
       "rww_faults":      watchdog_cycles = 200000;
       "wl_phase":        watchdog_cycles = 50000;
+      "read_resets":     watchdog_cycles = 80000;
       default:           watchdog_cycles = 100000;
     endcase
     fork
@@ -2190,6 +2382,7 @@ module aalborg_fmt_tb;
       "skew_overrun":    test_skew_overrun();
       "rww_faults":      test_rww_faults();
       "wl_phase":        test_wl_phase();
+      "read_resets":     test_read_resets();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(10);
