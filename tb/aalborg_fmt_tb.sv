@@ -813,7 +813,7 @@ module aalborg_fmt_tb;
   // WL PHASE
   // wl_data may change only half a core period after a rising wl_clk edge.
   always @(posedge wl_clk) begin
-    if (core_rst_n === 1'b1 && wl_rise_time > core_reset_change) begin
+    if (core_rst_n === 1'b1 && test_mode === 1'b0 && wl_rise_time > core_reset_change) begin
       if ($realtime - wl_rise_time > 2.0 * core_period + 0.01 || $realtime - wl_rise_time < 2.0 * core_period - 0.01)
         if (phase_errors++ < 5) fail($sformatf("wl_clk period %.3f ns, expected %.3f", $realtime - wl_rise_time, 2.0 * core_period));
     end
@@ -1127,10 +1127,10 @@ module aalborg_fmt_tb;
     copies[index].errors += count;
   endtask
 
-  // Tape written by the bench itself: sets in nominal rotation, no rewrites.
-  // first_gap_slots leaves blank tape between the first set and the next.
+  // Tape written by the bench itself: sets in nominal rotation, no rewrites,
+  // with gap_slots of blank tape between sets.
   task automatic generate_tape(input int first_set, input int count, input logic [7:0] pass_number, input int base,
-                               input int first_gap_slots = 0);
+                               input int gap_slots = 0);
     byte_t codeword [128];
     int position;
     int start;
@@ -1141,7 +1141,7 @@ module aalborg_fmt_tb;
       register_set(first_set + k, data_epoch);
       for (int row = 0; row < set_rows; row++) begin
         position = 64 * k + (row + first_set + k) % 16 + 16 * (row / 16);
-        start = base + (position / 16 + ((k > 0) ? first_gap_slots : 0)) * 1024;
+        start = base + (position / 16 + k * gap_slots) * 1024;
         build_codeword(first_set + k, row, 1'b0, pass_number, codeword);
         for (int b = 0; b < 1024; b++) tape[start + b][position % 16] = codeword[b / 8][7 - b % 8];
         copy.set_number = first_set + k;
@@ -1156,7 +1156,7 @@ module aalborg_fmt_tb;
         copies.push_back(copy);
       end
     end
-    tape_end = base + ((64 * count + 15) / 16 + first_gap_slots) * 1024 + 4096;
+    tape_end = base + ((64 * count + 15) / 16 + (count - 1) * gap_slots) * 1024 + 4096;
   endtask
 
   // Rewrites one copy on tape as another codeword, bit for bit.
@@ -1740,6 +1740,26 @@ module aalborg_fmt_tb;
     expect_irq(1'b0, "pulse interrupt cleared");
     spi_write(REG_IRQ_ENABLE, 0);
     expect_reg(REG_DEAD_LANES, 32'hFFFF_FFFF, 32'h0, "DEAD_LANES");
+
+    // capture mode: every domain runs on core_clk and every group is clocked,
+    // so the register port works as in functional use
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    wait_core(4);
+    spi_write(REG_SCRATCH, 32'h600D_CAFE);
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h600D_CAFE, "SCRATCH written in capture mode");
+
+    // a short shift, then functional mode again through all three resets
+    scan_en = 1'b1;
+    wait_core(64);
+    scan_en = 1'b0;
+    @(negedge core_clk);
+    drive_core_reset(1'b0);
+    host_rst_n = 1'b0;
+    rl_rst_n = 1'b0;
+    test_mode = 1'b0;
+    power_on();
+    expect_reset_values("after scan test");
   endtask
 
   task automatic run_mbist(input string what);
@@ -1896,6 +1916,7 @@ module aalborg_fmt_tb;
     logic [31:0] id;
     int logged;
     int possible;
+    int filled;
     rl_write_rate();
     start_write(16'h0010, 8'h44);
     start_host_writer(16'h0010, 3);
@@ -1926,8 +1947,15 @@ module aalborg_fmt_tb;
     expect_reg(REG_WRITE_STATS, 32'hFFFF_FFFF, 32'h0, "WRITE_STATS after core reset");
     expect_reg(REG_SET_START, 32'hFFFF_FFFF, 32'h0, "SET_START after core reset");
     start_write(16'h0100, 8'h45);
+    filled = sets_filled;
     start_host_writer(16'h0100, 2);
+    // mode 0 once both sets are filled: they still stream and are verified
+    wait (sets_filled >= filled + 2);
+    wait_host(200);
+    spi_write(REG_CTRL, 32'h0);
+    expect_reg(REG_STATUS, 32'h23, 32'h0, "mode 0 while filled sets stream");
     wait_released(2, 5 * 9000);
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 4000, "idle after the last set streamed in mode 0", value);
     check_rows_done(16'h0100, 2, logged, possible);
     if (logged != 0) fail("rows failed for good after the core reset");
     if (stream_queue_set.size() != 0) fail($sformatf("%0d queued rows never sent", stream_queue_set.size()));
@@ -2039,12 +2067,15 @@ module aalborg_fmt_tb;
   endtask
 
   // READ-SIDE RESETS AND DAMAGED COPIES
-  // Three sets from a bench tape, with four blank slots after the first. The
-  // host resets in the first set's drain and the lane domain on the blank
-  // tape. The second set loses one row to a broken header CRC, and the third
-  // carries a row with other data under valid C1 parity, which only the C2
-  // syndromes can find. A core reset then falls into the stalled drain of
-  // the third set.
+  // Four sets from a bench tape, three blank slots apart. A set with missing
+  // rows completes only after the next set's first verdict, and the gaps keep
+  // the set two behind it from overrunning. The first set has nine rows
+  // beyond C1, and the host resets in its drain and then stalls at random for
+  // a while. The lane domain resets on the blank tape. The second set loses
+  // one row to a broken header CRC, the third carries a row with other data
+  // under valid C1 parity, which only the C2 syndromes can find, and the
+  // fourth has eleven rows beyond C1 and completes when read mode is left. A
+  // core reset then falls into the stalled drain of the fourth set.
   localparam int BROKEN_HEADER_ROW = 20;
   localparam int FORGED_ROW        = 33;
 
@@ -2056,6 +2087,8 @@ module aalborg_fmt_tb;
     byte_t codeword [128];
     byte_t message [112];
     byte_t parity [8];
+    int spoiled_first [9];
+    int spoiled_last [11];
     int set_start;
     int index;
     int restart_words;
@@ -2064,7 +2097,13 @@ module aalborg_fmt_tb;
     real limit;
     set_start = 16'h0900;
     spi_write(REG_PASS, 8'h2B);
-    generate_tape(set_start, 3, 8'h2B, 3000, 4);
+    generate_tape(set_start, 4, 8'h2B, 3000, 3);
+
+    // the eighth erasure of the first set falls well before its last row
+    spoiled_first = '{2, 7, 13, 20, 26, 31, 40, 44, 50};
+    spoiled_last = '{1, 5, 9, 17, 22, 30, 36, 41, 47, 55, 60};
+    foreach (spoiled_first[i]) spoil_copy(copy_index(set_start, spoiled_first[i]), 6);
+    foreach (spoiled_last[i]) spoil_copy(copy_index(set_start + 3, spoiled_last[i]), 6);
 
     index = copy_index(set_start + 1, BROKEN_HEADER_ROW);
     build_codeword(set_start + 1, BROKEN_HEADER_ROW, 1'b0, 8'h2B, codeword);
@@ -2082,7 +2121,7 @@ module aalborg_fmt_tb;
     overwrite_copy(index, codeword);
 
     // lane reset late in the blank slots, well clear of both sets' codewords
-    lane_reset_from = 3000 + 4 * 1024 + 2600;
+    lane_reset_from = 3000 + 4 * 1024 + 1900;
     lane_reset_to = lane_reset_from + 400;
 
     gap_bits = 0;
@@ -2094,7 +2133,7 @@ module aalborg_fmt_tb;
     drain_on = 1'b1;
     start_playback(3000 - 200, 8.333);
     fork
-      watch_read_sets(3, 3, 6 * 8192);
+      watch_read_sets(4, 4, 6 * 8192);
     join_none
 
     fork
@@ -2113,6 +2152,9 @@ module aalborg_fmt_tb;
         wait_host(3);
         #(1.0);
         host_rst_n = 1'b1;
+        drain_stall_rate = 64;
+        while (drained.size() < 1000 && errors <= 20) @(posedge host_clk);
+        drain_stall_rate = 0;
       end
       begin
         while (play_start + play_count < lane_reset_from) @(posedge rl_clk);
@@ -2126,25 +2168,33 @@ module aalborg_fmt_tb;
       end
     join
 
-    // stall the host in the third set's drain
-    while (drained.size() < 2 * WORDS + 500 && errors <= 20 && read_status_sets.size() < 3) @(posedge host_clk);
+    // leaving read mode completes the last set, which no newer set follows
+    while (play_start + play_count < tape_end - 4096 + 1200) @(posedge rl_clk);
+    spi_write(REG_CTRL, 32'h4);
+    expect_reg(REG_STATUS, 32'h43, 32'h0, "mode 0 with the last set held");
+
+    // stall the host in the fourth set's drain
+    while (drained.size() < 3 * WORDS + 500 && errors <= 20 && read_status_sets.size() < 4) @(posedge host_clk);
     drain_stall_rate = 256;
     limit = $realtime + 4 * 8192 * core_period;
-    while (read_status_sets.size() < 3 && $realtime < limit) @(posedge core_clk);
-    if (read_status_sets.size() < 3) begin
-      fail($sformatf("only %0d of 3 sets corrected", read_status_sets.size()));
+    while (read_status_sets.size() < 4 && $realtime < limit) @(posedge core_clk);
+    if (read_status_sets.size() < 4) begin
+      fail($sformatf("only %0d of 4 sets corrected", read_status_sets.size()));
     end else begin
-      for (int k = 0; k < 3; k++)
+      for (int k = 0; k < 4; k++)
         if (read_status_sets[k] != set_start + k) fail($sformatf("read set %0d is set %0d", k, read_status_sets[k]));
-      if (read_status_erasures[0] != 0 || read_status_bad[0])
-        fail($sformatf("set restarted by the host reset: %0d erasures, bad %0d", read_status_erasures[0], read_status_bad[0]));
+      if (read_status_erasures[0] != 9 || read_status_bad[0])
+        fail($sformatf("set with nine rows beyond C1: %0d erasures, bad %0d, expected 9 and good", read_status_erasures[0], read_status_bad[0]));
       if (read_status_erasures[1] != 1 || read_status_bad[1])
         fail($sformatf("set with one broken header: %0d erasures, bad %0d, expected 1 and good", read_status_erasures[1], read_status_bad[1]));
       if (!read_status_bad[2])
         fail($sformatf("set with a forged row not marked bad (%0d erasures)", read_status_erasures[2]));
+      if (read_status_erasures[3] != 11 || !read_status_bad[3])
+        fail($sformatf("set with eleven rows beyond C1: %0d erasures, bad %0d, expected 11 and bad", read_status_erasures[3], read_status_bad[3]));
     end
     check_drained(0, 2);
-    if (drained.size() >= 3 * WORDS) fail("third set drained completely through the stall");
+    if (drained.size() < 3 * WORDS) fail($sformatf("only %0d words of the third set drained", drained.size() - 2 * WORDS));
+    if (drained.size() >= 4 * WORDS) fail("fourth set drained completely through the stall");
     expect_reg(REG_IRQ_STATUS, (1 << IRQ_HOST_RESET) | (1 << IRQ_LANE_RESET), (1 << IRQ_HOST_RESET) | (1 << IRQ_LANE_RESET),
                "host and lane resets in read mode");
     expect_reg(REG_READ_STATS, 32'hFFFF_0000, 32'h0, "no overrun around the read-side resets");
@@ -2357,7 +2407,7 @@ module aalborg_fmt_tb;
       "skew_overrun":    watchdog_cycles = 160000;
       "rww_faults":      watchdog_cycles = 200000;
       "wl_phase":        watchdog_cycles = 50000;
-      "read_resets":     watchdog_cycles = 80000;
+      "read_resets":     watchdog_cycles = 100000;
       default:           watchdog_cycles = 100000;
     endcase
     fork
