@@ -1759,7 +1759,10 @@ module aalborg_fmt_tb;
     rl_rst_n = 1'b0;
     test_mode = 1'b0;
     power_on();
-    expect_reset_values("after scan test");
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after scan test");
+    expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h78, "STATUS after scan test");
+    expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after scan test");
+    expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after scan test");
   endtask
 
   task automatic run_mbist(input string what);
