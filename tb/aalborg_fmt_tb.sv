@@ -195,7 +195,7 @@ module aalborg_fmt_tb;
   logic [7:0]  old_pass;
   int          random_error_rate;   // per 256 codewords
   int          random_error_max;
-  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always
+  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set
   int          forced_set;
   int          forced_row;
   int          fault_low;
@@ -542,6 +542,7 @@ module aalborg_fmt_tb;
       1: if (!rewrite && row == (set_number * 23 + 5) % 64) return (set_number % 2) ? 6 : 3;
       2: if (!rewrite && (row == 48 + (set_number * 5) % 16 || row == 48 + (set_number * 5 + 7) % 16)) return 6;
       3: if (set_number == forced_set && row == forced_row) return 6;
+      4: if (!rewrite && row == forced_row) return 6;
       default: ;
     endcase
     return -1;
@@ -1817,6 +1818,11 @@ module aalborg_fmt_tb;
     logic [31:0] value;
     spi_write(REG_CTRL, 32'h8);
     expect_reg(REG_STATUS, 32'h700, 32'h0, "mbist_start outside mode 3");
+    // codewords of the current pass keep arriving on the read lanes
+    spi_write(REG_PASS, 8'h31);
+    generate_tape(16'h0770, 2, 8'h31, 2000);
+    gap_bits = 0;
+    start_playback(1800, 8.333);
     run_mbist("rl_clk running");
     wait_ns(20.0 * rl_half);
     rl_running = 1'b0;
@@ -1969,6 +1975,10 @@ module aalborg_fmt_tb;
     logic [31:0] value;
     int logged;
     int possible;
+    // row 9 of every set fails once, so each of the three write buffers
+    // rewrites a row of its first group
+    forced_mode = 4;
+    forced_row = 9;
     rl_write_rate();
     start_write(16'h0200, 8'h46);
     start_host_writer(16'h0200, 3);
@@ -1986,6 +1996,7 @@ module aalborg_fmt_tb;
     wait_released(3, 6 * 9000);
     check_rows_done(16'h0200, 3, logged, possible);
     if (logged != 0) fail("rows failed for good around the host reset");
+    if (rewrites_seen < 3) fail($sformatf("%0d rewrites for three forced failures", rewrites_seen));
     if (stream_queue_set.size() != 0) fail($sformatf("%0d queued rows never sent", stream_queue_set.size()));
     expect_reg(REG_IRQ_STATUS, 1 << IRQ_HOST_RESET, 1 << IRQ_HOST_RESET, "host_reset interrupt");
     expect_reg(REG_WRITE_STATS, 32'hFFFF, rewrites_seen, "rewrites");
