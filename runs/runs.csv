@@ -20,3 +20,4 @@ flow-14,complete RTL (commit efe906f) with scan stitch,place; floorplan check fa
 flow-15,complete RTL (commit 78e45ad),report on flow-14 placed database with SCD pins cut in func (later undone),-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst
 flow-16,complete RTL (commit 78e45ad),make ci in a clean clone: SCD cut made early sign-off fail (constrained); cut undone,-0.924,-19.147,,,,1648932,58.4,flow-14_ci_clone.rst
 flow-17,complete RTL (commit 015e27d),.ci/run in a clean clone: bench PARTIAL (read open); place; report; early PARTIAL; floorplan and scan check passed; exit 0,-3.873,,,,,1648932,58.4,flow-14_ci_clone.rst
+bench-05,complete RTL (commit 6118cee),coverage and mutants refuse to judge (read run open); with read at two sets: lines 99.716 %; branches 99.055 %; mutants 24 of 30 and 17 of 20; reset X simulation: RTL not built by Icarus; synthesized netlist passes,,,,,,,,bench-05_coverage.rst
