@@ -3,8 +3,8 @@ Top-level bench: coverage, mutants and the four-state reset simulation
 
 The top-level bench had eleven runs, all of them in write mode or on the
 register port except the read-back runs. None of them reset a domain while
-the chip was reading, and C2's syndrome check, a broken header CRC and
-leaving read mode with a set held were never exercised. We added a twelfth
+the chip held or drained a read set, and C2's syndrome check, a broken header
+CRC and leaving read mode with a set held were never exercised. We added a twelfth
 run and extended three others, excluded the code that no input reaches, and
 wrote the four-state reset simulation in Icarus.
 
