@@ -111,6 +111,27 @@ We found no pin-level test for these six. The three control survivors
 verdict's lane register) were not analysed further, since the control bar
 passes.
 
+FAIL_LOG after reset on the netlist
+-----------------------------------
+
+With the synthesized netlist of the same RTL placed at build/flow/synth.v in
+the scratch copy, ``signoff run signoff/aalborg_fmt.toml -j 3 --only
+design,gatesim --out build/so_gate`` passed eleven of the twelve runs from
+three random starts and from all ones (read_resets and the scan excursion of
+spi_regs included). spi_regs fails from every start::
+
+    fail synth/test=spi_regs: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 41102.1 ns: reset value: register 0x0d reads 0x00b42d02, expected 0x00000000 under mask 0xffffffff
+    ERROR 304530.1 ns: after writes to read-only and RW1C registers: register 0x0d reads 0x00b42d02, expected 0x00000000 under mask 0xffffffff
+
+From all ones the register reads 0x00ffff3f. The interface note gives
+FAIL_LOG a reset value of 0, but fmt_set_ctrl reads the set and row fields
+straight from the log entry at log_head, and log_set and log_row have no
+reset. The valid bit is 0, the other fields show whatever the storage held.
+The RTL bench passes only because Verilator starts these arrays at zero.
+This is an RTL fault, left to the RTL owner; the failing check is the
+existing reset-value read in spi_regs. The final netlist was not available,
+so that half of gatesim could not run.
+
 Four-state reset simulation
 ---------------------------
 
@@ -160,6 +181,8 @@ Not run or not checked
 ----------------------
 
 - Coverage and mutants on the branch itself, until the read run passes.
+- Gate-level simulation of the final netlist; the synthesized netlist fails
+  spi_regs as described above.
 - The reset simulation on the RTL (Icarus) and on the final netlist, which
   does not exist yet.
 - The mutants check fails its first bar (24 of 30 against 26) in the scratch
