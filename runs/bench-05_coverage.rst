@@ -127,7 +127,10 @@ From all ones the register reads 0x00ffff3f. The interface note gives
 FAIL_LOG a reset value of 0, but fmt_set_ctrl reads the set and row fields
 straight from the log entry at log_head, and log_set and log_row have no
 reset. The valid bit is 0, the other fields show whatever the storage held.
-The RTL bench passes only because Verilator starts these arrays at zero.
+The RTL bench passes only because Verilator starts these arrays at zero:
+built as scripts/long_runs.sh builds it and run with
+``+verilator+rand+reset+2 +test=spi_regs``, the RTL fails the same way
+(0x00a6f815 from seed 7).
 This is an RTL fault, left to the RTL owner; the failing check is the
 existing reset-value read in spi_regs. The final netlist was not available,
 so that half of gatesim could not run.
