@@ -10,22 +10,27 @@ SIGNOFF ?= signoff
 CONFIG := signoff/aalborg_fmt.toml
 
 SOURCES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON))
-SDC := $(wildcard constraints/*.sdc)
+# Mode constraints, read by every stage, and the flow's own repair
+# constraints, read from the clock tree on.
+SDC := $(filter-out constraints/flow.sdc,$(wildcard constraints/*.sdc))
+FLOW_SDC := $(SDC) constraints/flow.sdc
 OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route final gds signoff signoff-run own-checks scan-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: each
 # stamp is rewritten only when the hashes of its inputs differ from the last run.
+# Stages whose results follow the thread count (placement, tree, routing)
+# also stamp THREADS; synthesis, floorplan, scan, grid and reports do not.
 define stamp
 	@mkdir -p $(FLOW)
 	@sha256sum $(1) > $@.new
-	@echo "THREADS=$(THREADS)" >> $@.new
+	@if [ -n "$(2)" ]; then echo "THREADS=$(THREADS)" >> $@.new; fi
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -38,7 +43,17 @@ $(FLOW)/scan.stamp: $(FLOW)/floorplan.odb FORCE
 $(FLOW)/pdn.stamp: $(FLOW)/scan.odb FORCE
 	$(call stamp,$(FLOW)/scan.odb $(OPENROAD_SETUP) flow/pdn.tcl)
 $(FLOW)/place.stamp: $(FLOW)/pdn.odb FORCE
-	$(call stamp,$(FLOW)/pdn.odb $(OPENROAD_SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl)
+	$(call stamp,$(FLOW)/pdn.odb $(OPENROAD_SETUP) $(SDC) flow/place.tcl flow/scan_stitch.tcl,threads)
+$(FLOW)/cts.stamp: $(FLOW)/place.odb FORCE
+	$(call stamp,$(FLOW)/place.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/cts.tcl,threads)
+$(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
+	$(call stamp,$(FLOW)/cts.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/grt.tcl,threads)
+$(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
+	$(call stamp,$(FLOW)/grt.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/route.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/route.odb FORCE
+	$(call stamp,$(FLOW)/route.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
+	$(call stamp,$(FLOW)/final.def flow/gds.sh)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
 	$(call stamp,$(FLOW)/place.odb $(OPENROAD_SETUP) $(SDC) flow/report.tcl)
 
@@ -60,6 +75,21 @@ $(FLOW)/pdn.odb: $(FLOW)/pdn.stamp
 $(FLOW)/place.odb: $(FLOW)/place.stamp
 	$(OPENROAD) flow/place.tcl > $(FLOW)/place.log 2>&1 || (tail -20 $(FLOW)/place.log; exit 1)
 
+$(FLOW)/cts.odb: $(FLOW)/cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(FLOW)/cts.log 2>&1 || (tail -20 $(FLOW)/cts.log; exit 1)
+
+$(FLOW)/grt.odb: $(FLOW)/grt.stamp
+	$(OPENROAD) flow/grt.tcl > $(FLOW)/grt.log 2>&1 || (tail -20 $(FLOW)/grt.log; exit 1)
+
+$(FLOW)/route.odb: $(FLOW)/route.stamp
+	$(OPENROAD) flow/route.tcl > $(FLOW)/route.log 2>&1 || (tail -20 $(FLOW)/route.log; exit 1)
+
+$(FLOW)/final.odb: $(FLOW)/final.stamp
+	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
+
+$(FLOW)/final.gds: $(FLOW)/gds.stamp
+	flow/gds.sh
+
 $(FLOW)/report.txt: $(FLOW)/report.stamp
 	$(OPENROAD) flow/report.tcl > $(FLOW)/report.log 2>&1 || (tail -40 $(FLOW)/report.log; exit 1)
 	@cat $@
@@ -70,6 +100,11 @@ scan: $(FLOW)/scan.odb
 pdn: $(FLOW)/pdn.odb
 place: $(FLOW)/place.odb
 report: $(FLOW)/report.txt
+cts: $(FLOW)/cts.odb
+grt: $(FLOW)/grt.odb
+route: $(FLOW)/route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
 
 # CONTINUOUS INTEGRATION
 ci-bench:
@@ -81,12 +116,17 @@ ci-early: $(FLOW)/place.odb
 check-floorplan: $(FLOW)/place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
 
-# The check must fail on a placed design with a macro moved into the keep-out.
+# The check must fail on a placed design with a macro moved into the keep-out,
+# and on one whose first chain starts on a core flop.
 check-floorplan-fault: $(FLOW)/place.odb
 	$(OPENROAD) tests/cases/floorplan/macro_in_keepout.tcl > $(FLOW)/macro_in_keepout.log 2>&1
 	! CHECK_ODB=$(FLOW)/macro_in_keepout.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_fault.log 2>&1
 	grep -q "^FLOORPLAN CHECK FAIL" $(FLOW)/check_fault.log
 	grep "^FAIL keepout_empty" $(FLOW)/check_fault.log
+	$(OPENROAD) tests/cases/floorplan/chain_head_off_lane.tcl > $(FLOW)/chain_head_off_lane.log 2>&1
+	! CHECK_ODB=$(FLOW)/chain_head_off_lane.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW)/check_head_fault.log 2>&1
+	grep -q "^FLOORPLAN CHECK FAIL" $(FLOW)/check_head_fault.log
+	grep "^FAIL scan_heads" $(FLOW)/check_head_fault.log
 
 ci: ci-bench report ci-early check-floorplan check-floorplan-fault
 
@@ -100,5 +140,25 @@ include tests/unit.mk
 # it runs with the sign-off checks and not in CI.
 scan-sim: $(FLOW)/place.odb
 	scripts/scan_shift_sim $(FLOW)/place.v $(FLOW)/scan_chains.txt --work build/scan_sim
+
+scan-sim-final: $(FLOW)/final.odb
+	scripts/scan_shift_sim $(FLOW)/final.v $(FLOW)/scan_chains.txt --work build/scan_sim_final
+
+check-floorplan-final: $(FLOW)/final.odb
+	CHECK_ODB=$(FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# SIGN-OFF
+# The layout is rebuilt from the sources, then the sign-off command and the own
+# checks run. It takes hours, so it stays out of CI, and every part runs even
+# when another fails.
+signoff: $(FLOW)/final.gds
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run: $(FLOW)/final.gds
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+
+own-checks: scan-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault
+
+include scripts/own_checks.mk
 
 include model/murphi/model.mk
