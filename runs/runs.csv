@@ -22,3 +22,7 @@ flow-16,complete RTL (commit 78e45ad),make ci in a clean clone: SCD cut made ear
 flow-17,complete RTL (commit 015e27d),.ci/run in a clean clone: bench PARTIAL (read open); place; report; early PARTIAL; floorplan and scan check passed; exit 0,-3.873,,,,,1648932,58.4,flow-14_ci_clone.rst
 bench-04,complete RTL (commit aeb6df7),bench: 15 of 16 items pass; read: no overrun; set 834 has 11 erasures (9 on the lost tracks),,,,,,,,bench-04_c1_overlap.rst
 bench-05,complete RTL (commit 6118cee),coverage and mutants refuse to judge (read run open); with read at two sets: lines 99.716 %; branches 99.055 %; mutants 24 of 30 and 17 of 20; reset X simulation: RTL not built by Icarus; synthesized netlist passes,,,,,,,,bench-05_coverage.rst
+flow-18,complete RTL (commit efe906f),place; every chain starts on a lane flop; floorplan and scan check passed (run at THREADS=4 by mistake),-0.927,-16.489,,,,,58.5,flow-18_clock_tree.rst
+flow-19,complete RTL (commit efe906f),cts; buffers every 100 um; scan_en unbuffered,-5.431,-533.679,-0.041,,,,,flow-18_clock_tree.rst
+flow-20,complete RTL (commit efe906f),cts; buffers every 250 um; scan_en buffered,-0.895,-53.041,0.062,,,,,flow-18_clock_tree.rst
+flow-21,C1 overlap RTL (commit d1c7d2d),cts; as flow-20,-1.378,-187.667,0.026,,,,,flow-18_clock_tree.rst
