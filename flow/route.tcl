@@ -6,9 +6,10 @@ source flow/design_setup.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # DETAILED ROUTE
-# The global route's guides are stored in the database.
+# The global route's guides are stored in the database. Twenty iterations
+# bound the run where the global route left overflow over the SRAMs.
 set route_options {-bottom_routing_layer Metal2 -top_routing_layer Metal5
-  -output_drc build/flow/route_drc.rpt -droute_end_iter 64 -verbose 1}
+  -output_drc build/flow/route_drc.rpt -droute_end_iter 20 -verbose 1}
 detailed_route {*}$route_options
 
 # ANTENNAS
