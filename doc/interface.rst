@@ -249,7 +249,7 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
      - FAIL_LOG
      - RO, a read pops
      - [31] valid; [23:8] set number; [5:0] row. Rows that reached the rewrite limit, 8 deep; further
-       entries are dropped while it is full (0)
+       entries are dropped while it is full. An empty log reads 0 (0)
    * - 0x0E
      - READ_STATUS
      - RO

@@ -1016,9 +1016,10 @@ module fmt_set_ctrl (
     end
   end
 
+  // The entries have no reset, so an empty log shows zeros in place of stale storage.
   assign sc_fail_log_valid = log_count != 4'd0;
-  assign sc_fail_log_set = log_set[log_head];
-  assign sc_fail_log_row = log_row[log_head];
+  assign sc_fail_log_set = sc_fail_log_valid ? log_set[log_head] : 16'd0;
+  assign sc_fail_log_row = sc_fail_log_valid ? log_row[log_head] : 6'd0;
 
   // WRITE COUNTERS
   // Rewrites are counted when their slot ends, once the codewords have left on the lanes.
@@ -1323,17 +1324,19 @@ module fmt_set_ctrl (
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (st_load) begin
-      assert (build_pos == 5'd16) else $error("fmt_set_ctrl: assignment build not finished at st_load");
-    end
-    if (sweep_due) begin
-      assert (!sweep_on) else $error("fmt_set_ctrl: timeout sweep not finished within a slot");
-    end
-    if (s1_kind != K_NONE && s1_kind != K_EMPTY) begin
-      assert (wlive[s1_buf]) else $error("fmt_set_ctrl: table write to a buffer that is not streaming or in verify");
-    end
-    if (fill_start) begin
-      assert (!cur_mask[fill_pick] && !nxt_mask[fill_pick]) else $error("fmt_set_ctrl: fill into a buffer a lane still reads");
+    if (rst_n) begin
+      if (st_load) begin
+        assert (build_pos == 5'd16) else $error("fmt_set_ctrl: assignment build not finished at st_load");
+      end
+      if (sweep_due) begin
+        assert (!sweep_on) else $error("fmt_set_ctrl: timeout sweep not finished within a slot");
+      end
+      if (s1_kind != K_NONE && s1_kind != K_EMPTY) begin
+        assert (wlive[s1_buf]) else $error("fmt_set_ctrl: table write to a buffer that is not streaming or in verify");
+      end
+      if (fill_start) begin
+        assert (!cur_mask[fill_pick] && !nxt_mask[fill_pick]) else $error("fmt_set_ctrl: fill into a buffer a lane still reads");
+      end
     end
   end
 
