@@ -244,8 +244,10 @@ module fmt_c1_dec (
   end
 
   always_ff @(posedge clk) begin
-    assert (!(owner_push && owner_count == 2'd2 && !owner_pop));
-    assert (!(dsk_word_valid && owner_count == 2'd0));
+    if (rst_n) begin
+      assert (!(owner_push && owner_count == 2'd2 && !owner_pop));
+      assert (!(dsk_word_valid && owner_count == 2'd0));
+    end
   end
 
   // INPUT REGISTER
@@ -585,15 +587,17 @@ module fmt_c1_dec (
   end
 
   always_ff @(posedge clk) begin
-    if (c1_vd_valid) begin
-      assert (c1_vd_latency <= 7'(LATENCY_LIMIT));
-    end
-    if (last_word) begin
-      assert (step == '0 && decode_state == DECODE_IDLE);
-    end
-    // with a codeword loading behind, set control must answer before the decode is complete
-    if (decode_state == DECODE_ANSWER && step == '0) begin
-      assert (!load_busy);
+    if (rst_n) begin
+      if (c1_vd_valid) begin
+        assert (c1_vd_latency <= 7'(LATENCY_LIMIT));
+      end
+      if (last_word) begin
+        assert (step == '0 && decode_state == DECODE_IDLE);
+      end
+      // with a codeword loading behind, set control must answer before the decode is complete
+      if (decode_state == DECODE_ANSWER && step == '0) begin
+        assert (!load_busy);
+      end
     end
   end
 
@@ -970,12 +974,14 @@ module fmt_c1_dec (
   end
 
   always_ff @(posedge clk) begin
-    if (fill_first) begin
-      assert (!draining && row_count == 5'd0);
-    end
-    // the buffer runs dry only while a stream is cut
-    if (draining && !row_cut) begin
-      assert (row_count != 5'd0 || (pass2_state == PASS2_STREAM && stream_idle != 4'd0));
+    if (rst_n) begin
+      if (fill_first) begin
+        assert (!draining && row_count == 5'd0);
+      end
+      // the buffer runs dry only while a stream is cut
+      if (draining && !row_cut) begin
+        assert (row_count != 5'd0 || (pass2_state == PASS2_STREAM && stream_idle != 4'd0));
+      end
     end
   end
 

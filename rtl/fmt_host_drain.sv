@@ -171,8 +171,10 @@ module fmt_host_drain #(
 
   // The credit rule above keeps a FIFO entry free whenever data returns while the port is up.
   always_ff @(posedge clk) begin
-    if (push) begin
-      assert (push_level < LEVEL_BITS'(DEPTH));
+    if (rst_n) begin
+      if (push) begin
+        assert (push_level < LEVEL_BITS'(DEPTH));
+      end
     end
   end
 
