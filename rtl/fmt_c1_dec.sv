@@ -35,12 +35,14 @@ module fmt_c1_dec (
 );
 
   // FIELD CONSTANTS
-  function automatic logic [254:0][7:0] alpha_table();
-    logic [254:0][7:0] table_value;
+  // The tables are flat vectors of 8-bit entries, entry n at [8n +: 8], because
+  // Icarus takes no packed array parameters.
+  function automatic logic [8 * 255 - 1:0] alpha_table();
+    logic [8 * 255 - 1:0] table_value;
     logic [8:0] element;
     element = 9'd1;
     for (int n = 0; n < 255; n++) begin
-      table_value[n] = element[7:0];
+      table_value[8 * n +: 8] = element[7:0];
       element = element << 1;
       if (element[8]) begin
         element = element ^ 9'h11D;
@@ -49,34 +51,41 @@ module fmt_c1_dec (
     return table_value;
   endfunction
 
-  localparam logic [254:0][7:0] ALPHA = alpha_table();
+  localparam logic [8 * 255 - 1:0] ALPHA = alpha_table();
 
   // alpha^-k and alpha^-16k, the two factors of a locator inverse
-  function automatic logic [15:0][7:0] low_table();
-    logic [15:0][7:0] table_value;
+  function automatic logic [8 * 16 - 1:0] low_table();
+    logic [8 * 16 - 1:0] table_value;
     for (int k = 0; k < 16; k++) begin
-      table_value[k] = ALPHA[(255 - k) % 255];
+      table_value[8 * k +: 8] = ALPHA[8 * ((255 - k) % 255) +: 8];
     end
     return table_value;
   endfunction
 
-  function automatic logic [7:0][7:0] high_table();
-    logic [7:0][7:0] table_value;
+  function automatic logic [8 * 8 - 1:0] high_table();
+    logic [8 * 8 - 1:0] table_value;
     for (int k = 0; k < 8; k++) begin
-      table_value[k] = ALPHA[(255 - 16 * k) % 255];
+      table_value[8 * k +: 8] = ALPHA[8 * ((255 - 16 * k) % 255) +: 8];
     end
     return table_value;
   endfunction
 
-  localparam logic [15:0][7:0] INVERSE_LOW  = low_table();
-  localparam logic [7:0][7:0]  INVERSE_HIGH = high_table();
+  localparam logic [8 * 16 - 1:0] INVERSE_LOW  = low_table();
+  localparam logic [8 * 8 - 1:0]  INVERSE_HIGH = high_table();
+
+  // Indexed as packed arrays, which keeps the binary lookup that synthesis builds for them.
+  logic [15:0][7:0] inverse_low;
+  logic [7:0][7:0]  inverse_high;
+
+  assign inverse_low  = INVERSE_LOW;
+  assign inverse_high = INVERSE_HIGH;
 
   // constant multiply by alpha^power
   function automatic logic [7:0] mul_alpha(input logic [7:0] value, input int power);
     logic [7:0] result;
     result = '0;
     for (int k = 0; k < 8; k++) begin
-      result = result ^ ({8{value[k]}} & ALPHA[(power + k) % 255]);
+      result = result ^ ({8{value[k]}} & ALPHA[8 * ((power + k) % 255) +: 8]);
     end
     return result;
   endfunction
@@ -85,7 +94,7 @@ module fmt_c1_dec (
     logic [7:0] result;
     result = '0;
     for (int k = 0; k < 8; k++) begin
-      result = result ^ ({8{value[k]}} & ALPHA[2 * k]);
+      result = result ^ ({8{value[k]}} & ALPHA[16 * k +: 8]);
     end
     return result;
   endfunction
@@ -377,8 +386,8 @@ module fmt_c1_dec (
       auxiliary_mul_a[i] = delta;
     end
     if (f0_phase) begin
-      lambda_mul_a[4] = INVERSE_LOW[locator_exp[f0_slot][3:0]];
-      lambda_mul_b[4] = INVERSE_HIGH[locator_exp[f0_slot][6:4]];
+      lambda_mul_a[4] = inverse_low[locator_exp[f0_slot][3:0]];
+      lambda_mul_b[4] = inverse_high[locator_exp[f0_slot][6:4]];
     end
     if (f1_phase) begin
       lambda_mul_a[0] = f1_x;
