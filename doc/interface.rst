@@ -162,6 +162,11 @@ cycles and enables the drivers of the new direction. The host must stop driving 
 the new direction, and may drive the pins of the new direction from the seventh host_clk rising edge
 after the SPI write completes.
 
+A core reset returns the port to write direction at once. In write direction the chip keeps driving
+host_ready, low, through the reset. In read direction it turns host_data and host_valid off as core_rst_n
+falls and drives host_ready low from the third rising host_clk edge after that, so the host must release
+host_ready before that edge.
+
 SPI register port
 -----------------
 

@@ -30,13 +30,16 @@ module fmt_host_port #(
 );
 
   // DIRECTION AND TURNAROUND
-  // A host reset leaves the drivers as they are; only a core reset or a change
-  // of cfg_host_dir turns them off, for two cycles, before the new direction.
+  // A host reset leaves the drivers as they are; a change of cfg_host_dir turns
+  // them off for two cycles before the new direction. A core reset turns the
+  // read-direction drivers off at once and returns to write direction, where
+  // the chip drives ready low.
   logic       dir_request;
   logic       dir_active;
   logic [1:0] turn_count;
   logic       chip_drives;  // data and valid enabled (read direction)
   logic       ready_drive;  // ready enabled (write direction)
+  logic [1:0] read_off;     // chip_drives low at the last two edges
 
   fmt_sync u_dir_sync (
     .clk   (clk),
@@ -45,22 +48,29 @@ module fmt_host_port #(
     .q     (dir_request)
   );
 
+  // turn_count rests at 3 only in core reset, and 3 counts down to no effect after the release.
   always_ff @(posedge clk or negedge pad_rst_n) begin
     if (!pad_rst_n) begin
       dir_active  <= 1'b0;
-      turn_count  <= 2'd2;
+      turn_count  <= 2'd3;
       chip_drives <= 1'b0;
-      ready_drive <= 1'b0;
     end else if (dir_request != dir_active) begin
       dir_active  <= dir_request;
       turn_count  <= 2'd2;
       chip_drives <= 1'b0;
-      ready_drive <= 1'b0;
     end else if (turn_count != 2'd0) begin
       turn_count  <= turn_count - 2'd1;
       chip_drives <= (turn_count == 2'd1) & dir_active;
-      ready_drive <= (turn_count == 2'd1) & ~dir_active;
     end
+  end
+
+  // Ready has no reset, so that it keeps its driver when a core reset comes in
+  // write direction. From read direction it waits two edges with every driver
+  // off, in reset or after it, and loads a known value within three edges of
+  // power-up with the clock running.
+  always_ff @(posedge clk) begin
+    read_off    <= {read_off[0], ~chip_drives};
+    ready_drive <= ~dir_request & ~dir_active & ~chip_drives & read_off[0] & (read_off[1] | turn_count != 2'd3);
   end
 
   assign host_data_oe  = chip_drives;
