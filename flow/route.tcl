@@ -5,11 +5,39 @@ read_sdc constraints/flow.sdc
 source flow/design_setup.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# PAD TERMINALS
+# Each port has one pin on its pad's edge and one on its bond pad, which
+# touch. The detailed router takes one pin a port (DRT-0302), so the two
+# become one rectangle.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set boxes {}
+  foreach pin $pins {
+    foreach box [$pin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set layer [lindex $boxes 0 0]
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 2}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 4}]]
+  set status [[lindex $pins 0] getPlacementStatus]
+  foreach pin $pins {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin $layer $x_min $y_min $x_max $y_max
+  $pin setPlacementStatus $status
+}
+
 # DETAILED ROUTE
 # The global route's guides are stored in the database. Twenty iterations
 # bound the run where the global route left overflow over the SRAMs.
-set route_options {-bottom_routing_layer Metal2 -top_routing_layer Metal5
-  -output_drc build/flow/route_drc.rpt -droute_end_iter 20 -verbose 1}
+set route_options {-output_drc build/flow/route_drc.rpt -droute_end_iter 20 -verbose 1}
 detailed_route {*}$route_options
 
 # ANTENNAS
