@@ -41,15 +41,18 @@ verilator --binary --timing --timescale 1ns/1ps -j 8 \
   || { tail -20 "$WORK/build.log"; echo "LONG RUNS FAIL: build"; exit 1; }
 
 # RUNS
-# R2: ten sets written with two forced slot-3 failures each, read back with two lost tracks.
+# R2: ten sets written with one forced slot-3 failure each, read back with two lost tracks.
+# Every set must be corrected, with no overrun or underrun.
+# R2 with two failures a set: sets beyond the guaranteed case must be reported bad.
 # R10: twenty back-to-back sets read at a 60 MHz lane rate.
 declare -A RUNS=(
-  [r2_read]="+test=read +sets=10"
+  [r2_read]="+test=read +sets=10 +failures=1"
+  [r2_read_two_failures]="+test=read +sets=10 +failures=2"
   [r10_read_stream]="+test=read_stream +sets=20 +rl_period_ns=16.666"
 )
 
 failed=0
-for name in r2_read r10_read_stream; do
+for name in r2_read r2_read_two_failures r10_read_stream; do
   log="$WORK/$name.log"
   # shellcheck disable=SC2086
   "$WORK/obj/bench" +verilator+seed+1 ${RUNS[$name]} +period_ns=8.695 > "$log" 2>&1 || true

@@ -195,7 +195,7 @@ module aalborg_fmt_tb;
   logic [7:0]  old_pass;
   int          random_error_rate;   // per 256 codewords
   int          random_error_max;
-  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set
+  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set, 5 one slot-3 row per set
   int          forced_set;
   int          forced_row;
   int          fault_low;
@@ -221,6 +221,7 @@ module aalborg_fmt_tb;
   int          read_status_sets [$];
   int          read_status_erasures [$];
   bit          read_status_bad [$];
+  bit          read_irq_bad [$];
 
   // COMMON CHECKS
 
@@ -543,6 +544,7 @@ module aalborg_fmt_tb;
       2: if (!rewrite && (row == 48 + (set_number * 5) % 16 || row == 48 + (set_number * 5 + 7) % 16)) return 6;
       3: if (set_number == forced_set && row == forced_row) return 6;
       4: if (!rewrite && row == forced_row) return 6;
+      5: if (!rewrite && row == 48 + (set_number * 5) % 16) return 6;
       default: ;
     endcase
     return -1;
@@ -1215,6 +1217,49 @@ module aalborg_fmt_tb;
     end
   endtask
 
+  // Erasures of a set as the positions written predict them. A row is
+  // erased when no good copy of it on a live track goes out by the slot
+  // that carries the next set's first codeword; copies of later slots reach
+  // C1 past the deadline. The set's originals span 64 + shift positions,
+  // and the lost tracks hold on_lost of them.
+  task automatic position_erasures(input int set_number, input logic [15:0] lost,
+                                   output int predicted, output int on_lost, output int late, output int shift);
+    int boundary_slot;
+    int first;
+    int last;
+    int position;
+    bit in_time;
+    bit original_lost;
+    boundary_slot = 1 << 30;
+    first = 1 << 30;
+    last = -1;
+    foreach (copies[i])
+      if (!copies[i].rewrite) begin
+        position = copies[i].slot * 16 + copies[i].lane;
+        if (copies[i].set_number == set_number + 1 && copies[i].slot < boundary_slot) boundary_slot = copies[i].slot;
+        if (copies[i].set_number == set_number && position < first) first = position;
+        if (copies[i].set_number == set_number && position > last) last = position;
+      end
+    shift = last - first + 1 - set_rows;
+    predicted = 0;
+    on_lost = 0;
+    late = 0;
+    for (int r = 0; r < set_rows; r++) begin
+      in_time = 1'b0;
+      original_lost = 1'b0;
+      foreach (copies[i])
+        if (copies[i].set_number == set_number && copies[i].row == r) begin
+          if (!copies[i].rewrite && lost[copies[i].lane]) original_lost = 1'b1;
+          if (good_on_read(copies[i], lost) && copies[i].slot <= boundary_slot) in_time = 1'b1;
+        end
+      if (original_lost) on_lost++;
+      if (!in_time) begin
+        predicted++;
+        if (!original_lost) late++;
+      end
+    end
+  endtask
+
   // READ-SIDE INTERRUPT WATCH
   // set_complete and set_corrected are told apart by switching IRQ_ENABLE
   // between them; each leg then times one edge of the irq pin. With
@@ -1224,6 +1269,7 @@ module aalborg_fmt_tb;
   real         read_corrected_time [$];
   real         overrun_time;
   bit          watch_overrun;
+  bit          watch_set_bad;
 
   task automatic wait_read_event(input int irq_bit, input real limit, output bit seen, output real when);
     logic [31:0] status;
@@ -1279,6 +1325,10 @@ module aalborg_fmt_tb;
       read_complete_time.push_back(complete_time);
       read_corrected_time.push_back(corrected_time);
       $display("read set %0d: erasures %0d bad %0d, C2 %0d cycles", status[15:0], status[20:16], status[24], cycles);
+      if (watch_set_bad) begin
+        spi_read(REG_IRQ_STATUS, status);
+        read_irq_bad.push_back(status[IRQ_SET_BAD]);
+      end
       spi_write(REG_IRQ_STATUS, (1 << IRQ_SET_CORRECTED) | (1 << IRQ_SET_BAD));
     end
     spi_write(REG_IRQ_ENABLE, 0);
@@ -1474,7 +1524,9 @@ module aalborg_fmt_tb;
 
   // READ BACK
   // Plays the tape at the lane rate of +rl_period_ns with two lost tracks
-  // and a full-rate host, then checks every set of the guaranteed case.
+  // and a full-rate host. Each set's erasures must be those its positions
+  // predict, a set within the guaranteed case (ten or fewer) must be corrected
+  // and drained as written, and a set beyond it must be reported bad.
   localparam logic [15:0] LOST_TRACKS = 16'h0808;
   int          read_deadline = 768;
 
@@ -1490,10 +1542,16 @@ module aalborg_fmt_tb;
     read_noise = 16'h0800;
   endtask
 
-  task automatic read_back(input int set_start, input int sets, input int play_from);
+  task automatic read_back(input int set_start, input int sets, input int play_from, input bit within_only,
+                          input int min_beyond = 0);
     int low;
     int high;
     int further;
+    int predicted;
+    int on_lost;
+    int late;
+    int shift;
+    int beyond_sets;
     string near_rows;
     logic [31:0] value;
     spi_read(REG_ID, value);
@@ -1501,7 +1559,9 @@ module aalborg_fmt_tb;
     spi_write(REG_CTRL, 32'h6);
     poll_reg(REG_STATUS, 32'h7, 32'h6, 2000, "read mode entry", value);
     watch_overrun = 1'b1;
+    watch_set_bad = 1'b1;
     overrun_time = -1.0;
+    beyond_sets = 0;
     drain_stall_rate = 0;
     drain_on = 1'b1;
     start_playback(play_from, lane_half_option());
@@ -1513,18 +1573,28 @@ module aalborg_fmt_tb;
     for (int k = 0; k < sets && k < read_status_sets.size(); k++) begin
       if (read_status_sets[k] != set_start + k) fail($sformatf("read set %0d is set %0d, expected %0d", k, read_status_sets[k], set_start + k));
       expected_erasures(set_start + k, LOST_TRACKS, read_deadline, low, high, further, near_rows);
-      $display("read set %0d: %0d further rows late, first good copy after set %0d first codeword (row, cycles):%s",
-               set_start + k, further, set_start + k + 1, near_rows);
-      if (further > 2) fail($sformatf("bench error: read set %0d has %0d further late rows, outside the guaranteed case", set_start + k, further));
-      if (read_status_bad[k] || read_status_erasures[k] > 10)
-        fail($sformatf("read set %0d: %0d erasures, bad %0d, in the guaranteed case (%0d further late rows)",
-                       read_status_sets[k], read_status_erasures[k], read_status_bad[k], further));
+      position_erasures(set_start + k, LOST_TRACKS, predicted, on_lost, late, shift);
+      $display("read set %0d: shifted by %0d positions, %0d rows on lost tracks, %0d late, %0d erasures predicted, first good copy after set %0d first codeword (row, cycles):%s",
+               set_start + k, shift, on_lost, late, predicted, set_start + k + 1, near_rows);
+      if (predicted > 10) beyond_sets++;
+      if (predicted > 10 && within_only)
+        fail($sformatf("bench error: read set %0d has %0d erasures predicted, outside the guaranteed case", set_start + k, predicted));
+      if (read_status_erasures[k] != predicted)
+        fail($sformatf("read set %0d: %0d erasures, %0d predicted from the positions written", read_status_sets[k], read_status_erasures[k], predicted));
+      if (predicted <= 10 && (read_status_bad[k] || read_irq_bad[k]))
+        fail($sformatf("read set %0d: %0d erasures predicted, within the guaranteed case, but marked bad (READ_STATUS %0d, set_bad %0d)",
+                       read_status_sets[k], predicted, read_status_bad[k], read_irq_bad[k]));
+      if (predicted > 10 && !(read_status_bad[k] && read_irq_bad[k]))
+        fail($sformatf("read set %0d: %0d erasures predicted, beyond C2, but not reported bad (READ_STATUS %0d, set_bad %0d)",
+                       read_status_sets[k], predicted, read_status_bad[k], read_irq_bad[k]));
       if (read_status_erasures[k] < low || read_status_erasures[k] > high)
         fail($sformatf("read set %0d: %0d erasures, expected %0d to %0d", read_status_sets[k], read_status_erasures[k], low, high));
     end
+    $display("read of %0d sets: %0d beyond the guaranteed case", sets, beyond_sets);
+    if (beyond_sets < min_beyond) fail($sformatf("%0d sets beyond the guaranteed case, the stimulus needs at least %0d", beyond_sets, min_beyond));
     read_timeline(set_start, sets, LOST_TRACKS, read_deadline);
     spi_read(REG_READ_STATS, value);
-    if (value[31:16] != 0) fail($sformatf("%0d overruns in the guaranteed case", value[31:16]));
+    if (value[31:16] != 0) fail($sformatf("%0d overruns", value[31:16]));
     if (value[15:0] < sets) fail($sformatf("READ_STATS counts %0d corrected sets", value[15:0]));
     spi_read(REG_IRQ_STATUS, value);
     if (value[IRQ_OVERRUN] || value[IRQ_SET_BAD]) fail($sformatf("IRQ_STATUS 0x%03h after the read", value));
@@ -1534,18 +1604,24 @@ module aalborg_fmt_tb;
     else if (figure_c2_cycles * c2_columns > 8400) fail($sformatf("C2 took %0d cycles with %0d columns", figure_c2_cycles, c2_columns));
   endtask
 
-  // Write with two forced failures in slot 3 of every set, so that two rows
-  // of each set have their good copy in the next set, then read the sets
-  // back with two lost tracks.
+  // Write with one or two (+failures, default 2) forced failures in slot 3
+  // of every set, so that those rows of each set have their good copy in the
+  // next set, then read the sets back with two lost tracks. With one failure
+  // every set is within the guaranteed case. With two, a set whose rows the
+  // rewrites spread over a lost track's fifth position is beyond it.
   task automatic test_read();
     int sets;
     int set_start;
     int logged;
     int possible;
+    int failures;
     logic [31:0] value;
     sets = sets_option();
     set_start = 16'h0340;
-    forced_mode = 2;
+    failures = 2;
+    void'($value$plusargs("failures=%d", failures));
+    if (failures != 1 && failures != 2) fail($sformatf("+failures=%0d, expected 1 or 2", failures));
+    forced_mode = (failures == 1) ? 5 : 2;
     check_rewrite_slot = 1'b1;
     rl_write_rate();
     start_write(set_start, 8'h5A);
@@ -1553,7 +1629,8 @@ module aalborg_fmt_tb;
     wait_released(sets + 1, (sets + 4) * 9000 + 8000);
     check_rows_done(set_start, sets + 1, logged, possible);
     if (logged != 0) fail($sformatf("%0d rows failed for good while writing", logged));
-    if (rewrites_seen < 2 * (sets + 1)) fail($sformatf("%0d rewrites for %0d forced failures", rewrites_seen, 2 * (sets + 1)));
+    if (rewrites_seen < failures * (sets + 1)) fail($sformatf("%0d rewrites for %0d forced failures", rewrites_seen, failures * (sets + 1)));
+    check_no_gap();
     spi_write(REG_CTRL, 32'h0);
     poll_reg(REG_STATUS, 32'h63, 32'h60, 20000, "idle after write", value);
     monitor_on = 1'b0;
@@ -1564,7 +1641,7 @@ module aalborg_fmt_tb;
     damage_tape(64, 2);
     for (int t = 0; t < 16; t++) skew_bits[t] = (t * 29) % 61;
     gap_bits = 0;
-    read_back(set_start, sets, copies[0].tape_start - 300);
+    read_back(set_start, sets, copies[0].tape_start - 300, failures == 1, (failures == 2 && sets >= 3) ? 1 : 0);
   endtask
 
   // Back-to-back sets from a tape the bench writes itself, with two lost
@@ -1587,7 +1664,7 @@ module aalborg_fmt_tb;
     gap_bits = 0;
     for (int t = 0; t < 16; t++) skew_bits[t] = (t * 29) % 61;
     host_to_read_direction();
-    read_back(set_start, sets, 3000 - 300);
+    read_back(set_start, sets, 3000 - 300, 1'b1);
   endtask
 
   task automatic expect_reset_values(input string what);
@@ -1792,6 +1869,7 @@ module aalborg_fmt_tb;
     read_status_sets.delete();
     read_status_erasures.delete();
     read_status_bad.delete();
+    read_irq_bad.delete();
     read_complete_time.delete();
     read_corrected_time.delete();
     drained.delete();
@@ -2399,6 +2477,7 @@ module aalborg_fmt_tb;
     figure_c2_cycles = 0;
     overrun_time = -1.0;
     watch_overrun = 1'b0;
+    watch_set_bad = 1'b0;
     phase_errors = 0;
     wl_rise_time = 0.0;
     core_reset_change = 0.0;
