@@ -349,9 +349,20 @@ The host drains each set in host order, following C2, so draining can start befo
 is drained all the same; READ_STATUS tells the host. The buffer is freed after its last word.
 
 The guaranteed case: with a full-rate host, lanes at up to 60 MHz and the default READ_DEADLINE, a
-stream with two lost tracks is read without overrun, and every set is corrected when at most two further
-rows of it have no good copy by its deadline (for example rows of its last slot whose rewrites went out in
-the next set).
+stream with two lost tracks and at most one rewrite a set (for example a row of each set's last slot that
+fails on write and is rewritten in the next set) is read without overrun, and every set is corrected.
+This holds for a track skew below 175 bits when no codeword of a set is received behind more than eleven
+codewords of the next set in the slot they share.
+
+The erasures of a set are its rows that have no good copy on a live track by the slot that carries the
+next set's first codeword. With k rewrites between a set's first and last row, two lost tracks hold at
+most 8 + min(k, 2) of its rows, and rows whose good copy goes out in a later slot come on top (the plan
+derives both under Read). A set with more than ten erasures is beyond the guaranteed case. C2 marks it
+bad: READ_STATUS gives its set number, its erasure count and bad, IRQ_STATUS.set_corrected and set_bad
+are set, and READ_STATS counts it. The host drains its 3,024 words all the same, and the sets after it
+are corrected and drained as usual. With two lost tracks and two last-slot rewrites a set, a set whose
+rows the rewrites move onto a fifth position of a lost track has 11 erasures and is such a set, and the
+stream is still read without overrun.
 
 MBIST
 -----

@@ -62,7 +62,7 @@ The stream is a sequence of codeword positions, and position p goes out on lane 
 positions form a slot, which starts on all lanes at once. Without rewrites, row r of set s takes position
 64s + (r + s) mod 16 + 16 floor(r/16), so slot k of a set carries rows 16k to 16k+15 and the rows rotate by
 one lane from set to set. Losing two tracks then erases 8 rows of every set, which C2 (up to 10 erasures)
-corrects.
+corrects. Rewrites change that count, as derived under Read.
 
 A rewrite takes the next free position whose lane is neither the lane that failed the row nor a dead
 lane, and the rows queued behind it move up by one position. A rewrite therefore costs one codeword and
@@ -190,13 +190,40 @@ decoded again once a buffer is free. A lane reset that cuts a reread still leave
 writes, with the words it did not receive as they stood, so that set control's count of pending writes
 drains. Such a row is not turned into an erasure.
 
-Waiting for late rewrites would need a longer D, so the guaranteed case is: two lost tracks (8 erasures a
-set) together with at most two more rows that have no good copy by the deadline. Rows of slots 0 to 2
-whose first copy fails are rewritten within the set or in the first slot of the next set and are usually
-in by then. A row of the last slot whose rewrite goes out in the second slot of the next set arrives after
-the deadline and counts as one of the two. Note that rewrites of earlier sets can shift the rotation in the
-middle of a set, so that its rows span five slots and two lost tracks erase nine of them. Such a set
-has room for one further row only (bench read run, set 834, which ends with 11 erasures).
+Erasures with lost tracks and rewrites
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Waiting for late rewrites would need a longer D, so a set's erasures are the rows that have no good copy
+on a live track by its deadline. We count them from the positions written.
+
+- Lost tracks. Rewrites of any set that go out between a set's first and last row move its later rows up,
+  so with k such rewrites the set's rows span 64 + k consecutive positions. Any 64 consecutive positions
+  carry every lane four times, and the k further positions (k at most 16) carry a lane at most once. Two
+  lost tracks therefore hold at most 8 + min(k, 2) rows of the set: 8 with no rewrite inside it, 9 with
+  one, and 10 only when k >= 2 and the two tracks are fewer than k lanes apart. Rewrites that land on a
+  lost track take positions but no rows, so they only lower the count.
+- Late rows. Let the codewords of the slot that carries the next set's first codeword be received from
+  time T, within a track skew of S cycles. With two lost tracks the slot has 14 live codewords, so the
+  set's own last verdict in that slot comes by T + S + 13 x 66 + 67, and its deadline ends by
+  T + S + 1,693. A copy of a later slot is received from T + 1,963 at 60 MHz and decoded 67 cycles
+  later, so it is past the deadline whenever S is below 337 cycles (175 bits at 60 MHz). A row whose
+  original fails and whose good copy goes out that late, or whose only good copies are on lost tracks,
+  is a further erasure.
+- In-time rows. Copies of earlier slots are decoded before the next set's first codeword. Copies of the
+  shared slot are taken because each verdict of the set restarts its deadline. With two lost tracks a
+  slot has 14 live codewords, so a set's own codeword of that slot can follow the next set's first verdict,
+  or the set's previous verdict, by up to 13 decodes of 66 cycles. It misses D = 768 only when the set
+  has one or two rows in that slot and the track skew puts them behind more than 11 codewords of the
+  next set. In the bench's channel (skew up to 61 bits) this does not happen.
+
+C2 corrects the set when the rows on lost tracks and the further rows together are 10 or fewer. The
+guaranteed case is two lost tracks with at most one rewrite a set, as in a stream where one row of each
+set's last slot fails on write. That row's rewrite goes out in slot 1 or 2 of the next set (see Head gap
+and verify timing), so every set has k = 1 and one late row, and at most 9 + 1 = 10 erasures. With two
+last-slot failures a set k is 2 and two rows are late. A set whose rows then place a fifth position on one
+lost track has 9 + 2 = 11 erasures (12 with adjacent lost tracks). It is marked bad and drained as usual,
+and the sets after it are not affected (bench read run, sets 834 and 838 in long run R2 with two failures a
+set).
 
 Verdict latency
 ~~~~~~~~~~~~~~~
