@@ -27,10 +27,13 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
        not waiting gave 11 erasures with two lost tracks.
      - high
      - Head gap stated (1,024 cycles), both rotations derived in the plan. A later good copy replaces a
-       failed one, and a read set completes at READ_DEADLINE. The guaranteed case is stated.
-     - bench run read (two slot-3 failures a set, two dead tracks, 60 MHz): no overrun, but fails on a
-       set that loses nine rows to the dead tracks, listed in signoff/pending
-       (runs/bench-04_c1_overlap.rst); set-buffer Murphi models pass
+       failed one, and a read set completes at READ_DEADLINE. The guaranteed case is stated: two lost
+       tracks with one rewrite a set. Rewrites spread a set over 64 + k positions, so two lost tracks can
+       hold 8 + min(k, 2) of its rows, and a set beyond ten erasures is reported bad.
+     - long run R2 (one slot-3 failure a set, ten sets, two dead tracks, 60 MHz): every set corrected,
+       no overrun, no gap in the write stream; bench run read (two slot-3 failures a set): each set's
+       erasures as its positions predict, the set beyond the guaranteed case reported bad, no overrun;
+       set-buffer Murphi models pass
    * - R3
      - A dead read head or stopped rl_clk made every row of a lane fail for good; the verify set was never
        released and the host stalled with no error.

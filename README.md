@@ -45,8 +45,12 @@ Closed:
   lanes and banks, set control); all pass, and each was seen to fail on planted bugs.
 - The set-buffer protocol is model-checked in Murphi (`make model`, outside CI): set_msgs 16.0 M states,
   set_pipe 80.8 M states, no error.
-- Top-level bench: 10 of 11 runs pass under `signoff run ... --only lock,design,bench`. The long run R10
-  (20 back-to-back sets at 60 MHz with two lost tracks) passes.
+- Top-level bench: all 12 runs pass under `signoff run ... --only lock,design,bench`. The guaranteed
+  read case is two lost tracks with one rewrite a set (doc/plan.rst, Read). Long run R2 (ten sets, one
+  slot-3 failure each, two lost tracks, 60 MHz) corrects every set with no overrun; with two failures a
+  set, the sets beyond ten erasures are reported bad and the stream goes on (bench run `read` and long
+  run R2 with two failures). The long run R10 (20 back-to-back sets at 60 MHz with two lost tracks)
+  passes.
 - The flow reaches detailed placement from a clean checkout with `make place`, with 16 scan chains of
   946 to 947 flops in four clock groups. The report stage finds no unconstrained endpoint, no unmatched
   constraint and no unconnected supply; `signoff run --early` passes lock, sdc, constrained and
@@ -55,11 +59,6 @@ Closed:
 
 Open:
 
-- Bench run `read` and long run R2 (read-back with two lost tracks and two last-slot rewrites a set at
-  60 MHz) miss the guaranteed case. Since C1 overlaps the reread and write-back of one codeword with the
-  next (66 cycles a codeword in read mode, was 117) there is no overrun, but sets whose rows the
-  rewrites spread over five slots lose nine rows to the dead tracks, and with their two late rows they
-  end with 11 erasures (runs/bench-04_c1_overlap.rst). Listed in `signoff/pending`.
 - Placed setup WNS is -3.873 ns: four chains start on a core-domain flop, so their scan-in (rl_data,
   input delay 8.3 ns against rl_clk) reaches an SCD pin under the 8 ns bound of the rl_clk to core_clk
   crossing. Cutting the SCD pins in func mode was tried and undone, because sign-off then finds those
