@@ -97,7 +97,7 @@ mutants, all (bar 26 of 30)                       refused (24 in scratch)   24 o
 mutants, control (bar 14 of 20)                   refused (17 in scratch)   15 of 20
 ================================================  ========================  ==========================
 
-The check was seen to fail on a planted fault: see the last section.
+The new checks were seen to fail on a planted fault (below).
 
 Mutant survivors
 ----------------
@@ -113,6 +113,18 @@ draw has five survivors, two more than bench-05 counted:
   buffer 1's set has the last verdict before a silence of READ_DEADLINE cycles after a newer set's first
   codeword. A tape that ends with one codeword of the newer set followed by one of the older set would
   show it as a set that never completes. No run was written for it in this step.
+
+Planted fault
+-------------
+
+In a scratch copy of the repository (build folder, not committed) the reset value of READ_DEADLINE in
+fmt_regs was raised from 768 to 1,400 cycles, so that set 834 waits for one of its late rewrites. The
+read run built from that copy fails on both new checks::
+
+    read set 834: erasures 10 bad 0, C2 3209 cycles
+    ERROR 753493.1 ns: read set 834: 10 erasures, 11 predicted from the positions written
+    ERROR 753493.1 ns: read set 834: 11 erasures predicted, beyond C2, but not reported bad (READ_STATUS 0, set_bad 0)
+    BENCH FAIL
 
 Not run or not checked
 ----------------------
