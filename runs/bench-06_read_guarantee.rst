@@ -64,6 +64,19 @@ commit 7205014 (bench) with the pending row for the read run still in place::
     OPEN  mutants      1 of 2 items passed, 1404 s
             fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent)
 
+``signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage --out build/so_cov -j 2`` on
+commit 579329d (same RTL and bench), with the read row removed from signoff/pending and the coverage row
+still in it::
+
+    PASS  bench        17 of 17 items passed, 233 s
+    FAIL  coverage     14 of 15 items passed, 245 s
+            fail pending/*: nothing fails under the pending row aalborg_fmt:coverage: remove the row
+    figures: ... rtl_simulation_s 33.719, lines_percent 99.110, branches_percent 98.221
+
+Both rows are therefore removed. The twelve runs took 33.7 s together at a load average of 8.7 from
+other work on the machine, against 26.2 s in bench-05 and the 40 s budget. The read run adds one
+IRQ_STATUS read a set, and nothing else of the stimulus changed.
+
 The read run's own lines::
 
     read set 832: shifted by 0 positions, 8 rows on lost tracks, 2 late, 10 erasures predicted, ...
@@ -91,10 +104,12 @@ R2, one slot-3 failure a set, ten sets            (not run)                 ever
 R2, two slot-3 failures a set, ten sets           fail on sets 834, 838     pass; 834 and 838 reported
                                                                             bad with 11, others 10
 C2 cycles a set (c2_set_cycles)                   3,209                     3,209
-bench runs, sum of wall times                     26.2 s                    32.2 s (load of the
-                                                                            mutants step's neighbours)
+bench runs, rtl_simulation_s                      26.2 s                    33.7 s (load average 8.7)
 mutants, all (bar 26 of 30)                       refused (24 in scratch)   24 of 30
 mutants, control (bar 14 of 20)                   refused (17 in scratch)   15 of 20
+coverage, lines (bar 90 %)                        refused (99.716 % in      99.110 %
+                                                  scratch)
+coverage, branches (bar 90 %)                     refused (99.055 %)        98.221 %
 ================================================  ========================  ==========================
 
 The new checks were seen to fail on a planted fault (below).

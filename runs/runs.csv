@@ -22,4 +22,4 @@ flow-16,complete RTL (commit 78e45ad),make ci in a clean clone: SCD cut made ear
 flow-17,complete RTL (commit 015e27d),.ci/run in a clean clone: bench PARTIAL (read open); place; report; early PARTIAL; floorplan and scan check passed; exit 0,-3.873,,,,,1648932,58.4,flow-14_ci_clone.rst
 bench-04,complete RTL (commit aeb6df7),bench: 15 of 16 items pass; read: no overrun; set 834 has 11 erasures (9 on the lost tracks),,,,,,,,bench-04_c1_overlap.rst
 bench-05,complete RTL (commit 6118cee),coverage and mutants refuse to judge (read run open); with read at two sets: lines 99.716 %; branches 99.055 %; mutants 24 of 30 and 17 of 20; reset X simulation: RTL not built by Icarus; synthesized netlist passes,,,,,,,,bench-05_coverage.rst
-bench-06,complete RTL (commit 7205014),bench: 12 of 12 runs pass; read: erasures as predicted from positions (10; 10; 11) and set 834 reported bad; long runs R2 (one and two failures a set) and R10 pass; mutants 24 of 30 and 15 of 20,,,,,,,,bench-06_read_guarantee.rst
+bench-06,complete RTL (commit 7205014),bench: 12 of 12 runs pass; read: erasures as predicted from positions (10; 10; 11) and set 834 reported bad; long runs R2 (one and two failures a set) and R10 pass; coverage lines 99.110 %; branches 98.221 %; mutants 24 of 30 and 15 of 20,,,,,,,,bench-06_read_guarantee.rst

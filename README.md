@@ -70,8 +70,10 @@ Open:
   the planned 2.22 mm and 3.0 mm.
 - A lane reset during a read-mode reread can leave set control waiting for write-back words that never
   come (found by reading the code; no bench run covers it).
-- Mutants and coverage are not in CI yet; they join when the bench passes whole.
-- Not run yet: clock tree, routing, GDS, gate-level simulation, coverage, mutants, equivalence,
+- Mutants and coverage are not in CI yet. Coverage passes (99.1% of lines, 98.2% of branches). Mutants
+  catch 24 of 30 against a bar of 26 and 15 of 20 in control logic (bar 14), listed in `signoff/pending`
+  (runs/bench-06_read_guarantee.rst).
+- Not run yet: clock tree, routing, GDS, gate-level simulation, equivalence,
   crossings, IR drop, hold-buffer area, DRC and LVS. The scan shift simulation (`make scan-sim`) passed
   on the stitched netlist of an earlier synthesis and has not been rerun on this one.
 
