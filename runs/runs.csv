@@ -26,3 +26,4 @@ flow-18,complete RTL (commit efe906f),place; every chain starts on a lane flop; 
 flow-19,complete RTL (commit efe906f),cts; buffers every 100 um; scan_en unbuffered,-5.431,-533.679,-0.041,,,,,flow-18_clock_tree.rst
 flow-20,complete RTL (commit efe906f),cts; buffers every 250 um; scan_en buffered,-0.895,-53.041,0.062,,,,,flow-18_clock_tree.rst
 flow-21,C1 overlap RTL (commit d1c7d2d),cts; as flow-20,-1.378,-187.667,0.026,,,,,flow-18_clock_tree.rst
+bench-06,complete RTL (commit 7205014),bench: 12 of 12 runs pass; read: erasures as predicted from positions (10; 10; 11) and set 834 reported bad; long runs R2 (one and two failures a set) and R10 pass; coverage lines 99.110 %; branches 98.221 %; mutants 24 of 30 and 15 of 20,,,,,,,,bench-06_read_guarantee.rst
