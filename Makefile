@@ -107,8 +107,9 @@ final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
 # CONTINUOUS INTEGRATION
+# The bench passes whole, so its coverage and mutants run with it.
 ci-bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 ci-early: $(FLOW)/place.odb
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW)/place.odb --out $(FLOW)/early

@@ -86,6 +86,11 @@ reason = "scan flops and chain stitching are added by the flow after synthesis"
 [power]
 mode = "func"
 
+# The release leaves IHP's extra rules out above 10,000 cells, and on this
+# 3.3 mm die they run for over an hour, so working runs do the same.
+[decks]
+extra_rules = false
+
 # Coverage: defensive state defaults and the arms that C2_COLUMNS = 2 never
 # takes. The test-mode selects stay counted: they are reachable at the pins.
 [[coverage.exclude]]
