@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route final gds signoff signoff-run own-checks scan-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route final gds signoff signoff-run own-checks scan-sim-final reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -145,6 +145,9 @@ scan-sim: $(FLOW)/place.odb
 scan-sim-final: $(FLOW)/final.odb
 	scripts/scan_shift_sim $(FLOW)/final.v $(FLOW)/scan_chains.txt --work build/scan_sim_final
 
+reset-sim-final: $(FLOW)/final.odb
+	scripts/reset_x_sim --netlist $(FLOW)/final.v --work build/reset_x_sim_final
+
 check-floorplan-final: $(FLOW)/final.odb
 	CHECK_ODB=$(FLOW)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -158,7 +161,7 @@ signoff: $(FLOW)/final.gds
 signoff-run: $(FLOW)/final.gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
-own-checks: scan-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault
+own-checks: scan-sim-final reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault
 
 include scripts/own_checks.mk
 
