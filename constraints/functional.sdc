@@ -44,8 +44,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rl_clk]
 
 # Scan chains pass from lane flops to host flops through lockup latches. No
 # functional path joins rl_clk and host_clk, so these links are bounded like
-# the crossings above and their hold is left to the shift mode.
+# the crossings above and their hold is left to the shift mode. No chain
+# passes from host to lane flops.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks rl_clk] -to [get_clocks host_clk]
-set_max_delay 8.0 -ignore_clock_latency -from [get_clocks host_clk] -to [get_clocks rl_clk]
 set_false_path -hold -from [get_clocks rl_clk] -to [get_clocks host_clk]
-set_false_path -hold -from [get_clocks host_clk] -to [get_clocks rl_clk]
