@@ -35,17 +35,16 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 
 # DETAILED ROUTE
-# The global route's guides are stored in the database. Twenty iterations
-# bound the run where the global route left overflow over the SRAMs.
-set route_options {-output_drc build/flow/route_drc.rpt -droute_end_iter 20 -verbose 1}
+# The global route's guides are stored in the database. The first pass had
+# 13,700 violations 40% through its first iteration, which was taking about
+# 30 minutes, so the run is bounded at four iterations and what is left goes
+# to the report.
+set route_options {-output_drc build/flow/route_drc.rpt -droute_end_iter 4 -verbose 1}
 detailed_route {*}$route_options
 
 # ANTENNAS
-# Diodes found missing on the real wires go in with one more routing round.
-if {[repair_antennas -ratio_margin 10]} {
-  global_connect
-  detailed_route {*}$route_options
-}
+# Diode repair needs another routing round and waits for a clean route; the
+# check reports what is left.
 check_antennas -report_file build/flow/antenna.rpt
 
 # FILLER CELLS

@@ -1,0 +1,55 @@
+First global and detailed routes
+================================
+
+The tree database of flow-21 (C1 overlap RTL, commit d1c7d2d) went through
+the new global route stage and on to detailed routing, at THREADS=8.
+
+Global route
+------------
+
+With layer adjustments of 0.55, 0.40, 0.15 and 0.15 on Metal2 to Metal5
+(flow-22) the global router was still in its extra iterations after an hour
+(24 of 60), and a second run at 0.30, 0.20, 0.10 and 0.10 was at 25 of 60
+after half an hour. Both were stopped. Ten iterations with congestion allowed
+(flow-23) end with::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2         1112428        344193           30.94%             0 /  2 / 142
+    Metal3         1552303        377429           24.31%             2 /  1 / 709
+    Metal4         1443027        145923           10.11%             0 /  2 / 119
+    Metal5         1809674         82241            4.54%             4 /  0 / 2598
+    Total          5917432        949786           16.05%             6 /  5 / 3568
+
+Usage is low; the overflow is local. Of the 3,568, 3,443 lie over or within
+10 um of an SRAM, in gcells with no capacity. The SRAMs obstruct Metal1 to
+Metal4, so a net that crosses a bank row runs on Metal5 alone, between the
+macro grid's straps. The rest (125) sit in one 250 um tile between the read
+bank and the deskew SRAMs.
+
+Timing with global-route parasitics::
+
+    worst slack max -2.739
+    worst slack min -1.702
+    tns max -516.654
+
+Antenna repair at this stage found 640 violations and inserted 400 jumpers on
+262 nets, then ran for over 20 minutes in its diode rounds and was stopped;
+antennas move to the routed database.
+
+Detailed route
+--------------
+
+The first detailed route (pad ports merged to one pin each, since the router
+stops on two, DRT-0302) reached 13,696 violations 40% into its first
+iteration at about 4 minutes per 10%, and was stopped to bound the run at
+four iterations (flow-24).
+
+Next
+----
+
+- Give horizontal nets a way across the bank rows: a channel through each
+  bank, or Metal5 straps over the SRAMs at a wider pitch, judged at global
+  route.
+- Antenna diodes on the routed database, then one more routing round.
+- The setup and hold figures above are from global-route estimates, before
+  any repair at this stage.
