@@ -67,8 +67,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - high
      - Each SRAM is clocked at least 0.9 ns ahead of its pin registers; BIST inputs come from shared
        registers per bank.
-     - post-tree hold at slow and fast in func and mbist; hold-buffer area script (8%): first full
-       pass
+     - post-tree hold at slow and fast in func and mbist; hold-buffer area script (8%): after the first
+       tree (flow-21) the SRAMs are not clocked ahead of their pin registers, hold repair covers their
+       inputs and hold buffers are 1.75% of cell area; sign-off hold on the routed design: to run
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.
@@ -81,7 +82,8 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - medium
      - Portrait face-to-face pairs for both banks, deskew along the south edge, coordinates in the plan.
      - floorplan check script in CI: passes (and fails on a macro planted in the keep-out); global
-       route: first full pass
+       route (flow-23): 3,568 overflow, 96% of it over the SRAMs, where only Metal5 is open; the bank
+       rows need a horizontal channel or a sparser Metal5 grid
    * - R10
      - "C2_COLUMNS nearest 31,000" could pick N = 1, too slow for the tape.
      - high

@@ -9,92 +9,106 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Placed chip, flow run flow-14](doc/layout.png)
+![Chip after the clock tree and global route, flow run flow-23](doc/layout.png)
 
-The picture is the placed and scan-stitched database of flow run flow-14: the 80-pad ring, the six
-write-bank and four read-bank SRAMs in portrait, the two deskew SRAMs along the south edge and the empty
-south-east keep-out. It is not routed.
+The picture is the database of flow run flow-23 (C1-overlap RTL) after the clock tree and global route,
+drawn by scripts/layout_picture.py: the 80-pad ring, the six write-bank and four read-bank SRAMs in
+portrait pairs, the two deskew SRAMs along the south edge and the empty south-east keep-out. The logic
+gathers east of the banks, so nets to the western SRAMs cross the bank rows, where most of the global
+route's overflow lies. It has no detailed wires yet.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given under Status.
+Figures come from the runs named. Bench figures are from commit 8265983; layout figures from the C1-overlap
+RTL of commit d1c7d2d (unchanged until 8db4e6f) with the flow scripts of the commit that records the run.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
 | write throughput, core cycles a set (80 MB/s) | 8,694 | 8,320 | bench workload (10 sets, one forced RWW failure a set) |
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read, long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
+| read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
+| coverage of lines and branches | 90% | 99.1% and 98.2% | sign-off coverage, bench-06; passes on 8265983 |
+| mutants caught | 26 of 30, 14 of 20 | 25 of 30 (2 proved equivalent), control draw passes | sign-off mutants on 8265983 |
 | MBIST on every SRAM over SPI | pass | passes on RTL; final netlist not run | bench mbist |
-| setup and hold in func, shift, capture, mbist | met | not timed after a clock tree yet; placed slow-corner setup WNS -3.873 ns on scan-in paths, -0.924 ns reset recovery before any reset-tree repair, worst functional data path -0.440 ns | flow-14, flow-16 |
-| hold buffers | < 8% of cell area | not measured yet | |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | not measured yet | |
-| planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 63,400 placed (48,100 logic, 15,288 flops) and 12,500 buffers | flow-14 |
+| setup and hold in func, shift, capture, mbist | met | not signed off. After the clock tree, with placement parasitics: setup WNS -1.378 ns, TNS -187.7 ns, hold +0.026 ns (func-based flow constraints, slow and fast). At global route: -2.739 ns setup, -1.702 ns hold | flow-21, flow-23 |
+| hold buffers | < 8% of cell area | 1.75% (2,010 buffers) after the tree | scripts/hold_area.tcl on flow-21 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | shift workload: 1.45% VDD, 1.35% VSS on the placed database (estimate: no tree, placement parasitics); write workload not measured | own-01 |
+| planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 66,185 placed (50,711 logic, 15,448 flops, 26 gates) and 12,889 buffers | report on flow-21's placement |
 
 ## Status
 
-The design is **not signed off**. This landing is the trial netlist: the specification, the reference
-model, the whole RTL at full size with unit benches, the top-level testbench, constraints for the four
-modes, scan chains and the flow through detailed placement. Figures are from the RTL of commit efe906f,
-which later commits leave unchanged. Routing,
-GDS and the full sign-off run come next.
+The design is **not signed off**. The trial netlist is complete: the bench passes whole, with coverage,
+and the flow reaches detailed placement from a clean checkout. The first full pass has begun: the flow
+now has clock-tree, global-route, detailed-route, final-view and GDS stages, and `make signoff` rebuilds
+everything and runs the sign-off command and the own checks. No routed database has been finished yet,
+so no GDS exists and the complete sign-off run has not been made.
 
 Closed:
 
 - Every unit of the plan in RTL, at full size, under `fmt_core` and the chip top `aalborg_fmt` with all
-  80 pads. `make unit` runs six unit benches (C1, C2 decoder and encoder, deskew, host interface, write
-  lanes and banks, set control); all pass, and each was seen to fail on planted bugs.
-- The set-buffer protocol is model-checked in Murphi (`make model`, outside CI): set_msgs 16.0 M states,
-  set_pipe 80.8 M states, no error.
-- Top-level bench: all 12 runs pass under `signoff run ... --only lock,design,bench`. The guaranteed
-  read case is two lost tracks with one rewrite a set (doc/plan.rst, Read). Long run R2 (ten sets, one
-  slot-3 failure each, two lost tracks, 60 MHz) corrects every set with no overrun; with two failures a
-  set, the sets beyond ten erasures are reported bad and the stream goes on (bench run `read` and long
-  run R2 with two failures). The long run R10 (20 back-to-back sets at 60 MHz with two lost tracks)
-  passes.
-- The flow reaches detailed placement from a clean checkout with `make place`, with 16 scan chains of
-  946 to 947 flops in four clock groups. The report stage finds no unconstrained endpoint, no unmatched
-  constraint and no unconnected supply; `signoff run --early` passes lock, sdc, constrained and
-  exceptions in all four modes; the floorplan and scan check passes.
-- The five cases of the second plan review are fixed and covered (doc/design_review.rst, C1 to C5).
+  80 pads. `make unit` runs six unit benches; all pass, and each was seen to fail on planted bugs.
+- The set-buffer protocol is model-checked in Murphi (`make model`, outside CI).
+- Top-level bench: all 12 runs pass (17 of 17 items) under `signoff run ... --only
+  lock,design,bench,coverage,mutants` on commit 8265983; coverage passes. C1 overlaps the reread and
+  write-back of one codeword with the next in read mode (66 cycles a codeword, was 117), so no read run
+  overruns. The specification's guaranteed read case is corrected to two lost tracks with one rewrite a
+  set (doc/plan.rst, Read; runs/bench-06_read_guarantee.rst); sets beyond it are reported bad and the
+  stream goes on. Long runs R2 (one and two failures a set) and R10 pass.
+- FAIL_LOG reads 0 after reset, host_ready is driven low through a core reset, and fmt_c1_dec builds in
+  Icarus; the four-state reset simulation (`scripts/reset_x_sim`) passes on the RTL and on the
+  synthesized netlist and was seen to fail on a flop with its reset removed.
+- Scan: every chain starts on a lane flop, so the scan-in is timed in its own clock (placed WNS from
+  -3.873 to -0.927 ns on the RTL of efe906f); 16 chains of 946 to 947 flops, 32 lockups. The floorplan and
+  scan check holds the chain heads, and fails on a database with a head moved to a core clock.
+- Own checks for the first full pass exist and were each seen to fail on a planted fault: hold-buffer area
+  (`scripts/hold_area.tcl`) and per-rail IR drop at 1.25 times the workload power (`scripts/ir_drop`).
 
 Open:
 
-- Placed setup WNS is -3.873 ns: four chains start on a core-domain flop, so their scan-in (rl_data,
-  input delay 8.3 ns against rl_clk) reaches an SCD pin under the 8 ns bound of the rl_clk to core_clk
-  crossing. Cutting the SCD pins in func mode was tried and undone, because sign-off then finds those
-  crossings unbounded; the fix is to start every chain on a lane-domain flop. Next come reset recovery
-  from the core reset synchroniser (-0.92 ns, no reset-tree repair yet) and a C1 path at -0.44 ns, 5.1%
-  of the period (flow-16, on the same placed database).
-- `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000; its verdict table is in
-  flops. The whole design is about 1.63 mm2 of cells, so the core is 2.51 mm and the die 3.30 mm, not
-  the planned 2.22 mm and 3.0 mm.
-- A lane reset during a read-mode reread can leave set control waiting for write-back words that never
-  come (found by reading the code; no bench run covers it).
-- Mutants and coverage are not in CI yet. Coverage passes (99.1% of lines, 98.2% of branches). Mutants
-  catch 24 of 30 against a bar of 26 and 15 of 20 in control logic (bar 14), listed in `signoff/pending`
-  (runs/bench-06_read_guarantee.rst).
-- Not run yet: clock tree, routing, GDS, gate-level simulation, equivalence,
-  crossings, IR drop, hold-buffer area, DRC and LVS. The scan shift simulation (`make scan-sim`) passed
-  on the stitched netlist of an earlier synthesis and has not been rerun on this one.
+- Routing: the global route leaves 3,568 overflow, 96% of it over the SRAMs, where only Metal5 is open
+  between the macro grid's straps (runs/flow-22_global_route.rst). The detailed route is bounded at four
+  iterations and had 27,800 violations 60% into its first. The banks need a horizontal channel or a
+  sparser Metal5 grid over the SRAMs.
+- Timing after the tree (flow-21): setup WNS -1.378 ns. The worst paths are core-reset recovery into
+  u_enc_even (-1.22 ns) and into the wl_data registers, captured half a cycle later on wl_qclk
+  (-1.06 ns). The SRAMs are not clocked ahead of their pin registers as R7 asks; hold repair covers their
+  inputs for now (runs/flow-18_clock_tree.rst).
+- The RTL fixes of commit 8db4e6f (FAIL_LOG, host_ready, fmt_c1_dec constants) are not yet through the
+  flow; the layout figures are from the RTL before them.
+- Mutants catch 25 of 30 against a bar of 26 (in `signoff/pending`).
+- `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
+  the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
+- A row whose reread a lane reset cuts is written with the words it has but still counts as good in set
+  control (found by reading; no bench run covers it).
+- Not run yet: gate-level simulation, equivalence, crossings, power, sign-off IR drop, DRC and LVS, all of
+  which need the routed database; the IR drop of the write workload (its gate-level simulation takes
+  hours); the scan shift simulation on the final netlist.
+- CI now runs coverage and mutants with the bench, which adds about 25 minutes (the aim is 20 minutes in
+  all).
 
 ## Use
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD, Yosys with
-read_slang, Verilator, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, as on the `chip` machine. `rumur`
-(Debian package) for `make model`.
+read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, as on the `chip`
+machine. `rumur` (Debian package) for `make model`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench`, the flow through placement,
-`signoff run --early` on the placed database and the floorplan and scan check (also on a database with
-a macro planted in the keep-out, where it must fail). It takes about 25 minutes on 8 threads.
+It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
+through placement, `signoff run --early` on the placed database and the floorplan and scan check (also on
+databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
+fail). With `-j3` it takes about 40 minutes.
 
-Other targets: `make unit` (unit benches), `make model` (Murphi models), `make place` (flow to detailed
-placement), `make scan-sim` (scan shift simulation, about 20 minutes), `scripts/long_runs.sh` (R2 and
-R10 long runs). `python3 tests/test_model.py` runs the model's self-tests. build/ may be a link to a
-cache folder; every result is rebuilt from the committed files.
+Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
+`pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds`. `make signoff` builds the GDS, runs the full
+sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
+and scan check, hold-buffer area, IR drop, each with its planted-fault run); it takes hours and stays out
+of CI. Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
+`python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
+committed files. Stages whose results follow the thread count stamp it, so keep THREADS fixed (8).
 
 ## Layout
 
