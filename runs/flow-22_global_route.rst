@@ -41,12 +41,26 @@ Detailed route
 
 The first detailed route (pad ports merged to one pin each, since the router
 stops on two, DRT-0302) reached 13,696 violations 40% into its first
-iteration at about 4 minutes per 10%, and was stopped to bound the run at
-four iterations (flow-24).
+iteration and was stopped to bound the run at four iterations. The bounded
+run (flow-24) ended its first iteration after 25 minutes with::
+
+    [INFO DRT-0199]   Number of violations = 71501.
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        0      0   9395      0    384      0   5514      0   5763
+    Recheck            176      0  10091      0   5284      0   1559      0    940
+    Short                0    173  17400    149   3617    103  10272     85    557
+
+Most are shorts on Metal2 and Metal4, where the cells crowd: the placer
+packed the logic to its target density of 0.65 east of the banks and left
+the north-west of the core empty (doc/layout.png), so the local pin density
+is far above the core's 59% utilisation.
 
 Next
 ----
 
+- Spread the logic: a lower placement density target, so the cells fill the
+  empty north-west, judged by the global route's overflow and the first
+  detailed iteration's count.
 - Give horizontal nets a way across the bank rows: a channel through each
   bank, or Metal5 straps over the SRAMs at a wider pitch, judged at global
   route.

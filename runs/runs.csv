@@ -29,3 +29,4 @@ flow-21,C1 overlap RTL (commit d1c7d2d),cts; as flow-20,-1.378,-187.667,0.026,,,
 bench-06,complete RTL (commit 7205014),bench: 12 of 12 runs pass; read: erasures as predicted from positions (10; 10; 11) and set 834 reported bad; long runs R2 (one and two failures a set) and R10 pass; coverage lines 99.110 %; branches 98.221 %; mutants 24 of 30 and 15 of 20,,,,,,,,bench-06_read_guarantee.rst
 flow-22,C1 overlap RTL (commit d1c7d2d),global route at adjustments 0.55/0.40/0.15/0.15; stopped after an hour in extra iterations,,,,,,,,flow-22_global_route.rst
 flow-23,C1 overlap RTL (commit d1c7d2d),global route at 0.30/0.20/0.10/0.10; ten iterations; congestion allowed,-2.739,-516.654,-1.702,3568,,,,flow-22_global_route.rst
+flow-24,C1 overlap RTL (commit d1c7d2d),detailed route bounded at four iterations; 71501 violations after the first,,,,,71501,,,flow-22_global_route.rst
