@@ -68,8 +68,10 @@ Open:
 
 - Routing: the global route leaves 3,568 overflow, 96% of it over the SRAMs, where only Metal5 is open
   between the macro grid's straps (runs/flow-22_global_route.rst). The detailed route is bounded at four
-  iterations and had 27,800 violations 60% into its first. The banks need a horizontal channel or a
-  sparser Metal5 grid over the SRAMs.
+  iterations and ended its first with 71,501 violations, mostly shorts on Metal2 and Metal4 where the
+  placer packed the logic to its density target east of the banks. Next: a lower placement density so
+  the logic fills the empty north-west, and a horizontal channel through the banks or a sparser Metal5
+  grid over the SRAMs, judged at global route.
 - Timing after the tree (flow-21): setup WNS -1.378 ns. The worst paths are core-reset recovery into
   u_enc_even (-1.22 ns) and into the wl_data registers, captured half a cycle later on wl_qclk
   (-1.06 ns). The SRAMs are not clocked ahead of their pin registers as R7 asks; hold repair covers their
