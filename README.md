@@ -31,7 +31,7 @@ RTL of commit d1c7d2d (unchanged until 8db4e6f) with the flow scripts of the com
 | coverage of lines and branches | 90% | 99.1% and 98.2% | sign-off coverage, bench-06; passes on 8265983 |
 | mutants caught | 26 of 30, 14 of 20 | 25 of 30 (2 proved equivalent), control draw passes | sign-off mutants on 8265983 |
 | MBIST on every SRAM over SPI | pass | passes on RTL; final netlist not run | bench mbist |
-| setup and hold in func, shift, capture, mbist | met | not signed off. After the clock tree, with placement parasitics: setup WNS -1.378 ns, TNS -187.7 ns, hold +0.026 ns (func-based flow constraints, slow and fast). At global route: -2.739 ns setup, -1.702 ns hold | flow-21, flow-23 |
+| setup and hold in func, shift, capture, mbist | met | not signed off. Placed, after setup repair with ideal clocks (the tree stage's first step): WNS +0.218 ns. After the clock tree, with placement parasitics: setup WNS -1.378 ns, TNS -187.7 ns, hold +0.026 ns (func-based flow constraints, slow and fast). At global route: -2.739 ns setup, -1.702 ns hold | flow-21, flow-23 |
 | hold buffers | < 8% of cell area | 1.75% (2,010 buffers) after the tree | scripts/hold_area.tcl on flow-21 |
 | static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | shift workload: 1.45% VDD, 1.35% VSS on the placed database (estimate: no tree, placement parasitics); write workload not measured | own-01 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 66,185 placed (50,711 logic, 15,448 flops, 26 gates) and 12,889 buffers | report on flow-21's placement |
@@ -58,6 +58,10 @@ Closed:
 - FAIL_LOG reads 0 after reset, host_ready is driven low through a core reset, and fmt_c1_dec builds in
   Icarus; the four-state reset simulation (`scripts/reset_x_sim`) passes on the RTL and on the
   synthesized netlist and was seen to fail on a flop with its reset removed.
+- Placed timing: the placed database of the C1-overlap RTL, after setup repair with ideal clocks, has a
+  slow-corner WNS of +0.218 ns with scan flops, clock gates, 5% OCV and 0.26 ns uncertainty in (flow-21,
+  first step of flow/cts.tcl). The placement stage alone, before any timing repair, reads -2.061 ns on
+  core-reset recovery.
 - Scan: every chain starts on a lane flop, so the scan-in is timed in its own clock (placed WNS from
   -3.873 to -0.927 ns on the RTL of efe906f); 16 chains of 946 to 947 flops, 32 lockups. The floorplan and
   scan check holds the chain heads, and fails on a database with a head moved to a core clock.
