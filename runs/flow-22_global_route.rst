@@ -67,3 +67,18 @@ Next
 - Antenna diodes on the routed database, then one more routing round.
 - The setup and hold figures above are from global-route estimates, before
   any repair at this stage.
+
+Clean-clone check
+-----------------
+
+The CI flow targets ran in a fresh clone of commit 1b3d77d (RTL of 8db4e6f,
+with the FAIL_LOG, host_ready and C1-constant fixes), at THREADS=8 (flow-25):
+``make -j2 -k report ci-early check-floorplan check-floorplan-fault``. All
+passed: no unmatched constraint, unconstrained endpoint or unconnected
+supply; early sign-off passed sdc (40 of 40), constrained (33 of 33) and
+exceptions (3 of 3); the floorplan and scan check passed with 16 chains of
+956 to 957 flops and failed on both planted faults. The placed database
+reads -2.357 ns on core-reset recovery before any timing repair. The bench
+part of CI (lock, design, bench, coverage, mutants) ran on commit 8265983,
+whose RTL and bench are the same: bench 17 of 17, coverage 14 of 14,
+mutants open at 25 of 30.
