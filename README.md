@@ -106,7 +106,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database and the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail). With `-j3` it takes about 40 minutes.
+fail). With `-j3` it should take about 40 minutes, an estimate from its parts (the bench with coverage and
+mutants took 25 minutes, the flow through placement 35).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds`. `make signoff` builds the GDS, runs the full
