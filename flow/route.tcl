@@ -36,9 +36,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # DETAILED ROUTE
 # The first iteration left 50,696 violations, most of them shorts and spacing
-# on Metal2 (flow-28), and each iteration takes about 20 minutes. The run is
-# bounded at five iterations and what remains goes to the report.
-set route_options {-output_drc build/flow/route_drc.rpt -droute_end_iter 5 -verbose 1}
+# on Metal2 (flow-28), and took 26 minutes; the third to fifth took a few
+# minutes each and left 37. The router stops by itself once clean; the bound
+# of twenty iterations keeps a stubborn tile (the router's own later passes
+# sat at 44 for an hour on the flow-28 route) from holding the run.
+set route_options {-output_drc build/flow/route_drc.rpt -droute_end_iter 20 -verbose 1}
 detailed_route {*}$route_options
 
 # ANTENNAS
