@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route final gds signoff signoff-run own-checks scan-sim-final reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco final gds signoff signoff-run own-checks scan-sim-final reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -50,8 +50,10 @@ $(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
 	$(call stamp,$(FLOW)/cts.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/grt.tcl,threads)
 $(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
 	$(call stamp,$(FLOW)/grt.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/route.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/route.odb FORCE
-	$(call stamp,$(FLOW)/route.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/eco.stamp: $(FLOW)/route.odb FORCE
+	$(call stamp,$(FLOW)/route.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/eco.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
+	$(call stamp,$(FLOW)/eco.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -84,6 +86,10 @@ $(FLOW)/grt.odb: $(FLOW)/grt.stamp
 $(FLOW)/route.odb: $(FLOW)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW)/route.log 2>&1 || (tail -20 $(FLOW)/route.log; exit 1)
 
+$(FLOW)/eco.odb: $(FLOW)/eco.stamp
+	$(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; exit 1)
+	@grep "^ECO\|^worst\|^tns" $(FLOW)/eco.log
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -103,6 +109,7 @@ report: $(FLOW)/report.txt
 cts: $(FLOW)/cts.odb
 grt: $(FLOW)/grt.odb
 route: $(FLOW)/route.odb
+eco: $(FLOW)/eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/flow/route.odb
+read_db build/flow/eco.odb
 
 # FINAL VIEWS
 # The database, DEF and netlist are written before any parasitic extraction,
