@@ -39,3 +39,4 @@ flow-28,RTL of commit 8db4e6f (flow of 10eaf72),detailed route bounded at five i
 rtl-freeze,RTL of commit 07f169f,RTL freeze declared; bench; coverage 99.19 % and 98.35 %; mutants 26 of 30 and 16 of 20,,,,,,,,rtl-freeze.rst
 flow-30,RTL of commit 8db4e6f (flow-28 routed database),sign-off crossings only: pass (17 of 17); 860 func and 724 mbist crossings listed under nine new entries; none left as a design fault,,,,,,,,flow-30_crossings.rst
 signoff-01,RTL of 8db4e6f (commit 8d9e757),first complete sign-off run on the flow-28 GDS: fails antenna; crossings; electrical; slack; clocks; routing; lvs (drc last); own checks on the final netlist pass,-8.533,,-1.031,,37,,,signoff-01_first_full.rst
+flow-31,RTL of commit 07f169f (frozen; flow of 3aa36da),detailed route at twenty iterations; 2 Metal5 shorts; antennas (626 nets) not repaired; fill; func met at one corner on the tree database (+0.172 ns setup slow; +0.083 ns hold fast); shift and capture miss at test_clk ports,-4.451,-531.809,-1.369,1110,2,,,flow-31_route_frozen_rtl.rst
