@@ -165,4 +165,6 @@ own-checks: scan-sim-final reset-sim-final check-floorplan-final hold-area hold-
 
 include scripts/own_checks.mk
 
+include flow/views.mk
+
 include model/murphi/model.mk

@@ -1,0 +1,58 @@
+# HAND-OFF VIEWS
+# Every corner and every test mode is a session of its own, since one OpenSTA
+# session holds one set of clocks and one corner's libraries for the model.
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func mbist shift capture
+VIEW_INPUTS := $(FLOW)/final.odb flow/views.tcl $(SDC)
+VIEW_COPIES := $(VIEWS)/aalborg_fmt.v $(VIEWS)/aalborg_fmt_pg.v $(VIEWS)/aalborg_fmt.def $(VIEWS)/aalborg_fmt.gds
+VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/aalborg_fmt.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aalborg_fmt_$(corner).lib $(VIEWS)/aalborg_fmt_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/aalborg_fmt_$(mode).sdc)
+
+.PHONY: views views-fault
+
+VIEW_STAMPS := $(foreach name,$(VIEW_CORNERS) $(filter-out func,$(VIEW_MODES)),$(FLOW)/views_$(name).stamp)
+$(VIEW_STAMPS): $(FLOW)/views_%.stamp: $(FLOW)/final.odb FORCE
+	$(call stamp,$(VIEW_INPUTS))
+
+# final.odb's stage also writes the netlists and the DEF.
+$(FLOW)/views_copy.stamp: $(FLOW)/final.odb $(FLOW)/final.gds FORCE
+	$(call stamp,$(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.def $(FLOW)/final.gds)
+
+$(VIEW_COPIES) &: $(FLOW)/views_copy.stamp
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/final.v $(VIEWS)/aalborg_fmt.v
+	cp $(FLOW)/final_pg.v $(VIEWS)/aalborg_fmt_pg.v
+	cp $(FLOW)/final.def $(VIEWS)/aalborg_fmt.def
+	cp $(FLOW)/final.gds $(VIEWS)/aalborg_fmt.gds
+
+# The slow session also writes the abstract and the functional constraints.
+$(VIEWS)/aalborg_fmt_slow.lib $(VIEWS)/aalborg_fmt_slow.spef $(VIEWS)/aalborg_fmt.lef $(VIEWS)/aalborg_fmt_func.sdc &: $(FLOW)/views_slow.stamp
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl > $(FLOW)/views_slow.log 2>&1 || (tail -20 $(FLOW)/views_slow.log; exit 1)
+
+$(VIEWS)/aalborg_fmt_%.lib $(VIEWS)/aalborg_fmt_%.spef: $(FLOW)/views_%.stamp
+	VIEW_CORNER=$* $(OPENROAD) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
+
+$(VIEWS)/aalborg_fmt_%.sdc: $(FLOW)/views_%.stamp
+	VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD) flow/views.tcl > $(FLOW)/views_$*.log 2>&1 || (tail -20 $(FLOW)/views_$*.log; exit 1)
+
+views: $(VIEW_FILES)
+	scripts/check_views.py --folder $(VIEWS) --clock-sdc aalborg_fmt_func.sdc $(notdir $(VIEW_FILES))
+
+# The check must fail on a copy of the views with the GDS missing, the typical
+# SPEF empty and the fast model's core_clk arcs removed. The copy links every
+# other view, so each planted file is unlinked before it is written.
+VIEW_FAULT := build/views_fault
+views-fault: views
+	rm -rf $(VIEW_FAULT)
+	mkdir -p $(VIEW_FAULT)
+	for name in $(notdir $(VIEW_FILES)); do ln -s $(CURDIR)/$(VIEWS)/$$name $(VIEW_FAULT)/$$name; done
+	rm $(VIEW_FAULT)/aalborg_fmt.gds $(VIEW_FAULT)/aalborg_fmt_typ.spef $(VIEW_FAULT)/aalborg_fmt_fast.lib
+	touch $(VIEW_FAULT)/aalborg_fmt_typ.spef
+	grep -v 'related_pin : "core_clk"' $(VIEWS)/aalborg_fmt_fast.lib > $(VIEW_FAULT)/aalborg_fmt_fast.lib
+	! scripts/check_views.py --folder $(VIEW_FAULT) --clock-sdc aalborg_fmt_func.sdc $(notdir $(VIEW_FILES)) > $(FLOW)/views_fault.log
+	grep "^VIEWS CHECK FAIL: 3 faults" $(FLOW)/views_fault.log
+	grep "^FAIL aalborg_fmt.gds: missing" $(FLOW)/views_fault.log
+	grep "^FAIL aalborg_fmt_typ.spef: empty" $(FLOW)/views_fault.log
+	grep "^FAIL aalborg_fmt_fast.lib: no timing arcs for clock core_clk" $(FLOW)/views_fault.log
