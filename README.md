@@ -141,6 +141,11 @@ of CI. Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_
 `python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
 committed files. Stages whose results follow the thread count stamp it, so keep THREADS fixed (8).
 
+`make views` writes the hand-off set to build/views from the final database and GDS: both netlists, the DEF,
+the GDS, an abstract LEF, the SDC of each mode as read, and a SPEF and a Liberty timing model for each of the
+slow, typical and fast corners. It ends with a check that no view is missing or empty and that every model
+has timing arcs on the clock ports, and `make views-fault` shows that check failing on planted faults.
+
 ## Layout
 
 | folder | contents |
