@@ -51,7 +51,7 @@ $(FLOW)/grt.stamp: $(FLOW)/cts.odb FORCE
 $(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
 	$(call stamp,$(FLOW)/grt.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/route.tcl,threads)
 $(FLOW)/eco.stamp: $(FLOW)/route.odb FORCE
-	$(call stamp,$(FLOW)/route.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/eco.tcl flow/clock_tree.tcl,threads)
+	$(call stamp,$(FLOW)/route.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/eco_extract.tcl flow/eco.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/final.stamp: $(FLOW)/eco.odb FORCE
 	$(call stamp,$(FLOW)/eco.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
@@ -87,6 +87,7 @@ $(FLOW)/route.odb: $(FLOW)/route.stamp
 	$(OPENROAD) flow/route.tcl > $(FLOW)/route.log 2>&1 || (tail -20 $(FLOW)/route.log; exit 1)
 
 $(FLOW)/eco.odb: $(FLOW)/eco.stamp
+	$(OPENROAD) flow/eco_extract.tcl > $(FLOW)/eco_extract.log 2>&1 || (tail -20 $(FLOW)/eco_extract.log; exit 1)
 	$(OPENROAD) flow/eco.tcl > $(FLOW)/eco.log 2>&1 || (tail -20 $(FLOW)/eco.log; exit 1)
 	@grep "^ECO\|^worst\|^tns" $(FLOW)/eco.log
 

@@ -12,11 +12,6 @@ set block [ord::get_db_block]
 # Diodes and repair buffers need free sites, so the fill comes back at the end.
 remove_fillers
 
-# EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/flow/route.spef
-
 proc read_parasitics {} {
   estimate_parasitics -placement
   read_spef -corner slow build/flow/route.spef
@@ -274,6 +269,8 @@ check_placement -verbose
 write_db build/flow/eco.odb
 
 # TIMING AFTER THE ECO
+# Extraction changes the wires, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef build/flow/eco.spef
 read_spef -corner slow build/flow/eco.spef
