@@ -53,7 +53,7 @@ $(FLOW)/route.stamp: $(FLOW)/grt.odb FORCE
 $(FLOW)/final.stamp: $(FLOW)/route.odb FORCE
 	$(call stamp,$(FLOW)/route.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
-	$(call stamp,$(FLOW)/final.def flow/gds.sh)
+	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
 	$(call stamp,$(FLOW)/place.odb $(OPENROAD_SETUP) $(SDC) flow/report.tcl)
 

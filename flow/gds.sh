@@ -7,13 +7,19 @@ SRAM=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram
 KLAYOUT_TECH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 
 # LAYOUT TECHNOLOGY
+# Each supply port of the DEF is one rectangle over all of its pads, the
+# whole die for VDD and VSS, so DEF pins are streamed to the pin purpose
+# only. Drawn as metal they would short the supplies on TopMetal2. The pad
+# cells carry the real metal.
+sed 's/NET,SPNET,PIN,LEFPIN,VIA/NET,SPNET,LEFPIN,VIA/' "$PLATFORM/sg13g2.map" > $FLOW/sg13g2.map
+
 # The .lyt names its LEFs relative to the DEF's folder, so it is written there.
 "${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$PLATFORM/sg13g2.lyt" --output $FLOW/klayout.lyt \
   --lef-files "$PLATFORM/lef/sg13g2_tech.lef" "$PLATFORM/lef/sg13g2_stdcell.lef" "$PLATFORM/lef/sg13g2_io.lef" \
     "$PLATFORM/lef/bondpad_70x70.lef" "$PLATFORM/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
     "$SRAM/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef" \
-  --reference-dir $FLOW --map-files "$PLATFORM/sg13g2.map"
+  --reference-dir $FLOW --map-files $FLOW/sg13g2.map
 
 # SEAL RING
 # The ring follows the die's outline, 70 um outside the pad rows.
@@ -32,10 +38,11 @@ $SRAM/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds $SRAM/gds/RM_IHPSG13_2P_512x32_c2_
   -rd tech_file=$FLOW/klayout.lyt -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py" > $FLOW/gds_merge.log 2>&1 || { tail -20 $FLOW/gds_merge.log; exit 1; }
 
-# METAL FILL
-# The kit's filler fills Metal1 to TopMetal2 inside the seal ring. Activ and
-# GatPoly fill is left out: on a 3 mm die it runs for hours.
-PDK=ihp-sg13g2 KLAYOUT_PATH=$KLAYOUT_TECH klayout -n sg13g2 -zz \
-  -r "$KLAYOUT_TECH/tech/scripts/filler.py" -rd output_file=$FLOW/final.gds -rd no_activ \
-  $FLOW/merged.gds > $FLOW/gds_fill.log 2>&1 || { tail -20 $FLOW/gds_fill.log; exit 1; }
+# FILL
+# All layers are filled by flow/fill.py with the kit's fill rules. The kit's
+# own filler is not used: its Activ and GatPoly step runs for hours on this
+# die, and its fixed metal grid leaves 800 um windows of Metal2 to Metal5
+# under 25% over the routed core.
+"${PYTHON_EXE:-python3}" flow/fill.py --input $FLOW/merged.gds --output $FLOW/final.gds \
+  --threads "${THREADS:-4}" > $FLOW/gds_fill.log 2>&1 || { tail -20 $FLOW/gds_fill.log; exit 1; }
 ls -l $FLOW/final.gds
