@@ -63,7 +63,10 @@ report(f"{macros.count()} SRAM outlines")
 # Every fill shape sits inside its fill box with a margin of half the fill's
 # own spacing rule, so boxes may abut and the free area only needs the rest of
 # the spacing to drawn shapes. Boxes never overlap, so the fill is legal
-# whatever origin the fill chooses for each polygon.
+# whatever origin the fill chooses for each polygon. Those origins fall on the
+# 1 nm database grid, and the fill is then moved to the 5 nm manufacturing
+# grid; the margins and spacings carry 5 nm for that move.
+GRID = 0.005
 def pattern(target, name, number, width, height, margin):
     cell = target.create_cell(name)
     cell.shapes(target.layer(number, 22)).insert(
@@ -97,7 +100,7 @@ class TileFill(db.TileOutputReceiver):
 # apart, so open areas stay near 46% and the global density below 60%. The
 # narrow strips and squares at the minimum spacing then fill the routing
 # channels, which the kit's fixed grid mostly misses.
-MEDIUM = [(3.0, 3.0, 0.7), (1.0, 3.0, 0.21), (3.0, 1.0, 0.21), (1.0, 1.0, 0.21)]
+MEDIUM = [(3.0, 3.0, 0.7), (1.0, 3.0, 0.215), (3.0, 1.0, 0.215), (1.0, 1.0, 0.215)]
 TOP = [(5.0, 10.0, 1.53), (10.0, 5.0, 1.53), (5.0, 5.0, 1.53)]
 METALS = {
     "Metal1": (8, True, 0.42, 1.0, MEDIUM),
@@ -136,7 +139,7 @@ def metal_fill(name, band, target, target_top):
         if index is None:
             continue
         processor.input(key, layout, top.cell_index(), index)
-        processor.var(f"{key}_size", um(max(distance - margin, 0.0)))
+        processor.var(f"{key}_size", um(max(distance - margin + GRID, 0.0)))
         blocks.append(f"{key}.sized({key}_size)")
     processor.output("fill", TileFill(target_top, patterns))
     processor.queue("_output(fill, (_tile & allowed) - (" + " + ".join(blocks) + "))")
@@ -182,6 +185,13 @@ def run_job(job):
                                 for step in range(1, parts)] + [die.top]
         band = db.Region(db.Box(die.left, edges[part], die.right, edges[part + 1]))
         metal_fill(name, band, target, target_top)
+
+    grid = um(GRID)
+    for instance in list(target_top.each_inst()):
+        shift = instance.trans.disp
+        snapped = db.Vector(grid * round(shift.x / grid), grid * round(shift.y / grid))
+        if snapped != shift:
+            instance.trans = db.Trans(snapped)
     path = f"{args.output}.{name}.{part}.gds"
     target.write(path)
     areas = []
