@@ -125,8 +125,9 @@ def metal_fill(name, band, target, target_top):
 
     processor = db.TilingProcessor()
     processor.threads = 1
-    processor.frame = band.bbox().to_dtype(dbu)
-    processor.tile_origin(0, 0)
+    frame = band.bbox().to_dtype(dbu)
+    processor.frame = frame
+    processor.tile_origin(frame.left, frame.bottom)
     processor.tile_size(200, 200)
     processor.tile_border(5, 5)
     processor.input("allowed", allowed)
