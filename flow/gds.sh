@@ -7,19 +7,15 @@ SRAM=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram
 KLAYOUT_TECH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 
 # LAYOUT TECHNOLOGY
-# Each supply port of the DEF is one rectangle over all of its pads, the
-# whole die for VDD and VSS, so DEF pins are streamed to the pin purpose
-# only. Drawn as metal they would short the supplies on TopMetal2. The pad
-# cells carry the real metal.
-sed 's/NET,SPNET,PIN,LEFPIN,VIA/NET,SPNET,LEFPIN,VIA/' "$PLATFORM/sg13g2.map" > $FLOW/sg13g2.map
-
 # The .lyt names its LEFs relative to the DEF's folder, so it is written there.
+# DEF pins are drawn as metal. Every port's pin lies on its own bond pad
+# (flow/final.tcl), so the pins add no metal beyond the pads'.
 "${PYTHON_EXE:-python3}" "$FLOW_HOME/util/generate_klayout_tech.py" \
   --template "$PLATFORM/sg13g2.lyt" --output $FLOW/klayout.lyt \
   --lef-files "$PLATFORM/lef/sg13g2_tech.lef" "$PLATFORM/lef/sg13g2_stdcell.lef" "$PLATFORM/lef/sg13g2_io.lef" \
     "$PLATFORM/lef/bondpad_70x70.lef" "$PLATFORM/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef" \
     "$SRAM/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef" \
-  --reference-dir $FLOW --map-files $FLOW/sg13g2.map
+  --reference-dir $FLOW --map-files "$PLATFORM/sg13g2.map"
 
 # SEAL RING
 # The ring follows the die's outline, 70 um outside the pad rows.
