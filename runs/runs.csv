@@ -40,3 +40,4 @@ rtl-freeze,RTL of commit 07f169f,RTL freeze declared; bench; coverage 99.19 % an
 flow-30,RTL of commit 8db4e6f (flow-28 routed database),sign-off crossings only: pass (17 of 17); 860 func and 724 mbist crossings listed under nine new entries; none left as a design fault,,,,,,,,flow-30_crossings.rst
 signoff-01,RTL of 8db4e6f (commit 8d9e757),first complete sign-off run on the flow-28 GDS: fails antenna; crossings; electrical; slack; clocks; routing; lvs (drc last); own checks on the final netlist pass,-8.533,,-1.031,,37,,,signoff-01_first_full.rst
 flow-31,RTL of commit 07f169f (frozen; flow of 3aa36da),detailed route at twenty iterations; 2 Metal5 shorts; antennas (626 nets) not repaired; fill; func met at one corner on the tree database (+0.172 ns setup slow; +0.083 ns hold fast); shift and capture miss at test_clk ports,-4.451,-531.809,-1.369,1110,2,,,flow-31_route_frozen_rtl.rst
+flow-32,RTL of 8db4e6f (flow-28 GDS),GDS stage with own fill and bond-pad supply pins (window script: every density rule in range; Metal2 lowest window 26.5%),,,,,,,,flow-32_fill.rst
