@@ -62,3 +62,26 @@ stage's do.
 
 The single-corner timing of the final database and the sign-off run on its
 GDS are in signoff-02.
+
+Repair on routed parasitics
+---------------------------
+
+Own STA of the final database (one corner, the mode's SDC, the platform's
+extraction rules) puts func setup at -4.043 ns slow, on paths into the C2
+decoder's syndrome registers. One of their nets, driven by a nor2b_1, reads
+0.27 pF in the route and 0.37 pF after the ECO's reroute, with 5.1 ns of
+slew. The ECO had read the route's SPEF over placement estimates, so its
+repairs were judged on placement estimates for every net they touched, which
+these long nets exceed by a third or more. Two trials of a second round on
+the final database were stopped:
+
+- SPEF alone, without placement estimates: repair_design stops with RSZ-0074
+  (no global route to build the net's tree from).
+- A full global route in the session (five congestion iterations, 11
+  minutes) and global-route parasitics: func read -2.132 ns, and repair_design
+  stopped with RSZ-0074 on a net that the shift-mode hold repair had changed
+  before. The session had also started the incremental route itself, which
+  the resizer does on its own when it works on global-route parasitics.
+
+The next trial repairs on global-route parasitics with no edits before it and
+without an explicit incremental route.

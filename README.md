@@ -9,19 +9,21 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-28](doc/layout.png)
+![Routed chip, flow run flow-33](doc/layout.png)
 
-The picture is the routed database of flow run flow-28 (commit 10eaf72), drawn by
-scripts/layout_picture.py with the wires of the top level and the cells as outlines: the 80-pad ring,
-the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along the south edge
-and the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' power via columns.
+The picture is the final database of flow run flow-33 (the frozen RTL with the ECO stage, commit
+89ad1c2), drawn by scripts/layout_picture.py with the wires of the top level and the cells as
+outlines: the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two
+deskew SRAMs along the south edge and the empty south-east keep-out. Metal5 wires cross the banks
+between the SRAMs' power via columns.
 
 ## Targets and results
 
 Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07) and, for the cut-row
-fix, the branch merged in 07f169f (bench-08). Layout figures are from the RTL of commit 8db4e6f with the
-flow scripts of commit 10eaf72 (flow-27 and flow-28), unless the row names flow-29, whose tree stage is
-on main but has not yet been through routing.
+fix, the branch merged in 07f169f (bench-08). Layout figures are from the frozen RTL (commit 07f169f)
+through flow-31 (route) and flow-33 (ECO, final views and GDS, commit 89ad1c2). Timing figures marked
+"own STA" are OpenROAD with one corner loaded, the mode's SDC and the platform's extraction rules
+(runs/flow-33_eco.rst); sign-off's figures are in the Status section.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -33,10 +35,10 @@ on main but has not yet been through routing.
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 16 of 20 | sign-off mutants, bench-07 and bench-08 |
 | bench run time, twelve runs | 40 s | 33.4 s idle, 38.7 s under load | bench-07, bench-08 |
 | MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01 |
-| setup and hold in func, shift, capture, mbist | met | not signed off. Placed: -0.422 ns before repair. After the tree (flow-27, flow constraints, both corners in one session): setup -0.402 ns, TNS -7.3 ns, hold -0.128 ns. With the balanced trees of flow-29, func at one corner on placement parasitics: setup +0.115 ns (slow), hold +0.025 ns (fast) and -0.032 ns (slow); capture and shift miss on host-port paths against test_clk (-1.85 ns setup, -0.68 ns hold). At global route (flow-27): -4.059 ns setup, -1.116 ns hold, from buffer chains sized on placement estimates | flow-27, flow-29 |
-| routing | no violation | 37 shorts after five detailed-route iterations (35 on Metal5 over the read bank); 593 nets over the antenna ratio, not yet repaired; LVS 26 shorts | flow-28, signoff-01 |
-| hold buffers | < 8% of cell area | 1.37% (1,595 buffers) after the tree of flow-27; 0.61% (695) with the balanced trees of flow-29 | scripts/hold_area.tcl on flow-27's tree; flow-29 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast (flow-29, placement parasitics); was -0.66 to +0.01 ns | flow-29 |
+| setup and hold in func, shift, capture, mbist | met | not met. Final database, own STA: func and mbist setup -4.043 ns slow (TNS -430 ns, on long nets into the C2 decoder: the ECO repaired them on the route's parasitics, and their new routes came out longer, 0.27 to 0.37 pF on one), +3.458 ns fast; hold +0.087 ns slow, -0.008 ns fast. Shift and capture setup -2.738 ns slow on scan-out and host outputs against test_clk; hold -0.370 ns slow at rl_data and host inputs (was -2.238 ns before the ECO's delay cells). At the tree, one corner on placement parasitics, func met: +0.172 ns setup, +0.083 ns hold | flow-31, flow-33 |
+| routing | no violation | 2 shorts after the twenty-iteration route (flow-31); 28 after the ECO's route, bounded at eight iterations; 619 nets over the antenna ratio, repair only on trial in a session of its own | flow-31, flow-33 |
+| hold buffers | < 8% of cell area | 0.94% (1,078 delay cells) on the final database | scripts/hold_area.tcl on flow-33 |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
 | static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power, sign-off ir: 0.17% VDD, 0.16% VSS on the routed database; shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-01, own-01 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
