@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco final gds signoff signoff-run own-checks scan-sim-final reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -153,6 +153,17 @@ scan-sim: $(FLOW)/place.odb
 scan-sim-final: $(FLOW)/final.odb
 	scripts/scan_shift_sim $(FLOW)/final.v $(FLOW)/scan_chains.txt --work build/scan_sim_final
 
+# The simulation must fail when the chain list swaps the first two flops of
+# chain 0, as a wrong stitch order would.
+scan-sim-fault: $(FLOW)/final.odb
+	awk '$$1 == 0 && $$3 == 0 {first = $$4} $$1 == 0 && $$3 == 1 {second = $$4} {lines[NR] = $$0} \
+	  END {for (i = 1; i <= NR; i++) {split(lines[i], f, " "); \
+	  if (f[1] == 0 && f[3] == 0) print "0 " f[2] " 0 " second; \
+	  else if (f[1] == 0 && f[3] == 1) print "0 " f[2] " 1 " first; else print lines[i]}}' \
+	  $(FLOW)/scan_chains.txt > $(FLOW)/scan_chains_swapped.txt
+	! scripts/scan_shift_sim $(FLOW)/final.v $(FLOW)/scan_chains_swapped.txt --work build/scan_sim_fault > $(FLOW)/scan_sim_fault.log 2>&1
+	grep "^SCAN SHIFT FAIL" $(FLOW)/scan_sim_fault.log
+
 reset-sim-final: $(FLOW)/final.odb
 	scripts/reset_x_sim --netlist $(FLOW)/final.v --work build/reset_x_sim_final
 
@@ -169,7 +180,7 @@ signoff: $(FLOW)/final.gds
 signoff-run: $(FLOW)/final.gds
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
-own-checks: scan-sim-final reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault signal-layers signal-layers-fault
+own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault signal-layers signal-layers-fault
 
 include scripts/own_checks.mk
 

@@ -85,3 +85,10 @@ the final database were stopped:
 
 The next trial repairs on global-route parasitics with no edits before it and
 without an explicit incremental route.
+
+A third trial repaired on global-route parasitics straight after a full
+global route (13 s with five congestion iterations on the ECO database, func
+then read -3.178 ns), with no edits before and no incremental route of its
+own. repair_design stopped at once with RSZ-0074 ("found route to 1 pins,
+expected 2") on a net of a placement buffer. So on the routed database the
+resizer gets trustworthy parasitics from neither source yet.

@@ -75,46 +75,58 @@ Closed:
 - A row whose reread a lane reset cuts is now an erasure for C2 (bench-08); it used to be written with
   stale words and counted as good.
 - **RTL freeze** at commit 07f169f. Later RTL changes need a reason from a report, a review or a
-  failing test. The frozen RTL has not yet been through the layout flow: the layout figures above are
-  from the RTL of 8db4e6f, which differs only in the cut-row fix (one flop and a row-flag clear in set
-  control).
+  failing test. The frozen RTL has been through the whole flow (flow-31, flow-33).
 - Floorplan and grid: the portrait SRAMs are joined by TopMetal1 straps at their edges, so Metal5 stays
   open over the banks (runs/flow-26_sram_grid.rst); every tie load has its own tie cell and the placement
-  spreads over nearly all rows (runs/flow-27_spread_placement.rst). The floorplan and scan check and the
-  early sign-off pass on this placement.
-- Routing: the whole chip routes in 79 minutes to 37 shorts (runs/flow-28_detailed_route.rst), and the
-  GDS stage merges, seals and fills it.
-- Clock trees (on main, flow-29): SRAM gates sit at their macros, the group gates and root registers are
-  balanced, every SRAM leads its pin registers by at least 1.14 ns at the slow corner, and hold buffers
-  fall to 0.61% of cell area (runs/flow-29_clock_balance.rst).
-- Own checks for the first full pass exist and were each seen to fail on a planted fault: hold-buffer area
-  (`scripts/hold_area.tcl`), per-rail IR drop at 1.25 times the workload power (`scripts/ir_drop`) and
-  the signal layers of the routed DEF (`scripts/check_signal_layers.py`, on a net planted on
-  TopMetal1); the four-state reset simulation was seen to fail on a flop with its reset removed.
+  spreads over nearly all rows (runs/flow-27_spread_placement.rst). The floorplan and scan check passes
+  on the final database (16 chains of 956 and 957 flops).
+- Clock trees: SRAM gates sit at their macros, the group gates and root registers are balanced, and
+  every SRAM leads its pin registers by at least 1.14 ns at the slow corner (runs/flow-29_clock_balance.rst).
+  In the ECO the three tree roots over the fanout limit are split and each lockup latch gets its own
+  clock buffer.
+- Routing: the frozen RTL routes in 69 minutes to two shorts at a bound of twenty iterations
+  (runs/flow-31_route_frozen_rtl.rst).
+- ECO stage on the routed database (flow/eco.tcl, runs/flow-33_eco.rst): electrical repair with test_mode
+  released from case analysis (its pad drove 33 pins with 10 ns of slew), shift-mode hold at the scan
+  and host inputs, func repair, an incremental route of the changed nets.
+- GDS: an own fill (flow/fill.py) in place of the kit's filler, and every supply port's pin on its own
+  bond pads, in place of one TopMetal2 box across the die that shorted VDD, VSS and the bond pads in the
+  GDS (runs/flow-32_fill.rst).
+- Hand-off views (`make views`): netlists, DEF, GDS, abstract LEF, the SDC of each mode, and a SPEF and
+  a Liberty model for each corner.
+- Own checks on the final database: floorplan and scan, hold-buffer area (0.94%), signal layers (every
+  routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation;
+  each was seen to fail on a planted fault.
 
 Open:
 
-- signoff/pending has a row for each miss of the first full run, with its figure. One LVS short joins
-  VDD, VSS and wl_clk and has not been placed yet.
+- signoff/pending has a row for each miss of the sign-off run, with its figure.
+- Func setup on the final database is -4.043 ns at the slow corner (own STA), on long nets into the C2
+  decoder. The ECO judged its repairs on placement estimates, which these routed nets exceed by a third
+  or more; repair on global-route parasitics in the ECO stopped with RSZ-0074 in two trials
+  (runs/flow-33_eco.rst).
+- Shift and capture time their ports against test_clk at the pin, and the test clock reaches the port
+  registers 3.3 to 5.5 ns late: scan-out and host outputs miss setup by up to 2.7 ns (pad into 5 pF:
+  3.75 ns), and the port registers spread over 2.2 ns against a limit of 0.5 ns around their mean. The
+  ECO moved three leaf buffers and added input hold delay; a per-group strobe of the tester (each
+  group's outputs compared once every four cycles, as the staggered shift allows) would need its
+  multicycle exceptions proved in the scan simulation, and has not been made.
+- Antennas: 619 nets over the ratio. repair_antennas stopped with GRT-0232 inside the ECO session; in a
+  session of its own it placed 1,139 diodes in two minutes, and the route that follows has not been run
+  to its end yet.
+- The ECO route is bounded at eight iterations and left 28 violations.
 - At the start of MBIST, `porta_block_q` rises out of step with rl_clk, so a deskew SRAM's port A gate
   can lose a word, as the interface allows, but `fill_q` toggles from `a_men_q` and can still mark that
   slot full (found by reading the crossings; not simulated).
-- Routing: 37 shorts and 593 antenna nets. An ECO stage that continues the route on its own wires and
-  repairs antennas is on trial on branch `eco` (commit 4859e21, flow/eco.tcl): the continued route
-  reached no violation, and after two antenna rounds (1,104 and 80 diodes) it was back at 44 violations
-  and still running. The global router sees the SRAMs' via columns as walls with no capacity, so its
-  overflow (1,556) is not a measure of what the detailed router meets.
-- Timing is not repaired after the tree. Buffer chains sized on placement estimates cost up to 5 ns at
-  global route; repair on global-route parasitics made no progress in 35 minutes. Repair on the routed
-  database with the sign-off parasitics is next. Capture and shift miss on host-port paths timed
-  against test_clk, which the flow does not repair.
-- The flow's two-corner session mixes corners on the forwarded wl_clk and wl_qclk, so its own wl_data
-  figures are wrong (flow-29); sign-off reads one corner at a time.
-- The balanced trees (flow-29) and the frozen RTL have not been through routing together.
+- The flow's two-corner sessions mix corners on the forwarded wl_clk and wl_qclk, so their own wl_data
+  figures are wrong (flow-29); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
 - The own IR-drop script was not run on the final netlist (its write workload's gate-level run takes
-  hours); sign-off's drop at the workload's power stands at 0.17% and 0.16%.
+  hours).
+- The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
+  inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin; the three
+  SPEF views are equal, since the platform's extraction rules have one corner.
 - CI runs coverage and mutants with the bench, about 25 minutes of its time (the aim is 20 minutes in
   all); the bench's run time is close to its 40 s limit under load.
 
@@ -135,8 +147,8 @@ fail). With `-j3` it should take about 40 minutes, an estimate from its parts (t
 mutants took 25 minutes, the flow through placement 35).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
-`pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds`. The detailed route, final views and GDS took
-about 100 minutes at 8 threads (flow-28). `make signoff` builds the GDS, runs the full
+`pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds`. At 8 threads the detailed route took 80
+minutes (flow-31), the ECO 45 and the final views and GDS 6 (flow-33). `make signoff` builds the GDS, runs the full
 sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
 and scan check, hold-buffer area, IR drop, signal layers of the routed DEF, each with its planted-fault run); it takes hours and stays out
 of CI. Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
