@@ -53,17 +53,17 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - high
      - In test_mode each domain's reset comes from its pin through a mux after the synchroniser.
      - scan shift simulation with random fill (make scan-sim-final): passes on the final netlist of
-       flow-28, 16 chains, 15,459 output bits, no domain reset during shift (signoff-01)
+       flow-33, 16 chains, 15,457 output bits, no domain reset during shift (signoff-02); also on
+       flow-28 (signoff-01)
    * - R6
      - wl_data launched on the falling edge of wl_clk left 0.25 to 0.6 ns for pad, clock-to-output and
        tree.
      - high
      - The lane output registers clock on wl_qclk, half a core period after wl_clk: 6.0 ns setup and
        3.35 ns hold margin.
-     - func and mbist STA after the clock tree, slow and fast corners, 5 pF: run in the first full
-       sign-off (signoff-01) on a route with no timing repair, whose slack misses are in
-       signoff/pending; the wl_data paths read +3.12 ns setup and +3.84 ns hold with one corner
-       loaded on placement parasitics (flow-29)
+     - func and mbist STA after the clock tree, slow and fast corners, 5 pF: in the sign-off run on
+       the flow-33 GDS (signoff-02) wl_data reads +3.00 ns setup and +4.58 ns hold at the slow corner,
+       +4.20 ns and +4.01 ns at the fast corner, in both modes
    * - R7
      - SRAM input hold of about 1.05 ns at the slow corner would cost 6.7 to 14% of cell area in delay
        cells.
@@ -71,10 +71,10 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - Each SRAM is clocked at least 0.9 ns ahead of its pin registers; BIST inputs come from shared
        registers per bank.
      - post-tree hold at slow and fast in func and mbist; hold-buffer area script (8%): the tree stage
-       now moves each SRAM clock gate to its macro and balances the group gates, so every SRAM leads its
-       pin registers by 1.14 to 1.80 ns at the slow corner and 0.23 to 0.70 ns at the fast corner, with
-       hold buffers at 0.61% of cell area (flow-29, placement parasitics, one corner loaded); not yet
-       through routing, and sign-off hold on a routed design with these trees is still to run
+       moves each SRAM clock gate to its macro and balances the group gates, so every SRAM leads its
+       pin registers by 1.14 to 1.80 ns at the slow corner and 0.23 to 0.70 ns at the fast corner
+       (flow-29). On the routed and ECO'd database (signoff-02) func and mbist hold is +0.088 ns slow
+       and +0.015 ns fast, with hold buffers at 0.94% of cell area (scripts/hold_area.tcl, flow-33)
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.
@@ -82,8 +82,8 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - CLK and BIST_CLK from one gated clock; deskew port A clock muxed ahead of its gate and switched only
        while closed; BIST_EN forced low in test_mode.
      - bench run mbist with rl_clk running and stopped: passes, also on the final netlist (gatesim);
-       mbist STA in the first full sign-off (signoff-01): no unconstrained endpoint, slack misses as in
-       func, in signoff/pending
+       mbist STA in the sign-off runs (signoff-01, signoff-02): no unconstrained endpoint
+       (constrained 33 of 33), slack as in func, whose setup miss is in signoff/pending
    * - R9
      - The banks did not fit as drawn, and two rows of the write bank faced no channel.
      - medium
@@ -91,7 +91,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - floorplan check script in CI: passes (and fails on a macro planted in the keep-out); global
        route: 3,568 overflow over the SRAMs with Metal5 straps across the portrait banks (flow-23), 1,556
        with TopMetal1 edge straps and a spread placement (flow-27), the rest on the via-stack columns and
-       pin edges of the read bank's second pair; detailed route bounded at five iterations (flow-28)
+       pin edges of the read bank's second pair; the frozen RTL routes to two shorts in twenty
+       detailed-route iterations (flow-31), and the floorplan check passes on the final database
+       (flow-33)
    * - R10
      - "C2_COLUMNS nearest 31,000" could pick N = 1, too slow for the tape.
      - high
@@ -104,9 +106,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - medium
      - Chains ordered by domain with a lockup latch at each change of tree; in test_mode both wl dividers
        pass test_clk.
-     - shift-mode hold at the fast corner on extracted parasitics: run in the first full sign-off
-       (signoff-01), misses in signoff/pending; shift simulation of all 16 chains on the final
-       netlist: passes
+     - shift-mode hold at the fast corner on extracted parasitics: +0.015 ns, met, in signoff-02 (the
+       slow corner misses by 0.62 ns at the scan and host inputs, in signoff/pending); shift
+       simulation of all 16 chains on the final netlist: passes
    * - C1
      - An old recording under a dead write head returns valid codewords and passes verification.
      - high
