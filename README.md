@@ -95,8 +95,10 @@ Closed:
 - Hand-off views (`make views`): netlists, DEF, GDS, abstract LEF, the SDC of each mode, and a SPEF and
   a Liberty model for each corner.
 - Own checks on the final database: floorplan and scan, hold-buffer area (0.94%), signal layers (every
-  routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation;
-  each was seen to fail on a planted fault.
+  routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation
+  with random fill (15,457 output bits, no error, no domain reset during shift). Each was seen to fail
+  on a planted fault; for the scan shift simulation that is a chain list with the first two flops of
+  chain 0 swapped (`make scan-sim-fault`: 1,919 flop content errors).
 
 Open:
 
