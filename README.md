@@ -44,22 +44,22 @@ through flow-31 (route) and flow-33 (ECO, final views and GDS, commit 89ad1c2). 
 
 ## Status
 
-The design is **not signed off** (SIGNOFF FAIL, 21 checks passed). The first full pass has reached a
-routed, filled GDS, and the complete sign-off run has run on it in every mode (flow-28, commit 8d9e757;
-runs/signoff-01_first_full.rst):
+The design is **not signed off**. The frozen RTL has been through the whole flow with the ECO stage
+(flow-31, flow-33), and the complete sign-off run on its GDS (signoff-02, started from commit 89ad1c2
+with --record; runs/signoff-02_eco_gds.rst) was still in its DRC density deck and LVS extraction when
+this README was written. Its results so far:
 
 | result | checks |
 | --- | --- |
-| pass | lock, design, size, placement, structure, grid, equiv, bench (17 of 17), parasitics, macros, corners, coverage, exceptions, sdc, constrained, power (188.7 mW typical), ir (0.17% VDD, 0.16% VSS), gatesim (24 of 24), mutants, rtl |
-| fail, in signoff/pending | antenna (593 nets), electrical (598 slew and 222 capacitance pins at the slow corner), slack (func slow setup -8.53 ns, hold -1.03 ns), clocks (lockup-latch gate slew, test_clk port skew in shift and capture), routing (37 router shorts; the top-layer item as a tool row), lvs (26 shorts), drc (density rules only: Activ and GatPoly, which the fill leaves out, metal fill under 25% in some windows, TopMetal2 over 70%), record (the run was made without --record) |
-| fail, mended on main | crossings: the internal crossings had no entries; listed since (runs/flow-30_crossings.rst), 17 of 17 on the same database |
+| pass | lock, design, placement, size, structure, bench (17 of 17), coverage, grid, equiv, macros, crossings (17 of 17), parasitics, corners, exceptions, sdc, constrained, power, ir, gatesim (24 of 24), mutants, rtl |
+| open, in signoff/pending | routing: 8 Metal5 shorts left by the ECO route; the top-layer item stays a tool row (it counts the signal pins on the TopMetal2 bond pads; `make signal-layers` stands in) |
+| still running, read from the run's reports | slack: func and mbist setup -5.297 ns slow (C2 decoder nets), recovery -0.571 ns, shift and capture setup -3.992 ns and hold -0.621 ns slow; func and mbist hold met (+0.088 ns slow, +0.015 ns fast). electrical: 225 slew and 198 capacitance pins at the slow corner, no fanout miss. antenna: 619 nets. clocks, drc and lvs: no figure yet |
 
-The timing, electrical and clock misses come from a database with no repair since the clock tree, the
-routing and LVS shorts from a detailed route bounded at five iterations, and the antennas from skipping
-their repair on a route with violations. On the same final netlist the own checks pass: floorplan and
-scan (16 chains), hold-buffer area (1.37%), the four-state reset simulation and the scan shift
-simulation with random fill (15,459 bits, no error, no domain reset during shift). The RTL is frozen at
-commit 07f169f.
+The first complete run (signoff-01, flow-28) had failed antenna, crossings, electrical (598 slew and 222
+capacitance pins), slack (func hold -1.03 ns), clocks, routing (37 shorts), LVS (26 shorts) and DRC
+(density). The crossings now pass, func and mbist hold is met, the tree fanout misses are gone, and the
+supply pins and the own fill answer the LVS short of VDD, VSS and wl_clk and the density rules
+(runs/flow-32_fill.rst), which this run's DRC and LVS are to confirm.
 
 Closed:
 
