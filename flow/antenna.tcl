@@ -1,0 +1,20 @@
+source flow/setup.tcl
+read_db build/flow/eco.odb
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ANTENNAS
+# A session of its own: after the ECO's incremental global route,
+# repair_antennas stopped with GRT-0232, and in a new session it places its
+# diodes in two minutes. The router then continues on its own wires.
+remove_fillers
+repair_antennas
+set route_options {-output_drc build/flow/antenna_drc.rpt -droute_end_iter 20 -verbose 1}
+detailed_route {*}$route_options
+check_antennas -report_file build/flow/antenna.rpt
+
+# FILLER CELLS
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+write_db build/flow/antenna.odb

@@ -114,8 +114,8 @@ Open:
   group's outputs compared once every four cycles, as the staggered shift allows) would need its
   multicycle exceptions proved in the scan simulation, and has not been made.
 - Antennas: 619 nets over the ratio. repair_antennas stopped with GRT-0232 inside the ECO session; in a
-  session of its own it placed 1,139 diodes in two minutes, and the route that follows has not been run
-  to its end yet.
+  session of its own (flow/antenna.tcl, not yet in the make chain) it placed 1,139 diodes in two
+  minutes, and the route that follows has not been run to its end yet.
 - The ECO route is bounded at eight iterations and left 28 violations.
 - At the start of MBIST, `porta_block_q` rises out of step with rl_clk, so a deskew SRAM's port A gate
   can lose a word, as the interface allows, but `fill_q` toggles from `a_men_q` and can still mark that
