@@ -27,8 +27,9 @@ corners        pass          18 of 18
 exceptions     pass          3 of 3
 sdc            pass          40 of 40
 constrained    pass          33 of 33
-power          pass          5 of 5
-ir             pass          2 of 2
+power          pass          5 of 5; 178 mW at the typical corner
+ir             pass          2 of 2: 1.04% on VDD, 0.86% on VSS, fed at the
+                             five supply bond pads of each rail
 routing        open          3 of 6: 8 Metal5 shorts (router and trace); top
                              layer as a tool row
 gatesim        pass          24 of 24 on the ECO'd netlist

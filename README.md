@@ -34,12 +34,12 @@ through flow-31 (route) and flow-33 (ECO, final views and GDS, commit 89ad1c2). 
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 16 of 20 | sign-off mutants, bench-07 and bench-08 |
 | bench run time, twelve runs | 40 s | 33.4 s idle, 38.7 s under load | bench-07, bench-08 |
-| MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01 |
-| setup and hold in func, shift, capture, mbist | met | not met. Final database, own STA: func and mbist setup -4.043 ns slow (TNS -430 ns, on long nets into the C2 decoder: the ECO repaired them on the route's parasitics, and their new routes came out longer, 0.27 to 0.37 pF on one), +3.458 ns fast; hold +0.087 ns slow, -0.008 ns fast. Shift and capture setup -2.738 ns slow on scan-out and host outputs against test_clk; hold -0.370 ns slow at rl_data and host inputs (was -2.238 ns before the ECO's delay cells). At the tree, one corner on placement parasitics, func met: +0.172 ns setup, +0.083 ns hold | flow-31, flow-33 |
+| MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01, signoff-02 |
+| setup and hold in func, shift, capture, mbist | met | not met. Final database, own STA: func and mbist setup -4.043 ns slow (TNS -430 ns, on long nets into the C2 decoder: the ECO repaired them on the route's parasitics, and their new routes came out longer, 0.27 to 0.37 pF on one), +3.458 ns fast; hold +0.087 ns slow, -0.008 ns fast. Shift and capture setup -2.738 ns slow, on the same C2 decoder nets (scan-out outputs miss by about 0.9 ns against test_clk at the pin); hold -0.370 ns slow at rl_data and host inputs (was -2.238 ns before the ECO's delay cells). At the tree, one corner on placement parasitics, func met: +0.172 ns setup, +0.083 ns hold | flow-31, flow-33 |
 | routing | no violation | 2 shorts after the twenty-iteration route (flow-31); 28 after the ECO's route, bounded at eight iterations; 619 nets over the antenna ratio, repair only on trial in a session of its own | flow-31, flow-33 |
 | hold buffers | < 8% of cell area | 0.94% (1,078 delay cells) on the final database | scripts/hold_area.tcl on flow-33 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power, sign-off ir: 0.17% VDD, 0.16% VSS on the routed database; shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-01, own-01 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178 mW typical), sign-off ir: 1.04% VDD, 0.86% VSS, fed at the five supply bond pads of each rail (0.17% and 0.16% in signoff-01, when each supply pin spanned the die); shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-02, own-01 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
@@ -51,7 +51,7 @@ this README was written. Its results so far:
 
 | result | checks |
 | --- | --- |
-| pass | lock, design, placement, size, structure, bench (17 of 17), coverage, grid, equiv, macros, crossings (17 of 17), parasitics, corners, exceptions, sdc, constrained, power, ir, gatesim (24 of 24), mutants, rtl |
+| pass | lock, design, placement, size, structure, bench (17 of 17), coverage, grid, equiv, macros, crossings (17 of 17), parasitics, corners, exceptions, sdc, constrained, power (178 mW typical), ir (1.04% VDD, 0.86% VSS at the pads), gatesim (24 of 24), mutants, rtl |
 | open, in signoff/pending | routing: 8 Metal5 shorts left by the ECO route; the top-layer item stays a tool row (it counts the signal pins on the TopMetal2 bond pads; `make signal-layers` stands in) |
 | still running, read from the run's reports | slack: func and mbist setup -5.297 ns slow (C2 decoder nets), recovery -0.571 ns, shift and capture setup -3.992 ns and hold -0.621 ns slow; func and mbist hold met (+0.088 ns slow, +0.015 ns fast). electrical: 225 slew and 198 capacitance pins at the slow corner, no fanout miss. antenna: 619 nets. clocks, drc and lvs: no figure yet |
 
