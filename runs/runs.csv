@@ -42,4 +42,4 @@ signoff-01,RTL of 8db4e6f (commit 8d9e757),first complete sign-off run on the fl
 flow-31,RTL of commit 07f169f (frozen; flow of 3aa36da),detailed route at twenty iterations; 2 Metal5 shorts; antennas (626 nets) not repaired; fill; func met at one corner on the tree database (+0.172 ns setup slow; +0.083 ns hold fast); shift and capture miss at test_clk ports,-4.451,-531.809,-1.369,1110,2,,,flow-31_route_frozen_rtl.rst
 flow-32,RTL of 8db4e6f (flow-28 GDS),GDS stage with own fill and bond-pad supply pins (window script: every density rule in range; Metal2 lowest window 26.5%),,,,,,,,flow-32_fill.rst
 flow-33,RTL of commit 07f169f (flow-31 route; ECO of commit 30a44ba),ECO: shift input hold; electrical repair with test_mode free; func setup and hold; incremental route to 28 violations at the bound of eight; antennas (619 nets) reported; final views; GDS with own fill,-1.872,-29.115,-1.171,33,28,,,flow-33_eco.rst
-signoff-02,RTL of 07f169f (flow-33 GDS; commit 89ad1c2),sign-off run with --record: 21 checks pass; routing open (8 shorts); antenna; slack; clocks; electrical; drc and lvs still running at this commit,-5.297,,-0.621,,8,,,signoff-02_eco_gds.rst
+signoff-02,RTL of 07f169f (flow-33 GDS; commit 89ad1c2),sign-off run with --record: SIGNOFF FAIL with 22 checks passed; drc passes on its figures (stale pending row); open: routing (8 shorts); antenna (619); slack; clocks; electrical; lvs (5 shorts),-5.297,,-0.621,,8,,,signoff-02_eco_gds.rst

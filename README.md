@@ -44,22 +44,19 @@ through flow-31 (route) and flow-33 (ECO, final views and GDS, commit 89ad1c2). 
 
 ## Status
 
-The design is **not signed off**. The frozen RTL has been through the whole flow with the ECO stage
-(flow-31, flow-33), and the complete sign-off run on its GDS (signoff-02, started from commit 89ad1c2
-with --record; runs/signoff-02_eco_gds.rst) was still in its DRC density deck and LVS extraction when
-this README was written. Its results so far:
+The design is **not signed off** (SIGNOFF FAIL, 22 checks passed). The frozen RTL has been through the
+whole flow with the ECO stage (flow-31, flow-33), and the complete sign-off run has run on its GDS in
+every mode with --record (signoff-02, GDS of commit 89ad1c2; runs/signoff-02_eco_gds.rst):
 
 | result | checks |
 | --- | --- |
-| pass | lock, design, placement, size, structure, bench (17 of 17), coverage, grid, equiv, macros, crossings (17 of 17), parasitics, corners, exceptions, sdc, constrained, power (178 mW typical), ir (1.04% VDD, 0.86% VSS at the pads), gatesim (24 of 24), mutants, rtl |
-| open, in signoff/pending | routing: 8 Metal5 shorts left by the ECO route; the top-layer item stays a tool row (it counts the signal pins on the TopMetal2 bond pads; `make signal-layers` stands in) |
-| still running, read from the run's reports | slack: func and mbist setup -5.297 ns slow (C2 decoder nets), recovery -0.571 ns, shift and capture setup -3.992 ns and hold -0.621 ns slow; func and mbist hold met (+0.088 ns slow, +0.015 ns fast). electrical: 225 slew and 198 capacitance pins at the slow corner, no fanout miss. antenna: 619 nets. clocks, drc and lvs: no figure yet |
+| pass | lock, design, placement, size, structure, bench (17 of 17), coverage, grid, equiv, macros, crossings (17 of 17), parasitics, corners, exceptions, sdc, constrained, power (178 mW typical), ir (1.04% VDD, 0.86% VSS at the pads), gatesim (24 of 24), mutants, rtl, goals |
+| pass on its figures, failed only on stale pending rows (removed since) | drc (no marker: the density rules pass with the own fill), record (row in runs/signoff.csv) |
+| open, in signoff/pending | slack (func and mbist setup -5.297 ns slow on C2 decoder nets, recovery -0.571 ns; shift and capture setup -3.992 ns, wl_data output -0.946 ns, hold -0.621 ns at rl_data; func and mbist hold met), electrical (187 slew and 160 capacitance pins slow, no fanout miss), clocks (test_clk port skew 1.81 ns in shift and capture; clock-pin slew 248 ps typical on 8 registers), antenna (619 nets), routing (8 Metal5 shorts; the top-layer item stays a tool row, `make signal-layers` stands in), lvs (5 signal shorts at the routing shorts) |
 
-The first complete run (signoff-01, flow-28) had failed antenna, crossings, electrical (598 slew and 222
-capacitance pins), slack (func hold -1.03 ns), clocks, routing (37 shorts), LVS (26 shorts) and DRC
-(density). The crossings now pass, func and mbist hold is met, the tree fanout misses are gone, and the
-supply pins and the own fill answer the LVS short of VDD, VSS and wl_clk and the density rules
-(runs/flow-32_fill.rst), which this run's DRC and LVS are to confirm.
+Against the first complete run (signoff-01, flow-28), DRC, crossings and func and mbist hold now pass,
+the LVS short of VDD, VSS and wl_clk is gone (supply pins on their bond pads), routing shorts fell from
+37 to 8, slew and capacitance misses from 598 and 222 to 187 and 160, and the tree fanout misses are gone.
 
 Closed:
 
@@ -102,7 +99,7 @@ Closed:
 
 Open:
 
-- signoff/pending has a row for each miss of the sign-off run, with its figure.
+- signoff/pending has a row for each miss of signoff-02, with its figure.
 - Func setup on the final database is -4.043 ns at the slow corner (own STA), on long nets into the C2
   decoder. The ECO judged its repairs on placement estimates, which these routed nets exceed by a third
   or more; repair on global-route parasitics in the ECO stopped with RSZ-0074 in two trials
