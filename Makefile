@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -62,8 +62,10 @@ $(FLOW)/antenna.stamp: $(FLOW)/eco4.odb FORCE
 	$(call stamp,$(FLOW)/eco4.odb $(OPENROAD_SETUP) flow/antenna.tcl,threads)
 $(FLOW)/eco5.stamp: $(FLOW)/antenna.odb FORCE
 	$(call stamp,$(FLOW)/antenna.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_round.tcl flow/eco_signoff_parasitics.tcl flow/eco_steps3.tcl flow/eco_steps4.tcl flow/spef_without.py flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/eco4.odb FORCE
-	$(call stamp,$(FLOW)/eco4.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/eco6.stamp: $(FLOW)/antenna.odb FORCE
+	$(call stamp,$(FLOW)/antenna.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sizing.tcl flow/spef_without.py flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/eco6.odb FORCE
+	$(call stamp,$(FLOW)/eco6.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -125,6 +127,15 @@ $(FLOW)/eco5.odb: $(FLOW)/eco5.stamp
 	ECO_IN=antenna ECO_OUT=eco5 ECO_STEPS="flow/eco_signoff_parasitics.tcl flow/eco_steps3.tcl flow/eco_steps4.tcl" $(OPENROAD) flow/eco_round.tcl > $(FLOW)/eco5.log 2>&1 || (tail -20 $(FLOW)/eco5.log; exit 1)
 	@grep "^ECO5\|^CLOCK MUX\|^worst\|^tns\|^SPEF" $(FLOW)/eco5.log
 
+# The sixth round sizes on sign-off's parasitics (flow/eco_sizing.tcl). It
+# fails if the timer read an extracted wire onto pins that it no longer
+# joins (STA-1651), as the fifth round did.
+$(FLOW)/eco6.odb: $(FLOW)/eco6.stamp
+	EXTRACT_DB=$(FLOW)/antenna.odb EXTRACT_SPEF=$(FLOW)/antenna.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/eco6_extract.log 2>&1 || (tail -20 $(FLOW)/eco6_extract.log; exit 1)
+	ECO_IN=antenna ECO_OUT=eco6 $(OPENROAD) flow/eco_sizing.tcl > $(FLOW)/eco6.log 2>&1 || (tail -20 $(FLOW)/eco6.log; exit 1)
+	@grep "^ECO6\|^worst\|^tns\|^SPEF" $(FLOW)/eco6.log
+	@if grep -m 5 "STA-1651" $(FLOW)/eco6.log; then echo "ECO6: stale extracted wires read (STA-1651)"; exit 1; fi
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -149,6 +160,7 @@ eco2: $(FLOW)/eco2.odb
 eco3: $(FLOW)/eco3.odb
 eco4: $(FLOW)/eco4.odb
 eco5: $(FLOW)/eco5.odb
+eco6: $(FLOW)/eco6.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
