@@ -10,8 +10,8 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # and inserted 1,022 diodes; the route went from 13,942 violations to 47 in
 # five iterations, 3 after the ninth and 1 after the seventeenth (one Metal5
 # short, 58 minutes in all), and check_antennas then found 18 nets (flow-34).
-# On trial, outside the chain to the GDS, with the fifth ECO round after it
-# (make antenna eco5; flow-35).
+# The sixth ECO round (flow/eco_sizing.tcl) follows it and routes the short's
+# nets again (flow-36).
 repair_antennas
 set route_options {-output_drc build/flow/antenna_drc.rpt -droute_end_iter 20 -verbose 1}
 detailed_route {*}$route_options
