@@ -105,8 +105,8 @@ proc read_mode_again {mode tag} {
   puts "$label $tag CHANGED CELLS $count NETS [llength $nets]"
   puts [exec python3 flow/spef_without.py $::in.spef ${out}_${tag}_changed_nets.txt ${out}_${tag}.spef]
   sta::clear_sta
-  read_sdc constraints/$mode.sdc
-  source flow/design_setup.tcl
+  uplevel #0 [list read_sdc constraints/$mode.sdc]
+  uplevel #0 {source flow/design_setup.tcl}
   read_parasitics ${out}_${tag}.spef
 }
 
@@ -136,7 +136,9 @@ set ::odb_buffer_count 0
 # PORT REGISTERS AGAINST THE MEAN OF ALL CLOCK PINS
 # Sign-off holds each port register within 0.5 ns (shift and capture) of the
 # mean arrival of every register clock pin of its clock, not of the port
-# registers alone. The port registers are the first registers after the
+# registers alone, and takes each arrival midway between early and late.
+# These figures are late arrivals (with the session's +-5% derate, about 1.05
+# times sign-off's figures), deviations from their own mean. The port registers are the first registers after the
 # data ports and the last ones before them.
 proc port_registers {} {
   set registers [dict create]

@@ -4,7 +4,7 @@
 VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func mbist shift capture
-VIEW_INPUTS := $(FLOW)/final.odb flow/views.tcl $(SDC)
+VIEW_INPUTS := $(FLOW)/final.odb flow/views.tcl flow/spef_scale.py $(SDC)
 VIEW_COPIES := $(VIEWS)/aalborg_fmt.v $(VIEWS)/aalborg_fmt_pg.v $(VIEWS)/aalborg_fmt.def $(VIEWS)/aalborg_fmt.gds
 VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/aalborg_fmt.lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aalborg_fmt_$(corner).lib $(VIEWS)/aalborg_fmt_$(corner).spef) \
