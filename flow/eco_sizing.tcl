@@ -211,54 +211,13 @@ read_parasitics $in.spef
 report_timing_summary "shift read"
 report_port_skew before
 
-# TEST-MODE CLOCK LEGS
-# In test_mode the host and lane clock multiplexers take the core_clk pad
-# (test_clk) on their A1 input from a branch of the core tree. The host tree
-# (356 clock pins) is shorter than the core tree, so in shift and capture
-# every host port register arrived about 0.6 ns before the mean of all
-# test_clk pins at the slow corner (sign-off read 0.607 ns against a limit of
-# 0.5, signoff-03), while the lane port registers arrived up to 0.5 ns after
-# it. The host leg gets a delay cell at the multiplexer's A1 pin
-# (sg13g2_dlygate4sd2_1, about 0.33 ns at the slow corner and 0.15 ns at the
-# fast one); the lane leg is left as it is. These cells carry the clock only
-# in test_mode: in func and mbist the multiplexers select host_clk and
-# rl_clk, whose paths do not change.
-set mux [$block findInst u_core.u_clock_reset.u_host_clk_mux.u_cell]
-if {$mux eq "NULL"} { error "no host clock multiplexer" }
-set a1 [$mux findITerm A1]
-set inst [odb_buffer [$a1 getNet] [list $a1] sg13g2_dlygate4sd2_1 [$mux getLocation] host_test_clock_delay]
-puts "$label TEST CLOCK host leg: [$inst getName] on [[[$inst findITerm A] getNet] getName]"
-global_connect
-
-# NETS OF THE LAST ROUTE'S VIOLATIONS
-# Nets named in the route report of the step before are routed again from
-# new guides.
-set report_file ${in}_drc.rpt
-if {![file exists $report_file]} { error "no route report $report_file" }
-set handle [open $report_file]
-set text [read $handle]
-close $handle
-foreach name [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} { error "route report names an unknown net $name" }
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  set iterm [lindex [loads_of $net] 0]
-  $iterm disconnect
-  $iterm connect $net
-  puts "$label REROUTE $name"
-}
-
-read_mode_again shift shift
-report_timing_summary "shift with the host leg"
-report_port_skew "with the host leg"
-
 # PORT REGISTERS AT THE EDGES
 # Without the host registers the port registers of shift mode spread over
 # 0.96 ns at the slow corner (a core-tree chain end 0.46 ns early, three lane
 # registers 0.50 ns late), so the window of +-0.5 ns round the mean holds them
-# with almost nothing to spare. A port register more than 0.38 ns from the
-# mean moves to a clock buffer of its own gated tree (the same gate or
+# with almost nothing to spare. Read on the extraction, before the edits
+# below, a port register other than the host ones (whose leg gets its delay
+# below) more than 0.38 ns from the mean moves to a clock buffer of its own gated tree (the same gate or
 # multiplexer above it) within 250 um that has room below the fanout limit of
 # 8 and whose arrival, with 0.05 ns for the new wire, is at least 0.1 ns
 # nearer the mean.
@@ -285,6 +244,7 @@ foreach name [port_registers] {
   set error [expr {[get_property $pin arrival_max_rise] - $mean}]
   if {abs($error) <= 0.38} { continue }
   set clock_pin [sta::sta_to_db_pin $pin]
+  if {[clock_leg_of $clock_pin] eq "u_core.u_clock_reset.u_host_clk_mux.u_cell"} { continue }
   set register [$clock_pin getInst]
   set source [clock_source_of $clock_pin]
   lassign [$register getLocation] rx ry
@@ -317,10 +277,52 @@ foreach name [port_registers] {
   puts [format "$label PORT REGISTER %s %+.3f: from %s to %s (estimate %+.3f)" $name $error $old_net [$best getName] $best_estimate]
 }
 puts "$label PORT REGISTERS MOVED $moved"
-if {$moved > 0} {
-  read_mode_again shift shift_taps
-  report_port_skew "after the taps"
+
+# TEST-MODE CLOCK LEGS
+# In test_mode the host and lane clock multiplexers take the core_clk pad
+# (test_clk) on their A1 input from a branch of the core tree. The host tree
+# (356 clock pins) is shorter than the core tree, so in shift and capture
+# every host port register arrived about 0.6 ns before the mean of all
+# test_clk pins at the slow corner (sign-off read 0.607 ns against a limit of
+# 0.5, signoff-03), while the lane port registers arrived up to 0.5 ns after
+# it. The host leg gets a delay cell at the multiplexer's A1 pin
+# (sg13g2_dlygate4sd2_1, about 0.33 ns at the slow corner and 0.15 ns at the
+# fast one); the lane leg is left as it is. These cells carry the clock only
+# in test_mode: in func and mbist the multiplexers select host_clk and
+# rl_clk, whose paths do not change. The A1 net is a branch of the core tree
+# (seven loads over about 1 mm); ending on the delay cell it is estimated from
+# placement for the rest of the round, which read the core tree below it
+# about 0.12 ns early in a first run (flow-36). The route restores it.
+set mux [$block findInst u_core.u_clock_reset.u_host_clk_mux.u_cell]
+if {$mux eq "NULL"} { error "no host clock multiplexer" }
+set a1 [$mux findITerm A1]
+set inst [odb_buffer [$a1 getNet] [list $a1] sg13g2_dlygate4sd2_1 [$mux getLocation] host_test_clock_delay]
+puts "$label TEST CLOCK host leg: [$inst getName] on [[[$inst findITerm A] getNet] getName]"
+global_connect
+
+# NETS OF THE LAST ROUTE'S VIOLATIONS
+# Nets named in the route report of the step before are routed again from
+# new guides.
+set report_file ${in}_drc.rpt
+if {![file exists $report_file]} { error "no route report $report_file" }
+set handle [open $report_file]
+set text [read $handle]
+close $handle
+foreach name [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "route report names an unknown net $name" }
+  if {[$net getSigType] in {POWER GROUND}} { continue }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  set iterm [lindex [loads_of $net] 0]
+  $iterm disconnect
+  $iterm connect $net
+  puts "$label REROUTE $name"
 }
+
+read_mode_again shift shift
+report_timing_summary "shift with the host leg"
+report_port_skew "with the host leg and the taps"
+
 repair_timing -hold -hold_margin 0.05
 report_timing_summary "shift after hold repair"
 
@@ -372,22 +374,29 @@ set sized 0
 foreach kind {max_capacitance max_slew} {
   foreach entry [lsort -unique [electrical_violators $kind]] {
     lassign $entry pin_name limit value
-    if {[string first / $pin_name] < 0} { continue }
-    set inst_name [string range $pin_name 0 [string last / $pin_name]-1]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || [[$inst getMaster] isPad] || [is_macro $inst]} {
-      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): not a cell, left"
+    # Names as the timer prints them: found through the timer, since the
+    # database escapes their brackets.
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): not a pin, left"
       continue
     }
-    set iterm [$block findITerm $pin_name]
-    if {$iterm ne "NULL" && [$iterm isInputSignal]} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isPad] || [is_macro $inst]} {
+      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): pad or macro, left"
+      continue
+    }
+    if {[$iterm isInputSignal]} {
       # a slew miss at an input: size the net's driver
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL"} { continue }
       set inst [$driver getInst]
-      set inst_name [$inst getName]
+      set pin [get_pins -quiet [pin_name $driver]]
+      if {$pin eq ""} { continue }
     }
-    if {[lsearch -exact $clock_cell_names $inst_name] >= 0} {
+    set cell_object [get_cells -of_objects $pin]
+    if {[lsearch -exact $clock_cell_names [get_full_name $cell_object]] >= 0} {
       puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): clock cell, left"
       continue
     }
@@ -398,7 +407,7 @@ foreach kind {max_capacitance max_slew} {
       puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): $master has no stronger variant"
       continue
     }
-    replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$cell] 0]
+    replace_cell $cell_object [lindex [get_lib_cells */$cell] 0]
     incr sized
     puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): $master to $cell"
   }
