@@ -17,7 +17,8 @@ source flow/clock_tree.tcl
 # read onto their new pins (STA-1651).
 #
 # This round therefore changes no net's topology where the logic is: it sizes
-# drivers up, gives two test-mode clock legs their delay, and repairs hold.
+# drivers up, delays the host clock tree, moves two port registers to nearer
+# taps, and repairs hold.
 # The list of changed nets is written without escapes, which
 # flow/spef_without.py escapes as the extraction does. The flow's make rule
 # fails the round if the log holds STA-1651.
@@ -278,26 +279,27 @@ foreach name [port_registers] {
 }
 puts "$label PORT REGISTERS MOVED $moved"
 
-# TEST-MODE CLOCK LEGS
+# HOST CLOCK LEG
 # In test_mode the host and lane clock multiplexers take the core_clk pad
-# (test_clk) on their A1 input from a branch of the core tree. The host tree
-# (356 clock pins) is shorter than the core tree, so in shift and capture
-# every host port register arrived about 0.6 ns before the mean of all
-# test_clk pins at the slow corner (sign-off read 0.607 ns against a limit of
-# 0.5, signoff-03), while the lane port registers arrived up to 0.5 ns after
-# it. The host leg gets a delay cell at the multiplexer's A1 pin
-# (sg13g2_dlygate4sd2_1, about 0.33 ns at the slow corner and 0.15 ns at the
-# fast one); the lane leg is left as it is. These cells carry the clock only
-# in test_mode: in func and mbist the multiplexers select host_clk and
-# rl_clk, whose paths do not change. The A1 net is a branch of the core tree
-# (seven loads over about 1 mm); ending on the delay cell it is estimated from
-# placement for the rest of the round, which read the core tree below it
-# about 0.12 ns early in a first run (flow-36). The route restores it.
+# (test_clk) from a branch of the core tree. The host tree (356 clock pins)
+# is shorter than the core tree, so in shift and capture every host port
+# register arrived about 0.6 ns before the mean of all test_clk pins at the
+# slow corner (sign-off read 0.607 ns against a limit of 0.5, signoff-03).
+# A delay cell (sg13g2_dlygate4sd2_1, about 0.33 ns at the slow corner and
+# 0.15 ns at the fast one) now drives the host multiplexer's load, a net of
+# 7 um. It delays the whole host tree in every mode: in func and mbist the
+# host port registers keep their place against the mean of the host_clk pins,
+# the host ports' budgets (input hold at least 2.0 ns, output setup 3.4 ns
+# of slack at the slow corner in signoff-03) take the 0.33 ns, and the host
+# clock crosses to the core only through synchronisers. A first run put the
+# cell on the multiplexer's A1 input instead, a branch of the core tree with
+# seven loads over about 1 mm, whose new route would have moved the core
+# tree below it (flow-36).
 set mux [$block findInst u_core.u_clock_reset.u_host_clk_mux.u_cell]
 if {$mux eq "NULL"} { error "no host clock multiplexer" }
-set a1 [$mux findITerm A1]
-set inst [odb_buffer [$a1 getNet] [list $a1] sg13g2_dlygate4sd2_1 [$mux getLocation] host_test_clock_delay]
-puts "$label TEST CLOCK host leg: [$inst getName] on [[[$inst findITerm A] getNet] getName]"
+set mux_net [[$mux findITerm X] getNet]
+set inst [odb_buffer $mux_net [loads_of $mux_net] sg13g2_dlygate4sd2_1 [$mux getLocation] host_clock_delay]
+puts "$label HOST CLOCK LEG: [$inst getName] after [$mux getName], for [llength [loads_of [[$inst findITerm X] getNet]]] loads"
 global_connect
 
 # NETS OF THE LAST ROUTE'S VIOLATIONS
@@ -320,8 +322,8 @@ foreach name [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} 
 }
 
 read_mode_again shift shift
-report_timing_summary "shift with the host leg"
-report_port_skew "with the host leg and the taps"
+report_timing_summary "shift with the host clock leg"
+report_port_skew "with the host clock leg and the taps"
 
 repair_timing -hold -hold_margin 0.05
 report_timing_summary "shift after hold repair"
