@@ -335,10 +335,13 @@ report_timing_summary "func before"
 # CAPACITANCE AND SLEW BY SIZING
 # Every driver over its Liberty capacitance or slew limit at the slow corner
 # (with the guard band above) takes the next drive strength of its own
-# function that meets the limit with a tenth to spare: 52 pins, buffers, read-
-# and write-bank output registers and gates, were over at sign-off
-# (signoff-03), all with a stronger variant in the library. None gets a new
-# buffer. A driver with no stronger variant is listed.
+# function that meets the limit with a tenth to spare; a slew miss at an
+# input sizes the net's driver. 52 pins were over their capacitance limit at
+# sign-off (signoff-03): buffers, read- and write-bank output registers and
+# gates, all with a stronger variant, and 20 SRAM A_DOUT pins (limit about
+# 65 fF), each driving one register some 300 um off. An SRAM output over its
+# limit gets a buf_4 at its pin for its loads. A driver with no stronger
+# variant is listed.
 set dont_use {sg13g2_dfrbp_2 sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold}
 # The kit's Liberty gives every output 0.3 pF of max_capacitance per unit of
 # drive (buf_1 0.3, buf_4 1.2, sdfrbpq_2 0.6), but sg13g2_nor2_2 0.3 pF.
@@ -346,7 +349,8 @@ proc drive_units {base size} {
   if {$base eq "sg13g2_nor2" && $size == 2} { return 1 }
   return $size
 }
-# RATIO is the load over the present limit (or 1 for a slew miss).
+# RATIO is the load over the present limit; a slew miss (RATIO 0) takes the
+# next drive strength.
 proc stronger_cell {master_name ratio} {
   if {![regexp {^(sg13g2_.*)_([0-9]+)$} $master_name -> base drive]} { return "" }
   set need [expr {[drive_units $base $drive] * $ratio * 1.1}]
@@ -370,51 +374,68 @@ proc electrical_violators {kind} {
   close $handle
   return $pins
 }
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 set clock_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1" *u_cell]
 set clock_cell_names [lmap cell $clock_cells {get_full_name $cell}]
 set sized 0
+set done [dict create]
+set macro_outputs {}
 foreach kind {max_capacitance max_slew} {
   foreach entry [lsort -unique [electrical_violators $kind]] {
     lassign $entry pin_name limit value
+    set what "$label ELECTRICAL $kind $pin_name $value (limit $limit)"
     # Names as the timer prints them: found through the timer, since the
     # database escapes their brackets.
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): not a pin, left"
-      continue
-    }
+    if {$pin eq ""} { puts "$what: not a pin, left"; continue }
     set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isPad] || [is_macro $inst]} {
-      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): pad or macro, left"
-      continue
-    }
     if {[$iterm isInputSignal]} {
-      # a slew miss at an input: size the net's driver
       set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} { continue }
-      set inst [$driver getInst]
+      if {$driver eq "NULL"} { puts "$what: no driver, left"; continue }
+      set iterm $driver
       set pin [get_pins -quiet [pin_name $driver]]
-      if {$pin eq ""} { continue }
+      if {$pin eq ""} { puts "$what: driver not found, left"; continue }
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $done [$inst getName]]} { continue }
+    if {[[$inst getMaster] isPad]} { puts "$what: pad, left"; continue }
+    if {[is_macro $inst]} {
+      if {$kind eq "max_capacitance"} {
+        lappend macro_outputs $iterm
+        dict set done [$inst getName]/[[$iterm getMTerm] getName] 1
+        puts "$what: SRAM output, buffered below"
+      } else {
+        puts "$what: SRAM output, left"
+      }
+      continue
     }
     set cell_object [get_cells -of_objects $pin]
-    if {[lsearch -exact $clock_cell_names [get_full_name $cell_object]] >= 0} {
-      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): clock cell, left"
-      continue
-    }
+    if {[lsearch -exact $clock_cell_names [get_full_name $cell_object]] >= 0} { puts "$what: clock cell, left"; continue }
     set master [[$inst getMaster] getName]
-    set ratio [expr {$kind eq "max_capacitance" ? $value / $limit : 1.0}]
+    set ratio [expr {$kind eq "max_capacitance" ? $value / $limit : 0.0}]
     set cell [stronger_cell $master $ratio]
-    if {$cell eq ""} {
-      puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): $master has no stronger variant"
-      continue
-    }
+    if {$cell eq ""} { puts "$what: $master has no stronger variant"; continue }
     replace_cell $cell_object [lindex [get_lib_cells */$cell] 0]
+    dict set done [$inst getName] 1
     incr sized
-    puts "$label ELECTRICAL $kind $pin_name $value (limit $limit): $master to $cell"
+    puts "$what: $master to $cell"
   }
 }
 puts "$label ELECTRICAL SIZED $sized"
+foreach iterm $macro_outputs {
+  set net [$iterm getNet]
+  odb_buffer $net [loads_of $net] sg13g2_buf_4 [pin_location $iterm] sram_output_drive
+}
+puts "$label ELECTRICAL SRAM OUTPUTS BUFFERED [llength $macro_outputs]"
+global_connect
+
+# The timer is read again after the edits (repair_timing stopped with
+# EST-0104 on the sized database otherwise).
+read_mode_again flow func_sized
+report_timing_summary "func sized"
 
 # TIMING REPAIR BY SIZING
 # Setup repair sizes cells up and swaps pins only: the miss of signoff-03 is
