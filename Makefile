@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -64,8 +64,10 @@ $(FLOW)/eco5.stamp: $(FLOW)/antenna.odb FORCE
 	$(call stamp,$(FLOW)/antenna.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_round.tcl flow/eco_signoff_parasitics.tcl flow/eco_steps3.tcl flow/eco_steps4.tcl flow/spef_without.py flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/eco6.stamp: $(FLOW)/antenna.odb FORCE
 	$(call stamp,$(FLOW)/antenna.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sizing.tcl flow/spef_without.py flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/eco6.odb FORCE
-	$(call stamp,$(FLOW)/eco6.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/shorts.stamp: $(FLOW)/eco6.odb FORCE
+	$(call stamp,$(FLOW)/eco6.odb $(OPENROAD_SETUP) flow/route_fix.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/shorts.odb FORCE
+	$(call stamp,$(FLOW)/shorts.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -136,6 +138,12 @@ $(FLOW)/eco6.odb: $(FLOW)/eco6.stamp
 	@grep "^ECO6\|^worst\|^tns\|^SPEF" $(FLOW)/eco6.log
 	@if grep -m 5 "STA-1651" $(FLOW)/eco6.log; then echo "ECO6: stale extracted wires read (STA-1651)"; exit 1; fi
 
+# The sixth round's route ended with shorts at one spot; their nets are
+# routed again with Metal5 thinned there (flow/route_fix.tcl).
+$(FLOW)/shorts.odb: $(FLOW)/shorts.stamp
+	ROUTE_IN=eco6 ROUTE_OUT=shorts $(OPENROAD) flow/route_fix.tcl > $(FLOW)/shorts.log 2>&1 || (tail -20 $(FLOW)/shorts.log; exit 1)
+	@grep "^SHORTS\|Number of violations\|ANT-0002" $(FLOW)/shorts.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -161,6 +169,7 @@ eco3: $(FLOW)/eco3.odb
 eco4: $(FLOW)/eco4.odb
 eco5: $(FLOW)/eco5.odb
 eco6: $(FLOW)/eco6.odb
+shorts: $(FLOW)/shorts.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
