@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -66,8 +66,10 @@ $(FLOW)/eco6.stamp: $(FLOW)/antenna.odb FORCE
 	$(call stamp,$(FLOW)/antenna.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sizing.tcl flow/spef_without.py flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/shorts.stamp: $(FLOW)/eco6.odb FORCE
 	$(call stamp,$(FLOW)/eco6.odb $(OPENROAD_SETUP) flow/route_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/shorts.odb FORCE
-	$(call stamp,$(FLOW)/shorts.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/paths.stamp: $(FLOW)/shorts.odb FORCE
+	$(call stamp,$(FLOW)/shorts.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_paths.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/paths.odb FORCE
+	$(call stamp,$(FLOW)/paths.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -144,6 +146,13 @@ $(FLOW)/shorts.odb: $(FLOW)/shorts.stamp
 	ROUTE_IN=eco6 ROUTE_OUT=shorts $(OPENROAD) flow/route_fix.tcl > $(FLOW)/shorts.log 2>&1 || (tail -20 $(FLOW)/shorts.log; exit 1)
 	@grep "^SHORTS\|Number of violations\|ANT-0002" $(FLOW)/shorts.log | tail -8
 
+# Buffers of the paths that still fail on sign-off's parasitics, and the host
+# clock's delay cell, sized (flow/eco_paths.tcl).
+$(FLOW)/paths.odb: $(FLOW)/paths.stamp
+	EXTRACT_DB=$(FLOW)/shorts.odb EXTRACT_SPEF=$(FLOW)/shorts.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/paths_extract.log 2>&1 || (tail -20 $(FLOW)/paths_extract.log; exit 1)
+	ECO_IN=shorts ECO_OUT=paths $(OPENROAD) flow/eco_paths.tcl > $(FLOW)/paths.log 2>&1 || (tail -20 $(FLOW)/paths.log; exit 1)
+	@grep "^PATHS\|Number of violations\|ANT-0002" $(FLOW)/paths.log | tail -12
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -170,6 +179,7 @@ eco4: $(FLOW)/eco4.odb
 eco5: $(FLOW)/eco5.odb
 eco6: $(FLOW)/eco6.odb
 shorts: $(FLOW)/shorts.odb
+paths: $(FLOW)/paths.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
