@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -68,8 +68,10 @@ $(FLOW)/shorts.stamp: $(FLOW)/eco6.odb FORCE
 	$(call stamp,$(FLOW)/eco6.odb $(OPENROAD_SETUP) flow/route_fix.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/paths.stamp: $(FLOW)/shorts.odb FORCE
 	$(call stamp,$(FLOW)/shorts.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_paths.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/paths.odb FORCE
-	$(call stamp,$(FLOW)/paths.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/pins.stamp: $(FLOW)/paths.odb FORCE
+	$(call stamp,$(FLOW)/paths.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/pins.odb FORCE
+	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -153,6 +155,14 @@ $(FLOW)/paths.odb: $(FLOW)/paths.stamp
 	ECO_IN=shorts ECO_OUT=paths $(OPENROAD) flow/eco_paths.tcl > $(FLOW)/paths.log 2>&1 || (tail -20 $(FLOW)/paths.log; exit 1)
 	@grep "^PATHS\|Number of violations\|ANT-0002" $(FLOW)/paths.log | tail -12
 
+# SRAM inputs over their slew limit and outputs over their capacitance limit
+# in shift or func, from sign-off's view of the route repair's GDS
+# (flow/eco_pins.tcl).
+$(FLOW)/pins.odb: $(FLOW)/pins.stamp
+	EXTRACT_DB=$(FLOW)/paths.odb EXTRACT_SPEF=$(FLOW)/paths.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/pins_extract.log 2>&1 || (tail -20 $(FLOW)/pins_extract.log; exit 1)
+	ECO_IN=paths ECO_OUT=pins $(OPENROAD) flow/eco_pins.tcl > $(FLOW)/pins.log 2>&1 || (tail -20 $(FLOW)/pins.log; exit 1)
+	@grep "^PINS\|Number of violations\|ANT-0002" $(FLOW)/pins.log | tail -16
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -180,6 +190,7 @@ eco5: $(FLOW)/eco5.odb
 eco6: $(FLOW)/eco6.odb
 shorts: $(FLOW)/shorts.odb
 paths: $(FLOW)/paths.odb
+pins: $(FLOW)/pins.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
