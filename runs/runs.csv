@@ -49,3 +49,5 @@ flow-34c,RTL of commit 07f169f (eco4 of commit 7c1672f; final and GDS of commit 
 flow-35a,RTL of commit 07f169f (flow-34 eco4; antenna session of commit 7c1672f),antenna session on trial: 593 violations; 1;022 diodes; route to one Metal5 short after 17 iterations (58 minutes); check_antennas 18 nets,,,,,1,,,flow-35_antenna_eco5.rst
 flow-35b,RTL of commit 07f169f (eco5 of commit 6672fac),fifth ECO round on sign-off's parasitics (kit rules; capacitance x1.12 slow): route to 2 Metal5 shorts at the bound of twenty; partial sign-off: antenna 37 nets; func slow setup -1.053 ns; electrical worse than flow-34 (new buffers' nets long); kept on trial outside the chain,-1.053,-12.51,-0.047,,2,,,flow-35_antenna_eco5.rst
 signoff-03,RTL of 07f169f (flow-34 GDS; commit afd2e2f),sign-off run with --record: SIGNOFF FAIL with 23 checks passed; drc; lvs (no short) and routing shorts and rules pass (lvs and routing fail only on stale pending rows and the top-layer tool row); open: slack (func slow setup -0.449); clocks (port skew 0.607); electrical (52 capacitance pins slow); antenna (593); own checks on the final netlist pass,-0.449,-37.15,0.029,,0,,,signoff-03_eco_rounds_gds.rst
+flow-36a,RTL of commit 07f169f (eco6 of commit 2a2a178; antenna session of flow-35),sixth ECO round on sign-off's parasitics by sizing: 56 drivers sized; 34 SRAM outputs buffered at the pin; host clock delay cell; 2 port registers on later taps; route to 4 Metal5 shorts at write-bank SRAM 1; check_antennas 27 nets; own STA func slow setup -0.373 (BIST byte-mask chain),-0.373,-4.906,0.020,,4,,,flow-36_eco_sizing.rst
+flow-36b,RTL of commit 07f169f (shorts of commit 9a3e284),route repair: the shorts' nets routed again (two diodes removed so the global route plans them; Metal5 thinned round each short); route clean; sign-off signoff-04,-0.373,-4.896,0.020,,0,,,flow-36_eco_sizing.rst

@@ -152,13 +152,19 @@ fail). With `-j3` it should take about 40 minutes, an estimate from its parts (t
 mutants took 25 minutes, the flow through placement 35).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
-`pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `final`, `gds`. The ECO rounds
-after the first each read the extraction of the round before (flow/eco_round.tcl, with the steps of the
-third and fourth rounds in flow/eco_steps3.tcl and flow/eco_steps4.tcl). `antenna` (diodes in a session
-of its own) and `eco5` (a round on sign-off's parasitics) are on trial, outside the chain to the GDS
-(runs/flow-35_antenna_eco5.rst). At 8 threads the detailed route took 80 minutes
-(flow-31), the first ECO 45 (flow-33), each further round about 30 and the final views and GDS 6
-(flow-34). `make signoff` builds the GDS, runs the full
+`pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
+`paths`, `pins`, `final`, `gds`. The ECO rounds after the first each read the extraction of the round
+before (flow/eco_round.tcl, with the steps of the third and fourth rounds in flow/eco_steps3.tcl and
+flow/eco_steps4.tcl). `antenna` puts diodes in a session of its own (flow/antenna.tcl). From `eco6` on,
+each stage reads the kit's extraction as sign-off does (flow/extract_signoff.tcl, with sign-off's
+capacitance factors): `eco6` sizes drivers, buffers SRAM outputs at their pins and delays the host clock
+tree (flow/eco_sizing.tcl), `shorts` routes the nets of the last route's violations again
+(flow/route_fix.tcl), `paths` sizes the buffers of the paths that still fail (flow/eco_paths.tcl) and
+`pins` buffers SRAM inputs over their slew limit (flow/eco_pins.tcl); runs/flow-36_eco_sizing.rst.
+`eco5` (a round on sign-off's parasitics with the steps of the earlier rounds) stays as a trial outside
+the chain (runs/flow-35_antenna_eco5.rst). At 8 threads the detailed route took 80 minutes (flow-31),
+the first ECO 45 (flow-33), each further round about 30, the antenna session 58, the stages from `eco6`
+on 15 to 40 each, and the final views and GDS 6 (flow-34, flow-36). `make signoff` builds the GDS, runs the full
 sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
 and scan check, hold-buffer area, IR drop, signal layers of the routed DEF, each with its planted-fault run); it takes hours and stays out
 of CI. Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
