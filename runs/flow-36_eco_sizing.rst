@@ -114,3 +114,47 @@ byte-mask chain of write-bank SRAM 5. The host clock's delay cell becomes a
 sg13g2_dlygate4sd3_1 (about 0.26 ns more at the slow corner, 0.12 ns at the
 fast one), for a margin against the port skew limit; shift-mode host output
 setup had 0.48 ns of slack at the slow corner.
+
+In the run on the route repair's database the selection was the same 30
+buffers and the delay cell; 37 nets were routed again (1,008 violations
+after the first iteration, 49, 28 and 0 after the fourth). check_antennas:
+27 nets. Own STA on its extraction: func slow setup +0.215 ns (the worst
+endpoints are now write-bank SRAM 3's A_BIST_DIN pins), hold +0.232 ns; the
+BIST byte-mask chains met. Port skew in shift as sign-off measures it, slow:
+host -0.154 to -0.078 ns, lane -0.190 to +0.326 ns, core-tree chain ends
+-0.364 to +0.209 ns (mean 3.533 ns); fast: host -0.077 to -0.019 ns, lane
+-0.004 to +0.283 ns.
+
+SRAM input slew and the last capacitance misses (pins, flow/eco_pins.tcl)
+------------------------------------------------------------------------
+
+signoff-04 (on the route repair's GDS) read five SRAM address pins over the
+SRAM's slew limit at every corner and in every mode (worst read-bank SRAM 3
+A_ADDR[7], 1.016 ns against 0.595 at the slow corner), which signoff-03 had
+met: since the antenna session's route their nets reach the pins over long
+wires, and the sixth round's sizing of their drivers did not help. It also
+read one capacitance miss in func (the nor2_2 that has no stronger variant,
+320 fF) and one in shift (an a21o_1 on a shift group select, 370 fF). From
+the violators that shift and func mode read at the slow corner (x1.12) and
+the fast one (x0.88): each of the five SRAM inputs gets a buf_8 at the pin,
+the a21o_1 becomes an a21o_2 and the nor2_2 gets a buf_4 beside it for its
+loads. 16 nets routed again: 391 violations after the first iteration, 0
+after the sixth. check_antennas: 27 nets.
+
+Own STA on its extraction (the kit's rules, slow x1.12, fast x0.88, one
+corner a session):
+
+========  ===============  ===============  ===============  ===============
+mode      setup slow       hold slow        setup fast       hold fast
+========  ===============  ===============  ===============  ===============
+func      +0.215           +0.232           +4.021           +0.020
+shift     +0.175           +0.139           +3.089           +0.020
+========  ===============  ===============  ===============  ===============
+
+No slew or capacitance miss at the slow corner in func or shift, nor at the
+fast corner in func, the output pads aside (listed under
+[[timing.macro_pin]]). The own check does list fanout misses (up to 38
+loads on a repair buffer) where sign-off's fanout check passed in
+signoff-04: it counts the antenna diodes as loads (that buffer's net holds
+30 diodes and 8 gates, read from the final database). Sign-off on this GDS
+is signoff-05.

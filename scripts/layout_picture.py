@@ -1,4 +1,4 @@
-# Renders a DEF with its LEF views to a PNG (klayout -zz -r, variables def, png, lefs).
+# Renders a DEF with its LEF views to a PNG (klayout -zz -r, variables def_file, png, lefs).
 import pya
 
 lefs = lefs.split()
