@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -70,6 +70,8 @@ $(FLOW)/paths.stamp: $(FLOW)/shorts.odb FORCE
 	$(call stamp,$(FLOW)/shorts.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_paths.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/pins.stamp: $(FLOW)/paths.odb FORCE
 	$(call stamp,$(FLOW)/paths.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/antfix.stamp: $(FLOW)/pins.odb FORCE
+	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/final.stamp: $(FLOW)/pins.odb FORCE
 	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
@@ -163,6 +165,13 @@ $(FLOW)/pins.odb: $(FLOW)/pins.stamp
 	ECO_IN=paths ECO_OUT=pins $(OPENROAD) flow/eco_pins.tcl > $(FLOW)/pins.log 2>&1 || (tail -20 $(FLOW)/pins.log; exit 1)
 	@grep "^PINS\|Number of violations\|ANT-0002" $(FLOW)/pins.log | tail -16
 
+# Antenna round on trial after the pin stage (flow/antenna_fix.tcl): a diode
+# at each input pin of a failing net with none near, those nets routed again.
+# Outside the chain to the GDS until its route and timing are read.
+$(FLOW)/antfix.odb: $(FLOW)/antfix.stamp
+	ECO_IN=pins ECO_OUT=antfix $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antfix.log 2>&1 || (tail -20 $(FLOW)/antfix.log; exit 1)
+	@grep "^ANTFIX BEFORE\|^ANTFIX DIODES\|^ANTFIX NETS\|^ANTFIX AFTER\|Number of violations" $(FLOW)/antfix.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -191,6 +200,7 @@ eco6: $(FLOW)/eco6.odb
 shorts: $(FLOW)/shorts.odb
 paths: $(FLOW)/paths.odb
 pins: $(FLOW)/pins.odb
+antfix: $(FLOW)/antfix.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds

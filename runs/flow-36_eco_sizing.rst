@@ -158,3 +158,15 @@ loads on a repair buffer) where sign-off's fanout check passed in
 signoff-04: it counts the antenna diodes as loads (that buffer's net holds
 30 diodes and 8 gates, read from the final database). Sign-off on this GDS
 is signoff-05.
+
+Own checks on the pin stage's final database
+--------------------------------------------
+
+Run on the final database and DEF of the pin stage (GDS of commit 2965a89):
+``make hold-area`` HOLD AREA PASS, hold buffers 0.98% of cell area (1,138
+delay cells; 0.97% and 1,121 on flow-34); ``make signal-layers`` SIGNAL
+LAYERS PASS (1,678,146 routed segments, all on Metal1 to Metal5);
+``make check-floorplan-final`` FLOORPLAN CHECK PASS (16 chains of 956 and
+957 flops). The scan shift and four-state reset simulations on this
+netlist were started beside signoff-05 and were cut off with it by the
+machine stop; they have no result on this netlist (they passed on flow-34's).

@@ -51,3 +51,7 @@ flow-35b,RTL of commit 07f169f (eco5 of commit 6672fac),fifth ECO round on sign-
 signoff-03,RTL of 07f169f (flow-34 GDS; commit afd2e2f),sign-off run with --record: SIGNOFF FAIL with 23 checks passed; drc; lvs (no short) and routing shorts and rules pass (lvs and routing fail only on stale pending rows and the top-layer tool row); open: slack (func slow setup -0.449); clocks (port skew 0.607); electrical (52 capacitance pins slow); antenna (593); own checks on the final netlist pass,-0.449,-37.15,0.029,,0,,,signoff-03_eco_rounds_gds.rst
 flow-36a,RTL of commit 07f169f (eco6 of commit 2a2a178; antenna session of flow-35),sixth ECO round on sign-off's parasitics by sizing: 56 drivers sized; 34 SRAM outputs buffered at the pin; host clock delay cell; 2 port registers on later taps; route to 4 Metal5 shorts at write-bank SRAM 1; check_antennas 27 nets; own STA func slow setup -0.373 (BIST byte-mask chain),-0.373,-4.906,0.020,,4,,,flow-36_eco_sizing.rst
 flow-36b,RTL of commit 07f169f (shorts of commit 9a3e284),route repair: the shorts' nets routed again (two diodes removed so the global route plans them; Metal5 thinned round each short); route clean; sign-off signoff-04,-0.373,-4.896,0.020,,0,,,flow-36_eco_sizing.rst
+flow-36c,RTL of commit 07f169f (paths of commit 29b56de),path buffers: 30 buffers of the BIST byte-mask chains to buf_8; host clock delay cell to dlygate4sd3_1; 37 nets routed again; route clean; check_antennas 27 nets; own STA func slow setup +0.215 and hold +0.232,0.215,0.000,0.020,,0,,,flow-36_eco_sizing.rst
+flow-36d,RTL of commit 07f169f (pins of commit 2965a89),pin stage: 5 SRAM inputs buffered at the pin (buf_8); a21o_1 to a21o_2; nor2_2 with a buf_4; 16 nets routed again; route clean; check_antennas 27 nets; own STA func +0.215 and shift +0.175 slow; hold +0.020 fast; no slew or capacitance miss; final and GDS,0.215,0.000,0.020,,0,,,flow-36_eco_sizing.rst
+signoff-04,RTL of 07f169f (flow-36b GDS; commit 9a3e284),sign-off run cut off by a machine stop before lvs; drc and goals (no verdict; report lost): func and mbist slow setup -0.373; 5 SRAM address slew misses and 2 capacitance misses; antenna 27 nets; clocks met; bench; gatesim; ir and the logic checks pass,-0.373,-4.896,,,0,,,signoff-04_route_repair_gds.rst
+signoff-05,RTL of 07f169f (flow-36d GDS; commit 2965a89),sign-off run with --record cut off by a machine stop before ir; gatesim; mutants; rtl; lvs; drc and goals (no verdict; report and record lost): slack 72 of 72; electrical 37 of 37; clocks 32 of 32 pass; antenna 27 nets open; routing top-layer tool row,,,,,0,,,signoff-05_pins_gds.rst

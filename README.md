@@ -9,22 +9,25 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-34](doc/layout.png)
+![Routed chip, flow run flow-36](doc/layout.png)
 
-The picture is the final database of flow run flow-34 (the frozen RTL with four ECO rounds, commit
-afd2e2f), drawn by scripts/layout_picture.py with the wires of the top level and the cells as
-outlines: the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two
-deskew SRAMs along the south edge and the empty south-east keep-out. Metal5 wires cross the banks
-between the SRAMs' power via columns.
+The picture is the final database of flow run flow-36 (the frozen RTL with four ECO rounds, the antenna
+session, the sixth ECO round and the route repair, path and pin stages; GDS of commit 2965a89), drawn by
+scripts/layout_picture.py with the wires of the top level and the cells as outlines: the 80-pad ring, the
+six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along the south edge and
+the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' power via columns.
 
 ## Targets and results
 
 Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07) and, for the cut-row
 fix, the branch merged in 07f169f (bench-08). Layout figures are from the frozen RTL (commit 07f169f)
-through flow-31 (route), flow-33 (first ECO round) and flow-34 (three further ECO rounds, final database
-and GDS, commit afd2e2f). Timing figures marked "own STA" are OpenROAD with one corner loaded, the
-mode's SDC and the platform's extraction rules (runs/flow-34_eco_rounds.rst); sign-off's figures are in
-the Status section.
+through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (antenna session) and
+flow-36 (sixth ECO round, route repair, path and pin stages; final database and GDS of commit 2965a89).
+Timing figures marked "own STA" are OpenROAD with one corner loaded, the mode's SDC and the kit's
+extraction rules with sign-off's capacitance factors (runs/flow-36_eco_sizing.rst). The last complete
+sign-off run is signoff-03 (flow-34 GDS); signoff-04 (route repair GDS) and signoff-05 (pin stage GDS)
+were cut off by a machine stop before their last checks, and their figures are those read from their
+console lines (Status).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -36,30 +39,32 @@ the Status section.
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 16 of 20 | sign-off mutants, bench-07 and bench-08 |
 | bench run time, twelve runs | 40 s | 33.4 s idle, 38.7 s under load; 41 s beside the other sign-off checks and a detailed route | bench-07, bench-08, signoff-03 |
 | MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01 to signoff-03 |
-| setup and hold in func, shift, capture, mbist | met | not met at sign-off: func and mbist setup -0.449 ns at the slow corner (146 endpoints, read-bank BIST pins); hold met in every mode and corner, shift and capture setup met (signoff-03; signoff-02: -5.297 ns). Own STA on the platform's extraction at nominal capacitance read +0.138 ns slow, +3.963 ns fast and hold +0.138 ns and +0.011 ns | signoff-03, flow-34 |
-| routing | no violation | 0 violations after the fourth ECO round's route, no short in sign-off's trace and LVS clean; 593 nets over the antenna ratio, not repaired in the GDS (the antenna session on trial leaves 18, flow-35) | flow-34, signoff-03 |
-| hold buffers | < 8% of cell area | 0.97% (1,121 delay cells) on the final database | scripts/hold_area.tcl on flow-34 |
+| setup and hold in func, shift, capture, mbist | met | met at sign-off in every mode and corner on the pin stage's GDS (signoff-05, incomplete run: slack 72 of 72); own STA: func setup +0.215 ns and shift +0.175 ns at the slow corner, hold +0.020 ns at the fast corner (flow-36d). signoff-03 (flow-34) read func and mbist slow setup -0.449 ns, signoff-04 (route repair) -0.373 ns | signoff-05, flow-36 |
+| routing | no violation | 0 route violations after the pin stage (flow-36d); 27 nets over the antenna ratio (signoff-04 and signoff-05; 593 on flow-34 before the antenna session), repair on trial (flow/antenna_fix.tcl, not yet run); LVS and DRC passed on the flow-34 GDS (signoff-03) and have not run to the end on a later GDS | flow-36, signoff-03 to signoff-05 |
+| hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the pin stage's final database | scripts/hold_area.tcl on flow-36 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.1 mW typical), sign-off ir: 1.04% VDD, 0.86% VSS, fed at the five supply bond pads of each rail (signoff-03, as in signoff-02; 0.17% and 0.16% in signoff-01, when each supply pin spanned the die); shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-03, own-01 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.1 mW typical), sign-off ir: 1.04% VDD, 0.86% VSS, fed at the five supply bond pads of each rail (signoff-03, as in signoff-02; ir passed again in signoff-04, whose figures were lost; 0.17% and 0.16% in signoff-01, when each supply pin spanned the die); shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-03, own-01 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
 
-The design is **not signed off** (SIGNOFF FAIL, 23 checks passed). The frozen RTL has been through the whole flow with
-four ECO rounds (flow-31, flow-33, flow-34), and the complete sign-off run has run on its GDS in every
-mode with --record (signoff-03, GDS of commit afd2e2f; runs/signoff-03_eco_rounds_gds.rst):
+The design is **not signed off**. The last complete sign-off run, signoff-03 on the flow-34 GDS, ended
+SIGNOFF FAIL with 23 checks passed (runs/signoff-03_eco_rounds_gds.rst). The stages after it (flow-35
+antenna session, flow-36 sixth ECO round, route repair, paths and pins) were made for its misses. The
+run on the pin stage's GDS (signoff-05, commit dbf58ef on the GDS of commit 2965a89,
+runs/signoff-05_pins_gds.rst) was cut off by a machine stop before ir, gatesim, mutants, rtl, lvs, drc
+and goals, so it has no verdict; what it had reported:
 
 | result | checks |
 | --- | --- |
-| pass | lock, design, placement, size, structure, bench (17 of 17), coverage, grid, equiv, macros, crossings (17 of 17), parasitics, corners, exceptions, sdc, constrained, power, ir, gatesim (24 of 24), mutants, rtl, drc (3 of 3), goals |
-| pass on its figures, failed only on stale pending rows (removed since) | lvs (no short; signoff-02 had five), routing shorts and rules (signoff-02 had eight shorts) |
-| open, in signoff/pending | slack (func and mbist setup -0.449 ns slow, 146 endpoints, on a read-bank BIST register's buffer chain to the SRAM BIST pins; hold met in every mode and corner; shift and capture met), electrical (capacitance only: 52 pins slow, 3 typical; slew and fanout met), clocks (test_clk port skew 0.607 ns slow in shift and capture, host port registers early; clock-pin slew met), antenna (593 nets), routing top layer (a tool row, failed again with signoff 1.6d; `make signal-layers` stands in) |
+| pass | lock, design, placement, size, structure, bench (17 of 17), grid, coverage, equiv, crossings, parasitics, electrical (37 of 37), slack (72 of 72), corners, macros, exceptions, clocks (32 of 32), sdc, constrained, power |
+| open, in signoff/pending | antenna (27 nets, worst ratio 445 against 200), routing top layer (a tool row; `make signal-layers` stands in) |
+| not reached | ir, gatesim, mutants, rtl, lvs, drc, goals (signoff-04 on the route repair's GDS passed ir, gatesim 24 of 24, mutants and rtl before it too was cut off) |
 
-Against signoff-02 (flow-33): LVS and the routing shorts are closed, shift and capture setup and hold,
-the recovery miss, clock-pin slew and every slew miss pass, func slow setup went from -5.297 ns to
--0.449 ns, port skew from 1.81 ns to 0.607 ns and capacitance misses from 160 to 52. Sign-off reads the
-kit's extraction rules with the capacitance x1.12 at the slow corner, where the ECO rounds read the
-platform's at nominal: own STA on the same database read func slow setup +0.138 ns.
+Against signoff-03: slack (func and mbist slow setup -0.449 ns), electrical (52 capacitance misses) and
+clocks (port skew 0.607 ns) pass, and antenna went from 593 nets to 27. The machine's build cache was
+lost with the stop; the chain to the GDS is being rebuilt from the committed files (flow-37) for a
+complete run.
 
 Closed:
 
@@ -96,30 +101,38 @@ Closed:
   pins taken off long wires, buffers at the drivers of slow data nets and at SRAM inputs, and the nets of
   the last route's shorts routed again. After the fourth round the route is clean, LVS passes, and
   sign-off meets hold in every mode and corner and setup in shift and capture (signoff-03).
+- Stages on sign-off's parasitics after the antenna session (runs/flow-36_eco_sizing.rst): the sixth
+  ECO round sizes drivers, buffers SRAM outputs at their pins and delays the host clock tree; the route
+  repair routes the last shorts' nets again (0 violations); the path stage gives the BIST byte-mask
+  chains buf_8 buffers; the pin stage buffers five SRAM inputs over their slew limit. On the pin
+  stage's GDS sign-off's slack (72 of 72), electrical (37 of 37) and clocks (32 of 32, port skew
+  included) pass (signoff-05, incomplete run).
 - GDS: an own fill (flow/fill.py) in place of the kit's filler, and every supply port's pin on its own
   bond pads, in place of one TopMetal2 box across the die that shorted VDD, VSS and the bond pads in the
   GDS (runs/flow-32_fill.rst).
 - Hand-off views (`make views`): netlists, DEF, GDS, abstract LEF, the SDC of each mode, and a SPEF and
   a Liberty model for each corner.
-- Own checks on the final database: floorplan and scan, hold-buffer area (0.97% on flow-34), signal layers (every
-  routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation
-  with random fill (15,457 output bits, no error, no domain reset during shift). Each was seen to fail
+- Own checks on the final database: floorplan and scan, hold-buffer area (0.98% on flow-36), signal layers (every
+  routed segment on Metal1 to Metal5; flow-36), the four-state reset simulation and the scan shift simulation
+  with random fill (15,457 output bits, no error, no domain reset during shift; flow-34). Each was seen to fail
   on a planted fault; for the scan shift simulation that is a chain list with the first two flops of
   chain 0 swapped (`make scan-sim-fault`: 1,919 flop content errors).
 
 Open:
 
-- signoff/pending has a row for each miss of signoff-03, with its figure.
-- Func and mbist setup -0.449 ns and 52 capacitance misses at the slow corner: the ECO rounds judged their
-  repairs on the platform's extraction at nominal capacitance, sign-off on the kit's with x1.12. A fifth
-  round on sign-off's parasitics (flow-35, on trial) fixed what it read but its new repair buffers' nets
-  came out long again (func slow setup -1.053 ns, 14 capacitance and 13 slew misses in a partial run), so
-  the chain to the GDS stays at the fourth round.
-- Port skew in shift and capture: sign-off holds the port registers to the mean of all test_clk sinks
-  (3.543 ns at the slow corner); the host port registers arrive 0.607 ns early. The ECO's port register
-  step measured against the port registers' own mean and moved late lane registers instead.
-- Antennas: 593 nets over the ratio in the GDS. The antenna session (flow/antenna.tcl, on trial) inserts
-  1,022 diodes, and its route needs 17 iterations (58 minutes) to one short; 18 nets are left.
+- A complete sign-off run on the pin stage's GDS (or its successor): signoff-04 and signoff-05 were cut
+  off before lvs and drc, so whether the antenna session's diodes and the four route stages after it
+  keep LVS and DRC clean is not known (both passed on the flow-34 GDS). The rebuild of the chain from
+  the committed files (flow-37) is needed first.
+- Antennas: 27 nets over the ratio (signoff-04, signoff-05). The stages after the antenna session routed
+  about 650 nets again without diodes. flow/antenna_fix.tcl (`make antfix`, on trial outside the chain)
+  puts a diode at each input pin of a failing net with none near and routes only those nets again; it
+  has not yet run on the pin stage's database.
+- The second to fifth ECO rounds wrote their lists of changed nets with escaped brackets, so their
+  functional-mode repair read stale extracted wires for bracketed nets that they had changed in shift
+  mode, and their reroute step left the global route nothing to do (runs/flow-36_eco_sizing.rst). Their
+  results were read again on fresh extractions by the sixth round and the stages after it; the rounds
+  themselves are unchanged, since they are inputs of the chain.
 - At the start of MBIST, `porta_block_q` rises out of step with rl_clk, so a deskew SRAM's port A gate
   can lose a word, as the interface allows, but `fill_q` toggles from `a_men_q` and can still mark that
   slot full (found by reading the crossings; not simulated).
@@ -128,10 +141,12 @@ Open:
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
 - The own IR-drop script was not run on the final netlist (its write workload's gate-level run takes
-  hours).
+  hours). The scan shift and reset simulations last passed on flow-34's netlist; their run on flow-36's
+  was cut off by the machine stop.
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
-  inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin; the three
-  SPEF views are equal, since the platform's extraction rules have one corner.
+  inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views
+  now write a SPEF per corner from the kit's rules with sign-off's factors (flow/views.tcl) but have not
+  been rebuilt on flow-36's database.
 - CI runs coverage and mutants with the bench, about 25 minutes of its time (the aim is 20 minutes in
   all); the bench's run time is close to its 40 s limit under load.
 
@@ -162,7 +177,8 @@ tree (flow/eco_sizing.tcl), `shorts` routes the nets of the last route's violati
 (flow/route_fix.tcl), `paths` sizes the buffers of the paths that still fail (flow/eco_paths.tcl) and
 `pins` buffers SRAM inputs over their slew limit (flow/eco_pins.tcl); runs/flow-36_eco_sizing.rst.
 `eco5` (a round on sign-off's parasitics with the steps of the earlier rounds) stays as a trial outside
-the chain (runs/flow-35_antenna_eco5.rst). At 8 threads the detailed route took 80 minutes (flow-31),
+the chain (runs/flow-35_antenna_eco5.rst). `antfix` (flow/antenna_fix.tcl: a diode at each input pin of a net over the antenna
+ratio with none near, and an incremental route of those nets) is on trial after `pins`, outside the chain. At 8 threads the detailed route took 80 minutes (flow-31),
 the first ECO 45 (flow-33), each further round about 30, the antenna session 58, the stages from `eco6`
 on 15 to 40 each, and the final views and GDS 6 (flow-34, flow-36). `make signoff` builds the GDS, runs the full
 sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
