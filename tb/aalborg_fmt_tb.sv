@@ -193,6 +193,9 @@ module aalborg_fmt_tb;
   logic [15:0] read_noise;
   logic [15:0] dead_head;
   logic [7:0]  old_pass;
+  int          old_copy_set;        // one original copy replaced by an old recording
+  int          old_copy_row;
+  int          verify_timeout;
   int          random_error_rate;   // per 256 codewords
   int          random_error_max;
   int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set, 5 one slot-3 row per set
@@ -567,7 +570,7 @@ module aalborg_fmt_tb;
       set_number = {lane_bytes[lane][2], lane_bytes[lane][3]};
       row = lane_bytes[lane][4][5:0];
       rewrite = lane_bytes[lane][4][7];
-      if (dead_head[lane]) begin
+      if (dead_head[lane] || (set_number == old_copy_set && row == old_copy_row && !rewrite)) begin
         build_old_codeword(set_number, row, rewrite, replace_bytes[lane]);
         replace_on[lane] = 1'b1;
         lane_old[lane] = 1'b1;
@@ -608,10 +611,17 @@ module aalborg_fmt_tb;
   // loaded (128 cycles before its start) after the latest possible verdict.
   // The verdict comes 35 cycles after the codeword leaves the deskew buffer,
   // behind at most two slots' worth of codewords at 78 cycles each.
-  function automatic bit verdict_known_at_load(copy_t failed, int slot);
-    int read_end;
-    read_end = failed.tape_start + 1024 + gap_bits + skew_bits[failed.lane];
-    return read_end + (2 * 16 * 78 + 35) / 2 < failed.tape_start + (slot - failed.slot) * 1024 - 64;
+  // An old recording gets no verdict, so its row fails when the verify
+  // timeout runs out after the end of its slot. Tape positions are in bits.
+  function automatic int failure_time(copy_t failed);
+    if (failed.old) return failed.tape_start + 1024 + verify_timeout / 2;
+    return failed.tape_start + 1024 + gap_bits + skew_bits[failed.lane] + (2 * 16 * 78 + 35) / 2;
+  endfunction
+
+  // The slot is judged by its own start on tape, because the slot count
+  // stops while the grid is lost in blank tape.
+  function automatic bit verdict_known_at_load(copy_t failed, int slot_start);
+    return failure_time(failed) < slot_start - 64;
   endfunction
 
   function automatic int rewrite_slot_latest(copy_t failed);
@@ -701,6 +711,8 @@ module aalborg_fmt_tb;
                          lane, slot, set_number, row, rewrite_limit));
         if (previous.lane == lane)
           fail($sformatf("lane %0d slot %0d: set %0d row %0d rewritten on the lane that failed it", lane, slot, set_number, row));
+        if (previous.old && current_slot_start - 64 < failure_time(previous))
+          fail($sformatf("lane %0d slot %0d: set %0d row %0d rewritten before the verify timeout of its old recording", lane, slot, set_number, row));
         if (known_dead_lanes[lane] && slot >= known_dead_slot)
           fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d on a dead lane", lane, slot, set_number, row));
         if (check_rewrite_slot && previous.status == EXPECT_FAIL && !previous.old) begin
@@ -713,7 +725,7 @@ module aalborg_fmt_tb;
         // load, every earlier position of the slot holds a rewrite or may not
         // take this one.
         passed_over = 0;
-        if (!verdict_known_at_load(previous, slot)) passed_over = -1;
+        if (!verdict_known_at_load(previous, current_slot_start)) passed_over = -1;
         for (int other = 0; other < lane; other++)
           if (passed_over >= 0 && slot_kinds[other] != 2 && other != previous.lane && !known_dead_lanes[other] && !maybe_dead_lanes[other])
             passed_over++;
@@ -1474,6 +1486,9 @@ module aalborg_fmt_tb;
     read_silent = '0;
     read_noise = '0;
     dead_head = '0;
+    old_copy_set = -1;
+    old_copy_row = -1;
+    verify_timeout = 6144;
     random_error_rate = 48;
     random_error_max = 2;
     forced_mode = 0;
@@ -2024,6 +2039,8 @@ module aalborg_fmt_tb;
     int logged;
     int possible;
     int filled;
+    int original;
+    int rewrite;
     rl_write_rate();
     start_write(16'h0010, 8'h44);
     start_host_writer(16'h0010, 3);
@@ -2053,6 +2070,11 @@ module aalborg_fmt_tb;
     expect_reg(REG_IRQ_STATUS, 32'h3FF, 32'h0, "IRQ_STATUS after core reset");
     expect_reg(REG_WRITE_STATS, 32'hFFFF_FFFF, 32'h0, "WRITE_STATS after core reset");
     expect_reg(REG_SET_START, 32'hFFFF_FFFF, 32'h0, "SET_START after core reset");
+    // Row 57 of the second set lands on a recording of the first session,
+    // which C1 ignores, so the row fails only by timeout.
+    old_pass = 8'h44;
+    old_copy_set = 16'h0101;
+    old_copy_row = 57;
     start_write(16'h0100, 8'h45);
     filled = sets_filled;
     start_host_writer(16'h0100, 2);
@@ -2067,6 +2089,27 @@ module aalborg_fmt_tb;
     if (logged != 0) fail("rows failed for good after the core reset");
     if (stream_queue_set.size() != 0) fail($sformatf("%0d queued rows never sent", stream_queue_set.size()));
     expect_reg(REG_WRITE_STATS, 32'hFFFF, rewrites_seen, "rewrites after the core reset");
+
+    // Nothing else is queued then, so the rewrite takes lane 0 of the first
+    // slot loaded after the timeout, five slots after the old copy's slot.
+    original = -1;
+    rewrite = -1;
+    foreach (copies[i])
+      if (copies[i].set_number == old_copy_set && copies[i].row == old_copy_row) begin
+        if (!copies[i].rewrite && original < 0) original = i;
+        if (copies[i].rewrite && rewrite < 0) rewrite = i;
+      end
+    if (original < 0 || rewrite < 0 || !copies[original].old) begin
+      fail($sformatf("set %0d row %0d: no old copy and rewrite seen", old_copy_set, old_copy_row));
+    end else begin
+      $display("set %0d row %0d: old copy on lane %0d, rewrite on lane %0d %0d slots later",
+               old_copy_set, old_copy_row, copies[original].lane, copies[rewrite].lane,
+               (copies[rewrite].tape_start - copies[original].tape_start) / 1024);
+      if (copies[rewrite].lane != 0 || copies[rewrite].tape_start != copies[original].tape_start + 5 * 1024)
+        fail($sformatf("set %0d row %0d timed out: rewrite on lane %0d %0d bits after the old copy, expected lane 0 five slots later",
+                       old_copy_set, old_copy_row, copies[rewrite].lane, copies[rewrite].tape_start - copies[original].tape_start));
+    end
+    old_copy_set = -1;
   endtask
 
   task automatic test_host_reset();
