@@ -55,3 +55,4 @@ flow-36c,RTL of commit 07f169f (paths of commit 29b56de),path buffers: 30 buffer
 flow-36d,RTL of commit 07f169f (pins of commit 2965a89),pin stage: 5 SRAM inputs buffered at the pin (buf_8); a21o_1 to a21o_2; nor2_2 with a buf_4; 16 nets routed again; route clean; check_antennas 27 nets; own STA func +0.215 and shift +0.175 slow; hold +0.020 fast; no slew or capacitance miss; final and GDS,0.215,0.000,0.020,,0,,,flow-36_eco_sizing.rst
 signoff-04,RTL of 07f169f (flow-36b GDS; commit 9a3e284),sign-off run cut off by a machine stop before lvs; drc and goals (no verdict; report lost): func and mbist slow setup -0.373; 5 SRAM address slew misses and 2 capacitance misses; antenna 27 nets; clocks met; bench; gatesim; ir and the logic checks pass,-0.373,-4.896,,,0,,,signoff-04_route_repair_gds.rst
 signoff-05,RTL of 07f169f (flow-36d GDS; commit 2965a89),sign-off run with --record cut off by a machine stop before ir; gatesim; mutants; rtl; lvs; drc and goals (no verdict; report and record lost): slack 72 of 72; electrical 37 of 37; clocks 32 of 32 pass; antenna 27 nets open; routing top-layer tool row,,,,,0,,,signoff-05_pins_gds.rst
+bench-09,RTL of commit dfe8cec (bench of 427ec88),bench: 12 of 12 runs pass; core_reset: a row on an old recording times out and its rewrite must take lane 0 of the first slot loaded after the timeout; mutants 26 of 30 and 17 of 20 (109 caught; survivors 90 and 103 and 104 change nothing that the interface fixes at the pins); coverage lines 99.191 %; branches 98.348 %; rtl_simulation_s 16.9,,,,,,,,bench-09_control_survivors.rst

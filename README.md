@@ -19,8 +19,8 @@ the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' p
 
 ## Targets and results
 
-Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07) and, for the cut-row
-fix, the branch merged in 07f169f (bench-08). Layout figures are from the frozen RTL (commit 07f169f)
+Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07), for the cut-row
+fix the branch merged in 07f169f (bench-08), and for the mutants and bench time commit 427ec88 (bench-09). Layout figures are from the frozen RTL (commit 07f169f)
 through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (antenna session) and
 flow-36 (sixth ECO round, route repair, path and pin stages; final database and GDS of commit 2965a89).
 Timing figures marked "own STA" are OpenROAD with one corner loaded, the mode's SDC and the kit's
@@ -36,8 +36,8 @@ console lines (Status).
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 16 of 20 | sign-off mutants, bench-07 and bench-08 |
-| bench run time, twelve runs | 40 s | 33.4 s idle, 38.7 s under load; 41 s beside the other sign-off checks and a detailed route | bench-07, bench-08, signoff-03 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | sign-off mutants, bench-07 to bench-09 |
+| bench run time, twelve runs | 40 s | 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | bench-07 to bench-09, signoff-03 |
 | MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01 to signoff-03 |
 | setup and hold in func, shift, capture, mbist | met | met at sign-off in every mode and corner on the pin stage's GDS (signoff-05, incomplete run: slack 72 of 72); own STA: func setup +0.215 ns and shift +0.175 ns at the slow corner, hold +0.020 ns at the fast corner (flow-36d). signoff-03 (flow-34) read func and mbist slow setup -0.449 ns, signoff-04 (route repair) -0.373 ns | signoff-05, flow-36 |
 | routing | no violation | 0 route violations after the pin stage (flow-36d); 27 nets over the antenna ratio (signoff-04 and signoff-05; 593 on flow-34 before the antenna session), repair on trial (flow/antenna_fix.tcl, not yet run); LVS and DRC passed on the flow-34 GDS (signoff-03) and have not run to the end on a later GDS | flow-36, signoff-03 to signoff-05 |
@@ -72,8 +72,9 @@ Closed:
   80 pads. `make unit` runs six unit benches; all pass, and each was seen to fail on planted bugs.
 - The set-buffer protocol is model-checked in Murphi (`make model`, outside CI).
 - Top-level bench: all 12 runs pass under `signoff run ... --only lock,design,bench,coverage,mutants`;
-  coverage and mutants pass (runs/bench-07_mutants.rst, runs/bench-08_cut_row.rst). C1 overlaps the
-  reread and write-back of one codeword with the next in read mode, so no read run overruns. The
+  coverage and mutants pass (runs/bench-07_mutants.rst, runs/bench-08_cut_row.rst,
+  runs/bench-09_control_survivors.rst). C1 overlaps the reread and write-back of one codeword with the
+  next in read mode, so no read run overruns. The
   guaranteed read case is two lost tracks with one rewrite a set (doc/plan.rst, Read); sets beyond it are
   reported bad and the stream goes on. Long runs R2 (one and two failures a set) and R10 pass on the RTL
   before the cut-row fix.
