@@ -27,11 +27,12 @@ on commit dfe8cec::
 Mutant 109: a held position refuses one row
 -------------------------------------------
 
-With the mutant, row 57 of buffer 1 is never a candidate for a held position. When it is the only
-rewrite queued at a build, lane 0 gets an original row, or nothing once the stream has ended, and the
-rewrite goes to lane 1. The interface note (Write mode, Verification and rewrites) puts a failed row in
-the first position after its verdict whose lane is neither the lane that failed it nor a dead lane, so
-the change is on wl_data.
+With the mutant, row 57 of buffer 1 is never a candidate for a held position. bench-06 took this to
+matter only when a slot's assignment is held, but the first position of every build is chosen as a held
+position, before the build starts. When the row is the only rewrite queued at a build, lane 0 gets an
+original row, or nothing once the stream has ended, and the rewrite goes to lane 1. The interface note
+(Write mode, Verification and rewrites) puts a failed row in the first position after its verdict whose
+lane is neither the lane that failed it nor a dead lane, so the change is on wl_data.
 
 The bench already failed a rewrite placed behind a position that could take it, but only when the
 verdict was surely known at the slot's load. For a C1 verdict it allows two slots of decodes, so a
