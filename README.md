@@ -148,8 +148,6 @@ Open:
   inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views
   now write a SPEF per corner from the kit's rules with sign-off's factors (flow/views.tcl) but have not
   been rebuilt on flow-36's database.
-- CI runs coverage and mutants with the bench, about 25 minutes of its time (the aim is 20 minutes in
-  all); the bench's run time is close to its 40 s limit under load.
 
 ## Use
 
@@ -164,8 +162,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database and the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail). With `-j3` it should take about 40 minutes, an estimate from its parts (the bench with coverage and
-mutants took 25 minutes, the flow through placement 35).
+fail). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine (flow-37).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
