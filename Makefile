@@ -72,8 +72,8 @@ $(FLOW)/pins.stamp: $(FLOW)/paths.odb FORCE
 	$(call stamp,$(FLOW)/paths.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/antfix.stamp: $(FLOW)/pins.odb FORCE
 	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/pins.odb FORCE
-	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/final.stamp: $(FLOW)/antfix.odb FORCE
+	$(call stamp,$(FLOW)/antfix.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -165,9 +165,9 @@ $(FLOW)/pins.odb: $(FLOW)/pins.stamp
 	ECO_IN=paths ECO_OUT=pins $(OPENROAD) flow/eco_pins.tcl > $(FLOW)/pins.log 2>&1 || (tail -20 $(FLOW)/pins.log; exit 1)
 	@grep "^PINS\|Number of violations\|ANT-0002" $(FLOW)/pins.log | tail -16
 
-# Antenna round on trial after the pin stage (flow/antenna_fix.tcl): a diode
-# at each input pin of a failing net with none near, those nets routed again.
-# Outside the chain to the GDS until its route and timing are read.
+# The nets that the stages after the antenna session left over the antenna
+# ratio get a diode at each input pin with none near, and are routed again
+# (flow/antenna_fix.tcl).
 $(FLOW)/antfix.odb: $(FLOW)/antfix.stamp
 	ECO_IN=pins ECO_OUT=antfix $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antfix.log 2>&1 || (tail -20 $(FLOW)/antfix.log; exit 1)
 	@grep "^ANTFIX BEFORE\|^ANTFIX DIODES\|^ANTFIX NETS\|^ANTFIX AFTER\|Number of violations" $(FLOW)/antfix.log | tail -8

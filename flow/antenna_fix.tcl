@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/clock_tree.tcl
-# ANTENNA ROUND AFTER THE LAST ECO STAGE (on trial, outside the chain)
+# ANTENNA ROUND AFTER THE LAST ECO STAGE
 # ECO_IN is the routed database of the stage before; ECO_OUT names this stage.
 #
 # The antenna session (flow/antenna.tcl) put 1,022 diodes on the fourth
@@ -17,7 +17,9 @@ source flow/clock_tree.tcl
 # DIODE_REACH gets a sg13g2_antennanp at the pin, placed by the legaliser
 # with every other cell fixed. Only those nets lose their wires and are
 # routed again, as in the ECO stages, so the rest of the route and its
-# timing stay as sign-off read them.
+# timing stay as sign-off read them. On the antenna session's own database
+# (18 nets) it put 55 diodes, the route ended clean and check_antennas found
+# none (flow-37).
 set in build/flow/$::env(ECO_IN)
 set out build/flow/$::env(ECO_OUT)
 set label [string toupper $::env(ECO_OUT)]
@@ -47,6 +49,9 @@ foreach net [$block getNets] {
 puts "$label BEFORE $count nets over the ratio, [llength $failing] found net by net"
 if {$count != [llength $failing]} { error "check_antennas counts $count nets, the net-by-net check [llength $failing]" }
 if {$count == 0} { error "nothing to repair" }
+
+# The antenna session's database still holds its filler cells.
+remove_fillers
 
 proc pin_location {iterm} {
   set box [$iterm getBBox]
