@@ -23,14 +23,49 @@ first ECO              514 cells, 588 nets,        the same
 second and fourth      161 cells and 221 nets;     the same
 ECO rounds             67 cells and 72 nets,
                        flow-34
-antenna session        13,942, 932, 751, 70 and    the same
-                       47 violations in the first
+antenna session        13,942, 932, 751, 70 and    the same; 18 nets over
+                       47 violations in the first  the ratio after it
                        five iterations, flow-35
+sixth ECO round        236 cells, 595 nets, 56     the same, and 4 Metal5
+                       drivers sized, 34 SRAM      shorts at the bound
+                       outputs buffered, flow-36
+route repair           58, 5, 1 and 0              the same; 27 nets over
+                       violations, flow-36         the ratio
+path stage             31 cells, 37 nets; 1,008,   the same
+                       49, 28 and 0 violations
+pin stage              5 SRAM inputs, 2            the same; 27 nets over
+                       capacitance pins, 16 nets   the ratio
 =====================  ==========================  ===========================
 
 Stage times at 8 threads on this machine: synthesis 3 minutes,
 floorplan, scan and grid under one, placement 9, clock tree 5, global
-route 7, detailed route 49, first ECO 27, each further round 15 to 19.
+route 7, detailed route 49, first ECO 27, each further round 15 to 19,
+the antenna session 30, the sixth round 23 and the stages after it 10 to
+14; the whole chain to the pin stage took just under four hours.
+
+Antenna round (antfix, flow/antenna_fix.tcl)
+--------------------------------------------
+
+The 27 nets that the stages after the antenna session left over the
+ratio get a diode at each input pin that has no diode of its net within
+8 um, and only those nets are routed again. A trial on the antenna
+session's own database (18 nets, 4 threads, outside the chain) first
+stopped at legalisation, since that database still holds its filler
+cells (DPL-0036 on all 55 diodes); with the fill taken out it put the 55
+diodes, rerouted the 18 nets (GRT-0009), the detailed route ended at 0
+violations and check_antennas found no net over the ratio.
+
+In the chain, on the pin stage's database at 8 threads::
+
+    ANTFIX BEFORE 27 nets over the ratio, 27 found net by net
+    ANTFIX DIODES 83 on 27 nets
+    ANTFIX NETS 27
+    Number of violations = 754, 49, 26, 4, 4, 0
+    ANTFIX AFTER 0 nets over the ratio
+
+The round took 12 minutes. The final database, views and GDS (commit
+1702120) read it, and the full sign-off run signoff-06 runs on that GDS.
+Timing after the round was not read by the own STA; sign-off reads it.
 
 CI from a clean clone
 ---------------------
