@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -72,8 +72,10 @@ $(FLOW)/pins.stamp: $(FLOW)/paths.odb FORCE
 	$(call stamp,$(FLOW)/paths.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/antfix.stamp: $(FLOW)/pins.odb FORCE
 	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antfix.odb FORCE
-	$(call stamp,$(FLOW)/antfix.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/antcap.stamp: $(FLOW)/antfix.odb FORCE
+	$(call stamp,$(FLOW)/antfix.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antcap.odb FORCE
+	$(call stamp,$(FLOW)/antcap.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -172,6 +174,14 @@ $(FLOW)/antfix.odb: $(FLOW)/antfix.stamp
 	ECO_IN=pins ECO_OUT=antfix $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antfix.log 2>&1 || (tail -20 $(FLOW)/antfix.log; exit 1)
 	@grep "^ANTFIX BEFORE\|^ANTFIX DIODES\|^ANTFIX NETS\|^ANTFIX AFTER\|Number of violations" $(FLOW)/antfix.log | tail -8
 
+# The antenna round's diodes and routes add load (sign-off read a register's
+# output at 304 fF against 300 on its GDS): the pin stage's repair runs again
+# on its extraction (flow/eco_pins.tcl).
+$(FLOW)/antcap.odb: $(FLOW)/antcap.stamp
+	EXTRACT_DB=$(FLOW)/antfix.odb EXTRACT_SPEF=$(FLOW)/antfix.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/antcap_extract.log 2>&1 || (tail -20 $(FLOW)/antcap_extract.log; exit 1)
+	ECO_IN=antfix ECO_OUT=antcap $(OPENROAD) flow/eco_pins.tcl > $(FLOW)/antcap.log 2>&1 || (tail -20 $(FLOW)/antcap.log; exit 1)
+	@grep "^ANTCAP\|Number of violations\|ANT-0002" $(FLOW)/antcap.log | tail -16
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -201,6 +211,7 @@ shorts: $(FLOW)/shorts.odb
 paths: $(FLOW)/paths.odb
 pins: $(FLOW)/pins.odb
 antfix: $(FLOW)/antfix.odb
+antcap: $(FLOW)/antcap.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
