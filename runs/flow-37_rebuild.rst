@@ -63,9 +63,28 @@ In the chain, on the pin stage's database at 8 threads::
     Number of violations = 754, 49, 26, 4, 4, 0
     ANTFIX AFTER 0 nets over the ratio
 
-The round took 12 minutes. The final database, views and GDS (commit
-1702120) read it, and the full sign-off run signoff-06 runs on that GDS.
-Timing after the round was not read by the own STA; sign-off reads it.
+The round took 12 minutes. Sign-off on its GDS (signoff-06, stopped
+after its electrical check) found no net over the antenna ratio, and
+slack and clocks met, but one register output over its capacitance limit
+at the slow corner: ``u_core.u_set_ctrl.r_row[2]$_DFF_P_/Q`` at 304.1 fF
+against 300, a sdfrbpq_1 whose net had taken five of the new diodes and a
+new route.
+
+Load repair after the antenna round (antcap)
+--------------------------------------------
+
+The pin stage's repair (flow/eco_pins.tcl) runs again on the kit's
+extraction of the antenna round's database, as a stage of its own::
+
+    ANTCAP CAPACITANCE u_core.u_set_ctrl.r_row\[2\]$_DFF_P_/Q 0.300 (limit 0.300): sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2
+    ANTCAP SRAM INPUTS 0 CAPACITANCE 1
+    ANTCAP NETS 6
+    Number of violations = 53, 12, 7, 0
+    [INFO ANT-0002] Found 0 net violations.
+
+It took 10 minutes with its extraction. The final database and GDS
+(commit fc9be53) read it, and the full sign-off run signoff-07 runs on
+that GDS. The own STA did not read the last two stages; sign-off does.
 
 CI from a clean clone
 ---------------------

@@ -56,3 +56,7 @@ flow-36d,RTL of commit 07f169f (pins of commit 2965a89),pin stage: 5 SRAM inputs
 signoff-04,RTL of 07f169f (flow-36b GDS; commit 9a3e284),sign-off run cut off by a machine stop before lvs; drc and goals (no verdict; report lost): func and mbist slow setup -0.373; 5 SRAM address slew misses and 2 capacitance misses; antenna 27 nets; clocks met; bench; gatesim; ir and the logic checks pass,-0.373,-4.896,,,0,,,signoff-04_route_repair_gds.rst
 signoff-05,RTL of 07f169f (flow-36d GDS; commit 2965a89),sign-off run with --record cut off by a machine stop before ir; gatesim; mutants; rtl; lvs; drc and goals (no verdict; report and record lost): slack 72 of 72; electrical 37 of 37; clocks 32 of 32 pass; antenna 27 nets open; routing top-layer tool row,,,,,0,,,signoff-05_pins_gds.rst
 bench-09,RTL of commit dfe8cec (bench of 427ec88),bench: 12 of 12 runs pass; core_reset: a row on an old recording times out and its rewrite must take lane 0 of the first slot loaded after the timeout; mutants 26 of 30 and 17 of 20 (109 caught; survivors 90 and 103 and 104 change nothing that the interface fixes at the pins); coverage lines 99.191 %; branches 98.348 %; rtl_simulation_s 16.9,,,,,,,,bench-09_control_survivors.rst
+flow-37a,RTL of commit 07f169f (chain of commit ee858ac rebuilt from a clean cache),whole chain to the pin stage rebuilt on a new machine at THREADS=8: every stage's figures as in flow-31 to flow-36 (overflow 1;110; route 49;671 violations in the first iteration; ECO cells and nets; antenna session; sixth round; shorts; paths; pins); check_antennas 27 nets,0.215,0.000,0.020,,0,,,flow-37_rebuild.rst
+flow-37b,RTL of commit 07f169f (antfix of commit 1702120),antenna round: 83 diodes at the input pins of the 27 failing nets; those nets routed again (754; 49; 26; 4; 4; 0 violations); check_antennas 0 nets; own STA not read,,,,,0,,,flow-37_rebuild.rst
+signoff-06,RTL of 07f169f (flow-37b GDS; commit 1702120),sign-off run stopped after its electrical check (no verdict): antenna passes (0 nets); slack 72 of 72; clocks 32 of 32; electrical one capacitance miss (r_row[2] 304.1 fF against 300 slow); routing top-layer tool row; ir; gatesim; lvs and drc not reached,,,,,0,,,signoff-06_antenna_round_gds.rst
+flow-37c,RTL of commit 07f169f (antcap of commit fc9be53),pin stage's repair on the antenna round's extraction: r_row[2] sdfrbpq_1 to sdfrbpq_2; 6 nets routed again to 0 violations; check_antennas 0 nets; final and GDS,,,,,0,,,flow-37_rebuild.rst
