@@ -9,20 +9,23 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-36](doc/layout.png)
+![Routed chip, flow run flow-37](doc/layout.png)
 
-The picture is the final database of flow run flow-36 (the frozen RTL with four ECO rounds, the antenna
-session, the sixth ECO round and the route repair, path and pin stages; GDS of commit 2965a89), drawn by
-scripts/layout_picture.py with the wires of the top level and the cells as outlines: the 80-pad ring, the
-six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along the south edge and
-the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' power via columns.
+The picture is the final database of flow run flow-37 (the frozen RTL through four ECO rounds, the antenna
+session, the sixth ECO round, the route repair, path and pin stages, the antenna round and its load repair;
+GDS of commit fc9be53), drawn by scripts/layout_picture.py with the wires of the top level and the cells as outlines: the
+80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along the
+south edge and the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' power via
+columns.
 
 ## Targets and results
 
 Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07), for the cut-row
 fix the branch merged in 07f169f (bench-08), and for the mutants and bench time commit 427ec88 (bench-09). Layout figures are from the frozen RTL (commit 07f169f)
 through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (antenna session) and
-flow-36 (sixth ECO round, route repair, path and pin stages; final database and GDS of commit 2965a89).
+flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89) and flow-37 (the
+whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
+commit fc9be53).
 Timing figures marked "own STA" are OpenROAD with one corner loaded, the mode's SDC and the kit's
 extraction rules with sign-off's capacitance factors (runs/flow-36_eco_sizing.rst). The last complete
 sign-off run is signoff-03 (flow-34 GDS); signoff-04 (route repair GDS) and signoff-05 (pin stage GDS)
@@ -39,8 +42,8 @@ console lines (Status).
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | sign-off mutants, bench-07 to bench-09 |
 | bench run time, twelve runs | 40 s | 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | bench-07 to bench-09, signoff-03 |
 | MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01 to signoff-03 |
-| setup and hold in func, shift, capture, mbist | met | met at sign-off in every mode and corner on the pin stage's GDS (signoff-05, incomplete run: slack 72 of 72); own STA: func setup +0.215 ns and shift +0.175 ns at the slow corner, hold +0.020 ns at the fast corner (flow-36d). signoff-03 (flow-34) read func and mbist slow setup -0.449 ns, signoff-04 (route repair) -0.373 ns | signoff-05, flow-36 |
-| routing | no violation | 0 route violations after the pin stage (flow-36d); 27 nets over the antenna ratio (signoff-04 and signoff-05; 593 on flow-34 before the antenna session), repair on trial (flow/antenna_fix.tcl, not yet run); LVS and DRC passed on the flow-34 GDS (signoff-03) and have not run to the end on a later GDS | flow-36, signoff-03 to signoff-05 |
+| setup and hold in func, shift, capture, mbist | met | met at sign-off in every mode and corner on the pin stage's GDS (signoff-05) and on the antenna round's (signoff-06), both runs stopped before their end: slack 72 of 72; own STA on the pin stage: func setup +0.215 ns and shift +0.175 ns at the slow corner, hold +0.020 ns at the fast corner (flow-36d). signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-05, signoff-06, flow-36 |
+| routing | no violation | 0 route violations after every stage to the GDS; no net over the antenna ratio after the antenna round (flow-37, sign-off's antenna check in signoff-06; 27 nets before it); LVS and DRC passed on the flow-34 GDS (signoff-03) and run on the flow-37 GDS in signoff-07 | flow-37, signoff-03, signoff-06 |
 | hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the pin stage's final database | scripts/hold_area.tcl on flow-36 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
 | static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.1 mW typical), sign-off ir: 1.04% VDD, 0.86% VSS, fed at the five supply bond pads of each rail (signoff-03, as in signoff-02; ir passed again in signoff-04, whose figures were lost; 0.17% and 0.16% in signoff-01, when each supply pin spanned the die); shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-03, own-01 |
@@ -49,22 +52,20 @@ console lines (Status).
 ## Status
 
 The design is **not signed off**. The last complete sign-off run, signoff-03 on the flow-34 GDS, ended
-SIGNOFF FAIL with 23 checks passed (runs/signoff-03_eco_rounds_gds.rst). The stages after it (flow-35
-antenna session, flow-36 sixth ECO round, route repair, paths and pins) were made for its misses. The
-run on the pin stage's GDS (signoff-05, commit dbf58ef on the GDS of commit 2965a89,
-runs/signoff-05_pins_gds.rst) was cut off by a machine stop before ir, gatesim, mutants, rtl, lvs, drc
-and goals, so it has no verdict; what it had reported:
+SIGNOFF FAIL with 23 checks passed (runs/signoff-03_eco_rounds_gds.rst). The stages after it were made
+for its misses, and the chain to the GDS was rebuilt from a clean cache with the same figures at every
+stage (flow-37). The runs since (signoff-04 to signoff-06) stopped before their end, so none has a
+verdict, and signoff-07 is running:
 
-| result | checks |
-| --- | --- |
-| pass | lock, design, placement, size, structure, bench (17 of 17), grid, coverage, equiv, crossings, parasitics, electrical (37 of 37), slack (72 of 72), corners, macros, exceptions, clocks (32 of 32), sdc, constrained, power |
-| open, in signoff/pending | antenna (27 nets, worst ratio 445 against 200), routing top layer (a tool row; `make signal-layers` stands in) |
-| not reached | ir, gatesim, mutants, rtl, lvs, drc, goals (signoff-04 on the route repair's GDS passed ir, gatesim 24 of 24, mutants and rtl before it too was cut off) |
+| run | GDS | what it read |
+| --- | --- | --- |
+| signoff-05 | pin stage (flow-36, commit 2965a89) | slack 72 of 72, electrical 37 of 37, clocks 32 of 32 and 17 other checks pass; antenna 27 nets; cut off by a machine stop before ir, gatesim, lvs and drc |
+| signoff-06 | antenna round (flow-37, commit 1702120) | antenna passes (no net over the ratio), slack 72 of 72, clocks 32 of 32 and 17 other checks pass; electrical one capacitance miss (a set-control register output at 304.1 fF against 300 at the slow corner); stopped for the antcap stage |
+| signoff-07 | antcap (flow-37, commit fc9be53) | running at commit e8dd1a3 with --record |
 
-Against signoff-03: slack (func and mbist slow setup -0.449 ns), electrical (52 capacitance misses) and
-clocks (port skew 0.607 ns) pass, and antenna went from 593 nets to 27. The machine's build cache was
-lost with the stop; the chain to the GDS is being rebuilt from the committed files (flow-37) for a
-complete run.
+The routing check's top-layer item fails on every GDS with the 64 signal ports' pins on their TopMetal2
+bond pads; that is a tool row in signoff/pending, and `make signal-layers` stands in. It is the only row
+left in signoff/pending.
 
 Closed:
 
@@ -108,6 +109,12 @@ Closed:
   chains buf_8 buffers; the pin stage buffers five SRAM inputs over their slew limit. On the pin
   stage's GDS sign-off's slack (72 of 72), electrical (37 of 37) and clocks (32 of 32, port skew
   included) pass (signoff-05, incomplete run).
+- Antennas: an antenna round after the pin stage (flow/antenna_fix.tcl) puts 83 diodes at the input pins
+  of the 27 nets over the ratio and routes only those nets again, and a load repair (antcap) sizes the
+  one register whose net the diodes took over its capacitance limit; no net is over the ratio
+  (runs/flow-37_rebuild.rst; sign-off's antenna check in signoff-06).
+- The chain rebuilds from the committed files with the same figures at every stage (flow-37), and CI
+  passes from a clean clone with an empty HOME in 18 minutes.
 - GDS: an own fill (flow/fill.py) in place of the kit's filler, and every supply port's pin on its own
   bond pads, in place of one TopMetal2 box across the die that shorted VDD, VSS and the bond pads in the
   GDS (runs/flow-32_fill.rst).
@@ -121,14 +128,9 @@ Closed:
 
 Open:
 
-- A complete sign-off run on the pin stage's GDS (or its successor): signoff-04 and signoff-05 were cut
-  off before lvs and drc, so whether the antenna session's diodes and the four route stages after it
-  keep LVS and DRC clean is not known (both passed on the flow-34 GDS). The rebuild of the chain from
-  the committed files (flow-37) is needed first.
-- Antennas: 27 nets over the ratio (signoff-04, signoff-05). The stages after the antenna session routed
-  about 650 nets again without diodes. flow/antenna_fix.tcl (`make antfix`, on trial outside the chain)
-  puts a diode at each input pin of a failing net with none near and routes only those nets again; it
-  has not yet run on the pin stage's database.
+- A complete sign-off run on the flow-37 GDS (signoff-07, running). LVS and DRC last ran to the end on the
+  flow-34 GDS; whether the diodes and the route stages since keep them clean is known only when it ends.
+- The own STA has not read the last two stages (antfix, antcap); sign-off reads them.
 - The second to fifth ECO rounds wrote their lists of changed nets with escaped brackets, so their
   functional-mode repair read stale extracted wires for bracketed nets that they had changed in shift
   mode, and their reroute step left the global route nothing to do (runs/flow-36_eco_sizing.rst). Their
@@ -166,7 +168,7 @@ fail). From a clean clone with an empty HOME it took 18 minutes on the `chip` ma
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
-`paths`, `pins`, `final`, `gds`. The ECO rounds after the first each read the extraction of the round
+`paths`, `pins`, `antfix`, `antcap`, `final`, `gds`. The ECO rounds after the first each read the extraction of the round
 before (flow/eco_round.tcl, with the steps of the third and fourth rounds in flow/eco_steps3.tcl and
 flow/eco_steps4.tcl). `antenna` puts diodes in a session of its own (flow/antenna.tcl). From `eco6` on,
 each stage reads the kit's extraction as sign-off does (flow/extract_signoff.tcl, with sign-off's
@@ -174,11 +176,13 @@ capacitance factors): `eco6` sizes drivers, buffers SRAM outputs at their pins a
 tree (flow/eco_sizing.tcl), `shorts` routes the nets of the last route's violations again
 (flow/route_fix.tcl), `paths` sizes the buffers of the paths that still fail (flow/eco_paths.tcl) and
 `pins` buffers SRAM inputs over their slew limit (flow/eco_pins.tcl); runs/flow-36_eco_sizing.rst.
+`antfix` puts a diode at each input pin of a net over the antenna ratio that has none near and routes
+those nets again (flow/antenna_fix.tcl), and `antcap` runs the pin stage's repair again on its extraction
+for the load the diodes add (runs/flow-37_rebuild.rst); `final` reads it.
 `eco5` (a round on sign-off's parasitics with the steps of the earlier rounds) stays as a trial outside
-the chain (runs/flow-35_antenna_eco5.rst). `antfix` (flow/antenna_fix.tcl: a diode at each input pin of a net over the antenna
-ratio with none near, and an incremental route of those nets) is on trial after `pins`, outside the chain. At 8 threads the detailed route took 80 minutes (flow-31),
-the first ECO 45 (flow-33), each further round about 30, the antenna session 58, the stages from `eco6`
-on 15 to 40 each, and the final views and GDS 6 (flow-34, flow-36). `make signoff` builds the GDS, runs the full
+the chain (runs/flow-35_antenna_eco5.rst). On the `chip` machine at 8 threads the whole chain to the GDS
+takes about four hours and a quarter from a clean build folder: the detailed route 49 minutes, the first
+ECO 27, each further round 15 to 30, the stages from `pins` on about 25 (flow-37). `make signoff` builds the GDS, runs the full
 sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
 and scan check, hold-buffer area, IR drop, signal layers of the routed DEF, each with its planted-fault run); it takes hours and stays out
 of CI. Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
