@@ -147,9 +147,10 @@ Open:
   hours). The scan shift and reset simulations last passed on flow-34's netlist; their run on flow-36's
   was cut off by the machine stop.
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
-  inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views
-  now write a SPEF per corner from the kit's rules with sign-off's factors (flow/views.tcl) but have not
-  been rebuilt on flow-36's database.
+  inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
+  flow-37 (`make views`, check passed, and `make views-fault` failed on its three planted faults as it
+  must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
+  corner, each from a session of its own.
 
 ## Use
 
