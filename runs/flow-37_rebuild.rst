@@ -98,3 +98,32 @@ constraint and no unconnected supply, ``signoff run --early`` passed its
 three checks, and the floorplan and scan check passed and failed on both
 planted faults (keepout_empty and scan_heads). The lock check was N/A,
 since a clone outside the project's folder has no lock to compare.
+
+Own checks on the final database
+--------------------------------
+
+Run on the antcap stage's final database, netlist and DEF (GDS of commit
+fc9be53) beside signoff-07, with ``make -k -j2 scan-sim-final
+scan-sim-fault reset-sim-final check-floorplan-final hold-area
+hold-area-fault signal-layers signal-layers-fault``:
+
+=========================  ===================================================
+check                      result
+=========================  ===================================================
+scan shift simulation      SCAN SHIFT PASS: 16 chains of 956 and 957 flops,
+                           1,922 windows, 15,457 output bits, no output, flop
+                           content or reset error
+planted fault (two flops   SCAN SHIFT FAIL as it must: 1,919 flop content
+of chain 0 swapped)        errors
+four-state reset           RESET X PASS (no control output unknown after
+simulation                 reset; 440 core, 191 host, 229 lane cycles)
+floorplan and scan         FLOORPLAN CHECK PASS (placed utilisation 62.6%)
+hold-buffer area           HOLD AREA PASS: 0.98% (1,138 cells, 18,619 um2 of
+                           1,896,703 um2); fails on its two planted cases
+signal layers              SIGNAL LAYERS PASS: 1,678,694 routed segments, all
+                           on Metal1 to Metal5; fails on its planted TopVia1
+=========================  ===================================================
+
+The hand-off views were rebuilt on the same database (``make views``:
+VIEWS CHECK PASS, 15 views; ``make views-fault`` failed on its three
+planted faults).
