@@ -61,7 +61,7 @@ verdict, and signoff-07 is running:
 | --- | --- | --- |
 | signoff-05 | pin stage (flow-36, commit 2965a89) | slack 72 of 72, electrical 37 of 37, clocks 32 of 32 and 17 other checks pass; antenna 27 nets; cut off by a machine stop before ir, gatesim, lvs and drc |
 | signoff-06 | antenna round (flow-37, commit 1702120) | antenna passes (no net over the ratio), slack 72 of 72, clocks 32 of 32 and 17 other checks pass; electrical one capacitance miss (a set-control register output at 304.1 fF against 300 at the slow corner); stopped for the antcap stage |
-| signoff-07 | antcap (flow-37, commit fc9be53) | running at commit e8dd1a3 with --record; so far every check passes (lvs 26 of 26, electrical 37 of 37, slack 72 of 72, clocks 32 of 32, antenna, ir, gatesim 24 of 24, mutants, rtl and 16 others) but the routing check's top-layer tool row; drc and goals not yet reported |
+| signoff-07 | antcap (flow-37, commit fc9be53) | running at commit e8dd1a3 with --record; so far every check passes (lvs 26 of 26, electrical 37 of 37, slack 72 of 72, clocks 32 of 32, antenna, ir, gatesim 24 of 24, mutants, rtl and 17 others) but the routing check's top-layer tool row; drc and goals not yet reported |
 
 The routing check's top-layer item fails on every GDS with the 64 signal ports' pins on their TopMetal2
 bond pads; that is a tool row in signoff/pending, and `make signal-layers` stands in. It is the only row
