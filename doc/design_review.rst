@@ -53,8 +53,8 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - high
      - In test_mode each domain's reset comes from its pin through a mux after the synchroniser.
      - scan shift simulation with random fill (make scan-sim-final): passes on the final netlist of
-       flow-34, 16 chains, 15,457 output bits, no domain reset during shift (signoff-03); also on
-       flow-33 (signoff-02) and flow-28 (signoff-01)
+       flow-37, 16 chains, 15,457 output bits, no domain reset during shift; also on flow-34, flow-33
+       and flow-28
    * - R6
      - wl_data launched on the falling edge of wl_clk left 0.25 to 0.6 ns for pad, clock-to-output and
        tree.
@@ -64,8 +64,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - func and mbist STA after the clock tree, slow and fast corners, 5 pF: in the sign-off run on
        the flow-34 GDS (signoff-03) wl_data reads +3.00 ns setup and +4.58 ns hold at the slow corner
        and +4.20 ns setup at the fast corner, in both modes (as in signoff-02); on the pin stage's GDS
-       (signoff-05) slack passes all 72 items, so wl_data meets its constraints there, but that run's
-       report, with the wl_data figures against the 1 ns margin, was lost with the machine's cache
+       (signoff-05) slack passes all 72 items; on the flow-37 GDS (signoff-07) the wl_data paths in
+       its reports read +2.99 ns setup and +4.59 ns hold at the slow corner and +4.20 ns setup and
+       +4.01 ns hold at the fast corner, in both modes
    * - R7
      - SRAM input hold of about 1.05 ns at the slow corner would cost 6.7 to 14% of cell area in delay
        cells.
@@ -77,8 +78,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
        pin registers by 1.14 to 1.80 ns at the slow corner and 0.23 to 0.70 ns at the fast corner
        (flow-29). On the routed database after four ECO rounds (signoff-03) hold is met in every mode
        and corner, with hold buffers at 0.97% of cell area (scripts/hold_area.tcl, flow-34); on the pin
-       stage's GDS (flow-36) sign-off's slack check passes all 72 items, setup and hold in every mode
-       and corner (signoff-05, a run cut off before its last checks), with hold buffers at 0.98%
+       stage's GDS (flow-36, signoff-05) and on the flow-37 GDS (signoff-07) sign-off's slack check
+       passes all 72 items, setup and hold in every mode and corner, with hold buffers at 0.98%
+       (flow-37)
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.
@@ -86,9 +88,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - CLK and BIST_CLK from one gated clock; deskew port A clock muxed ahead of its gate and switched only
        while closed; BIST_EN forced low in test_mode.
      - bench run mbist with rl_clk running and stopped: passes, also on the final netlist (gatesim);
-       mbist STA in the sign-off runs (signoff-01 to signoff-05): no unconstrained endpoint
-       (constrained 33 of 33), slack as in func; on the pin stage's GDS setup and hold are met in
-       mbist at every corner (signoff-05, a run cut off before its last checks)
+       mbist STA in the sign-off runs (signoff-01 to signoff-07): no unconstrained endpoint
+       (constrained 33 of 33), slack as in func; on the flow-37 GDS setup and hold are met in
+       mbist at every corner (signoff-07)
    * - R9
      - The banks did not fit as drawn, and two rows of the write bank faced no channel.
      - medium
@@ -111,7 +113,7 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - medium
      - Chains ordered by domain with a lockup latch at each change of tree; in test_mode both wl dividers
        pass test_clk.
-     - shift-mode hold on extracted parasitics: met at every corner in signoff-03 and signoff-05 (signoff-02 missed
+     - shift-mode hold on extracted parasitics: met at every corner in signoff-03, signoff-05 and signoff-07 (signoff-02 missed
        by 0.62 ns at the slow corner at the scan and host inputs, before the lane and host clock
        multiplexers got their drivers); shift simulation of all 16 chains on the final netlist: passes
    * - C1
