@@ -26,11 +26,9 @@ through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (
 flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89) and flow-37 (the
 whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
 commit fc9be53).
-Timing figures marked "own STA" are OpenROAD with one corner loaded, the mode's SDC and the kit's
-extraction rules with sign-off's capacitance factors (runs/flow-36_eco_sizing.rst). The last complete
-sign-off run is signoff-03 (flow-34 GDS); signoff-04 (route repair GDS) and signoff-05 (pin stage GDS)
-were cut off by a machine stop before their last checks, and their figures are those read from their
-console lines (Status).
+Sign-off figures are from signoff-07 on the flow-37 GDS (Status). Figures marked "own STA" are OpenROAD
+with one corner loaded, the mode's SDC and the kit's extraction rules with sign-off's capacitance factors
+(runs/flow-36_eco_sizing.rst).
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -41,31 +39,32 @@ console lines (Status).
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | sign-off mutants, bench-07 to bench-09 |
 | bench run time, twelve runs | 40 s | 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | bench-07 to bench-09, signoff-03 |
-| MBIST on every SRAM over SPI | pass | passes on RTL and on the final netlist (gatesim 24 of 24) | bench mbist, signoff-01 to signoff-03 |
-| setup and hold in func, shift, capture, mbist | met | met at sign-off in every mode and corner on the pin stage's GDS (signoff-05) and on the antenna round's (signoff-06), both runs stopped before their end: slack 72 of 72; own STA on the pin stage: func setup +0.215 ns and shift +0.175 ns at the slow corner, hold +0.020 ns at the fast corner (flow-36d). signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-05, signoff-06, flow-36 |
-| routing | no violation | 0 route violations after every stage to the GDS; no net over the antenna ratio after the antenna round (flow-37, sign-off's antenna check in signoff-06; 27 nets before it); LVS and DRC passed on the flow-34 GDS (signoff-03) and run on the flow-37 GDS in signoff-07 | flow-37, signoff-03, signoff-06 |
+| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-07 |
+| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow), func and mbist +0.294 ns slow, worst hold +0.020 ns (fast); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-07 |
+| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-07 |
 | hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the final database | scripts/hold_area.tcl on flow-37 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.1 mW typical), sign-off ir: 1.04% VDD, 0.86% VSS, fed at the five supply bond pads of each rail (signoff-03, as in signoff-02; ir passed again in signoff-04, whose figures were lost; 0.17% and 0.16% in signoff-01, when each supply pin spanned the die); shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-03, own-01 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.0 mW typical), sign-off ir: 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-07, own-01 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run, signoff-03 on the flow-34 GDS, ended
-SIGNOFF FAIL with 23 checks passed (runs/signoff-03_eco_rounds_gds.rst). The stages after it were made
-for its misses, and the chain to the GDS was rebuilt from a clean cache with the same figures at every
-stage (flow-37). The runs since (signoff-04 to signoff-06) stopped before their end, so none has a
-verdict, and signoff-07 is running:
+The design is **not signed off**: the sign-off run on the flow-37 GDS ends **SIGNOFF OPEN** with 28 checks
+passed (signoff-07, commit e8dd1a3 on the GDS of commit fc9be53; runs/signoff-07_flow37_gds.rst). Its
+only open item is the routing check's top-layer row, a tool row in signoff/pending: the check counts each
+of the 64 signal ports' pins on its TopMetal2 bond pad as a net above Metal5. It failed the same way on
+every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07), and `make signal-layers`
+stands in (every routed signal wire and via on Metal1 to Metal5).
 
-| run | GDS | what it read |
-| --- | --- | --- |
-| signoff-05 | pin stage (flow-36, commit 2965a89) | slack 72 of 72, electrical 37 of 37, clocks 32 of 32 and 17 other checks pass; antenna 27 nets; cut off by a machine stop before ir, gatesim, lvs and drc |
-| signoff-06 | antenna round (flow-37, commit 1702120) | antenna passes (no net over the ratio), slack 72 of 72, clocks 32 of 32 and 17 other checks pass; electrical one capacitance miss (a set-control register output at 304.1 fF against 300 at the slow corner); stopped for the antcap stage |
-| signoff-07 | antcap (flow-37, commit fc9be53) | running at commit e8dd1a3 with --record; so far every check passes (lvs 26 of 26, electrical 37 of 37, slack 72 of 72, clocks 32 of 32, antenna, ir, gatesim 24 of 24, mutants, rtl and 17 others) but the routing check's top-layer tool row; drc and goals not yet reported |
+| result | checks |
+| --- | --- |
+| pass | lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, antenna, power (178.0 mW), ir, drc, lvs (26 of 26), corners, parasitics, slack (72 of 72), clocks (32 of 32), electrical (37 of 37), sdc, constrained, exceptions, goals |
+| open, tool row | routing top layer (5 of 6 items pass) |
 
-The routing check's top-layer item fails on every GDS with the 64 signal ports' pins on their TopMetal2
-bond pads; that is a tool row in signoff/pending, and `make signal-layers` stands in. It is the only row
-left in signoff/pending.
+Against signoff-03, the last complete run before it (flow-34 GDS): func and mbist slow setup from
+-0.449 ns to +0.294 ns (the worst setup is now +0.179 ns in shift and capture), capacitance misses from
+52 to none, port skew from 0.607 ns to 0.361 ns, antenna from 593 nets to none, with LVS and DRC clean.
+The runs between (signoff-04 to signoff-06) stopped before their end; their records say what they read.
 
 Closed:
 
@@ -128,9 +127,6 @@ Closed:
 
 Open:
 
-- A complete sign-off run on the flow-37 GDS (signoff-07, running). LVS and DRC last ran to the end on the
-  flow-34 GDS; whether the diodes and the route stages since keep them clean is known only when it ends.
-- The own STA has not read the last two stages (antfix, antcap); sign-off reads them.
 - The second to fifth ECO rounds wrote their lists of changed nets with escaped brackets, so their
   functional-mode repair read stale extracted wires for bracketed nets that they had changed in shift
   mode, and their reroute step left the global route nothing to do (runs/flow-36_eco_sizing.rst). Their
