@@ -127,6 +127,11 @@ Closed:
 
 Open:
 
+- The routing check's top-layer item (tool row, Status); `make signal-layers` stands in.
+- Mutants 7, 17, 21 and 29 of the first draw and 90, 103 and 104 of the control draw survive. Their
+  records (bench-07, bench-09) say why each changes nothing that the interface fixes at the pins; those
+  reasons rest on reading the RTL and on probes in the twelve runs, not on a proof. The bench still
+  cannot judge the slot of a rewrite after a C1 verdict that comes in the second slot after its copy.
 - The second to fifth ECO rounds wrote their lists of changed nets with escaped brackets, so their
   functional-mode repair read stale extracted wires for bracketed nets that they had changed in shift
   mode, and their reroute step left the global route nothing to do (runs/flow-36_eco_sizing.rst). Their
