@@ -1,6 +1,7 @@
 # UNIT BENCHES
 # Each bench builds with Verilator under build/unit/NAME and must end with
-# BENCH PASS; a missing line, a build error or BENCH FAIL stops make.
+# BENCH PASS; a missing line, a build error or BENCH FAIL stops make. Lines
+# of listed known misses are shown on the console.
 UNIT := build/unit
 CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -9,6 +10,7 @@ KIT_CELLS := $(CELLS)/sg13g2_udp.v $(CELLS)/sg13g2_stdcell.v
 SP_SRAM := $(SRAMS)/RM_IHPSG13_1P_512x64_c2_bm_bist.v $(SRAMS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 DP_SRAM := $(SRAMS)/RM_IHPSG13_2P_512x32_c2_bm_bist.v $(SRAMS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 CHECK_PASS = grep -qx "BENCH PASS" $@.log && ! grep -q "BENCH FAIL" $@.log || { tail -20 $@.log; exit 1; }
+SHOW_MISSES = grep "^KNOWN MISS:" $@.log || true
 
 .PHONY: unit unit-c1 unit-c2 unit-deskew unit-host-if unit-wlane unit-set-ctrl
 
@@ -36,6 +38,7 @@ $(UNIT)/deskew: rtl/fmt_sync.sv rtl/fmt_clock_gate.sv rtl/fmt_clock_mux.sv rtl/f
 	@mkdir -p $(UNIT)
 	$(VERILATE) --top-module fmt_deskew_tb -Mdir $@.obj $(KIT_CELLS) $(DP_SRAM) $^ > $@.build.log 2>&1 || { tail -20 $@.build.log; exit 1; }
 	$@.obj/Vfmt_deskew_tb +verilator+seed+1 > $@.log 2>&1; $(CHECK_PASS)
+	@$(SHOW_MISSES)
 	@touch $@
 
 unit-host-if: $(UNIT)/host_if

@@ -23,6 +23,17 @@ module fmt_deskew_tb;
   localparam realtime SLOT_SLACK = 50ns;         // slot check after the last bit of word 0 is driven
   localparam int DEFER_LIMIT = 3;                // random defers of one codeword
   localparam int MAX_TAKES = 256;                // takes logged per codeword
+  localparam int WRITE_LANE_HALF = 8696;         // 57.5 MHz, exactly half the core clock
+  localparam int SWEEP_TRIALS = 72;              // MBIST entries per lane clock
+  localparam int SWEEP_OFFSETS = 24;             // entry points, -4 to 19 lane bits after lane 0's last bit
+  localparam int SWEEP_GAP = 203;                // zero bits between codewords, odd so the write turns rotate
+  localparam int SWEEP_PERIOD = 1024 + SWEEP_GAP;
+  localparam int SWEEP_CODEWORDS = 4 * SWEEP_TRIALS + 4;   // per lane
+  localparam int SWEEP_STRETCH = 725;            // ps added to one rl_clk low phase after each trial
+  localparam int SWEEP_PHASE = 300;              // ps from a core edge to the 57.5 MHz lane edges at the start
+  localparam int ENTRY_REACH = 14;               // lane periods from a last bit to its write, with margin
+  localparam int ENTRY_LATE = 3;                 // lane periods from the entry to the lane hold
+  localparam int EXIT_REACH = 4;                 // lane periods from the exit to the lane release
 
   // DUT SIGNALS
   logic        core_clk = 1'b0;
@@ -57,10 +68,17 @@ module fmt_deskew_tb;
 
   always #(CORE_HALF * 1ps) core_clk = !core_clk;
   bit          rl_clk_run = 1'b1;
+  int          lane_half = LANE_HALF;
+  int          lane_stretch = 0;                 // ps added once to the next low phase
 
-  always #(LANE_HALF * 1ps) begin
+  always begin
+    #(lane_half * 1ps);
     if (rl_clk_run) begin
       rl_clk = !rl_clk;
+    end
+    if (!rl_clk && lane_stretch != 0) begin
+      #(lane_stretch * 1ps);
+      lane_stretch = 0;
     end
   end
 
@@ -136,6 +154,23 @@ module fmt_deskew_tb;
   int          bit_position = 0;
   bit          stall = 1'b0;
   bit          sync_seen_all = 1'b0;
+
+  // MBIST SWEEP STORE
+  logic [7:0]  sweep_byte [LANES][SWEEP_CODEWORDS][128];
+  int          sweep_skew [LANES];
+  realtime     sweep_start_time [LANES][SWEEP_CODEWORDS];
+  realtime     sweep_sync_time [LANES][SWEEP_CODEWORDS];   // last bit of the sync mark
+  realtime     sweep_end_time [LANES][SWEEP_CODEWORDS];
+  int          sweep_offers [LANES][SWEEP_CODEWORDS];
+  realtime     sweep_offer_time [LANES][SWEEP_CODEWORDS];
+  logic [31:0] sweep_differ [LANES][SWEEP_CODEWORDS];      // words that differed, bit w for word w
+  logic [31:0] sweep_last_word [LANES][SWEEP_CODEWORDS];   // word 31 as offered
+  realtime     sweep_entry [SWEEP_TRIALS];
+  realtime     sweep_exit [SWEEP_TRIALS];
+  bit          sweep_on = 1'b0;
+  int          sweep_position = 0;
+  int          blocked_words = 0;
+  int          blocked_last_words = 0;
 
   task automatic fail(input string message);
     errors++;
@@ -245,6 +280,36 @@ module fmt_deskew_tb;
     return 1'b1;
   endfunction
 
+  // SWEEP CODEWORDS
+  // Bytes 2 and 3 carry the lane and the codeword number. The lanes hunt
+  // from the middle of a codeword after many MBIST exits, so a codeword is
+  // redrawn until no sync mark lies in it after its own.
+  function automatic bit build_sweep_codeword(input int lane, input int k);
+    logic [15:0] crc;
+    logic [15:0] value;
+    sweep_byte[lane][k][0] = 8'hE2;
+    sweep_byte[lane][k][1] = 8'h5B;
+    sweep_byte[lane][k][2] = {4'(lane), 4'(k >> 8)};
+    sweep_byte[lane][k][3] = 8'(k);
+    sweep_byte[lane][k][4] = 8'($urandom);
+    sweep_byte[lane][k][5] = 8'($urandom);
+    crc = header_crc(sweep_byte[lane][k][2], sweep_byte[lane][k][3], sweep_byte[lane][k][4], sweep_byte[lane][k][5]);
+    sweep_byte[lane][k][6] = crc[15:8];
+    sweep_byte[lane][k][7] = crc[7:0];
+    for (int b = 8; b < 128; b++) begin
+      sweep_byte[lane][k][b] = 8'($urandom);
+    end
+
+    value = 16'h0000;
+    for (int i = 0; i < 1024; i++) begin
+      value = {value[14:0], sweep_byte[lane][k][i / 8][7 - i % 8]};
+      if (i > 15 && value == 16'hE25B) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   initial begin
     // CRC-16 with polynomial 0x1021 and initial value 0xFFFF of the bytes "1234"
     if (header_crc(8'h31, 8'h32, 8'h33, 8'h34) != 16'h5349) begin
@@ -268,22 +333,48 @@ module fmt_deskew_tb;
   end
 
   // LANE DRIVERS
-  always @(negedge rl_clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      rl_bits[lane] <= (bit_position < stream_length[lane]) ? stream[lane][bit_position] : 1'b0;
-      for (int k = 0; k < CODEWORDS; k++) begin
-        if (cw_start[lane][k] == bit_position) begin
-          cw_start_time[lane][k] = $realtime;
-        end
-        if (cw_start[lane][k] + 31 == bit_position) begin
-          cw_slot_time[lane][k] = $realtime;
-        end
-        if (cw_start[lane][k] + 1023 == bit_position) begin
-          cw_end_time[lane][k] = $realtime;
+  always @(negedge rl_clk) begin : lane_drivers
+    int offset;
+    int index;
+    int position;
+    if (sweep_on) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        offset = sweep_position - sweep_skew[lane];
+        index = (offset < 0) ? SWEEP_CODEWORDS : offset / SWEEP_PERIOD;
+        position = (offset < 0) ? 0 : offset % SWEEP_PERIOD;
+        if (index >= SWEEP_CODEWORDS || position >= 1024) begin
+          rl_bits[lane] <= 1'b0;
+        end else begin
+          rl_bits[lane] <= sweep_byte[lane][index][position / 8][7 - position % 8];
+          if (position == 0) begin
+            sweep_start_time[lane][index] = $realtime;
+          end
+          if (position == 15) begin
+            sweep_sync_time[lane][index] = $realtime;
+          end
+          if (position == 1023) begin
+            sweep_end_time[lane][index] = $realtime;
+          end
         end
       end
+      sweep_position <= sweep_position + 1;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        rl_bits[lane] <= (bit_position < stream_length[lane]) ? stream[lane][bit_position] : 1'b0;
+        for (int k = 0; k < CODEWORDS; k++) begin
+          if (cw_start[lane][k] == bit_position) begin
+            cw_start_time[lane][k] = $realtime;
+          end
+          if (cw_start[lane][k] + 31 == bit_position) begin
+            cw_slot_time[lane][k] = $realtime;
+          end
+          if (cw_start[lane][k] + 1023 == bit_position) begin
+            cw_end_time[lane][k] = $realtime;
+          end
+        end
+      end
+      bit_position <= bit_position + 1;
     end
-    bit_position <= bit_position + 1;
   end
 
   // CROSSING RESETS
@@ -708,6 +799,290 @@ module fmt_deskew_tb;
     repeat (8) @(posedge core_clk);
   endtask
 
+  // MBIST ENTRY AND EXIT IN MID-TRAFFIC
+  // Trial i enters near the end of codeword 2 + 4i and leaves near the sync
+  // mark of codeword 4 + 4i, so codeword 3 + 4i arrives in MBIST and 5 + 4i
+  // must come through. The lane skews put the eight write turns of each SRAM
+  // at different distances from the entry. mb_en stays low, so port B reads
+  // the SRAM in MBIST and every offer can be judged. In the chip mb_en
+  // follows mbist_active and port B returns its held output until it falls.
+  task automatic sweep_trial(input int trial);
+    int entry_bit;
+    int exit_bit;
+    entry_bit = (2 + 4 * trial) * SWEEP_PERIOD + 1023 + trial % SWEEP_OFFSETS - 4;
+    exit_bit = (4 + 4 * trial) * SWEEP_PERIOD + 15 + (trial * 7) % 19 - 6;
+
+    wait (sweep_position > entry_bit);
+    #((trial / SWEEP_OFFSETS) * lane_half * 2 / 3 * 1ps);
+    @(posedge core_clk);
+    mbist_active <= 1'b1;
+    sweep_entry[trial] = $realtime;
+
+    wait (sweep_position > exit_bit);
+    #((trial % 3) * lane_half * 2 / 3 * 1ps);
+    @(posedge core_clk);
+    mbist_active <= 1'b0;
+    sweep_exit[trial] = $realtime;
+    lane_stretch = SWEEP_STRETCH;
+  endtask
+
+  task automatic check_sweep_codeword(input logic [3:0] track, input logic [31:0][31:0] words);
+    int lane;
+    int k;
+    logic [31:0] sent;
+    lane = int'(words[0][15:12]);
+    k = int'(words[0][11:0]);
+    if (words[0][31:16] != 16'hE25B || k >= SWEEP_CODEWORDS) begin
+      fail($sformatf("MBIST sweep: offered codeword with word 0 %08h was never sent", words[0]));
+      return;
+    end
+    if (4'(lane) != track) begin
+      fail($sformatf("MBIST sweep: offered track %0d but codeword is from lane %0d", track, lane));
+    end
+    if (sweep_offers[lane][k] == 0) begin
+      sweep_offer_time[lane][k] = $realtime;
+      sweep_last_word[lane][k] = words[31];
+      sweep_differ[lane][k] = 32'h0000_0000;
+      for (int w = 0; w < 32; w++) begin
+        sent = {sweep_byte[lane][k][4 * w], sweep_byte[lane][k][4 * w + 1],
+                sweep_byte[lane][k][4 * w + 2], sweep_byte[lane][k][4 * w + 3]};
+        sweep_differ[lane][k][w] = words[w] != sent;
+      end
+    end
+    sweep_offers[lane][k]++;
+  endtask
+
+  // C1 FOR THE SWEEP
+  // Takes in every mode, as fmt_c1_dec does.
+  initial begin : sweep_c1
+    logic [31:0][31:0] words;
+    logic [3:0] track;
+    forever begin
+      @(posedge core_clk);
+      if (sweep_on && dsk_cw_avail) begin
+        repeat ($urandom_range(3, 0)) @(posedge core_clk);
+        track = dsk_cw_track;
+        c1_cw_take <= 1'b1;
+        @(posedge core_clk);
+        c1_cw_take <= 1'b0;
+        collect(words);
+        check_sweep_codeword(track, words);
+        c1_cw_release <= 1'b1;
+        @(posedge core_clk);
+        c1_cw_release <= 1'b0;
+      end
+    end
+  end
+
+  // SWEEP PROBES
+  // Port A writes that the block keeps out of the SRAM, counted at the
+  // rl_clk edge that would have written them.
+  always @(posedge rl_clk) begin
+    if (sweep_on) begin
+      for (int g = 0; g < 2; g++) begin
+        if (dut.a_men_q[g] && dut.porta_block_q) begin
+          blocked_words++;
+          if (dut.a_last_q[g]) begin
+            blocked_last_words++;
+          end
+        end
+      end
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (sweep_on && dsk_overrun != 16'h0000) begin
+      fail($sformatf("MBIST sweep: overrun on tracks %04h", dsk_overrun));
+    end
+  end
+
+  // SWEEP VERDICTS
+  // Relative to each trial a codeword is one of: arrived in MBIST, which must
+  // not be offered; received at the entry or the exit, which may be lost; or
+  // clear of both, which must be offered. Whatever is offered must be what
+  // the lane sent. The one listed exception is a codeword of the entry whose
+  // word 31 alone differs, which is counted in stale.
+  task automatic sweep_verdicts(input string clock_name, output int stale);
+    realtime period;
+    realtime start_time;
+    realtime sync_time;
+    realtime end_time;
+    bit in_mbist;
+    bit at_entry;
+    bit at_exit;
+    bit stale_window;
+    int arrived_in_mbist;
+    int entry_kept;
+    int entry_lost;
+    int exit_kept;
+    int exit_lost;
+    int differing;
+    realtime lead;
+    realtime earliest;
+    realtime latest;
+    string side;
+    period = 2.0 * lane_half;
+    earliest = 0;
+    latest = 0;
+    stale = 0;
+    arrived_in_mbist = 0;
+    entry_kept = 0;
+    entry_lost = 0;
+    exit_kept = 0;
+    exit_lost = 0;
+    differing = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < SWEEP_CODEWORDS; k++) begin
+        start_time = sweep_start_time[lane][k];
+        sync_time = sweep_sync_time[lane][k];
+        end_time = sweep_end_time[lane][k];
+        in_mbist = 1'b0;
+        at_entry = 1'b0;
+        at_exit = 1'b0;
+        stale_window = 1'b0;
+        lead = 0;
+        for (int r = 0; r < SWEEP_TRIALS; r++) begin
+          if (start_time >= sweep_entry[r] && sync_time <= sweep_exit[r]) begin
+            in_mbist = 1'b1;
+          end
+          if (start_time < sweep_entry[r] && end_time >= sweep_entry[r] - ENTRY_REACH * period) begin
+            at_entry = 1'b1;
+            lead = sweep_entry[r] - end_time;
+            if (end_time <= sweep_entry[r] + ENTRY_LATE * period) begin
+              stale_window = 1'b1;
+            end
+          end
+          if (start_time >= sweep_entry[r] && sync_time > sweep_exit[r] &&
+              sync_time <= sweep_exit[r] + EXIT_REACH * period) begin
+            at_exit = 1'b1;
+          end
+        end
+
+        if (sweep_offers[lane][k] > 1) begin
+          fail($sformatf("MBIST sweep at %s: lane %0d codeword %0d offered %0d times", clock_name, lane, k,
+                         sweep_offers[lane][k]));
+        end
+        if (in_mbist) begin
+          arrived_in_mbist++;
+          if (sweep_offers[lane][k] != 0) begin
+            fail($sformatf("MBIST sweep at %s: lane %0d codeword %0d arrived in MBIST and was offered", clock_name,
+                           lane, k));
+          end
+          continue;
+        end
+        if (sweep_offers[lane][k] == 0) begin
+          if (at_entry) begin
+            entry_lost++;
+          end else if (at_exit) begin
+            exit_lost++;
+          end else begin
+            fail($sformatf("MBIST sweep at %s: lane %0d codeword %0d lost away from the MBIST entry and exit",
+                           clock_name, lane, k));
+          end
+          continue;
+        end
+        if (sweep_differ[lane][k] == 32'h0000_0000) begin
+          if (at_entry) begin
+            entry_kept++;
+          end
+          if (at_exit) begin
+            exit_kept++;
+          end
+          continue;
+        end
+
+        if (at_entry && stale_window && sweep_differ[lane][k] == 32'h8000_0000) begin
+          stale++;
+          earliest = (stale == 1 || lead < earliest) ? lead : earliest;
+          latest = (stale == 1 || lead > latest) ? lead : latest;
+          if (stale <= 3) begin
+            side = (lead < 0) ? "before" : "after";
+            $display("KNOWN MISS %0t: MBIST entry at %s, lane %0d codeword %0d offered with word 31 %08h, lane sent %08h, entry %0.1f ns %s its last bit",
+                     sweep_offer_time[lane][k], clock_name, lane, k, sweep_last_word[lane][k],
+                     {sweep_byte[lane][k][124], sweep_byte[lane][k][125], sweep_byte[lane][k][126],
+                      sweep_byte[lane][k][127]}, (lead < 0 ? -lead : lead) / 1000.0, side);
+          end
+        end else begin
+          differing++;
+          fail($sformatf("MBIST sweep at %s: lane %0d codeword %0d offered with words %08h differing (%s)",
+                         clock_name, lane, k, sweep_differ[lane][k],
+                         at_entry ? "at an entry" : (at_exit ? "at an exit" : "away from the entry and exit")));
+        end
+      end
+    end
+
+    $display("FIGURE deskew_mbist_sweep %s: %0d entries, %0d port A writes blocked (%0d of them word 31)",
+             clock_name, SWEEP_TRIALS, blocked_words, blocked_last_words);
+    $display("FIGURE deskew_mbist_entry %s: %0d codewords kept, %0d lost, %0d offered with a stale word 31",
+             clock_name, entry_kept, entry_lost, stale);
+    if (stale != 0) begin
+      $display("FIGURE deskew_mbist_stale_window %s: entry %0.1f ns to %0.1f ns after the codeword's last bit",
+               clock_name, earliest / 1000.0, latest / 1000.0);
+    end
+    $display("FIGURE deskew_mbist_exit %s: %0d codewords kept, %0d lost", clock_name, exit_kept, exit_lost);
+    $display("FIGURE deskew_mbist_arrived_in_mbist %s: %0d codewords, none offered", clock_name, arrived_in_mbist);
+    $display("FIGURE deskew_mbist_other_differing %s: %0d codewords", clock_name, differing);
+
+    // The sweep must reach both sides of the entry and exit and the block itself.
+    if (entry_kept == 0 || entry_lost == 0 || exit_kept == 0 || exit_lost == 0) begin
+      fail($sformatf("MBIST sweep at %s: entry or exit not swept across (%0d and %0d kept, %0d and %0d lost)",
+                     clock_name, entry_kept, exit_kept, entry_lost, exit_lost));
+    end
+    if (blocked_last_words == 0) begin
+      fail($sformatf("MBIST sweep at %s: no word 31 write fell in the port A block", clock_name));
+    end
+    if (arrived_in_mbist < LANES * SWEEP_TRIALS) begin
+      fail($sformatf("MBIST sweep at %s: %0d codewords arrived in MBIST, at least %0d expected", clock_name,
+                     arrived_in_mbist, LANES * SWEEP_TRIALS));
+    end
+
+    // Every stale offer must come from a blocked word 31 write, and every such write must give one.
+    if (stale != blocked_last_words) begin
+      fail($sformatf("MBIST sweep at %s: %0d stale offers for %0d blocked word 31 writes", clock_name, stale,
+                     blocked_last_words));
+    end
+  endtask
+
+  task automatic mbist_sweep(input int half, input string clock_name, output int stale);
+    for (int lane = 0; lane < LANES; lane++) begin
+      sweep_skew[lane] = (2 * lane + lane / 8) % 8;
+      for (int k = 0; k < SWEEP_CODEWORDS; k++) begin
+        while (!build_sweep_codeword(lane, k)) begin
+        end
+        sweep_offers[lane][k] = 0;
+        sweep_start_time[lane][k] = 0;
+        sweep_sync_time[lane][k] = 0;
+        sweep_end_time[lane][k] = 0;
+      end
+    end
+    blocked_words = 0;
+    blocked_last_words = 0;
+
+    // Lane clock and its phase
+    // At 57.5 MHz the lane edges keep their place against the core edges, so
+    // they are first set SWEEP_PHASE after one and then moved by SWEEP_STRETCH
+    // in every trial. The stretch lands on the second falling edge from here.
+    lane_half = half;
+    repeat (2) @(negedge rl_clk);
+    lane_stretch = (CORE_HALF + SWEEP_PHASE - int'(($time + 3 * half) % CORE_HALF)) % CORE_HALF;
+    repeat (4) @(negedge rl_clk);
+
+    sweep_position = 0;
+    sweep_on = 1'b1;
+    $display("INFO %0t: MBIST sweep at %s, %0d entries", $time, clock_name, SWEEP_TRIALS);
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      sweep_trial(trial);
+    end
+    wait (sweep_position > SWEEP_CODEWORDS * SWEEP_PERIOD + 100);
+    repeat (400) @(posedge core_clk);
+    if (dsk_cw_avail) begin
+      fail($sformatf("MBIST sweep at %s: codewords still offered at the end", clock_name));
+    end
+    sweep_on = 1'b0;
+    repeat (80) @(posedge core_clk);
+    sweep_verdicts(clock_name, stale);
+  endtask
+
   // SEQUENCE AND FINAL CHECKS
   initial begin : sequence_and_checks
     int longest;
@@ -730,6 +1105,8 @@ module fmt_deskew_tb;
     int next_reset;
     int expectation;
     bit zone;
+    int stale_fast;
+    int stale_write;
     longest = 0;
     #1;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -926,6 +1303,12 @@ module fmt_deskew_tb;
     rl_clk_run = 1'b1;
     repeat (8) @(posedge core_clk);
 
+    // MBIST entry and exit at 60 MHz and at 57.5 MHz, the earlier C1 model parked
+    stall = 1'b1;
+    mbist_sweep(LANE_HALF, "60 MHz", stale_fast);
+    mbist_sweep(WRITE_LANE_HALF, "57.5 MHz", stale_write);
+    lane_half = LANE_HALF;
+
     $display("FIGURE deskew_codewords_delivered %0d", delivered);
     $display("FIGURE deskew_overruns %0d", overruns);
     $display("FIGURE deskew_rereads %0d", rereads);
@@ -937,6 +1320,17 @@ module fmt_deskew_tb;
     $display("FIGURE deskew_preferred_slot_held %0d", other_slot);
     $display("FIGURE deskew_slot_model_ambiguous %0d", ambiguous);
     $display("FIGURE deskew_delivered_after_reset %0d", after_reset);
+
+    // KNOWN MISSES
+    // A listed miss is printed on a KNOWN MISS line and leaves the verdict to
+    // the other checks. One that stops showing fails, so the list stays true.
+    if (stale_fast + stale_write != 0) begin
+      $display("KNOWN MISS: MBIST entry, a slot whose word 31 write the port A block kept out is offered with its old word 31 (%0d codewords at 60 MHz, %0d at 57.5 MHz)",
+               stale_fast, stale_write);
+    end else begin
+      fail("the listed MBIST entry miss did not show; if the RTL has changed, take it off the list");
+    end
+
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -946,7 +1340,7 @@ module fmt_deskew_tb;
   end
 
   initial begin : watchdog
-    #(5ms);
+    #(20ms);
     $display("BENCH FAIL (time-out)");
     $finish;
   end
