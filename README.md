@@ -137,9 +137,11 @@ Open:
   mode, and their reroute step left the global route nothing to do (runs/flow-36_eco_sizing.rst). Their
   results were read again on fresh extractions by the sixth round and the stages after it; the rounds
   themselves are unchanged, since they are inputs of the chain.
-- At the start of MBIST, `porta_block_q` rises out of step with rl_clk, so a deskew SRAM's port A gate
-  can lose a word, as the interface allows, but `fill_q` toggles from `a_men_q` and can still mark that
-  slot full (found by reading the crossings; not simulated).
+- At the start of MBIST, `porta_block_q` closes a deskew SRAM's port A before the lanes stop, so a lane
+  word can be lost, as the interface allows, but `fill_q` toggles from `a_men_q` and still marks the slot
+  full. The deskew unit bench shows it at 60 and 57.5 MHz (404 and 402 of 1,152 entry codewords offered
+  with an old word 31) and lists it as a known miss. In the chip C1 reads held data in mode 3 and set
+  control drops the verdict, so we found no effect at the pins (bench-11).
 - The flow's two-corner sessions mix corners on the forwarded wl_clk and wl_qclk, so their own wl_data
   figures are wrong (flow-29); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
