@@ -62,3 +62,4 @@ signoff-06,RTL of 07f169f (flow-37b GDS; commit 1702120),sign-off run stopped af
 flow-37c,RTL of commit 07f169f (antcap of commit fc9be53),pin stage's repair on the antenna round's extraction: r_row[2] sdfrbpq_1 to sdfrbpq_2; 6 nets routed again to 0 violations; check_antennas 0 nets; final and GDS,,,,,0,,,flow-37_rebuild.rst
 signoff-07,RTL of 07f169f (flow-37c GDS; commit fc9be53),sign-off run with --record: SIGNOFF OPEN with 28 checks passed; only the routing top-layer tool row open; lvs; drc; antenna; electrical; slack (setup +0.179 and hold +0.020); clocks; ir (1.04% VDD) pass,0.179,0.000,0.020,,0,1896703,,signoff-07_flow37_gds.rst
 signoff-08,RTL of 07f169f (flow-37c GDS; commit fc9be53),routing check alone to retry the top-layer tool row: 5 of 6 items pass; top_layer 64 signal ports on their TopMetal2 bond pads as before; wire length 7.5123e+06 um,,,,,0,,,signoff-08_routing_retry.rst
+bench-11,RTL of commit 07f169f (deskew unit bench of 5374191),unit bench deskew: MBIST entered and left in mid-traffic at 60 and 57.5 MHz (72 entries each); BENCH PASS with one listed known miss: 404 and 402 codewords offered with the old word 31 of a slot whose last word the port A block kept out; exits keep every word; no codeword that arrives in MBIST is offered; three bad RTL variants in a scratch copy fail,,,,,,,,bench-11_deskew_mbist_entry.rst
