@@ -117,7 +117,7 @@ scheme = "static"
 from = ["u_core.u_deskew.porta_block_q"]
 to = ["u_core.u_deskew.g_sram[*].u_sram.u_macro.A_MEN", "u_core.u_deskew.g_sram[*].u_sram.u_a_gate.u_cell.GATE"]
 modes = ["func"]
-reason = "the port A block is low in functional operation. It rises as MBIST starts and may cut the lane word being written, which the interface document (section MBIST) allows because the test destroys the SRAM contents. It falls two cycles after port A is back on rl_clk, while the lanes are still hunting, so no write is pending"
+reason = "the port A block is low in functional operation. It rises as MBIST starts and may cut the lane word being written, which the interface document (section MBIST) allows because the test destroys the SRAM contents. A cut word 31 still marks its slot full, which the deskew unit bench lists as a known miss. It falls two cycles after port A is back on rl_clk, while the lanes are still hunting, so no write is pending"
 
 [[crossing]]
 scheme = "static"
@@ -131,7 +131,7 @@ scheme = "static"
 from = ["u_core.u_deskew.a_men_q", "u_core.u_deskew.a_addr_q", "u_core.u_deskew.a_din_q"]
 to = ["u_core.u_deskew.g_sram[*].u_sram.u_macro.A_MEN", "u_core.u_deskew.g_sram[*].u_sram.u_macro.A_ADDR", "u_core.u_deskew.g_sram[*].u_sram.u_macro.A_DIN", "u_core.u_deskew.g_sram[*].u_sram.u_a_gate.u_cell.GATE"]
 modes = ["mbist"]
-reason = "in MBIST u_mbist_sync holds every lane in hunt (or rl_clk is stopped), so the lane-side port A registers do not change. porta_block_q keeps A_MEN low and BIST_EN selects the BIST pins"
+reason = "in MBIST u_mbist_sync holds every lane in hunt (or rl_clk is stopped). The lane-side port A registers still change for up to about eleven lane cycles after MBIST starts, while the lane hold passes the synchroniser and the last pending words reach their write turn, but porta_block_q holds A_MEN and the port A gate enable low from the core cycle after mbist_active rises, and BIST_EN selects the BIST pins, so no change reaches an SRAM access"
 
 [[allow]]
 what = "latch"
