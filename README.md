@@ -53,8 +53,10 @@ The design is **not signed off**: the sign-off run on the flow-37 GDS ends **SIG
 passed (signoff-07, commit e8dd1a3 on the GDS of commit fc9be53; runs/signoff-07_flow37_gds.rst). Its
 only open item is the routing check's top-layer row, a tool row in signoff/pending: the check counts each
 of the 64 signal ports' pins on its TopMetal2 bond pad as a net above Metal5. It failed the same way on
-every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07), and `make signal-layers`
-stands in (every routed signal wire and via on Metal1 to Metal5).
+every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, and signoff-08, which ran the
+routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
+and via on Metal1 to Metal5). The check's help counts ports for the top layer, and on a padded chip every
+signal port is a TopMetal2 bond pad.
 
 | result | checks |
 | --- | --- |
