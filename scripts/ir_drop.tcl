@@ -37,7 +37,19 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 if {[llength [get_cells -quiet clkbuf_*]]} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# PARASITICS
+# A routed database is read with its extracted SPEF of the slow corner.
+if {[info exists ::env(IR_SPEF)]} {
+  if {![file isfile $::env(IR_SPEF)]} {
+    give_up "no file $::env(IR_SPEF) (IR_SPEF)"
+  }
+  read_spef $::env(IR_SPEF)
+  set parasitics $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
 
 # ACTIVITY
 # Nearly every cell pin should take its activity from the simulation.
@@ -56,6 +68,7 @@ set pins [llength [get_pins -hierarchical *]]
 set annotated_pct [expr {100.0 * $annotated / max(1, $pins)}]
 puts [format "%-24s %s" workload $workload]
 puts [format "%-24s %s" activity $::env(IR_ACTIVITY)]
+puts [format "%-24s %s" parasitics $parasitics]
 puts [format "%-24s %d of %d (%.1f%%)" annotated_pins $annotated $pins $annotated_pct]
 if {$annotated_pct < 95.0} {
   give_up [format "only %.1f%% of the pins have an activity from the simulation" $annotated_pct]

@@ -22,15 +22,18 @@ IR_INPUTS := $(FLOW)/final.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt
 $(IR_ACTIVITY) &: $(FLOW)/final.odb tb/aalborg_fmt_tb.sv scripts/workload_dump.sv scripts/scan_shift_sim_tb.sv
 	scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK) --jobs $(THREADS) --activity-only
 
-ir-drop: $(IR_ACTIVITY)
-	scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK) --jobs $(THREADS) \
+# Both analyses read the final database's slow-corner SPEF from the views.
+IR_SPEF := build/views/aalborg_fmt_slow.spef
+
+ir-drop: $(IR_ACTIVITY) $(IR_SPEF)
+	scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK) --jobs $(THREADS) --spef $(IR_SPEF) \
 	  --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd
 
 # The check must fail on the routed design with its VDD straps on the top
 # metals narrowed to a tenth of their width.
-ir-drop-fault: $(IR_ACTIVITY)
+ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 	$(OPENROAD) tests/cases/ir/narrow_straps.tcl > $(FLOW)/narrow_straps.log 2>&1
-	! scripts/ir_drop $(FLOW)/narrow_straps.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt --work $(IR_WORK)_fault \
+	! scripts/ir_drop $(FLOW)/narrow_straps.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt --work $(IR_WORK)_fault --spef $(IR_SPEF) \
 	  --jobs $(THREADS) --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd \
 	  > $(FLOW)/ir_fault.log 2>&1
 	grep "^IR DROP FAIL" $(FLOW)/ir_fault.log
