@@ -312,13 +312,19 @@ Verification and rewrites
 Every codeword that comes back on the read lanes with a valid header CRC and a pass number equal to PASS
 is decoded by C1. Its verdict fails if C1 cannot correct it or corrects more symbols than the C1
 threshold. A row whose verdict has not arrived VERIFY_TIMEOUT core cycles after the end of its slot also
-fails. Codewords with another pass number are ignored, so an old recording never passes.
+fails, and counts as failed at most 256 core cycles after that time. Codewords with another pass number
+are ignored, so an old recording never passes.
 
 A failed row is rewritten in the first position after its verdict whose lane is neither the lane that
 failed it nor a dead lane, with the rewrite flag set in its header. Rows queued behind it move up by one
 position, so a rewrite costs one codeword. A rewrite is cancelled if the row passes before it is sent.
 A row is rewritten at most the rewrite limit times; when the verdict of its last rewrite fails (or that
 rewrite times out) the row is logged in FAIL_LOG and IRQ_STATUS.row_failed is set.
+
+The positions of a slot are assigned from 208 to 128 core cycles before the slot starts on the write
+lanes. A row that fails before this window takes the first position of that slot that it may use and
+that no other rewrite takes. A row that fails after the window goes to a later slot, and one that fails
+within it can go to either. The order in which several failed rows take positions is free.
 
 A set is released, and its buffer refilled, when every row has passed or reached the limit and none of
 its rewrites is still queued or on the lanes. IRQ_STATUS.set_released is set and WRITE_STATS counts it.
@@ -327,7 +333,10 @@ A lane whose verdicts fail the dead-lane count of times in a row is marked in DE
 IRQ_STATUS.lane_dead, and takes no rewrites until the bit is cleared. Normal rows still go out on it.
 
 The verdict of a codeword arrives at most 82 core cycles after its last byte is read from the deskew
-buffer; VERIFY_LATENCY holds the worst case seen.
+buffer; VERIFY_LATENCY holds the worst case seen. In write mode C1 decodes one codeword at a time, in
+the order in which the codewords end on the read lanes, and two that end within 24 core cycles of each
+other can be taken in either order. C1 reads a codeword's last byte at most 78 core cycles after the
+later of the codeword's last bit on the read lanes and the last byte of the codeword decoded before it.
 
 Read mode
 ---------

@@ -104,10 +104,11 @@ We design for G up to 1,024 core cycles. The codewords of slot k end together at
 up to one codeword the last of them is held in the deskew buffer by T + G + skew, and the C1 decoder takes
 the 16 in turn at 78 cycles each in write mode, with a verdict 35 cycles after a codeword's last word.
 The last verdict of slot k is therefore due by about T + G + 16 x 78 + 35, which is T + 2,307 for
-G = 1,024 and no skew. Rewrites are placed when the assignment of a slot is loaded, 128 cycles before it
-starts. A failed row of slot k therefore goes out in slot k + 2 when G + skew + 1,283 < 2,048 - 128, that
-is G + skew below 637 cycles, and in slot k + 3 for a head gap of up to 2,685 cycles, which is the largest
-for which the write rotation below keeps running.
+G = 1,024 and no skew. Rewrites are placed while the assignment of a slot is built, from 192 cycles before
+the slot starts until the assignment is loaded 128 cycles before it. A failed row of slot k therefore goes
+out in slot k + 2 when G + skew + 1,283 < 2,048 - 192, that is G + skew below 573 cycles, and in slot k + 3
+for a head gap of up to 2,621 cycles, which is the largest for which the write rotation below keeps running.
+A verdict that comes during the build can take a later position of the slot being built.
 
 The verify timeout (VERIFY_TIMEOUT, default 6,144 cycles = three slots from the end of a row's slot)
 covers the head gap, a skew of one codeword and the decoder queue with margin.

@@ -152,6 +152,7 @@ module aalborg_fmt_tb;
   int          lane_errors [16];
   int          lane_status [16];
   bit          lane_old [16];
+  bit          lane_unread [16];
   logic [7:0]  current_pass;
   int          rewrite_limit;
   int          c1_threshold;
@@ -166,6 +167,7 @@ module aalborg_fmt_tb;
     int errors;
     int status;
     bit old;
+    bit unread;                     // silent or noisy read track: no verdict
   } copy_t;
 
   copy_t       copies [$];
@@ -182,8 +184,11 @@ module aalborg_fmt_tb;
   int          first_position;
   int          rewrites_seen;
   int          slot_kinds [16];   // 0 empty, 1 original, 2 rewrite
+  int          last_slot_kinds [16];
+  int          last_slot_start;
   logic [15:0] known_dead_lanes;
-  bit          check_rewrite_slot;
+  int          placements_judged;
+  int          rewrites_placed;
 
   // CHANNEL
   bit          channel_playback;
@@ -231,6 +236,7 @@ module aalborg_fmt_tb;
   task automatic finish_test();
     if (finished) return;
     finished = 1;
+    if (rewrites_placed > 0) $display("rewrites placed %0d, judged against their slot's assignment window %0d", rewrites_placed, placements_judged);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -566,6 +572,7 @@ module aalborg_fmt_tb;
       lane_errors[lane] = 0;
       lane_status[lane] = EXPECT_PASS;
       lane_old[lane] = 1'b0;
+      lane_unread[lane] = read_silent[lane] || read_noise[lane];
       if (lane_bytes[lane][0] != 8'hE2 || lane_bytes[lane][1] != 8'h5B) continue;
       set_number = {lane_bytes[lane][2], lane_bytes[lane][3]};
       row = lane_bytes[lane][4][5:0];
@@ -587,53 +594,87 @@ module aalborg_fmt_tb;
       if (count > c1_threshold) lane_status[lane] = EXPECT_FAIL;
       if (read_silent[lane] || read_noise[lane]) lane_status[lane] = EXPECT_FAIL;
       read_begin = current_slot_start + gap_bits + skew_bits[lane];
-      if (lane_status[lane] == EXPECT_PASS && read_begin + 1024 + 2300 >= fault_low && read_begin - 600 <= fault_high)
-        lane_status[lane] = EXPECT_ANY;
+      if (lane_status[lane] == EXPECT_PASS && near_fault(read_begin)) lane_status[lane] = EXPECT_ANY;
     end
   endtask
+
+  // A read-back that starts at read_begin (a tape bit) and its decode.
+  function automatic bit near_fault(int read_begin);
+    return read_begin + 1024 + 2300 >= fault_low && read_begin - 600 <= fault_high;
+  endfunction
 
   // Faults that start later (rl_clk stop, lane reset) reach back to copies
   // already written whose read-back overlaps them.
   task automatic declare_fault(input int low, input int high);
-    int read_begin;
     fault_low = low;
     fault_high = high;
-    foreach (copies[i]) begin
-      read_begin = copies[i].tape_start + gap_bits + skew_bits[copies[i].lane];
-      if (copies[i].status == EXPECT_PASS && read_begin + 1024 + 2300 >= low && read_begin - 600 <= high)
+    foreach (copies[i])
+      if (copies[i].status == EXPECT_PASS && near_fault(copies[i].tape_start + gap_bits + skew_bits[copies[i].lane]))
         copies[i].status = EXPECT_ANY;
-    end
   endtask
 
   // WRITE-LANE MONITOR
 
-  // Last slot that may carry the rewrite of a failed copy: the first slot
-  // loaded (128 cycles before its start) after the latest possible verdict.
-  // The verdict comes 35 cycles after the codeword leaves the deskew buffer,
-  // behind at most two slots' worth of codewords at 78 cycles each.
-  // An old recording gets no verdict, so its row fails when the verify
-  // timeout runs out after the end of its slot. Tape positions are in bits.
-  function automatic int failure_time(copy_t failed);
-    if (failed.old) return failed.tape_start + 1024 + verify_timeout / 2;
-    return failed.tape_start + 1024 + gap_bits + skew_bits[failed.lane] + (2 * 16 * 78 + 35) / 2;
+  // REWRITE PLACEMENT
+  // Times are core cycles on the write lanes' count, two for each tape bit.
+  localparam int C1_WRITE_CYCLES = 78;    // last byte after the codeword's end or the last byte before
+  localparam int C1_VERDICT_CYCLES = 82;  // verdict after the last byte
+  localparam int C1_ORDER_CYCLES = 24;    // codewords ending this close may be taken either way
+  localparam int TIMEOUT_SLACK = 256;     // a timed-out row counts as failed by then
+  localparam int ASSIGN_FIRST = 208;      // a slot's assignment window, before its start
+  localparam int ASSIGN_LOAD = 128;
+
+  function automatic int timeout_cycle(copy_t copy);
+    return 2 * (copy.tape_start + 1024) + verify_timeout;
   endfunction
 
-  // The slot is judged by its own start on tape, because the slot count
-  // stops while the grid is lost in blank tape.
-  function automatic bit verdict_known_at_load(copy_t failed, int slot_start);
-    return failure_time(failed) < slot_start - 64;
+  // The chip samples a codeword's last bit one bit after the bench drives it.
+  function automatic int read_end_cycle(copy_t copy);
+    return 2 * (copy.tape_start + 1024 + gap_bits + skew_bits[copy.lane]) + 2;
   endfunction
 
-  function automatic int rewrite_slot_latest(copy_t failed);
-    int read_end;
-    int verdict;
-    int slot;
-    read_end = failed.tape_start + 1024 + gap_bits + skew_bits[failed.lane];
-    verdict = read_end + (2 * 16 * 78 + 35) / 2;
-    slot = failed.slot + 1;
-    while (failed.tape_start + (slot - failed.slot) * 1024 - 64 < verdict) slot++;
-    return slot;
+  // The queue takes every copy that ends on the read lanes up to
+  // C1_ORDER_CYCLES after this one, old recordings included, because a copy
+  // too many only delays the bound.
+  function automatic int verdict_latest(copy_t failed);
+    int ends [$];
+    int limit;
+    int last_byte;
+    limit = read_end_cycle(failed) + C1_ORDER_CYCLES;
+    foreach (copies[i])
+      if (!copies[i].unread && read_end_cycle(copies[i]) <= limit) ends.push_back(read_end_cycle(copies[i]));
+    ends.sort();
+    last_byte = 0;
+    foreach (ends[i]) last_byte = ((ends[i] > last_byte) ? ends[i] : last_byte) + C1_WRITE_CYCLES;
+    return last_byte + C1_VERDICT_CYCLES;
   endfunction
+
+  // A row fails by its verdict, or by the verify timeout when its copy gets
+  // no verdict, may pass, or is decoded near a fault.
+  function automatic int failure_latest(copy_t failed);
+    int latest;
+    latest = timeout_cycle(failed) + TIMEOUT_SLACK;
+    if (failed.status == EXPECT_FAIL && !failed.old && !failed.unread
+        && !near_fault(failed.tape_start + gap_bits + skew_bits[failed.lane]))
+      if (verdict_latest(failed) < latest) latest = verdict_latest(failed);
+    return latest;
+  endfunction
+
+  function automatic bit failed_before_window(copy_t failed, int slot_start);
+    return failure_latest(failed) < 2 * slot_start - ASSIGN_FIRST;
+  endfunction
+
+  // Positions of lanes below up_to that could take the row: no rewrite in
+  // them, and a lane that is neither the failed one nor dead.
+  function automatic int open_positions(int kinds [16], int up_to, int failed_lane);
+    int count;
+    count = 0;
+    for (int other = 0; other < up_to; other++)
+      if (kinds[other] != 2 && other != failed_lane && !known_dead_lanes[other] && !maybe_dead_lanes[other])
+        count++;
+    return count;
+  endfunction
+
   task automatic check_codeword(input int slot, input int lane);
     int set_number;
     int row;
@@ -644,7 +685,6 @@ module aalborg_fmt_tb;
     logic [15:0] crc;
     copy_t copy;
     copy_t previous;
-    int latest_slot;
     int passed_over;
     position = slot * 16 + lane;
     if (lane_bytes[lane][0] != 8'hE2 || lane_bytes[lane][1] != 8'h5B) begin
@@ -703,6 +743,7 @@ module aalborg_fmt_tb;
         fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d before its original", lane, slot, set_number, row));
       end else begin
         previous = copies[row_last[entry][row]];
+        rewrites_placed++;
         if (previous.status == EXPECT_PASS)
           fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d whose last copy (lane %0d slot %0d) must pass",
                          lane, slot, set_number, row, previous.lane, previous.slot));
@@ -711,27 +752,27 @@ module aalborg_fmt_tb;
                          lane, slot, set_number, row, rewrite_limit));
         if (previous.lane == lane)
           fail($sformatf("lane %0d slot %0d: set %0d row %0d rewritten on the lane that failed it", lane, slot, set_number, row));
-        if (previous.old && current_slot_start - 64 < failure_time(previous))
+        if (previous.old && 2 * current_slot_start - ASSIGN_LOAD < timeout_cycle(previous))
           fail($sformatf("lane %0d slot %0d: set %0d row %0d rewritten before the verify timeout of its old recording", lane, slot, set_number, row));
         if (known_dead_lanes[lane] && slot >= known_dead_slot)
           fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d on a dead lane", lane, slot, set_number, row));
-        if (check_rewrite_slot && previous.status == EXPECT_FAIL && !previous.old) begin
-          latest_slot = rewrite_slot_latest(previous);
-          if (slot > latest_slot)
-            fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d (failed on lane %0d in slot %0d) due by slot %0d",
-                           lane, slot, set_number, row, previous.lane, previous.slot, latest_slot));
+
+        // Rewrites go first. A row that failed before the slot's assignment
+        // window takes its first position that can take the row, and one that
+        // failed before the window of the slot before takes a position there.
+        if (failed_before_window(previous, current_slot_start)) begin
+          placements_judged++;
+          passed_over = open_positions(slot_kinds, lane, previous.lane);
+          if (passed_over > 0)
+            fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d (failed on lane %0d in slot %0d) placed behind %0d positions that could take it",
+                           lane, slot, set_number, row, previous.lane, previous.slot, passed_over));
+          if (last_slot_start == current_slot_start - 1024 && failed_before_window(previous, last_slot_start)) begin
+            passed_over = open_positions(last_slot_kinds, lanes, previous.lane);
+            if (passed_over > 0)
+              fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d (failed on lane %0d in slot %0d) a slot late, %0d positions of the slot before could take it",
+                             lane, slot, set_number, row, previous.lane, previous.slot, passed_over));
+          end
         end
-        // Rewrites go first: when the verdict was surely known at the slot's
-        // load, every earlier position of the slot holds a rewrite or may not
-        // take this one.
-        passed_over = 0;
-        if (!verdict_known_at_load(previous, current_slot_start)) passed_over = -1;
-        for (int other = 0; other < lane; other++)
-          if (passed_over >= 0 && slot_kinds[other] != 2 && other != previous.lane && !known_dead_lanes[other] && !maybe_dead_lanes[other])
-            passed_over++;
-        if (passed_over > 0)
-          fail($sformatf("lane %0d slot %0d: rewrite of set %0d row %0d (failed on lane %0d in slot %0d) placed behind %0d positions that could take it",
-                         lane, slot, set_number, row, previous.lane, previous.slot, passed_over));
       end
     end
 
@@ -744,6 +785,7 @@ module aalborg_fmt_tb;
     copy.errors = lane_errors[lane];
     copy.status = lane_status[lane];
     copy.old = lane_old[lane];
+    copy.unread = lane_unread[lane];
     copies.push_back(copy);
     row_copies[entry][row]++;
     row_last[entry][row] = copies.size() - 1;
@@ -764,6 +806,8 @@ module aalborg_fmt_tb;
         check_codeword(slot, lane);
       end
     end
+    last_slot_kinds = slot_kinds;
+    last_slot_start = current_slot_start;
   endtask
 
   // Every bit the chip writes goes on the tape, with the planned damage.
@@ -1168,6 +1212,7 @@ module aalborg_fmt_tb;
         copy.errors = 0;
         copy.status = EXPECT_PASS;
         copy.old = 1'b0;
+        copy.unread = 1'b0;
         copies.push_back(copy);
       end
     end
@@ -1511,7 +1556,6 @@ module aalborg_fmt_tb;
     set_start = 16'h0120;
     gap_bits = 512;
     forced_mode = 1;
-    check_rewrite_slot = 1'b1;
     rl_write_rate();
     start_write(set_start, 8'h21);
     start_host_writer(set_start, sets);
@@ -1637,7 +1681,6 @@ module aalborg_fmt_tb;
     void'($value$plusargs("failures=%d", failures));
     if (failures != 1 && failures != 2) fail($sformatf("+failures=%0d, expected 1 or 2", failures));
     forced_mode = (failures == 1) ? 5 : 2;
-    check_rewrite_slot = 1'b1;
     rl_write_rate();
     start_write(set_start, 8'h5A);
     start_host_writer(set_start, sets + 1);
@@ -2595,7 +2638,9 @@ module aalborg_fmt_tb;
     slot_counter = 0;
     current_slot_start = 0;
     wl_changes = 0;
-    check_rewrite_slot = 1'b0;
+    last_slot_start = -(1 << 30);
+    placements_judged = 0;
+    rewrites_placed = 0;
     data_epoch = 1;
     sets_filled = 0;
     words_accepted = 0;
