@@ -334,7 +334,7 @@ IRQ_STATUS.lane_dead, and takes no rewrites until the bit is cleared. Normal row
 
 The verdict of a codeword arrives at most 82 core cycles after its last byte is read from the deskew
 buffer; VERIFY_LATENCY holds the worst case seen. In write mode C1 decodes one codeword at a time, in
-the order in which the codewords end on the read lanes, and two that end within 24 core cycles of each
+the order in which the codewords end on the read lanes, and two that end within 32 core cycles of each
 other can be taken in either order. C1 reads a codeword's last byte at most 78 core cycles after the
 later of the codeword's last bit on the read lanes and the last byte of the codeword decoded before it.
 

@@ -619,7 +619,7 @@ module aalborg_fmt_tb;
   // Times are core cycles on the write lanes' count, two for each tape bit.
   localparam int C1_WRITE_CYCLES = 78;    // last byte after the codeword's end or the last byte before
   localparam int C1_VERDICT_CYCLES = 82;  // verdict after the last byte
-  localparam int C1_ORDER_CYCLES = 24;    // codewords ending this close may be taken either way
+  localparam int C1_ORDER_CYCLES = 32;    // codewords ending this close may be taken either way
   localparam int TIMEOUT_SLACK = 256;     // a timed-out row counts as failed by then
   localparam int ASSIGN_FIRST = 208;      // a slot's assignment window, before its start
   localparam int ASSIGN_LOAD = 128;
