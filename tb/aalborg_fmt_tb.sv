@@ -633,9 +633,9 @@ module aalborg_fmt_tb;
     return 2 * (copy.tape_start + 1024 + gap_bits + skew_bits[copy.lane]) + 2;
   endfunction
 
-  // The queue takes every copy that ends on the read lanes up to
-  // C1_ORDER_CYCLES after this one, old recordings included, because a copy
-  // too many only delays the bound.
+  // Latest verdict of a copy read back. The queue takes every copy that ends
+  // on the read lanes up to C1_ORDER_CYCLES after this one, old recordings
+  // included, because a copy too many only delays the bound.
   function automatic int verdict_latest(copy_t failed);
     int ends [$];
     int limit;
@@ -653,10 +653,13 @@ module aalborg_fmt_tb;
   // no verdict, may pass, or is decoded near a fault.
   function automatic int failure_latest(copy_t failed);
     int latest;
+    int verdict;
     latest = timeout_cycle(failed) + TIMEOUT_SLACK;
     if (failed.status == EXPECT_FAIL && !failed.old && !failed.unread
-        && !near_fault(failed.tape_start + gap_bits + skew_bits[failed.lane]))
-      if (verdict_latest(failed) < latest) latest = verdict_latest(failed);
+        && !near_fault(failed.tape_start + gap_bits + skew_bits[failed.lane])) begin
+      verdict = verdict_latest(failed);
+      if (verdict < latest) latest = verdict;
+    end
     return latest;
   endfunction
 
