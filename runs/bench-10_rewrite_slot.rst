@@ -90,10 +90,10 @@ host_reset passed with it. After::
 Results
 -------
 
-``signoff run signoff/aalborg_fmt.toml --only lock,design,bench -j 3 --out build/signoff/bench2`` on
-commit 1114f6b::
+``signoff run signoff/aalborg_fmt.toml --only lock,design,bench -j 3 --out build/signoff/bench3`` on
+commit 275c8a6, which only computes the bound of 1114f6b once per copy::
 
-    PASS  bench        17 of 17 items passed, 39 s
+    PASS  bench        17 of 17 items passed, 40 s
     figures: bench_write_set_cycles=8320 bench_verify_latency_cycles=35 bench_c2_set_cycles=3209 bench_c2_columns=2
 
 From the workload log::
@@ -115,7 +115,7 @@ which can only leave placements unjudged. The mutants check was not run again. E
 failing run also reports an error other than a placement, so its verdict stands.
 
 =================================  ===========================  ===========================
-figure                             before (b76b973)             after (1114f6b)
+figure                             before (b76b973)             after (275c8a6)
 =================================  ===========================  ===========================
 rewrites judged, workload          3 of 10                      8 of 10
 rewrites judged, read              0 of 8                       8 of 8
@@ -126,7 +126,7 @@ rewrites judged, lane_reset        25 of 25                     25 of 25
 rewrite a slot late                workload and read, never     every run
                                    reached for C1 verdicts
 bench runs passing                 12 of 12                     12 of 12
-bench, rtl_simulation_s            11.9 s                       11.5 s
+bench, rtl_simulation_s            11.9 s                       11.3 s
 mutants, first draw (bar 26)       26 of 30                     26 of 30 (89f02a1)
 mutants, control draw (bar 14)     17 of 20                     17 of 20 (89f02a1)
 coverage, lines and branches       99.191 % and 98.348 %        99.191 % and 98.348 %
@@ -134,7 +134,7 @@ coverage, lines and branches       99.191 % and 98.348 %        99.191 % and 98.
 
 The before counts come from a scratch copy of the bench of b76b973 with a counter of the rewrites whose
 failure was known at the load. The before time is the bench-only sign-off run on b76b973, at a load
-average of about 8, and the after time was taken at about 2.5.
+average of about 8, and the after time at about 2.4.
 
 Survivors
 ---------
@@ -155,7 +155,7 @@ control draw.
 Not run or not checked
 ----------------------
 
-- The mutants check ran on 89f02a1 and not on 1114f6b (above).
+- The mutants check ran on 89f02a1 and not on 1114f6b or 275c8a6 (above).
 - The bound takes the interface note's 82 cycles of verdict latency, not VERIFY_LATENCY (35 in the
   workload), which would judge more rewrites. The register is known only at the end of a run, and a core
   reset clears it. Three rewrites stay unjudged. Two are in the workload: set 290 row 19, whose verdict came

@@ -61,4 +61,4 @@ flow-37b,RTL of commit 07f169f (antfix of commit 1702120),antenna round: 83 diod
 signoff-06,RTL of 07f169f (flow-37b GDS; commit 1702120),sign-off run stopped after its electrical check (no verdict): antenna passes (0 nets); slack 72 of 72; clocks 32 of 32; electrical one capacitance miss (r_row[2] 304.1 fF against 300 slow); routing top-layer tool row; ir; gatesim; lvs and drc not reached,,,,,0,,,signoff-06_antenna_round_gds.rst
 flow-37c,RTL of commit 07f169f (antcap of commit fc9be53),pin stage's repair on the antenna round's extraction: r_row[2] sdfrbpq_1 to sdfrbpq_2; 6 nets routed again to 0 violations; check_antennas 0 nets; final and GDS,,,,,0,,,flow-37_rebuild.rst
 signoff-07,RTL of 07f169f (flow-37c GDS; commit fc9be53),sign-off run with --record: SIGNOFF OPEN with 28 checks passed; only the routing top-layer tool row open; lvs; drc; antenna; electrical; slack (setup +0.179 and hold +0.020); clocks; ir (1.04% VDD) pass,0.179,0.000,0.020,,0,1896703,,signoff-07_flow37_gds.rst
-bench-10,RTL of commit 07f169f (bench of 1114f6b),bench: 12 of 12 runs pass; a rewrite is judged whenever its row failed before its slot's assignment window (workload 8 of 10; read 8 of 8; host_reset 2 of 3; before 3; 0 and 0) and a rewrite a slot late is an error in every run; mutants 26 of 30 and 17 of 20 (on 89f02a1; no survivor caught); coverage lines 99.191 %; branches 98.348 %; rtl_simulation_s 11.5,,,,,,,,bench-10_rewrite_slot.rst
+bench-10,RTL of commit 07f169f (bench of 275c8a6),bench: 12 of 12 runs pass; a rewrite is judged whenever its row failed before its slot's assignment window (workload 8 of 10; read 8 of 8; host_reset 2 of 3; before 3; 0 and 0) and a rewrite a slot late is an error in every run; mutants 26 of 30 and 17 of 20 (on 89f02a1; no survivor caught); coverage lines 99.191 %; branches 98.348 %; rtl_simulation_s 11.3,,,,,,,,bench-10_rewrite_slot.rst

@@ -21,7 +21,7 @@ columns.
 ## Targets and results
 
 Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07), for the cut-row
-fix the branch merged in 07f169f (bench-08), for the mutants commit 89f02a1 and for the bench time commit 1114f6b (bench-10). Layout figures are from the frozen RTL (commit 07f169f)
+fix the branch merged in 07f169f (bench-08), for the mutants commit 89f02a1 and for the bench time commit 275c8a6 (bench-10). Layout figures are from the frozen RTL (commit 07f169f)
 through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (antenna session) and
 flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89) and flow-37 (the
 whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
@@ -38,7 +38,7 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | sign-off mutants, bench-07 to bench-10 |
-| bench run time, twelve runs | 40 s | 11.5 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | bench-07 to bench-10, signoff-03 |
+| bench run time, twelve runs | 40 s | 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | bench-07 to bench-10, signoff-03 |
 | MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-07 |
 | setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow), func and mbist +0.294 ns slow, worst hold +0.020 ns (fast); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-07 |
 | routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-07 |
