@@ -55,11 +55,11 @@ In the bench:
   and applies in every run.
 - Each run that places rewrites prints how many were judged.
 
-A probe in a scratch copy of the bench compared the bound with the real verdict at each of the 1,588
-write-mode verdicts of six runs. The bound was at least 68 cycles late, every last byte came at most 76
-cycles after the later of its end and the previous last byte (the probe reads time in steps of two
-cycles), no two codewords were decoded out of end order, and every timed-out row counted as failed
-within 89 cycles of the start of its sweep.
+Probes in scratch copies of the bench compared the bound, then with a tie span of 24 cycles, with the real
+verdict at each of the 1,588 write-mode verdicts of the seven runs that write, and found it at least 68
+cycles late. In six of those runs every last byte came at most 76 cycles after the later of its end and
+the previous last byte (the probe reads time in steps of two cycles), no two codewords were decoded out of
+end order, and every timed-out row counted as failed within 89 cycles of the start of its sweep.
 
 Planted faults
 --------------
