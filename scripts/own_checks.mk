@@ -39,7 +39,17 @@ ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 	grep "^IR DROP FAIL" $(FLOW)/ir_fault.log
 	grep -E "^(write|shift) .* VDD .* FAIL$$" $(FLOW)/ir_fault.log
 
-.PHONY: hold-area hold-area-fault ir-drop ir-drop-fault
+# The workload log's judgement must pass the gate-level log whose only errors
+# are the models' 0.1 ns on wl_data, and fail on a data error, on a phase
+# error of another size and on a log without a verdict.
+IR_LOGS := tests/cases/ir
+ir-log-fault:
+	scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_model_delay.log
+	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_data_error.log
+	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_phase_late.log
+	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_cut_off.log
+
+.PHONY: hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault
 
 # SIGNAL LAYERS
 # Signal and clock wires stay on Metal1 to Metal5. The check must fail on a
