@@ -21,12 +21,12 @@ columns.
 ## Targets and results
 
 Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07), for the cut-row
-fix the branch merged in 07f169f (bench-08), for the mutants commit 89f02a1 and for the bench time commit 275c8a6 (bench-10). Layout figures are from the frozen RTL (commit 07f169f)
+fix the branch merged in 07f169f (bench-08), and for the mutants and bench time the bench of commit dfe456c (signoff-09; bench-10). Layout figures are from the frozen RTL (commit 07f169f)
 through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (antenna session) and
 flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89) and flow-37 (the
 whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
 commit fc9be53).
-Sign-off figures are from signoff-07 on the flow-37 GDS (Status). Figures marked "own STA" are OpenROAD
+Sign-off figures are from signoff-09 on the flow-37 GDS (Status), equal to those of signoff-07 on the same GDS. Figures marked "own STA" are OpenROAD
 with one corner loaded, the mode's SDC and the kit's extraction rules with sign-off's capacitance factors
 (runs/flow-36_eco_sizing.rst).
 
@@ -37,11 +37,11 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | sign-off mutants, bench-07 to bench-10 |
-| bench run time, twelve runs | 40 s | 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | bench-07 to bench-10, signoff-03 |
-| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-07 |
-| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow), func and mbist +0.294 ns slow, worst hold +0.020 ns (fast); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-07 |
-| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-07 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | signoff-09; bench-07 to bench-10 |
+| bench run time, twelve runs | 40 s | 12.3 s in the full sign-off run (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
+| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-09 |
+| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow), func and mbist +0.294 ns slow, worst hold +0.020 ns (fast); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-07, signoff-09 |
+| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-09 |
 | hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the final database | scripts/hold_area.tcl on flow-37 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
 | static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.0 mW typical), sign-off ir: 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-07, own-01 |
@@ -50,11 +50,12 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 ## Status
 
 The design is **not signed off**: the sign-off run on the flow-37 GDS ends **SIGNOFF OPEN** with 28 checks
-passed (signoff-07, commit e8dd1a3 on the GDS of commit fc9be53; runs/signoff-07_flow37_gds.rst). Its
+passed (signoff-09, commit dfe456c on the GDS of commit fc9be53; runs/signoff-09_bench10_flow37_gds.rst,
+with the same result and figures as signoff-07 on that GDS before the bench change). Its
 only open item is the routing check's top-layer row, a tool row in signoff/pending: the check counts each
 of the 64 signal ports' pins on its TopMetal2 bond pad as a net above Metal5. It failed the same way on
-every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, and signoff-08, which ran the
-routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
+every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, signoff-09, and signoff-08, which ran
+the routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
 and via on Metal1 to Metal5). The check's help counts ports for the top layer, and on a padded chip every
 signal port is a TopMetal2 bond pad.
 
@@ -63,7 +64,7 @@ signal port is a TopMetal2 bond pad.
 | pass | lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, antenna, power (178.0 mW), ir, drc, lvs (26 of 26), corners, parasitics, slack (72 of 72), clocks (32 of 32), electrical (37 of 37), sdc, constrained, exceptions, goals |
 | open, tool row | routing top layer (5 of 6 items pass) |
 
-Against signoff-03, the last complete run before it (flow-34 GDS): func and mbist slow setup from
+Against signoff-03, the last complete run before signoff-07 (flow-34 GDS): func and mbist slow setup from
 -0.449 ns to +0.294 ns (the worst setup is now +0.179 ns in shift and capture), capacitance misses from
 52 to none, port skew from 0.607 ns to 0.361 ns, antenna from 593 nets to none, with LVS and DRC clean.
 The runs between (signoff-04 to signoff-06) stopped before their end; their records say what they read.
