@@ -31,3 +31,12 @@ The other checks (lock, design, size, structure, equiv, rtl, placement, macros, 
 parasitics, sdc, constrained, exceptions) pass as in signoff-07. The mutant survivors are the ones that
 bench-07, bench-09 and bench-10 analyse. Nothing in the layout changed, so the timing, electrical and
 layout figures equal those of signoff-07.
+
+CI from a clean clone
+---------------------
+
+``.ci/run`` in a fresh clone of commit bead985 (the bench of this run), with an empty HOME and only PATH,
+FLOW_HOME and PDK_ROOT set, passed in 10 minutes 57 seconds beside the IR-drop check's workload build.
+Bench 17 of 17 in 33 s, coverage 14 of 14, mutants 2 of 2 in 242 s, the flow to placement, the early
+checks (sdc, constrained, exceptions) and the floorplan and scan check, which also failed on its two
+planted faults as it must.
