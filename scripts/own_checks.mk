@@ -62,3 +62,14 @@ signal-layers-fault:
 	grep "^SIGNAL LAYERS FAIL: 1 nets above Metal5" $(FLOW)/signal_layers_fault.log
 
 .PHONY: signal-layers signal-layers-fault
+
+# SRAM CLOCK LEAD
+# A report, with no verdict: each core_clk SRAM port's clock lead over its
+# input and output pin registers on the final database, one corner a session.
+sram-lead: $(FLOW)/final.odb build/views/aalborg_fmt_slow.spef build/views/aalborg_fmt_fast.spef
+	for corner in slow fast; do \
+	  SRAM_LEAD_CORNER=$$corner $(OPENROAD) scripts/sram_lead.tcl > $(FLOW)/sram_lead_$$corner.log 2>&1 || exit 1; \
+	  grep "^SRAM LEAD $$corner \(input\|output\) registers:" $(FLOW)/sram_lead_$$corner.log || exit 1; \
+	done
+
+.PHONY: sram-lead
