@@ -16,10 +16,20 @@ read_liberty $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
 read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
 
 # DESIGN
-read_db build/flow/final.odb
+# Another database can be read with its own SPEF, or with placement estimates
+# when SRAM_LEAD_SPEF is empty.
+set database [expr {[info exists ::env(SRAM_LEAD_ODB)] ? $::env(SRAM_LEAD_ODB) : "build/flow/final.odb"}]
+set spef [expr {[info exists ::env(SRAM_LEAD_SPEF)] ? $::env(SRAM_LEAD_SPEF) : "build/views/aalborg_fmt_$corner.spef"}]
+read_db $database
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef build/views/aalborg_fmt_$corner.spef
+if {$spef eq ""} {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
+puts "SRAM LEAD $corner database $database, parasitics [expr {$spef eq "" ? "placement estimate" : $spef}]"
 source flow/clock_tree.tcl
 
 # LEADS
