@@ -80,7 +80,12 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
        and corner, with hold buffers at 0.97% of cell area (scripts/hold_area.tcl, flow-34); on the pin
        stage's GDS (flow-36, signoff-05) and on the flow-37 GDS (signoff-07) sign-off's slack check
        passes all 72 items, setup and hold in every mode and corner, with hold buffers at 0.98%
-       (flow-37)
+       (flow-37). On the final database with its extracted parasitics, one corner a session
+       (``make sram-lead``, own-02), the lead over the input pin registers is 0.78 to 1.72 ns slow and
+       0.18 to 0.68 ns fast, so five read-side ports (the four read-bank SRAMs and deskew SRAM 0 port B,
+       0.78 to 0.86 ns) are under the 0.9 ns of the fix, because the extracted register trees arrive up
+       to 0.4 ns earlier than the placement estimates that the tree was balanced against; their hold is
+       met by sign-off
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.

@@ -43,8 +43,8 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow), func and mbist +0.294 ns slow, worst hold +0.020 ns (fast); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-07, signoff-09 |
 | routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-09 |
 | hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the final database | scripts/hold_area.tcl on flow-37 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | 1.14 to 1.80 ns slow, 0.23 to 0.70 ns fast at the tree (placement parasitics); was -0.66 to +0.01 ns | flow-29, flow-31 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | write workload at its own power (178.0 mW typical), sign-off ir: 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; shift workload, own script: 1.45% VDD, 1.35% VSS on an earlier placed database (estimate: no tree, placement parasitics) | signoff-07, own-01 |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers 0.78 to 1.72 ns slow (five read-side ports under 0.9 ns) and 0.18 to 0.68 ns fast; 1.14 to 1.80 ns slow at the tree (placement parasitics, flow-29); hold is met in every mode and corner | own-02 (`make sram-lead`), flow-29 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics, at 1.25 x power: **write VDD 2.80% (miss)**, write VSS 1.20%, shift VDD 0.98%, shift VSS 0.63% | signoff-09, own-02 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
@@ -64,6 +64,9 @@ signal port is a TopMetal2 bond pad.
 | pass | lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, antenna, power (178.0 mW), ir, drc, lvs (26 of 26), corners, parasitics, slack (72 of 72), clocks (32 of 32), electrical (37 of 37), sdc, constrained, exceptions, goals |
 | open, tool row | routing top layer (5 of 6 items pass) |
 
+Of the project's own checks, the IR-drop check misses on the write workload's VDD (2.80% at 1.25 times
+its power against 2%, own-02); it stands in signoff/pending. The others pass on the final database.
+
 Against signoff-03, the last complete run before signoff-07 (flow-34 GDS): func and mbist slow setup from
 -0.449 ns to +0.294 ns (the worst setup is now +0.179 ns in shift and capture), capacitance misses from
 52 to none, port skew from 0.607 ns to 0.361 ns, antenna from 593 nets to none, with LVS and DRC clean.
@@ -72,7 +75,8 @@ The runs between (signoff-04 to signoff-06) stopped before their end; their reco
 Closed:
 
 - Every unit of the plan in RTL, at full size, under `fmt_core` and the chip top `aalborg_fmt` with all
-  80 pads. `make unit` runs six unit benches; all pass, and each was seen to fail on planted bugs.
+  80 pads. `make unit` runs six unit benches; all pass, and each was seen to fail on planted bugs. The deskew
+  bench lists one known miss, a stale last word at MBIST entry (Open, bench-11).
 - The set-buffer protocol is model-checked in Murphi (`make model`, outside CI).
 - Top-level bench: all 12 runs pass under `signoff run ... --only lock,design,bench,coverage,mutants`;
   coverage and mutants pass (runs/bench-07_mutants.rst, runs/bench-08_cut_row.rst,
@@ -147,12 +151,23 @@ Open:
   full. The deskew unit bench shows it at 60 and 57.5 MHz (404 and 402 of 1,152 entry codewords offered
   with an old word 31) and lists it as a known miss. In the chip C1 reads held data in mode 3 and set
   control drops the verdict, so we found no effect at the pins (bench-11).
+- On the final database the four read-bank SRAMs and deskew SRAM 0 port B lead their input pin registers
+  by 0.78 to 0.86 ns at the slow corner, under the 0.9 ns that the plan sets against SRAM input hold
+  (own-02). Sign-off meets hold at these pins in every mode and corner, and hold buffers take 0.98% of the
+  cell area. With placement estimates the same final database still shows at least 1.14 ns, as the tree
+  stage did (flow-29). The extracted register trees arrive up to 0.4 ns earlier than their estimates,
+  while the short SRAM clock nets change little, so the tree was balanced against estimates that
+  overstate the register branches (own-02).
 - The flow's two-corner sessions mix corners on the forwarded wl_clk and wl_qclk, so their own wl_data
   figures are wrong (flow-29); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
-- The own IR-drop script was not run on the final netlist (its write workload's gate-level run takes
-  hours); sign-off's ir check stands for the write workload.
+- The own IR-drop check fails on the final database for the write workload's VDD: 2.80% at 1.25 times its
+  power (24.2 mV at 1.08 V) against 2%, at a local spot in the channel between write-bank SRAMs 4 and 5,
+  where the channel's second VDD strap has no via stack inside SRAM 5's halo (own-02, signoff/pending).
+  Sign-off's ir check finds its worst VDD node on the same row at 12.5 mV (1.04% at 1.2 V, pass) with
+  about the same local power; why the own analysis reads twice that is not yet found. Shift passes
+  (0.98% VDD) and so does the write workload's VSS (1.20%).
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
   inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
   flow-37 (`make views`, check passed, and `make views-fault` failed on its three planted faults as it
@@ -193,7 +208,8 @@ takes about four hours and a quarter from a clean build folder: the detailed rou
 ECO 27, each further round 15 to 30, the stages from `pins` on about 25 (flow-37). `make signoff` builds the GDS, runs the full
 sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
 and scan check, hold-buffer area, IR drop, signal layers of the routed DEF, each with its planted-fault run); it takes hours and stays out
-of CI. Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
+of CI. The IR-drop check's gate-level workload run alone takes about two hours (own-02). Other targets: `make sram-lead` (a report of
+each SRAM's clock lead over its pin registers on the final database), `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
 `python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
 committed files. Stages whose results follow the thread count stamp it, so keep THREADS fixed (8).
 
