@@ -41,13 +41,17 @@ ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 
 # The workload log's judgement must pass the gate-level log whose only errors
 # are the models' 0.1 ns on wl_data, and fail on a data error, on a phase
-# error of another size and on a log without a verdict.
+# error of another size and on a log without a verdict. The SAIF filter must
+# drop a package and an empty UDP instance, and fail without the wrapper.
 IR_LOGS := tests/cases/ir
 ir-log-fault:
 	scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_model_delay.log
 	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_data_error.log
 	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_phase_late.log
 	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_cut_off.log
+	scripts/ir_drop - - - --keep-instance $(IR_LOGS)/saif_package_udp.saif $(FLOW)/saif_kept.saif workload_dump
+	cmp $(FLOW)/saif_kept.saif $(IR_LOGS)/saif_package_udp.expected
+	! scripts/ir_drop - - - --keep-instance $(IR_LOGS)/saif_no_wrapper.saif $(FLOW)/saif_kept.saif workload_dump
 
 .PHONY: hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault
 
