@@ -34,8 +34,9 @@ stimulus). It ended with the same five phase errors and the same figures.
 The SAIF that Verilator writes could not be read at first (STA-0169). It holds a top-level INSTANCE for the
 bench's package beside the wrapper's, and an empty INSTANCE for each of four unnamed UDPs. The check now
 keeps only the wrapper's block without the empty instances (``keep_instance``), which changes no count.
+``make ir-log-fault`` also shows the filter dropping both kinds and failing on a SAIF without the wrapper.
 
-``make ir-drop`` at commit 2b54f33 plus the SAIF filter, on the final database::
+``make ir-drop`` with the scripts of commit 092dda6, on the final database::
 
     workload    power mW  rail   drop mV   % at P  % at 1.25 P
     write          117.3  VDD      24.20    2.241        2.801  FAIL

@@ -65,4 +65,4 @@ signoff-08,RTL of 07f169f (flow-37c GDS; commit fc9be53),routing check alone to 
 bench-11,RTL of commit 07f169f (deskew unit bench of 5374191),unit bench deskew: MBIST entered and left in mid-traffic at 60 and 57.5 MHz (72 entries each); BENCH PASS with one listed known miss: 404 and 402 codewords offered with the old word 31 of a slot whose last word the port A block kept out; exits keep every word; no codeword that arrives in MBIST is offered; three bad RTL variants in a scratch copy fail,,,,,,,,bench-11_deskew_mbist_entry.rst
 bench-10,RTL of commit 07f169f (bench of 275c8a6),bench: 12 of 12 runs pass; a rewrite is judged whenever its row failed before its slot's assignment window (workload 8 of 10; read 8 of 8; host_reset 2 of 3; before 3; 0 and 0) and a rewrite a slot late is an error in every run; mutants 26 of 30 and 17 of 20 (on 89f02a1; no survivor caught); coverage lines 99.191 %; branches 98.348 %; rtl_simulation_s 11.3,,,,,,,,bench-10_rewrite_slot.rst
 signoff-09,RTL of 07f169f (flow-37c GDS; commit fc9be53; bench of dfe456c),sign-off run with --record after bench-10 and bench-11: SIGNOFF OPEN with 28 checks passed; only the routing top-layer tool row open; bench 17 of 17 (rtl_simulation_s 12.3); mutants 26 of 30 and 17 of 20; figures as signoff-07,0.179,0.000,0.020,,0,1896703,,signoff-09_bench10_flow37_gds.rst
-own-02,RTL of 07f169f (flow-37c final database; commit 2b54f33 with the SAIF filter),own checks on the final database: IR drop with the views extracted slow SPEF at 1.25 x power: write VDD 2.80% (FAIL; 24.2 mV local spot between write-bank SRAMs 4 and 5) and VSS 1.20%; shift VDD 0.98% and VSS 0.63%; workload run 7;481 s; SRAM clock lead over input registers 0.78 to 1.72 ns slow (5 ports under 0.9) and 0.18 to 0.68 ns fast,,,,,,,,own-02_final_database.rst
+own-02,RTL of 07f169f (flow-37c final database; scripts of commit 092dda6),own checks on the final database: IR drop with the views extracted slow SPEF at 1.25 x power: write VDD 2.80% (FAIL; 24.2 mV local spot between write-bank SRAMs 4 and 5) and VSS 1.20%; shift VDD 0.98% and VSS 0.63%; workload run 7;481 s; SRAM clock lead over input registers 0.78 to 1.72 ns slow (5 ports under 0.9) and 0.18 to 0.68 ns fast,,,,,,,,own-02_final_database.rst
