@@ -112,3 +112,11 @@ What was not run
   narrowed to a tenth) was shown failing on the placed database.
 - The cause of the difference between this analysis and sign-off's at the worst VDD node was not found.
 - The SRAM lead report has no planted-fault run, since it gives no verdict.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit a67a2ab, which holds these scripts and the new pending row, with an
+empty HOME and only PATH, FLOW_HOME and PDK_ROOT set, passed in 16 minutes 36 seconds (bench 17 of 17 in
+59 s, mutants in 323 s, the flow to placement, the early checks and the floorplan and scan check with its
+two planted faults).

@@ -187,7 +187,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database and the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) and 11 minutes at commit bead985 (signoff-09).
+fail). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09) and 17 minutes at commit a67a2ab (own-02).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
