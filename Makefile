@@ -239,7 +239,7 @@ check-floorplan-fault: $(FLOW)/place.odb
 	grep -q "^FLOORPLAN CHECK FAIL" $(FLOW)/check_head_fault.log
 	grep "^FAIL scan_heads" $(FLOW)/check_head_fault.log
 
-ci: ci-bench report ci-early check-floorplan check-floorplan-fault
+ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v

@@ -66,3 +66,5 @@ bench-11,RTL of commit 07f169f (deskew unit bench of 5374191),unit bench deskew:
 bench-10,RTL of commit 07f169f (bench of 275c8a6),bench: 12 of 12 runs pass; a rewrite is judged whenever its row failed before its slot's assignment window (workload 8 of 10; read 8 of 8; host_reset 2 of 3; before 3; 0 and 0) and a rewrite a slot late is an error in every run; mutants 26 of 30 and 17 of 20 (on 89f02a1; no survivor caught); coverage lines 99.191 %; branches 98.348 %; rtl_simulation_s 11.3,,,,,,,,bench-10_rewrite_slot.rst
 signoff-09,RTL of 07f169f (flow-37c GDS; commit fc9be53; bench of dfe456c),sign-off run with --record after bench-10 and bench-11: SIGNOFF OPEN with 28 checks passed; only the routing top-layer tool row open; bench 17 of 17 (rtl_simulation_s 12.3); mutants 26 of 30 and 17 of 20; figures as signoff-07,0.179,0.000,0.020,,0,1896703,,signoff-09_bench10_flow37_gds.rst
 own-02,RTL of 07f169f (flow-37c final database; scripts of commit 092dda6),own checks on the final database: IR drop with the views extracted slow SPEF at 1.25 x power: write VDD 2.80% (FAIL; 24.2 mV local spot between write-bank SRAMs 4 and 5) and VSS 1.20%; shift VDD 0.98% and VSS 0.63%; workload run 7;481 s; SRAM clock lead over input registers 0.78 to 1.72 ns slow (5 ports under 0.9) and 0.18 to 0.68 ns fast,,,,,,,,own-02_final_database.rst
+signoff-10,RTL of 07f169f (flow-37c GDS; commit fc9be53; run at commit 08443f0),routing check alone with signoff 1.6d: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond pads as in signoff-03 to signoff-09 (tool row),,,,,,,,signoff-10_routing_retry.rst
+own-03,RTL of 07f169f (flow-37c final database; activity of own-02),own IR-drop check with the kit's sheet and cut resistances (the solver had taken the platform's signal-wire RC fit: Metal1 1.367 ohm/sq against 0.135) at 1.25 x power: write VDD 1.34% (11.6 mV) and VSS 1.12%; shift VDD 0.69% and VSS 0.54%; IR DROP PASS; narrowed straps fail (write VDD 2.50%) and a run without the corner's resistances fails on the solver's table,,,,,,,,own-03_ir_kit_resistances.rst

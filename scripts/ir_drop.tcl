@@ -2,7 +2,7 @@ proc give_up {message} {
   puts "IR DROP FAIL: $message"
   exit 1
 }
-foreach name {IR_ODB IR_SDC IR_ACTIVITY IR_SCOPE IR_WORKLOAD IR_WORK} {
+foreach name {IR_ODB IR_SDC IR_ACTIVITY IR_SCOPE IR_WORKLOAD IR_WORK IR_RESISTANCES} {
   if {![info exists ::env($name)]} {
     give_up "$name is not set"
   }
@@ -120,6 +120,52 @@ proc feed_points {master pin_name volts file} {
   return $pads
 }
 
+# RESISTANCES
+# The solver takes each layer's resistance from the parasitic estimator's
+# figures for the corner, set by set_layer_rc (flow/setup.tcl sources the
+# platform's setRC.tcl, a fit for signal wires' RC: Metal1 about ten times the
+# kit's sheet resistance, vias a tenth of the kit's cut resistance), and from
+# the database only where the estimator has none. The grid is solved with the
+# kit's own figures, the sheet resistance of each routing layer and the
+# resistance of one cut of each via layer, which scripts/ir_drop reads from the
+# technology LEF. They are set for this corner after the power is computed, and
+# the solver's own table is read back and compared.
+set tech [ord::get_db_tech]
+set resistances $::env(IR_RESISTANCES)
+if {[llength $resistances] == 0 || [llength $resistances] % 2} {
+  give_up "IR_RESISTANCES is not a list of layers and resistances"
+}
+set ohm_ui [sta::resistance_ui_sta 1.0]
+set micron_ui [sta::distance_ui_sta 1.0]
+foreach {layer_name ohms} $resistances {
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    give_up "no layer $layer_name in the database"
+  }
+  if {![string is double -strict $ohms] || $ohms <= 0} {
+    give_up "resistance $ohms of $layer_name is not a positive number"
+  }
+  set kit($layer_name) $ohms
+  $layer setResistance $ohms
+  if {[$layer getRoutingLevel] > 0} {
+    # ohms per square over the layer's width, in the user's units per micron
+    set width_um [expr {double([$layer getWidth]) / $dbu}]
+    set_layer_rc -corner $corner -layer $layer_name -resistance [expr {$ohms / $width_um * $micron_ui / 1e-6 / $ohm_ui}]
+  } else {
+    set_layer_rc -corner $corner -via $layer_name -resistance [expr {$ohms / $ohm_ui}]
+  }
+}
+proc solver_resistances {log} {
+  set table {}
+  foreach line [split $log "\n"] {
+    if {[regexp {^\s+(\S+): (\S+) Ohm per (square|cut)$} $line -> name ohms]} {
+      dict set table $name $ohms
+    }
+  }
+  return $table
+}
+set_debug_level PSM resistance 1
+
 # RAILS
 # The grid is a linear resistive network fed by ideal sources, and each cell
 # draws its power over the fixed supply voltage, so every node's drop is
@@ -141,6 +187,17 @@ foreach {rail master pin_name volts} [list VDD sg13g2_IOPadVdd vdd $supply_volts
   if {$error} {
     give_up "analyze_power_grid -net $rail: $message"
   }
+  set table [solver_resistances $grid_log]
+  foreach layer_name [array names kit] {
+    if {![dict exists $table $layer_name]} {
+      give_up "analyze_power_grid -net $rail: no resistance of $layer_name in its layer table"
+    }
+    set used [dict get $table $layer_name]
+    if {abs($used - $kit($layer_name)) > 1e-3 * $kit($layer_name)} {
+      give_up "analyze_power_grid -net $rail solved $layer_name at $used ohm, not the kit's $kit($layer_name)"
+    }
+  }
+  puts [format "%-24s %s" ${rail}_resistances [lsort -stride 2 [concat {*}[lmap l [array names kit] {list $l [dict get $table $l]}]]]]
   if {![regexp {Worstcase IR drop:\s*(\S+) V} $grid_log -> drop_v]} {
     give_up "analyze_power_grid -net $rail: no worst-case drop in its report"
   }

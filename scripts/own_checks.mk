@@ -30,7 +30,9 @@ ir-drop: $(IR_ACTIVITY) $(IR_SPEF)
 	  --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd
 
 # The check must fail on the routed design with its VDD straps on the top
-# metals narrowed to a tenth of their width.
+# metals narrowed to a tenth of their width, and, run without setting the
+# kit's resistances for the corner, on the solver's table, which then holds
+# the platform's signal-wire fit.
 ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 	$(OPENROAD) tests/cases/ir/narrow_straps.tcl > $(FLOW)/narrow_straps.log 2>&1
 	! scripts/ir_drop $(FLOW)/narrow_straps.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt --work $(IR_WORK)_fault --spef $(IR_SPEF) \
@@ -38,13 +40,24 @@ ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 	  > $(FLOW)/ir_fault.log 2>&1
 	grep "^IR DROP FAIL" $(FLOW)/ir_fault.log
 	grep -E "^(write|shift) .* VDD .* FAIL$$" $(FLOW)/ir_fault.log
+	sed '/^    set_layer_rc -corner/d' scripts/ir_drop.tcl > $(FLOW)/ir_drop_no_override.tcl
+	! scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK)_fault_rc --spef $(IR_SPEF) --tcl $(FLOW)/ir_drop_no_override.tcl \
+	  --jobs $(THREADS) --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd \
+	  > $(FLOW)/ir_fault_rc.log 2>&1
+	grep "solved .* ohm, not the kit's" $(IR_WORK)_fault_rc/write.log
 
 # The workload log's judgement must pass the gate-level log whose only errors
 # are the models' 0.1 ns on wl_data, and fail on a data error, on a phase
 # error of another size and on a log without a verdict. The SAIF filter must
-# drop a package and an empty UDP instance, and fail without the wrapper.
+# drop a package and an empty UDP instance, and fail without the wrapper. The
+# resistance reader must read the kit's technology LEF and a complete LEF, and
+# fail on a LEF that leaves out a via layer's resistance.
 IR_LOGS := tests/cases/ir
 ir-log-fault:
+	mkdir -p $(FLOW)
+	scripts/ir_drop - - - --check-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+	scripts/ir_drop - - - --check-lef $(IR_LOGS)/tech_complete.lef
+	! scripts/ir_drop - - - --check-lef $(IR_LOGS)/tech_missing_via.lef
 	scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_model_delay.log
 	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_data_error.log
 	! scripts/ir_drop - - - --check-log $(IR_LOGS)/workload_phase_late.log

@@ -44,7 +44,7 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-09 |
 | hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the final database | scripts/hold_area.tcl on flow-37 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers 0.78 to 1.72 ns slow (five read-side ports under 0.9 ns) and 0.18 to 0.68 ns fast; 1.14 to 1.80 ns slow at the tree (placement parasitics, flow-29); hold is met in every mode and corner | own-02 (`make sram-lead`), flow-29 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics, at 1.25 x power: **write VDD 2.80% (miss)**, write VSS 1.20%, shift VDD 0.98%, shift VSS 0.63% | signoff-09, own-02 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54% | signoff-09, own-03 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
@@ -54,7 +54,7 @@ passed (signoff-09, commit dfe456c on the GDS of commit fc9be53; runs/signoff-09
 with the same result and figures as signoff-07 on that GDS before the bench change). Its
 only open item is the routing check's top-layer row, a tool row in signoff/pending: the check counts each
 of the 64 signal ports' pins on its TopMetal2 bond pad as a net above Metal5. It failed the same way on
-every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, signoff-09, and signoff-08, which ran
+every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, signoff-09, and signoff-08 and signoff-10, which ran
 the routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
 and via on Metal1 to Metal5). The check's help counts ports for the top layer, and on a padded chip every
 signal port is a TopMetal2 bond pad.
@@ -64,8 +64,9 @@ signal port is a TopMetal2 bond pad.
 | pass | lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, antenna, power (178.0 mW), ir, drc, lvs (26 of 26), corners, parasitics, slack (72 of 72), clocks (32 of 32), electrical (37 of 37), sdc, constrained, exceptions, goals |
 | open, tool row | routing top layer (5 of 6 items pass) |
 
-Of the project's own checks, the IR-drop check misses on the write workload's VDD (2.80% at 1.25 times
-its power against 2%, own-02); it stands in signoff/pending. The others pass on the final database.
+The project's own checks pass on the final database. The IR-drop check had missed on the write workload's
+VDD (2.80%, own-02) because it solved the grid with the platform's signal-wire RC fit (Metal1 at ten times
+the kit's sheet resistance); with the kit's resistances, as sign-off uses them, it reads 1.34% (own-03).
 
 Against signoff-03, the last complete run before signoff-07 (flow-34 GDS): func and mbist slow setup from
 -0.449 ns to +0.294 ns (the worst setup is now +0.179 ns in shift and capture), capacitance misses from
@@ -126,6 +127,9 @@ Closed:
   GDS (runs/flow-32_fill.rst).
 - Hand-off views (`make views`): netlists, DEF, GDS, abstract LEF, the SDC of each mode, and a SPEF and
   a Liberty model for each corner.
+- Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
+  technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
+  their power (write VDD 1.34%, own-03). It had read 2.80% with the platform's signal-wire RC fit.
 - Own checks on the final database of flow-37: floorplan and scan, hold-buffer area (0.98%), signal layers
   (every routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation
   with random fill (15,457 output bits, no error, no domain reset during shift). Each was seen to fail
@@ -162,12 +166,6 @@ Open:
   figures are wrong (flow-29); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
-- The own IR-drop check fails on the final database for the write workload's VDD: 2.80% at 1.25 times its
-  power (24.2 mV at 1.08 V) against 2%, at a local spot in the channel between write-bank SRAMs 4 and 5,
-  where the channel's second VDD strap has no via stack inside SRAM 5's halo (own-02, signoff/pending).
-  Sign-off's ir check finds its worst VDD node on the same row at 12.5 mV (1.04% at 1.2 V, pass) with
-  about the same local power; why the own analysis reads twice that is not yet found. Shift passes
-  (0.98% VDD) and so does the write workload's VSS (1.20%).
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
   inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
   flow-37 (`make views`, check passed, and `make views-fault` failed on its three planted faults as it
@@ -185,9 +183,9 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement, `signoff run --early` on the placed database and the floorplan and scan check (also on
+through placement, `signoff run --early` on the placed database, the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09) and 17 minutes at commit a67a2ab (own-02).
+fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09) and 17 minutes at commit a67a2ab (own-02).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
