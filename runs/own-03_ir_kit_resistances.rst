@@ -55,7 +55,7 @@ Results
 -------
 
 ``make ir-drop`` (final database, the views' slow SPEF, SAIF of the bench's workload run and VCD of the
-random-fill shift window of own-02), with the scripts of this commit::
+random-fill shift window of own-02), with the scripts of commit 40bb93f::
 
     workload    power mW  rail   drop mV   % at P  % at 1.25 P
     write          117.3  VDD      11.60    1.074        1.343  PASS

@@ -198,6 +198,14 @@ foreach {rail master pin_name volts} [list VDD sg13g2_IOPadVdd vdd $supply_volts
     }
   }
   puts [format "%-24s %s" ${rail}_resistances [lsort -stride 2 [concat {*}[lmap l [array names kit] {list $l [dict get $table $l]}]]]]
+  # The solver's power must be the power reported above: setting the corner's
+  # resistances must not have changed the parasitics that the power rests on.
+  if {![regexp {Total power\s*:\s*(\S+) W} $grid_log -> solver_w]} {
+    give_up "analyze_power_grid -net $rail: no total power in its report"
+  }
+  if {abs($solver_w - $power(Total)) > 0.01 * $power(Total)} {
+    give_up [format "analyze_power_grid -net $rail drew %.4g W, not the %.4g W of report_power" $solver_w $power(Total)]
+  }
   if {![regexp {Worstcase IR drop:\s*(\S+) V} $grid_log -> drop_v]} {
     give_up "analyze_power_grid -net $rail: no worst-case drop in its report"
   }

@@ -32,7 +32,8 @@ ir-drop: $(IR_ACTIVITY) $(IR_SPEF)
 # The check must fail on the routed design with its VDD straps on the top
 # metals narrowed to a tenth of their width, and, run without setting the
 # kit's resistances for the corner, on the solver's table, which then holds
-# the platform's signal-wire fit.
+# the platform's signal-wire fit, and with report_power's total raised by 5%,
+# on the comparison of the solver's power with it.
 ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 	$(OPENROAD) tests/cases/ir/narrow_straps.tcl > $(FLOW)/narrow_straps.log 2>&1
 	! scripts/ir_drop $(FLOW)/narrow_straps.odb $(FLOW)/final.v $(FLOW)/scan_chains.txt --work $(IR_WORK)_fault --spef $(IR_SPEF) \
@@ -45,6 +46,11 @@ ir-drop-fault: $(IR_ACTIVITY) $(IR_SPEF)
 	  --jobs $(THREADS) --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd \
 	  > $(FLOW)/ir_fault_rc.log 2>&1
 	grep "solved .* ohm, not the kit's" $(IR_WORK)_fault_rc/write.log
+	sed 's/^# RAILS$$/set power(Total) [expr {1.05 * $$power(Total)}]/' scripts/ir_drop.tcl > $(FLOW)/ir_drop_power_off.tcl
+	! scripts/ir_drop $(IR_INPUTS) --work $(IR_WORK)_fault_power --spef $(IR_SPEF) --tcl $(FLOW)/ir_drop_power_off.tcl \
+	  --jobs $(THREADS) --write-activity $(IR_WORK)/write/workload.saif --shift-activity $(IR_WORK)/shift/shift.vcd \
+	  > $(FLOW)/ir_fault_power.log 2>&1
+	grep "not the .* W of report_power" $(IR_WORK)_fault_power/write.log
 
 # The workload log's judgement must pass the gate-level log whose only errors
 # are the models' 0.1 ns on wl_data, and fail on a data error, on a phase
