@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -74,8 +74,10 @@ $(FLOW)/antfix.stamp: $(FLOW)/pins.odb FORCE
 	$(call stamp,$(FLOW)/pins.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/antcap.stamp: $(FLOW)/antfix.odb FORCE
 	$(call stamp,$(FLOW)/antfix.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antcap.odb FORCE
-	$(call stamp,$(FLOW)/antcap.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/sramclk.stamp: $(FLOW)/antcap.odb FORCE
+	$(call stamp,$(FLOW)/antcap.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sram_clock.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/sramclk.odb FORCE
+	$(call stamp,$(FLOW)/sramclk.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -182,6 +184,14 @@ $(FLOW)/antcap.odb: $(FLOW)/antcap.stamp
 	ECO_IN=antfix ECO_OUT=antcap $(OPENROAD) flow/eco_pins.tcl > $(FLOW)/antcap.log 2>&1 || (tail -20 $(FLOW)/antcap.log; exit 1)
 	@grep "^ANTCAP\|Number of violations\|ANT-0002" $(FLOW)/antcap.log | tail -16
 
+# The SRAM clock nets whose far loads see over 0.6 ns of slew give those loads
+# a buffer of their own, so that each SRAM leads its pin registers
+# (flow/eco_sram_clock.tcl).
+$(FLOW)/sramclk.odb: $(FLOW)/sramclk.stamp
+	EXTRACT_DB=$(FLOW)/antcap.odb EXTRACT_SPEF=$(FLOW)/antcap.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/sramclk_extract.log 2>&1 || (tail -20 $(FLOW)/sramclk_extract.log; exit 1)
+	ECO_IN=antcap ECO_OUT=sramclk $(OPENROAD) flow/eco_sram_clock.tcl > $(FLOW)/sramclk.log 2>&1 || (tail -20 $(FLOW)/sramclk.log; exit 1)
+	@grep "^SRAMCLK\|Number of violations\|ANT-0002" $(FLOW)/sramclk.log | tail -16
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -212,6 +222,7 @@ paths: $(FLOW)/paths.odb
 pins: $(FLOW)/pins.odb
 antfix: $(FLOW)/antfix.odb
 antcap: $(FLOW)/antcap.odb
+sramclk: $(FLOW)/sramclk.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
