@@ -83,9 +83,13 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
        (flow-37). On the final database with its extracted parasitics, one corner a session
        (``make sram-lead``, own-02), the lead over the input pin registers is 0.78 to 1.72 ns slow and
        0.18 to 0.68 ns fast, so five read-side ports (the four read-bank SRAMs and deskew SRAM 0 port B,
-       0.78 to 0.86 ns) are under the 0.9 ns of the fix, because the extracted register trees arrive up
-       to 0.4 ns earlier than the placement estimates that the tree was balanced against; their hold is
-       met by sign-off
+       0.78 to 0.86 ns) were under the 0.9 ns of the fix. All five hang on one net of the group 3 tap
+       whose far loads saw 0.9 to 1.0 ns of slew, which the placement estimates of the tree stage did
+       not show. The SRAM clock branch stage (flow/eco_sram_clock.tcl, flow-38) gives those loads a
+       buffer of their own, and on the new final database every SRAM leads its input registers by 1.01
+       to 1.71 ns and its output registers by at least 0.94 ns at the slow corner (0.35 to 0.68 ns
+       fast); sign-off meets hold in every mode and corner on its GDS (signoff-11), with hold buffers
+       at 0.98%
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.

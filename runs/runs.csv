@@ -68,3 +68,6 @@ signoff-09,RTL of 07f169f (flow-37c GDS; commit fc9be53; bench of dfe456c),sign-
 own-02,RTL of 07f169f (flow-37c final database; scripts of commit 092dda6),own checks on the final database: IR drop with the views extracted slow SPEF at 1.25 x power: write VDD 2.80% (FAIL; 24.2 mV local spot between write-bank SRAMs 4 and 5) and VSS 1.20%; shift VDD 0.98% and VSS 0.63%; workload run 7;481 s; SRAM clock lead over input registers 0.78 to 1.72 ns slow (5 ports under 0.9) and 0.18 to 0.68 ns fast,,,,,,,,own-02_final_database.rst
 signoff-10,RTL of 07f169f (flow-37c GDS; commit fc9be53; run at commit 08443f0),routing check alone with signoff 1.6d: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond pads as in signoff-03 to signoff-09 (tool row),,,,,,,,signoff-10_routing_retry.rst
 own-03,RTL of 07f169f (flow-37c final database; activity of own-02),own IR-drop check with the kit's sheet and cut resistances (the solver had taken the platform's signal-wire RC fit: Metal1 1.367 ohm/sq against 0.135) at 1.25 x power: write VDD 1.34% (11.6 mV) and VSS 1.12%; shift VDD 0.69% and VSS 0.54%; IR DROP PASS; narrowed straps fail (write VDD 2.50%) and a run without the corner's resistances fails on the solver's table,,,,,,,,own-03_ir_kit_resistances.rst
+flow-38,RTL of 07f169f (sramclk of commit e14a85e),SRAM clock branch stage after antcap: net42023 (group 3 tap to five SRAM clock buffers; 0.90 to 1.02 ns slew) gives its three far loads a buf_16; 2 nets routed again (96; 1; 0 violations); 0 antenna nets; final; GDS; views; SRAM lead slow 1.009 ns least (input registers) and 0.939 (output); own checks pass except IR not yet run,,,,,0,,,flow-38_sram_clock_branch.rst
+signoff-11,RTL of 07f169f (flow-38 GDS; commit e14a85e),full sign-off run: 28 passed; routing top-layer tool row open; record failed (setup slack 0.003 against recorded 0.179); slack 72 of 72 (setup +0.003 func and mbist slow; hold +0.020 fast); lvs; drc; ir 1.04%; power 177.98 mW,0.003,0.000,0.020,,0,1896748,,signoff-11_flow38_gds.rst
+signoff-11r,RTL of 07f169f (flow-38 GDS; commit e14a85e),placement; routing and slack with --record: figures renewed in runs/signoff.csv (setup 0.002874; hold 0.020111; wire 7.51151e+06 um),0.003,0.000,0.020,,0,1896748,,signoff-11_flow38_gds.rst

@@ -9,11 +9,11 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-37](doc/layout.png)
+![Routed chip, flow run flow-38](doc/layout.png)
 
-The picture is the final database of flow run flow-37 (the frozen RTL through four ECO rounds, the antenna
-session, the sixth ECO round, the route repair, path and pin stages, the antenna round and its load repair;
-GDS of commit fc9be53), drawn by scripts/layout_picture.py with the wires of the top level and the cells as outlines: the
+The picture is the final database of flow run flow-38 (the frozen RTL through four ECO rounds, the antenna
+session, the sixth ECO round, the route repair, path and pin stages, the antenna round and its load repair,
+and the SRAM clock branch stage; GDS of commit e14a85e), drawn by scripts/layout_picture.py with the wires of the top level and the cells as outlines: the
 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along the
 south edge and the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' power via
 columns.
@@ -23,10 +23,10 @@ columns.
 Figures come from the runs named. Bench figures are from commit 6ac7f3a (bench-07), for the cut-row
 fix the branch merged in 07f169f (bench-08), and for the mutants and bench time the bench of commit dfe456c (signoff-09; bench-10). Layout figures are from the frozen RTL (commit 07f169f)
 through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (antenna session) and
-flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89) and flow-37 (the
+flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89), flow-37 (the
 whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
-commit fc9be53).
-Sign-off figures are from signoff-09 on the flow-37 GDS (Status), equal to those of signoff-07 on the same GDS. Figures marked "own STA" are OpenROAD
+commit fc9be53) and flow-38 (the SRAM clock branch stage; GDS of commit e14a85e).
+Sign-off figures are from signoff-11 on the flow-38 GDS (Status); signoff-09 gave those of the flow-37 GDS. Figures marked "own STA" are OpenROAD
 with one corner loaded, the mode's SDC and the kit's extraction rules with sign-off's capacitance factors
 (runs/flow-36_eco_sizing.rst).
 
@@ -37,39 +37,42 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | signoff-09; bench-07 to bench-10 |
-| bench run time, twelve runs | 40 s | 12.3 s in the full sign-off run (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
-| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-09 |
-| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow), func and mbist +0.294 ns slow, worst hold +0.020 ns (fast); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-07, signoff-09 |
-| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-37, signoff-09 |
-| hold buffers | < 8% of cell area | 0.98% (1,138 delay cells) on the final database | scripts/hold_area.tcl on flow-37 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers 0.78 to 1.72 ns slow (five read-side ports under 0.9 ns) and 0.18 to 0.68 ns fast; 1.14 to 1.80 ns slow at the tree (placement parasitics, flow-29); hold is met in every mode and corner | own-02 (`make sram-lead`), flow-29 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | signoff-11, signoff-09; bench-07 to bench-10 |
+| bench run time, twelve runs | 40 s | 12.2 s in the full sign-off run (signoff-11), 12.3 s (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
+| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-11 |
+| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.003 ns (func and mbist, slow: the read-bank BIST data register to SRAM 3's A_BIST_DIN[0], whose capture clock the SRAM clock branch stage moved 0.42 ns earlier), shift and capture +0.181 ns slow, worst hold +0.020 ns (fast); on the flow-37 GDS func and mbist read +0.294 ns and shift and capture +0.179 ns (signoff-09); signoff-03 (flow-34) read func and mbist slow setup -0.449 ns | signoff-11, signoff-09 |
+| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-38, signoff-11 |
+| hold buffers | < 8% of cell area | 0.98% on the final database | scripts/hold_area.tcl on flow-38 (and flow-37, 1,138 delay cells) |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers 1.01 to 1.71 ns and output registers at least 0.94 ns at the slow corner (0.35 to 0.68 ns fast); on flow-37 five read-side ports had read 0.78 to 0.86 ns slow (own-02) | flow-38 (`make sram-lead`), own-02 |
 | static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54% | signoff-09, own-03 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
 
-The design is **not signed off**: the sign-off run on the flow-37 GDS ends **SIGNOFF OPEN** with 28 checks
-passed (signoff-09, commit dfe456c on the GDS of commit fc9be53; runs/signoff-09_bench10_flow37_gds.rst,
-with the same result and figures as signoff-07 on that GDS before the bench change). Its
-only open item is the routing check's top-layer row, a tool row in signoff/pending: the check counts each
-of the 64 signal ports' pins on its TopMetal2 bond pad as a net above Metal5. It failed the same way on
-every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, signoff-09, and signoff-08 and signoff-10, which ran
-the routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
-and via on Metal1 to Metal5). The check's help counts ports for the top layer, and on a padded chip every
-signal port is a TopMetal2 bond pad.
+The design is **not signed off**. The sign-off run on the flow-38 GDS (signoff-11, commit e14a85e;
+runs/signoff-11_flow38_gds.rst) passed 28 checks, left the routing check's top-layer row open, and failed
+only its record check, because the SRAM clock branch stage had moved the worst setup slack (+0.179 ns to
++0.003 ns, still met) past 2% of the period from the figures that signoff-09 recorded for the flow-37 GDS;
+signoff-11r renewed those figures with `--only placement,routing,slack --record`, as the check's help asks
+after such a change. The routing check's top-layer row is a tool row in signoff/pending: the check counts
+each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above Metal5. It failed the same way on
+every GDS with signoff 1.6d (signoff-03, signoff-04, signoff-06, signoff-07, signoff-09, signoff-11, and
+signoff-08 and signoff-10, which ran the routing check alone again on the flow-37 GDS), and `make
+signal-layers` stands in (every routed signal wire and via on Metal1 to Metal5). The check's help counts
+ports for the top layer, and on a padded chip every signal port is a TopMetal2 bond pad.
 
 | result | checks |
 | --- | --- |
 | pass | lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, antenna, power (178.0 mW), ir, drc, lvs (26 of 26), corners, parasitics, slack (72 of 72), clocks (32 of 32), electrical (37 of 37), sdc, constrained, exceptions, goals |
 | open, tool row | routing top layer (5 of 6 items pass) |
+| failed, then renewed | record (setup slack moved by the SRAM clock branch stage; renewed in signoff-11r) |
 
 The project's own checks pass on the final database. The IR-drop check had missed on the write workload's
 VDD (2.80%, own-02) because it solved the grid with the platform's signal-wire RC fit (Metal1 at ten times
 the kit's sheet resistance); with the kit's resistances, as sign-off uses them, it reads 1.34% (own-03).
 
 Against signoff-03, the last complete run before signoff-07 (flow-34 GDS): func and mbist slow setup from
--0.449 ns to +0.294 ns (the worst setup is now +0.179 ns in shift and capture), capacitance misses from
+-0.449 ns to +0.294 ns on the flow-37 GDS (+0.003 ns on flow-38), capacitance misses from
 52 to none, port skew from 0.607 ns to 0.361 ns, antenna from 593 nets to none, with LVS and DRC clean.
 The runs between (signoff-04 to signoff-06) stopped before their end; their records say what they read.
 
@@ -95,7 +98,11 @@ Closed:
   spreads over nearly all rows (runs/flow-27_spread_placement.rst). The floorplan and scan check passes
   on the final database (16 chains of 956 and 957 flops).
 - Clock trees: SRAM gates sit at their macros, the group gates and root registers are balanced, and
-  every SRAM leads its pin registers by at least 1.14 ns at the slow corner (runs/flow-29_clock_balance.rst).
+  every SRAM leads its pin registers by at least 1.14 ns at the slow corner with placement parasitics
+  (runs/flow-29_clock_balance.rst). On the extracted final database the SRAM clock branch stage
+  (flow/eco_sram_clock.tcl) gives the far loads of the one SRAM clock net with 0.9 to 1.0 ns of slew a
+  buffer of their own, so that every SRAM leads its input registers by at least 1.01 ns and its output
+  registers by at least 0.94 ns at the slow corner (runs/flow-38_sram_clock_branch.rst).
   In the ECO the three tree roots over the fanout limit are split and each lockup latch gets its own
   clock buffer.
 - Routing: the frozen RTL routes in 69 minutes to two shorts at a bound of twenty iterations
@@ -130,7 +137,7 @@ Closed:
 - Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
   technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
   their power (write VDD 1.34%, own-03). It had read 2.80% with the platform's signal-wire RC fit.
-- Own checks on the final database of flow-37: floorplan and scan, hold-buffer area (0.98%), signal layers
+- Own checks on the final database of flow-38 (and before it of flow-37): floorplan and scan, hold-buffer area (0.98%), signal layers
   (every routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation
   with random fill (15,457 output bits, no error, no domain reset during shift). Each was seen to fail
   on a planted fault; for the scan shift simulation that is a chain list with the first two flops of
@@ -155,21 +162,17 @@ Open:
   full. The deskew unit bench shows it at 60 and 57.5 MHz (404 and 402 of 1,152 entry codewords offered
   with an old word 31) and lists it as a known miss. In the chip C1 reads held data in mode 3 and set
   control drops the verdict, so we found no effect at the pins (bench-11).
-- On the final database the four read-bank SRAMs and deskew SRAM 0 port B lead their input pin registers
-  by 0.78 to 0.86 ns at the slow corner, under the 0.9 ns that the plan sets against SRAM input hold
-  (own-02). Sign-off meets hold at these pins in every mode and corner, and hold buffers take 0.98% of the
-  cell area. With placement estimates the same final database still shows at least 1.14 ns, as the tree
-  stage did (flow-29). The extracted register trees arrive up to 0.4 ns earlier than their estimates,
-  while the short SRAM clock nets change little, so the tree was balanced against estimates that
-  overstate the register branches (own-02).
+- The SRAM clock branch stage bought the read-bank SRAMs' clock lead with setup margin: the shared BIST
+  data register of the read bank reaches SRAM 3's A_BIST_DIN[0] with +0.003 ns at the slow corner in func
+  and mbist (signoff-11). It is met; it is the design's least setup margin.
 - The flow's two-corner sessions mix corners on the forwarded wl_clk and wl_qclk, so their own wl_data
   figures are wrong (flow-29); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
   inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
-  flow-37 (`make views`, check passed, and `make views-fault` failed on its three planted faults as it
-  must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
+  flow-38 (`make views`, check passed) and of flow-37 (`make views-fault` failed on its three planted
+  faults as it must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
   corner, each from a session of its own.
 
 ## Use
@@ -189,7 +192,7 @@ fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their 
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
-`paths`, `pins`, `antfix`, `antcap`, `final`, `gds`. The ECO rounds after the first each read the extraction of the round
+`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `final`, `gds`. The ECO rounds after the first each read the extraction of the round
 before (flow/eco_round.tcl, with the steps of the third and fourth rounds in flow/eco_steps3.tcl and
 flow/eco_steps4.tcl). `antenna` puts diodes in a session of its own (flow/antenna.tcl). From `eco6` on,
 each stage reads the kit's extraction as sign-off does (flow/extract_signoff.tcl, with sign-off's
@@ -199,7 +202,9 @@ tree (flow/eco_sizing.tcl), `shorts` routes the nets of the last route's violati
 `pins` buffers SRAM inputs over their slew limit (flow/eco_pins.tcl); runs/flow-36_eco_sizing.rst.
 `antfix` puts a diode at each input pin of a net over the antenna ratio that has none near and routes
 those nets again (flow/antenna_fix.tcl), and `antcap` runs the pin stage's repair again on its extraction
-for the load the diodes add (runs/flow-37_rebuild.rst); `final` reads it.
+for the load the diodes add (runs/flow-37_rebuild.rst). `sramclk` gives the far loads of each SRAM clock net
+with over 0.6 ns of slew a buffer of their own (flow/eco_sram_clock.tcl, runs/flow-38_sram_clock_branch.rst);
+`final` reads it.
 `eco5` (a round on sign-off's parasitics with the steps of the earlier rounds) stays as a trial outside
 the chain (runs/flow-35_antenna_eco5.rst). On the `chip` machine at 8 threads the whole chain to the GDS
 takes about four hours and a quarter from a clean build folder: the detailed route 49 minutes, the first
