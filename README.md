@@ -188,7 +188,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database, the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09) and 17 minutes at commit a67a2ab (own-02).
+fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09), 17 minutes at commit a67a2ab (own-02), 12 minutes at commit 40bb93f (own-03) and 14 minutes at commit 60c2ec8 (flow-38).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
