@@ -77,3 +77,19 @@ Own checks on the new final database (``make own-checks`` targets except IR drop
 scan (16 chains of 956 and 957 flops), hold-buffer area 0.98%, signal layers (1,678,730 segments on
 Metal1 to Metal5), four-state reset simulation and scan shift simulation (15,457 output bits, no error)
 pass, and each planted-fault run fails as it must.
+
+IR drop on the flow-38 final database (own-04)
+----------------------------------------------
+
+The gate-level workload run on the new final netlist (bench workload, SAIF) took 9,517 s and ended with the
+five known 0.1 ns wl_data phase errors only (write_set_cycles 8,320, verify latency 35); the shift window
+was simulated again. ``make ir-drop`` with the scripts of commit 657f439::
+
+    write          117.3  VDD      11.60    1.074        1.343  PASS
+    write          117.3  VSS       9.64    0.893        1.116  PASS
+    shift           59.6  VDD       5.97    0.553        0.691  PASS
+    shift           59.6  VSS       4.64    0.430        0.537  PASS
+    IR DROP PASS
+
+The figures equal own-03's on flow-37. ``make ir-drop-fault`` was not run again on this database; its
+planted faults failed on the flow-37 database with the same scripts (own-03).

@@ -71,3 +71,4 @@ own-03,RTL of 07f169f (flow-37c final database; activity of own-02),own IR-drop 
 flow-38,RTL of 07f169f (sramclk of commit e14a85e),SRAM clock branch stage after antcap: net42023 (group 3 tap to five SRAM clock buffers; 0.90 to 1.02 ns slew) gives its three far loads a buf_16; 2 nets routed again (96; 1; 0 violations); 0 antenna nets; final; GDS; views; SRAM lead slow 1.009 ns least (input registers) and 0.939 (output); own checks pass except IR not yet run,,,,,0,,,flow-38_sram_clock_branch.rst
 signoff-11,RTL of 07f169f (flow-38 GDS; commit e14a85e),full sign-off run: 28 passed; routing top-layer tool row open; record failed (setup slack 0.003 against recorded 0.179); slack 72 of 72 (setup +0.003 func and mbist slow; hold +0.020 fast); lvs; drc; ir 1.04%; power 177.98 mW,0.003,0.000,0.020,,0,1896748,,signoff-11_flow38_gds.rst
 signoff-11r,RTL of 07f169f (flow-38 GDS; commit e14a85e),placement; routing and slack with --record: figures renewed in runs/signoff.csv (setup 0.002874; hold 0.020111; wire 7.51151e+06 um),0.003,0.000,0.020,,0,1896748,,signoff-11_flow38_gds.rst
+own-04,RTL of 07f169f (flow-38 final database; scripts of 657f439),own IR-drop check with new workload and shift activity: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; fault runs not repeated,,,,,,,,flow-38_sram_clock_branch.rst

@@ -44,7 +44,7 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-38, signoff-11 |
 | hold buffers | < 8% of cell area | 0.98% on the final database | scripts/hold_area.tcl on flow-38 (and flow-37, 1,138 delay cells) |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers 1.01 to 1.71 ns and output registers at least 0.94 ns at the slow corner (0.35 to 0.68 ns fast); on flow-37 five read-side ports had read 0.78 to 0.86 ns slow (own-02) | flow-38 (`make sram-lead`), own-02 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54% | signoff-09, own-03 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54%, on flow-37 (own-03) and flow-38 alike | signoff-11, own-03, flow-38 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
@@ -136,7 +136,7 @@ Closed:
   a Liberty model for each corner.
 - Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
   technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
-  their power (write VDD 1.34%, own-03). It had read 2.80% with the platform's signal-wire RC fit.
+  their power (write VDD 1.34%, own-03 on flow-37 and again on flow-38; its fault runs only on flow-37). It had read 2.80% with the platform's signal-wire RC fit.
 - Own checks on the final database of flow-38 (and before it of flow-37): floorplan and scan, hold-buffer area (0.98%), signal layers
   (every routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation
   with random fill (15,457 output bits, no error, no domain reset during shift). Each was seen to fail
