@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -76,8 +76,10 @@ $(FLOW)/antcap.stamp: $(FLOW)/antfix.odb FORCE
 	$(call stamp,$(FLOW)/antfix.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_pins.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/sramclk.stamp: $(FLOW)/antcap.odb FORCE
 	$(call stamp,$(FLOW)/antcap.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sram_clock.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/sramclk.odb FORCE
-	$(call stamp,$(FLOW)/sramclk.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/margin.stamp: $(FLOW)/sramclk.odb FORCE
+	$(call stamp,$(FLOW)/sramclk.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_margin.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/margin.odb FORCE
+	$(call stamp,$(FLOW)/margin.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -192,6 +194,14 @@ $(FLOW)/sramclk.odb: $(FLOW)/sramclk.stamp
 	ECO_IN=antcap ECO_OUT=sramclk $(OPENROAD) flow/eco_sram_clock.tcl > $(FLOW)/sramclk.log 2>&1 || (tail -20 $(FLOW)/sramclk.log; exit 1)
 	@grep "^SRAMCLK\|Number of violations\|ANT-0002" $(FLOW)/sramclk.log | tail -16
 
+# The buffers of the paths left with under 0.1 ns of setup slack, the read
+# bank's BIST data chains to SRAM 3 after the clock branch, take buf_8
+# (flow/eco_margin.tcl).
+$(FLOW)/margin.odb: $(FLOW)/margin.stamp
+	EXTRACT_DB=$(FLOW)/sramclk.odb EXTRACT_SPEF=$(FLOW)/sramclk.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/margin_extract.log 2>&1 || (tail -20 $(FLOW)/margin_extract.log; exit 1)
+	ECO_IN=sramclk ECO_OUT=margin $(OPENROAD) flow/eco_margin.tcl > $(FLOW)/margin.log 2>&1 || (tail -20 $(FLOW)/margin.log; exit 1)
+	@grep "^MARGIN \(BEFORE\|SIZED\|ENDPOINTS\|MOVED\|NETS\)\|Number of violations\|ANT-0002" $(FLOW)/margin.log | grep -v "^MARGIN SIZED [a-zA-Z_]" | tail -16
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -223,6 +233,7 @@ pins: $(FLOW)/pins.odb
 antfix: $(FLOW)/antfix.odb
 antcap: $(FLOW)/antcap.odb
 sramclk: $(FLOW)/sramclk.odb
+margin: $(FLOW)/margin.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
