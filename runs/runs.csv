@@ -72,3 +72,6 @@ flow-38,RTL of 07f169f (sramclk of commit e14a85e),SRAM clock branch stage after
 signoff-11,RTL of 07f169f (flow-38 GDS; commit e14a85e),full sign-off run: 28 passed; routing top-layer tool row open; record failed (setup slack 0.003 against recorded 0.179); slack 72 of 72 (setup +0.003 func and mbist slow; hold +0.020 fast); lvs; drc; ir 1.04%; power 177.98 mW,0.003,0.000,0.020,,0,1896748,,signoff-11_flow38_gds.rst
 signoff-11r,RTL of 07f169f (flow-38 GDS; commit e14a85e),placement; routing and slack with --record: figures renewed in runs/signoff.csv (setup 0.002874; hold 0.020111; wire 7.51151e+06 um),0.003,0.000,0.020,,0,1896748,,signoff-11_flow38_gds.rst
 own-04,RTL of 07f169f (flow-38 final database; scripts of 657f439),own IR-drop check with new workload and shift activity: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; fault runs not repeated,,,,,,,,flow-38_sram_clock_branch.rst
+flow-39a,RTL of 07f169f (chain of commit c50f84b rebuilt from a clean cache),whole chain to the GDS rebuilt on a new machine at THREADS=8 in 3 h 14 min: every stage's figures as recorded (overflow 1;110; route 49;671 violations in the first iteration; ECO 514 cells and 588 nets); sramclk database byte for byte flow-38's (sha256 549bce852c74),,,,1110,0,,,flow-39_margin_stage.rst
+flow-39,RTL of 07f169f (margin of commit 963c440),margin stage after sramclk: nine buffers of the read bank's BIST data chain to SRAM 3 (slack under 0.1 ns) to buf_8; 10 nets routed again (302; 7; 3; 0 violations); 0 antenna nets; final; GDS; views; own checks pass (IR not yet run); SRAM lead as flow-38,,,,,0,,,flow-39_margin_stage.rst
+signoff-12,RTL of 07f169f (flow-39 GDS; commit 963c440),full sign-off run with --record: SIGNOFF OPEN; 28 passed; routing top-layer tool row open; slack 72 of 72 (setup +0.097 func and mbist slow; +0.181 shift and capture; hold +0.020 fast); lvs 26 of 26; drc; ir 1.04%; power 177.98 mW; figures written to runs/signoff.csv,0.097,0.000,0.020,,0,1896875,,signoff-12_flow39_gds.rst
