@@ -93,3 +93,7 @@ four-state reset simulation and the floorplan and scan check (16 chains of 956 a
 the planted faults of the signal-layer, hold-area and scan-shift checks fail as they must. The SRAM clock
 leads are those of flow-38 (slow: input registers at least 1.009 ns, output registers 0.939 ns; fast
 0.347 and 0.323 ns), since the stage changed no clock net.
+
+``make views-fault`` on the flow-39 views fails on its three planted faults (a missing GDS, an empty typical
+SPEF, a fast Liberty model without arcs on core_clk) as it must. CI from a clean clone of commit 22b144c
+with an empty HOME (``.ci/run``) passed in 13 minutes 27 seconds beside the IR-drop check's workload run.

@@ -181,8 +181,8 @@ Open:
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
   inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
-  flow-39 and flow-38 (`make views`, check passed) and of flow-37 (`make views-fault` failed on its three planted
-  faults as it must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
+  flow-39 and flow-38 (`make views`, check passed) and of flow-39 and flow-37 (`make views-fault` failed on its
+  three planted faults as it must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
   corner, each from a session of its own.
 
 ## Use
@@ -198,7 +198,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database, the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09), 17 minutes at commit a67a2ab (own-02), 12 minutes at commit 40bb93f (own-03) and 14 minutes at commit 60c2ec8 (flow-38).
+fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09), 17 minutes at commit a67a2ab (own-02), 12 minutes at commit 40bb93f (own-03), 14 minutes at commit 60c2ec8 (flow-38) and 13 minutes at commit 22b144c (flow-39).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
