@@ -194,9 +194,9 @@ $(FLOW)/sramclk.odb: $(FLOW)/sramclk.stamp
 	ECO_IN=antcap ECO_OUT=sramclk $(OPENROAD) flow/eco_sram_clock.tcl > $(FLOW)/sramclk.log 2>&1 || (tail -20 $(FLOW)/sramclk.log; exit 1)
 	@grep "^SRAMCLK\|Number of violations\|ANT-0002" $(FLOW)/sramclk.log | tail -16
 
-# The buffers of the paths left with under 0.1 ns of setup slack, the read
-# bank's BIST data chains to SRAM 3 after the clock branch, take buf_8
-# (flow/eco_margin.tcl).
+# The buffers of the paths left with under 0.25 ns of setup slack, the read
+# bank's BIST data chains to SRAMs 2 and 3 after the clock branch, take buf_8,
+# and their slow register a stronger flop (flow/eco_margin.tcl).
 $(FLOW)/margin.odb: $(FLOW)/margin.stamp
 	EXTRACT_DB=$(FLOW)/sramclk.odb EXTRACT_SPEF=$(FLOW)/sramclk.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/margin_extract.log 2>&1 || (tail -20 $(FLOW)/margin_extract.log; exit 1)
 	ECO_IN=sramclk ECO_OUT=margin $(OPENROAD) flow/eco_margin.tcl > $(FLOW)/margin.log 2>&1 || (tail -20 $(FLOW)/margin.log; exit 1)

@@ -17,10 +17,18 @@ source flow/clock_tree.tcl
 # Here, as in the path stage (flow/eco_paths.tcl), every buf_1, buf_2 or
 # buf_4 with more than 0.3 ns of output slew at the slow corner, on a path
 # with less than SLACK_MAX of setup slack at the slow corner with this x1.12
-# extraction read, takes buf_8. SLACK_MAX is 0.1 ns, about 1% of the period:
-# it takes the eight SRAM 3 paths and nothing else. Nothing else changes; the
-# changed cells' nets are routed again.
-set slack_max 0.1
+# extraction read, takes buf_8, and a register on such a path that is an
+# sdfrbpq_1 with more than REGISTER_SLEW of output slew takes sdfrbpq_2.
+# Nothing else changes; the changed cells' nets are routed again.
+#
+# A first version took only the buffers of paths under 0.1 ns: the SRAM 3
+# branch of bist_din_q[0]. Sign-off then read +0.097 ns on the SRAM 2 branch
+# of the same register (+0.199 ns before), since the register, an sdfrbpq_1
+# with 1.06 ns of output slew, drove the larger buf_8 input and the rerouted
+# net (signoff-12). SLACK_MAX is now 0.25 ns, which takes both branches (21
+# endpoints), and the register is sized with them.
+set slack_max 0.25
+set register_slew 0.6
 set slew_min 0.3
 set in build/flow/$::env(ECO_IN)
 set out build/flow/$::env(ECO_OUT)
@@ -67,6 +75,7 @@ margin_report $label "BEFORE, this extraction"
 
 set forwarded [lmap net [forwarded_nets] {get_full_name $net}]
 set chosen [dict create]
+set registers [dict create]
 set endpoints 0
 foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max $slack_max] {
   set endpoint [get_full_name [get_property $path endpoint]]
@@ -78,6 +87,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_
     if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { continue }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_sdfrbpq_1" && [get_property $pin slew_max] > $register_slew} {
+      dict set registers [$inst getName] [list $master [get_property $pin slew_max] $endpoint]
+      continue
+    }
     if {$master ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} { continue }
     set net [$iterm getNet]
     if {[lsearch -exact $forwarded [$net getName]] >= 0} { continue }
@@ -99,6 +112,12 @@ dict for {name entry} $chosen {
   set inst [$block findInst $name]
   $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
   puts [format "$label SIZED %s %s to sg13g2_buf_8, slew %.3f ns, on the path to %s" $name $master $slew $endpoint]
+}
+dict for {name entry} $registers {
+  lassign $entry master slew endpoint
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+  dict set chosen $name $entry
+  puts [format "$label REGISTER %s %s to sg13g2_sdfrbpq_2, slew %.3f ns" $name $master $slew]
 }
 puts "$label SIZED [dict size $chosen]"
 if {[dict size $chosen] == 0} { error "no buffer to size" }
