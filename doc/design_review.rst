@@ -89,8 +89,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
        buffer of their own, and on the new final database every SRAM leads its input registers by 1.01
        to 1.71 ns and its output registers by at least 0.94 ns at the slow corner (0.35 to 0.68 ns
        fast); sign-off meets hold in every mode and corner on its GDS (signoff-11), with hold buffers
-       at 0.98%. The margin stage (flow-39) changes no clock net: the leads are the same, and sign-off
-       meets setup (+0.097 ns) and hold (+0.020 ns) on its GDS (signoff-12)
+       at 0.98%. The margin stage (flow-39, flow-40) changes no clock net; on flow-40 the leads are at least
+       1.02 ns (input registers) and 0.95 ns (output registers) slow, and sign-off meets setup
+       (+0.179 ns) and hold (+0.020 ns) on its GDS (signoff-13)
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.

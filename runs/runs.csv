@@ -75,3 +75,6 @@ own-04,RTL of 07f169f (flow-38 final database; scripts of 657f439),own IR-drop c
 flow-39a,RTL of 07f169f (chain of commit c50f84b rebuilt from a clean cache),whole chain to the GDS rebuilt on a new machine at THREADS=8 in 3 h 14 min: every stage's figures as recorded (overflow 1;110; route 49;671 violations in the first iteration; ECO 514 cells and 588 nets); sramclk database byte for byte flow-38's (sha256 549bce852c74),,,,1110,0,,,flow-39_margin_stage.rst
 flow-39,RTL of 07f169f (margin of commit 963c440),margin stage after sramclk: nine buffers of the read bank's BIST data chain to SRAM 3 (slack under 0.1 ns) to buf_8; 10 nets routed again (302; 7; 3; 0 violations); 0 antenna nets; final; GDS; views; own checks pass (IR not yet run); SRAM lead as flow-38,,,,,0,,,flow-39_margin_stage.rst
 signoff-12,RTL of 07f169f (flow-39 GDS; commit 963c440),full sign-off run with --record: SIGNOFF OPEN; 28 passed; routing top-layer tool row open; slack 72 of 72 (setup +0.097 func and mbist slow; +0.181 shift and capture; hold +0.020 fast); lvs 26 of 26; drc; ir 1.04%; power 177.98 mW; figures written to runs/signoff.csv,0.097,0.000,0.020,,0,1896875,,signoff-12_flow39_gds.rst
+flow-40,RTL of 07f169f (margin of commit 9b29cb8),margin stage second version: paths under 0.25 ns (21 endpoints; both branches of bist_din_q[0]); 18 buffers to buf_8 and the register to sdfrbpq_2; 23 nets routed again (712 ... 0 violations); 0 antenna nets; final; GDS; views; own checks pass; SRAM lead slow 1.023 ns least (input) and 0.952 (output),,,,,0,,,flow-40_margin_register.rst
+signoff-13,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),full sign-off run with --record: SIGNOFF OPEN; 28 passed; routing top-layer tool row open; slack 72 of 72 (setup +0.304 func and mbist slow; +0.179 shift and capture; hold +0.020 fast); lvs 26 of 26; drc; ir 1.04%; power 177.99 mW; figures written to runs/signoff.csv,0.179,0.000,0.020,,0,1896972,,signoff-13_flow40_gds.rst
+own-05,RTL of 07f169f (flow-40 final database; write activity of the flow-39 netlist),own IR-drop check: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; ir-drop-fault fails on all three planted faults (straps 2.49%; solver table; power 5% off),,,,,,,,flow-40_margin_register.rst

@@ -9,11 +9,11 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-39](doc/layout.png)
+![Routed chip, flow run flow-40](doc/layout.png)
 
-The picture is the final database of flow run flow-39 (the frozen RTL through four ECO rounds, the antenna
+The picture is the final database of flow run flow-40 (the frozen RTL through four ECO rounds, the antenna
 session, the sixth ECO round, the route repair, path and pin stages, the antenna round and its load repair,
-the SRAM clock branch stage and the margin stage; GDS of commit 963c440), drawn by scripts/layout_picture.py with the wires of the top level and the cells as outlines: the
+the SRAM clock branch stage and the margin stage; GDS of commit 9b29cb8), drawn by scripts/layout_picture.py with the wires of the top level and the cells as outlines: the
 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along the
 south edge and the empty south-east keep-out. Metal5 wires cross the banks between the SRAMs' power via
 columns.
@@ -26,8 +26,9 @@ through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (
 flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89), flow-37 (the
 whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
 commit fc9be53), flow-38 (the SRAM clock branch stage; GDS of commit e14a85e) and flow-39 (the chain rebuilt
-on a new machine with the same databases, then the margin stage; GDS of commit 963c440).
-Sign-off figures are from signoff-12 on the flow-39 GDS (Status); signoff-11 and signoff-09 gave those of the flow-38 and flow-37 GDS. Figures marked "own STA" are OpenROAD
+on a new machine with the same databases, then the margin stage; GDS of commit 963c440) and flow-40 (the margin stage's second version; GDS of commit
+9b29cb8). Sign-off figures are from signoff-13 on the flow-40 GDS (Status); signoff-12, signoff-11 and
+signoff-09 gave those of the flow-39, flow-38 and flow-37 GDS. Figures marked "own STA" are OpenROAD
 with one corner loaded, the mode's SDC and the kit's extraction rules with sign-off's capacitance factors
 (runs/flow-36_eco_sizing.rst).
 
@@ -38,25 +39,25 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload (VERIFY_LATENCY register) |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | signoff-12, signoff-11; bench-07 to bench-10 |
-| bench run time, twelve runs | 40 s | 13.2 s in the full sign-off run (signoff-12), 12.2 s (signoff-11), 12.3 s (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
-| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-12 |
-| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.097 ns (func and mbist, slow: the read-bank BIST data register to SRAM 2's A_BIST_DIN[63]), shift and capture +0.181 ns slow (host_data[15]), worst hold +0.020 ns (fast); on the flow-38 GDS func and mbist read +0.003 ns (SRAM 3's A_BIST_DIN[0], before the margin stage; signoff-11), on the flow-37 GDS +0.294 ns (signoff-09); signoff-03 (flow-34) read -0.449 ns | signoff-12, signoff-11, signoff-09 |
-| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-39, signoff-12 |
-| hold buffers | < 8% of cell area | 0.98% on the final database | scripts/hold_area.tcl on flow-39 and flow-38 (and flow-37, 1,138 delay cells) |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers 1.01 to 1.71 ns and output registers at least 0.94 ns at the slow corner (0.35 to 0.68 ns fast); on flow-37 five read-side ports had read 0.78 to 0.86 ns slow (own-02) | flow-39 and flow-38 (`make sram-lead`), own-02 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54%, on flow-37 (own-03) and flow-38 alike; sign-off reads the same on flow-39 (1.04%, 12.49 mV), the own script has not yet run on it | signoff-12, own-03, own-04 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | signoff-13, signoff-12; bench-07 to bench-10 |
+| bench run time, twelve runs | 40 s | 15.6 s in the full sign-off run (signoff-13), 13.2 s (signoff-12), 12.2 s (signoff-11), 12.3 s (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
+| MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-13 |
+| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow, the host_data[15] output), func and mbist +0.304 ns slow, worst hold +0.020 ns (fast); on the flow-39 GDS func and mbist read +0.097 ns (signoff-12); on the flow-38 GDS func and mbist read +0.003 ns (SRAM 3's A_BIST_DIN[0], before the margin stage; signoff-11), on the flow-37 GDS +0.294 ns (signoff-09); signoff-03 (flow-34) read -0.449 ns | signoff-13, signoff-12, signoff-11, signoff-09 |
+| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-40, signoff-13 |
+| hold buffers | < 8% of cell area | 0.98% on the final database | scripts/hold_area.tcl on flow-40, flow-39 and flow-38 (and flow-37, 1,138 delay cells) |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers at least 1.02 ns and output registers at least 0.95 ns at the slow corner (at least 0.35 and 0.33 ns fast) on flow-40, 1.01 and 0.94 ns on flow-38; on flow-37 five read-side ports had read 0.78 to 0.86 ns slow (own-02) | flow-40, flow-38 (`make sram-lead`), own-02 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54%, on flow-37 (own-03), flow-38 (own-04) and flow-40 (own-05) alike | signoff-13, own-03, own-04, own-05 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
 
-The design is **not signed off**. The sign-off run on the flow-39 GDS (signoff-12, the margin stage of
-commit 963c440; runs/signoff-12_flow39_gds.rst) ends **SIGNOFF OPEN**: 28 checks pass and the only item
-that fails is the routing check's top-layer row, which stands in signoff/pending as a tool row. The run was
-made with `--record`, since the margin stage moved the setup figure, so it wrote runs/signoff.csv instead
-of comparing. The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a
+The design is **not signed off**. The sign-off run on the flow-40 GDS (signoff-13, the margin stage of
+commit 9b29cb8; runs/signoff-13_flow40_gds.rst) ends **SIGNOFF OPEN**, as signoff-12 on the flow-39 GDS
+did: 28 checks pass and the only item that fails is the routing check's top-layer row, which stands in
+signoff/pending as a tool row. Both runs were made with `--record`, since the margin stage moved the setup
+figure, so they wrote runs/signoff.csv instead of comparing. The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a
 net above Metal5. It failed the same way on every GDS with signoff 1.6d (signoff-03, signoff-04,
-signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, and signoff-08 and signoff-10, which ran the
+signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, signoff-13, and signoff-08 and signoff-10, which ran the
 routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
 and via on Metal1 to Metal5). The check's help counts ports for the top layer, and on a padded chip every
 signal port is a TopMetal2 bond pad.
@@ -67,14 +68,14 @@ signal port is a TopMetal2 bond pad.
 | open, tool row | routing top layer (5 of 6 items pass) |
 | not applicable | record (figures written with `--record`), frozen, rebuilt, levels, faults |
 
-The project's own checks pass on the flow-39 final database, except the IR-drop check, whose gate-level
-workload run on the new netlist had not ended at this landing (it passed on flow-38's, own-04). The IR-drop
+The project's own checks pass on the flow-40 final database, IR drop included (own-05, with the write
+workload simulated on flow-39's netlist, which differs only in the masters of 19 cells). The IR-drop
 check had missed on the write workload's VDD (2.80%, own-02) because it solved the grid with the platform's
 signal-wire RC fit (Metal1 at ten times the kit's sheet resistance); with the kit's resistances, as
 sign-off uses them, it reads 1.34% (own-03).
 
 Against signoff-03, the last complete run before signoff-07 (flow-34 GDS): func and mbist slow setup from
--0.449 ns to +0.294 ns on the flow-37 GDS (+0.003 ns on flow-38, +0.097 ns on flow-39), capacitance misses from
+-0.449 ns to +0.294 ns on the flow-37 GDS (+0.003 ns on flow-38, +0.097 ns on flow-39, +0.304 ns on flow-40), capacitance misses from
 52 to none, port skew from 0.607 ns to 0.361 ns, antenna from 593 nets to none, with LVS and DRC clean.
 The runs between (signoff-04 to signoff-06) stopped before their end; their records say what they read.
 
@@ -133,9 +134,12 @@ Closed:
   on a second new machine, where the SRAM clock branch stage's database came out byte for byte that of
   flow-38 (flow-39a, 3 hours 14 minutes at 8 threads); CI passes from a clean clone with an empty HOME in
   12 to 18 minutes.
-- Setup margin: the margin stage (flow/eco_margin.tcl, runs/flow-39_margin_stage.rst) sizes the nine
-  placement buffers of the read bank's BIST data chain to SRAM 3, which the SRAM clock branch stage had left
-  at +0.003 ns, to buf_8; sign-off's worst setup slack is now +0.097 ns (signoff-12).
+- Setup margin: the margin stage (flow/eco_margin.tcl, runs/flow-39_margin_stage.rst,
+  runs/flow-40_margin_register.rst) sizes the weak buffers of the paths under 0.25 ns, both branches of the
+  read bank's BIST data register that the SRAM clock branch stage had left at +0.003 ns, to buf_8 and the
+  register to sdfrbpq_2; sign-off reads func and mbist at +0.304 ns, and the chip's worst setup slack is
+  again the shift-mode host_data[15] output at +0.179 ns (signoff-13). Its first version, which took only
+  the paths under 0.1 ns, left the other branch at +0.097 ns (signoff-12).
 - GDS: an own fill (flow/fill.py) in place of the kit's filler, and every supply port's pin on its own
   bond pads, in place of one TopMetal2 box across the die that shorted VDD, VSS and the bond pads in the
   GDS (runs/flow-32_fill.rst).
@@ -143,8 +147,8 @@ Closed:
   a Liberty model for each corner.
 - Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
   technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
-  their power (write VDD 1.34%, own-03 on flow-37 and again on flow-38; its fault runs only on flow-37). It had read 2.80% with the platform's signal-wire RC fit.
-- Own checks on the final database of flow-39 (and before it of flow-38 and flow-37), IR drop aside on flow-39: floorplan and scan, hold-buffer area (0.98%), signal layers
+  their power (write VDD 1.34%, own-03 on flow-37 and again on flow-38 and flow-40); its planted faults fail on flow-40 (own-05), the check against report_power's total there for the first time. It had read 2.80% with the platform's signal-wire RC fit.
+- Own checks on the final database of flow-40 (and before it of flow-39, flow-38 and flow-37), IR drop included (own-05): floorplan and scan, hold-buffer area (0.98%), signal layers
   (every routed segment on Metal1 to Metal5), the four-state reset simulation and the scan shift simulation
   with random fill (15,457 output bits, no error, no domain reset during shift). Each was seen to fail
   on a planted fault; for the scan shift simulation that is a chain list with the first two flops of
@@ -168,20 +172,15 @@ Open:
   word can be lost, as the interface allows, but `fill_q` toggles from `a_men_q` and still marks the slot
   full. The deskew unit bench shows it at 60 and 57.5 MHz (404 and 402 of 1,152 entry codewords offered
   with an old word 31) and lists it as a known miss. In the chip C1 reads held data in mode 3 and set
-  control drops the verdict, so we found no effect at the pins (bench-11).
-- The least setup margin is +0.097 ns (func and mbist, slow): the read bank's shared BIST data register
-  bist_din_q[0] reaches SRAM 2's A_BIST_DIN[63] through eight placement buffers. The margin stage sized only
-  the SRAM 3 branch of the same register, which was under 0.1 ns before it ran; the larger load on the
-  register and the reroute took 0.10 ns from the SRAM 2 branch (+0.199 ns before), and the stage did not
-  look again after its route (signoff-12). It is met.
+  control drops the verdict, so no effect was found at the pins (bench-11).
 - The flow's two-corner sessions mix corners on the forwarded wl_clk and wl_qclk, so their own wl_data
   figures are wrong (flow-29), as is the margin stage's hold figure (-0.673 ns, at the wl_data output
-  registers, flow-39); sign-off and the own STA read one corner at a time.
+  registers, flow-39 and flow-40); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
 - The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
   inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
-  flow-39 and flow-38 (`make views`, check passed) and of flow-39 and flow-37 (`make views-fault` failed on its
+  flow-40, flow-39 and flow-38 (`make views`, check passed) and of flow-40, flow-39 and flow-37 (`make views-fault` failed on its
   three planted faults as it must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
   corner, each from a session of its own.
 
@@ -214,8 +213,8 @@ tree (flow/eco_sizing.tcl), `shorts` routes the nets of the last route's violati
 those nets again (flow/antenna_fix.tcl), and `antcap` runs the pin stage's repair again on its extraction
 for the load the diodes add (runs/flow-37_rebuild.rst). `sramclk` gives the far loads of each SRAM clock net
 with over 0.6 ns of slew a buffer of their own (flow/eco_sram_clock.tcl, runs/flow-38_sram_clock_branch.rst),
-and `margin` sizes the weak buffers of the paths left under 0.1 ns of setup slack (flow/eco_margin.tcl,
-runs/flow-39_margin_stage.rst); `final` reads it.
+and `margin` sizes the weak buffers and the slow register of the paths left under 0.25 ns of setup slack (flow/eco_margin.tcl,
+runs/flow-39_margin_stage.rst, runs/flow-40_margin_register.rst); `final` reads it.
 `eco5` (a round on sign-off's parasitics with the steps of the earlier rounds) stays as a trial outside
 the chain (runs/flow-35_antenna_eco5.rst). On the `chip` machine at 8 threads the whole chain to the GDS
 takes about four hours and a quarter from a clean build folder (3 hours 14 minutes on the machine of flow-39a): the detailed route 49 minutes, the first
