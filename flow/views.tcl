@@ -1,21 +1,5 @@
-set corner $::env(VIEW_CORNER)
 set mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-set platform $::env(PLATFORM_DIR)
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set views build/views
-set_thread_count $::env(THREADS)
-
-# CORNER LIBRARIES
-# Each corner gets its own session. With several corners loaded,
-# write_timing_model gives every model the slow clock-to-output, which would
-# hide hold misses at the top.
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set pad_corner [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-read_liberty $platform/lib/sg13g2_io_$pad_corner.lib
-read_liberty $sram_lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib
-read_liberty $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_$sram_corner.lib
+source flow/views_corner.tcl
 
 read_db build/flow/final.odb
 
@@ -51,7 +35,9 @@ file delete $nominal
 read_spef $views/aalborg_fmt_$corner.spef
 
 # TIMING MODEL
-write_timing_model -library_name aalborg_fmt_$corner $views/aalborg_fmt_$corner.lib
+# The model writer's own model; flow/liberty_merge.py completes it with the
+# arcs of flow/views_ports.tcl into the corner's view.
+write_timing_model -library_name aalborg_fmt_$corner build/flow/views_${corner}_base.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {

@@ -78,3 +78,5 @@ signoff-12,RTL of 07f169f (flow-39 GDS; commit 963c440),full sign-off run with -
 flow-40,RTL of 07f169f (margin of commit 9b29cb8),margin stage second version: paths under 0.25 ns (21 endpoints; both branches of bist_din_q[0]); 18 buffers to buf_8 and the register to sdfrbpq_2; 23 nets routed again (712 ... 0 violations); 0 antenna nets; final; GDS; views; own checks pass; SRAM lead slow 1.023 ns least (input) and 0.952 (output),,,,,0,,,flow-40_margin_register.rst
 signoff-13,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),full sign-off run with --record: SIGNOFF OPEN; 28 passed; routing top-layer tool row open; slack 72 of 72 (setup +0.304 func and mbist slow; +0.179 shift and capture; hold +0.020 fast); lvs 26 of 26; drc; ir 1.04%; power 177.99 mW; figures written to runs/signoff.csv,0.179,0.000,0.020,,0,1896972,,signoff-13_flow40_gds.rst
 own-05,RTL of 07f169f (flow-40 final database; write activity of the flow-39 netlist),own IR-drop check: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; ir-drop-fault fails on all three planted faults (straps 2.49%; solver table; power 5% off),,,,,,,,flow-40_margin_register.rst
+signoff-14,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),routing check alone (--only routing) to try the top-layer tool row again: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-14_routing_retry.rst
+own-06,RTL of 07f169f (flow-40 final database),hand-off views with port arcs: 71 arcs added per corner model (18 bidirectional host pins; wl_clk from core_clk; 16 wl_data); 2 self-related wl_clk arcs dropped; VIEWS CHECK PASS 15 views; views-fault fails on six planted faults,,,,,,,,own-06_view_port_arcs.rst

@@ -7,6 +7,7 @@ import sys
 CLOCK_PORT = re.compile(r"^create_clock\s.*\[get_ports \{(\S+)\}\]")
 PIN = re.compile(r'^\s*pin\("([^"]+)"\)\s*\{')
 RELATED = re.compile(r'^\s*related_pin\s*:\s*"([^"]+)"')
+DIRECTION = re.compile(r"^\s*direction\s*:\s*(\w+)\s*;")
 
 
 def clock_ports(sdc_path):
@@ -18,6 +19,7 @@ def liberty_arcs(lib_path):
     # The model writer puts one attribute or group opening on each line.
     pins = {}
     clocks = set()
+    directions = {}
     pin = None
     pin_depth = 0
     depth = 0
@@ -30,6 +32,8 @@ def liberty_arcs(lib_path):
                 pins.setdefault(pin, [])
             elif pin and re.match(r"^\s*clock\s*:\s*true", line):
                 clocks.add(pin)
+            elif pin and depth == pin_depth + 1 and DIRECTION.match(line):
+                directions[pin] = DIRECTION.match(line).group(1)
             elif pin:
                 match = RELATED.match(line)
                 if match:
@@ -39,13 +43,15 @@ def liberty_arcs(lib_path):
                 pin = None
     if depth != 0:
         raise ValueError(f"unbalanced braces ({depth}) in {lib_path}")
-    return pins, clocks
+    return pins, clocks, directions
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--folder", required=True)
     parser.add_argument("--clock-sdc", required=True, help="view SDC whose create_clock ports must have arcs")
+    parser.add_argument("--bare", default="",
+                        help="space-separated pins that may have no arcs (supplies, pins held constant in func)")
     parser.add_argument("views", nargs="+")
     args = parser.parse_args()
 
@@ -69,7 +75,7 @@ def main():
         if not name.endswith(".lib") or not os.path.isfile(path) or os.path.getsize(path) == 0:
             continue
         try:
-            pins, lib_clocks = liberty_arcs(path)
+            pins, lib_clocks, directions = liberty_arcs(path)
         except ValueError as error:
             failures.append(f"{name}: {error}")
             continue
@@ -83,7 +89,19 @@ def main():
             if arcs.count(clock) == 0:
                 failures.append(f"{name}: no timing arcs for clock {clock}")
             counts.append(f"{clock} {arcs.count(clock)}")
+        # Every signal pin has arcs, unless listed as bare.
+        allowed = set(args.bare.split())
         bare = sorted(pin for pin, related in pins.items() if not related and pin not in lib_clocks)
+        unexpected = [pin for pin in bare if pin not in allowed]
+        if unexpected:
+            failures.append(f"{name}: no arcs on {len(unexpected)} pins: {' '.join(unexpected)}")
+        # An arc is related to an input or bidirectional pin of the model,
+        # never to an output (the model writer relates a generated clock's
+        # output port to itself).
+        wrong = sorted({f"{pin} to {source}" for pin, related in pins.items() for source in related
+                        if directions.get(source) not in ("input", "inout")})
+        if wrong:
+            failures.append(f"{name}: arcs related to a pin that is not an input: {', '.join(wrong)}")
         print(f"model {name}: {len(pins)} pins, {len(arcs)} clock-related arcs ({', '.join(counts)})")
         print(f"model {name}: no arcs on {' '.join(bare)}")
 

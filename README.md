@@ -57,8 +57,8 @@ did: 28 checks pass and the only item that fails is the routing check's top-laye
 signoff/pending as a tool row. Both runs were made with `--record`, since the margin stage moved the setup
 figure, so they wrote runs/signoff.csv instead of comparing. The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a
 net above Metal5. It failed the same way on every GDS with signoff 1.6d (signoff-03, signoff-04,
-signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, signoff-13, and signoff-08 and signoff-10, which ran the
-routing check alone again on the flow-37 GDS), and `make signal-layers` stands in (every routed signal wire
+signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, signoff-13, and signoff-08, signoff-10 and signoff-14, which ran the
+routing check alone again on the flow-37 and flow-40 GDS), and `make signal-layers` stands in (every routed signal wire
 and via on Metal1 to Metal5). The check's help counts ports for the top layer, and on a padded chip every
 signal port is a TopMetal2 bond pad.
 
@@ -143,8 +143,13 @@ Closed:
 - GDS: an own fill (flow/fill.py) in place of the kit's filler, and every supply port's pin on its own
   bond pads, in place of one TopMetal2 box across the die that shorted VDD, VSS and the bond pads in the
   GDS (runs/flow-32_fill.rst).
-- Hand-off views (`make views`): netlists, DEF, GDS, abstract LEF, the SDC of each mode, and a SPEF and
-  a Liberty model for each corner.
+- Hand-off views (`make views`, doc/views.rst): netlists, DEF, GDS, abstract LEF, the SDC of each mode, and a SPEF and
+  a Liberty model for each corner. The models now carry arcs on every signal pin (own-06): setup, hold
+  and clock-to-output of the 18 bidirectional host pins, wl_data's clock-to-output from core_clk's
+  falling edge and wl_clk's from its rising edge, in place of no arcs on those pins and wl_clk's arcs
+  related to wl_clk itself. The check fails on a signal pin without arcs and on an arc related to an
+  output, and `make views-fault` fails on six planted faults. Each table holds the corner's longest
+  delay only, as the model writer's own arcs do; the board uses the fast model for hold.
 - Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
   technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
   their power (write VDD 1.34%, own-03 on flow-37 and again on flow-38 and flow-40); its planted faults fail on flow-40 (own-05), the check against report_power's total there for the first time. It had read 2.80% with the platform's signal-wire RC fit.
@@ -178,11 +183,6 @@ Open:
   registers, flow-39 and flow-40); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
-- The Liberty views have no arcs for the bidirectional host pins (OpenSTA's model writer takes only pure
-  inputs and outputs) nor for wl_data, whose launch clock wl_qclk is made on an inner pin. The views of
-  flow-40, flow-39 and flow-38 (`make views`, check passed) and of flow-40, flow-39 and flow-37 (`make views-fault` failed on its
-  three planted faults as it must) write a SPEF per corner from the kit's rules with sign-off's factors and one Liberty model per
-  corner, each from a session of its own.
 
 ## Use
 
@@ -220,7 +220,7 @@ the chain (runs/flow-35_antenna_eco5.rst). On the `chip` machine at 8 threads th
 takes about four hours and a quarter from a clean build folder (3 hours 14 minutes on the machine of flow-39a): the detailed route 49 minutes, the first
 ECO 27, each further round 15 to 30, the stages from `pins` on about 25 (flow-37). `make signoff` builds the GDS, runs the full
 sign-off and the own checks (scan shift and four-state reset simulations on the final netlist, floorplan
-and scan check, hold-buffer area, IR drop, signal layers of the routed DEF, each with its planted-fault run); it takes hours and stays out
+and scan check, hold-buffer area, IR drop, signal layers of the routed DEF, the hand-off views, each with its planted-fault run); it takes hours and stays out
 of CI. The IR-drop check's gate-level workload run alone takes about two hours (own-02). Other targets: `make sram-lead` (a report of
 each SRAM's clock lead over its pin registers on the final database), `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
 `python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
@@ -228,8 +228,9 @@ committed files. Stages whose results follow the thread count stamp it, so keep 
 
 `make views` writes the hand-off set to build/views from the final database and GDS: both netlists, the DEF,
 the GDS, an abstract LEF, the SDC of each mode as read, and a SPEF and a Liberty timing model for each of the
-slow, typical and fast corners. It ends with a check that no view is missing or empty and that every model
-has timing arcs on the clock ports, and `make views-fault` shows that check failing on planted faults.
+slow, typical and fast corners (doc/views.rst). It ends with a check that no view is missing or empty, that
+every model has timing arcs on the clock ports and on every signal pin but the supplies and the two test
+pins, and that no arc is related to an output; `make views-fault` shows that check failing on planted faults.
 
 ## Layout
 
