@@ -73,14 +73,51 @@ With these two lines a board-level session of OpenSTA on the slow model, a 5 pF 
 note's wl_data window (7.0 ns setup, 1.0 ns hold before and after wl_clk), propagated clocks and no
 uncertainty, gave wl_data[3] a setup slack of 3.46 ns (own-06) against 3.08 ns in the flat analysis of the same
 corner with 0.26 ns of uncertainty and the flat analysis's early capture clock. That board session was a
-trial in a scratch folder on the flow-40 database; it is not part of ``make views``.
+trial in a scratch folder on the flow-40 database.
+
+``make views`` ends with the same kind of analysis as a check (scripts/check_view_board.tcl): OpenSTA reads
+each corner's model, which must give no warning, links the wrapper tests/cases/views/board.v and reads
+tests/cases/views/board.sdc (the interface note's pin timing, a 5 pF load, the two lines above). Every
+host_data, host_valid and host_ready pin must have timed setup and hold paths in and out, every rl_data pin
+in and every wl_data pin out, none with negative slack. On the flow-40 views (own-06) the worst figures
+were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - into the chip, setup
+     - into the chip, hold
+     - out of the chip, setup
+     - out of the chip, hold
+   * - slow
+     - +4.468 ns, rl_data[10]
+     - +2.093 ns, host_data[15]
+     - +3.372 ns, wl_data[7]
+     - +5.772 ns, wl_data[3]
+   * - typical
+     - +5.727 ns, rl_data[10]
+     - +1.967 ns, host_data[15]
+     - +4.080 ns, wl_data[7]
+     - +4.270 ns, host_data[7]
+   * - fast
+     - +6.424 ns, rl_data[10]
+     - +1.865 ns, rl_data[1]
+     - +4.508 ns, wl_data[0]
+     - +2.832 ns, host_ready
+
+These rest on the models, which hold each corner's longest delays only, and on ideal board wiring; they
+are not sign-off figures.
 
 Limits of the models
 --------------------
 
 - Each table holds the corner's longest delay, as the writer's own output arcs do: the writer keeps no
   separate shortest-path table. Hold at the board is judged with the fast model.
-- A clock's insertion delay is in the writer's ``max_clock_tree_path`` and ``min_clock_tree_path``
-  arcs; output delays count from the clock edge at the pin.
+- Each clock pin carries the writer's ``max_clock_tree_path`` and ``min_clock_tree_path`` arcs (the clock's
+  insertion delay; host_clk rising 3.57 ns in the slow model). The output arcs count from the clock edge
+  at the pin with that delay in them. With ideal clocks OpenSTA takes the clock tree path off them: in the
+  trial, host_data[0]'s arc of 8.13 ns at 5.3 pF showed as 4.56 ns. Analyse with propagated clocks, as
+  the check does.
 - In func, test_mode and scan_en are held by case analysis and have no arcs; the supplies have none.
 - The test modes have their constraints as views, and no timing model.

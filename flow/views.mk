@@ -55,15 +55,25 @@ $(VIEWS)/aalborg_fmt_%.sdc: $(FLOW)/views_%.stamp
 
 # In func the supplies and the two test pins, held by case analysis, have no arcs.
 VIEW_BARE := IOVDD IOVSS VDD VSS scan_en test_mode
+# Then each corner's model is read by OpenSTA under a board wrapper with the
+# interface note's pin timing (scripts/check_view_board.tcl).
+STA ?= sta
 views: $(VIEW_FILES)
 	scripts/check_views.py --folder $(VIEWS) --clock-sdc aalborg_fmt_func.sdc --bare "$(VIEW_BARE)" $(notdir $(VIEW_FILES))
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_LIB=$(VIEWS)/aalborg_fmt_$$corner.lib BOARD_LOG=$(FLOW)/views_board_$$corner.read.log \
+	    $(STA) -no_init -exit scripts/check_view_board.tcl > $(FLOW)/views_board_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW)/views_board_$$corner.log; exit 1; }; \
+	  grep "^worst\|^VIEW BOARD" $(FLOW)/views_board_$$corner.log; \
+	done
 
 # The check must fail on a copy of the views with the GDS missing, the typical
 # SPEF empty, the fast model's core_clk arcs removed (which also leaves pins
 # with no arcs) and the slow model replaced by the model writer's own (no arcs
 # on the bidirectional pins and wl_data, wl_clk's arcs related to wl_clk). The
 # copy links every other view, so each planted file is unlinked before it is
-# written.
+# written. The board check must fail on the writer's own slow model: OpenSTA
+# warns on its wl_clk arcs, and the host pins and wl_data have no timed path.
 VIEW_FAULT := build/views_fault
 views-fault: views
 	rm -rf $(VIEW_FAULT)
@@ -81,3 +91,9 @@ views-fault: views
 	grep "^FAIL aalborg_fmt_fast.lib: no arcs on .* wl_clk " $(FLOW)/views_fault.log
 	grep "^FAIL aalborg_fmt_slow.lib: no arcs on 34 pins: host_data" $(FLOW)/views_fault.log
 	grep "^FAIL aalborg_fmt_slow.lib: arcs related to a pin that is not an input: wl_clk to wl_clk$$" $(FLOW)/views_fault.log
+	! VIEW_LIB=$(VIEW_FAULT)/aalborg_fmt_slow.lib BOARD_LOG=$(FLOW)/views_board_fault.read.log \
+	  $(STA) -no_init -exit scripts/check_view_board.tcl > $(FLOW)/views_board_fault.log 2>&1
+	grep "^VIEW BOARD CHECK FAIL: aalborg_fmt_slow.lib: 105 faults" $(FLOW)/views_board_fault.log
+	grep "^FAIL reading the model: Warning 1212: .* timing group from output port" $(FLOW)/views_board_fault.log
+	grep "^FAIL host_data\[0\] out max: no timed path" $(FLOW)/views_board_fault.log
+	grep "^FAIL wl_data\[0\] out min: no timed path" $(FLOW)/views_board_fault.log

@@ -60,10 +60,34 @@ of doc/views.rst. All three models were read without a warning. wl_data[3] setup
 (functional constraints, 0.26 ns uncertainty, early capture clock) gives 3.08 ns setup for the same pin;
 the model's wl_clk arc holds the late delay only. These figures are from that trial, not from sign-off.
 
+Board-level check
+-----------------
+
+scripts/check_view_board.tcl, run by ``make views`` for each corner with OpenSTA's ``sta``, reads the model
+(any warning fails), links tests/cases/views/board.v, reads tests/cases/views/board.sdc (the interface
+note's pin timing, 5 pF, the two multicycle lines) and requires timed setup and hold paths with no negative
+slack at every host pin in both directions, every rl_data pin in and every wl_data pin out. On the flow-40
+views::
+
+    slow  worst in max +4.468 ns at rl_data[10]    in min +2.093 ns at host_data[15]
+          worst out max +3.372 ns at wl_data[7]    out min +5.772 ns at wl_data[3]
+    typ   worst in max +5.727 ns at rl_data[10]    in min +1.967 ns at host_data[15]
+          worst out max +4.080 ns at wl_data[7]    out min +4.270 ns at host_data[7]
+    fast  worst in max +6.424 ns at rl_data[10]    in min +1.865 ns at rl_data[1]
+          worst out max +4.508 ns at wl_data[0]    out min +2.832 ns at host_ready
+    VIEW BOARD CHECK PASS: aalborg_fmt_slow.lib: 50 pins (and typ, fast)
+
+On the writer's own slow model (``make views-fault``) it fails with 105 faults: OpenSTA warns on reading
+it (``Warning 1212 ... timing group from output port``, wl_clk's self-related arcs), and each of the 18
+host pins has no timed path in four cases and each wl_data pin in two::
+
+    VIEW BOARD CHECK FAIL: aalborg_fmt_slow.lib: 105 faults
+
+These figures rest on the models and on ideal board wiring, not on sign-off.
+
 Not done
 --------
 
 - The models hold each corner's longest delays only (the writer keeps no shortest-path table), so hold
   at the board is judged with the fast model.
-- The board-level trial is not part of ``make views``; the check reads the models as text.
 - The test modes have constraint views and no timing model.

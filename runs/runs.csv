@@ -79,4 +79,4 @@ flow-40,RTL of 07f169f (margin of commit 9b29cb8),margin stage second version: p
 signoff-13,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),full sign-off run with --record: SIGNOFF OPEN; 28 passed; routing top-layer tool row open; slack 72 of 72 (setup +0.304 func and mbist slow; +0.179 shift and capture; hold +0.020 fast); lvs 26 of 26; drc; ir 1.04%; power 177.99 mW; figures written to runs/signoff.csv,0.179,0.000,0.020,,0,1896972,,signoff-13_flow40_gds.rst
 own-05,RTL of 07f169f (flow-40 final database; write activity of the flow-39 netlist),own IR-drop check: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; ir-drop-fault fails on all three planted faults (straps 2.49%; solver table; power 5% off),,,,,,,,flow-40_margin_register.rst
 signoff-14,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),routing check alone (--only routing) to try the top-layer tool row again: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-14_routing_retry.rst
-own-06,RTL of 07f169f (flow-40 final database),hand-off views with port arcs: 71 arcs added per corner model (18 bidirectional host pins; wl_clk from core_clk; 16 wl_data); 2 self-related wl_clk arcs dropped; VIEWS CHECK PASS 15 views; views-fault fails on six planted faults,,,,,,,,own-06_view_port_arcs.rst
+own-06,RTL of 07f169f (flow-40 final database),hand-off views with port arcs: 71 arcs added per corner model (18 bidirectional host pins; wl_clk from core_clk; 16 wl_data); 2 self-related wl_clk arcs dropped; VIEWS CHECK PASS 15 views; board-level check of each model in OpenSTA passes (50 pins; worst slow setup +3.372 ns wl_data[7]); views-fault fails on six planted faults and the board check on the writer's own model (105 faults),,,,,,,,own-06_view_port_arcs.rst

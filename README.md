@@ -148,7 +148,9 @@ Closed:
   and clock-to-output of the 18 bidirectional host pins, wl_data's clock-to-output from core_clk's
   falling edge and wl_clk's from its rising edge, in place of no arcs on those pins and wl_clk's arcs
   related to wl_clk itself. The check fails on a signal pin without arcs and on an arc related to an
-  output, and `make views-fault` fails on six planted faults. Each table holds the corner's longest
+  output, and `make views-fault` fails on six planted faults; a board-level check reads each model in
+  OpenSTA with the interface note's pin timing (worst slow-model setup +3.37 ns at wl_data[7], worst
+  hold +1.87 ns in the fast model) and fails on the model writer's own model (105 faults). Each table holds the corner's longest
   delay only, as the model writer's own arcs do; the board uses the fast model for hold.
 - Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
   technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
@@ -188,7 +190,8 @@ Open:
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD, Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, as on the `chip`
-machine. `rumur` (Debian package) for `make model`.
+machine; OpenSTA's own `sta` for the board-level check of the hand-off models (`make views`). `rumur`
+(Debian package) for `make model`.
 
 The test command, which CI runs through `.ci/run`:
 
@@ -230,7 +233,10 @@ committed files. Stages whose results follow the thread count stamp it, so keep 
 the GDS, an abstract LEF, the SDC of each mode as read, and a SPEF and a Liberty timing model for each of the
 slow, typical and fast corners (doc/views.rst). It ends with a check that no view is missing or empty, that
 every model has timing arcs on the clock ports and on every signal pin but the supplies and the two test
-pins, and that no arc is related to an output; `make views-fault` shows that check failing on planted faults.
+pins, and that no arc is related to an output, and with a board-level check: OpenSTA reads each model
+without a warning under a wrapper netlist (tests/cases/views/) with the interface note's pin timing, and
+every host, rl_data and wl_data pin has timed setup and hold paths with no negative slack.
+`make views-fault` shows both checks failing on planted faults.
 
 ## Layout
 
