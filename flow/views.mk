@@ -5,7 +5,8 @@ VIEWS := build/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func mbist shift capture
 VIEW_INPUTS := $(FLOW)/final.odb flow/views.tcl flow/views_corner.tcl flow/views_ports.tcl flow/spef_scale.py $(SDC)
-VIEW_COPIES := $(VIEWS)/aalborg_fmt.v $(VIEWS)/aalborg_fmt_pg.v $(VIEWS)/aalborg_fmt.def $(VIEWS)/aalborg_fmt.gds
+VIEW_COPIES := $(VIEWS)/aalborg_fmt.v $(VIEWS)/aalborg_fmt_pg.v $(VIEWS)/aalborg_fmt.def $(VIEWS)/aalborg_fmt.gds \
+  $(VIEWS)/aalborg_fmt_scan_chains.txt
 VIEW_FILES := $(VIEW_COPIES) $(VIEWS)/aalborg_fmt.lef \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/aalborg_fmt_$(corner).lib $(VIEWS)/aalborg_fmt_$(corner).spef) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS)/aalborg_fmt_$(mode).sdc)
@@ -19,9 +20,11 @@ VIEW_STAMPS := $(foreach name,$(VIEW_CORNERS) $(filter-out func,$(VIEW_MODES)),$
 $(VIEW_STAMPS): $(FLOW)/views_%.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(VIEW_INPUTS))
 
-# final.odb's stage also writes the netlists and the DEF.
+# final.odb's stage also writes the netlists and the DEF. The scan stage's
+# chain list (chain, group, order, flop) is the one that make scan-sim-final
+# shifts through the final netlist.
 $(FLOW)/views_copy.stamp: $(FLOW)/final.odb $(FLOW)/final.gds FORCE
-	$(call stamp,$(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.def $(FLOW)/final.gds)
+	$(call stamp,$(FLOW)/final.v $(FLOW)/final_pg.v $(FLOW)/final.def $(FLOW)/final.gds $(FLOW)/scan_chains.txt)
 
 $(VIEW_COPIES) &: $(FLOW)/views_copy.stamp
 	@mkdir -p $(VIEWS)
@@ -29,6 +32,7 @@ $(VIEW_COPIES) &: $(FLOW)/views_copy.stamp
 	cp $(FLOW)/final_pg.v $(VIEWS)/aalborg_fmt_pg.v
 	cp $(FLOW)/final.def $(VIEWS)/aalborg_fmt.def
 	cp $(FLOW)/final.gds $(VIEWS)/aalborg_fmt.gds
+	cp $(FLOW)/scan_chains.txt $(VIEWS)/aalborg_fmt_scan_chains.txt
 
 # The slow session also writes the abstract and the functional constraints.
 # Each corner's session writes the SPEF view and the model writer's own model

@@ -80,3 +80,4 @@ signoff-13,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),full sign-off run with -
 own-05,RTL of 07f169f (flow-40 final database; write activity of the flow-39 netlist),own IR-drop check: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; ir-drop-fault fails on all three planted faults (straps 2.49%; solver table; power 5% off),,,,,,,,flow-40_margin_register.rst
 signoff-14,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),routing check alone (--only routing) to try the top-layer tool row again: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-14_routing_retry.rst
 own-06,RTL of 07f169f (flow-40 final database),hand-off views with port arcs: 71 arcs added per corner model (18 bidirectional host pins; wl_clk from core_clk; 16 wl_data); 2 self-related wl_clk arcs dropped; VIEWS CHECK PASS 15 views; board-level check of each model in OpenSTA passes (50 pins; worst slow setup +3.372 ns wl_data[7]); views-fault fails on six planted faults and the board check on the writer's own model (105 faults),,,,,,,,own-06_view_port_arcs.rst
+own-07,RTL of 07f169f (flow-40 final database),integration notes; doc/pinout.csv generated from the final database (80 pad pins of 68 ports on 80 pads; die 3296.2 um); pinout-fault fails on a removed bond pad; scan chain list added to the views (16 views),,,,,,,,own-07_integration_pinout.rst

@@ -96,3 +96,20 @@ sram-lead: $(FLOW)/final.odb build/views/aalborg_fmt_slow.spef build/views/aalbo
 	done
 
 .PHONY: sram-lead
+
+# PINOUT
+.PHONY: pinout pinout-fault
+# doc/pinout.csv is generated from the final database and committed; the
+# target writes it again and shows whether it changed. The generator must fail
+# on the final database with the bond pad of irq removed.
+pinout: $(FLOW)/final.odb
+	PINOUT_ODB=$(FLOW)/final.odb PINOUT_CSV=doc/pinout.csv $(OPENROAD) scripts/pinout.tcl > $(FLOW)/pinout.log 2>&1 || (tail -20 $(FLOW)/pinout.log; exit 1)
+	grep "^PINOUT" $(FLOW)/pinout.log
+	git diff --stat -- doc/pinout.csv
+
+pinout-fault: $(FLOW)/final.odb
+	! PINOUT_ODB=$(FLOW)/final.odb PINOUT_CSV=$(FLOW)/pinout_fault.csv PINOUT_DROP_BOND=IO_BOND_u_pad_irq \
+	  $(OPENROAD) scripts/pinout.tcl > $(FLOW)/pinout_fault.log 2>&1
+	grep "^PINOUT ERROR: irq at 3189.5 2068.0: 0 bond pads hold the pin" $(FLOW)/pinout_fault.log
+	grep "^PINOUT ERROR: pad u_pad_irq (sg13g2_IOPadOut16mA) holds no port pin" $(FLOW)/pinout_fault.log
+	test ! -e $(FLOW)/pinout_fault.csv

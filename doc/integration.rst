@@ -1,0 +1,118 @@
+Aalborg-FMT integration notes
+=============================
+
+What chip integration, the package and the board need from this design, with the figures of the last
+runs on the final database (flow-40, GDS of commit 9b29cb8). The behaviour at the pins and registers is
+in the interface note; the plan gives the specification. The design is **not signed off**: the sign-off
+run on this GDS ends SIGNOFF OPEN with the routing check's top-layer row open (README, Status).
+
+Hand-over set
+-------------
+
+``make views`` writes it to build/views from the final database (the hand-off views note):
+
+- aalborg_fmt.gds (fill and seal ring in), aalborg_fmt.def, aalborg_fmt.lef (abstract);
+- aalborg_fmt.v and aalborg_fmt_pg.v, the final netlist without and with supply connections;
+- aalborg_fmt_func.sdc, _mbist.sdc, _shift.sdc and _capture.sdc, the constraints of each mode as read;
+- aalborg_fmt_slow.lib, _typ.lib and _fast.lib, timing models, and a SPEF for each corner;
+- aalborg_fmt_scan_chains.txt, the scan chain list (chain, group, order, flop).
+
+doc/pinout.csv lists every bond pad (``make pinout``, generated from the final database).
+
+Die, pads and package
+---------------------
+
+- Die 3,296.16 um square; core 2,509.92 um square (floorplan stage, flow-40).
+- 80 pads of the kit's I/O library, each with a 70 um bond pad on TopMetal2; pin centres in
+  doc/pinout.csv. West: host port; north: write lanes and wl_clk; south: read lanes and rl_clk; east:
+  clocks, resets, SPI, irq and test pins.
+- Supplies: five core VDD and five VSS pads (one on each of the west, south and north sides, two on the
+  east), two IOVDD and two IOVSS on the east, one IOVDD on the north and one IOVSS on the south. Each
+  supply port has a pin on each of its bond pads; bond every one.
+- Core supply 1.2 V (timed at 1.08 V, 125 C and 1.32 V, -40 C); pad supply 3.3 V (timed at 3.0 V and
+  3.6 V), as the kit's corners give them.
+- Keep-out: the core's south-east square, 627.5 um a side, at 2,275.6 to 2,903.0 um by 393.1 to
+  1,020.6 um from the die's lower-left corner, holds no cells, macros, routing or grid below TopMetal2,
+  fill aside (check_floorplan on flow-40). It is kept for the next revision's temperature sensor. The
+  pads that face it are supply and static pins (IOVDD, IOVSS, VDD, VSS, scan_en, test_mode).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - board provides
+     - notes
+   * - core_clk
+     - 115 MHz (8.695 ns) in func and MBIST; the 100 MHz test clock in shift and capture
+     - wl_clk is core_clk divided by two, forwarded on its own pad
+   * - host_clk
+     - 50 MHz (20 ns), asynchronous to core_clk
+     - the host port is system-synchronous to it
+   * - rl_clk
+     - 60 MHz (16.666 ns), forwarded by the channel chip with rl_data
+     - may stop; MBIST runs with it running or stopped
+   * - core_rst_n, host_rst_n, rl_rst_n
+     - one active-low reset for each domain
+     - asserted at once, released through a synchroniser in the domain; what a reset of one domain
+       alone does is in the interface note (Resets)
+
+Board timing
+------------
+
+The budgets at the pins are the interface note's (Pin timing), and every output drives a 5 pF load in
+the constraints: host inputs valid 10 ns after the rising host_clk edge and held 2 ns, host outputs valid
+within 12 ns, rl_data changing 1.5 to 8.3 ns after rl_clk, wl_data held to 7.0 ns setup and 1.0 ns hold at
+the rising wl_clk edge at the pin. The timing models carry these pins' arcs; for wl_data the board's
+analysis needs the two multicycle lines of the hand-off views note.
+
+Sign-off's figures on the flow-40 GDS (signoff-13), worst over the ports and corners: setup +0.179 ns in
+shift and capture (host_data[15] output against the tester's window), +0.304 ns in func and MBIST; hold
++0.020 ns at the fast corner.
+
+Test
+----
+
+- test_mode and scan_en select the mode (interface note, Scan test). Scan-in i is rl_data[i], scan-out i
+  is wl_data[i]; the test clock enters on core_clk. 16 chains of 956 and 957 flops (15,311 scan flops,
+  32 lockup latches) in four groups; four test clock cycles shift every chain by one bit, and at most a
+  quarter of the flops clock on any edge. The scan shift simulation with random fill passes on the final
+  netlist (15,457 output bits, no error, no domain reset during shift; flow-40).
+- MBIST runs over SPI on all twelve SRAMs (interface note, MBIST); it passes on the final netlist
+  (sign-off gatesim, 24 of 24 runs, signoff-13).
+
+Hold and IR figures by mode
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and workload
+     - hold, worst (fast corner)
+     - static IR drop at 1.25 x power, VDD and VSS
+     - power
+   * - func: the bench's sustained write with read-while-write verify
+     - +0.020 ns (signoff-13)
+     - 1.34% and 1.12% (own check, own-05)
+     - 117.3 mW at the slow corner (own-05); 178.0 mW typical (sign-off power, signoff-13)
+   * - shift: random-fill shift simulation on the final netlist
+     - +0.020 ns (signoff-13)
+     - 0.69% and 0.54% (own check, own-05)
+     - 59.6 mW at the slow corner (own-05)
+
+Sign-off's own IR check reads 1.04% (12.49 mV) on VDD for the write workload at its typical power
+(signoff-13). The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.98% of
+cell area (limit 8%; hold_area on flow-40). The write workload's activity was simulated on the flow-39
+netlist, which differs from flow-40's only in the masters of 19 cells (own-05).
+
+Open items that integration should know
+---------------------------------------
+
+- Not signed off: the routing check counts the 64 signal ports' pins on their TopMetal2 bond pads as
+  nets above Metal5 (a tool row; ``make signal-layers`` finds every routed signal wire and via on Metal1
+  to Metal5).
+- At MBIST entry a deskew slot can be marked full with an old word; no effect was found at the pins
+  (README, Open).
+- The timing models hold each corner's longest delays only; judge board hold with the fast model.

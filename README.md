@@ -152,6 +152,11 @@ Closed:
   OpenSTA with the interface note's pin timing (worst slow-model setup +3.37 ns at wl_data[7], worst
   hold +1.87 ns in the fast model) and fails on the model writer's own model (105 faults). Each table holds the corner's longest
   delay only, as the model writer's own arcs do; the board uses the fast model for hold.
+- Integration notes (doc/integration.rst): the hand-over set, die and pads, supplies, the keep-out,
+  clocks and resets, board timing, test access, and the hold and IR figures of both modes with their
+  workloads; doc/pinout.csv lists every bond pad with its pad cell and centre, generated from the final
+  database by `make pinout` (scripts/pinout.tcl, which fails when a pin has no bond pad or a pad no
+  pin: `make pinout-fault`; own-07). The views now include the scan chain list.
 - Static IR drop: the own check solves the grid with the kit's sheet and cut resistances from the
   technology LEF, checks the solver's table against them, and passes on both workloads at 1.25 times
   their power (write VDD 1.34%, own-03 on flow-37 and again on flow-38 and flow-40); its planted faults fail on flow-40 (own-05), the check against report_power's total there for the first time. It had read 2.80% with the platform's signal-wire RC fit.
@@ -236,7 +241,8 @@ every model has timing arcs on the clock ports and on every signal pin but the s
 pins, and that no arc is related to an output, and with a board-level check: OpenSTA reads each model
 without a warning under a wrapper netlist (tests/cases/views/) with the interface note's pin timing, and
 every host, rl_data and wl_data pin has timed setup and hold paths with no negative slack.
-`make views-fault` shows both checks failing on planted faults.
+`make views-fault` shows both checks failing on planted faults. `make pinout` writes doc/pinout.csv again
+from the final database and shows whether it changed.
 
 ## Layout
 
