@@ -27,3 +27,7 @@ The generated order matches the plan's pinout table side by side (west north to 
 east, east south to north, north east to west in the file); this was compared by reading, not by a
 script. ``make views`` and ``make views-fault`` passed and failed as before with the chain list added
 (VIEWS CHECK PASS: 16 views; VIEWS CHECK FAIL: 6 faults).
+
+CI from a clean clone of commit 72e00df (the views change before this record), with an empty HOME
+(``.ci/run``), passed in 11 minutes 49 seconds; the placed design read 0 unmatched constraints, 0
+unconstrained endpoints, 0 unconnected supplies and 59.4% utilisation, as before.
