@@ -301,10 +301,12 @@ check-floorplan-final: $(FLOW)/final.odb
 signoff: $(FLOW)/final.gds
 	$(MAKE) -k signoff-run own-checks
 
-signoff-run: $(FLOW)/final.gds
+# The rebuilt check compares the committed pinout and test vectors with the
+# ones that pinout and vectors-rebuilt write.
+signoff-run: $(FLOW)/final.gds pinout vectors-rebuilt
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
-own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault signal-layers signal-layers-fault views views-fault pinout pinout-fault
+own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault signal-layers signal-layers-fault views views-fault pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault
 
 include scripts/own_checks.mk
 

@@ -33,6 +33,10 @@ Files
    * - aalborg_fmt_CORNER.lib
      - timing model of the chip at that corner, functional mode
      - flow/views.tcl, flow/views_ports.tcl and flow/liberty_merge.py (below)
+   * - aalborg_fmt_scan_chains.txt
+     - the 16 scan chains: chain, group, order and flop of every scan cell
+     - the scan stage (flow/scan_stitch.tcl); ``make scan-sim-final`` shifts random fill through the final
+       netlist with this list
 
 Timing models
 -------------

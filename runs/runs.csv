@@ -81,3 +81,5 @@ own-05,RTL of 07f169f (flow-40 final database; write activity of the flow-39 net
 signoff-14,RTL of 07f169f (flow-40 GDS; commit 9b29cb8),routing check alone (--only routing) to try the top-layer tool row again: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-14_routing_retry.rst
 own-06,RTL of 07f169f (flow-40 final database),hand-off views with port arcs: 71 arcs added per corner model (18 bidirectional host pins; wl_clk from core_clk; 16 wl_data); 2 self-related wl_clk arcs dropped; VIEWS CHECK PASS 15 views; board-level check of each model in OpenSTA passes (50 pins; worst slow setup +3.372 ns wl_data[7]); views-fault fails on six planted faults and the board check on the writer's own model (105 faults),,,,,,,,own-06_view_port_arcs.rst
 own-07,RTL of 07f169f (flow-40 final database),integration notes; doc/pinout.csv generated from the final database (80 pad pins of 68 ports on 80 pads; die 3296.2 um); pinout-fault fails on a removed bond pad; scan chain list added to the views (16 views),,,,,,,,own-07_integration_pinout.rst
+signoff-15,RTL of 07f169f (flow-40 GDS; commit 418f60b),full sign-off run without --record: SIGNOFF OPEN; 29 passed incl. record 20 of 20; routing top-layer tool row open; figures those of signoff-13 (setup +0.179; func and mbist +0.304; hold +0.020 fast; power 177.99 mW; ir 1.04%),0.179,0.000,0.020,,0,1896972,,signoff-15_flow40_compare.rst
+signoff-16,RTL of 07f169f (flow-40 GDS; commit 418f60b with the entries),rebuilt and faults checks alone: rebuilt 9 of 9 (pinout and test vectors); faults 1 of 1 (host_reset_one_side fails the bench),,,,,,,,signoff-16_rebuilt_faults.rst

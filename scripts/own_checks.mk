@@ -98,18 +98,46 @@ sram-lead: $(FLOW)/final.odb build/views/aalborg_fmt_slow.spef build/views/aalbo
 .PHONY: sram-lead
 
 # PINOUT
-.PHONY: pinout pinout-fault
-# doc/pinout.csv is generated from the final database and committed; the
-# target writes it again and shows whether it changed. The generator must fail
-# on the final database with the bond pad of irq removed.
+.PHONY: pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault
+# doc/pinout.csv is generated from the final database and committed. The
+# target writes it again to the build folder and fails if the committed copy
+# differs (sign-off's rebuilt check compares them too); after a change of the
+# pads, copy the new file over the committed one. The generator must fail on
+# the final database with the bond pad of irq removed.
 pinout: $(FLOW)/final.odb
-	PINOUT_ODB=$(FLOW)/final.odb PINOUT_CSV=doc/pinout.csv $(OPENROAD) scripts/pinout.tcl > $(FLOW)/pinout.log 2>&1 || (tail -20 $(FLOW)/pinout.log; exit 1)
+	PINOUT_ODB=$(FLOW)/final.odb PINOUT_CSV=$(FLOW)/pinout.csv $(OPENROAD) scripts/pinout.tcl > $(FLOW)/pinout.log 2>&1 || (tail -20 $(FLOW)/pinout.log; exit 1)
 	grep "^PINOUT" $(FLOW)/pinout.log
-	git diff --stat -- doc/pinout.csv
+	cmp $(FLOW)/pinout.csv doc/pinout.csv
 
 pinout-fault: $(FLOW)/final.odb
+	rm -f $(FLOW)/pinout_fault.csv
 	! PINOUT_ODB=$(FLOW)/final.odb PINOUT_CSV=$(FLOW)/pinout_fault.csv PINOUT_DROP_BOND=IO_BOND_u_pad_irq \
 	  $(OPENROAD) scripts/pinout.tcl > $(FLOW)/pinout_fault.log 2>&1
 	grep "^PINOUT ERROR: irq at 3189.5 2068.0: 0 bond pads hold the pin" $(FLOW)/pinout_fault.log
 	grep "^PINOUT ERROR: pad u_pad_irq (sg13g2_IOPadOut16mA) holds no port pin" $(FLOW)/pinout_fault.log
 	test ! -e $(FLOW)/pinout_fault.csv
+
+# GENERATED TEST INPUTS
+# The committed vectors of tests/cases, written again by their generators to
+# build/rebuilt, for sign-off's rebuilt check (signoff/aalborg_fmt.toml).
+REBUILT := build/rebuilt
+vectors-rebuilt:
+	rm -rf $(REBUILT)
+	mkdir -p $(REBUILT)/c1 $(REBUILT)/top $(REBUILT)/read $(REBUILT)/wlane
+	python3 tests/cases/c1/gen_c1_vectors.py --out $(REBUILT)/c1
+	VECTOR_OUT=$(REBUILT)/top python3 tests/cases/top/gen_reference.py
+	VECTOR_OUT=$(REBUILT)/read python3 tests/cases/read/gen_read_erasures.py
+	VECTOR_OUT=$(REBUILT)/wlane python3 tests/cases/wlane/gen_wlane_vectors.py
+	for name in c1/c1_words.hex c1/c1_verdicts.hex c1/c1_rows.hex top/reference.hex read/read_erasures.txt \
+	  wlane/wlane_set_data.hex wlane/wlane_assign.hex wlane/wlane_expected.hex; do \
+	  cmp $(REBUILT)/$$name tests/cases/$$name || exit 1; done
+	@echo "VECTORS REBUILT: 8 committed files equal their generators' output"
+
+# The comparison must fail on a rebuilt file whose first vector line differs.
+vectors-rebuilt-fault:
+	rm -rf $(REBUILT)_fault
+	mkdir -p $(REBUILT)_fault
+	python3 tests/cases/c1/gen_c1_vectors.py --out $(REBUILT)_fault
+	cmp $(REBUILT)_fault/c1_words.hex tests/cases/c1/c1_words.hex
+	sed -i '2y/0123456789abcdef/123456789abcdef0/' $(REBUILT)_fault/c1_words.hex
+	! cmp $(REBUILT)_fault/c1_words.hex tests/cases/c1/c1_words.hex

@@ -186,3 +186,34 @@ text = [
   "pass_columns <= (result_base + 7'(C2_COLUMNS) > 7'(COLUMNS))",
 ]
 reason = "with C2_COLUMNS = 2 a pass is one column pair in one slot: read_last_slot is constant 0 and result_last_slot constant 1, so issue_slot, receive_slot and write_slot stay 0, both columns always belong to write_pair, and result_base + 2 never passes column 112"
+
+# GENERATED FILES
+# The pinout (make pinout) and the test vectors (make vectors-rebuilt) are
+# committed with their generators; make signoff-run writes them again first.
+[[rebuilt]]
+committed = "doc/pinout.csv"
+built = "build/flow/pinout.csv"
+
+[[rebuilt]]
+committed = "tests/cases/c1/*.hex"
+built = "build/rebuilt/c1/*.hex"
+
+[[rebuilt]]
+committed = "tests/cases/top/reference.hex"
+built = "build/rebuilt/top/reference.hex"
+
+[[rebuilt]]
+committed = "tests/cases/read/read_erasures.txt"
+built = "build/rebuilt/read/read_erasures.txt"
+
+[[rebuilt]]
+committed = "tests/cases/wlane/*.hex"
+built = "build/rebuilt/wlane/*.hex"
+
+# PROJECT FAULTS
+# A host reset alone that leaves the core side of the host crossings running
+# (the review's reset finding R4) must fail the bench.
+[[fault]]
+name = "host_reset_one_side"
+patch = "tests/cases/faults/host_reset_one_side.patch"
+fails = "bench"

@@ -90,7 +90,8 @@ def main():
         lines.append("# failures %d: at most %d erasures in any set" % (failures, worst_all))
         if failures == 1 and worst_all > 10:
             raise SystemExit("one failure a set gives %d erasures" % worst_all)
-    with open(os.path.join(HERE, "read_erasures.txt"), "w") as out:
+    # VECTOR_OUT writes the file elsewhere, for make vectors-rebuilt.
+    with open(os.path.join(os.environ.get("VECTOR_OUT", HERE), "read_erasures.txt"), "w") as out:
         out.write("\n".join(lines) + "\n")
 
 

@@ -27,7 +27,8 @@ def main():
                      (index, set_number, row, rewrite, pass_number))
         lines.extend("%02x" % byte for byte in codeword)
         lines.extend("%02x" % byte for byte in c2)
-    with open(os.path.join(HERE, "reference.hex"), "w") as handle:
+    # VECTOR_OUT writes the file elsewhere, for make vectors-rebuilt.
+    with open(os.path.join(os.environ.get("VECTOR_OUT", HERE), "reference.hex"), "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import os
 import pathlib
 import random
 import sys
@@ -137,9 +138,11 @@ def main():
                 symbols = [0] * 128
             expected_lines += [f"{byte:02x}" for byte in symbols]
 
-    (HERE / "wlane_set_data.hex").write_text("\n".join(data_lines) + "\n")
-    (HERE / "wlane_assign.hex").write_text("\n".join(assign_lines) + "\n")
-    (HERE / "wlane_expected.hex").write_text("\n".join(expected_lines) + "\n")
+    # VECTOR_OUT writes the files elsewhere, for make vectors-rebuilt.
+    out = pathlib.Path(os.environ.get("VECTOR_OUT", HERE))
+    (out / "wlane_set_data.hex").write_text("\n".join(data_lines) + "\n")
+    (out / "wlane_assign.hex").write_text("\n".join(assign_lines) + "\n")
+    (out / "wlane_expected.hex").write_text("\n".join(expected_lines) + "\n")
 
 
 if __name__ == "__main__":

@@ -242,7 +242,9 @@ pins, and that no arc is related to an output, and with a board-level check: Ope
 without a warning under a wrapper netlist (tests/cases/views/) with the interface note's pin timing, and
 every host, rl_data and wl_data pin has timed setup and hold paths with no negative slack.
 `make views-fault` shows both checks failing on planted faults. `make pinout` writes doc/pinout.csv again
-from the final database and shows whether it changed.
+from the final database to the build folder and fails if the committed copy differs; `make vectors-rebuilt`
+does the same for the committed test vectors of tests/cases. `make signoff-run` makes both first, since
+sign-off's rebuilt check compares them.
 
 ## Layout
 
