@@ -47,7 +47,9 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
      - high
      - Every crossing is reset on both sides when either side's reset is asserted, and its ports stay not
        ready until both sides are up.
-     - bench runs core_reset, host_reset, lane_reset: pass
+     - bench runs core_reset, host_reset, lane_reset: pass; with the host side's half of the reset
+       removed (tests/cases/faults/host_reset_one_side.patch, sign-off's faults check) the bench fails
+       in host_reset, spi_regs and read_resets (signoff-16)
    * - R5
      - Reset synchroniser flops on the chains load scan data and clear their domain in random-fill shift.
      - high

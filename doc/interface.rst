@@ -400,7 +400,7 @@ synchronisers (each domain's reset comes straight from its pin). scan_en = 1 shi
 chains, scan-in i on rl_data[i] and scan-out i on wl_data[i], in four groups (chains 4g to 4g+3 form
 group g). In shift, group g is clocked on test clock cycle n when n mod 4 = g, so four test clock cycles
 shift every chain by one bit. In capture (scan_en = 0) all groups are clocked. The chain lists are
-written by the scan stage of the flow.
+written by the scan stage of the flow and handed over with the views (aalborg_fmt_scan_chains.txt).
 
 Where requests meet
 -------------------
