@@ -75,7 +75,7 @@ analysis::
 
 With these two lines a board-level session of OpenSTA on the slow model, a 5 pF load and the interface
 note's wl_data window (7.0 ns setup, 1.0 ns hold before and after wl_clk), propagated clocks and no
-uncertainty, gave wl_data[3] a setup slack of 3.46 ns (own-06) against 3.08 ns in the flat analysis of the same
+uncertainty, gave wl_data[3] a setup slack of 3.46 ns (own-06; an estimate on the model) against 3.08 ns in the flat analysis of the same
 corner with 0.26 ns of uncertainty and the flat analysis's early capture clock. That board session was a
 trial in a scratch folder on the flow-40 database.
 
@@ -110,7 +110,7 @@ were:
      - +4.508 ns, wl_data[0]
      - +2.832 ns, host_ready
 
-These rest on the models, which hold each corner's longest delays only, and on ideal board wiring; they
+These are estimates: they rest on the models, which hold each corner's longest delays only, and on ideal board wiring; they
 are not sign-off figures.
 
 Limits of the models

@@ -58,7 +58,7 @@ the interface note's budgets, a 5 pF load, propagated clocks, no uncertainty and
 of doc/views.rst. All three models were read without a warning. wl_data[3] setup and hold slack: slow
 3.46 and 5.77 ns, typical 4.13 and 4.97 ns, fast 4.54 and 4.55 ns. The flat analysis of the slow corner
 (functional constraints, 0.26 ns uncertainty, early capture clock) gives 3.08 ns setup for the same pin;
-the model's wl_clk arc holds the late delay only. These figures are from that trial, not from sign-off.
+the model's wl_clk arc holds the late delay only. These figures are estimates from that trial, not from sign-off.
 
 Board-level check
 -----------------
@@ -83,7 +83,7 @@ host pins has no timed path in four cases and each wl_data pin in two::
 
     VIEW BOARD CHECK FAIL: aalborg_fmt_slow.lib: 105 faults
 
-These figures rest on the models and on ideal board wiring, not on sign-off.
+These figures are estimates: they rest on the models and on ideal board wiring, not on sign-off.
 
 Not done
 --------

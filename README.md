@@ -154,7 +154,7 @@ Closed:
   falling edge and wl_clk's from its rising edge, in place of no arcs on those pins and wl_clk's arcs
   related to wl_clk itself. The check fails on a signal pin without arcs and on an arc related to an
   output, and `make views-fault` fails on six planted faults; a board-level check reads each model in
-  OpenSTA with the interface note's pin timing (worst slow-model setup +3.37 ns at wl_data[7], worst
+  OpenSTA with the interface note's pin timing (estimates on the models: worst slow-model setup +3.37 ns at wl_data[7], worst
   hold +1.87 ns in the fast model) and fails on the model writer's own model (105 faults). Each table holds the corner's longest
   delay only, as the model writer's own arcs do; the board uses the fast model for hold.
 - Integration notes (doc/integration.rst): the hand-over set, die and pads, supplies, the keep-out,
