@@ -195,6 +195,10 @@ Open:
   registers, flow-39 and flow-40); sign-off and the own STA read one corner at a time.
 - `fmt_set_ctrl` maps to about 23,600 cells against a plan estimate of 2,000 (verdict table in flops), so
   the core is 2.51 mm and the die 3.30 mm, not 2.22 and 3.0 mm.
+- The Liberty timing models hold each corner's longest delays only (the model writer keeps no
+  shortest-path table), wl_data's arcs relate to every falling core_clk edge, so a board analysis needs
+  the two multicycle lines of doc/views.rst, and the board-level check's figures are estimates on the
+  models with ideal board wiring. The test modes have constraint views and no timing model.
 
 ## Use
 
