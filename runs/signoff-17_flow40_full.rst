@@ -20,3 +20,7 @@ signoff/pending; ``make signal-layers`` stands in (passed on flow-40).
 The own checks were not all run again for this record: the views and their fault, the pinout and its
 fault, and the vectors comparison and its fault ran on this database in own-06, own-07 and signoff-16;
 the rest (scan shift, reset, floorplan, hold area, signal layers, IR drop) in flow-40 and own-05.
+
+CI from a clean clone of commit 7f6ccad (this record's commit), with an empty HOME (``.ci/run``), passed in
+11 minutes 50 seconds, with the rebuilt and faults entries in the configuration (CI's sign-off run takes
+only lock, design, bench, coverage and mutants, and its early run on the placed database).
