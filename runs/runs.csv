@@ -84,3 +84,4 @@ own-07,RTL of 07f169f (flow-40 final database),integration notes; doc/pinout.csv
 signoff-15,RTL of 07f169f (flow-40 GDS; commit 418f60b),full sign-off run without --record: SIGNOFF OPEN; 29 passed incl. record 20 of 20; routing top-layer tool row open; figures those of signoff-13 (setup +0.179; func and mbist +0.304; hold +0.020 fast; power 177.99 mW; ir 1.04%),0.179,0.000,0.020,,0,1896972,,signoff-15_flow40_compare.rst
 signoff-16,RTL of 07f169f (flow-40 GDS; commit 418f60b with the entries),rebuilt and faults checks alone: rebuilt 9 of 9 (pinout and test vectors); faults 1 of 1 (host_reset_one_side fails the bench),,,,,,,,signoff-16_rebuilt_faults.rst
 signoff-17,RTL of 07f169f (flow-40 GDS; commit e2a3691),full sign-off run: SIGNOFF OPEN; 31 passed incl. record 20 of 20; rebuilt 9 of 9; faults 1 of 1; routing top-layer tool row open; figures those of signoff-13,0.179,0.000,0.020,,0,1896972,,signoff-17_flow40_full.rst
+signoff-18,RTL of 07f169f (flow-40 final database against its detailed route),frozen check alone with build/flow/route.odb as start: logic; ports; pins and outline kept (4 of 4),,,,,,,,signoff-18_frozen.rst

@@ -217,3 +217,12 @@ built = "build/rebuilt/wlane/*.hex"
 name = "host_reset_one_side"
 patch = "tests/cases/faults/host_reset_one_side.patch"
 fails = "bench"
+
+# ECO STAGES
+# From the detailed route on, the stages (ECO rounds, route repairs, path, pin,
+# antenna, SRAM clock branch and margin stages, fill) may size cells, add or
+# remove buffers, move clock pins between taps of one clock and add diodes and
+# fill; the ports, the pad pins and the outline stay those of the route.
+[frozen]
+start = "build/flow/route.odb"
+keep = ["logic", "ports", "pins", "outline"]
