@@ -20,3 +20,6 @@ row is the tool row of signoff/pending; ``make signal-layers`` stands in (passed
 
 The own checks were not run again for this record (see signoff-17 for where each last ran on this
 database).
+
+CI from a clean clone of commit 9c5055c (this record's commit) with an empty HOME (``.ci/run``) passed in
+11 minutes 27 seconds.

@@ -140,7 +140,7 @@ Closed:
   on a second new machine, where the SRAM clock branch stage's database came out byte for byte that of
   flow-38 (flow-39a, 3 hours 14 minutes at 8 threads); CI passes from a clean clone with an empty HOME in
   12 to 18 minutes (11 minutes 49 seconds at commit 72e00df, own-07, and 11 minutes 50 seconds at
-  7f6ccad, signoff-17).
+  7f6ccad, signoff-17, and 11 minutes 27 seconds at 9c5055c, signoff-19).
 - Setup margin: the margin stage (flow/eco_margin.tcl, runs/flow-39_margin_stage.rst,
   runs/flow-40_margin_register.rst) sizes the weak buffers of the paths under 0.25 ns, both branches of the
   read bank's BIST data register that the SRAM clock branch stage had left at +0.003 ns, to buf_8 and the
