@@ -63,7 +63,7 @@ signoff-16, and the frozen check (the stages after the detailed route change no 
 buffering, and no port, pad pin or outline) since signoff-18. The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a
 net above Metal5. It failed the same way on every GDS with signoff 1.6d (signoff-03, signoff-04,
 signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, signoff-13, signoff-15, signoff-17, signoff-19, and
-signoff-08, signoff-10 and signoff-14, which ran the routing check alone again on the flow-37 and flow-40
+signoff-08, signoff-10, signoff-14 and signoff-20, which ran the routing check alone again on the flow-37 and flow-40
 GDS), and `make signal-layers` stands in (every routed signal wire and via on Metal1 to Metal5). The
 check's help counts ports for the top layer, and on a padded chip every signal port is a TopMetal2 bond
 pad.
