@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: prove-m29 prove-m29-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -261,7 +261,19 @@ check-floorplan-fault: $(FLOW)/place.odb
 	grep -q "^FLOORPLAN CHECK FAIL" $(FLOW)/check_head_fault.log
 	grep "^FAIL scan_heads" $(FLOW)/check_head_fault.log
 
-ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault
+# Mutant 29 of the sign-off mutants check is proved equivalent to the design
+# (scripts/prove_mutant29); the proof must fail on a mutant that is not, and on
+# a core in which the deskew's two BIST enables are no longer one signal.
+prove-m29:
+	scripts/prove_mutant29 build/prove/m29
+
+prove-m29-fault:
+	mkdir -p build/prove
+	! scripts/prove_mutant29 build/prove/m29_fault fault > build/prove/m29_fault.log 2>&1
+	grep "^FAIL tie" build/prove/m29_fault.log
+	grep "^FAIL unit" build/prove/m29_fault.log
+
+ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v

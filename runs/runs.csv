@@ -87,3 +87,4 @@ signoff-17,RTL of 07f169f (flow-40 GDS; commit e2a3691),full sign-off run: SIGNO
 signoff-18,RTL of 07f169f (flow-40 final database against its detailed route),frozen check alone with build/flow/route.odb as start: logic; ports; pins and outline kept (4 of 4),,,,,,,,signoff-18_frozen.rst
 signoff-19,RTL of 07f169f (flow-40 GDS; commit 226aef9),full sign-off run: SIGNOFF OPEN; 32 passed incl. record 20 of 20; rebuilt 9 of 9; faults 1 of 1; frozen 4 of 4; routing top-layer tool row open; levels not applicable; figures those of signoff-13,0.179,0.000,0.020,,0,1896972,,signoff-19_flow40_full.rst
 signoff-20,RTL of 07f169f (flow-40 GDS; commit db1f3ce),routing check alone (--only routing) to try the top-layer tool row again: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-20_routing_retry.rst
+own-08,RTL of 07f169f,equivalence proof of mutant 29 (scripts/prove_mutant29): tie of the deskew BIST enables proved by sat on fmt_core; fmt_deskew against the mutant 3209 of 3209 matched signals proven; PROOF PASS; both parts fail on planted faults; added to make ci,,,,,,,,own-08_mutant29_proof.rst

@@ -178,7 +178,8 @@ Open:
 - The routing check's top-layer item (tool row, Status); `make signal-layers` stands in.
 - Mutants 7, 17, 21 and 29 of the first draw and 90, 103 and 104 of the control draw survive. Their
   records (bench-07, bench-09, bench-10) say why each changes nothing that the interface fixes at the
-  pins; those reasons rest on reading the RTL and on probes in the twelve runs, not on a proof. The bench
+  pins. Mutant 29 is proved equivalent to the design (`make prove-m29`, in CI; own-08); the reasons
+  for the other six rest on reading the RTL and on probes in the twelve runs, not on a proof. The bench
   judges a rewrite's position only when its row failed before the slot's assignment window, from a bound
   on the verdict that uses the interface's 82-cycle latency, so 3 of the 21 rewrites of the workload,
   read and host_reset runs stay unjudged.
@@ -216,7 +217,7 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database, the floorplan and scan check (also on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it must
-fail) and the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`). From a clean clone with an empty HOME it took 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09), 17 minutes at commit a67a2ab (own-02), 12 minutes at commit 40bb93f (own-03), 14 minutes at commit 60c2ec8 (flow-38) and 13 minutes at commit 22b144c (flow-39).
+fail) the IR-drop check's readers of logs, SAIF and technology LEF on their test cases (`make ir-log-fault`), and the equivalence proof of mutant 29 with its planted faults (`make prove-m29 prove-m29-fault`). From a clean clone with an empty HOME it took 15 minutes at commit 896ae8f on a new `chip` machine beside a flow rebuild (flow-41), before the proof was added; 18 minutes on the `chip` machine beside a flow rebuild (flow-37) 11 minutes at commit bead985 (signoff-09), 17 minutes at commit a67a2ab (own-02), 12 minutes at commit 40bb93f (own-03), 14 minutes at commit 60c2ec8 (flow-38) and 13 minutes at commit 22b144c (flow-39).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
