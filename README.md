@@ -26,9 +26,9 @@ through flow-31 (route), flow-33 and flow-34 (ECO rounds one to four), flow-35 (
 flow-36 (sixth ECO round, route repair, path and pin stages; GDS of commit 2965a89), flow-37 (the
 whole chain rebuilt from a clean cache with the same figures, the antenna round and its load repair; GDS of
 commit fc9be53), flow-38 (the SRAM clock branch stage; GDS of commit e14a85e) and flow-39 (the chain rebuilt
-on a new machine with the same databases, then the margin stage; GDS of commit 963c440) and flow-40 (the margin stage's second version; GDS of commit
-9b29cb8). Sign-off figures are from signoff-19 on the flow-40 GDS (Status), the same as signoff-13's,
-signoff-15's and signoff-17's on that GDS; signoff-12, signoff-11 and signoff-09 gave those of the flow-39, flow-38 and
+on a new machine with the same databases, then the margin stage; GDS of commit 963c440), flow-40 (the margin stage's second version; GDS of commit
+9b29cb8) and flow-41 (the same chain rebuilt on another new machine at commit 896ae8f). Sign-off figures are from signoff-21 on the flow-41 GDS (Status), the same to the last digit as signoff-19's on the flow-40 GDS and
+signoff-13's, signoff-15's and signoff-17's on that GDS; signoff-12, signoff-11 and signoff-09 gave those of the flow-39, flow-38 and
 flow-37 GDS. Figures marked "own STA" are OpenROAD
 with one corner loaded, the mode's SDC and the kit's extraction rules with sign-off's capacitance factors
 (runs/flow-36_eco_sizing.rst).
@@ -41,19 +41,21 @@ with one corner loaded, the mode's SDC and the kit's extraction rules with sign-
 | read with two lost tracks and one rewrite a set (R2) | every set corrected, no overrun | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage of lines and branches | 90% | 99.19% and 98.35% | sign-off coverage, bench-08 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 (2 proved equivalent), 17 of 20 | signoff-19, signoff-13, signoff-12; bench-07 to bench-10 |
-| bench run time, twelve runs | 40 s | 13.9 s in the full sign-off run (signoff-19), 14.9 s (signoff-17), 10.7 s (signoff-15), 15.6 s (signoff-13), 13.2 s (signoff-12), 12.2 s (signoff-11), 12.3 s (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
+| bench run time, twelve runs | 40 s | 13.5 s in the full sign-off run (signoff-21), 13.9 s (signoff-19), 14.9 s (signoff-17), 10.7 s (signoff-15), 15.6 s (signoff-13), 13.2 s (signoff-12), 12.2 s (signoff-11), 12.3 s (signoff-09); 11.3 s (bench-10); 16.9 s beside a flow job (bench-09); 33.4 s and 38.7 s under heavier load; 41 s beside the other sign-off checks and a detailed route | signoff-09, bench-07 to bench-10, signoff-03 |
 | MBIST on every SRAM over SPI | pass | passes on RTL and on the synthesised and final netlists (gatesim 24 of 24) | bench mbist, signoff-19, signoff-13 |
-| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow, the host_data[15] output), func and mbist +0.304 ns slow, worst hold +0.020 ns (fast); on the flow-39 GDS func and mbist read +0.097 ns (signoff-12); on the flow-38 GDS func and mbist read +0.003 ns (SRAM 3's A_BIST_DIN[0], before the margin stage; signoff-11), on the flow-37 GDS +0.294 ns (signoff-09); signoff-03 (flow-34) read -0.449 ns | signoff-19 (as signoff-13, signoff-15 and signoff-17), signoff-12, signoff-11, signoff-09 |
-| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-40, signoff-19, signoff-13 |
+| setup and hold in func, shift, capture, mbist | met | met in every mode and corner: worst setup +0.179 ns (shift and capture, slow, the host_data[15] output), func and mbist +0.304 ns slow, worst hold +0.020 ns (fast); on the flow-39 GDS func and mbist read +0.097 ns (signoff-12); on the flow-38 GDS func and mbist read +0.003 ns (SRAM 3's A_BIST_DIN[0], before the margin stage; signoff-11), on the flow-37 GDS +0.294 ns (signoff-09); signoff-03 (flow-34) read -0.449 ns | signoff-21 (as signoff-19, signoff-13, signoff-15 and signoff-17), signoff-12, signoff-11, signoff-09 |
+| routing | no violation | 0 route violations after every stage to the GDS, no net over the antenna ratio, LVS 26 of 26 and DRC clean (591 KLayout rules and density); the top-layer item is a tool row | flow-41, signoff-21, flow-40, signoff-19, signoff-13 |
 | hold buffers | < 8% of cell area | 0.98% on the final database | scripts/hold_area.tcl on flow-40, flow-39 and flow-38 (and flow-37, 1,138 delay cells) |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | final database, extracted, one corner a session: input registers at least 1.02 ns and output registers at least 0.95 ns at the slow corner (at least 0.35 and 0.33 ns fast) on flow-40, 1.01 and 0.94 ns on flow-38; on flow-37 five read-side ports had read 0.78 to 0.86 ns slow (own-02) | flow-40, flow-38 (`make sram-lead`), own-02 |
-| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54%, on flow-37 (own-03), flow-38 (own-04) and flow-40 (own-05) alike | signoff-19, signoff-13, own-03, own-04, own-05 |
+| static IR drop per rail at 1.25 x power | 2% (1.6% at workload power) | sign-off ir, write workload at its own power (178.0 mW typical): 1.04% VDD (12.5 mV), 0.85% VSS (10.2 mV), fed at the five supply bond pads of each rail; own script on the final database at the slow corner with extracted parasitics and the kit's resistances, at 1.25 x power: write VDD 1.34% (11.6 mV at P), write VSS 1.12%, shift VDD 0.69%, shift VSS 0.54%, on flow-37 (own-03), flow-38 (own-04) and flow-40 (own-05) alike | signoff-21, signoff-19, signoff-13, own-03, own-04, own-05 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed (53,755 logic, 15,450 flops, 26 gates) and 12,940 buffers | report on flow-27's placement |
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run (signoff-19, at commit 226aef9 on the
-flow-40 GDS, the margin stage of commit 9b29cb8; runs/signoff-19_flow40_full.rst) ends **SIGNOFF OPEN**:
+The design is **not signed off**. The last complete sign-off run (signoff-21, at commit 896ae8f on the
+flow-41 GDS, which the whole chain rebuilt from an empty build folder on a new machine with the same
+figures as flow-40, the margin stage of commit 9b29cb8; runs/signoff-21_new_machine_rebuild.rst, and
+before it signoff-19 on flow-40) ends **SIGNOFF OPEN**:
 32 checks pass and the only item that fails is the routing check's top-layer row, which stands in
 signoff/pending as a tool row. It compared its figures with runs/signoff.csv, which signoff-13 wrote with
 `--record` after the margin stage moved the setup figure, and every main figure is within the record
@@ -62,7 +64,7 @@ and the faults check (a planted one-sided host reset that the bench must catch) 
 signoff-16, and the frozen check (the stages after the detailed route change no logic beyond sizing and
 buffering, and no port, pad pin or outline) since signoff-18. The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a
 net above Metal5. It failed the same way on every GDS with signoff 1.6d (signoff-03, signoff-04,
-signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, signoff-13, signoff-15, signoff-17, signoff-19, and
+signoff-06, signoff-07, signoff-09, signoff-11, signoff-12, signoff-13, signoff-15, signoff-17, signoff-19, signoff-21, and
 signoff-08, signoff-10, signoff-14 and signoff-20, which ran the routing check alone again on the flow-37 and flow-40
 GDS), and `make signal-layers` stands in (every routed signal wire and via on Metal1 to Metal5). The
 check's help counts ports for the top layer, and on a padded chip every signal port is a TopMetal2 bond
@@ -74,8 +76,10 @@ pad.
 | open, tool row | routing top layer (5 of 6 items pass) |
 | not applicable | levels (no hardened block) |
 
-The project's own checks pass on the flow-40 final database, IR drop included (own-05, with the write
-workload simulated on flow-39's netlist, which differs only in the masters of 19 cells). The IR-drop
+The project's own checks pass on the flow-41 final database (signoff-21) but for the IR-drop check,
+whose two-hour gate-level workload did not finish in that session; it passes on the flow-40 final
+database (own-05, with the write workload simulated on flow-39's netlist, which differs only in the
+masters of 19 cells), whose sign-off figures flow-41 repeats. The IR-drop
 check had missed on the write workload's VDD (2.80%, own-02) because it solved the grid with the platform's
 signal-wire RC fit (Metal1 at ten times the kit's sheet resistance); with the kit's resistances, as
 sign-off uses them, it reads 1.34% (own-03).
@@ -140,7 +144,9 @@ Closed:
   on a second new machine, where the SRAM clock branch stage's database came out byte for byte that of
   flow-38 (flow-39a, 3 hours 14 minutes at 8 threads); CI passes from a clean clone with an empty HOME in
   12 to 18 minutes (11 minutes 49 seconds at commit 72e00df, own-07, and 11 minutes 50 seconds at
-  7f6ccad, signoff-17, and 11 minutes 27 seconds at 9c5055c, signoff-19).
+  7f6ccad, signoff-17, 11 minutes 27 seconds at 9c5055c, signoff-19, and 15 minutes 12 seconds at 896ae8f
+  on a new machine beside a rebuild, signoff-21). The chain rebuilt again on that machine in 3 hours 20 minutes,
+  with its SRAM clock branch database byte for byte flow-38's (flow-41).
 - Setup margin: the margin stage (flow/eco_margin.tcl, runs/flow-39_margin_stage.rst,
   runs/flow-40_margin_register.rst) sizes the weak buffers of the paths under 0.25 ns, both branches of the
   read bank's BIST data register that the SRAM clock branch stage had left at +0.003 ns, to buf_8 and the
