@@ -97,3 +97,6 @@ of flow-40 and flow-41 were not compared byte for byte, since flow-40's hashes w
 
 CI from a clean clone of commit 896ae8f with an empty HOME (``.ci/run``) passed in 15 minutes 12 seconds on
 the new machine, beside the first hour of the rebuild.
+
+CI from a clean clone of commit 2cfe304, which adds the mutant 29 proof to ``make ci``, passed in 11 minutes
+12 seconds with an empty HOME, beside the IR-drop workload run.

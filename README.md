@@ -145,7 +145,7 @@ Closed:
   flow-38 (flow-39a, 3 hours 14 minutes at 8 threads); CI passes from a clean clone with an empty HOME in
   12 to 18 minutes (11 minutes 49 seconds at commit 72e00df, own-07, and 11 minutes 50 seconds at
   7f6ccad, signoff-17, 11 minutes 27 seconds at 9c5055c, signoff-19, and 15 minutes 12 seconds at 896ae8f
-  on a new machine beside a rebuild, signoff-21). The chain rebuilt again on that machine in 3 hours 20 minutes,
+  on a new machine beside a rebuild, and 11 minutes 12 seconds at 2cfe304 with the mutant 29 proof, signoff-21). The chain rebuilt again on that machine in 3 hours 20 minutes,
   with its SRAM clock branch database byte for byte flow-38's (flow-41).
 - Setup margin: the margin stage (flow/eco_margin.tcl, runs/flow-39_margin_stage.rst,
   runs/flow-40_margin_register.rst) sizes the weak buffers of the paths under 0.25 ns, both branches of the
