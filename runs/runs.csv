@@ -90,3 +90,5 @@ signoff-20,RTL of 07f169f (flow-40 GDS; commit db1f3ce),routing check alone (--o
 own-08,RTL of 07f169f,equivalence proof of mutant 29 (scripts/prove_mutant29): tie of the deskew BIST enables proved by sat on fmt_core; fmt_deskew against the mutant 3209 of 3209 matched signals proven; PROOF PASS; both parts fail on planted faults; added to make ci,,,,,,,,own-08_mutant29_proof.rst
 flow-41,RTL of 07f169f (chain of commit 896ae8f rebuilt from an empty build folder on a new machine),whole chain to the GDS at THREADS=8 in 3 h 20 min: every stage's figures as recorded (overflow 1;110; route 49;671 violations in the first iteration; ECO 514 cells and 588 nets); sramclk database byte for byte flow-38's (sha256 549bce852c74); final.gds sha256 ec708d0d581f,,,,1110,0,,,signoff-21_new_machine_rebuild.rst
 signoff-21,RTL of 07f169f (flow-41 GDS; commit 896ae8f),full sign-off run: SIGNOFF OPEN; 32 passed incl. record 20 of 20; rebuilt 9 of 9; faults 1 of 1; frozen 4 of 4; routing top-layer tool row open again; levels not applicable; figures those of signoff-19; own checks pass but IR drop (not finished),0.179,0.000,0.020,,0,1896972,,signoff-21_new_machine_rebuild.rst
+signoff-22,RTL of 07f169f (flow-41 GDS; commit 21ef2f1),routing check alone (--only routing) to try the top-layer tool row again with signoff 1.6d: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-22_routing_retry.rst
+own-09,RTL of 07f169f (flow-41 final database; activity of the flow-41 netlist),own IR-drop check: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; ir-drop-fault fails on all three planted faults (straps 2.49%; solver table; power 5% off),,,,,,,,own-09_ir_flow41.rst
