@@ -2,7 +2,7 @@ Aalborg-FMT integration notes
 =============================
 
 What chip integration, the package and the board need from this design, with the figures of the last
-runs on the final database (flow-40, GDS of commit 9b29cb8). The behaviour at the pins and registers is
+runs on the final database (flow-40, GDS of commit 9b29cb8, rebuilt with the same databases as flow-41). The behaviour at the pins and registers is
 in the interface note; the plan gives the specification. The design is **not signed off**: the sign-off
 run on this GDS ends SIGNOFF OPEN with the routing check's top-layer row open (README, Status).
 
@@ -68,7 +68,7 @@ within 12 ns, rl_data changing 1.5 to 8.3 ns after rl_clk, wl_data held to 7.0 n
 the rising wl_clk edge at the pin. The timing models carry these pins' arcs; for wl_data the board's
 analysis needs the two multicycle lines of the hand-off views note.
 
-Sign-off's figures on the flow-40 GDS (signoff-13), worst over the ports and corners: setup +0.179 ns in
+Sign-off's figures on the flow-41 GDS (signoff-21, as signoff-13 on flow-40), worst over the ports and corners: setup +0.179 ns in
 shift and capture (host_data[15] output against the tester's window), +0.304 ns in func and MBIST; hold
 +0.020 ns at the fast corner.
 
@@ -81,7 +81,7 @@ Test
   quarter of the flops clock on any edge. The scan shift simulation with random fill passes on the final
   netlist (15,457 output bits, no error, no domain reset during shift; flow-40).
 - MBIST runs over SPI on all twelve SRAMs (interface note, MBIST); it passes on the final netlist
-  (sign-off gatesim, 24 of 24 runs, signoff-13).
+  (sign-off gatesim, 24 of 24 runs, signoff-21).
 
 Hold and IR figures by mode
 ---------------------------
@@ -94,18 +94,18 @@ Hold and IR figures by mode
      - static IR drop at 1.25 x power, VDD and VSS
      - power
    * - func: the bench's sustained write with read-while-write verify
-     - +0.020 ns (signoff-13)
-     - 1.34% and 1.12% (own check, own-05)
-     - 117.3 mW at the slow corner (own-05); 178.0 mW typical (sign-off power, signoff-13)
+     - +0.020 ns (signoff-21)
+     - 1.34% and 1.12% (own check, own-09)
+     - 117.3 mW at the slow corner (own-09); 178.0 mW typical (sign-off power, signoff-21)
    * - shift: random-fill shift simulation on the final netlist
-     - +0.020 ns (signoff-13)
-     - 0.69% and 0.54% (own check, own-05)
-     - 59.6 mW at the slow corner (own-05)
+     - +0.020 ns (signoff-21)
+     - 0.69% and 0.54% (own check, own-09)
+     - 59.6 mW at the slow corner (own-09)
 
 Sign-off's own IR check reads 1.04% (12.49 mV) on VDD for the write workload at its typical power
-(signoff-13). The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.98% of
-cell area (limit 8%; hold_area on flow-40). The write workload's activity was simulated on the flow-39
-netlist, which differs from flow-40's only in the masters of 19 cells (own-05).
+(signoff-21). The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.98% of
+cell area (limit 8%; hold_area on flow-40). Both workloads' activity was simulated on the flow-41
+final netlist (own-09), and own-05 gave the same figures on flow-40.
 
 Open items that integration should know
 ---------------------------------------
