@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: prove-m29 prove-m29-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -273,7 +273,21 @@ prove-m29-fault:
 	grep "^FAIL tie" build/prove/m29_fault.log
 	grep "^FAIL unit" build/prove/m29_fault.log
 
-ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault
+# Mutant 7 of the sign-off mutants check is proved equivalent to the design
+# (scripts/prove_mutant7); the proof must fail on another reader of C2's busy
+# flag, on a C2 start that does not wait for the previous drain, and on a drain
+# that ends after its first column pair.
+prove-m7:
+	scripts/prove_mutant7 build/prove/m7
+
+prove-m7-fault:
+	mkdir -p build/prove
+	! scripts/prove_mutant7 build/prove/m7_fault fault > build/prove/m7_fault.log 2>&1
+	grep "^FAIL readers" build/prove/m7_fault.log
+	grep -A2 "^FAIL start prove  DONE (FAIL" build/prove/m7_fault.log | grep "start_needs_idle"
+	grep -A2 "^FAIL drain prove  DONE (FAIL" build/prove/m7_fault.log | grep "busy_needs_dec_on"
+
+ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v
