@@ -93,3 +93,4 @@ signoff-21,RTL of 07f169f (flow-41 GDS; commit 896ae8f),full sign-off run: SIGNO
 signoff-22,RTL of 07f169f (flow-41 GDS; commit 21ef2f1),routing check alone (--only routing) to try the top-layer tool row again with signoff 1.6d: 5 of 6 items; top_layer fails on the 64 signal ports' TopMetal2 bond-pad pins as before; wire length 7.5133e+06 um,,,,,,,,signoff-22_routing_retry.rst
 own-09,RTL of 07f169f (flow-41 final database; activity of the flow-41 netlist),own IR-drop check: write VDD 1.34% and VSS 1.12%; shift VDD 0.69% and VSS 0.54% at 1.25 x power; IR DROP PASS; ir-drop-fault fails on all three planted faults (straps 2.49%; solver table; power 5% off),,,,,,,,own-09_ir_flow41.rst
 own-10,RTL of 07f169f,equivalence proof of mutant 7 (scripts/prove_mutant7): readers of busy checked; busy -> dec_on and sc_c2_start -> !busy proved by abc pdr (518 frames; 124 to 130 s) and by 2-induction with 19 invariants; cover reached; PROOF PASS; three planted faults fail; added to make ci,,,,,,,,own-10_mutant7_proof.rst
+signoff-23,RTL of 07f169f (flow-41 GDS; commit d78e057),full sign-off run: SIGNOFF OPEN; 32 passed incl. record 20 of 20; rebuilt 9 of 9; faults 1 of 1; frozen 4 of 4; routing top-layer tool row open; levels not applicable; figures those of signoff-21; bench 10.3 s,0.179,0.000,0.020,,0,1896972,,signoff-23_full_head.rst

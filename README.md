@@ -19,7 +19,8 @@ the south edge and the empty south-east keep-out.
 
 The layout is the frozen RTL (commit 07f169f) through the chain of commit 9b29cb8 (flow-40), rebuilt from
 an empty build folder at commit 896ae8f with the same databases (flow-41). Sign-off figures are from the
-full run signoff-21 on the flow-41 GDS, which repeats signoff-19's on the flow-40 GDS to the last digit.
+full run signoff-23 on the flow-41 GDS at commit d78e057, which repeats signoff-21's on the same GDS and
+signoff-19's on the flow-40 GDS to the last digit.
 Bench throughput figures come from bench-07 (commit 6ac7f3a) and bench-08 (07f169f). Each run has its
 record in runs/ and its row in runs/runs.csv.
 
@@ -30,22 +31,23 @@ record in runs/ and its row in runs/runs.csv.
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage, lines and branches | 90% | 99.19% and 98.35% | bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; two of the first draw's four survivors (7, 29) proved equivalent by own proofs | signoff-21, own-08, own-10 |
-| bench run time, twelve runs | 40 s | 13.5 s | signoff-21 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-21 |
-| setup in func, shift, capture, mbist | met | worst +0.179 ns (shift and capture, slow, host_data[15] output); func and mbist +0.304 ns | signoff-21 |
-| hold in every mode and corner | met | worst +0.020 ns (fast) | signoff-21 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-21, signoff-22 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; two of the first draw's four survivors (7, 29) proved equivalent by own proofs | signoff-23, own-08, own-10 |
+| bench run time, twelve runs | 40 s | 10.3 s | signoff-23 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-23 |
+| setup in func, shift, capture, mbist | met | worst +0.179 ns (shift and capture, slow, host_data[15] output); func and mbist +0.304 ns | signoff-23 |
+| hold in every mode and corner | met | worst +0.020 ns (fast) | signoff-23 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-23, signoff-22 |
 | hold buffers | < 8% of cell area | 0.98% | scripts/hold_area.tcl on flow-40 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | at least 1.02 ns (inputs) and 0.95 ns (outputs), slow corner, extracted | `make sram-lead` on flow-40 |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-21, own-09 |
-| power, write workload | reported | 178.0 mW (typical corner, pads included) | signoff-21 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-23, own-09 |
+| power, write workload | reported | 178.0 mW (typical corner, pads included) | signoff-23 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run, signoff-21 on the flow-41 GDS
-(runs/signoff-21_new_machine_rebuild.rst), ends **SIGNOFF OPEN**: 32 checks pass, the hierarchy check
+The design is **not signed off**. The last complete sign-off run, signoff-23 on the flow-41 GDS at commit
+d78e057 (runs/signoff-23_full_head.rst, as signoff-21 in runs/signoff-21_new_machine_rebuild.rst), ends
+**SIGNOFF OPEN**: 32 checks pass, the hierarchy check
 has no hardened block to judge, and the only item that fails is the routing check's top-layer row, which
 stands in signoff/pending as a tool row.
 
