@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -287,7 +287,22 @@ prove-m7-fault:
 	grep -A2 "^FAIL start prove  DONE (FAIL" build/prove/m7_fault.log | grep "start_needs_idle"
 	grep -A2 "^FAIL drain prove  DONE (FAIL" build/prove/m7_fault.log | grep "busy_needs_dec_on"
 
-ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault
+# Mutant 103 of the sign-off mutants check is proved equivalent to the design
+# (scripts/prove_mutant103); the proof must fail on another reader of a write
+# lane's advance, on a slot of eight cycles, and on a byte load or CRC shift
+# that differs from the checker's copy of its expression.
+prove-m103:
+	scripts/prove_mutant103 build/prove/m103
+
+prove-m103-fault:
+	mkdir -p build/prove
+	! scripts/prove_mutant103 build/prove/m103_fault fault > build/prove/m103_fault.log 2>&1
+	grep "^FAIL readers" build/prove/m103_fault.log
+	grep -A2 "^FAIL slot bmc  DONE (FAIL" build/prove/m103_fault.log | grep "g_lane\[13\].start_at_last_bit"
+	grep -A2 "^FAIL load bmc  DONE (FAIL" build/prove/m103_fault.log | grep "g_lane\[13\].load_same"
+	grep -A2 "^FAIL crc bmc  DONE (FAIL" build/prove/m103_fault.log | grep "g_lane\[13\].crc_shift_same"
+
+ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v
