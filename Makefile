@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -302,7 +302,19 @@ prove-m103-fault:
 	grep -A2 "^FAIL load bmc  DONE (FAIL" build/prove/m103_fault.log | grep "g_lane\[13\].load_same"
 	grep -A2 "^FAIL crc bmc  DONE (FAIL" build/prove/m103_fault.log | grep "g_lane\[13\].crc_shift_same"
 
-ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault
+prove-m104:
+	scripts/prove_mutant104 build/prove/m104
+
+prove-m104-fault:
+	mkdir -p build/prove
+	! scripts/prove_mutant104 build/prove/m104_fault fault > build/prove/m104_fault.log 2>&1
+	grep "^FAIL readers" build/prove/m104_fault.log
+	grep -A2 "^FAIL take bmc  DONE (FAIL" build/prove/m104_fault.log | grep "track_same_when_used"
+	grep -A2 "^FAIL hold bmc  DONE (FAIL" build/prove/m104_fault.log | grep "track_same_when_used"
+	grep "^FAIL take induction  DONE (UNKNOWN" build/prove/m104_fault.log
+	grep "^FAIL hold induction  DONE (UNKNOWN" build/prove/m104_fault.log
+
+ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v

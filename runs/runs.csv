@@ -95,3 +95,4 @@ own-09,RTL of 07f169f (flow-41 final database; activity of the flow-41 netlist),
 own-10,RTL of 07f169f,equivalence proof of mutant 7 (scripts/prove_mutant7): readers of busy checked; busy -> dec_on and sc_c2_start -> !busy proved by abc pdr (518 frames; 124 to 130 s) and by 2-induction with 19 invariants; cover reached; PROOF PASS; three planted faults fail; added to make ci,,,,,,,,own-10_mutant7_proof.rst
 signoff-23,RTL of 07f169f (flow-41 GDS; commit d78e057),full sign-off run: SIGNOFF OPEN; 32 passed incl. record 20 of 20; rebuilt 9 of 9; faults 1 of 1; frozen 4 of 4; routing top-layer tool row open; levels not applicable; figures those of signoff-21; bench 10.3 s,0.179,0.000,0.020,,0,1896972,,signoff-23_full_head.rst
 own-11,RTL of 07f169f,"equivalence proof of mutant 103 in functional clocking, all 16 write lanes (scripts/prove_mutant103): readers of advance checked; start_at_last_bit, load_same and crc_shift_same proved by 2-induction with 72 invariants; abc pdr undecided in 600 s and left out; two bmc3 reach runs; PROOF PASS in 4 min 14 s; four planted faults fail; added to make ci",,,,,,,,own-11_mutant103_proof.rst
+own-12,RTL of 07f169f,equivalence proof of mutant 104 (scripts/prove_mutant104): readers of vd_track checked; track_same_when_used proved by 4-induction with 26 invariants in 13 s; abc pdr alone by hand in 395 s; cover reached; PROOF PASS; three planted faults fail; added to make ci; an earlier model with more registers left pdr undecided,,,,,,,,own-12_mutant104_proof.rst

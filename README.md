@@ -31,7 +31,7 @@ record in runs/ and its row in runs/runs.csv.
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
 | coverage, lines and branches | 90% | 99.19% and 98.35% | bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 of the control draw proved equivalent by own proofs | signoff-23, own-08, own-10, own-11 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-23, own-08, own-10, own-11, own-12 |
 | bench run time, twelve runs | 40 s | 10.3 s | signoff-23 |
 | MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-23 |
 | setup in func, shift, capture, mbist | met | worst +0.179 ns (shift and capture, slow, host_data[15] output); func and mbist +0.304 ns | signoff-23 |
@@ -76,8 +76,8 @@ fail on its planted faults.
   07f169f (runs/rtl-freeze.rst): later RTL changes need a reason from a report, a review or a failing test.
 - The set-buffer protocol model-checked in Murphi (`make model`, outside CI).
 - Top-level bench of twelve runs, coverage and mutants (bench-07 to bench-10); long runs R2 and R10.
-  Mutants 29 and 7 are proved equivalent to the design, and mutant 103 in functional clocking
-  (`make prove-m29`, `make prove-m7` and `make prove-m103`, in CI; own-08, own-10, own-11).
+  Mutants 29, 7 and 104 are proved equivalent to the design, and mutant 103 in functional clocking
+  (`make prove-m29`, `prove-m7`, `prove-m104` and `prove-m103`, in CI; own-08, own-10, own-12, own-11).
 - Floorplan, grid and placement as the plan draws them (flow-26, flow-27); clock trees per domain and
   group with the early SRAM clocks (flow-29, flow-38).
 - Routing, the ECO stages on extracted parasitics, antenna repair and the margin stage (flow-31 to
@@ -89,8 +89,8 @@ fail on its planted faults.
 ## Open
 
 - The routing check's top-layer row (tool row, Status); `make signal-layers` stands in.
-- Mutants 17 and 21 of the first draw and 90 and 104 of the control draw survive, as do 7, 29 and 103
-  in the tool's count, which takes only its own proofs. The reasons for the four rest on reading the RTL
+- Mutants 17 and 21 of the first draw and 90 of the control draw survive, as do 7, 29, 103 and 104 in
+  the tool's count, which takes only its own proofs. The reasons for the three rest on reading the RTL
   and on probes in the twelve runs, not on a proof (bench-07, bench-09). Mutant 103's proof covers
   functional clocking, and scan shift without a core reset after it stays the case that bench-09 names. Mutant 17 changes only an SRAM
   clock while its port is idle, which a bench that stays outside the design cannot see. The bench leaves 3 of the 21 rewrites of the
@@ -124,8 +124,8 @@ It runs `signoff run signoff/aalborg_fmt.toml --only lock,design,bench,coverage,
 through placement, `signoff run --early` on the placed database, the floorplan and scan check (and on
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it
 must fail), the IR-drop check's log, SAIF and LEF readers on their test cases (`make ir-log-fault`), and
-the proofs of mutants 29, 7 and 103 with their planted faults (`make prove-m29 prove-m29-fault prove-m7
-prove-m7-fault prove-m103 prove-m103-fault`). From a clean clone with
+the proofs of mutants 29, 7, 103 and 104 with their planted faults (`make prove-m29 prove-m29-fault
+prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`). From a clean clone with
 an empty HOME it took 15 minutes 32 seconds at commit 0cf5301, with the three proofs (11 minutes 12
 seconds at commit 2cfe304 with the first).
 
