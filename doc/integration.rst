@@ -65,7 +65,9 @@ Board timing
 The budgets at the pins are the interface note's (Pin timing), and every output drives a 5 pF load in
 the constraints: host inputs valid 10 ns after the rising host_clk edge and held 2 ns, host outputs valid
 within 12 ns, rl_data changing 1.5 to 8.3 ns after rl_clk, wl_data held to 7.0 ns setup and 1.0 ns hold at
-the rising wl_clk edge at the pin. The timing models carry these pins' arcs; for wl_data the board's
+the rising wl_clk edge at the pin. spi_miso is valid at most 42.1 ns after a falling spi_sck edge at the
+pin, so the board's SPI master runs spi_sck at most at core_clk / 12 (9.5 MHz), each phase at least
+52.2 ns, and its delay and setup time must fit in the 10 ns left. The timing models carry these pins' arcs; for wl_data the board's
 analysis needs the two multicycle lines of the hand-off views note.
 
 Sign-off's figures on the flow-41 GDS (signoff-21, as signoff-13 on flow-40), worst over the ports and corners: setup +0.179 ns in

@@ -172,8 +172,11 @@ SPI register port
 -----------------
 
 SPI mode 0 (spi_sck low when idle, data sampled on the rising edge and changed after the falling edge).
-spi_sck must be at most core_clk / 8 (at most 14 MHz), and spi_cs_n high for at least 8 core cycles
-between frames.
+spi_sck must be at most core_clk / 12 (at most 9.5 MHz), high and low for at least 6 core cycles each,
+and spi_cs_n high for at least 8 core cycles between frames. spi_miso changes on the third core_clk edge
+after a falling spi_sck edge reaches the chip, and is valid at the pin at most 42.1 ns after the falling
+edge at the pin (three core cycles, and 8 ns each for the input and output paths as constrained), which
+leaves at least 10 ns before the host samples on the next rising edge.
 
 A frame is 40 bits, MSB first: a command byte {rw, addr[6:0]} (rw = 1 for a write) then 32 data bits.
 For a read, the chip captures the register after the eighth rising edge and shifts it out on spi_miso,
