@@ -52,7 +52,8 @@ Pins
    * - spi_miso
      - out
      - async
-     - SPI read data, driven low while spi_cs_n is high
+     - SPI read data, driven low while spi_cs_n is high (low by the fourth rising core_clk edge after
+       spi_cs_n rises)
    * - irq
      - out
      - core_clk
@@ -132,15 +133,20 @@ only as follows.
 No port accepts a transfer while the logic behind it is in reset. host_ready (write direction) and
 host_valid (read direction) are low while either side of the host FIFO crossing is in reset, and for at
 least two host_clk cycles after the later release. STATUS.host_port_up and STATUS.lane_port_up are 1 only
-when both sides of the crossing are out of reset.
+when both sides of the crossing are out of reset. The read lanes take every codeword whose first bit is
+sampled from the fourth rising rl_clk edge after rl_rst_n rises (or core_rst_n, if that rises later), and
+none whose first bit is sampled before the third.
 
-A short reset pulse (5 ns) on any pin resets both sides of the crossings it touches.
+A reset pulse on any pin must be at least 5 ns long. Such a pulse resets its domain and both sides of the
+crossings it touches, whether or not their clocks run during it.
 
 Host port
 ---------
 
 The port is system-synchronous on host_clk. A word transfers on a rising edge of host_clk at which
-host_valid and host_ready are both high. The chip registers every output on host_clk.
+host_valid and host_ready are both high. The chip registers every output on host_clk. Once it offers a
+word it holds host_data and host_valid until the word transfers, and drops host_valid without a transfer
+only on a core or host reset or a change of CTRL.host_dir.
 
 Write direction (CTRL.host_dir = 0): the host drives host_data and host_valid, the chip drives
 host_ready. Read direction (CTRL.host_dir = 1): the chip drives host_data and host_valid, the host
@@ -161,12 +167,16 @@ CTRL.host_dir can be changed only while CTRL.mode is 0 and STATUS.write_idle and
 clock domain through a synchroniser. The chip then turns all its host pin drivers off for two host_clk
 cycles and enables the drivers of the new direction. The host must stop driving its pins before it writes
 the new direction, and may drive the pins of the new direction from the seventh host_clk rising edge
-after the SPI write completes.
+after the 40th rising spi_sck edge of the write.
 
 A core reset returns the port to write direction at once. In write direction the chip keeps driving
 host_ready, low, through the reset. In read direction it turns host_data and host_valid off as core_rst_n
 falls and drives host_ready low from the third rising host_clk edge after that, so the host must release
 host_ready before that edge.
+
+At power-up the chip leaves host_data and host_valid undriven once core_rst_n is low. host_ready is
+undriven or low until the fourth rising host_clk edge after core_rst_n goes low, and driven low from that
+edge through the reset.
 
 SPI register port
 -----------------
@@ -207,9 +217,10 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
    * - 0x02
      - STATUS
      - RO
-     - [1:0] active mode; [2] active host_dir; [3] host_port_up; [4] lane_port_up; [5] write_idle;
-       [6] read_idle; [8] mbist_busy; [9] mbist_done; [10] mbist_pass; [18:16] write buffers busy;
-       [21:20] read buffers busy
+     - [1:0] mode last accepted; [2] active host_dir; [3] host_port_up; [4] lane_port_up; [5] write_idle;
+       [6] read_idle; [8] mbist_busy; [9] mbist_done; [10] mbist_pass; [18:16] write buffer b busy at
+       bit 16 + b; [21:20] read buffer b busy at bit 20 + b. A buffer is busy in every role but free (a
+       write buffer from its allocation to a fill)
    * - 0x03
      - IRQ_STATUS
      - RW1C
@@ -259,11 +270,13 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
    * - 0x0E
      - READ_STATUS
      - RO
-     - last corrected set: [15:0] set number; [20:16] erasures; [24] bad; [25] valid (0)
+     - last corrected set: [15:0] set number; [20:16] erasures, 31 when there are more; [24] bad;
+       [25] valid (0)
    * - 0x0F
      - READ_STATS
      - RO
-     - [15:0] sets corrected; [31:16] overruns (0)
+     - [15:0] sets corrected; [31:16] overruns, counting the core cycles in which one or more lanes lost a
+       codeword to a full deskew buffer (0)
    * - 0x10
      - MBIST_RESULT
      - RO
@@ -274,8 +287,21 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
      - RW
      - [31:0] (0)
 
-The irq pin is the OR of IRQ_STATUS and IRQ_ENABLE, bit by bit, registered on core_clk. Counters
+The irq pin is the OR of the bits of IRQ_STATUS AND IRQ_ENABLE, registered on core_clk. Counters
 saturate at their maximum.
+
+PASS, VERIFY_CFG, VERIFY_TIMEOUT and READ_DEADLINE may be written in any mode. A new value takes effect
+as follows.
+
+- PASS goes into the headers of the slots that start after the write and is compared with the verdicts
+  that follow it. In write mode, rows whose copies carry the old PASS therefore time out and are rewritten.
+- The C1 threshold, rewrite limit and dead-lane count apply to the verdicts and time-outs that follow the
+  write. A lane whose run of failed verdicts is already longer than a new dead-lane count is marked only
+  when a later run reaches it.
+- VERIFY_TIMEOUT applies to the rows that have not timed out yet. A row whose time-out by the new value
+  has already passed times out 32,768 core cycles (16 slots) after it.
+- READ_DEADLINE applies to the deadlines already running, and a set whose deadline has run longer than
+  the new value completes at once.
 
 Mode changes
 ~~~~~~~~~~~~
@@ -284,7 +310,8 @@ CTRL.mode moves from 0 to 1, 2 or 3 only while the chip is idle (STATUS.write_id
 not mbist_busy). Writing mode 0 is accepted at any time. In write mode it stops the host port (a
 partly filled set is discarded) and lets filled sets stream and finish verification; in read mode it
 stops accepting codewords of new sets and lets held sets finish; in MBIST mode it is accepted once MBIST
-is done. STATUS.mode shows the mode in force. Other mode writes are ignored.
+is done. STATUS.write_idle and read_idle show when the sets of the mode left are done. Other mode
+writes are ignored.
 
 Write mode
 ----------
@@ -302,6 +329,10 @@ parity. The header is the sync mark 0xE25B, the set number (2 bytes), {rewrite f
 pass number, and a CRC-16 (polynomial 0x1021, initial value 0xFFFF, MSB first) over the four bytes
 before it. The codes and byte order are given in the plan.
 
+A read lane hunts for the sync mark after a lane reset, after each codeword and after a header whose CRC
+fails, and takes the 48 bits after every mark it finds as the rest of a header. A real mark that ends
+among those 48 bits is therefore missed, and its codeword is lost.
+
 The 16 lanes start codewords together, every 2,048 core cycles (a slot). Without rewrites, row r of
 set s goes out in slot floor(r/16) of the set on lane (r + s) mod 16. A lane with nothing to send
 outputs 0 for the slot.
@@ -313,11 +344,13 @@ Every codeword that comes back on the read lanes with a valid header CRC and a p
 is decoded by C1. Its verdict fails if C1 cannot correct it or corrects more symbols than the C1
 threshold. A row whose verdict has not arrived VERIFY_TIMEOUT core cycles after the end of its slot also
 fails, and counts as failed at most 256 core cycles after that time. Codewords with another pass number
-are ignored, so an old recording never passes.
+are ignored, so an old recording never passes. The read lanes are decoded in every mode but 3, so sets
+still in verify when mode 0 is written finish, and VERIFY_LATENCY records those verdicts too.
 
 A failed row is rewritten in the first position after its verdict whose lane is neither the lane that
 failed it nor a dead lane, with the rewrite flag set in its header. Rows queued behind it move up by one
-position, so a rewrite costs one codeword. A rewrite is cancelled if the row passes before it is sent.
+position, so a rewrite costs one codeword. A rewrite is cancelled if the row passes before its position
+is assigned (from 208 core cycles before its slot starts), and a rewrite already assigned is sent.
 A row is rewritten at most the rewrite limit times; when the verdict of its last rewrite fails (or that
 rewrite times out) the row is logged in FAIL_LOG and IRQ_STATUS.row_failed is set.
 
@@ -330,7 +363,8 @@ A set is released, and its buffer refilled, when every row has passed or reached
 its rewrites is still queued or on the lanes. IRQ_STATUS.set_released is set and WRITE_STATS counts it.
 
 A lane whose verdicts fail the dead-lane count of times in a row is marked in DEAD_LANES, sets
-IRQ_STATUS.lane_dead, and takes no rewrites until the bit is cleared. Normal rows still go out on it.
+IRQ_STATUS.lane_dead, and takes no rewrites until the bit is cleared, unless every lane other than the
+one that failed the row is dead. Normal rows still go out on it.
 
 The verdict of a codeword arrives at most 82 core cycles after its last byte is read from the deskew
 buffer; VERIFY_LATENCY holds the worst case seen. In write mode C1 decodes one codeword at a time, in
@@ -383,7 +417,8 @@ MBIST
 -----
 
 Set CTRL.mode = 3 while idle, then write CTRL with mbist_start = 1. All twelve SRAMs are tested with
-March C- through their BIST ports (write and read banks in parallel, then each deskew port).
+March C- through their BIST ports in two passes of 5,120 core cycles. Each pass covers every write and
+read bank SRAM and one port of both deskew SRAMs, port A in the first pass and port B in the second.
 STATUS.mbist_busy is 1 during the test; at the end STATUS.mbist_done and IRQ_STATUS.mbist_done are set,
 MBIST_RESULT gives the failing ports and STATUS.mbist_pass is 1 if there are none. The test destroys
 SRAM contents. rl_clk may run or be stopped.

@@ -107,8 +107,10 @@ The last verdict of slot k is therefore due by about T + G + 16 x 78 + 35, which
 G = 1,024 and no skew. Rewrites are placed while the assignment of a slot is built, from 192 cycles before
 the slot starts until the assignment is loaded 128 cycles before it. A failed row of slot k therefore goes
 out in slot k + 2 when G + skew + 1,283 < 2,048 - 192, that is G + skew below 573 cycles, and in slot k + 3
-for a head gap of up to 2,621 cycles, which is the largest for which the write rotation below keeps running.
-A verdict that comes during the build can take a later position of the slot being built.
+for G + skew up to 2,621 cycles. The verdict of a rewrite comes before the end of the slot after its own
+only when G + skew + 1,283 < 2,048, that is G + skew below 765 cycles, which the write rotation below
+needs for last-slot rows. A verdict that comes during the build can take a later position of the slot
+being built.
 
 The verify timeout (VERIFY_TIMEOUT, default 6,144 cycles = three slots from the end of a row's slot)
 covers the head gap, a skew of one codeword and the decoder queue with margin.
@@ -116,13 +118,21 @@ covers the head gap, a skew of one codeword and the decoder queue with margin.
 Write buffer rotation
 ~~~~~~~~~~~~~~~~~~~~~
 
-Three write buffers rotate through the roles filling, streaming and verify. With G = 1,024, rows of the
-last slot of set s get their verdicts during slot 0 of set s+1 and their rewrites go out in slot 2 of s+1,
-so with at most one rewrite per row the set is released during slot 3 of s+1. The host then has slot 3 of
-s+1 and all of s+2 streaming (about 10,000 cycles) to fill it for s+3, against 6,955 cycles at full rate.
-A row that needs further rewrites keeps its set in verify longer, and the host fill can then stall and
-leave positions empty. Write throughput is guaranteed for up to 3.9 rewrites a set of which none is a
-repeat rewrite of a last-slot row.
+Three write buffers rotate through the roles filling, streaming and verify. Rows of the last slot of set
+s get their verdicts up to G + skew + 1,283 cycles after the slot, and their rewrites go out in slot 1 or
+2 of s+1. With G + skew below 765 cycles those rewrites are judged by the end of slot 3 of s+1, so with at
+most one rewrite per row the set is released during slot 3 of s+1. The host then has at least the
+streaming of s+2 (about 8,000 cycles) to fill it for s+3, against 6,955 cycles at full rate. At G = 1,024
+a rewrite sent in slot 2 of s+1 is judged up to 2,307 cycles after that slot, in slot 0 of s+2. Rewrites
+also move a set's last rows into the next set's first slot, where a failure of theirs is judged later
+still. A row that needs further rewrites keeps its set in verify longer, and the host fill can then stall
+and leave positions empty.
+
+Write throughput is guaranteed for up to 3.9 rewrites a set of which none is a repeat rewrite of a
+last-slot row, for a head gap of up to 700 cycles. With a full-rate host and rewrites that pass, the rows
+at the last three queue positions of every set failing once keep every set within 8,694 cycles up to
+G = 700, and exceed it from about G = 850 (at G = 1,000, 8,832 cycles a set and 9,472 for every third set,
+whose fill waits for a buffer). At G = 1,024 the last row alone failing can take a set to 8,795 cycles.
 
 Read
 ~~~~
@@ -294,9 +304,10 @@ fmt_sram_dp, fmt_clock_gate, fmt_clock_mux, fmt_sync and fmt_reset_sync.
 C2_COLUMNS
 ~~~~~~~~~~
 
-C2_COLUMNS sets how many columns the C2 decoder corrects at once. It is chosen among the values whose
-read run keeps up with back-to-back sets at a 60 MHz lane rate, as the one whose first synthesis comes
-nearest the planned size. The choice and its cell counts are recorded in runs/.
+C2_COLUMNS sets how many columns the C2 decoder corrects at once. Only C2_COLUMNS = 2 is supported. At 4
+the host drain, last in the read bank's fixed priority behind C2 and C1, waits for grants while C2 runs,
+so the host sees cycles without a word inside a set's drain and the guaranteed read case overruns in some
+runs.
 
 Timing rules
 ~~~~~~~~~~~~
@@ -458,9 +469,13 @@ Power grid
 ----------
 
 A core ring on TopMetal1 and TopMetal2 is fed by the 5 + 5 core supply pads. Metal1 follow-pins carry the
-rows, with TopMetal1 vertical and TopMetal2 horizontal straps over the whole core. Each SRAM has a Metal5
-grid whose straps cross its Metal4 power pins and connect up to TopMetal1; these straps stay out of the
-pin channels. In the keep-out only TopMetal2 straps run.
+rows, with TopMetal1 vertical and TopMetal2 horizontal straps over the whole core. The two deskew SRAMs
+have a Metal5 grid whose straps cross their Metal4 power pins and connect up to TopMetal1, and these
+straps stay out of the pin channels. The ten portrait SRAMs have no Metal5 straps, because Metal5 is the
+only routing layer left over them and via columns on it blocked the routes across the banks (design
+review, R9). Their Metal4 power pins are joined by TopMetal1 straps at the macro's two edges instead,
+VDD over the periphery next to the pin edge and VDD and VSS side by side at the back edge. In the
+keep-out only TopMetal2 straps run.
 
 The static drop target is 2% per rail at 1.25 times the power of each workload, which is 1.6% at the
 workload's own power since static drop scales with current. The workloads are sustained write with RWW
