@@ -156,12 +156,12 @@ while a set buffer is free for filling, and drops only when all three write buff
 Turnaround
 ~~~~~~~~~~
 
-CTRL.host_dir can be changed only while CTRL.mode is 0 and STATUS.write_idle and STATUS.read_idle are
-1; a write that changes it at another time leaves host_dir unchanged. The new value reaches the host
-clock domain through a synchroniser. The chip then turns all its host pin drivers off for two host_clk
-cycles and enables the drivers of the new direction. The host must stop driving its pins before it writes
-the new direction, and may drive the pins of the new direction from the seventh host_clk rising edge
-after the SPI write completes.
+CTRL.host_dir can be changed only by a write of mode 0 while mode 0 is in force and STATUS.write_idle
+and STATUS.read_idle are 1. A write that changes it at another time is refused whole (Mode changes).
+The new value reaches the host clock domain through a synchroniser. The chip then turns all its host pin
+drivers off for two host_clk cycles and enables the drivers of the new direction. The host must stop
+driving its pins before it writes the new direction, and may drive the pins of the new direction from
+the seventh host_clk rising edge after the SPI write completes.
 
 A core reset returns the port to write direction at once. In write direction the chip keeps driving
 host_ready, low, through the reset. In read direction it turns host_data and host_valid off as core_rst_n
@@ -203,7 +203,8 @@ All registers are 32 bits. Unlisted bits read 0 and ignore writes. Reset values 
      - CTRL
      - RW
      - [1:0] mode: 0 idle, 1 write, 2 read, 3 MBIST (0); [2] host_dir (0); [3] mbist_start, write 1 to start
-       MBIST while mode is 3, reads 0
+       MBIST while mode 3 is in force, ignored in the write that enters mode 3, reads 0. A write is
+       accepted or refused whole (Mode changes)
    * - 0x02
      - STATUS
      - RO
@@ -280,11 +281,48 @@ saturate at their maximum.
 Mode changes
 ~~~~~~~~~~~~
 
-CTRL.mode moves from 0 to 1, 2 or 3 only while the chip is idle (STATUS.write_idle, read_idle and
-not mbist_busy). Writing mode 0 is accepted at any time. In write mode it stops the host port (a
-partly filled set is discarded) and lets filled sets stream and finish verification; in read mode it
-stops accepting codewords of new sets and lets held sets finish; in MBIST mode it is accepted once MBIST
-is done. STATUS.mode shows the mode in force. Other mode writes are ignored.
+A CTRL write is either accepted or refused as a whole. The chip is idle when STATUS.write_idle and
+STATUS.read_idle are 1 and STATUS.mbist_busy is 0. The mode written is allowed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode in force
+     - mode written
+     - allowed
+   * - any
+     - the same
+     - always
+   * - 1 or 2
+     - 0
+     - always
+   * - 3
+     - 0
+     - while mbist_busy is 0
+   * - 0
+     - 1, 2 or 3
+     - while the chip is idle
+   * - 1, 2 or 3
+     - another of 1, 2 and 3
+     - never
+
+In addition, host_dir may differ from the host_dir in force only in a write of mode 0 while mode 0 is
+in force and the chip is idle. Mode 1 must be written with host_dir 0, and mode 2 with host_dir 1. A
+write that breaks any of these rules is refused. A refused write changes nothing. The mode, host_dir
+and the host pin drivers stay as they were, and its mbist_start is dropped. No STATUS or IRQ_STATUS bit
+reports it, so the host reads CTRL back to learn whether a write was taken.
+
+The rules have these consequences:
+
+- A write that enters a mode and also changes host_dir is refused. From write direction, read mode
+  takes two writes, CTRL = 4 and then CTRL = 6.
+- A write of mode 0 that also changes host_dir is refused in modes 1, 2 and 3, and the chip stays in
+  its mode.
+- The chip never holds read mode in write direction or write mode in read direction.
+
+STATUS.mode shows the mode in force. Writing mode 0 in write mode stops the host port (a partly filled
+set is discarded) and lets filled sets stream and finish verification. In read mode it stops accepting
+codewords of new sets and lets held sets finish.
 
 Write mode
 ----------
@@ -382,8 +420,10 @@ stream is still read without overrun.
 MBIST
 -----
 
-Set CTRL.mode = 3 while idle, then write CTRL with mbist_start = 1. All twelve SRAMs are tested with
-March C- through their BIST ports (write and read banks in parallel, then each deskew port).
+Write CTRL.mode = 3 while the chip is idle, then write CTRL again with mode 3, the same host_dir and
+mbist_start = 1 (CTRL = 0x0B in write direction). A start while mbist_busy is 1 is ignored, and a
+start after the test has ended runs it again. All twelve SRAMs are tested with March C- through their
+BIST ports (write and read banks in parallel, then each deskew port).
 STATUS.mbist_busy is 1 during the test; at the end STATUS.mbist_done and IRQ_STATUS.mbist_done are set,
 MBIST_RESULT gives the failing ports and STATUS.mbist_pass is 1 if there are none. The test destroys
 SRAM contents. rl_clk may run or be stopped.
@@ -428,5 +468,7 @@ Where requests meet
      - the row is an erasure, and a later good copy replaces it while the set is not complete
    * - Host reset while the chip drives the read direction
      - drivers stay enabled, host_valid is low until both sides are up, then the set restarts
-   * - CTRL written while a mode change is refused
-     - the other fields of the write (host_dir, mbist_start) are also ignored
+   * - CTRL write with mbist_start = 1 that enters mode 3
+     - mode 3 is entered and MBIST does not start
+   * - CTRL write of which one field is refused (Mode changes)
+     - no field takes effect, mbist_start included

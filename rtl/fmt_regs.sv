@@ -119,6 +119,7 @@ module fmt_regs #(
   logic       new_dir;
   logic       mode_ok;
   logic       dir_ok;
+  logic       dir_fits;
   logic       ctrl_accept;
 
   assign chip_idle = write_idle && read_idle && !mbist_busy;
@@ -137,7 +138,12 @@ module fmt_regs #(
   end
 
   assign dir_ok = (new_dir == cfg_host_dir) || (cfg_mode == 2'd0 && new_mode == 2'd0 && chip_idle);
-  assign ctrl_accept = write_ctrl && mode_ok && dir_ok;
+
+  // Mode 1 only in write direction and mode 2 only in read direction. A read set
+  // could never drain in write direction, so read_idle would stay low for good.
+  assign dir_fits = !(new_mode == 2'd1 && new_dir) && !(new_mode == 2'd2 && !new_dir);
+
+  assign ctrl_accept = write_ctrl && mode_ok && dir_ok && dir_fits;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,7 +151,9 @@ module fmt_regs #(
       cfg_host_dir <= 1'b0;
       mbist_start <= 1'b0;
     end else begin
-      mbist_start <= ctrl_accept && reg_wdata[3] && new_mode == 2'd3 && !mbist_busy;
+      // A start in the write that enters mode 3 is dropped. Deskew port A moves onto
+      // core_clk a few cycles after mode 3, and the March would miss its first writes.
+      mbist_start <= ctrl_accept && reg_wdata[3] && new_mode == 2'd3 && cfg_mode == 2'd3 && !mbist_busy;
       if (ctrl_accept) begin
         cfg_mode <= new_mode;
         cfg_host_dir <= new_dir;
