@@ -120,9 +120,13 @@ only as follows.
        Write lanes output 0.
    * - host_rst_n
      - Both sides of the host FIFOs are cleared. In write mode the set that is being filled restarts at
-       its first word (pair 0, row 0), so the host must send that whole set again. Sets that were already
-       complete are kept. In read mode the drain restarts at the first word of the set being drained, so
-       the host receives that whole set again. IRQ_STATUS.host_reset is set.
+       its first word (pair 0, row 0), so the host must send that whole set again. A set whose last word
+       has left the FIFO is completed and kept, and the next set is the one that restarts. The last word
+       leaves the FIFO 2 to 4 core_clk cycles after the host_clk edge that follows the one that took it,
+       so at 50 MHz the set restarts if host_rst_n falls less than 1.8 host_clk cycles after that word
+       was taken and is kept if it falls 2.8 cycles or more after it. In between either can happen.
+       Sets that were already complete are kept. In read mode the drain restarts at the first word of the
+       set being drained, so the host receives that whole set again. IRQ_STATUS.host_reset is set.
    * - rl_rst_n
      - The read lanes and both sides of the deskew buffer are cleared, and codewords held there are lost.
        In write mode their rows fail by timeout and are rewritten. In read mode their rows become erasures
@@ -281,10 +285,15 @@ Mode changes
 ~~~~~~~~~~~~
 
 CTRL.mode moves from 0 to 1, 2 or 3 only while the chip is idle (STATUS.write_idle, read_idle and
-not mbist_busy). Writing mode 0 is accepted at any time. In write mode it stops the host port (a
-partly filled set is discarded) and lets filled sets stream and finish verification; in read mode it
-stops accepting codewords of new sets and lets held sets finish; in MBIST mode it is accepted once MBIST
-is done. STATUS.mode shows the mode in force. Other mode writes are ignored.
+not mbist_busy). Writing mode 0 is accepted at any time. In write mode it stops the host port and lets
+filled sets stream and finish verification; in read mode it stops accepting codewords of new sets and
+lets held sets finish; in MBIST mode it is accepted once MBIST is done. STATUS.mode shows the mode in
+force. Other mode writes are ignored.
+
+The host port takes its last word at most 4 host_clk cycles plus 6 core_clk cycles after the mode 0
+write is applied, so at 50 MHz no word is taken after the seventh rising host_clk edge that follows the
+40th rising spi_sck edge. A set whose 3,024 words have all been taken by then is completed, streamed
+and verified like any other set. A set that is still partly filled when the port stops is discarded.
 
 Write mode
 ----------

@@ -25,7 +25,7 @@ A write set moves through five roles.
      - ``sc_fill_go`` names the buffer
    * - fill
      - ``sc_fill_go``
-     - ``hif_fill_done``, or the end of write mode
+     - ``hif_fill_done`` or ``hif_fill_drop``
    * - full
      - ``hif_fill_done``
      - its first row is placed in the stream
@@ -40,11 +40,12 @@ A new fill starts as soon as a buffer is free and no fill is running, so the hos
 only while all three sets are full, streaming or in verify. Set numbers start at
 SET_START when write mode is entered and increase by one per fill. A mode change to idle
 stops new fills, and the sets already filled are streamed and verified to the end. A fill
-still running when write mode ends is discarded and its buffer returns to free, because
-the host fill stops with the mode and ``hif_fill_done`` never comes. This holds for a
-partly filled set and for a fill that has started without a word from the host. A
-``hif_fill_done`` in the cycle the mode ends still makes the set full. ``sc_write_idle``
-rises once the filled sets are released.
+still running when write mode ends keeps its buffer until the host fill ends it. The fill
+gives ``hif_fill_done`` when the host port took every word of the set before it closed,
+and the set then streams like any other. It gives ``hif_fill_drop`` when the set can no
+longer be completed, and the buffer returns to free. This holds for a partly filled set
+and for a fill that has started without a word from the host. ``sc_write_idle`` rises
+once the filled sets are released.
 
 Slots are 2,048 core cycles. The scheduler builds the assignment of the next slot from
 slot cycle 1,856, one position every two cycles in lane order, and ``st_load`` is
@@ -389,8 +390,8 @@ Testbench cases
 ---------------
 
 ``tb/unit/fmt_set_ctrl_tb.sv`` models the lanes, the verify path, the host fill (which
-stops without ``hif_fill_done`` when write mode ends), C1 pass 2, C2 and the drain, and
-prints ``BENCH PASS``. Every case checks the stream on each ``st_load`` (data source,
+ends with ``hif_fill_drop`` when write mode ends before its last cycles), C1 pass 2, C2
+and the drain, and prints ``BENCH PASS``. Every case checks the stream on each ``st_load`` (data source,
 queue order, set order, rewrite lanes, dead lanes), the alignment of ``st_bit_en`` and
 ``st_slot_start``, and at each slot start that ``sc_rewrites`` counts the rewrites of
 the slots that have ended and none of the slot starting.
@@ -434,6 +435,9 @@ the slots that have ended and none of the slot starting.
    * - ``write_stop_empty_fill``
      - write mode ends in the cycle after the third fill starts: the same with an
        empty set
+   * - ``write_stop_taken_fill``
+     - write mode ends 32 cycles before the second fill is done: the set is completed,
+       streamed and released, and the write side goes idle
    * - ``read_in_order``
      - three read sets decoded and drained in order
    * - ``read_rewrite_and_deadline``

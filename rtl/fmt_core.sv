@@ -142,6 +142,7 @@ module fmt_core #(
   logic              sc_fill_go;
   logic [1:0]        sc_fill_buf;
   logic              hif_fill_done;
+  logic              hif_fill_drop;
   logic              sc_drain_go;
   logic              sc_drain_buf;
   logic              hif_drain_done;
@@ -316,6 +317,7 @@ module fmt_core #(
     .sc_fill_go          (sc_fill_go),
     .sc_fill_buf         (sc_fill_buf),
     .hif_fill_done       (hif_fill_done),
+    .hif_fill_drop       (hif_fill_drop),
     .sc_drain_go         (sc_drain_go),
     .sc_drain_buf        (sc_drain_buf),
     .hif_drain_done      (hif_drain_done),
@@ -386,6 +388,7 @@ module fmt_core #(
     .sc_fill_go      (sc_fill_go),
     .sc_fill_buf     (sc_fill_buf),
     .hif_fill_done   (hif_fill_done),
+    .hif_fill_drop   (hif_fill_drop),
     .sc_drain_go     (sc_drain_go),
     .sc_drain_buf    (sc_drain_buf),
     .hif_drain_done  (hif_drain_done),

@@ -4,10 +4,12 @@ module fmt_host_fill (
   input  logic        rst_n,
 
   input  logic        host_up,
+  input  logic        port_closed,     // no further host word can reach the FIFO
   input  logic        cfg_write_mode,
   input  logic        sc_fill_go,
   input  logic [1:0]  sc_fill_buf,
   output logic        hif_fill_done,
+  output logic        hif_fill_drop,
 
   input  logic        word_empty,
   input  logic [15:0] word_data,
@@ -47,6 +49,9 @@ module fmt_host_fill (
   logic        row_is_data;   // the pending write is a data row, fed to the encoders on its grant
 
   logic        write_free;
+  logic        set_taken;     // every word of the set has been popped
+  logic        restart;
+  logic        abandon;
   logic        load_data;
   logic        load_parity;
   logic        discard;
@@ -54,13 +59,21 @@ module fmt_host_fill (
   logic [15:0] write_word;
   logic [1:0]  write_quarter;   // row mod 4, selects the two bytes written
 
+  // RESTART AND STOP
+  // A host reset restarts the set unless its last word has been popped, and
+  // the end of write mode drops the set only when it waits for a word that
+  // can no longer come. A set the port has taken whole is always completed.
+  assign set_taken = (pair == LAST_PAIR) & (state == FILL_SETTLE | state == FILL_PARITY | state == FILL_LAST);
+  assign restart   = cfg_write_mode & ~host_up & (state != FILL_IDLE) & ~set_taken;
+  assign abandon   = ~cfg_write_mode & (state == FILL_DATA) & port_closed & word_empty;
+
   assign write_free  = ~wf_req | wf_gnt;
-  assign load_data   = cfg_write_mode & host_up & (state == FILL_DATA) & write_free & ~word_empty;
-  assign load_parity = cfg_write_mode & host_up & (state == FILL_PARITY) & write_free;
+  assign load_data   = ~restart & (state == FILL_DATA) & write_free & ~word_empty;
+  assign load_parity = ~restart & (state == FILL_PARITY) & write_free;
   assign load_word   = load_data ? word_data : enc_parity;
 
-  // Words that reach the FIFO after write mode has ended belong to no set and are dropped.
-  assign discard  = ~cfg_write_mode & ~word_empty;
+  // Words left in the FIFO after write mode has ended belong to no set and are dropped.
+  assign discard  = ~cfg_write_mode & (state == FILL_IDLE) & ~word_empty;
   assign word_pop = load_data | discard;
 
   // ENCODER CONTROL
@@ -84,13 +97,16 @@ module fmt_host_fill (
       pair          <= 6'd0;
       row           <= 6'd0;
       hif_fill_done <= 1'b0;
+      hif_fill_drop <= 1'b0;
     end else begin
       hif_fill_done <= 1'b0;
-      if (!cfg_write_mode) begin
-        state <= FILL_IDLE;
-      end else if (!host_up && state != FILL_IDLE) begin
+      hif_fill_drop <= 1'b0;
+      if (restart) begin
         state <= FILL_CLEAR;
         pair  <= 6'd0;
+      end else if (abandon) begin
+        state         <= FILL_IDLE;
+        hif_fill_drop <= 1'b1;
       end else begin
         case (state)
           FILL_IDLE: begin
@@ -169,7 +185,7 @@ module fmt_host_fill (
       wf_addr       <= '0;
       write_word    <= '0;
       write_quarter <= '0;
-    end else if (!cfg_write_mode || !host_up) begin
+    end else if (restart) begin
       wf_req        <= 1'b0;
       row_is_data   <= 1'b0;
     end else if (load_data || load_parity) begin

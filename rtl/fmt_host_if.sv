@@ -24,6 +24,7 @@ module fmt_host_if (
   input  logic        sc_fill_go,
   input  logic [1:0]  sc_fill_buf,
   output logic        hif_fill_done,
+  output logic        hif_fill_drop,
   input  logic        sc_drain_go,
   input  logic        sc_drain_buf,
   output logic        hif_drain_done,
@@ -72,6 +73,7 @@ module fmt_host_if (
   logic                  write_push;
   logic [15:0]           write_push_data;
   logic [WRITE_BITS-1:0] write_level;
+  logic                  write_closed;
   logic                  read_pop;
   logic [64:0]           read_pop_data;
   logic                  read_empty;
@@ -95,6 +97,7 @@ module fmt_host_if (
     .push            (write_push),
     .push_data       (write_push_data),
     .push_level      (write_level),
+    .write_closed    (write_closed),
     .pop             (read_pop),
     .pop_data        (read_pop_data),
     .pop_empty       (read_empty)
@@ -159,6 +162,28 @@ module fmt_host_if (
 
   assign fifo_empty = fill_empty & (drain_level == READ_BITS'(0));
 
+  // WRITE SIDE CLOSED
+  // One flop behind the synchroniser, so the FIFO's empty flag already shows
+  // the last word pushed whatever the clock ratio. A host reset clears the
+  // FIFO and holds the port closed at once.
+  logic closed_sync;
+  logic port_closed;
+
+  fmt_sync #(.RESET_VALUE(1'b1)) u_closed_sync (
+    .clk   (core_clk),
+    .rst_n (xh_core_rst_n),
+    .d     (write_closed),
+    .q     (closed_sync)
+  );
+
+  always_ff @(posedge core_clk or negedge xh_core_rst_n) begin
+    if (!xh_core_rst_n) begin
+      port_closed <= 1'b1;
+    end else begin
+      port_closed <= closed_sync;
+    end
+  end
+
   // FILL
   logic        enc_clear;
   logic        enc_feed;
@@ -170,10 +195,12 @@ module fmt_host_if (
     .clk            (core_clk),
     .rst_n          (rst_n),
     .host_up        (host_up),
+    .port_closed    (port_closed),
     .cfg_write_mode (cfg_write_mode),
     .sc_fill_go     (sc_fill_go),
     .sc_fill_buf    (sc_fill_buf),
     .hif_fill_done  (hif_fill_done),
+    .hif_fill_drop  (hif_fill_drop),
     .word_empty     (fill_empty),
     .word_data      (fill_word),
     .word_pop       (fill_pop),

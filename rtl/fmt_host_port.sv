@@ -23,6 +23,7 @@ module fmt_host_port #(
   output logic                   push,
   output logic [15:0]            push_data,
   input  logic [$clog2(DEPTH):0] push_level,
+  output logic                   write_closed,  // write side stopped, last word pushed
 
   output logic                   pop,
   input  logic [64:0]            pop_data,   // {rows 52 and 53 only, four rows of one pair}
@@ -110,6 +111,16 @@ module fmt_host_port #(
       host_ready_out <= 1'b0;
     end else begin
       host_ready_out <= ready_drive & core_up & write_open & (push_level <= ($clog2(DEPTH) + 1)'(DEPTH - 3));
+    end
+  end
+
+  // The flag rises one edge after the last push, so the write pointer has
+  // settled before the core sees it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_closed <= 1'b1;
+    end else begin
+      write_closed <= ~write_open & ~host_ready_out & ~take;
     end
   end
 

@@ -46,6 +46,7 @@ module fmt_set_ctrl (
   output logic              sc_fill_go,
   output logic [1:0]        sc_fill_buf,
   input  logic              hif_fill_done,
+  input  logic              hif_fill_drop,
   output logic              sc_drain_go,
   output logic              sc_drain_buf,
   input  logic              hif_drain_done,
@@ -889,8 +890,8 @@ module fmt_set_ctrl (
         fill_active <= 1'b1;
         sc_fill_buf <= fill_pick;
       end
-      // A fill that has not finished when write mode ends is discarded, because the host
-      // fill stops with the mode. A fill done in the same cycle still counts as full.
+      // After write mode ends the fill still completes a set whose words the host port
+      // has taken, so the buffer is freed only when the fill drops the set.
       if (hif_fill_done && fill_active) begin
         for (int b = 0; b < 3; b++) begin
           if (wrole[b] == W_FILL) begin
@@ -898,7 +899,7 @@ module fmt_set_ctrl (
           end
         end
         fill_active <= 1'b0;
-      end else if (fill_active && !write_mode) begin
+      end else if (hif_fill_drop && fill_active) begin
         for (int b = 0; b < 3; b++) begin
           if (wrole[b] == W_FILL) begin
             wrole[b] <= W_FREE;

@@ -88,6 +88,11 @@ from = ["u_core.u_host_if.u_write_fifo.wr_gray", "u_core.u_host_if.u_write_fifo.
 reason = "the host FIFO pointers are Gray coded, and each bit passes through fmt_sync into the other side's clock"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_host_if.u_port.write_closed"]
+reason = "the host port's write-closed flag is a level from a host_clk flop, passed through fmt_sync into core_clk. It rises one host_clk edge after the last FIFO push, and the fill reads it one core flop behind the synchroniser, so the synchronised write pointer is final by then at any clock ratio"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_host_if.u_write_fifo.memory", "u_core.u_host_if.u_read_fifo.memory"]
 to = ["u_core.u_host_if.u_fill.write_word", "u_core.u_host_if.u_port.host_data_out", "u_core.u_host_if.u_port.slice", "u_core.u_host_if.u_read_fifo.rd_binary", "u_core.u_host_if.u_read_fifo.rd_gray"]

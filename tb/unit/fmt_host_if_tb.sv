@@ -96,6 +96,7 @@ module fmt_host_if_tb;
   logic        sc_fill_go     = 1'b0;
   logic [1:0]  sc_fill_buf    = 2'd0;
   logic        hif_fill_done;
+  logic        hif_fill_drop;
   logic        sc_drain_go    = 1'b0;
   logic        sc_drain_buf   = 1'b0;
   logic        hif_drain_done;
@@ -153,6 +154,7 @@ module fmt_host_if_tb;
     .sc_fill_go      (sc_fill_go),
     .sc_fill_buf     (sc_fill_buf),
     .hif_fill_done   (hif_fill_done),
+    .hif_fill_drop   (hif_fill_drop),
     .sc_drain_go     (sc_drain_go),
     .sc_drain_buf    (sc_drain_buf),
     .hif_drain_done  (hif_drain_done),
@@ -347,12 +349,16 @@ module fmt_host_if_tb;
 
   // STATUS PULSE COUNTERS
   int fill_done_count = 0;
+  int fill_drop_count = 0;
   int drain_done_count = 0;
   int host_reset_count = 0;
 
   always @(posedge clk_c) begin
     if (hif_fill_done) begin
       fill_done_count++;
+    end
+    if (hif_fill_drop) begin
+      fill_drop_count++;
     end
     if (hif_drain_done) begin
       drain_done_count++;
@@ -771,6 +777,58 @@ module fmt_host_if_tb;
     if (host_reset_count != start_count + 1) begin
       fail("host_reset_seen missed a 5 ns host reset");
     end
+
+    // Write mode ends two words before the end of a set: the port still takes
+    // them, and the set is completed
+    fill_done_count = 0;
+    new_set();
+    offer_set();
+    sent_words = 0;
+    pulse_fill_go(0);
+    wait_sent(SET_WORDS - 2);
+    cfg_write_mode = 1'b0;
+    wait_fill_done(1, "write mode ends at the last words");
+    check_filled_set(0, "write mode ends at the last words");
+    if (fill_drop_count != 0) begin
+      fail("a set taken whole was dropped at the end of write mode");
+    end
+
+    // Host reset while the parity rows of the last pair are written: the set is kept
+    cfg_write_mode = 1'b1;
+    wait (host_ready_out);
+    new_set();
+    offer_set();
+    sent_words = 0;
+    start_count = host_reset_count;
+    pulse_fill_go(1);
+    wait (dut.u_fill.state == 3'd4 && dut.u_fill.pair == 6'd55);
+    #1ns;
+    host_rst_n = 1'b0;
+    #100ns;
+    host_rst_n = 1'b1;
+    wait_fill_done(2, "host reset in the last parity rows");
+    check_filled_set(1, "host reset in the last parity rows");
+    if (fill_drop_count != 0 || host_reset_count != start_count + 1) begin
+      fail("host reset in the last parity rows: set dropped or reset not seen once");
+    end
+
+    // Write mode ends in mid-set: the set is dropped and the FIFO emptied
+    wait (host_ready_out);
+    new_set();
+    offer_set();
+    sent_words = 0;
+    pulse_fill_go(2);
+    wait_sent(1000);
+    cfg_write_mode = 1'b0;
+    repeat (200) @(posedge clk_c);
+    if (fill_drop_count != 1 || fill_done_count != 2 || !fifo_empty || host_ready_out) begin
+      fail($sformatf("write mode ended in mid-set: %0d drops, %0d fills done, FIFO empty %0b, ready %0b",
+                     fill_drop_count, fill_done_count, fifo_empty, host_ready_out));
+    end else begin
+      $display("write mode ended in mid-set: set dropped after %0d words, FIFO empty", sent_words);
+    end
+    send_queue.delete();
+    snapshot_write_bank();
 
     // Read direction, drain behind a slow C2
     wait (fifo_empty);

@@ -48,6 +48,7 @@ module fmt_set_ctrl_tb;
   logic        sc_fill_go;
   logic [1:0]  sc_fill_buf;
   logic        hif_fill_done = 1'b0;
+  logic        hif_fill_drop = 1'b0;
   logic        sc_drain_go;
   logic        sc_drain_buf;
   logic        hif_drain_done = 1'b0;
@@ -95,8 +96,10 @@ module fmt_set_ctrl_tb;
   endtask
 
   // HOST FILL MODEL
-  // Like the host fill, a fill stops without hif_fill_done when write mode ends.
+  // Like the host fill, a fill that write mode ends in its last fill_tail cycles has
+  // all its words and completes. One that it ends earlier is dropped with hif_fill_drop.
   int fill_cycles = 6955;
+  int fill_tail = 64;
   int fill_next = 0;
   int fills_stopped = 0;
   int content [4];                                 // set held by each write buffer
@@ -105,7 +108,7 @@ module fmt_set_ctrl_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (sc_fill_go && cfg_mode == 2'd1) begin
+      if (sc_fill_go) begin
         content[sc_fill_buf] = fill_next;
         filling[sc_fill_buf] = 1'b1;
         fill_next++;
@@ -115,12 +118,16 @@ module fmt_set_ctrl_tb;
             automatic bit stopped = 1'b0;
             for (int i = 0; i < fill_cycles && !stopped; i++) begin
               @(posedge clk);
-              stopped = cfg_mode != 2'd1;
+              stopped = cfg_mode != 2'd1 && i < fill_cycles - fill_tail;
             end
             filling[b] = 1'b0;
             if (stopped) begin
               content[b] = -1;
               fills_stopped++;
+              repeat (8) @(negedge clk);
+              hif_fill_drop = 1'b1;
+              @(negedge clk);
+              hif_fill_drop = 1'b0;
             end else begin
               @(negedge clk);
               hif_fill_done = 1'b1;
@@ -769,8 +776,9 @@ module fmt_set_ctrl_tb;
   int log_row;
   bit log_valid;
 
-  // write mode ends while set `stop_set` is filling; the sets before it stream and are released
-  task automatic write_stop(input int stop_set, input int fill_wait);
+  // write mode ends while set `stop_set` is filling; the sets before it stream and are released,
+  // and so is set `stop_set` when the host has sent all of it
+  task automatic write_stop(input int stop_set, input int fill_wait, input bit taken);
     int limit;
     cfg_mode = 2'd1;
     limit = cycle + (stop_set + 4) * 12000;
@@ -784,9 +792,10 @@ module fmt_set_ctrl_tb;
     end
     repeat (4) @(negedge clk);
     if (!sc_write_idle || sc_write_busy != 3'd0) fail($sformatf("write side not idle after the stop, buffers busy %b", sc_write_busy));
-    if (released != stop_set) fail($sformatf("%0d sets released, expected %0d", released, stop_set));
-    if (fills_stopped != 1) fail("the fill in progress was not stopped");
-    if (sets_loaded.exists(stop_set)) fail($sformatf("set %0d, discarded while filling, was streamed", stop_set));
+    if (released != stop_set + int'(taken)) fail($sformatf("%0d sets released, expected %0d", released, stop_set + int'(taken)));
+    if (fills_stopped != int'(!taken)) fail($sformatf("%0d fills stopped, expected %0d", fills_stopped, int'(!taken)));
+    if (!taken && sets_loaded.exists(stop_set)) fail($sformatf("set %0d, discarded while filling, was streamed", stop_set));
+    if (taken && !sets_loaded.exists(stop_set)) fail($sformatf("set %0d, taken whole, was not streamed", stop_set));
   endtask
 
   // TESTS
@@ -957,7 +966,7 @@ module fmt_set_ctrl_tb;
 
     // write mode ends in the middle of a fill: the partial set is discarded, the write side goes idle
     restart("write_stop_partial_fill");
-    write_stop(1, 3000);
+    write_stop(1, 3000, 1'b0);
     if (sc_sets_released != 16'd1) fail("sets_released counter");
 
     // the write side works again after the stop, numbered from SET_START
@@ -977,7 +986,12 @@ module fmt_set_ctrl_tb;
 
     // write mode ends as the fill of the next set starts, before any word of it
     restart("write_stop_empty_fill");
-    write_stop(2, 0);
+    write_stop(2, 0, 1'b0);
+
+    // write mode ends after the host has sent the whole set: the fill completes it
+    restart("write_stop_taken_fill");
+    write_stop(1, fill_cycles - fill_tail / 2, 1'b1);
+    if (sc_sets_released != 16'd2) fail("sets_released counter");
 
     // (d) read: all good, in order, no erasures
     restart("read_in_order");
