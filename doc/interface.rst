@@ -155,7 +155,8 @@ host_data[15:8] in column 2p and host_data[7:0] in column 2p+1. The same order i
 for draining.
 
 Full rate is one word per host_clk cycle, in both directions. In write direction host_ready stays high
-while a set buffer is free for filling, and drops only when all three write buffers are busy.
+while a set buffer is free for filling, and drops only when all three write buffers are busy or write
+mode has ended (see Mode changes for the last word taken).
 
 Turnaround
 ~~~~~~~~~~
