@@ -139,15 +139,17 @@ module fmt_host_if (
 
   // HOST RESET DETECTION
   // host_port_up falls asynchronously with the crossing reset, so the
-  // sequencers use a copy synchronised to the core clock.
+  // sequencers use a copy synchronised to the core clock. The port's
+  // write-closed flag is synchronised beside it.
   logic host_up;
   logic host_up_seen;
+  logic closed_sync;
 
-  fmt_sync u_host_up_sync (
+  fmt_sync #(.WIDTH(2), .RESET_VALUE(2'b01)) u_host_up_sync (
     .clk   (core_clk),
     .rst_n (rst_n),
-    .d     (host_port_up),
-    .q     (host_up)
+    .d     ({host_port_up, write_closed}),
+    .q     ({host_up, closed_sync})
   );
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -166,15 +168,7 @@ module fmt_host_if (
   // One flop behind the synchroniser, so the FIFO's empty flag already shows
   // the last word pushed whatever the clock ratio. A host reset clears the
   // FIFO and holds the port closed at once.
-  logic closed_sync;
   logic port_closed;
-
-  fmt_sync #(.RESET_VALUE(1'b1)) u_closed_sync (
-    .clk   (core_clk),
-    .rst_n (xh_core_rst_n),
-    .d     (write_closed),
-    .q     (closed_sync)
-  );
 
   always_ff @(posedge core_clk or negedge xh_core_rst_n) begin
     if (!xh_core_rst_n) begin
