@@ -128,6 +128,7 @@ only as follows.
        In write mode their rows fail by timeout and are rewritten. In read mode their rows become erasures
        unless a good copy arrives before the deadline. This includes a row that C1 had corrected but had
        not yet copied whole from the deskew buffer into the read buffer. IRQ_STATUS.lane_reset is set.
+       A running MBIST goes on and its result is not affected.
 
 No port accepts a transfer while the logic behind it is in reset. host_ready (write direction) and
 host_valid (read direction) are low while either side of the host FIFO crossing is in reset, and for at

@@ -376,8 +376,10 @@ shift.
 
 Each SRAM port's CLK and BIST_CLK pins come from one gated clock, so the macro's internal BIST_EN
 switch never changes source. Deskew port A's gated clock comes through an fmt_clock_mux (rl_clk, or
-core_clk in MBIST) that switches only while the gate is closed. BIST_EN is forced low in test_mode, and
-the SRAM clock gates are held closed in shift.
+core_clk in MBIST) that switches only while the gate is closed. The deskew's BIST registers and the
+port A clock select are reset by the core reset alone, so a lane reset during MBIST leaves the test and
+the clock alone. A core reset closes the gate at once and moves the select two core cycles later.
+BIST_EN is forced low in test_mode, and the SRAM clock gates are held closed in shift.
 
 Scan
 ~~~~

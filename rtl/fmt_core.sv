@@ -501,6 +501,7 @@ module fmt_core #(
     .core_clk_raw   (core_clk),
     .core_rst_n     (xd_core_rst_n),
     .lane_rst_n     (xd_lane_rst_n),
+    .mbist_rst_n    (core_rst_n_s),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .mbist_active   (mbist_active),

@@ -6,6 +6,7 @@ module fmt_deskew (
   input  logic        core_clk_raw,
   input  logic        core_rst_n,
   input  logic        lane_rst_n,
+  input  logic        mbist_rst_n,     // core reset alone, for the BIST path and port A clock
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        mbist_active,
@@ -94,6 +95,7 @@ module fmt_deskew (
 
   logic [3:0]  mbist_delay_q;
   logic        porta_block_q;
+  logic        select_stage_q;
   logic        porta_select;
   logic        porta_clk;
   logic        mb_en_q;
@@ -413,8 +415,8 @@ module fmt_deskew (
   // OUTPUT REGISTERS AT SRAM DOUT
   // Port A is read only in MBIST, when it runs on core_clk.
   for (genvar g = 0; g < 2; g++) begin : g_dout
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge mbist_rst_n) begin
+      if (!mbist_rst_n) begin
         a_dout_q[g] <= 32'h0000_0000;
         b_dout_q[g] <= 32'h0000_0000;
       end else begin
@@ -440,9 +442,10 @@ module fmt_deskew (
   // two cycles after the clock select has followed, and BIST_EN opens two
   // cycles after the select, so the port gate is closed while the mux
   // switches. The block acts at the MEN pin so that it also holds with
-  // rl_clk stopped.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  // rl_clk stopped. A lane reset leaves all of this alone, so a running
+  // MBIST keeps port A on core_clk.
+  always_ff @(posedge core_clk or negedge mbist_rst_n) begin
+    if (!mbist_rst_n) begin
       mbist_delay_q <= 4'h0;
       porta_block_q <= 1'b0;
     end else begin
@@ -451,7 +454,13 @@ module fmt_deskew (
     end
   end
 
-  assign porta_select = mbist_delay_q[2];
+  // The select has no reset and follows the cleared delay line two core
+  // edges after a core reset asserts. BIST_EN and both MEN pins clear at the
+  // assertion, so the gate has closed before the mux switches.
+  always_ff @(posedge core_clk) begin
+    select_stage_q <= mbist_delay_q[0];
+    porta_select <= select_stage_q;
+  end
 
   fmt_clock_mux u_porta_mux (
     .clk0    (rl_clk_raw),
@@ -466,8 +475,8 @@ module fmt_deskew (
   // it stays set for the whole test, so it never changes next to an access.
   // mb_port selects the port through BIST_MEN. mb_cmp and mb_expect arrive two
   // cycles after their mb_ren cycle, and mb_err_d pulses four cycles after it.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge core_clk or negedge mbist_rst_n) begin
+    if (!mbist_rst_n) begin
       mb_en_q <= 1'b0;
       mb_men_a_q <= 1'b0;
       mb_men_b_q <= 1'b0;
@@ -496,8 +505,8 @@ module fmt_deskew (
   // Both ports are compared on every mb_cmp, and fmt_mbist keeps the bits of
   // the port under test, so the last reads before a port switch still count.
   for (genvar g = 0; g < 2; g++) begin : g_compare
-    always_ff @(posedge core_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge core_clk or negedge mbist_rst_n) begin
+      if (!mbist_rst_n) begin
         mb_err_d[2*g] <= 1'b0;
         mb_err_d[2*g+1] <= 1'b0;
       end else begin

@@ -89,6 +89,7 @@ module fmt_deskew_tb;
     .core_clk_raw   (core_clk),
     .core_rst_n     (core_rst_n),
     .lane_rst_n     (lane_rst_n),
+    .mbist_rst_n    (core_rst_n),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
     .mbist_active   (mbist_active),
