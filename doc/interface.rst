@@ -351,6 +351,16 @@ until a read buffer is free; if the deskew buffer then overflows, the codewords 
 lost, IRQ_STATUS.overrun is set and READ_STATS counts it. Their rows become erasures unless another copy
 arrives, and a set that then has more than ten erasures is marked bad by C2.
 
+C1 decodes codewords in the order in which they end on the read lanes, and two that end within 32 core
+cycles of each other can be taken in either order. Its first verdict on a codeword comes at most 100 core
+cycles after the later of the codeword's last bit on the read lanes and the verdict on the codeword
+decoded before it. A codeword of a third set is deferred at its verdict: nothing of it is stored and it
+stays in the deskew buffer. It is offered to C1 again only after a read buffer has been freed (or read
+mode has been left) since C1 took it, and only while no codeword that C1 has not yet decoded waits, so
+it is decoded at most once for each buffer freed. Deferred codewords are offered in the order of their
+defers, and an offer stands until C1 takes it. A codeword that ends while a deferred one is offered
+waits for it, which costs one decode.
+
 A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the later of the
 C1 verdict of the first codeword of a newer set and the set's own latest verdict, whichever comes first.
 Rewrites move set boundaries into the middle of a slot, so the last codewords of a set can be decoded after
@@ -424,7 +434,8 @@ Where requests meet
    * - Two verdicts for one row of a set in verify (original late, rewrite)
      - the first pass counts; a failing later copy does not undo a pass
    * - Two good copies of one row in read mode
-     - the first is kept
+     - the one that C1 decodes first, in the order given under Read mode, is kept; a deferred decode
+       stores nothing
    * - Lane reset while a corrected row is copied from the deskew buffer into the read buffer
      - the row is an erasure, and a later good copy replaces it while the set is not complete
    * - Host reset while the chip drives the read direction

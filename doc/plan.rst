@@ -170,7 +170,8 @@ below is the no-rewrite case and the bench's 60 MHz stream run measures the rest
 3,208 cycles at N = 2) runs ahead of the host drain, so the buffer is free 6,955 cycles after completion,
 at A + 4 slots + D + 6,955 at the latest. The next use of the buffer is by set s+2, whose first slot is
 received at A + 8 slots. Those 16 codewords can wait in the deskew buffer until the codewords of s+2's
-third slot start to arrive at A + 9 slots, and C1 needs 1,056 cycles to take them. No overrun therefore
+third slot start to arrive at A + 9 slots, and C1 needs 1,056 cycles to take them. Their second slot ends
+only at A + 9 slots, so no fresh codeword of s+2 goes ahead of them in that time. No overrun therefore
 needs
 
     4 slots + D + 6,955 <= 9 slots - 1,056, that is D <= 5 slots - 8,011.
@@ -185,9 +186,27 @@ frequent.
 C1 holds up to three codewords of the deskew buffer, and reread, release and defer act on the oldest of
 them. A codeword is therefore released or handed back only after the reread of an older one has ended.
 When the first codewords of a set arrive while both read buffers are busy, set control answers their
-verdicts with a defer, and C1 hands each codeword back to the deskew buffer, which queues it behind the
-codewords then waiting. Older codewords behind it are therefore not held up, and the deferred ones are
-decoded again once a buffer is free.
+verdicts with a defer, and C1 hands each codeword back to the deskew buffer. The deskew buffer keeps the
+deferred codewords in defer order and offers one again only when both of these hold:
+
+- a read buffer has been freed since C1 took it (a busy flag of set control falls), or read mode has
+  ended, because set control would defer it again otherwise;
+- no fresh codeword waits.
+
+An offer stays until C1 takes it, because C1 samples the offered track a cycle before the take. A
+deferred codeword is therefore decoded once while both read buffers stay busy, and a decode again never
+goes ahead of a codeword that was waiting when it was offered. It can delay a codeword that ends after
+the offer by one decode. Fresh codewords cannot starve the deferred ones, since at 60 MHz C1 is busy
+for at most 54% of a slot and its queue empties every slot.
+
+Fresh codewords are decoded in completion order, as in write mode, and a first verdict comes at most 100
+cycles after the later of the codeword's last bit and the verdict on the codeword decoded before it.
+With C1 free, the lane needs up to 10 lane cycles (20 core cycles at 60 MHz) to write word 31 after its
+last bit, the slot flag crosses in 3 cycles, batching, queueing and the take need 4, the stream through
+the read pipeline 36 and the decode 35, 98 in all. With C1 busy, the next codeword is taken at step 18
+of the previous decode, 17 cycles before that verdict, or after a reread of up to 32 cycles, and its own
+verdict follows 71 cycles after its take, so at most 86 cycles after the previous verdict, plus the few
+cycles of set control's answer.
 
 A lane reset that cuts a reread still leaves C1 to make the row's 56 writes, with the words it did not
 receive as they stood, so that set control's count of pending writes drains. The row is not whole, so it
@@ -223,7 +242,12 @@ on a live track by its deadline. We count them from the positions written.
   slot has 14 live codewords, so a set's own codeword of that slot can follow the next set's first verdict,
   or the set's previous verdict, by up to 13 decodes of 66 cycles. It misses D = 768 only when the set
   has one or two rows in that slot and the track skew puts them behind more than 11 codewords of the
-  next set. In the bench's channel (skew up to 61 bits) this does not happen.
+  next set: after the first verdict of the next set, 10 more of its codewords and the set's own take
+  11 x 66 = 726 cycles. The count takes each codeword once, in completion order, and assumes that C1
+  decodes them back to back. Codewords of the next set that both read buffers turn away are deferred,
+  and a decode again is offered only while no fresh codeword waits (see Read above), so it cannot come
+  between codewords that wait for C1. In the bench's channel (skew up to 61 bits) a row behind more
+  than 11 codewords of the next set does not occur.
 
 C2 corrects the set when the rows on lost tracks and the further rows together are 10 or fewer. The
 guaranteed case is two lost tracks with at most one rewrite a set, as in a stream where one row of each

@@ -515,6 +515,8 @@ module fmt_core #(
     .c1_cw_reread   (c1_cw_reread),
     .c1_cw_release  (c1_cw_release),
     .c1_cw_defer    (c1_cw_defer),
+    .read_mode      (cfg_read_mode),
+    .read_busy      (rbuf_busy),
     .dsk_overrun    (dsk_overrun),
     .dsk_codewords  (dsk_codewords),
     .lane_sync      (lane_sync),

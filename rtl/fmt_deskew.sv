@@ -22,6 +22,8 @@ module fmt_deskew (
   input  logic        c1_cw_reread,
   input  logic        c1_cw_release,
   input  logic        c1_cw_defer,
+  input  logic        read_mode,
+  input  logic [1:0]  read_busy,       // read buffers in use, from set control
   output logic [15:0] dsk_overrun,
   output logic        dsk_codewords,
   output logic [15:0] lane_sync,
@@ -69,14 +71,29 @@ module fmt_deskew (
   logic [4:0]  batch_first;
   logic        push;
   logic        pop;
-  logic        requeue;
-  logic        shift;
-  logic        tail_write;
-  logic [4:0]  tail_entry;
+  logic        defer;
+  logic        defer_ready;          // the deferred codeword may be offered again at once
+  logic [1:0]  read_busy_q;
+  logic        retry;                // a read buffer was freed, or read mode is off
   logic [4:0]  queue_q [32];          // slot index, track * 2 + slot
   logic [5:0]  queue_count_q;
+  logic [5:0]  parked_count_q;       // deferred codewords at the head of the queue
+  logic [5:0]  ready_count_q;        // deferred codewords that may be offered again
+  logic [4:0]  removed [32];
+  logic [4:0]  inserted [32];
+  logic [4:0]  queue_next [32];
+  logic [5:0]  count_removed;
+  logic [5:0]  parked_removed;
+  logic [5:0]  count_inserted;
+  logic [5:0]  parked_next;
   logic [31:0] free_q;               // core side, toggles when a slot is released
-  logic [1:0]  held_q;               // codewords taken and not yet released, queue entries 0 up
+  logic [1:0]  held_q;               // codewords taken and not yet released or deferred
+  logic [4:0]  held_slot_q [3];      // in take order
+  logic [2:0]  held_retry_q;         // a retry came after the take
+  logic        offer_fresh;
+  logic        offer_parked;
+  logic        parked_offered_q;     // a deferred codeword stays offered until taken
+  logic [5:0]  offer_index;
   logic [4:0]  offer_entry;
   logic        take;
   logic        start;
@@ -256,7 +273,7 @@ module fmt_deskew (
   // first before the next one is opened, which keeps completion order.
   assign pending_core = fill_core ^ seen_q;
   assign batch_empty = batch_q == 32'h0000_0000;
-  assign push = !batch_empty && !requeue;
+  assign push = !batch_empty;
 
   always_comb begin
     batch_first = 5'd0;
@@ -281,79 +298,143 @@ module fmt_deskew (
     end
   end
 
-  // CODEWORD QUEUE
-  // Every entry is a full slot, so the queue cannot overflow. Entries carry
-  // their slot because a deferred codeword can be offered after a later
-  // codeword of its own track.
-  assign shift = pop || requeue;
-  assign tail_write = push || requeue;
-  assign tail_entry = requeue ? queue_q[0] : batch_first;
-
+  // RETRY
+  // Set control defers a codeword of a newer set while both read buffers are
+  // in use, so a deferred codeword is worth decoding again only once a buffer
+  // has been freed since its take. Outside read mode nothing is deferred and
+  // every codeword is answered.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      queue_count_q <= 6'd0;
-      for (int i = 0; i < 32; i++) begin
-        queue_q[i] <= 5'd0;
-      end
+      read_busy_q <= 2'b00;
     end else begin
-      queue_count_q <= queue_count_q + 6'(push) - 6'(pop);
-
-      for (int i = 0; i < 32; i++) begin
-        if (shift) begin
-          if (tail_write && 6'(i + 1) == queue_count_q) begin
-            queue_q[i] <= tail_entry;
-          end else if (i < 31) begin
-            queue_q[i] <= queue_q[i+1];
-          end
-        end else if (tail_write && 6'(i) == queue_count_q) begin
-          queue_q[i] <= tail_entry;
-        end
-      end
+      read_busy_q <= read_busy;
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && push && !pop) begin
-      assert (queue_count_q != 6'd32)
-        else $error("fmt_deskew: codeword queue overflow");
-    end
-  end
+  assign retry = !read_mode || (read_busy_q & ~read_busy) != 2'b00;
 
   // OFFER, RELEASE AND DEFER
-  // C1 holds up to three codewords, the oldest at the head of the queue. The
-  // offer is the first entry behind them. Reread, release and defer always
-  // act on the head. A deferred codeword keeps its slot and goes to the tail,
-  // behind every queued codeword, and the batch waits that cycle. With only
-  // deferred codewords queued, C1 keeps taking and deferring them in turn.
-  // This is accepted because they wait for a read buffer either way. Pulses
-  // for a codeword that a lane reset removed find held_q at zero and are
-  // ignored.
-  assign offer_entry = queue_q[held_q];
+  // Taken codewords leave the queue for the held list, and reread, release and
+  // defer act on its oldest entry. The offer is the oldest fresh codeword, in
+  // completion order. A deferred codeword waits at the head of the queue, in
+  // defer order, and is offered again only after a retry and only while no
+  // fresh codeword waits, so a decode again never comes ahead of a codeword
+  // that was waiting when it was offered. C1 samples the offered track a
+  // cycle before its take, so an offer stays until it is taken. Pulses for a
+  // codeword that a lane reset removed find held_q at zero and are ignored.
+  assign offer_parked = ready_count_q != 6'd0 && (parked_offered_q || queue_count_q == parked_count_q);
+  assign offer_fresh = !offer_parked && queue_count_q > parked_count_q;
+  assign offer_index = offer_fresh ? parked_count_q : 6'd0;
+  assign offer_entry = queue_q[offer_index[4:0]];
   assign dsk_cw_track = offer_entry[4:1];
-  assign dsk_cw_avail = held_q != 2'd3 && queue_count_q > 6'(held_q);
+  assign dsk_cw_avail = held_q != 2'd3 && (offer_fresh || offer_parked);
 
   assign take = c1_cw_take && dsk_cw_avail;
   assign start = take || (c1_cw_reread && held_q != 2'd0);
   assign pop = c1_cw_release && held_q != 2'd0;
-  assign requeue = c1_cw_defer && held_q != 2'd0;
+  assign defer = c1_cw_defer && held_q != 2'd0;
+  assign defer_ready = held_retry_q[0] || retry;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held_q <= 2'd0;
+      parked_offered_q <= 1'b0;
+      held_retry_q <= 3'b000;
+      for (int h = 0; h < 3; h++) begin
+        held_slot_q[h] <= 5'd0;
+      end
       free_q <= 32'h0000_0000;
       dsk_codewords <= 1'b0;
     end else begin
       dsk_codewords <= take;
-      held_q <= held_q + 2'(take) - 2'(shift);
+      parked_offered_q <= offer_parked && dsk_cw_avail && !take;
+      held_q <= held_q + 2'(take) - 2'(pop || defer);
+
+      for (int h = 0; h < 3; h++) begin
+        if (take && 2'(h) == held_q - 2'(pop || defer)) begin
+          held_slot_q[h] <= offer_entry;
+          held_retry_q[h] <= retry;
+        end else if ((pop || defer) && h < 2) begin
+          held_slot_q[h] <= held_slot_q[h < 2 ? h + 1 : h];
+          held_retry_q[h] <= held_retry_q[h < 2 ? h + 1 : h] || retry;
+        end else begin
+          held_retry_q[h] <= held_retry_q[h] || retry;
+        end
+      end
 
       if (pop) begin
-        free_q[queue_q[0]] <= !free_q[queue_q[0]];
+        free_q[held_slot_q[0]] <= !free_q[held_slot_q[0]];
+      end
+    end
+  end
+
+  // CODEWORD QUEUE
+  // Every entry is a full slot, so the queue cannot overflow. Entries carry
+  // their slot because a deferred codeword can be offered after a later
+  // codeword of its own track. In one cycle the take leaves, the deferred
+  // codeword joins the end of the deferred entries, and the batch joins the
+  // tail, in that order.
+  always_comb begin
+    count_removed = queue_count_q - 6'(take);
+    parked_removed = parked_count_q - 6'(take && offer_parked);
+    for (int i = 0; i < 32; i++) begin
+      if (take && 6'(i) >= offer_index && i < 31) begin
+        removed[i] = queue_q[i < 31 ? i + 1 : i];
+      end else begin
+        removed[i] = queue_q[i];
+      end
+    end
+
+    count_inserted = count_removed + 6'(defer);
+    parked_next = parked_removed + 6'(defer);
+    for (int i = 0; i < 32; i++) begin
+      if (defer && 6'(i) == parked_removed) begin
+        inserted[i] = held_slot_q[0];
+      end else if (defer && 6'(i) > parked_removed) begin
+        inserted[i] = removed[i > 0 ? i - 1 : i];
+      end else begin
+        inserted[i] = removed[i];
+      end
+    end
+
+    for (int i = 0; i < 32; i++) begin
+      if (push && 6'(i) == count_inserted) begin
+        queue_next[i] = batch_first;
+      end else begin
+        queue_next[i] = inserted[i];
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_count_q <= 6'd0;
+      parked_count_q <= 6'd0;
+      ready_count_q <= 6'd0;
+      for (int i = 0; i < 32; i++) begin
+        queue_q[i] <= 5'd0;
+      end
+    end else begin
+      queue_count_q <= count_inserted + 6'(push);
+      parked_count_q <= parked_next;
+      if (retry || (defer && defer_ready)) begin
+        ready_count_q <= parked_next;
+      end else begin
+        ready_count_q <= ready_count_q - 6'(take && offer_parked);
+      end
+
+      for (int i = 0; i < 32; i++) begin
+        queue_q[i] <= queue_next[i];
       end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
+      assert (count_inserted + 6'(push) <= 6'd32)
+        else $error("fmt_deskew: codeword queue overflow");
+      assert (ready_count_q <= parked_count_q)
+        else $error("fmt_deskew: more deferred codewords ready than waiting");
       assert (!(c1_cw_release && c1_cw_defer))
         else $error("fmt_deskew: release and defer together");
       assert (!(take && c1_cw_reread && held_q != 2'd0))
@@ -375,8 +456,8 @@ module fmt_deskew (
         b_men_q <= {offer_entry[4], !offer_entry[4]};
         b_addr_q <= {offer_entry[3:0], 5'd0};
       end else if (start) begin
-        b_men_q <= {queue_q[0][4], !queue_q[0][4]};
-        b_addr_q <= {queue_q[0][3:0], 5'd0};
+        b_men_q <= {held_slot_q[0][4], !held_slot_q[0][4]};
+        b_addr_q <= {held_slot_q[0][3:0], 5'd0};
       end else if (b_men_q != 2'b00) begin
         if (b_addr_q[4:0] == 5'd31) begin
           b_men_q <= 2'b00;

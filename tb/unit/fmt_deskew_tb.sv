@@ -10,6 +10,7 @@ module fmt_deskew_tb;
   localparam int CORE_HALF = 4348;               // 115 MHz
   localparam int LANE_HALF = 8333;               // 60 MHz
   localparam realtime ORDER_SLACK = 600ns;       // synchroniser, write turn and batch delays
+  localparam realtime TAKE_SLACK = 500ns;        // from the take to the time a take is logged
   localparam int STALL_AT = 4000;                // lane bit of the long C1 stall
   localparam int STALL_BITS = 2800;              // its length in lane bits
   localparam int RESET_STALL_BITS = 1500;        // C1 stall that fills slots before a reset
@@ -51,6 +52,7 @@ module fmt_deskew_tb;
   logic        c1_cw_reread = 1'b0;
   logic        c1_cw_release = 1'b0;
   logic        c1_cw_defer = 1'b0;
+  logic [1:0]  read_busy = 2'b11;
   logic [15:0] dsk_overrun;
   logic        dsk_codewords;
   logic [15:0] lane_sync;
@@ -103,6 +105,8 @@ module fmt_deskew_tb;
     .c1_cw_reread   (c1_cw_reread),
     .c1_cw_release  (c1_cw_release),
     .c1_cw_defer    (c1_cw_defer),
+    .read_mode      (1'b1),
+    .read_busy      (read_busy),
     .dsk_overrun    (dsk_overrun),
     .dsk_codewords  (dsk_codewords),
     .lane_sync      (lane_sync),
@@ -129,6 +133,7 @@ module fmt_deskew_tb;
   realtime     cw_slot_time [LANES][CODEWORDS];   // last bit of word 0, when the lane checks its slot
   realtime     cw_end_time [LANES][CODEWORDS];
   realtime     cw_take_time [LANES][CODEWORDS][MAX_TAKES];
+  realtime     cw_offer_time [LANES][CODEWORDS][MAX_TAKES];   // the offer stood since
   int          cw_takes [LANES][CODEWORDS];
   realtime     cw_release_time [LANES][CODEWORDS];
   int          cw_received [LANES][CODEWORDS];   // releases
@@ -140,6 +145,11 @@ module fmt_deskew_tb;
   realtime     defer_time [$];
   int          reoffers = 0;
   int          spins = 0;                        // a deferred codeword offered again at once
+  realtime     retry_time [$];                   // a read buffer freed
+  realtime     offer_since = 0;                  // the current offer has stood since
+  realtime     take_offer_since [$];             // per take, until its codeword is checked
+  bit          offer_seen = 1'b0;
+  logic [3:0]  offer_track = 4'd0;
   realtime     stall_start [RESETS];
   realtime     reset_assert [RESETS];
   realtime     lane_release [RESETS];
@@ -465,6 +475,7 @@ module fmt_deskew_tb;
       fail($sformatf("codeword %0d of lane %0d taken more than %0d times", k, lane, MAX_TAKES));
     end else begin
       cw_take_time[lane][k][cw_takes[lane][k]] = $realtime;
+      cw_offer_time[lane][k][cw_takes[lane][k]] = take_offer_since.size() != 0 ? take_offer_since.pop_front() : 0;
       cw_takes[lane][k]++;
     end
     for (int b = 0; b < 128; b++) begin
@@ -629,11 +640,13 @@ module fmt_deskew_tb;
       end else if (dsk_cw_avail && !stall && !mbist_active) begin
         repeat ($urandom_range(4, 0)) @(posedge core_clk);
         track = dsk_cw_track;
+        take_offer_since.push_back(offer_since);
         c1_cw_take <= 1'b1;
         @(posedge core_clk);
         c1_cw_take <= 1'b0;
         taken++;
         if (resets_done == 1 && bit_position >= MID_RESET_AT) begin
+          void'(take_offer_since.pop_back());
           cut_codeword_reset(resets_done);
           continue;
         end
@@ -671,6 +684,7 @@ module fmt_deskew_tb;
         // older one, and the newer one is handled in the next turn.
         if (dsk_cw_avail && !stall && $urandom_range(1, 0) == 1 && !(resets_done == 1 && bit_position >= MID_RESET_AT)) begin
           ahead_track = dsk_cw_track;
+          take_offer_since.push_back(offer_since);
           c1_cw_take <= 1'b1;
           @(posedge core_clk);
           c1_cw_take <= 1'b0;
@@ -727,6 +741,30 @@ module fmt_deskew_tb;
         crossing_reset(resets_done);
         stall = 1'b0;
       end
+    end
+  end
+
+  // OFFER AGE
+  always @(negedge core_clk) begin
+    if (dsk_cw_avail && (!offer_seen || dsk_cw_track != offer_track)) begin
+      offer_since = $realtime;
+    end
+    offer_seen = dsk_cw_avail;
+    offer_track = dsk_cw_track;
+  end
+
+  // READ BUFFER RELEASES
+  // As from set control in read mode: both buffers busy, and one freed for a
+  // cycle now and then, which lets deferred codewords be offered again. The
+  // level changes on the falling edge, as from a core flop.
+  initial begin : buffer_releases
+    @(posedge core_rst_n);
+    forever begin
+      repeat ($urandom_range(400, 50)) @(negedge core_clk);
+      read_busy <= 2'b10;
+      retry_time.push_back($realtime);
+      @(negedge core_clk);
+      read_busy <= 2'b11;
     end
   end
 
@@ -1293,8 +1331,61 @@ module fmt_deskew_tb;
         end
       end
     end
-    if (spins == 0) begin
-      fail("no deferred codeword was offered again with nothing else waiting");
+    // Retry and priority: a deferred codeword comes back only after a read
+    // buffer was freed since its take, and is offered only while no fresh
+    // codeword waits.
+    foreach (defer_time[e]) begin
+      realtime taken_at;
+      realtime offered_at;
+      taken_at = 0;
+      back = 0;
+      offered_at = 0;
+      for (int t = 0; t < cw_takes[defer_lane[e]][defer_k[e]]; t++) begin
+        if (cw_take_time[defer_lane[e]][defer_k[e]][t] <= defer_time[e]) begin
+          taken_at = cw_take_time[defer_lane[e]][defer_k[e]][t];
+        end else if (back == 0) begin
+          back = cw_take_time[defer_lane[e]][defer_k[e]][t];
+          offered_at = cw_offer_time[defer_lane[e]][defer_k[e]][t];
+        end
+      end
+      cleared = 1'b0;
+      for (int r = 0; r < resets_done; r++) begin
+        if (reset_assert[r] > taken_at - TAKE_SLACK && reset_assert[r] < back) begin
+          cleared = 1'b1;
+        end
+      end
+      if (back != 0 && !cleared) begin
+        served = 1'b0;
+        foreach (retry_time[r]) begin
+          if (retry_time[r] > taken_at - TAKE_SLACK && retry_time[r] < back) begin
+            served = 1'b1;
+          end
+        end
+        if (!served) begin
+          fail($sformatf("lane %0d codeword %0d, deferred at %0t, came back at %0t without a buffer freed",
+                         defer_lane[e], defer_k[e], defer_time[e], back));
+        end
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int k = 0; k < CODEWORDS; k++) begin
+            if (cw_takes[lane][k] != 0 && cw_take_time[lane][k][0] > back &&
+                cw_end_time[lane][k] + ORDER_SLACK < offered_at) begin
+              waiting = 1'b1;
+              for (int r = 0; r < resets_done; r++) begin
+                if (reset_assert[r] > cw_end_time[lane][k] && reset_assert[r] < back) begin
+                  waiting = 1'b0;
+                end
+              end
+              if (waiting) begin
+                fail($sformatf("lane %0d codeword %0d, deferred at %0t, came back at %0t ahead of lane %0d codeword %0d",
+                               defer_lane[e], defer_k[e], defer_time[e], back, lane, k));
+              end
+            end
+          end
+        end
+      end
+    end
+    if (reoffers == 0) begin
+      fail("no deferred codeword was offered again");
     end
     if (other_slot == 0) begin
       fail("no codeword found its preferred slot held by a deferred codeword");
