@@ -1703,6 +1703,136 @@ module aalborg_fmt_tb;
     for (int t = 0; t < 16; t++) skew_bits[t] = (t * 29) % 61;
     gap_bits = 0;
     read_back(set_start, sets, copies[0].tape_start - 300, failures == 1, (failures == 2 && sets >= 3) ? 1 : 0);
+    read_at_full_skew();
+  endtask
+
+  // GUARANTEED CASE AT FULL SKEW
+  // Seven sets written with one row of each last slot failing once, so its
+  // rewrite goes out among the next set's rows. They are read back with
+  // tracks 12 and 13 silent and 174 bits of skew on lanes 0 to 3, 14 and 15.
+  // The codewords of a set on those lanes then arrive behind up to eight
+  // codewords of the next set, and every set must still be corrected.
+  task automatic read_at_full_skew();
+    int sets;
+    int set_start;
+    int first_index;
+    int released;
+    int corrected;
+    int logged;
+    int possible;
+    int predicted;
+    int on_lost;
+    int late;
+    int shift;
+    int behind;
+    int most_behind;
+    int finish_bit;
+    real limit;
+    logic [31:0] value;
+    logic [15:0] lost;
+    sets = 6;
+    set_start = 16'hBA42;
+    lost = 16'h3000;
+
+    // back to write direction
+    spi_write(REG_CTRL, 32'h4);
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 6 * 8192, "idle after the first read", value);
+    drain_on = 1'b0;
+    bench_ready = 1'b0;
+    host_to_write_direction();
+    spi_read(REG_WRITE_STATS, value);
+    released = value[31:16];
+    spi_read(REG_READ_STATS, value);
+    corrected = value[15:0];
+    spi_write(REG_IRQ_STATUS, 32'h3FF);
+
+    // write
+    channel_playback = 1'b0;
+    tape_end = TAPE_BITS;
+    read_silent = '0;
+    read_noise = '0;
+    gap_bits = 1000;
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t * 37) % 97;
+    random_error_rate = 0;
+    forced_mode = 5;
+    grid_start = -1;
+    rewrites_seen = 0;
+    rl_write_rate();
+    start_write(set_start, 8'h5D);
+    start_host_writer(set_start, sets + 1);
+    wait_released(released + sets + 1, (sets + 4) * 9000 + 8000);
+    check_rows_done(set_start, sets + 1, logged, possible);
+    if (logged != 0) fail($sformatf("%0d rows failed for good while writing", logged));
+    if (rewrites_seen != sets + 1) fail($sformatf("%0d rewrites for %0d forced failures", rewrites_seen, sets + 1));
+    spi_write(REG_CTRL, 32'h0);
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 20000, "idle after write", value);
+    monitor_on = 1'b0;
+    tape_end = wl_count;
+    foreach (copies[i])
+      if (copies[i].rewrite && copies[i].set_number >= set_start && copies[i].set_number < set_start + sets)
+        $display("set %0d row %0d rewritten %0d positions into set %0d", copies[i].set_number, copies[i].row,
+                 copies[i].slot * 16 + copies[i].lane - set_first_position[entry_of(copies[i].set_number + 1)],
+                 copies[i].set_number + 1);
+
+    // read channel
+    host_to_read_direction();
+    read_silent = lost;
+    gap_bits = 0;
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t < 4 || t > 13) ? 174 : 0;
+    most_behind = 0;
+    first_index = TAPE_BITS;
+    foreach (copies[i])
+      if (copies[i].set_number >= set_start && copies[i].set_number < set_start + sets + 1) begin
+        if (copies[i].tape_start < first_index) first_index = copies[i].tape_start;
+        if (copies[i].rewrite || lost[copies[i].lane]) continue;
+        finish_bit = copies[i].tape_start + skew_bits[copies[i].lane];
+        behind = 0;
+        foreach (copies[j])
+          if (copies[j].set_number == copies[i].set_number + 1 && !lost[copies[j].lane]
+              && copies[j].tape_start + skew_bits[copies[j].lane] < finish_bit)
+            behind++;
+        if (behind > most_behind) most_behind = behind;
+      end
+    $display("read at full skew: a codeword received behind at most %0d codewords of the next set", most_behind);
+    if (most_behind > 11) fail($sformatf("bench error: a codeword behind %0d codewords of the next set", most_behind));
+
+    // read
+    read_status_sets.delete();
+    read_status_erasures.delete();
+    read_status_bad.delete();
+    read_irq_bad.delete();
+    read_complete_time.delete();
+    read_corrected_time.delete();
+    drained.delete();
+    drained_set_end.delete();
+    spi_write(REG_CTRL, 32'h6);
+    poll_reg(REG_STATUS, 32'h7, 32'h6, 2000, "read mode entry", value);
+    watch_overrun = 1'b1;
+    watch_set_bad = 1'b1;
+    overrun_time = -1.0;
+    drain_stall_rate = 0;
+    drain_on = 1'b1;
+    start_playback(first_index - 300, 8.333);
+    watch_read_sets(sets, sets, 4 * 8192 + 20000);
+    limit = $realtime + 4 * 8192 * core_period;
+    while (drained.size() < read_status_sets.size() * WORDS && $realtime < limit) @(posedge host_clk);
+    wait_host(20);
+    check_drained(0, read_status_sets.size());
+    for (int k = 0; k < read_status_sets.size(); k++) begin
+      position_erasures(set_start + k, lost, predicted, on_lost, late, shift);
+      $display("read set %0d at full skew: %0d rows on lost tracks, %0d late, %0d erasures predicted",
+               set_start + k, on_lost, late, predicted);
+      if (predicted > 10) fail($sformatf("bench error: read set %0d has %0d erasures predicted, outside the guaranteed case", set_start + k, predicted));
+      if (read_status_sets[k] != set_start + k) fail($sformatf("read set %0d is set %0d, expected %0d", k, read_status_sets[k], set_start + k));
+      if (read_status_bad[k] || read_irq_bad[k])
+        fail($sformatf("read set %0d at full skew: %0d erasures, marked bad (READ_STATUS %0d, set_bad %0d)",
+                       read_status_sets[k], read_status_erasures[k], read_status_bad[k], read_irq_bad[k]));
+    end
+    spi_read(REG_READ_STATS, value);
+    if (value[31:16] != 0) fail($sformatf("%0d overruns at full skew", value[31:16]));
+    if (value[15:0] != corrected + sets) fail($sformatf("READ_STATS counts %0d corrected sets, expected %0d", value[15:0], corrected + sets));
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_OVERRUN] || value[IRQ_SET_BAD]) fail($sformatf("IRQ_STATUS 0x%03h after the read at full skew", value));
   endtask
 
   // Back-to-back sets from a tape the bench writes itself, with two lost
@@ -1902,10 +2032,40 @@ module aalborg_fmt_tb;
     expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h78, "STATUS after scan test");
     expect_reg(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after scan test");
     expect_reg(REG_SCRATCH, 32'hFFFF_FFFF, 32'h0, "SCRATCH after scan test");
+
+    // CTRL: each mode only in its own direction
+    // Two sets of the current pass play on the read lanes, so a read mode
+    // taken in write direction would hold a set it can never drain.
+    spi_write(REG_PASS, 8'h52);
+    generate_tape(16'h0B10, 2, 8'h52, 2000);
+    gap_bits = 0;
+    start_playback(1800, 8.333);
+    spi_write(REG_CTRL, 32'h2);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "read mode in write direction refused");
+    expect_reg(REG_STATUS, 32'h7, 32'h0, "read mode in write direction refused");
+    while (play_count < 9 * 1024) @(posedge rl_clk);
+    wait_core(3000);
+    spi_write(REG_CTRL, 32'h0);
+    wait_core(2000);
+    host_to_read_direction();
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h4, "read direction after a refused read mode");
+    expect_reg(REG_STATUS, 32'h67, 32'h64, "read direction after a refused read mode");
+    spi_write(REG_CTRL, 32'h3);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h4, "mode 3 with a direction change refused whole");
+    expect_reg(REG_STATUS, 32'h7, 32'h4, "mode 3 with a direction change refused whole");
+    spi_write(REG_CTRL, 32'h5);
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h4, "write mode in read direction refused");
+    expect_reg(REG_STATUS, 32'h7, 32'h4, "write mode in read direction refused");
+    channel_playback = 1'b0;
+    host_to_write_direction();
+    expect_reg(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "write direction again");
+    expect_reg(REG_STATUS, 32'h67, 32'h60, "write direction again");
   endtask
 
-  task automatic run_mbist(input string what);
+  task automatic run_mbist(input string what, input int lane_reset_at = -1, input int lane_reset_cycles = 0);
     logic [31:0] value;
+    logic [9:0] events;
+    events = (1 << IRQ_MBIST_DONE) | ((lane_reset_at >= 0) ? (1 << IRQ_LANE_RESET) : 0);
     spi_write(REG_CTRL, 32'h3);
     poll_reg(REG_STATUS, 32'h3, 32'h3, 2000, {what, ": MBIST mode"}, value);
     // Codewords queued before mode 3 can keep C1 busy for most of a slot, so
@@ -1913,6 +2073,19 @@ module aalborg_fmt_tb;
     if (rl_running) wait_core(2048);
     spi_write(REG_VERIFY_LATENCY, 32'h0);
     spi_write(REG_IRQ_ENABLE, 1 << IRQ_MBIST_DONE);
+    // lane reset counted from the start write
+    if (lane_reset_at >= 0)
+      fork
+        begin
+          @(spi_frame_applied);
+          wait_core(lane_reset_at);
+          #(1.1);
+          rl_rst_n = 1'b0;
+          wait_core(lane_reset_cycles);
+          #(1.1);
+          rl_rst_n = 1'b1;
+        end
+      join_none
     spi_write(REG_CTRL, 32'hB);
     expect_reg(REG_CTRL, 32'h8, 32'h0, {what, ": mbist_start reads 0"});
     poll_reg(REG_STATUS, 32'h200, 32'h200, 400000, {what, ": mbist_done"}, value);
@@ -1920,9 +2093,9 @@ module aalborg_fmt_tb;
     if (!value[10]) fail({what, ": MBIST failed"});
     expect_reg(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, {what, ": MBIST_RESULT"});
     expect_reg(REG_VERIFY_LATENCY, 32'hFFFF_FFFF, 32'h0, {what, ": no C1 verdict in mode 3"});
-    expect_reg(REG_IRQ_STATUS, 32'h3FF, 1 << IRQ_MBIST_DONE, {what, ": mbist_done interrupt"});
+    expect_reg(REG_IRQ_STATUS, 32'h3FF, events, {what, ": mbist_done interrupt"});
     if (irq !== 1'b1) fail({what, ": irq pin low with mbist_done enabled"});
-    spi_write(REG_IRQ_STATUS, 1 << IRQ_MBIST_DONE);
+    spi_write(REG_IRQ_STATUS, events);
     spi_write(REG_IRQ_ENABLE, 0);
     expect_irq(1'b0, {what, ": mbist_done cleared"});
     spi_write(REG_CTRL, 32'h0);
@@ -1975,6 +2148,7 @@ module aalborg_fmt_tb;
 
   task automatic test_mbist();
     logic [31:0] value;
+    logic [31:0] result;
     spi_write(REG_CTRL, 32'h8);
     expect_reg(REG_STATUS, 32'h700, 32'h0, "mbist_start outside mode 3");
     // codewords of the current pass keep arriving on the read lanes
@@ -1990,6 +2164,34 @@ module aalborg_fmt_tb;
     wait_core(50);
     expect_reg(REG_STATUS, 32'h7F, 32'h78, "idle after MBIST");
     read_one_set(16'h0777, 8'h31);
+
+    // mbist_start in the write that enters mode 3 is ignored
+    // It runs while the deskew SRAMs still hold the read's data, because
+    // a March that misses its first writes then miscompares.
+    host_to_write_direction();
+    spi_write(REG_CTRL, 32'hB);
+    poll_reg(REG_STATUS, 32'h3, 32'h3, 2000, "mode 3 and mbist_start in one write", value);
+    wait_core(100);
+    expect_reg(REG_STATUS, 32'h100, 32'h0, "mbist_start in the write that entered mode 3");
+    poll_reg(REG_STATUS, 32'h100, 32'h0, 30000, "MBIST from the write that entered mode 3", value);
+    spi_read(REG_IRQ_STATUS, result);
+    if (result[IRQ_MBIST_DONE]) begin
+      spi_read(REG_MBIST_RESULT, result);
+      fail($sformatf("MBIST ran from the write that entered mode 3: STATUS 0x%03h, MBIST_RESULT 0x%04h", value, result));
+    end
+    spi_write(REG_CTRL, 32'hB);
+    wait_core(100);
+    poll_reg(REG_STATUS, 32'h200, 32'h200, 400000, "mbist_done after mbist_start in mode 3", value);
+    if (!value[10]) fail($sformatf("MBIST started in mode 3 failed: STATUS 0x%03h", value));
+    expect_reg(REG_MBIST_RESULT, 32'hFFFF_FFFF, 32'h0, "MBIST started in mode 3");
+    spi_write(REG_IRQ_STATUS, 32'h3FF);
+    spi_write(REG_CTRL, 32'h0);
+    poll_reg(REG_STATUS, 32'h3, 32'h0, 2000, "leave MBIST", value);
+
+    // lane resets during MBIST
+    run_mbist("lane reset at 1,270 cycles", 1270, 5);
+    run_mbist("lane reset at 6,128 cycles", 6128, 30);
+    run_mbist("lane reset at 6,430 cycles", 6430, 55);
   endtask
 
   // Turnaround rules, checked on every host cycle: who drives which pin.
@@ -2041,6 +2243,7 @@ module aalborg_fmt_tb;
   task automatic test_host_turnaround();
     logic [31:0] value;
     int accepted;
+    int released;
     bus_watch = 1'b1;
     wait_host(4);
     if (chip_drives_now !== PINS_READY) fail($sformatf("after reset the chip drives pins 0x%05h, expected ready", chip_drives_now));
@@ -2077,6 +2280,92 @@ module aalborg_fmt_tb;
     poll_reg(REG_STATUS, 32'h67, 32'h60, 4000, "idle after a discarded partial set", value);
     expect_reg(REG_WRITE_STATS, 32'hFFFF_FFFF, 32'h0, "discarded set never streamed");
     bus_watch = 1'b0;
+
+    // a whole set taken just before mode 0 still streams
+    rl_write_rate();
+    released = 0;
+    end_write_after_set(16'h0060, 28.0, 1'b0, released);
+    end_write_after_set(16'h0061, 60.0, 1'b0, released);
+    end_write_after_set(16'h0062, 108.0, 1'b0, released);
+    end_write_after_set(16'h0070, 60.0, 1'b1, released);
+  endtask
+
+  // END OF A WRITE EPISODE
+  // One set on 3,024 consecutive host_clk edges, then either the mode-0
+  // write with its 40th sck edge `delay` ns after the edge that took the
+  // last word, or a host reset falling `delay` ns after that edge. Every set
+  // the port took whole must stream and be released, and after the host
+  // reset the next set must go out under the next number.
+  task automatic end_write_after_set(input int set_number, input real delay, input bit host_reset, inout int released);
+    logic [31:0] value;
+    real last_edge;
+    int accepted;
+    int filled;
+    int logged;
+    int possible;
+    bit done;
+    string what;
+    what = host_reset ? $sformatf("set %0d, host reset %.0f ns after its last word", set_number, delay)
+                      : $sformatf("set %0d, mode 0 applied %.0f ns after its last word", set_number, delay);
+    start_write(set_number, 8'h5C);
+    accepted = words_accepted;
+    filled = sets_filled;
+    start_host_writer(set_number, 1);
+    wait (words_accepted == accepted + 1);
+    last_edge = $realtime + (WORDS - 1) * 20.0;
+
+    if (host_reset) begin
+      wait_ns(last_edge + delay - $realtime);
+      host_rst_n = 1'b0;
+      wait_host(3);
+      #(1.0);
+      host_rst_n = 1'b1;
+    end else begin
+      wait_ns(last_edge + delay - 79.0 * spi_half - $realtime);
+      spi_write(REG_CTRL, 32'h0);
+      if (spi_last_rise - last_edge < delay - 0.1 || spi_last_rise - last_edge > delay + 0.1)
+        fail($sformatf("bench error: %s, 40th sck edge %.1f ns after it", what, spi_last_rise - last_edge));
+    end
+    if (sets_filled != filled + 1) fail($sformatf("bench error: %s, the set did not go on consecutive edges", what));
+
+    wait_streamed(what, done);
+    if (done) begin
+      released++;
+      if (host_reset) begin
+        start_host_writer(set_number + 1, 1);
+        wait_streamed($sformatf("set %0d after the host reset", set_number + 1), done);
+        if (done) released++;
+      end
+      wait_released(released, 30000);
+      check_rows_done(set_number, host_reset ? 2 : 1, logged, possible);
+      if (logged != 0) fail($sformatf("%s: %0d rows failed for good", what, logged));
+      expect_reg(REG_IRQ_STATUS, 1 << IRQ_SET_RELEASED, 1 << IRQ_SET_RELEASED, {what, ": set_released"});
+    end
+    if (host_reset) begin
+      expect_reg(REG_IRQ_STATUS, 1 << IRQ_HOST_RESET, 1 << IRQ_HOST_RESET, {what, ": host_reset"});
+      stop_host_writer();
+      spi_write(REG_CTRL, 32'h0);
+    end
+    poll_reg(REG_STATUS, 32'h67, 32'h60, 30000, {what, ": idle"}, value);
+    expect_reg(REG_WRITE_STATS, 32'hFFFF_0000, released << 16, {what, ": sets released"});
+    spi_write(REG_IRQ_STATUS, 32'h3FF);
+  endtask
+
+  // Waits for the writer and then for every queued row to go out on the
+  // lanes. Rows still queued are reported and dropped.
+  task automatic wait_streamed(input string what, output bit done);
+    real limit;
+    limit = $realtime + 10000 * core_period;
+    while (writer_active && $realtime < limit) @(posedge host_clk);
+    if (writer_active) fail($sformatf("%s: the port did not take the set", what));
+    limit = $realtime + 16000 * core_period;
+    while (stream_queue_set.size() != 0 && $realtime < limit) @(posedge core_clk);
+    done = stream_queue_set.size() == 0 && !writer_active;
+    if (stream_queue_set.size() != 0) begin
+      fail($sformatf("%s: %0d rows of sets taken whole never streamed", what, stream_queue_set.size()));
+      stream_queue_set.delete();
+      stream_queue_row.delete();
+    end
   endtask
 
   task automatic test_core_reset();
@@ -2668,11 +2957,11 @@ module aalborg_fmt_tb;
 
     case (test_name)
       "workload":        watchdog_cycles = 60000 + 10000 * sets_option();
-      "read":            watchdog_cycles = 120000 + 20000 * sets_option();
+      "read":            watchdog_cycles = 300000 + 20000 * sets_option();
       "read_stream":     watchdog_cycles = 60000 + 10000 * sets_option();
-      "spi_regs":        watchdog_cycles = 90000;
-      "mbist":           watchdog_cycles = 150000;
-      "host_turnaround": watchdog_cycles = 40000;
+      "spi_regs":        watchdog_cycles = 120000;
+      "mbist":           watchdog_cycles = 220000;
+      "host_turnaround": watchdog_cycles = 200000;
       "skew_overrun":    watchdog_cycles = 160000;
       "rww_faults":      watchdog_cycles = 200000;
       "wl_phase":        watchdog_cycles = 50000;
