@@ -2952,7 +2952,7 @@ module aalborg_fmt_tb;
     void'($value$plusargs("seed=%d", seed_state));
     ref_init();
     #1;
-    spi_half = 4.0 * core_period;
+    spi_half = 6.0 * core_period;
     check_reference();
 
     case (test_name)
