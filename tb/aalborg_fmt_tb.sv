@@ -208,6 +208,7 @@ module aalborg_fmt_tb;
   int          forced_row;
   int          fault_low;
   int          fault_high;
+  int          fault_after;         // read-backs that begin this many bits after the fault may fail
   int          play_start;
   int          play_count;
   int          tape_end;
@@ -315,7 +316,7 @@ module aalborg_fmt_tb;
     rl_half = 2.0 * core_half;
   endtask
 
-  // SPI MASTER (mode 0, sck = core / 8)
+  // SPI MASTER (mode 0, sck = core / 12)
   task automatic spi_frame(input bit write, input logic [6:0] address, input logic [31:0] write_data,
                            output logic [31:0] read_data);
     logic [39:0] shift_out;
@@ -600,14 +601,15 @@ module aalborg_fmt_tb;
 
   // A read-back that starts at read_begin (a tape bit) and its decode.
   function automatic bit near_fault(int read_begin);
-    return read_begin + 1024 + 2300 >= fault_low && read_begin - 600 <= fault_high;
+    return read_begin + 1024 + 2300 >= fault_low && read_begin - fault_after <= fault_high;
   endfunction
 
   // Faults that start later (rl_clk stop, lane reset) reach back to copies
   // already written whose read-back overlaps them.
-  task automatic declare_fault(input int low, input int high);
+  task automatic declare_fault(input int low, input int high, input int after = 600);
     fault_low = low;
     fault_high = high;
+    fault_after = after;
     foreach (copies[i])
       if (copies[i].status == EXPECT_PASS && near_fault(copies[i].tape_start + gap_bits + skew_bits[copies[i].lane]))
         copies[i].status = EXPECT_ANY;
@@ -1542,6 +1544,7 @@ module aalborg_fmt_tb;
     forced_mode = 0;
     fault_low = 1 << 30;
     fault_high = 1 << 30;
+    fault_after = 600;
     rewrite_limit = 3;
     c1_threshold = 2;
   endtask
@@ -2489,10 +2492,12 @@ module aalborg_fmt_tb;
     start_host_writer(16'h0300, 2);
     while (first_position < 0) @(posedge core_clk);
     // lane reset across the end of slot 1 of the first set on the read side,
-    // released one rl_clk period before slot 2 starts on track 0
+    // released one rl_clk period before slot 2 starts on track 0. A lane takes
+    // every codeword that begins from the fourth rl_clk edge after the release,
+    // so only slot 2's codewords on tracks with under 8 bits of skew may fail.
     low = copies[0].tape_start + 2048 + gap_bits - 700;
     high = copies[0].tape_start + 2048 + gap_bits - 1;
-    declare_fault(low, high);
+    declare_fault(low, high, 8);
     while (wl_count < low) @(posedge core_clk);
     #(0.9);
     rl_rst_n = 1'b0;
