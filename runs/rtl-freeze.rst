@@ -15,3 +15,10 @@ named in the commit and in the run record that shows it.
 
 Not yet done on the frozen RTL: synthesis, layout, gate-level simulation and
 the long runs R2 and R10 (last run on the RTL of 8db4e6f).
+
+Changes after the freeze
+------------------------
+
+Five faults at the pins, each with a bench check that fails on the frozen RTL, changed fmt_host_port,
+fmt_host_if, fmt_host_fill, fmt_set_ctrl, fmt_regs, fmt_deskew and fmt_core (runs/bench-12_pin_repairs.rst,
+merged at commit f3964f3). The chain ran again on that RTL (flow-42).

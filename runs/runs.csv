@@ -96,3 +96,4 @@ own-10,RTL of 07f169f,equivalence proof of mutant 7 (scripts/prove_mutant7): rea
 signoff-23,RTL of 07f169f (flow-41 GDS; commit d78e057),full sign-off run: SIGNOFF OPEN; 32 passed incl. record 20 of 20; rebuilt 9 of 9; faults 1 of 1; frozen 4 of 4; routing top-layer tool row open; levels not applicable; figures those of signoff-21; bench 10.3 s,0.179,0.000,0.020,,0,1896972,,signoff-23_full_head.rst
 own-11,RTL of 07f169f,"equivalence proof of mutant 103 in functional clocking, all 16 write lanes (scripts/prove_mutant103): readers of advance checked; start_at_last_bit, load_same and crc_shift_same proved by 2-induction with 72 invariants; abc pdr undecided in 600 s and left out; two bmc3 reach runs; PROOF PASS in 4 min 14 s; four planted faults fail; added to make ci",,,,,,,,own-11_mutant103_proof.rst
 own-12,RTL of 07f169f,equivalence proof of mutant 104 (scripts/prove_mutant104): readers of vd_track checked; track_same_when_used proved by 4-induction with 26 invariants in 13 s; abc pdr alone by hand in 395 s; cover reached; PROOF PASS; three planted faults fail; added to make ci; an earlier model with more registers left pdr undecided,,,,,,,,own-12_mutant104_proof.rst
+bench-12,"repaired RTL (merged at f3964f3, bench of 0eeb641)","bench: five faults at the pins, each check fails on the RTL of dbf7330 (13 of 17) and passes on the repaired RTL (17 of 17); lane_reset now requires codewords that begin 8 bits after the release to pass (catches mutant 11); mutants 26 of 30 and 17 of 20; coverage lines 99.208 %; branches 98.364 %; rtl_simulation_s 30.9",,,,,,,,bench-12_pin_repairs.rst

@@ -17,12 +17,15 @@ the south edge and the empty south-east keep-out.
 
 ## Targets and results
 
-The layout is the frozen RTL (commit 07f169f) through the chain of commit 9b29cb8 (flow-40), rebuilt from
-an empty build folder at commit 896ae8f with the same databases (flow-41). Sign-off figures are from the
-full run signoff-23 on the flow-41 GDS at commit d78e057, which repeats signoff-21's on the same GDS and
-signoff-19's on the flow-40 GDS to the last digit.
-Bench throughput figures come from bench-07 (commit 6ac7f3a) and bench-08 (07f169f). Each run has its
-record in runs/ and its row in runs/runs.csv.
+The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
+merged at commit f3964f3). The bench figures (coverage, mutants, bench time) are from bench-12 on the
+repaired RTL at commit 0eeb641. The layout figures (timing, power, IR drop, routing, MBIST on netlists)
+are still those of the frozen RTL (commit 07f169f): the chain of commit 9b29cb8 (flow-40), rebuilt at
+896ae8f (flow-41), and the full sign-off run signoff-23 on the flow-41 GDS at commit d78e057. The chain on
+the repaired RTL (flow-42) is running and has not been signed off.
+Bench throughput figures come from bench-07 (commit 6ac7f3a) and bench-08 (07f169f), and the bench
+workload gives the same figures on the repaired RTL (bench-12). Each run has its record in runs/ and its
+row in runs/runs.csv.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -30,9 +33,9 @@ record in runs/ and its row in runs/runs.csv.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read; long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
-| coverage, lines and branches | 90% | 99.19% and 98.35% | bench-08 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-23, own-08, own-10, own-11, own-12 |
-| bench run time, twelve runs | 40 s | 10.3 s | signoff-23 |
+| coverage, lines and branches | 90% | 99.21% and 98.36% | bench-12 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | bench-12, own-08, own-10, own-11, own-12 |
+| bench run time, twelve runs | 40 s | 30.9 s | bench-12 |
 | MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-23 |
 | setup in func, shift, capture, mbist | met | worst +0.179 ns (shift and capture, slow, host_data[15] output); func and mbist +0.304 ns | signoff-23 |
 | hold in every mode and corner | met | worst +0.020 ns (fast) | signoff-23 |
@@ -45,7 +48,8 @@ record in runs/ and its row in runs/runs.csv.
 
 ## Status
 
-The design is **not signed off**. The last complete sign-off run, signoff-23 on the flow-41 GDS at commit
+The design is **not signed off**. The repaired RTL has no layout yet: its chain (flow-42) is running.
+The last complete sign-off run, of the frozen RTL, is signoff-23 on the flow-41 GDS at commit
 d78e057 (runs/signoff-23_full_head.rst, as signoff-21 in runs/signoff-21_new_machine_rebuild.rst), ends
 **SIGNOFF OPEN**: 32 checks pass, the hierarchy check
 has no hardened block to judge, and the only item that fails is the routing check's top-layer row, which
@@ -71,6 +75,12 @@ fail on its planted faults.
 
 ## Closed
 
+- Five faults at the pins repaired, each with a bench check that fails on the frozen RTL (bench-12):
+  a set whose every word the port took is now completed when write mode ends or a host reset comes in
+  its parity rows, mbist_start is taken only while mode 3 is in force, a lane reset leaves MBIST and the
+  port A clock switch alone, mode 1 and 2 need their own host direction, and a deferred codeword is
+  decoded again only after a read buffer frees and never ahead of a waiting one. spi_sck is at most
+  core_clk / 12 so that spi_miso is valid before the host samples it.
 - Every unit of the plan in RTL at full size under `fmt_core` and the chip top `aalborg_fmt` with all 80
   pads; six unit benches (`make unit`), each seen to fail on planted bugs. **RTL freeze** at commit
   07f169f (runs/rtl-freeze.rst): later RTL changes need a reason from a report, a review or a failing test.
@@ -88,6 +98,18 @@ fail on its planted faults.
 
 ## Open
 
+- The repaired RTL has not been through layout and sign-off yet (flow-42 running); every layout figure
+  above is of the frozen RTL.
+- Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
+  and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
+  register tells which until the set is released or sent again; the read guarantee at exactly eleven
+  codewords of the next set ahead of a late row is not proved, because a buffer that frees inside the
+  older set's deadline lets one deferred codeword go first, and the plan's count leaves out idle time
+  between the next set's codewords; with host_clk stopped after the mode-0 write the fill buffer stays
+  busy until host_clk runs or host_rst_n is pulsed.
+- In read direction, read_idle can be 1 while the last word of a drain still waits in the port's output
+  register, so a turnaround accepted then drops that word (interface, Host port). The host turns the port
+  round only after taking the whole set, so no sequence of the interface loses it; not changed.
 - The routing check's top-layer row (tool row, Status); `make signal-layers` stands in.
 - Mutants 17 and 21 of the first draw and 90 of the control draw survive, as do 7, 29, 103 and 104 in
   the tool's count, which takes only its own proofs. The reasons for the three rest on reading the RTL
