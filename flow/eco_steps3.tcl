@@ -133,7 +133,21 @@ puts "$label SLOW NETS [llength $slow_nets]"
 
 # SCAN-OUT AND HOST OUTPUTS
 # Shift-mode setup at the outputs: the scan-out and host output paths are
-# repaired with the clock gates and multiplexers held.
+# repaired with the clock gates and multiplexers held. The buffers above were
+# made in the database, out of the timer's sight, and the repair stopped with
+# EST-0104 once it had endpoints to mend (flow-42), so the extraction is read
+# again first without the nets changed so far, which keep their estimates.
+lassign [changed_nets $block $cells_before $pins_before] count nets
+set list [open ${out}_steps_changed_nets.txt w]
+puts $list [join $nets \n]
+close $list
+puts "$label STEPS CHANGED CELLS $count NETS [llength $nets]"
+puts [exec python3 flow/spef_without.py $in.spef ${out}_steps_changed_nets.txt ${out}_steps.spef]
+sta::clear_sta
+read_sdc constraints/shift.sdc
+source flow/design_setup.tcl
+read_parasitics ${out}_steps.spef
+report_timing_summary "shift steps read"
 set clock_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 || ref_name == sg13g2_mux2_1" *u_cell]
 set_dont_touch $clock_cells
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
