@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -78,8 +78,10 @@ $(FLOW)/sramclk.stamp: $(FLOW)/antcap.odb FORCE
 	$(call stamp,$(FLOW)/antcap.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sram_clock.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/margin.stamp: $(FLOW)/sramclk.odb FORCE
 	$(call stamp,$(FLOW)/sramclk.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_margin.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/margin.odb FORCE
-	$(call stamp,$(FLOW)/margin.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/antmargin.stamp: $(FLOW)/margin.odb FORCE
+	$(call stamp,$(FLOW)/margin.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antmargin.odb FORCE
+	$(call stamp,$(FLOW)/antmargin.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -202,6 +204,12 @@ $(FLOW)/margin.odb: $(FLOW)/margin.stamp
 	ECO_IN=sramclk ECO_OUT=margin $(OPENROAD) flow/eco_margin.tcl > $(FLOW)/margin.log 2>&1 || (tail -20 $(FLOW)/margin.log; exit 1)
 	@grep "^MARGIN \(BEFORE\|SIZED\|ENDPOINTS\|MOVED\|NETS\)\|Number of violations\|ANT-0002" $(FLOW)/margin.log | grep -v "^MARGIN SIZED [a-zA-Z_]" | tail -16
 
+# The margin stage's routes left one net over the antenna ratio on the RTL
+# of the pin repairs (flow-42): the antenna round runs again on its database.
+$(FLOW)/antmargin.odb: $(FLOW)/antmargin.stamp
+	ECO_IN=margin ECO_OUT=antmargin $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antmargin.log 2>&1 || (tail -20 $(FLOW)/antmargin.log; exit 1)
+	@grep "^ANTMARGIN BEFORE\|^ANTMARGIN DIODES\|^ANTMARGIN NETS\|^ANTMARGIN AFTER\|Number of violations" $(FLOW)/antmargin.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -234,6 +242,7 @@ antfix: $(FLOW)/antfix.odb
 antcap: $(FLOW)/antcap.odb
 sramclk: $(FLOW)/sramclk.odb
 margin: $(FLOW)/margin.odb
+antmargin: $(FLOW)/antmargin.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
