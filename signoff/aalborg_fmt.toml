@@ -112,10 +112,10 @@ reason = "host direction, write mode and MBIST enable are single-bit levels from
 # face a register of the other clock in each mode.
 [[crossing]]
 scheme = "static"
-from = ["u_core.u_deskew.mb_en_q", "u_core.u_deskew.mb_men_a_q", "u_core.u_deskew.mb_wen_q", "u_core.u_deskew.mb_ren_q", "u_core.u_deskew.mb_addr_q", "u_core.u_deskew.mb_din_q", "u_core.u_deskew.mb_bm_q"]
+from = ["u_core.u_deskew.mb_en_q", "u_core.u_deskew.mb_men_a_q", "u_core.u_rbank.bist_wen_q", "u_core.u_rbank.bist_ren_q", "u_core.u_rbank.bist_addr_q", "u_core.u_deskew.mb_din_q", "u_core.u_deskew.mb_bm_q"]
 to = ["u_core.u_deskew.g_sram[*].u_sram.u_macro.A_BIST_*", "u_core.u_deskew.g_sram[*].u_sram.u_a_gate.u_cell.GATE"]
 modes = ["func"]
-reason = "outside MBIST fmt_mbist is idle with its outputs held and mb_en_q low, so port A ignores its BIST pins. mb_en_q rises two cycles after port A has moved to core_clk and falls two cycles before it moves back. These registers and the port A clock select are reset by core_rst_n alone, so rl_rst_n changes neither. A core reset clears mb_en_q and both MEN pins at once and moves the select two core_clk edges later, after the gate has closed"
+reason = "outside MBIST fmt_mbist is idle with its outputs held and mb_en_q low, so port A ignores its BIST pins. mb_en_q rises two cycles after port A has moved to core_clk and falls two cycles before it moves back. These registers and the port A clock select are reset by core_rst_n alone, so rl_rst_n changes neither. With that reset the deskew's write enable, read enable and address registers equal the read bank's BIST registers, and synthesis keeps the read bank's (bist_wen_q, bist_ren_q, bist_addr_q) for both. A core reset clears mb_en_q and both MEN pins at once and moves the select two core_clk edges later, after the gate has closed"
 
 [[crossing]]
 scheme = "static"

@@ -9,23 +9,22 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-40](doc/layout.png)
+![Routed chip, flow run flow-42](doc/layout.png)
 
-The picture is the final database of flow-40 (GDS of commit 9b29cb8), drawn by scripts/layout_picture.py:
+The picture is the final database of flow-42 (chain of commit 077aebd, the RTL of the pin repairs), drawn
+by scripts/layout_picture.py:
 the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along
 the south edge and the empty south-east keep-out.
 
 ## Targets and results
 
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
-merged at commit f3964f3). The bench figures (coverage, mutants, bench time) are from bench-12 on the
-repaired RTL at commit 0eeb641. The layout figures (timing, power, IR drop, routing, MBIST on netlists)
-are still those of the frozen RTL (commit 07f169f): the chain of commit 9b29cb8 (flow-40), rebuilt at
-896ae8f (flow-41), and the full sign-off run signoff-23 on the flow-41 GDS at commit d78e057. The chain on
-the repaired RTL (flow-42) is running and has not been signed off.
-Bench throughput figures come from bench-07 (commit 6ac7f3a) and bench-08 (07f169f), and the bench
-workload gives the same figures on the repaired RTL (bench-12). Each run has its record in runs/ and its
-row in runs/runs.csv.
+merged at commit f3964f3). Its layout is flow-42 (chain of commit 077aebd), and the full sign-off run on
+that GDS, signoff-24, ends **SIGNOFF FAIL** on three checks (Status). Figures marked signoff-24 and
+flow-42 are of that layout. Figures marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL
+(commit 07f169f) and were not run again on flow-42. Bench throughput figures come from bench-07 (commit
+6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
+Each run has its record in runs/ and its row in runs/runs.csv.
 
 | target | limit | result | run |
 | --- | --- | --- | --- |
@@ -36,30 +35,31 @@ row in runs/runs.csv.
 | coverage, lines and branches | 90% | 99.21% and 98.36% | bench-12 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | bench-12, own-08, own-10, own-11, own-12 |
 | bench run time, twelve runs | 40 s | 30.9 s | bench-12 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-23 |
-| setup in func, shift, capture, mbist | met | worst +0.179 ns (shift and capture, slow, host_data[15] output); func and mbist +0.304 ns | signoff-23 |
-| hold in every mode and corner | met | worst +0.020 ns (fast) | signoff-23 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-23, signoff-22 |
-| hold buffers | < 8% of cell area | 0.98% | scripts/hold_area.tcl on flow-40 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-24 |
+| setup in func, shift, capture, mbist | met | **missed**: -0.490 ns in shift and capture (slow, host_data[15] output enable, 5 outputs); func and mbist met | signoff-24 |
+| hold in every mode and corner | met | **missed**: -0.043 ns in shift and capture (overrun synchroniser), -0.00002 ns in func and mbist (read FIFO) | signoff-24 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-24 |
+| hold buffers | < 8% of cell area | 0.93% | scripts/hold_area.tcl on flow-42 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | at least 1.02 ns (inputs) and 0.95 ns (outputs), slow corner, extracted | `make sram-lead` on flow-40 |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-23, own-09 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-42 (signoff-24); sign-off on flow-41: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-23, own-09 |
 | power, write workload | reported | 178.0 mW (typical corner, pads included) | signoff-23 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The repaired RTL has no layout yet: its chain (flow-42) is running.
-The last complete sign-off run, of the frozen RTL, is signoff-23 on the flow-41 GDS at commit
-d78e057 (runs/signoff-23_full_head.rst, as signoff-21 in runs/signoff-21_new_machine_rebuild.rst), ends
-**SIGNOFF OPEN**: 32 checks pass, the hierarchy check
-has no hardened block to judge, and the only item that fails is the routing check's top-layer row, which
-stands in signoff/pending as a tool row.
+The design is **not signed off**. The full sign-off run on the flow-42 GDS, signoff-24
+(runs/signoff-24_flow42.rst), ends **SIGNOFF FAIL**:
 
 | result | checks |
 | --- | --- |
-| pass | lock, design, bench (17 of 17), coverage, mutants, gatesim (24 of 24), size, equiv, rtl, structure, crossings (17 of 17), placement, macros, grid, antenna, power, ir, drc, lvs (26 of 26), corners, parasitics, slack (72 of 72), clocks (32 of 32), electrical (37 of 37), sdc, constrained, exceptions, goals, record (20 of 20), rebuilt (9 of 9), faults (1 of 1), frozen (4 of 4) |
+| fail | electrical (one SRAM BIST input 0.005 ns over its slew limit), slack (shift and capture output setup at host_data, four hold endpoints at the fast corner), crossings (the static entry for the deskew's BIST pins named registers that synthesis merged into the read bank's) |
 | open, tool row | routing top layer (5 of 6 items pass) |
+| pass | lock, rebuilt, design, size, structure, frozen, equiv, placement, bench (17 of 17), antenna, grid, parasitics, corners, coverage, power, exceptions, clocks, sdc, constrained, macros, ir, gatesim (24 of 24), mutants, lvs (26 of 26), rtl, drc, goals |
 | not applicable | levels (no hardened block) |
+
+The mends are committed and not yet signed off: a closing ECO stage on the routed database
+(flow/eco_close.tcl, stages `close` and `antclose`) and the corrected crossing entry. The last full
+sign-off that ended SIGNOFF OPEN with only the tool row is signoff-23, on the frozen RTL's flow-41 GDS.
 
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
@@ -68,10 +68,10 @@ Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, la
 routing check alone on the flow-41 GDS). `make signal-layers` stands in: every routed signal wire and
 via of the final DEF is on Metal1 to Metal5.
 
-The project's own checks all pass on the flow-41 final database: scan shift simulation with random fill
+The project's own checks pass on the flow-42 final database: scan shift simulation with random fill
 through all 16 chains, four-state reset simulation, floorplan and scan check, hold-buffer area, signal
-layers, hand-off views and pinout (signoff-21), and the static IR-drop check (own-09). Each was seen to
-fail on its planted faults.
+layers, pinout and test vectors, each with its planted-fault run failing (flow-42). The hand-off views
+and the static IR-drop check (own-09) ran on flow-41 only.
 
 ## Closed
 
@@ -98,8 +98,9 @@ fail on its planted faults.
 
 ## Open
 
-- The repaired RTL has not been through layout and sign-off yet (flow-42 running); every layout figure
-  above is of the frozen RTL.
+- signoff-24 fails on electrical, slack and crossings (Status); the closing ECO stage and the crossing
+  entry that mend them have not been through sign-off yet. The hand-off views, the own IR-drop check
+  and the SRAM clock lead report were not run on flow-42.
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
@@ -153,12 +154,14 @@ layout run (19 minutes 21 seconds at commit 515a5d4 on the frozen RTL).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
-`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `final`, `gds`. A stage runs again when the
+`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `close`, `antclose`, `final`,
+`gds`. A stage runs again when the
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
-opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain (flow-35). At 8 threads the chain takes 3 hours 20 minutes from an
-empty build folder (flow-41). Stages whose results follow the thread count stamp it, so keep THREADS
+opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain (flow-35). At 8 threads the chain took 3 hours 20 minutes from an
+empty build folder on the frozen RTL (flow-41) and about 3 hours 50 minutes on the repaired RTL with
+one restart (flow-42). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
