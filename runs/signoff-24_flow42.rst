@@ -2,11 +2,16 @@ Full sign-off of the first GDS of the pin repairs' RTL
 ======================================================
 
 ``signoff run signoff/aalborg_fmt.toml --out build/signoff/full24 -j 7`` with signoff 1.6d on the flow-42
-GDS (chain of commit 077aebd), after ``make pinout vectors-rebuilt``, beside the own checks. It took
-about 65 minutes, with the last checks (faults, record) still running when this record was written.
+GDS (chain of commit 077aebd), after ``make pinout vectors-rebuilt``, beside the own checks, in 76
+minutes::
 
-Result: **SIGNOFF FAIL**. Every check but four passed. The routing check's top-layer row stays open as
-the known tool row. Three checks fail on this GDS::
+    SIGNOFF FAIL aalborg_fmt (not signed off): 28 passed; failed: crossings, slack, electrical, record; open: routing; not applicable: levels
+
+The routing check's top-layer row stays open as the known tool row. The record check compares the
+figures with runs/signoff.csv, which holds those of the frozen RTL's flow-40 GDS, and four moved beyond
+its 2%: synth_cells 150,880 (147,890), power_mw 181.71 (177.99), excepted_endpoints 2,124 (2,214) and
+setup_slack_ns -0.49063 (+0.17946). The next full run writes the new figures with ``--record``. The
+other three failing checks::
 
     FAIL  electrical   33 of 37 items passed
             fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_rbank.sram[2].u_sram.u_macro/A_BIST_DIN[55] 0.6001 ns (at most 0.5952)
@@ -51,4 +56,4 @@ Passing checks on this GDS
 lock, rebuilt (9 of 9), design, size, structure, frozen (4 of 4), equiv (6 of 6), placement, bench
 (17 of 17), antenna, grid (11 of 11), parasitics, corners (18 of 18), coverage, power, exceptions,
 clocks (32 of 32), sdc (40 of 40), constrained (33 of 33), macros (11 of 11), ir, gatesim (24 of 24),
-mutants, lvs (26 of 26), rtl, drc, goals; levels not applicable.
+mutants, lvs (26 of 26), rtl, drc, goals, faults; levels not applicable.

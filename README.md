@@ -52,9 +52,9 @@ The design is **not signed off**. The full sign-off run on the flow-42 GDS, sign
 
 | result | checks |
 | --- | --- |
-| fail | electrical (one SRAM BIST input 0.005 ns over its slew limit), slack (shift and capture output setup at host_data, four hold endpoints at the fast corner), crossings (the static entry for the deskew's BIST pins named registers that synthesis merged into the read bank's) |
+| fail | record (four figures moved from those recorded for the frozen RTL), electrical (one SRAM BIST input 0.005 ns over its slew limit), slack (shift and capture output setup at host_data, four hold endpoints at the fast corner), crossings (the static entry for the deskew's BIST pins named registers that synthesis merged into the read bank's) |
 | open, tool row | routing top layer (5 of 6 items pass) |
-| pass | lock, rebuilt, design, size, structure, frozen, equiv, placement, bench (17 of 17), antenna, grid, parasitics, corners, coverage, power, exceptions, clocks, sdc, constrained, macros, ir, gatesim (24 of 24), mutants, lvs (26 of 26), rtl, drc, goals |
+| pass (28) | lock, rebuilt, design, size, structure, frozen, equiv, placement, bench (17 of 17), antenna, grid, parasitics, corners, coverage, power, exceptions, clocks, sdc, constrained, macros, ir, gatesim (24 of 24), mutants, lvs (26 of 26), rtl, drc, goals, faults |
 | not applicable | levels (no hardened block) |
 
 The mends are committed and not yet signed off: a closing ECO stage on the routed database
