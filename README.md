@@ -159,7 +159,7 @@ Flow stages, each a make target that writes a checkpoint in build/flow: `synth`,
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
-opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain (flow-35). At 8 threads the chain took 3 hours 20 minutes from an
+opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain and outside CI (flow-35, run at commit 6672fac). At 8 threads the chain took 3 hours 20 minutes from an
 empty build folder on the frozen RTL (flow-41) and about 3 hours 50 minutes on the repaired RTL with
 one restart (flow-42). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
