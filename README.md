@@ -9,9 +9,9 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-42](doc/layout.png)
+![Routed chip, flow run flow-43](doc/layout.png)
 
-The picture is the final database of flow-42 (chain of commit 077aebd, the RTL of the pin repairs), drawn
+The picture is the final database of flow-43 (chain of commit a7a7997, the RTL of the pin repairs), drawn
 by scripts/layout_picture.py:
 the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along
 the south edge and the empty south-east keep-out.
@@ -19,10 +19,11 @@ the south edge and the empty south-east keep-out.
 ## Targets and results
 
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
-merged at commit f3964f3). Its layout is flow-42 (chain of commit 077aebd), and the full sign-off run on
-that GDS, signoff-24, ends **SIGNOFF FAIL** on three checks (Status). Figures marked signoff-24 and
-flow-42 are of that layout. Figures marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL
-(commit 07f169f) and were not run again on flow-42. Bench throughput figures come from bench-07 (commit
+merged at commit f3964f3). Its layout is flow-43 (chain of commit a7a7997: flow-42's chain with a closing
+ECO stage), and the full sign-off run on that GDS, signoff-25, ends **SIGNOFF OPEN** with only the
+top-layer tool row open (Status). Figures marked signoff-25 and flow-43 are of that layout. Figures
+marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL (commit 07f169f) and were not run
+again on the repaired RTL. Bench throughput figures come from bench-07 (commit
 6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
 Each run has its record in runs/ and its row in runs/runs.csv.
 
@@ -35,43 +36,44 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | coverage, lines and branches | 90% | 99.21% and 98.36% | bench-12 |
 | mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | bench-12, own-08, own-10, own-11, own-12 |
 | bench run time, twelve runs | 40 s | 30.9 s | bench-12 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-24 |
-| setup in func, shift, capture, mbist | met | **missed**: -0.490 ns in shift and capture (slow, host_data[15] output enable, 5 outputs); func and mbist met | signoff-24 |
-| hold in every mode and corner | met | **missed**: -0.043 ns in shift and capture (overrun synchroniser), -0.00002 ns in func and mbist (read FIFO) | signoff-24 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-24 |
-| hold buffers | < 8% of cell area | 0.93% | scripts/hold_area.tcl on flow-42 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | at least 1.02 ns (inputs) and 0.95 ns (outputs), slow corner, extracted | `make sram-lead` on flow-40 |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-42 (signoff-24); sign-off on flow-41: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-23, own-09 |
-| power, write workload | reported | 178.0 mW (typical corner, pads included) | signoff-23 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-25 |
+| setup in func, shift, capture, mbist | met | met, worst +0.051 ns | signoff-25 |
+| hold in every mode and corner | met | met, worst +0.030 ns | signoff-25 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-25 |
+| hold buffers | < 8% of cell area | 0.93% | scripts/hold_area.tcl on flow-43 |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | at least 0.980 ns (inputs) and 0.949 ns (outputs), slow corner, extracted | `make sram-lead` on flow-43 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-43 (signoff-25); sign-off on flow-41: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-25, signoff-23, own-09 |
+| power, write workload | reported | 181.7 mW (typical corner, pads included) | signoff-25 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The full sign-off run on the flow-42 GDS, signoff-24
-(runs/signoff-24_flow42.rst), ends **SIGNOFF FAIL**:
+The design is **not signed off**. The full sign-off run on the flow-43 GDS, signoff-25
+(runs/signoff-25_flow43.rst), ends **SIGNOFF OPEN**, with the routing check's top-layer row as the only
+open item:
 
 | result | checks |
 | --- | --- |
-| fail | record (four figures moved from those recorded for the frozen RTL), electrical (one SRAM BIST input 0.005 ns over its slew limit), slack (shift and capture output setup at host_data, four hold endpoints at the fast corner), crossings (the static entry for the deskew's BIST pins named registers that synthesis merged into the read bank's) |
 | open, tool row | routing top layer (5 of 6 items pass) |
-| pass (28) | lock, rebuilt, design, size, structure, frozen, equiv, placement, bench (17 of 17), antenna, grid, parasitics, corners, coverage, power, exceptions, clocks, sdc, constrained, macros, ir, gatesim (24 of 24), mutants, lvs (26 of 26), rtl, drc, goals, faults |
-| not applicable | levels (no hardened block) |
+| pass (31) | lock, rebuilt, design, size, structure, frozen, equiv, placement, bench (17 of 17), antenna, grid, parasitics, corners, electrical, slack (72 of 72), crossings, coverage, power, exceptions, clocks, sdc, constrained, macros, ir, gatesim (24 of 24), mutants, lvs (26 of 26), rtl, drc, goals, faults |
+| not applicable | levels (no hardened block), record (figures written to runs/signoff.csv by `--record`) |
 
-The mends are committed and not yet signed off: a closing ECO stage on the routed database
-(flow/eco_close.tcl, stages `close` and `antclose`) and the corrected crossing entry. The last full
-sign-off that ended SIGNOFF OPEN with only the tool row is signoff-23, on the frozen RTL's flow-41 GDS.
+The run before it, signoff-24 on flow-42, failed on electrical, slack and crossings. The closing ECO
+stage (flow/eco_close.tcl, stages `close` and `antclose`; flow-43) and the corrected crossing entry
+mended those three.
 
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
 so no padded chip meets the locked Metal5 limit so counted; the requirements place signal routing on
-Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-22 (the
-routing check alone on the flow-41 GDS). `make signal-layers` stands in: every routed signal wire and
-via of the final DEF is on Metal1 to Metal5.
+Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-25.
+`make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
+Metal5.
 
-The project's own checks pass on the flow-42 final database: scan shift simulation with random fill
+The project's own checks pass on the flow-43 final database: scan shift simulation with random fill
 through all 16 chains, four-state reset simulation, floorplan and scan check, hold-buffer area, signal
-layers, pinout and test vectors, each with its planted-fault run failing (flow-42). The hand-off views
-and the static IR-drop check (own-09) ran on flow-41 only.
+layers, pinout and test vectors, each with its planted-fault run failing (signoff-25), and `make
+sram-lead` meets its target at the slow corner. The hand-off views and the static IR-drop check (own-09)
+ran on flow-41 only.
 
 ## Closed
 
@@ -98,9 +100,7 @@ and the static IR-drop check (own-09) ran on flow-41 only.
 
 ## Open
 
-- signoff-24 fails on electrical, slack and crossings (Status); the closing ECO stage and the crossing
-  entry that mend them have not been through sign-off yet. The hand-off views, the own IR-drop check
-  and the SRAM clock lead report were not run on flow-42.
+- The hand-off views and the own IR-drop check were not run on flow-43; their figures are of flow-41.
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
@@ -160,8 +160,8 @@ content of its inputs changes (stamp files of sha256 sums). The ECO rounds after
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
 opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain and outside CI (flow-35, run at commit 6672fac). At 8 threads the chain took 3 hours 20 minutes from an
-empty build folder on the frozen RTL (flow-41) and about 3 hours 50 minutes on the repaired RTL with
-one restart (flow-42). Stages whose results follow the thread count stamp it, so keep THREADS
+empty build folder on the frozen RTL (flow-41) and 3 hours 45 minutes on the repaired RTL, closing
+stages included (flow-43). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
