@@ -203,7 +203,7 @@ module aalborg_fmt_tb;
   int          verify_timeout;
   int          random_error_rate;   // per 256 codewords
   int          random_error_max;
-  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set, 5 one slot-3 row per set
+  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set, 5 one slot-3 row per set, 6 forced_row of forced_set and one slot-3 row of every later set
   int          forced_set;
   int          forced_row;
   int          fault_low;
@@ -555,6 +555,7 @@ module aalborg_fmt_tb;
       3: if (set_number == forced_set && row == forced_row) return 6;
       4: if (!rewrite && row == forced_row) return 6;
       5: if (!rewrite && row == 48 + (set_number * 5) % 16) return 6;
+      6: if (!rewrite && (set_number == forced_set ? row == forced_row : row == 48 + (set_number * 5) % 16)) return 6;
       default: ;
     endcase
     return -1;
@@ -1838,6 +1839,171 @@ module aalborg_fmt_tb;
     if (value[IRQ_OVERRUN] || value[IRQ_SET_BAD]) fail($sformatf("IRQ_STATUS 0x%03h after the read at full skew", value));
   endtask
 
+  // READ BEHIND THE NEXT SET
+  // A probe outside the sign-off run list. The write is that of the full-skew
+  // read, from a set number drawn from +seed, and the read keeps tracks 12
+  // and 13 silent. Lanes 0 to 13 - behind carry 174 bits of skew and the
+  // others none, so a set's last codewords on the skewed lanes arrive behind
+  // exactly +behind (9 to 11) codewords of the next set. The playback start
+  // moves by up to 63 bits with the seed, which moves the lanes' completion
+  // order inside the deskew's write turns. With +early_rewrite=1
+  // the first set's failure is row 5, rewritten inside the set, so the first
+  // set already shares its last slot with the second. The second set then
+  // finds a free read buffer and its codewords take the longer decode of a
+  // stored row, where later sets are deferred while both buffers are held.
+  task automatic next_set_ahead(input int set_number, input logic [15:0] lost, output int most_behind,
+                                output int tied, output string late_lanes);
+    int finish_bit;
+    int behind;
+    int level;
+    most_behind = 0;
+    tied = 0;
+    late_lanes = "";
+    foreach (copies[i])
+      if (copies[i].set_number == set_number && !copies[i].rewrite && !lost[copies[i].lane]) begin
+        finish_bit = copies[i].tape_start + skew_bits[copies[i].lane];
+        behind = 0;
+        level = 0;
+        foreach (copies[j])
+          if (copies[j].set_number == set_number + 1 && !lost[copies[j].lane]) begin
+            if (copies[j].tape_start + skew_bits[copies[j].lane] < finish_bit) behind++;
+            if (copies[j].tape_start + skew_bits[copies[j].lane] == finish_bit) level++;
+          end
+        if (behind > 0) late_lanes = {late_lanes, $sformatf(" row %0d lane %0d slot %0d (%0d ahead, %0d level)",
+                                                            copies[i].row, copies[i].lane, copies[i].slot, behind, level)};
+        if (behind > most_behind || (behind == most_behind && level > tied)) begin
+          most_behind = behind;
+          tied = level;
+        end
+      end
+  endtask
+
+  task automatic test_read_behind();
+    int sets;
+    int set_start;
+    int behind_target;
+    int skewed_lanes;
+    int logged;
+    int possible;
+    int predicted;
+    int on_lost;
+    int late;
+    int shift;
+    int set_behind;
+    int set_tied;
+    int most_behind;
+    int first_index;
+    int bad_sets;
+    int early_rewrite;
+    real limit;
+    string late_lanes;
+    logic [31:0] value;
+    logic [15:0] lost;
+    sets = 6;
+    behind_target = 11;
+    void'($value$plusargs("behind=%d", behind_target));
+    if (behind_target < 9 || behind_target > 11) fail($sformatf("+behind=%0d, expected 9 to 11", behind_target));
+    skewed_lanes = 14 - behind_target;
+    early_rewrite = 0;
+    void'($value$plusargs("early_rewrite=%d", early_rewrite));
+    set_start = 16'h4000 + random_below(16'h8000);
+    lost = 16'h3000;
+    $display("read behind %0d from set %0d, early rewrite %0d", behind_target, set_start, early_rewrite);
+
+    // write
+    gap_bits = 1000;
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t * 37) % 97;
+    random_error_rate = 0;
+    forced_mode = early_rewrite ? 6 : 5;
+    forced_set = set_start;
+    forced_row = 5;
+    rl_write_rate();
+    start_write(set_start, 8'h5D);
+    start_host_writer(set_start, sets + 1);
+    wait_released(sets + 1, (sets + 4) * 9000 + 8000);
+    check_rows_done(set_start, sets + 1, logged, possible);
+    if (logged != 0) fail($sformatf("%0d rows failed for good while writing", logged));
+    if (rewrites_seen != sets + 1) fail($sformatf("%0d rewrites for %0d forced failures", rewrites_seen, sets + 1));
+    spi_write(REG_CTRL, 32'h0);
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 20000, "idle after write", value);
+    monitor_on = 1'b0;
+    tape_end = wl_count;
+    foreach (copies[i])
+      if (copies[i].rewrite)
+        $display("set %0d row %0d failed on lane %0d, rewritten on lane %0d slot %0d, %0d positions from the first of set %0d",
+                 copies[i].set_number, copies[i].row, copies[copy_index(copies[i].set_number, copies[i].row)].lane,
+                 copies[i].lane, copies[i].slot,
+                 copies[i].slot * 16 + copies[i].lane - set_first_position[entry_of(copies[i].set_number + 1)],
+                 copies[i].set_number + 1);
+
+    // read channel
+    host_to_read_direction();
+    read_silent = lost;
+    gap_bits = 0;
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t < skewed_lanes) ? 174 : 0;
+    $display("read skew: 174 bits on lanes 0 to %0d, none on lanes %0d to 15, tracks 12 and 13 silent",
+             skewed_lanes - 1, skewed_lanes);
+    most_behind = 0;
+    first_index = TAPE_BITS;
+    foreach (copies[i])
+      if (copies[i].set_number >= set_start && copies[i].set_number < set_start + sets + 1 && copies[i].tape_start < first_index)
+        first_index = copies[i].tape_start;
+    for (int k = 0; k < sets; k++) begin
+      next_set_ahead(set_start + k, lost, set_behind, set_tied, late_lanes);
+      $display("set %0d: behind at most %0d codewords of set %0d, %0d level with it;%s",
+               set_start + k, set_behind, set_start + k + 1, set_tied, late_lanes);
+      if (set_behind > most_behind) most_behind = set_behind;
+    end
+    $display("read behind: a codeword received behind at most %0d codewords of the next set", most_behind);
+    if (most_behind != behind_target)
+      fail($sformatf("bench error: a codeword behind at most %0d codewords of the next set, the probe needs %0d", most_behind, behind_target));
+
+    // read
+    spi_write(REG_CTRL, 32'h6);
+    poll_reg(REG_STATUS, 32'h7, 32'h6, 2000, "read mode entry", value);
+    watch_overrun = 1'b1;
+    watch_set_bad = 1'b1;
+    overrun_time = -1.0;
+    drain_stall_rate = 0;
+    drain_on = 1'b1;
+    start_playback(first_index - 300 - random_below(64), 8.333);
+    $display("playback from tape bit %0d at %0.1f ns", play_start, play_time0);
+    watch_read_sets(sets, sets, 4 * 8192 + 20000);
+    limit = $realtime + 4 * 8192 * core_period;
+    while (drained.size() < read_status_sets.size() * WORDS && $realtime < limit) @(posedge host_clk);
+    wait_host(20);
+    check_drained(0, read_status_sets.size());
+
+    // verdicts
+    bad_sets = 0;
+    for (int k = 0; k < read_status_sets.size(); k++) begin
+      position_erasures(set_start + k, lost, predicted, on_lost, late, shift);
+      next_set_ahead(set_start + k, lost, set_behind, set_tied, late_lanes);
+      $display("READ BEHIND set %0d: behind %0d, level %0d, shifted by %0d, %0d rows on lost tracks, %0d late, %0d erasures predicted, %0d reported, bad %0d",
+               set_start + k, set_behind, set_tied, shift, on_lost, late, predicted, read_status_erasures[k],
+               read_status_bad[k] || read_irq_bad[k]);
+      if (predicted > 10) fail($sformatf("bench error: read set %0d has %0d erasures predicted, outside the guaranteed case", set_start + k, predicted));
+      if (read_status_sets[k] != set_start + k) fail($sformatf("read set %0d is set %0d, expected %0d", k, read_status_sets[k], set_start + k));
+      if (read_status_erasures[k] != predicted)
+        fail($sformatf("read set %0d behind %0d: %0d erasures, %0d predicted from the positions written",
+                       read_status_sets[k], set_behind, read_status_erasures[k], predicted));
+      if (read_status_bad[k] || read_irq_bad[k]) begin
+        bad_sets++;
+        fail($sformatf("read set %0d behind %0d: %0d erasures, marked bad (READ_STATUS %0d, set_bad %0d)",
+                       read_status_sets[k], set_behind, read_status_erasures[k], read_status_bad[k], read_irq_bad[k]));
+      end
+    end
+    if (read_status_sets.size() != sets) fail($sformatf("%0d of %0d sets read", read_status_sets.size(), sets));
+    read_timeline(set_start, read_status_sets.size(), lost, read_deadline);
+    spi_read(REG_READ_STATS, value);
+    $display("READ BEHIND summary: behind %0d, %0d sets read, %0d bad, READ_STATS %0d corrected %0d overruns",
+             most_behind, read_status_sets.size(), bad_sets, value[15:0], value[31:16]);
+    if (value[31:16] != 0) fail($sformatf("%0d overruns", value[31:16]));
+    if (value[15:0] != sets) fail($sformatf("READ_STATS counts %0d corrected sets, expected %0d", value[15:0], sets));
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_OVERRUN] || value[IRQ_SET_BAD]) fail($sformatf("IRQ_STATUS 0x%03h after the read", value));
+  endtask
+
   // Back-to-back sets from a tape the bench writes itself, with two lost
   // tracks and two further rows of every set beyond C1.
   task automatic test_read_stream();
@@ -2971,6 +3137,7 @@ module aalborg_fmt_tb;
       "rww_faults":      watchdog_cycles = 200000;
       "wl_phase":        watchdog_cycles = 50000;
       "read_resets":     watchdog_cycles = 100000;
+      "read_behind":     watchdog_cycles = 300000;
       default:           watchdog_cycles = 100000;
     endcase
     fork
@@ -2996,6 +3163,7 @@ module aalborg_fmt_tb;
       "rww_faults":      test_rww_faults();
       "wl_phase":        test_wl_phase();
       "read_resets":     test_read_resets();
+      "read_behind":     test_read_behind();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(10);
