@@ -89,7 +89,7 @@ Not run or not checked
 
 - A stored pair with eleven codewords strictly ahead and none level. This would need the older set's
   codeword to end one bit ahead of the next set's codewords on the other skewed lanes. The bench change
-  for it was not built within the time given.
+  for it was begun, never built, and taken out.
 - A bad set from a level codeword, which would need a set with nine rows on lost tracks, a late row and
   a free read buffer, as in a stream after a pause long enough to drain a set.
 - Lane rates other than 60 MHz, READ_DEADLINE other than 768, a stalling host, and lost tracks other than
@@ -98,3 +98,6 @@ Not run or not checked
   initialisation. Eight seeds a configuration prove nothing beyond those runs.
 - The default bench run ``+test=read`` was run once with the probe build (BENCH PASS, eight ahead at full
   skew). Sign-off's bench, coverage and mutants were not run on this commit.
+
+After the probe was merged at 13637b1, ``signoff run signoff/aalborg_fmt.toml --only lock,design,bench``
+passed (bench 17 of 17, the same figures). Coverage and mutants were not run again on it.

@@ -101,3 +101,4 @@ flow-42,"repaired RTL (merged at f3964f3; chain of commit 077aebd)","whole chain
 signoff-24,"repaired RTL (flow-42 GDS; chain of commit 077aebd)","full sign-off: SIGNOFF FAIL (28 passed); record (figures moved from the frozen RTL's); electrical (A_BIST_DIN[55] slew 0.6001 against 0.5952); slack (shift and capture output setup -0.490 at host_data[15]; hold -0.043 shift; -0.00002 func); crossings (merged BIST registers not named); routing top-layer tool row open; gatesim 24 of 24; lvs 26 of 26; drc pass",-0.490,,-0.043,,0,,,signoff-24_flow42.rst
 flow-43,"repaired RTL (chain of commit a7a7997)","whole chain from an empty build folder at THREADS=8 in 3 h 45 min: the same files as flow-42 through the margin stage; closing stage close (2 buffers to buf_8; SRAM input driver to buf_16; 4 hold delays; 7 cells; 13 nets; 0 route violations) and antclose (4 diodes; 0 nets over the ratio); own checks pass (scan shift 15;499 bits; hold area 0.93%; signal layers; pinout unchanged; SRAM lead 0.949 ns slow); final.gds sha256 3db01ab9fe37",,,,1301,0,,,flow-43_closing_eco.rst
 signoff-25,"repaired RTL (flow-43 GDS; chain of commit a7a7997)","full sign-off with --record: SIGNOFF OPEN (31 passed; routing top-layer tool row open; record written); electrical 37 of 37; slack 72 of 72; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc; ir; power 181.71 mW",0.051,,0.030,,0,,,signoff-25_flow43.rst
+probe-13,"repaired RTL (bench of 9cdbd4e)","probe read_behind outside CI and the sign-off run list: read with a late codeword behind 9; 10 and 11 codewords of the next set; 48 runs (seeds 1 to 8; two write configurations); no set bad and no overrun; 3 runs (seed 2; early rewrite) with one erasure more than predicted: a codeword level with two next-set codewords decoded after 12 stored codewords; 11 cycles past the deadline",,,,,,,,probe-13_read_eleven_behind.rst

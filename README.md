@@ -108,6 +108,13 @@ ran on flow-41 only.
   older set's deadline lets one deferred codeword go first, and the plan's count leaves out idle time
   between the next set's codewords; with host_clk stopped after the mode-0 write the fill buffer stays
   busy until host_clk runs or host_rst_n is pulsed.
+- The read guarantee with a codeword behind 9, 10 and 11 codewords of the next set was probed in 48
+  runs (probe-13, `scripts/read_behind_probe.sh`, outside CI): every set was corrected and none
+  overran, but in the 3 runs of one seed a set's late codeword, ending on the same bit as two codewords
+  of the next set, was decoded after 12 stored codewords of that set, 11 cycles after the deadline had
+  closed the older set, which took one erasure more than its positions predict. The interface counts
+  only codewords received ahead, so such a level codeword is inside the guarantee, and a set with one
+  more erasure would be marked bad; no run built that case. Neither the RTL nor the interface is changed.
 - In read direction, read_idle can be 1 while the last word of a drain still waits in the port's output
   register, so a turnaround accepted then drops that word (interface, Host port). The host turns the port
   round only after taking the whole set, so no sequence of the interface loses it; not changed.
@@ -171,7 +178,7 @@ hours and stays out of CI. The IR-drop check's gate-level workload run alone tak
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
 `make vectors-rebuilt` compare doc/pinout.csv and tests/cases with their generators' output, which
 sign-off's rebuilt check needs first (`make signoff-run` makes them). Other targets: `make sram-lead`,
-`make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10);
+`make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10); `scripts/read_behind_probe.sh` (probe-13);
 `python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
 committed files.
 
