@@ -43,3 +43,20 @@ The sha256 of the results begin: antmargin.odb d3de81c8ef2f, close.odb 767a5b44f
 of the same stages from flow-42's databases gave the same final.odb and final.v. Its GDS began b26e056f86d7.
 KLayout writes the time into a GDS's headers, and the two GDS files were not compared further. ``make pinout vectors-rebuilt`` passed, doc/pinout.csv is unchanged, and the layout
 picture (doc/layout.png) is redrawn from this final database.
+
+Hand-off views and SRAM clock lead
+----------------------------------
+
+``make THREADS=8 views views-fault sram-lead`` on the final database, one OpenSTA session a corner::
+
+    VIEWS CHECK PASS: 16 views
+    VIEW BOARD CHECK PASS: aalborg_fmt_slow.lib: 50 pins     (worst out max +2.993 ns at wl_data[12])
+    VIEW BOARD CHECK PASS: aalborg_fmt_typ.lib: 50 pins
+    VIEW BOARD CHECK PASS: aalborg_fmt_fast.lib: 50 pins     (worst in min +1.936 ns at rl_data[8])
+    SRAM LEAD slow input registers: 12 core_clk ports, least lead 0.980 ns, 0 under 0.9 ns
+    SRAM LEAD slow output registers: 12 core_clk ports, least lead 0.949 ns, 0 under 0.9 ns
+
+The planted-fault run of the views check failed as it must. The board-level figures (doc/views.rst)
+are estimates on the models. At the fast corner the SRAM clocks lead their pin registers by 0.264 ns
+at least; the plan's 0.9 ns is a slow-corner figure, and fast-corner hold is judged by sign-off's slack
+check, which passed (signoff-25).

@@ -72,8 +72,8 @@ Metal5.
 The project's own checks pass on the flow-43 final database: scan shift simulation with random fill
 through all 16 chains, four-state reset simulation, floorplan and scan check, hold-buffer area, signal
 layers, pinout and test vectors, each with its planted-fault run failing (signoff-25), and `make
-sram-lead` meets its target at the slow corner. The hand-off views and the static IR-drop check (own-09)
-ran on flow-41 only.
+sram-lead` meets its target at the slow corner. The hand-off views and their board-level check pass on
+flow-43. The own static IR-drop check (own-09) ran on flow-41 only.
 
 ## Closed
 
@@ -100,7 +100,7 @@ ran on flow-41 only.
 
 ## Open
 
-- The hand-off views and the own IR-drop check were not run on flow-43; their figures are of flow-41.
+- The own IR-drop check was not run on flow-43; its figures are of flow-41.
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
