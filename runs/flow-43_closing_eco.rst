@@ -60,3 +60,11 @@ The planted-fault run of the views check failed as it must. The board-level figu
 are estimates on the models. At the fast corner the SRAM clocks lead their pin registers by 0.264 ns
 at least; the plan's 0.9 ns is a slow-corner figure, and fast-corner hold is judged by sign-off's slack
 check, which passed (signoff-25).
+
+Own IR-drop check, not finished
+-------------------------------
+
+``make THREADS=8 ir-drop`` started at 14:44 beside sign-off, the views and a CI run. Its gate-level
+workload run on the final netlist had written no activity when it was stopped at 17:06, after 2 hours 4
+minutes (5,427 s on flow-41, on a quieter machine). The check has no result on flow-43, and its figures
+in the README stay those of flow-41 (own-09). Sign-off's own ir check passed on this GDS (signoff-25).
