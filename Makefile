@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin close antclose final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -80,12 +80,8 @@ $(FLOW)/margin.stamp: $(FLOW)/sramclk.odb FORCE
 	$(call stamp,$(FLOW)/sramclk.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_margin.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/antmargin.stamp: $(FLOW)/margin.odb FORCE
 	$(call stamp,$(FLOW)/margin.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/close.stamp: $(FLOW)/antmargin.odb FORCE
-	$(call stamp,$(FLOW)/antmargin.odb $(OPENROAD_SETUP) flow/eco_close.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/antclose.stamp: $(FLOW)/close.odb FORCE
-	$(call stamp,$(FLOW)/close.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antclose.odb FORCE
-	$(call stamp,$(FLOW)/antclose.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/final.stamp: $(FLOW)/antmargin.odb FORCE
+	$(call stamp,$(FLOW)/antmargin.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -214,18 +210,6 @@ $(FLOW)/antmargin.odb: $(FLOW)/antmargin.stamp
 	ECO_IN=margin ECO_OUT=antmargin $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antmargin.log 2>&1 || (tail -20 $(FLOW)/antmargin.log; exit 1)
 	@grep "^ANTMARGIN BEFORE\|^ANTMARGIN DIODES\|^ANTMARGIN NETS\|^ANTMARGIN AFTER\|Number of violations" $(FLOW)/antmargin.log | tail -8
 
-# Sign-off's last misses on the first GDS of the pin repairs' RTL
-# (signoff-24), mended by name (flow/eco_close.tcl).
-$(FLOW)/close.odb: $(FLOW)/close.stamp
-	ECO_IN=antmargin ECO_OUT=close $(OPENROAD) flow/eco_close.tcl > $(FLOW)/close.log 2>&1 || (tail -20 $(FLOW)/close.log; exit 1)
-	@grep "^CLOSE\|Number of violations" $(FLOW)/close.log | tail -16
-
-# The closing stage's routes left the fill synchroniser's net over the
-# antenna ratio: the antenna round runs once more on its database.
-$(FLOW)/antclose.odb: $(FLOW)/antclose.stamp
-	ECO_IN=close ECO_OUT=antclose $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antclose.log 2>&1 || (tail -20 $(FLOW)/antclose.log; exit 1)
-	@grep "^ANTCLOSE BEFORE\|^ANTCLOSE DIODES\|^ANTCLOSE NETS\|^ANTCLOSE AFTER\|Number of violations" $(FLOW)/antclose.log | tail -8
-
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -259,8 +243,6 @@ antcap: $(FLOW)/antcap.odb
 sramclk: $(FLOW)/sramclk.odb
 margin: $(FLOW)/margin.odb
 antmargin: $(FLOW)/antmargin.odb
-close: $(FLOW)/close.odb
-antclose: $(FLOW)/antclose.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds

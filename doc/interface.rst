@@ -448,6 +448,9 @@ waits for it, which costs one decode.
 
 A set is complete when every row has a good copy, or READ_DEADLINE core cycles after the later of the
 C1 verdict of the first codeword of a newer set and the set's own latest verdict, whichever comes first.
+Codewords that end on the same bit are marked full by the deskew buffer at different times, and C1 can
+take them in either order. The deadline therefore does not complete a set while C1 still has to
+take or decode a codeword marked full within 32 core cycles of another.
 Rewrites move set boundaries into the middle of a slot, so the last codewords of a set can be decoded after
 the first of the next. Leaving read mode completes the sets held, and they are corrected and drained as
 usual. Rows without a good copy become erasures.

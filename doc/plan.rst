@@ -218,6 +218,18 @@ of the previous decode, 17 cycles before that verdict, or after a reread of up t
 verdict follows 71 cycles after its take, so at most 86 cycles after the previous verdict, plus the few
 cycles of set control's answer.
 
+Codewords that end on the same bit are not marked full together. A lane's last word waits up to 7 lane
+cycles for its SRAM write turn (13.4 core cycles at 60 MHz) and its flag crosses in 2 or 3 core cycles,
+so they are marked full up to 17 cycles apart at 60 MHz and are queued in that order. An older set's
+codeword can therefore follow every codeword of the next set that ends with it. The deskew buffer marks a
+slot as level when it is marked full within 32 core cycles of another (LEVEL_WINDOW, which covers lanes
+down to about 27 MHz), and tells set control while a level slot is at the head of the fresh queue or is
+held by C1. A set whose deadline has run out then stays open until that signal falls, which is at the
+latest when C1 has decoded the last codeword of the slot that ended together. With two lost tracks and no
+skew, the 14 codewords of a slot end together at T, the next set's first verdict comes by T + 98 and its
+deadline by T + 866, and the last of the 14 is decoded by T + 27 + 13 x 66 + 71 = T + 956. The hold thus
+moves a completion by at most about 90 cycles there, and by at most the track skew more with skew.
+
 A lane reset that cuts a reread still leaves C1 to make the row's 56 writes, with the words it did not
 receive as they stood, so that set control's count of pending writes drains. The row is not whole, so it
 must not count as good. C1 pulses c1_wr_cut with the row's buffer and number in the cycle after it takes
@@ -253,8 +265,10 @@ on a live track by its deadline. We count them from the positions written.
   or the set's previous verdict, by up to 13 decodes of 66 cycles. It misses D = 768 only when the set
   has one or two rows in that slot and the track skew puts them behind more than 11 codewords of the
   next set: after the first verdict of the next set, 10 more of its codewords and the set's own take
-  11 x 66 = 726 cycles. The count takes each codeword once, in completion order, and assumes that C1
-  decodes them back to back. Codewords of the next set that both read buffers turn away are deferred,
+  11 x 66 = 726 cycles. The count takes each codeword once and counts only the next set's codewords
+  that end before the set's own, and it assumes that C1 decodes them back to back. Codewords that end
+  with the set's own can be decoded ahead of it, but the set does not complete while C1 still has a
+  codeword of that group to take or decode (see Read above), so they do not count. Codewords of the next set that both read buffers turn away are deferred,
   and a decode again is offered only while no fresh codeword waits (see Read above), so it cannot come
   between codewords that wait for C1. In the bench's channel (skew up to 61 bits) a row behind more
   than 11 codewords of the next set does not occur.

@@ -132,6 +132,7 @@ module fmt_core #(
   logic [5:0]        c1_wr_row;
   logic              c1_wr_cut;
   logic              rb_c1_gnt;
+  logic              dsk_level_busy;
   logic              sc_c2_start;
   logic              sc_c2_buf;
   logic [63:0]       sc_c2_erasures;
@@ -308,6 +309,7 @@ module fmt_core #(
     .c1_wr_row           (c1_wr_row),
     .c1_wr_cut           (c1_wr_cut),
     .rb_c1_gnt           (rb_c1_gnt),
+    .dsk_level_busy      (dsk_level_busy),
     .sc_c2_start         (sc_c2_start),
     .sc_c2_buf           (sc_c2_buf),
     .sc_c2_erasures      (sc_c2_erasures),
@@ -522,6 +524,7 @@ module fmt_core #(
     .read_busy      (rbuf_busy),
     .dsk_overrun    (dsk_overrun),
     .dsk_codewords  (dsk_codewords),
+    .dsk_level_busy (dsk_level_busy),
     .lane_sync      (lane_sync),
     .mb_en          (mb_en),
     .mb_men         (mb_men),

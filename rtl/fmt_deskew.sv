@@ -26,6 +26,7 @@ module fmt_deskew (
   input  logic [1:0]  read_busy,       // read buffers in use, from set control
   output logic [15:0] dsk_overrun,
   output logic        dsk_codewords,
+  output logic        dsk_level_busy,  // a codeword that ended with others waits for C1 or is held by it
   output logic [15:0] lane_sync,
 
   input  logic        mb_en,
@@ -109,6 +110,13 @@ module fmt_deskew (
   logic [31:0] b_dout_q [2];
   logic [15:0] overrun_core;
   logic [15:0] overrun_seen_q;
+  logic [31:0] fill_prev_q;
+  logic [31:0] full_now;
+  logic [31:0] last_full_q;          // slots marked full by the latest event
+  logic [5:0]  since_full_q;
+  logic [31:0] level_q;              // slot marked full within LEVEL_WINDOW cycles of another
+  logic [2:0]  held_level_q;
+  logic [4:0]  fresh_head;
 
   logic [3:0]  mbist_delay_q;
   logic        porta_block_q;
@@ -340,6 +348,7 @@ module fmt_deskew (
       held_q <= 2'd0;
       parked_offered_q <= 1'b0;
       held_retry_q <= 3'b000;
+      held_level_q <= 3'b000;
       for (int h = 0; h < 3; h++) begin
         held_slot_q[h] <= 5'd0;
       end
@@ -354,9 +363,11 @@ module fmt_deskew (
         if (take && 2'(h) == held_q - 2'(pop || defer)) begin
           held_slot_q[h] <= offer_entry;
           held_retry_q[h] <= retry;
+          held_level_q[h] <= offer_fresh && level_q[offer_entry];
         end else if ((pop || defer) && h < 2) begin
           held_slot_q[h] <= held_slot_q[h < 2 ? h + 1 : h];
           held_retry_q[h] <= held_retry_q[h < 2 ? h + 1 : h] || retry;
+          held_level_q[h] <= held_level_q[h < 2 ? h + 1 : h];
         end else begin
           held_retry_q[h] <= held_retry_q[h] || retry;
         end
@@ -443,6 +454,46 @@ module fmt_deskew (
         assert (b_addr_q[4:0] == 5'd31)
           else $error("fmt_deskew: stream started before the last word of the previous one");
       end
+    end
+  end
+
+  // LEVEL CODEWORDS
+  // Codewords that end on the same bit are marked full up to 7 lane cycles
+  // apart, in write-turn order, so C1 can take them in any order. A slot
+  // marked full within LEVEL_WINDOW core cycles of another is level with it,
+  // and set control keeps a read set open past its deadline while C1 still
+  // has such a codeword to take or decode, because it can belong to that set.
+  localparam int LEVEL_WINDOW = 32;
+
+  assign full_now = fill_core ^ fill_prev_q;
+  assign fresh_head = queue_q[parked_count_q[4:0]];
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fill_prev_q <= 32'h0000_0000;
+      last_full_q <= 32'h0000_0000;
+      since_full_q <= 6'h3F;
+      level_q <= 32'h0000_0000;
+      dsk_level_busy <= 1'b0;
+    end else begin
+      fill_prev_q <= fill_core;
+
+      if (full_now != 32'h0000_0000) begin
+        last_full_q <= full_now;
+        since_full_q <= 6'd1;
+        for (int i = 0; i < 32; i++) begin
+          if (full_now[i]) begin
+            level_q[i] <= since_full_q <= 6'(LEVEL_WINDOW) || (full_now & ~(32'd1 << i)) != 32'h0000_0000;
+          end else if (last_full_q[i] && since_full_q <= 6'(LEVEL_WINDOW)) begin
+            level_q[i] <= 1'b1;
+          end
+        end
+      end else if (since_full_q != 6'h3F) begin
+        since_full_q <= since_full_q + 6'd1;
+      end
+
+      dsk_level_busy <= (queue_count_q > parked_count_q && level_q[fresh_head])
+                        || (held_level_q & ~(3'b111 << held_q)) != 3'b000;
     end
   end
 

@@ -33,6 +33,7 @@ module fmt_set_ctrl (
   input  logic [5:0]        c1_wr_row,
   input  logic              c1_wr_cut,           // the row's reread was cut by a lane reset
   input  logic              rb_c1_gnt,
+  input  logic              dsk_level_busy,      // C1 still has a codeword to take or decode that ended with others
 
   // C2
   output logic              sc_c2_start,
@@ -1189,7 +1190,8 @@ module fmt_set_ctrl (
       r_complete_now[b] = rrole[b] == B_FILL
                           && (r_all_good[b]
                               || (r_others_good[b] && r_go && r_use_buf == 1'(b))
-                              || (rdead_on[b] && rdead_cnt[b] >= cfg_read_deadline && !r_own_seen[b])
+                              || (rdead_on[b] && rdead_cnt[b] >= cfg_read_deadline && !r_own_seen[b]
+                                  && !dsk_level_busy)
                               || !read_mode);
     end
   end

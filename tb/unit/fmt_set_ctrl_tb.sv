@@ -39,6 +39,7 @@ module fmt_set_ctrl_tb;
   logic [5:0]  c1_wr_row = '0;
   logic        c1_wr_cut = 1'b0;
   logic        rb_c1_gnt = 1'b0;
+  logic        dsk_level_busy = 1'b0;
   logic        sc_c2_start;
   logic        sc_c2_buf;
   logic [63:0] sc_c2_erasures;
