@@ -203,9 +203,10 @@ module aalborg_fmt_tb;
   int          verify_timeout;
   int          random_error_rate;   // per 256 codewords
   int          random_error_max;
-  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set, 5 one slot-3 row per set, 6 forced_row of forced_set and one slot-3 row of every later set
+  int          forced_mode;         // 0 none, 1 one row per set, 2 two slot-3 rows per set, 3 one row always, 4 forced_row once a set, 5 one slot-3 row per set, 6 forced_row of forced_set and one slot-3 row of every later set, 7 queue position forced_row + 1 of forced_set and forced_row of later sets up to forced_last
   int          forced_set;
   int          forced_row;
+  int          forced_last;
   int          fault_low;
   int          fault_high;
   int          fault_after;         // read-backs that begin this many bits after the fault may fail
@@ -509,6 +510,10 @@ module aalborg_fmt_tb;
       end
   endtask
 
+  function automatic int queue_row(int set_number, int position);
+    return 16 * (position / 16) + ((position % 16 - set_number) % 16 + 16) % 16;
+  endfunction
+
   // Codeword bytes of a row as the design must send it.
   task automatic build_codeword(input int set_number, input int row, input bit rewrite, input logic [7:0] pass_number,
                                 output byte_t codeword [128]);
@@ -556,6 +561,8 @@ module aalborg_fmt_tb;
       4: if (!rewrite && row == forced_row) return 6;
       5: if (!rewrite && row == 48 + (set_number * 5) % 16) return 6;
       6: if (!rewrite && (set_number == forced_set ? row == forced_row : row == 48 + (set_number * 5) % 16)) return 6;
+      7: if (!rewrite && set_number >= forced_set && set_number <= forced_last
+             && row == queue_row(set_number, (set_number == forced_set) ? forced_row + 1 : forced_row)) return 9;
       default: ;
     endcase
     return -1;
@@ -857,6 +864,11 @@ module aalborg_fmt_tb;
     wl_count++;
   end
 
+
+  // LANE CLOCK EDGES
+  int          rl_edges = 0;
+
+  always @(posedge rl_clk) rl_edges = (rl_rst_n === 1'b1) ? rl_edges + 1 : 0;
 
   // READ LANES
   always @(posedge rl_clk) begin
@@ -2004,6 +2016,208 @@ module aalborg_fmt_tb;
     if (value[IRQ_OVERRUN] || value[IRQ_SET_BAD]) fail($sformatf("IRQ_STATUS 0x%03h after the read", value));
   endtask
 
+  // READ LEVEL WITH THE NEXT SET
+  // Six sets are written with the row at queue position 54 of the first set,
+  // and 53 of every later set but the last, failing once. Every set after the
+  // first then spans 65 positions, and the third ends on lane 1 of the slot in
+  // which the fourth starts on lane 2. On read, tracks 1 and 12 are silent
+  // and lanes 0, 13, 14 and 15 run 174 bits late, so the third set's last
+  // live row (lane 0) ends behind ten codewords of the fourth and on the same
+  // bit as three more. That set has nine rows on lost tracks and one late row,
+  // so it is corrected only if the level row is taken. The second set ends
+  // the same way, with eight rows on lost tracks. The tape is read once for
+  // each lead (+lead, or 400 to 407 bits), since the lead sets the order of
+  // the level codewords in the deskew's write turns.
+  localparam logic [15:0] LEVEL_LOST = 16'h1002;
+
+  task automatic read_level_lead(input int set_start, input int sets, input int first_index, input int lead,
+                                 output bit passed);
+    int errors_before;
+    int corrected;
+    int predicted;
+    int on_lost;
+    int late;
+    int shift;
+    real last_arrival;
+    real limit;
+    logic [31:0] value;
+    errors_before = errors;
+    read_status_sets.delete();
+    read_status_erasures.delete();
+    read_status_bad.delete();
+    read_irq_bad.delete();
+    read_complete_time.delete();
+    read_corrected_time.delete();
+    drained.delete();
+    drained_set_end.delete();
+    spi_read(REG_READ_STATS, value);
+    corrected = value[15:0];
+    spi_write(REG_IRQ_STATUS, 32'h3FF);
+
+    // read
+    spi_write(REG_CTRL, 32'h6);
+    poll_reg(REG_STATUS, 32'h7, 32'h6, 2000, "read mode entry", value);
+    watch_overrun = 1'b1;
+    watch_set_bad = 1'b1;
+    overrun_time = -1.0;
+    drain_stall_rate = 0;
+    drain_on = 1'b1;
+    // The deskew's write turns follow the lane clock, so the playback starts
+    // on a fixed phase of it and the lead alone sets the turn at each end.
+    do @(negedge rl_clk); while (rl_edges % 8 != 7);
+    start_playback(first_index - lead, 8.333);
+    $display("lead %0d: playback from tape bit %0d at %0.1f ns", lead, play_start, play_time0);
+    watch_read_sets(sets - 1, sets - 1, 4 * 8192 + 20000);
+
+    // last set
+    // No newer set follows the last one, so read mode is left to complete it,
+    // once its last copy has had time to be decoded.
+    last_arrival = 0.0;
+    foreach (copies[i])
+      if (!LEVEL_LOST[copies[i].lane] && arrival_time(copies[i]) > last_arrival) last_arrival = arrival_time(copies[i]);
+    limit = last_arrival + (2 * 16 * 117 + 117) * core_period;
+    if (limit > $realtime) wait_ns(limit - $realtime);
+    spi_write(REG_CTRL, 32'h4);
+    watch_read_sets(1, 1, 6 * 8192);
+    limit = $realtime + 4 * 8192 * core_period;
+    while (drained.size() < read_status_sets.size() * WORDS && $realtime < limit) @(posedge host_clk);
+    wait_host(20);
+    check_drained(0, read_status_sets.size());
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 4 * 8192, "idle after the read", value);
+
+    // verdicts
+    for (int k = 0; k < read_status_sets.size(); k++) begin
+      position_erasures(set_start + k, LEVEL_LOST, predicted, on_lost, late, shift);
+      $display("READ LEVEL lead %0d set %0d: %0d erasures predicted, %0d reported, bad %0d",
+               lead, set_start + k, predicted, read_status_erasures[k], read_status_bad[k] || read_irq_bad[k]);
+      if (read_status_sets[k] != set_start + k)
+        fail($sformatf("lead %0d: read set %0d is set %0d, expected %0d", lead, k, read_status_sets[k], set_start + k));
+      if (read_status_erasures[k] != predicted)
+        fail($sformatf("lead %0d: read set %0d has %0d erasures, %0d predicted from the positions written",
+                       lead, read_status_sets[k], read_status_erasures[k], predicted));
+      if (read_status_bad[k] || read_irq_bad[k])
+        fail($sformatf("lead %0d: read set %0d with %0d erasures marked bad (READ_STATUS %0d, set_bad %0d)",
+                       lead, read_status_sets[k], read_status_erasures[k], read_status_bad[k], read_irq_bad[k]));
+    end
+    if (read_status_sets.size() != sets) fail($sformatf("lead %0d: %0d of %0d sets read", lead, read_status_sets.size(), sets));
+    read_timeline(set_start, read_status_sets.size(), LEVEL_LOST, read_deadline);
+    spi_read(REG_READ_STATS, value);
+    if (value[31:16] != 0) fail($sformatf("lead %0d: READ_STATS counts %0d overruns", lead, value[31:16]));
+    if (value[15:0] != corrected + sets)
+      fail($sformatf("lead %0d: READ_STATS counts %0d corrected sets, expected %0d", lead, value[15:0], corrected + sets));
+    spi_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_OVERRUN] || value[IRQ_SET_BAD]) fail($sformatf("lead %0d: IRQ_STATUS 0x%03h after the read", lead, value));
+    passed = errors == errors_before;
+    $display("READ LEVEL lead %0d: %s", lead, passed ? "pass" : "FAIL");
+  endtask
+
+  task automatic test_read_level();
+    int sets;
+    int set_start;
+    int level_set;
+    int logged;
+    int possible;
+    int base;
+    int first;
+    int last;
+    int position;
+    int predicted;
+    int on_lost;
+    int late;
+    int shift;
+    int set_behind;
+    int set_tied;
+    int most_behind;
+    int first_index;
+    int lead;
+    int leads [$];
+    bit passed;
+    string late_lanes;
+    string failed_leads;
+    logic [31:0] value;
+    sets = 6;
+    set_start = 16'h2B70;
+    level_set = set_start + 2;
+
+    // write
+    random_error_rate = 0;
+    forced_mode = 7;
+    forced_set = set_start;
+    forced_row = 53;
+    forced_last = set_start + sets - 2;
+    rl_write_rate();
+    start_write(set_start, 8'h6C);
+    start_host_writer(set_start, sets);
+    wait_released(sets, (sets + 3) * 9000 + 8000);
+    check_rows_done(set_start, sets, logged, possible);
+    if (logged != 0) fail($sformatf("%0d rows failed for good while writing", logged));
+    if (rewrites_seen != sets - 1) fail($sformatf("%0d rewrites for %0d forced failures", rewrites_seen, sets - 1));
+    check_no_gap();
+    spi_write(REG_CTRL, 32'h0);
+    poll_reg(REG_STATUS, 32'h63, 32'h60, 20000, "idle after write", value);
+    monitor_on = 1'b0;
+    tape_end = wl_count;
+
+    // read channel
+    read_silent = LEVEL_LOST;
+    gap_bits = 0;
+    for (int t = 0; t < 16; t++) skew_bits[t] = (t == 0 || t >= 13) ? 174 : 0;
+
+    // geometry
+    base = set_first_position[entry_of(set_start)];
+    first_index = TAPE_BITS;
+    foreach (copies[i]) begin
+      if (copies[i].tape_start < first_index) first_index = copies[i].tape_start;
+      if (copies[i].rewrite)
+        $display("set %0d row %0d failed at position %0d, rewritten at position %0d (lane %0d)",
+                 copies[i].set_number, copies[i].row,
+                 copies[copy_index(copies[i].set_number, copies[i].row)].slot * 16
+                 + copies[copy_index(copies[i].set_number, copies[i].row)].lane - base,
+                 copies[i].slot * 16 + copies[i].lane - base, copies[i].lane);
+    end
+    most_behind = 0;
+    for (int k = 0; k < sets; k++) begin
+      first = 1 << 30;
+      last = -1;
+      foreach (copies[i])
+        if (copies[i].set_number == set_start + k && !copies[i].rewrite) begin
+          position = copies[i].slot * 16 + copies[i].lane - base;
+          if (position < first) first = position;
+          if (position > last) last = position;
+        end
+      position_erasures(set_start + k, LEVEL_LOST, predicted, on_lost, late, shift);
+      next_set_ahead(set_start + k, LEVEL_LOST, set_behind, set_tied, late_lanes);
+      $display("set %0d: positions %0d to %0d, %0d rows on lost tracks, %0d late, %0d erasures predicted; behind at most %0d codewords of set %0d, %0d level;%s",
+               set_start + k, first, last, on_lost, late, predicted, set_behind, set_start + k + 1, set_tied, late_lanes);
+      if (shift != ((k == 0) ? 0 : 1))
+        fail($sformatf("bench error: set %0d spans %0d positions, expected %0d", set_start + k, 64 + shift, (k == 0) ? 64 : 65));
+      if (predicted > 10)
+        fail($sformatf("bench error: set %0d has %0d erasures predicted, outside the guaranteed case", set_start + k, predicted));
+      if (set_behind > most_behind) most_behind = set_behind;
+    end
+    if (most_behind > 11) fail($sformatf("bench error: a codeword behind %0d codewords of the next set", most_behind));
+    next_set_ahead(level_set, LEVEL_LOST, set_behind, set_tied, late_lanes);
+    if (set_behind != 10 || set_tied != 3)
+      fail($sformatf("bench error: set %0d ends behind %0d codewords of the next set and level with %0d, the test needs 10 and 3",
+                     level_set, set_behind, set_tied));
+    position_erasures(level_set, LEVEL_LOST, predicted, on_lost, late, shift);
+    if (on_lost != 9 || predicted != 10)
+      fail($sformatf("bench error: set %0d has %0d rows on lost tracks and %0d erasures predicted, the test needs 9 and 10",
+                     level_set, on_lost, predicted));
+
+    // reads
+    if ($value$plusargs("lead=%d", lead)) leads.push_back(lead);
+    else for (int l = 400; l < 408; l++) leads.push_back(l);
+    host_to_read_direction();
+    spi_write(REG_READ_DEADLINE, read_deadline);
+    failed_leads = "";
+    foreach (leads[n]) begin
+      read_level_lead(set_start, sets, first_index, leads[n], passed);
+      if (!passed) failed_leads = {failed_leads, $sformatf(" %0d", leads[n])};
+    end
+    $display("READ LEVEL summary: %0d leads read, failing:%s", leads.size(), (failed_leads == "") ? " none" : failed_leads);
+  endtask
+
   // Back-to-back sets from a tape the bench writes itself, with two lost
   // tracks and two further rows of every set beyond C1.
   task automatic test_read_stream();
@@ -3138,6 +3352,7 @@ module aalborg_fmt_tb;
       "wl_phase":        watchdog_cycles = 50000;
       "read_resets":     watchdog_cycles = 100000;
       "read_behind":     watchdog_cycles = 300000;
+      "read_level":      watchdog_cycles = 160000 + 90000 * 8;
       default:           watchdog_cycles = 100000;
     endcase
     fork
@@ -3164,6 +3379,7 @@ module aalborg_fmt_tb;
       "wl_phase":        test_wl_phase();
       "read_resets":     test_read_resets();
       "read_behind":     test_read_behind();
+      "read_level":      test_read_level();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     wait_core(10);
