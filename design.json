@@ -89,7 +89,8 @@
       "+test=skew_overrun",
       "+test=rww_faults",
       "+test=wl_phase",
-      "+test=read_resets"
+      "+test=read_resets",
+      "+test=read_level"
     ]
   },
   "spec": "doc/plan.rst",
