@@ -102,3 +102,4 @@ signoff-24,"repaired RTL (flow-42 GDS; chain of commit 077aebd)","full sign-off:
 flow-43,"repaired RTL (chain of commit a7a7997)","whole chain from an empty build folder at THREADS=8 in 3 h 45 min: the same files as flow-42 through the margin stage; closing stage close (2 buffers to buf_8; SRAM input driver to buf_16; 4 hold delays; 7 cells; 13 nets; 0 route violations) and antclose (4 diodes; 0 nets over the ratio); own checks pass (scan shift 15;499 bits; hold area 0.93%; signal layers; pinout unchanged; SRAM lead 0.949 ns slow); final.gds sha256 3db01ab9fe37",,,,1301,0,,,flow-43_closing_eco.rst
 signoff-25,"repaired RTL (flow-43 GDS; chain of commit a7a7997)","full sign-off with --record: SIGNOFF OPEN (31 passed; routing top-layer tool row open; record written); electrical 37 of 37; slack 72 of 72; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc; ir; power 181.71 mW",0.051,,0.030,,0,,,signoff-25_flow43.rst
 probe-13,"repaired RTL (bench of 9cdbd4e)","probe read_behind outside CI and the sign-off run list: read with a late codeword behind 9; 10 and 11 codewords of the next set; 48 runs (seeds 1 to 8; two write configurations); no set bad and no overrun; 3 runs (seed 2; early rewrite) with one erasure more than predicted: a codeword level with two next-set codewords decoded after 12 stored codewords; 11 cycles past the deadline",,,,,,,,probe-13_read_eleven_behind.rst
+bench-13,"level-codeword repair (commit 33272ee; bench cf39aac)","new bench run read_level: a set's last live row level with 3 next-set codewords and behind 10; fails on the RTL of 1266909 at leads 403 to 407 (set 2: 11 erasures and bad; set 1: one erasure more); passes at all 8 leads on the repaired RTL; twelve bench runs; R2; R10; probe-13 48 runs pass; coverage 99.22% and 98.38%; mutants 26 of 30 and 17 of 20",,,,,,,,bench-13_read_level.rst
