@@ -159,7 +159,10 @@ into the middle of a slot, so C1 can decode the older set's last codewords up to
 15 codewords after the first of the newer set. Each of them restarts the older set's
 deadline, whether it is correctable or not, while verdicts with another pass byte do
 not. The completion is decided in the cycle READ_DEADLINE cycles after the one in which
-``c1_vd_valid`` of the later verdict is high. Leaving read mode completes every set held
+``c1_vd_valid`` of the later verdict is high, or later while ``dsk_level_busy`` is high: the
+deskew buffer raises it while C1 still has to take or decode a codeword that was marked full
+within 32 cycles of another, because codewords that end together are queued in write-turn
+order and one of them can be the set's own. Leaving read mode completes every set held
 at once, since no codeword is taken after it. Rows that are not good become erasures
 (bit r of ``sc_c2_erasures`` is row r). C2 takes complete sets in set order, so a
 complete set waits for an older set that is still filling. C2 also waits until every
