@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -80,8 +80,10 @@ $(FLOW)/margin.stamp: $(FLOW)/sramclk.odb FORCE
 	$(call stamp,$(FLOW)/sramclk.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_margin.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/antmargin.stamp: $(FLOW)/margin.odb FORCE
 	$(call stamp,$(FLOW)/margin.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antmargin.odb FORCE
-	$(call stamp,$(FLOW)/antmargin.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/antpin.stamp: $(FLOW)/antmargin.odb FORCE
+	$(call stamp,$(FLOW)/antmargin.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antpin.odb FORCE
+	$(call stamp,$(FLOW)/antpin.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -210,6 +212,13 @@ $(FLOW)/antmargin.odb: $(FLOW)/antmargin.stamp
 	ECO_IN=margin ECO_OUT=antmargin $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antmargin.log 2>&1 || (tail -20 $(FLOW)/antmargin.log; exit 1)
 	@grep "^ANTMARGIN BEFORE\|^ANTMARGIN DIODES\|^ANTMARGIN NETS\|^ANTMARGIN AFTER\|Number of violations" $(FLOW)/antmargin.log | tail -8
 
+# A net that the antenna rounds leave over the ratio with a diode near its
+# gate, which the route joins above the failing layer, gets a diode at each
+# input pin (flow/antenna_pin.tcl).
+$(FLOW)/antpin.odb: $(FLOW)/antpin.stamp
+	ECO_IN=antmargin ECO_OUT=antpin $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antpin.log 2>&1 || (tail -20 $(FLOW)/antpin.log; exit 1)
+	@grep "^ANTPIN BEFORE\|^ANTPIN DIODES\|^ANTPIN NETS\|^ANTPIN AFTER\|Number of violations" $(FLOW)/antpin.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -243,12 +252,17 @@ antcap: $(FLOW)/antcap.odb
 sramclk: $(FLOW)/sramclk.odb
 margin: $(FLOW)/margin.odb
 antmargin: $(FLOW)/antmargin.odb
+antpin: $(FLOW)/antpin.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
 # CONTINUOUS INTEGRATION
 # The bench passes whole, so its coverage and mutants run with it.
+# The level-codeword read runs beside the sign-off bench (scripts/read_level.sh).
+read-level:
+	scripts/read_level.sh
+
 ci-bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
@@ -323,7 +337,7 @@ prove-m104-fault:
 	grep "^FAIL take induction  DONE (UNKNOWN" build/prove/m104_fault.log
 	grep "^FAIL hold induction  DONE (UNKNOWN" build/prove/m104_fault.log
 
-ci: ci-bench report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault
+ci: ci-bench read-level report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v

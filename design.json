@@ -89,8 +89,7 @@
       "+test=skew_overrun",
       "+test=rww_faults",
       "+test=wl_phase",
-      "+test=read_resets",
-      "+test=read_level"
+      "+test=read_resets"
     ]
   },
   "spec": "doc/plan.rst",
