@@ -74,9 +74,16 @@ Other runs on the repaired RTL
 - probe-13's 48 runs (``+test=read_behind``, behind 9 to 11, both write configurations, seeds 1 to 8):
   BENCH PASS, and all 288 sets read report the erasures that their positions predict, where the RTL of
   1266909 gave one more in 3 runs.
-- ``signoff run --only lock,design,bench`` (12 runs, before read_level joined the list): 17 of 17 items;
-  ``--only coverage,mutants``: lines 99.22%, branches 98.38%, mutants 26 of 30 and 17 of 20 with the
-  same survivors as before (7, 17, 21, 29; 90, 103, 104).
+- ``signoff run --only lock,design,bench`` (the twelve runs): 17 of 17 items; ``--only
+  coverage,mutants``: lines 99.22%, branches 98.38%, mutants 26 of 30 and 17 of 20 with the same
+  survivors as before (7, 17, 21, 29; 90, 103, 104).
+
+read_level is not in sign-off's run list, which takes twelve runs at most and 40 s for all of them
+together (the twelve took 30.9 s in bench-12). A 13th run failed sign-off's design check (signoff-26),
+and the read run with one lead of read_level appended after its own reads failed at the second write,
+whose rows all came back for rewrite. scripts/read_level.sh (``make read-level``, in CI) builds the
+bench as scripts/long_runs.sh does and runs ``+test=read_level``; it passes only on BENCH PASS with all
+8 leads passing.
 
 Not run: level codewords with lanes below 60 MHz, and a level group that holds an older set's rewrite
 rather than its normal row.

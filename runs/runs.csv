@@ -103,3 +103,5 @@ flow-43,"repaired RTL (chain of commit a7a7997)","whole chain from an empty buil
 signoff-25,"repaired RTL (flow-43 GDS; chain of commit a7a7997)","full sign-off with --record: SIGNOFF OPEN (31 passed; routing top-layer tool row open; record written); electrical 37 of 37; slack 72 of 72; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc; ir; power 181.71 mW",0.051,,0.030,,0,,,signoff-25_flow43.rst
 probe-13,"repaired RTL (bench of 9cdbd4e)","probe read_behind outside CI and the sign-off run list: read with a late codeword behind 9; 10 and 11 codewords of the next set; 48 runs (seeds 1 to 8; two write configurations); no set bad and no overrun; 3 runs (seed 2; early rewrite) with one erasure more than predicted: a codeword level with two next-set codewords decoded after 12 stored codewords; 11 cycles past the deadline",,,,,,,,probe-13_read_eleven_behind.rst
 bench-13,"level-codeword repair (commit 33272ee; bench cf39aac)","new bench run read_level: a set's last live row level with 3 next-set codewords and behind 10; fails on the RTL of 1266909 at leads 403 to 407 (set 2: 11 erasures and bad; set 1: one erasure more); passes at all 8 leads on the repaired RTL; twelve bench runs; R2; R10; probe-13 48 runs pass; coverage 99.22% and 98.38%; mutants 26 of 30 and 17 of 20",,,,,,,,bench-13_read_level.rst
+flow-44,"level-codeword repair (chain of commit 178f761)","whole chain at THREADS=8 in 4 h 6 min on a shared machine, without the named closing stages; overflow 867; route 17;805 after the first iteration and 3 at the end; margin stage setup -0.108 to +0.021 ns; new stage antpin (1 diode on net32883; 0 nets over the ratio); final.gds sha256 2f97ec37f9ce",,,,867,0,,,flow-44_level_codewords_layout.rst
+signoff-26,"level-codeword repair (flow-44 GDS before antpin; design.json of 055bec6)","full sign-off stopped after its antenna failure: design (13 bench runs; at most 12) and antenna (net32883 Metal2 ratio 823.69 against 200) failed; lock; rebuilt; size; structure; frozen; placement; equiv; crossings 18 of 18; bench 18 of 18; coverage; power passed; slack; electrical; drc; lvs; gatesim; ir not reached",,,,,,,,flow-44_level_codewords_layout.rst

@@ -9,9 +9,9 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-43](doc/layout.png)
+![Routed chip, flow run flow-44](doc/layout.png)
 
-The picture is the final database of flow-43 (chain of commit a7a7997, the RTL of the pin repairs), drawn
+The picture is the final database of flow-44 (chain of commit 178f761, the RTL of the level-codeword repair), drawn
 by scripts/layout_picture.py:
 the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along
 the south edge and the empty south-east keep-out.
@@ -19,11 +19,12 @@ the south edge and the empty south-east keep-out.
 ## Targets and results
 
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
-merged at commit f3964f3). Its layout is flow-43 (chain of commit a7a7997: flow-42's chain with a closing
-ECO stage), and the full sign-off run on that GDS, signoff-25, ends **SIGNOFF OPEN** with only the
-top-layer tool row open (Status). Figures marked signoff-25 and flow-43 are of that layout. Figures
-marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL (commit 07f169f) and were not run
-again on the repaired RTL. Bench throughput figures come from bench-07 (commit
+merged at commit f3964f3) and then so that the read deadline waits for codewords that ended together
+(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-44 (chain of commit
+178f761, runs/flow-44_level_codewords_layout.rst). Its full sign-off run is signoff-27 (Status).
+Figures marked signoff-25 and flow-43 are of the layout of the pin repairs alone (chain of commit
+a7a7997), and figures marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL (commit
+07f169f); neither was run again on flow-44 unless the row says so. Bench throughput figures come from bench-07 (commit
 6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
 Each run has its record in runs/ and its row in runs/runs.csv.
 
@@ -48,19 +49,13 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 
 ## Status
 
-The design is **not signed off**. The full sign-off run on the flow-43 GDS, signoff-25
-(runs/signoff-25_flow43.rst), ends **SIGNOFF OPEN**, with the routing check's top-layer row as the only
-open item:
+The design is **not signed off**. The full sign-off run on the flow-44 GDS, signoff-27, had not ended
+at this commit (its lock, rebuilt and design checks had passed). The run before it on flow-44 without the ``antpin`` stage,
+signoff-26, was stopped after failing its antenna check on one net and its design check on a 13th bench
+run; both causes are mended (flow-44 record).
 
-| result | checks |
-| --- | --- |
-| open, tool row | routing top layer (5 of 6 items pass) |
-| pass (31) | lock, rebuilt, design, size, structure, frozen, equiv, placement, bench (17 of 17), antenna, grid, parasitics, corners, electrical, slack (72 of 72), crossings, coverage, power, exceptions, clocks, sdc, constrained, macros, ir, gatesim (24 of 24), mutants, lvs (26 of 26), rtl, drc, goals, faults |
-| not applicable | levels (no hardened block), record (figures written to runs/signoff.csv by `--record`) |
-
-The run before it, signoff-24 on flow-42, failed on electrical, slack and crossings. The closing ECO
-stage (flow/eco_close.tcl, stages `close` and `antclose`; flow-43) and the corrected crossing entry
-mended those three.
+The last complete run, signoff-25 on the flow-43 GDS (the RTL of the pin repairs), ended **SIGNOFF
+OPEN** with the routing check's top-layer row as the only open item (31 checks passed).
 
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
@@ -69,7 +64,8 @@ Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, la
 `make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
 Metal5.
 
-The project's own checks pass on the flow-43 final database: scan shift simulation with random fill
+The project's own checks on the flow-44 final database had not ended at this commit. They passed on the
+flow-43 final database: scan shift simulation with random fill
 through all 16 chains, four-state reset simulation, floorplan and scan check, hold-buffer area, signal
 layers, pinout and test vectors, each with its planted-fault run failing (signoff-25), and `make
 sram-lead` meets its target at the slow corner. The hand-off views and their board-level check pass on
@@ -77,6 +73,12 @@ flow-43. The own static IR-drop check (own-09) ran on flow-41 only.
 
 ## Closed
 
+- The read deadline waits for codewords that ended together (bench-13): the deskew buffer flags a slot
+  marked full within 32 core cycles of another while C1 still has it to take or decode, and set control
+  completes a set on its deadline only once the flag is low. The bench run read_level, in which a set's
+  last live row ends on the same bit as three codewords of the next set and behind ten, failed at 5 of
+  8 leads on the RTL of commit 1266909 (11 erasures, set bad) and passes at all 8; probe-13's 48 runs now
+  give every set the erasures that its positions predict.
 - Five faults at the pins repaired, each with a bench check that fails on the frozen RTL (bench-12):
   a set whose every word the port took is now completed when write mode ends or a host reset comes in
   its parity rows, mbist_start is taken only while mode 3 is in force, a lane reset leaves MBIST and the
@@ -100,7 +102,7 @@ flow-43. The own static IR-drop check (own-09) ran on flow-41 only.
 
 ## Open
 
-- The own IR-drop check was not run on flow-43; its figures are of flow-41.
+- The own IR-drop check was not run on flow-43 or flow-44; its figures are of flow-41 (own-09).
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
@@ -108,13 +110,8 @@ flow-43. The own static IR-drop check (own-09) ran on flow-41 only.
   older set's deadline lets one deferred codeword go first, and the plan's count leaves out idle time
   between the next set's codewords; with host_clk stopped after the mode-0 write the fill buffer stays
   busy until host_clk runs or host_rst_n is pulsed.
-- The read guarantee with a codeword behind 9, 10 and 11 codewords of the next set was probed in 48
-  runs (probe-13, `scripts/read_behind_probe.sh`, outside CI): every set was corrected and none
-  overran, but in the 3 runs of one seed a set's late codeword, ending on the same bit as two codewords
-  of the next set, was decoded after 12 stored codewords of that set, 11 cycles after the deadline had
-  closed the older set, which took one erasure more than its positions predict. The interface counts
-  only codewords received ahead, so such a level codeword is inside the guarantee, and a set with one
-  more erasure would be marked bad; no run built that case. Neither the RTL nor the interface is changed.
+- read_level is a run of the top-level bench outside sign-off's run list, which takes twelve runs at
+  most and 40 s in all; `make read-level` (scripts/read_level.sh) runs it in CI.
 - In read direction, read_idle can be 1 while the last word of a drain still waits in the port's output
   register, so a turnaround accepted then drops that word (interface, Host port). The host turns the port
   round only after taking the whole set, so no sequence of the interface loses it; not changed.
@@ -155,21 +152,23 @@ through placement, `signoff run --early` on the placed database, the floorplan a
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it
 must fail), the IR-drop check's log, SAIF and LEF readers on their test cases (`make ir-log-fault`), and
 the proofs of mutants 29, 7, 103 and 104 with their planted faults (`make prove-m29 prove-m29-fault
-prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`). From a clean clone with
+prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`) and the bench run
+read_level (`make read-level`). Before read_level joined it, from a clean clone with
 an empty HOME it passed in 22 minutes 4 seconds at commit 8c712c4, beside the own IR-drop check's
 gate-level run (21 minutes 5 seconds at commit a93e8cb; 19 minutes 21 seconds at commit 515a5d4 on the
 frozen RTL).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
-`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `close`, `antclose`, `final`,
-`gds`. A stage runs again when the
+`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `antpin`, `final`, `gds`. A stage runs again when the
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
-opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain and outside CI (flow-35, run at commit 6672fac). At 8 threads the chain took 3 hours 20 minutes from an
-empty build folder on the frozen RTL (flow-41) and 3 hours 45 minutes on the repaired RTL, closing
-stages included (flow-43). Stages whose results follow the thread count stamp it, so keep THREADS
+opening comment and in the run records (flow-33 to flow-40); `eco5` stays a trial outside the chain and outside CI (flow-35, run at commit 6672fac), as do the
+named closing stages of flow-43 (flow/eco_close.tcl with its antenna round, run at commit 1266909). At 8 threads the chain took 3 hours 20 minutes from an
+empty build folder on the frozen RTL (flow-41), 3 hours 45 minutes on the RTL of the pin repairs with
+its closing stages (flow-43), and 4 hours 6 minutes on the level-codeword RTL on a shared machine, with
+`antpin` run after it (flow-44). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
@@ -179,7 +178,7 @@ hours and stays out of CI. The IR-drop check's gate-level workload run alone tak
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
 `make vectors-rebuilt` compare doc/pinout.csv and tests/cases with their generators' output, which
 sign-off's rebuilt check needs first (`make signoff-run` makes them). Other targets: `make sram-lead`,
-`make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10); `scripts/read_behind_probe.sh` (probe-13);
+`make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10); `scripts/read_behind_probe.sh` (probe-13); `make read-level`;
 `python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
 committed files.
 
