@@ -2,9 +2,10 @@ Aalborg-FMT integration notes
 =============================
 
 What chip integration, the package and the board need from this design, with the figures of the last
-runs on the final database (flow-40, GDS of commit 9b29cb8, rebuilt with the same databases as flow-41). The behaviour at the pins and registers is
+runs on the final database (flow-44, GDS of commit 178f761). The behaviour at the pins and registers is
 in the interface note; the plan gives the specification. The design is **not signed off**: the sign-off
-run on this GDS ends SIGNOFF OPEN with the routing check's top-layer row open (README, Status).
+run on this GDS (signoff-27) ends SIGNOFF FAIL on output setup in the test modes and on clock slew and
+test-clock port skew, beside the routing check's top-layer row (README, Status).
 
 Hand-over set
 -------------
@@ -22,7 +23,7 @@ doc/pinout.csv lists every bond pad (``make pinout``, generated from the final d
 Die, pads and package
 ---------------------
 
-- Die 3,296.16 um square; core 2,509.92 um square (floorplan stage, flow-40).
+- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-44).
 - 80 pads of the kit's I/O library, each with a 70 um bond pad on TopMetal2; pin centres in
   doc/pinout.csv. West: host port; north: write lanes and wl_clk; south: read lanes and rl_clk; east:
   clocks, resets, SPI, irq and test pins.
@@ -33,7 +34,7 @@ Die, pads and package
   3.6 V), as the kit's corners give them.
 - Keep-out: the core's south-east square, 627.5 um a side, at 2,275.6 to 2,903.0 um by 393.1 to
   1,020.6 um from the die's lower-left corner, holds no cells, macros, routing or grid below TopMetal2,
-  fill aside (check_floorplan on flow-40). It is kept for the next revision's temperature sensor. The
+  fill aside (check_floorplan on flow-44). It is kept for the next revision's temperature sensor. The
   pads that face it are supply and static pins (IOVDD, IOVSS, VDD, VSS, scan_en, test_mode).
 
 Clocks and resets
@@ -70,20 +71,20 @@ pin, so the board's SPI master runs spi_sck at most at core_clk / 12 (9.5 MHz), 
 52.2 ns, and its delay and setup time must fit in the 10 ns left. The timing models carry these pins' arcs; for wl_data the board's
 analysis needs the two multicycle lines of the hand-off views note.
 
-Sign-off's figures on the flow-41 GDS (signoff-21, as signoff-13 on flow-40), worst over the ports and corners: setup +0.179 ns in
-shift and capture (host_data[15] output against the tester's window), +0.304 ns in func and MBIST; hold
-+0.020 ns at the fast corner.
+Sign-off's figures on the flow-44 GDS (signoff-27), worst over the ports and corners: setup -0.704 ns
+in shift and capture (host_data[15] and four more host outputs against the tester's window, a miss),
++0.022 ns in func and MBIST; hold +0.020 ns.
 
 Test
 ----
 
 - test_mode and scan_en select the mode (interface note, Scan test). Scan-in i is rl_data[i], scan-out i
-  is wl_data[i]; the test clock enters on core_clk. 16 chains of 956 and 957 flops (15,311 scan flops,
+  is wl_data[i]; the test clock enters on core_clk. 16 chains of 965 flops (15,440 scan flops,
   32 lockup latches) in four groups; four test clock cycles shift every chain by one bit, and at most a
   quarter of the flops clock on any edge. The scan shift simulation with random fill passes on the final
-  netlist (15,457 output bits, no error, no domain reset during shift; flow-40).
+  netlist (15,584 output bits, no error, no domain reset during shift; flow-44).
 - MBIST runs over SPI on all twelve SRAMs (interface note, MBIST); it passes on the final netlist
-  (sign-off gatesim, 24 of 24 runs, signoff-21).
+  (sign-off gatesim, 24 of 24 runs, signoff-27).
 
 Hold and IR figures by mode
 ---------------------------
@@ -92,27 +93,30 @@ Hold and IR figures by mode
    :header-rows: 1
 
    * - mode and workload
-     - hold, worst (fast corner)
-     - static IR drop at 1.25 x power, VDD and VSS
+     - hold, worst
+     - static IR drop
      - power
    * - func: the bench's sustained write with read-while-write verify
-     - +0.020 ns (signoff-21)
-     - 1.34% and 1.12% (own check, own-09)
-     - 117.3 mW at the slow corner (own-09); 178.0 mW typical (sign-off power, signoff-21)
+     - +0.029 ns (signoff-27)
+     - 1.00% (12.0 mV) on VDD at typical power (sign-off, signoff-27); own check at 1.25 x power not run
+       on flow-44
+     - 182.1 mW typical, pads included (sign-off power, signoff-27)
    * - shift: random-fill shift simulation on the final netlist
-     - +0.020 ns (signoff-21)
-     - 0.69% and 0.54% (own check, own-09)
-     - 59.6 mW at the slow corner (own-09)
+     - +0.020 ns (signoff-27)
+     - own check not run on flow-44
+     - not measured on flow-44
 
-Sign-off's own IR check reads 1.04% (12.49 mV) on VDD for the write workload at its typical power
-(signoff-21). The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.98% of
-cell area (limit 8%; hold_area on flow-40). Both workloads' activity was simulated on the flow-41
-final netlist (own-09), and own-05 gave the same figures on flow-40.
+The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.81% of cell area
+(limit 8%; hold_area on flow-44). The own IR-drop check, which simulates both workloads' activity on
+the final netlist and solves each rail at 1.25 times its power, had not ended on flow-44, so the
+figures of the shift workload and the write workload's own figure are not given for this database.
 
 Open items that integration should know
 ---------------------------------------
 
-- Not signed off: the routing check counts the 64 signal ports' pins on their TopMetal2 bond pads as
+- Not signed off: output setup in shift and capture at host_data[15] (-0.704 ns), 613.6 ps of clock
+  slew at 10 clock pins, a test-clock port skew of 0.624 ns and an SRAM clock lead below 0.9 ns are open
+  on flow-44. The routing check also counts the 64 signal ports' pins on their TopMetal2 bond pads as
   nets above Metal5 (a tool row; ``make signal-layers`` finds every routed signal wire and via on Metal1
   to Metal5).
 - At MBIST entry a deskew slot can be marked full with an old word; no effect was found at the pins

@@ -83,7 +83,9 @@ together (the twelve took 30.9 s in bench-12). A 13th run failed sign-off's desi
 and the read run with one lead of read_level appended after its own reads failed at the second write,
 whose rows all came back for rewrite. scripts/read_level.sh (``make read-level``, in CI) builds the
 bench as scripts/long_runs.sh does and runs ``+test=read_level``; it passes only on BENCH PASS with all
-8 leads passing.
+8 leads passing. Its judgement, run on the log of the RTL of 1266909, prints ``READ LEVEL FAIL``; on
+the repaired RTL the script printed ``READ LEVEL PASS`` in 16 minutes 43 seconds on a shared machine,
+most of it the build.
 
 Not run: level codewords with lanes below 60 MHz, and a level group that holds an older set's rewrite
 rather than its normal row.

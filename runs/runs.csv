@@ -105,3 +105,4 @@ probe-13,"repaired RTL (bench of 9cdbd4e)","probe read_behind outside CI and the
 bench-13,"level-codeword repair (commit 33272ee; bench cf39aac)","new bench run read_level: a set's last live row level with 3 next-set codewords and behind 10; fails on the RTL of 1266909 at leads 403 to 407 (set 2: 11 erasures and bad; set 1: one erasure more); passes at all 8 leads on the repaired RTL; twelve bench runs; R2; R10; probe-13 48 runs pass; coverage 99.22% and 98.38%; mutants 26 of 30 and 17 of 20",,,,,,,,bench-13_read_level.rst
 flow-44,"level-codeword repair (chain of commit 178f761)","whole chain at THREADS=8 in 4 h 6 min on a shared machine, without the named closing stages; overflow 867; route 17;805 after the first iteration and 3 at the end; margin stage setup -0.108 to +0.021 ns; new stage antpin (1 diode on net32883; 0 nets over the ratio); final.gds sha256 2f97ec37f9ce",,,,867,0,,,flow-44_level_codewords_layout.rst
 signoff-26,"level-codeword repair (flow-44 GDS before antpin; design.json of 055bec6)","full sign-off stopped after its antenna failure: design (13 bench runs; at most 12) and antenna (net32883 Metal2 ratio 823.69 against 200) failed; lock; rebuilt; size; structure; frozen; placement; equiv; crossings 18 of 18; bench 18 of 18; coverage; power passed; slack; electrical; drc; lvs; gatesim; ir not reached",,,,,,,,flow-44_level_codewords_layout.rst
+signoff-27,"level-codeword repair (flow-44 GDS; chain of commit 178f761)","full sign-off with --record: SIGNOFF FAIL (29 passed); slack (output setup -0.704 ns at host_data[15] in shift and capture); clocks (slew 613.55 ps at 10 pins; test_clk port skew 0.624 ns); routing top-layer tool row open; antenna; electrical 37 of 37; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc; ir 1.00% VDD; power 182.14 mW",-0.704,,0.020,,0,,,signoff-27_flow44.rst

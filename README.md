@@ -21,7 +21,8 @@ the south edge and the empty south-east keep-out.
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
 merged at commit f3964f3) and then so that the read deadline waits for codewords that ended together
 (runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-44 (chain of commit
-178f761, runs/flow-44_level_codewords_layout.rst). Its full sign-off run is signoff-27 (Status).
+178f761, runs/flow-44_level_codewords_layout.rst). Its full sign-off run, signoff-27, ends **SIGNOFF
+FAIL** on output setup in shift and capture and on two clock checks (Status).
 Figures marked signoff-25 and flow-43 are of the layout of the pin repairs alone (chain of commit
 a7a7997), and figures marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL (commit
 07f169f); neither was run again on flow-44 unless the row says so. Bench throughput figures come from bench-07 (commit
@@ -34,42 +35,54 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read; long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
-| coverage, lines and branches | 90% | 99.21% and 98.36% | bench-12 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | bench-12, own-08, own-10, own-11, own-12 |
-| bench run time, twelve runs | 40 s | 30.9 s | bench-12 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-25 |
-| setup in func, shift, capture, mbist | met | met, worst +0.051 ns | signoff-25 |
-| hold in every mode and corner | met | met, worst +0.030 ns | signoff-25 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-25 |
-| hold buffers | < 8% of cell area | 0.93% | scripts/hold_area.tcl on flow-43 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | at least 0.980 ns (inputs) and 0.949 ns (outputs), slow corner, extracted | `make sram-lead` on flow-43 |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-43 (signoff-25); sign-off on flow-41: 1.04% VDD (12.5 mV) at 178.0 mW; own check at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54% | signoff-25, signoff-23, own-09 |
-| power, write workload | reported | 181.7 mW (typical corner, pads included) | signoff-25 |
+| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-27 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-27, own-08, own-10, own-11, own-12 |
+| bench run time, twelve runs | 40 s | 24.3 s (sign-off figure rtl_simulation_s) | signoff-27 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-27 |
+| setup in func, shift, capture, mbist | met | **missed** in shift and capture: -0.704 ns at host_data[15] (5 of 36 outputs); func and mbist +0.022 ns | signoff-27 |
+| hold in every mode and corner | met | met, worst +0.020 ns | signoff-27 |
+| clock slew and port skew | 150 ps; 0.5 ns | **missed**: 613.6 ps at 10 of 15,614 clock pins; test_clk port skew 0.624 ns in shift and capture | signoff-27 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-27 |
+| hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-44 |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | **missed**: least 0.585 ns (inputs) and -0.269 ns (outputs), slow corner, extracted; flow-43 had 0.980 and 0.949 | `make sram-lead` on flow-44 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-44: 1.00% VDD (12.0 mV) at typical power; own check not run on flow-44 (on flow-41 at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54%) | signoff-27, own-09 |
+| power, write workload | reported | 182.1 mW (typical corner, pads included) | signoff-27 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The full sign-off run on the flow-44 GDS, signoff-27, had not ended
-at this commit (its lock, rebuilt and design checks had passed). The run before it on flow-44 without the ``antpin`` stage,
-signoff-26, was stopped after failing its antenna check on one net and its design check on a 13th bench
-run; both causes are mended (flow-44 record).
+The design is **not signed off**. The full sign-off run on the flow-44 GDS, signoff-27
+(runs/signoff-27_flow44.rst), ends **SIGNOFF FAIL**:
 
-The last complete run, signoff-25 on the flow-43 GDS (the RTL of the pin repairs), ended **SIGNOFF
-OPEN** with the routing check's top-layer row as the only open item (31 checks passed).
+| result | checks |
+| --- | --- |
+| fail | slack (output setup in shift and capture, -0.704 ns at host_data[15]); clocks (613.6 ps of slew at 10 clock pins, test_clk port skew 0.624 ns) |
+| open, tool row | routing top layer (5 of 6 items pass) |
+| pass (29) | lock, rebuilt, design, size, structure, frozen, equiv, placement, antenna, bench (17 of 17), grid, parasitics, corners, electrical (37 of 37), crossings (18 of 18), coverage, macros, exceptions, sdc, constrained, power, lvs (26 of 26), drc, gatesim (24 of 24), ir, mutants, rtl, goals, faults |
+| not applicable | levels (no hardened block), record (figures written to runs/signoff.csv by `--record`) |
+
+The output setup miss is the one that flow-43's named closing stage mended on the netlist of the pin
+repairs (two buffers between chip_drives and the host output enables). The new netlist has other names,
+so that stage is out of the chain, and no closing stage for flow-44 was written yet. The clock slew miss
+is a clock buffer of the ECO rounds left about 680 um from its loads, and the port skew miss is read
+lane 8's scan-in registers clocked 0.62 ns early. The four misses, with the SRAM clock lead below,
+stand in signoff/pending. The last run without a fail, signoff-25 on flow-43 (the RTL of the pin
+repairs alone), ended **SIGNOFF OPEN** with only the top-layer tool row open.
 
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
 so no padded chip meets the locked Metal5 limit so counted; the requirements place signal routing on
-Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-25.
+Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-27.
 `make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
 Metal5.
 
-The project's own checks on the flow-44 final database had not ended at this commit. They passed on the
-flow-43 final database: scan shift simulation with random fill
-through all 16 chains, four-state reset simulation, floorplan and scan check, hold-buffer area, signal
-layers, pinout and test vectors, each with its planted-fault run failing (signoff-25), and `make
-sram-lead` meets its target at the slow corner. The hand-off views and their board-level check pass on
-flow-43. The own static IR-drop check (own-09) ran on flow-41 only.
+The project's own checks on the flow-44 final database (`make own-checks` targets, run one by one):
+scan shift simulation with random fill through all 16 chains (15,584 output bits), four-state reset
+simulation, floorplan and scan check, hold-buffer area (0.81%), signal layers (1,729,386 segments),
+pinout (unchanged), test vectors and the hand-off views with their board-level check at every corner
+pass, each planted-fault run failing. `make sram-lead` misses its 0.9 ns target at the slow corner (0.585
+ns at the inputs, -0.269 ns at the outputs). The own static IR-drop check's gate-level workload run had
+not ended at this commit, so its figures are still own-09's on flow-41.
 
 ## Closed
 
@@ -102,7 +115,10 @@ flow-43. The own static IR-drop check (own-09) ran on flow-41 only.
 
 ## Open
 
-- The own IR-drop check was not run on flow-43 or flow-44; its figures are of flow-41 (own-09).
+- flow-44 misses output setup in shift and capture (-0.704 ns), clock slew (613.6 ps at 10 pins), the
+  test_clk port skew (0.624 ns) and the SRAM clock lead (0.585 and -0.269 ns at the slow corner); a
+  closing stage on flow-44's names is the next work (signoff/pending).
+- The own IR-drop check was not run to its end on flow-43 or flow-44; its figures are of flow-41 (own-09).
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
