@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -82,8 +82,12 @@ $(FLOW)/antmargin.stamp: $(FLOW)/margin.odb FORCE
 	$(call stamp,$(FLOW)/margin.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/antpin.stamp: $(FLOW)/antmargin.odb FORCE
 	$(call stamp,$(FLOW)/antmargin.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antpin.odb FORCE
-	$(call stamp,$(FLOW)/antpin.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/finish.stamp: $(FLOW)/antpin.odb FORCE
+	$(call stamp,$(FLOW)/antpin.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_finish.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/antfinish.stamp: $(FLOW)/finish.odb FORCE
+	$(call stamp,$(FLOW)/finish.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antfinish.odb FORCE
+	$(call stamp,$(FLOW)/antfinish.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -219,6 +223,20 @@ $(FLOW)/antpin.odb: $(FLOW)/antpin.stamp
 	ECO_IN=antmargin ECO_OUT=antpin $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antpin.log 2>&1 || (tail -20 $(FLOW)/antpin.log; exit 1)
 	@grep "^ANTPIN BEFORE\|^ANTPIN DIODES\|^ANTPIN NETS\|^ANTPIN AFTER\|Number of violations" $(FLOW)/antpin.log | tail -8
 
+# Sign-off's last misses, found by query: the host output enables' buffers,
+# clock pins far from their buffer, and the early lane clock gates
+# (flow/eco_finish.tcl).
+$(FLOW)/finish.odb: $(FLOW)/finish.stamp
+	EXTRACT_DB=$(FLOW)/antpin.odb EXTRACT_SPEF=$(FLOW)/antpin.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/finish_extract.log 2>&1 || (tail -20 $(FLOW)/finish_extract.log; exit 1)
+	ECO_IN=antpin ECO_OUT=finish $(OPENROAD) flow/eco_finish.tcl > $(FLOW)/finish.log 2>&1 || (tail -20 $(FLOW)/finish.log; exit 1)
+	@grep "^FINISH \(PORT\|CLOCK SLEW\|OUTPUT\|SIZED\|CLOCK GROUP\|LANE\|CELLS\|ANTENNA\)\|Number of violations" $(FLOW)/finish.log | tail -40
+
+# The finish stage's new clock wires can break the antenna ratio: the antenna
+# round runs again on its database.
+$(FLOW)/antfinish.odb: $(FLOW)/antfinish.stamp
+	ECO_IN=finish ECO_OUT=antfinish $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antfinish.log 2>&1 || (tail -20 $(FLOW)/antfinish.log; exit 1)
+	@grep "^ANTFINISH BEFORE\|^ANTFINISH DIODES\|^ANTFINISH NETS\|^ANTFINISH AFTER\|Number of violations" $(FLOW)/antfinish.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -253,6 +271,8 @@ sramclk: $(FLOW)/sramclk.odb
 margin: $(FLOW)/margin.odb
 antmargin: $(FLOW)/antmargin.odb
 antpin: $(FLOW)/antpin.odb
+finish: $(FLOW)/finish.odb
+antfinish: $(FLOW)/antfinish.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
