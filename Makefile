@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -86,8 +86,10 @@ $(FLOW)/finish.stamp: $(FLOW)/antpin.odb FORCE
 	$(call stamp,$(FLOW)/antpin.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_finish.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/antfinish.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(FLOW)/finish.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antfinish.odb FORCE
-	$(call stamp,$(FLOW)/antfinish.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/porthold.stamp: $(FLOW)/antfinish.odb FORCE
+	$(call stamp,$(FLOW)/antfinish.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_port_hold.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/porthold.odb FORCE
+	$(call stamp,$(FLOW)/porthold.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -237,6 +239,14 @@ $(FLOW)/antfinish.odb: $(FLOW)/antfinish.stamp
 	ECO_IN=finish ECO_OUT=antfinish $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antfinish.log 2>&1 || (tail -20 $(FLOW)/antfinish.log; exit 1)
 	@grep "^ANTFINISH BEFORE\|^ANTFINISH DIODES\|^ANTFINISH NETS\|^ANTFINISH AFTER\|Number of violations" $(FLOW)/antfinish.log | tail -8
 
+# Input hold in the test modes after the lane gates' delay: a register pin fed
+# from an input port with little slow-corner hold slack gets a delay cell
+# (flow/eco_port_hold.tcl).
+$(FLOW)/porthold.odb: $(FLOW)/porthold.stamp
+	EXTRACT_DB=$(FLOW)/antfinish.odb EXTRACT_SPEF=$(FLOW)/antfinish.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/porthold_extract.log 2>&1 || (tail -20 $(FLOW)/porthold_extract.log; exit 1)
+	ECO_IN=antfinish ECO_OUT=porthold $(OPENROAD) flow/eco_port_hold.tcl > $(FLOW)/porthold.log 2>&1 || (tail -20 $(FLOW)/porthold.log; exit 1)
+	@grep "^PORTHOLD \(ENDPOINT\|DELAY\|CELLS\|ANTENNA\)\|Number of violations" $(FLOW)/porthold.log | tail -24
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -273,6 +283,7 @@ antmargin: $(FLOW)/antmargin.odb
 antpin: $(FLOW)/antpin.odb
 finish: $(FLOW)/finish.odb
 antfinish: $(FLOW)/antfinish.odb
+porthold: $(FLOW)/porthold.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
