@@ -2,10 +2,10 @@ Aalborg-FMT integration notes
 =============================
 
 What chip integration, the package and the board need from this design, with the figures of the last
-runs on the final database (flow-44, GDS of commit 178f761). The behaviour at the pins and registers is
+runs on the final database (flow-46, GDS of commit 1d0a410). The behaviour at the pins and registers is
 in the interface note; the plan gives the specification. The design is **not signed off**: the sign-off
-run on this GDS (signoff-27) ends SIGNOFF FAIL on output setup in the test modes and on clock slew and
-test-clock port skew, beside the routing check's top-layer row (README, Status).
+run on this GDS (signoff-29) ends SIGNOFF OPEN, with only the routing check's top-layer row open
+(README, Status).
 
 Hand-over set
 -------------
@@ -23,7 +23,7 @@ doc/pinout.csv lists every bond pad (``make pinout``, generated from the final d
 Die, pads and package
 ---------------------
 
-- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-44).
+- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-46).
 - 80 pads of the kit's I/O library, each with a 70 um bond pad on TopMetal2; pin centres in
   doc/pinout.csv. West: host port; north: write lanes and wl_clk; south: read lanes and rl_clk; east:
   clocks, resets, SPI, irq and test pins.
@@ -34,7 +34,7 @@ Die, pads and package
   3.6 V), as the kit's corners give them.
 - Keep-out: the core's south-east square, 627.5 um a side, at 2,275.6 to 2,903.0 um by 393.1 to
   1,020.6 um from the die's lower-left corner, holds no cells, macros, routing or grid below TopMetal2,
-  fill aside (check_floorplan on flow-44). It is kept for the next revision's temperature sensor. The
+  fill aside (check_floorplan on flow-46). It is kept for the next revision's temperature sensor. The
   pads that face it are supply and static pins (IOVDD, IOVSS, VDD, VSS, scan_en, test_mode).
 
 Clocks and resets
@@ -71,9 +71,9 @@ pin, so the board's SPI master runs spi_sck at most at core_clk / 12 (9.5 MHz), 
 52.2 ns, and its delay and setup time must fit in the 10 ns left. The timing models carry these pins' arcs; for wl_data the board's
 analysis needs the two multicycle lines of the hand-off views note.
 
-Sign-off's figures on the flow-44 GDS (signoff-27), worst over the ports and corners: setup -0.704 ns
-in shift and capture (host_data[15] and four more host outputs against the tester's window, a miss),
-+0.022 ns in func and MBIST; hold +0.020 ns.
+Sign-off's figures on the flow-46 GDS (signoff-29), worst over the ports and corners: setup +0.0216 ns in
+func and MBIST and +0.0108 ns in shift and capture (a scan-out path to wl_data[3]); host outputs have
+2.92 ns of setup in func; hold +0.0290 ns.
 
 Test
 ----
@@ -82,9 +82,9 @@ Test
   is wl_data[i]; the test clock enters on core_clk. 16 chains of 965 flops (15,440 scan flops,
   32 lockup latches) in four groups; four test clock cycles shift every chain by one bit, and at most a
   quarter of the flops clock on any edge. The scan shift simulation with random fill passes on the final
-  netlist (15,584 output bits, no error, no domain reset during shift; flow-44).
+  netlist (15,584 output bits, no error, no domain reset during shift; flow-46).
 - MBIST runs over SPI on all twelve SRAMs (interface note, MBIST); it passes on the final netlist
-  (sign-off gatesim, 24 of 24 runs, signoff-27).
+  (sign-off gatesim, 24 of 24 runs, signoff-29).
 
 Hold and IR figures by mode
 ---------------------------
@@ -97,28 +97,27 @@ Hold and IR figures by mode
      - static IR drop
      - power
    * - func: the bench's sustained write with read-while-write verify
-     - +0.029 ns (signoff-27)
-     - 1.00% (12.0 mV) on VDD at typical power (sign-off, signoff-27); own check at 1.25 x power not run
-       on flow-44
-     - 182.1 mW typical, pads included (sign-off power, signoff-27)
+     - +0.029 ns (signoff-29)
+     - 1.00% (12.0 mV) on VDD at typical power (sign-off, signoff-29); own check at 1.25 x power not run
+       to its end on flow-46
+     - 182.2 mW typical, pads included (sign-off power, signoff-29)
    * - shift: random-fill shift simulation on the final netlist
-     - +0.020 ns (signoff-27)
-     - own check not run on flow-44
-     - not measured on flow-44
+     - +0.056 ns in shift, +0.029 ns in capture (signoff-29)
+     - own check not run to its end on flow-46
+     - not measured on flow-46
 
 The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.81% of cell area
-(limit 8%; hold_area on flow-44). The own IR-drop check, which simulates both workloads' activity on
-the final netlist and solves each rail at 1.25 times its power, had not ended on flow-44, so the
+(limit 8%; hold_area on flow-46). The own IR-drop check, which simulates both workloads' activity on
+the final netlist and solves each rail at 1.25 times its power, had not ended on flow-46, so the
 figures of the shift workload and the write workload's own figure are not given for this database.
 
 Open items that integration should know
 ---------------------------------------
 
-- Not signed off: output setup in shift and capture at host_data[15] (-0.704 ns), 613.6 ps of clock
-  slew at 10 clock pins, a test-clock port skew of 0.624 ns and an SRAM clock lead below 0.9 ns are open
-  on flow-44. The routing check also counts the 64 signal ports' pins on their TopMetal2 bond pads as
+- Not signed off: the routing check counts the 64 signal ports' pins on their TopMetal2 bond pads as
   nets above Metal5 (a tool row; ``make signal-layers`` finds every routed signal wire and via on Metal1
-  to Metal5).
+  to Metal5). The plan's SRAM clock lead of 0.9 ns is missed at the slow corner on flow-46 (0.585 ns
+  at the inputs, -0.269 ns at the outputs), although sign-off's setup and hold pass at those pins.
 - At MBIST entry a deskew slot can be marked full with an old word; no effect was found at the pins
   (README, Open).
 - The timing models hold each corner's longest delays only; judge board hold with the fast model.

@@ -83,7 +83,7 @@ trial in a scratch folder on the flow-40 database.
 each corner's model, which must give no warning, links the wrapper tests/cases/views/board.v and reads
 tests/cases/views/board.sdc (the interface note's pin timing, a 5 pF load, the two lines above). Every
 host_data, host_valid and host_ready pin must have timed setup and hold paths in and out, every rl_data pin
-in and every wl_data pin out, none with negative slack. On the flow-44 views the worst figures
+in and every wl_data pin out, none with negative slack. On the flow-46 views the worst figures
 were:
 
 .. list-table::
@@ -95,20 +95,20 @@ were:
      - out of the chip, setup
      - out of the chip, hold
    * - slow
-     - +6.528 ns, rl_data[1]
-     - +1.188 ns, rl_data[10]
-     - +2.682 ns, host_data[15]
-     - +5.369 ns, wl_data[4]
+     - +6.458 ns, rl_data[3]
+     - +1.330 ns, rl_data[12]
+     - +3.474 ns, wl_data[15]
+     - +5.502 ns, wl_data[4]
    * - typical
-     - +7.055 ns, rl_data[0]
-     - +1.245 ns, rl_data[10]
-     - +4.222 ns, wl_data[15]
-     - +4.547 ns, host_data[7]
+     - +7.003 ns, rl_data[3]
+     - +1.323 ns, rl_data[2]
+     - +4.153 ns, wl_data[15]
+     - +4.553 ns, host_data[7]
    * - fast
-     - +7.327 ns, rl_data[0]
+     - +7.305 ns, rl_data[3]
      - +1.281 ns, rl_data[2]
-     - +4.620 ns, wl_data[15]
-     - +3.044 ns, host_data[7]
+     - +4.592 ns, wl_data[15]
+     - +3.049 ns, host_data[7]
 
 These are estimates: they rest on the models, which hold each corner's longest delays only, and on ideal board wiring; they
 are not sign-off figures.

@@ -106,3 +106,7 @@ bench-13,"level-codeword repair (commit 33272ee; bench cf39aac)","new bench run 
 flow-44,"level-codeword repair (chain of commit 178f761)","whole chain at THREADS=8 in 4 h 6 min on a shared machine, without the named closing stages; overflow 867; route 17;805 after the first iteration and 3 at the end; margin stage setup -0.108 to +0.021 ns; new stage antpin (1 diode on net32883; 0 nets over the ratio); final.gds sha256 2f97ec37f9ce",,,,867,0,,,flow-44_level_codewords_layout.rst
 signoff-26,"level-codeword repair (flow-44 GDS before antpin; design.json of 055bec6)","full sign-off stopped after its antenna failure: design (13 bench runs; at most 12) and antenna (net32883 Metal2 ratio 823.69 against 200) failed; lock; rebuilt; size; structure; frozen; placement; equiv; crossings 18 of 18; bench 18 of 18; coverage; power passed; slack; electrical; drc; lvs; gatesim; ir not reached",,,,,,,,flow-44_level_codewords_layout.rst
 signoff-27,"level-codeword repair (flow-44 GDS; chain of commit 178f761)","full sign-off with --record: SIGNOFF FAIL (29 passed); slack (output setup -0.704 ns at host_data[15] in shift and capture); clocks (slew 613.55 ps at 10 pins; test_clk port skew 0.624 ns); routing top-layer tool row open; antenna; electrical 37 of 37; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc; ir 1.00% VDD; power 182.14 mW",-0.704,,0.020,,0,,,signoff-27_flow44.rst
+flow-45,"level-codeword repair (chain of commit f81f88e)","new stages finish (host output enable buffers buf_2 to buf_8; 10 clock buffers for groups of far clock pins and 4 drivers to buf_8; 3 buf_2 stages after each of the two lane clock gates of lanes 8 to 15) and antfinish (4 diodes on 2 nets; 0 left); 23 cells; own one-corner STA setup +0.01 ns and fast hold +0.03 ns; final.gds sha256 65d664a2e147",,,,,0,,,flow-45_finish_stage.rst
+signoff-28,"level-codeword repair (flow-45 GDS; chain of commit f81f88e)","full sign-off stopped after 61 minutes without a record: output setup, clock slew and test_clk port skew pass; slack fails on slow-corner hold in shift and capture (-0.258 ns; rl_data[10] to lane 10 bit_q; 6 endpoints); clocks fails on its three pending rows (remove the row); 25 checks that ended passed; routing top-layer tool row open; drc not ended",,,-0.258,,,,,flow-45_finish_stage.rst
+flow-46,"level-codeword repair (chain of commit 1d0a410)","new stage porthold: a dlygate4sd3_1 at each of 9 register pins fed from rl_data with under 0.08 ns of shift-mode hold slack (worst -0.258 ns); 14 nets routed again; 0 violations; 0 nets over the antenna ratio; final.gds sha256 b41f26cd3f8b",,,,,0,,,flow-45_finish_stage.rst
+signoff-29,"level-codeword repair (flow-46 GDS; chain of commit 1d0a410)","full sign-off with --record: SIGNOFF OPEN (31 passed); only the routing top-layer tool row open; slack 72 of 72 (setup +0.0108 ns; hold +0.0290 ns); clocks 32 of 32 (slew 143.1 ps; test_clk port skew 0.371 ns); electrical 37 of 37; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc 0; ir 1.00% VDD; power 182.21 mW",0.011,,0.029,,0,1936943,59.4,signoff-29_flow46.rst

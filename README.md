@@ -9,9 +9,9 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-44](doc/layout.png)
+![Routed chip, flow run flow-46](doc/layout.png)
 
-The picture is the final database of flow-44 (chain of commit 178f761, the RTL of the level-codeword repair), drawn
+The picture is the final database of flow-46 (chain of commit 1d0a410, the RTL of the level-codeword repair), drawn
 by scripts/layout_picture.py:
 the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along
 the south edge and the empty south-east keep-out.
@@ -20,12 +20,12 @@ the south edge and the empty south-east keep-out.
 
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
 merged at commit f3964f3) and then so that the read deadline waits for codewords that ended together
-(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-44 (chain of commit
-178f761, runs/flow-44_level_codewords_layout.rst). Its full sign-off run, signoff-27, ends **SIGNOFF
-FAIL** on output setup in shift and capture and on two clock checks (Status).
-Figures marked signoff-25 and flow-43 are of the layout of the pin repairs alone (chain of commit
-a7a7997), and figures marked flow-40, flow-41, signoff-23 or own-09 are of the frozen RTL (commit
-07f169f); neither was run again on flow-44 unless the row says so. Bench throughput figures come from bench-07 (commit
+(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-46 (chain of commit
+1d0a410): flow-44's chain (runs/flow-44_level_codewords_layout.rst) with the stages finish, antfinish
+and porthold after it (runs/flow-45_finish_stage.rst). Its full sign-off run, signoff-29, ends
+**SIGNOFF OPEN** with only the routing check's top-layer tool row open (Status).
+Figures marked flow-27 or own-09 are of the frozen RTL (commit 07f169f) and were not run again on
+flow-46. Bench throughput figures come from bench-07 (commit
 6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
 Each run has its record in runs/ and its row in runs/runs.csv.
 
@@ -35,57 +35,54 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read; long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
-| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-27 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-27, own-08, own-10, own-11, own-12 |
-| bench run time, twelve runs | 40 s | 24.3 s (sign-off figure rtl_simulation_s) | signoff-27 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-27 |
-| setup in func, shift, capture, mbist | met | **missed** in shift and capture: -0.704 ns at host_data[15] (5 of 36 outputs); func and mbist +0.022 ns | signoff-27 |
-| hold in every mode and corner | met | met, worst +0.020 ns | signoff-27 |
-| clock slew and port skew | 150 ps; 0.5 ns | **missed**: 613.6 ps at 10 of 15,614 clock pins; test_clk port skew 0.624 ns in shift and capture | signoff-27 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-27 |
-| hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-44 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | **missed**: least 0.585 ns (inputs) and -0.269 ns (outputs), slow corner, extracted; flow-43 had 0.980 and 0.949 | `make sram-lead` on flow-44 |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-44: 1.00% VDD (12.0 mV) at typical power; own check not run on flow-44 (on flow-41 at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54%) | signoff-27, own-09 |
-| power, write workload | reported | 182.1 mW (typical corner, pads included) | signoff-27 |
+| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-29 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-29, own-08, own-10, own-11, own-12 |
+| bench run time, twelve runs | 40 s | 30.5 s (sign-off figure rtl_simulation_s, machine shared) | signoff-29 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-29 |
+| setup in func, shift, capture, mbist | met | met: func and mbist +0.0216 ns, shift and capture +0.0108 ns | signoff-29 |
+| hold in every mode and corner | met | met, worst +0.0290 ns | signoff-29 |
+| clock slew and port skew | 150 ps; 0.5 ns | met: 143.1 ps; test_clk port skew 0.371 ns, rl_clk 0.334 ns | signoff-29 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-29 |
+| hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-46 |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | **missed**: least 0.585 ns (inputs) and -0.269 ns (outputs), slow corner, extracted; flow-43 had 0.980 and 0.949 | `make sram-lead` on flow-46 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-46: 1.00% VDD (12.0 mV) at typical power; own check not run to its end on flow-46 (on flow-41 at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54%) | signoff-29, own-09 |
+| power, write workload | reported | 182.2 mW (typical corner, pads included) | signoff-29 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The full sign-off run on the flow-44 GDS, signoff-27
-(runs/signoff-27_flow44.rst), ends **SIGNOFF FAIL**:
+The design is **not signed off**. The full sign-off run on the flow-46 GDS, signoff-29
+(runs/signoff-29_flow46.rst), ends **SIGNOFF OPEN**:
 
 | result | checks |
 | --- | --- |
-| fail | slack (output setup in shift and capture, -0.704 ns at host_data[15]); clocks (613.6 ps of slew at 10 clock pins, test_clk port skew 0.624 ns) |
 | open, tool row | routing top layer (5 of 6 items pass) |
-| pass (29) | lock, rebuilt, design, size, structure, frozen, equiv, placement, antenna, bench (17 of 17), grid, parasitics, corners, electrical (37 of 37), crossings (18 of 18), coverage, macros, exceptions, sdc, constrained, power, lvs (26 of 26), drc, gatesim (24 of 24), ir, mutants, rtl, goals, faults |
+| pass (31) | lock, rebuilt, design, size, structure, frozen, equiv, placement, antenna, bench (17 of 17), grid, parasitics, corners, electrical (37 of 37), slack (72 of 72), clocks (32 of 32), crossings (18 of 18), coverage, macros, exceptions, sdc, constrained, power, lvs (26 of 26), drc, gatesim (24 of 24), ir, mutants, rtl, goals, faults |
 | not applicable | levels (no hardened block), record (figures written to runs/signoff.csv by `--record`) |
-
-The output setup miss is the one that flow-43's named closing stage mended on the netlist of the pin
-repairs (two buffers between chip_drives and the host output enables). The new netlist has other names,
-so that stage is out of the chain, and no closing stage for flow-44 was written yet. The clock slew miss
-is a clock buffer of the ECO rounds left about 680 um from its loads, and the port skew miss is read
-lane 8's scan-in registers clocked 0.62 ns early. The four misses, with the SRAM clock lead below,
-stand in signoff/pending. The last run without a fail, signoff-25 on flow-43 (the RTL of the pin
-repairs alone), ended **SIGNOFF OPEN** with only the top-layer tool row open.
 
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
 so no padded chip meets the locked Metal5 limit so counted; the requirements place signal routing on
-Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-27.
+Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-29.
 `make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
 Metal5.
 
-The project's own checks on the flow-44 final database (`make own-checks` targets, run one by one):
+The project's own checks on the flow-46 final database (`make own-checks` targets, run one by one):
 scan shift simulation with random fill through all 16 chains (15,584 output bits), four-state reset
-simulation, floorplan and scan check, hold-buffer area (0.81%), signal layers (1,729,386 segments),
+simulation, floorplan and scan check, hold-buffer area (0.81%), signal layers (1,729,765 segments),
 pinout (unchanged), test vectors and the hand-off views with their board-level check at every corner
-pass, each planted-fault run failing. `make sram-lead` misses its 0.9 ns target at the slow corner (0.585
-ns at the inputs, -0.269 ns at the outputs). The own static IR-drop check's gate-level workload run had
-not ended at this commit, so its figures are still own-09's on flow-41.
+pass, each planted-fault run failing. `make sram-lead` misses its 0.9 ns target at the slow corner
+(0.585 ns at the inputs, -0.269 ns at the outputs, as on flow-44). The own static IR-drop check's
+gate-level workload run had not ended at this commit, so its figures are still own-09's on flow-41.
 
 ## Closed
 
+- Sign-off's last misses on the level-codeword layout (signoff-27, signoff-28): the stage `finish`
+  sizes the buffers between the host port's direction register and the output pads, gives far groups
+  of a clock net's registers a buffer of their own and delays the early lane clock gates of lanes 8 to
+  15, and `porthold` puts a delay cell at each register pin fed from an input with little test-mode
+  hold slack. Both find their cells by query. signoff-29 reads output setup +0.0108 ns, clock slew
+  143.1 ps, test_clk port skew 0.371 ns and hold +0.0290 ns (runs/flow-45_finish_stage.rst).
 - The read deadline waits for codewords that ended together (bench-13): the deskew buffer flags a slot
   marked full within 32 core cycles of another while C1 still has it to take or decode, and set control
   completes a set on its deadline only once the flag is low. The bench run read_level, in which a set's
@@ -115,10 +112,13 @@ not ended at this commit, so its figures are still own-09's on flow-41.
 
 ## Open
 
-- flow-44 misses output setup in shift and capture (-0.704 ns), clock slew (613.6 ps at 10 pins), the
-  test_clk port skew (0.624 ns) and the SRAM clock lead (0.585 and -0.269 ns at the slow corner); a
-  closing stage on flow-44's names is the next work (signoff/pending).
-- The own IR-drop check was not run to its end on flow-43 or flow-44; its figures are of flow-41 (own-09).
+- flow-46 misses the plan's SRAM clock lead (0.585 ns at the inputs and -0.269 ns at the outputs at
+  the slow corner, against 0.9 ns; signoff/pending). The worst output register, write-bank SRAM 2's
+  dout_q[56], hangs on the clock buffer ahead of SRAM 4's clock gate, and no register-tree buffer of
+  its own gate lies within 500 um. Sign-off's setup and hold pass at these pins.
+- The own IR-drop check was not run to its end on flow-43, flow-44 or flow-46; its figures are of
+  flow-41 (own-09).
+- The setup margin is thin: +0.0108 ns in shift and capture at a scan-out path, +0.0216 ns in func.
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
@@ -169,14 +169,14 @@ databases with a macro planted in the keep-out and with a chain head moved to a 
 must fail), the IR-drop check's log, SAIF and LEF readers on their test cases (`make ir-log-fault`), and
 the proofs of mutants 29, 7, 103 and 104 with their planted faults (`make prove-m29 prove-m29-fault
 prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`) and the bench run
-read_level (`make read-level`). Before read_level joined it, from a clean clone with
-an empty HOME it passed in 22 minutes 4 seconds at commit 8c712c4, beside the own IR-drop check's
-gate-level run (21 minutes 5 seconds at commit a93e8cb; 19 minutes 21 seconds at commit 515a5d4 on the
-frozen RTL).
+read_level (`make read-level`). From a clean clone with an empty HOME it passed in 35 minutes
+28 seconds at commit 423895f, beside a flow run (22 minutes 4 seconds at commit 8c712c4, before
+read_level joined it).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
-`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `antpin`, `final`, `gds`. A stage runs again when the
+`paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `antpin`, `finish`, `antfinish`,
+`porthold`, `final`, `gds`. A stage runs again when the
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
@@ -184,7 +184,8 @@ opening comment and in the run records (flow-33 to flow-40); `eco5` stays a tria
 named closing stages of flow-43 (flow/eco_close.tcl with its antenna round, run at commit 1266909). At 8 threads the chain took 3 hours 20 minutes from an
 empty build folder on the frozen RTL (flow-41), 3 hours 45 minutes on the RTL of the pin repairs with
 its closing stages (flow-43), and 4 hours 6 minutes on the level-codeword RTL on a shared machine, with
-`antpin` run after it (flow-44). Stages whose results follow the thread count stamp it, so keep THREADS
+`antpin` run after it (flow-44); `finish`, `antfinish` and `porthold` then took about 33 minutes (flow-45,
+flow-46). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
