@@ -169,9 +169,9 @@ databases with a macro planted in the keep-out and with a chain head moved to a 
 must fail), the IR-drop check's log, SAIF and LEF readers on their test cases (`make ir-log-fault`), and
 the proofs of mutants 29, 7, 103 and 104 with their planted faults (`make prove-m29 prove-m29-fault
 prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`) and the bench run
-read_level (`make read-level`). From a clean clone with an empty HOME it passed in 35 minutes
-28 seconds at commit 423895f, beside a flow run (22 minutes 4 seconds at commit 8c712c4, before
-read_level joined it).
+read_level (`make read-level`). From a clean clone with an empty HOME it passed in 27 minutes
+10 seconds at commit eb634c6, beside the own IR-drop check's gate-level run (35 minutes 28 seconds at
+commit 423895f beside a flow run; 22 minutes 4 seconds at commit 8c712c4, before read_level joined it).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
