@@ -110,3 +110,4 @@ flow-45,"level-codeword repair (chain of commit f81f88e)","new stages finish (ho
 signoff-28,"level-codeword repair (flow-45 GDS; chain of commit f81f88e)","full sign-off stopped after 61 minutes without a record: output setup, clock slew and test_clk port skew pass; slack fails on slow-corner hold in shift and capture (-0.258 ns; rl_data[10] to lane 10 bit_q; 6 endpoints); clocks fails on its three pending rows (remove the row); 25 checks that ended passed; routing top-layer tool row open; drc not ended",,,-0.258,,,,,flow-45_finish_stage.rst
 flow-46,"level-codeword repair (chain of commit 1d0a410)","new stage porthold: a dlygate4sd3_1 at each of 9 register pins fed from rl_data with under 0.08 ns of shift-mode hold slack (worst -0.258 ns); 14 nets routed again; 0 violations; 0 nets over the antenna ratio; final.gds sha256 b41f26cd3f8b",,,,,0,,,flow-45_finish_stage.rst
 signoff-29,"level-codeword repair (flow-46 GDS; chain of commit 1d0a410)","full sign-off with --record: SIGNOFF OPEN (31 passed); only the routing top-layer tool row open; slack 72 of 72 (setup +0.0108 ns; hold +0.0290 ns); clocks 32 of 32 (slew 143.1 ps; test_clk port skew 0.371 ns); electrical 37 of 37; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc 0; ir 1.00% VDD; power 182.21 mW",0.011,,0.029,,0,1936943,59.4,signoff-29_flow46.rst
+own-13,"level-codeword repair (flow-46 final database; commit 1d0a410)","own checks: scan shift (15;584 bits); reset X; floorplan; hold area 0.81%; signal layers 1;729;765 segments; pinout unchanged; vectors; views and board check pass; IR drop at 1.25 x power write VDD 1.308% VSS 1.042% shift VDD 0.734% VSS 0.591%; every planted fault fails; SRAM clock lead misses (0.585 and -0.269 ns at the slow corner)",,,,,,,,own-13_checks_flow46.rst

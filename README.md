@@ -24,8 +24,7 @@ merged at commit f3964f3) and then so that the read deadline waits for codewords
 1d0a410): flow-44's chain (runs/flow-44_level_codewords_layout.rst) with the stages finish, antfinish
 and porthold after it (runs/flow-45_finish_stage.rst). Its full sign-off run, signoff-29, ends
 **SIGNOFF OPEN** with only the routing check's top-layer tool row open (Status).
-Figures marked flow-27 or own-09 are of the frozen RTL (commit 07f169f) and were not run again on
-flow-46. Bench throughput figures come from bench-07 (commit
+Figures marked flow-27 are of the frozen RTL (commit 07f169f) and were not run again on flow-46. Bench throughput figures come from bench-07 (commit
 6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
 Each run has its record in runs/ and its row in runs/runs.csv.
 
@@ -45,7 +44,7 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-29 |
 | hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-46 |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | **missed**: least 0.585 ns (inputs) and -0.269 ns (outputs), slow corner, extracted; flow-43 had 0.980 and 0.949 | `make sram-lead` on flow-46 |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | sign-off's ir check passes on flow-46: 1.00% VDD (12.0 mV) at typical power; own check not run to its end on flow-46 (on flow-41 at 1.25 x power: write VDD 1.34%, VSS 1.12%, shift VDD 0.69%, VSS 0.54%) | signoff-29, own-09 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: own check at 1.25 x power on flow-46, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59%; sign-off's ir check 1.00% VDD (12.0 mV) at typical power | own-13, signoff-29 |
 | power, write workload | reported | 182.2 mW (typical corner, pads included) | signoff-29 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
@@ -70,10 +69,10 @@ Metal5.
 The project's own checks on the flow-46 final database (`make own-checks` targets, run one by one):
 scan shift simulation with random fill through all 16 chains (15,584 output bits), four-state reset
 simulation, floorplan and scan check, hold-buffer area (0.81%), signal layers (1,729,765 segments),
-pinout (unchanged), test vectors and the hand-off views with their board-level check at every corner
-pass, each planted-fault run failing. `make sram-lead` misses its 0.9 ns target at the slow corner
-(0.585 ns at the inputs, -0.269 ns at the outputs, as on flow-44). The own static IR-drop check's
-gate-level workload run had not ended at this commit, so its figures are still own-09's on flow-41.
+pinout (unchanged), test vectors, the hand-off views with their board-level check at every corner and
+the static IR-drop check of both workloads at 1.25 times their power (write VDD 1.31%) pass, each
+planted-fault run failing (runs/own-13_checks_flow46.rst). `make sram-lead` misses its 0.9 ns target
+at the slow corner (0.585 ns at the inputs, -0.269 ns at the outputs, as on flow-44).
 
 ## Closed
 
@@ -116,8 +115,6 @@ gate-level workload run had not ended at this commit, so its figures are still o
   the slow corner, against 0.9 ns; signoff/pending). The worst output register, write-bank SRAM 2's
   dout_q[56], hangs on the clock buffer ahead of SRAM 4's clock gate, and no register-tree buffer of
   its own gate lies within 500 um. Sign-off's setup and hold pass at these pins.
-- The own IR-drop check was not run to its end on flow-43, flow-44 or flow-46; its figures are of
-  flow-41 (own-09).
 - The setup margin is thin: +0.0108 ns in shift and capture at a scan-out path, +0.0216 ns in func.
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
@@ -191,7 +188,7 @@ fixed (8), and run one make at a time on the chain's targets.
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
 and four-state reset simulations on the final netlist, floorplan and scan check, hold-buffer area, IR
 drop, signal layers, hand-off views, pinout and test vectors, each with its planted-fault run); it takes
-hours and stays out of CI. The IR-drop check's gate-level workload run alone takes about 90 minutes.
+hours and stays out of CI. The IR-drop check's gate-level workload run alone takes 90 to 115 minutes.
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
 `make vectors-rebuilt` compare doc/pinout.csv and tests/cases with their generators' output, which
 sign-off's rebuilt check needs first (`make signoff-run` makes them). Other targets: `make sram-lead`,
