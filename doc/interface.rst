@@ -462,7 +462,7 @@ when C2 is done, and READ_STATUS records the set.
 The host drains each set in host order, following C2, so draining can start before C2 is done. A bad set
 is drained all the same; READ_STATUS tells the host. The buffer is freed after its last word.
 
-The guaranteed case: with a full-rate host, lanes at up to 60 MHz and the default READ_DEADLINE, a
+The guaranteed case: with a full-rate host, lanes at 30 to 60 MHz and the default READ_DEADLINE, a
 stream with two lost tracks and at most one rewrite a set (for example a row of each set's last slot that
 fails on write and is rewritten in the next set) is read without overrun, and every set is corrected.
 This holds for a track skew below 175 bits when no codeword of a set is received behind more than eleven

@@ -274,13 +274,22 @@ on a live track by its deadline. We count them from the positions written.
   than 11 codewords of the next set does not occur.
 
 C2 corrects the set when the rows on lost tracks and the further rows together are 10 or fewer. The
-guaranteed case is two lost tracks with at most one rewrite a set, as in a stream where one row of each
-set's last slot fails on write. That row's rewrite goes out in slot 1 or 2 of the next set (see Head gap
-and verify timing), so every set has k = 1 and one late row, and at most 9 + 1 = 10 erasures. With two
-last-slot failures a set k is 2 and two rows are late. A set whose rows then place a fifth position on one
-lost track has 9 + 2 = 11 erasures (12 with adjacent lost tracks). It is marked bad and drained as usual,
-and the sets after it are not affected (bench read run, sets 834 and 838 in long run R2 with two failures a
-set).
+guaranteed case is two lost tracks with at most one rewrite a set and lanes at 30 to 60 MHz, as in a
+stream where one row of each set's last slot fails on write. That row's rewrite goes out in slot 1 or 2
+of the next set (see Head gap and verify timing), so every set has k = 1 and one late row, and at most
+9 + 1 = 10 erasures. With two last-slot failures a set k is 2 and two rows are late. A set whose rows
+then place a fifth position on one lost track has 9 + 2 = 11 erasures (12 with adjacent lost tracks). It
+is marked bad and drained as usual, and the sets after it are not affected (bench read run, sets 834 and
+838 in long run R2 with two failures a set).
+
+READ_DEADLINE and LEVEL_WINDOW count core cycles, while track skew and write turns count lane cycles, so
+the lane rate of the guaranteed case has a lower end. At 30 MHz a row 174 bits behind the next set's
+first codeword ends 667 cycles after it and needs up to 10 lane cycles (38 cycles) to write its last
+word, so with C1 free its verdict comes by 667 + 38 + 3 + 4 + 36 + 35 = 783 cycles after that codeword.
+The deadline that the next set's first verdict starts ends no sooner than 77 + 768 = 845 cycles after
+it. Codewords that end together are marked full within 7 lane cycles (27 cycles) and a crossing of 3,
+inside LEVEL_WINDOW. At 20 MHz the 174 bits alone are 1,000 cycles, and at 10 MHz the 7 lane cycles are
+81.
 
 Verdict latency
 ~~~~~~~~~~~~~~~
