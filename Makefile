@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -88,8 +88,12 @@ $(FLOW)/antfinish.stamp: $(FLOW)/finish.odb FORCE
 	$(call stamp,$(FLOW)/finish.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/porthold.stamp: $(FLOW)/antfinish.odb FORCE
 	$(call stamp,$(FLOW)/antfinish.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_port_hold.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/porthold.odb FORCE
-	$(call stamp,$(FLOW)/porthold.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/sramlead.stamp: $(FLOW)/porthold.odb FORCE
+	$(call stamp,$(FLOW)/porthold.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sram_lead.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/antlead.stamp: $(FLOW)/sramlead.odb FORCE
+	$(call stamp,$(FLOW)/sramlead.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antlead.odb FORCE
+	$(call stamp,$(FLOW)/antlead.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -247,6 +251,21 @@ $(FLOW)/porthold.odb: $(FLOW)/porthold.stamp
 	ECO_IN=antfinish ECO_OUT=porthold $(OPENROAD) flow/eco_port_hold.tcl > $(FLOW)/porthold.log 2>&1 || (tail -20 $(FLOW)/porthold.log; exit 1)
 	@grep "^PORTHOLD \(ENDPOINT\|DELAY\|CELLS\|ANTENNA\)\|Number of violations" $(FLOW)/porthold.log | tail -24
 
+# The plan's SRAM clock lead: an SRAM clock branch below a port that misses it
+# moves up a stage, the setup paths into the advanced ports get stronger
+# buffers, and pin registers still too early get a clock delay of their own
+# (flow/eco_sram_lead.tcl).
+$(FLOW)/sramlead.odb: $(FLOW)/sramlead.stamp
+	EXTRACT_DB=$(FLOW)/porthold.odb EXTRACT_SPEF=$(FLOW)/porthold.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/sramlead_extract.log 2>&1 || (tail -20 $(FLOW)/sramlead_extract.log; exit 1)
+	ECO_IN=porthold ECO_OUT=sramlead $(OPENROAD) flow/eco_sram_lead.tcl > $(FLOW)/sramlead.log 2>&1 || (tail -20 $(FLOW)/sramlead.log; exit 1)
+	@grep "^SRAMLEAD \(LEAD\|BRANCH\|SETUP\|SIZED\|REGISTER\|DELAY\|CELLS\|ANTENNA\)\|Number of violations" $(FLOW)/sramlead.log | tail -60
+
+# The SRAM lead stage's new wires can break the antenna ratio: the antenna
+# round runs again on its database.
+$(FLOW)/antlead.odb: $(FLOW)/antlead.stamp
+	ECO_IN=sramlead ECO_OUT=antlead $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antlead.log 2>&1 || (tail -20 $(FLOW)/antlead.log; exit 1)
+	@grep "^ANTLEAD BEFORE\|^ANTLEAD DIODES\|^ANTLEAD NETS\|^ANTLEAD AFTER\|Number of violations" $(FLOW)/antlead.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -284,6 +303,8 @@ antpin: $(FLOW)/antpin.odb
 finish: $(FLOW)/finish.odb
 antfinish: $(FLOW)/antfinish.odb
 porthold: $(FLOW)/porthold.odb
+sramlead: $(FLOW)/sramlead.odb
+antlead: $(FLOW)/antlead.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
