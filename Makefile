@@ -434,7 +434,7 @@ signoff: $(FLOW)/final.gds
 signoff-run: $(FLOW)/final.gds pinout vectors-rebuilt
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
-own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault signal-layers signal-layers-fault views views-fault pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault
+own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault signal-layers signal-layers-fault views views-fault pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault sram-lead sram-lead-fault
 
 include scripts/own_checks.mk
 

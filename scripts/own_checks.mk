@@ -87,15 +87,27 @@ signal-layers-fault:
 .PHONY: signal-layers signal-layers-fault
 
 # SRAM CLOCK LEAD
-# A report, with no verdict: each core_clk SRAM port's clock lead over its
-# input and output pin registers on the final database, one corner a session.
+# Each core_clk SRAM port's clock lead over its input and output pin
+# registers on the final database, one corner a session. The check fails when
+# a port leads by less than the plan's 0.9 ns at the slow corner; the fast
+# corner is reported.
 sram-lead: $(FLOW)/final.odb build/views/aalborg_fmt_slow.spef build/views/aalborg_fmt_fast.spef
 	for corner in slow fast; do \
-	  SRAM_LEAD_CORNER=$$corner $(OPENROAD) scripts/sram_lead.tcl > $(FLOW)/sram_lead_$$corner.log 2>&1 || exit 1; \
+	  SRAM_LEAD_CORNER=$$corner $(OPENROAD) scripts/sram_lead.tcl > $(FLOW)/sram_lead_$$corner.log 2>&1 \
+	    || { grep "^SRAM LEAD FAIL" $(FLOW)/sram_lead_$$corner.log; exit 1; }; \
 	  grep "^SRAM LEAD $$corner \(input\|output\) registers:" $(FLOW)/sram_lead_$$corner.log || exit 1; \
 	done
+	grep "^SRAM LEAD PASS" $(FLOW)/sram_lead_slow.log
 
-.PHONY: sram-lead
+# The check must fail on porthold.odb, the database before the SRAM lead
+# stage (0.585 ns at the slow corner on flow-46), read with the sramlead
+# stage's slow-corner copy of its extraction.
+sram-lead-fault: $(FLOW)/sramlead.odb
+	! SRAM_LEAD_CORNER=slow SRAM_LEAD_ODB=$(FLOW)/porthold.odb SRAM_LEAD_SPEF=$(FLOW)/porthold.spef.slow \
+	  $(OPENROAD) scripts/sram_lead.tcl > $(FLOW)/sram_lead_fault.log 2>&1
+	grep "^SRAM LEAD FAIL: .* under 0.9 ns at the slow corner" $(FLOW)/sram_lead_fault.log
+
+.PHONY: sram-lead sram-lead-fault
 
 # PINOUT
 .PHONY: pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault

@@ -82,3 +82,18 @@ foreach side {input output} {
   puts [format "SRAM LEAD %s %s registers: %d core_clk ports, least lead %.3f ns, %d under 0.9 ns" $corner $side \
     $ports $least($side) $below($side)]
 }
+
+# VERDICT
+# The plan states the lead at the slow corner; the fast corner is reported.
+if {$ports != 12} {
+  puts "SRAM LEAD FAIL: $ports core_clk SRAM ports found, 12 expected"
+  exit 1
+}
+if {$corner eq "slow"} {
+  if {$below(input) + $below(output) > 0} {
+    puts [format "SRAM LEAD FAIL: %d input and %d output port leads under 0.9 ns at the slow corner" \
+      $below(input) $below(output)]
+    exit 1
+  }
+  puts "SRAM LEAD PASS: every core_clk SRAM port leads its pin registers by 0.9 ns or more at the slow corner"
+}
