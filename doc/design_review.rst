@@ -93,7 +93,17 @@ Rows whose covering run belongs to the first full pass (clock tree, routing, sig
        fast); sign-off meets hold in every mode and corner on its GDS (signoff-11), with hold buffers
        at 0.98%. The margin stage (flow-39, flow-40) changes no clock net; on flow-40 the leads are at least
        1.02 ns (input registers) and 0.95 ns (output registers) slow, and sign-off meets setup
-       (+0.179 ns) and hold (+0.020 ns) on its GDS (signoff-13)
+       (+0.179 ns) and hold (+0.020 ns) on its GDS (signoff-13). The layouts of the repaired RTL lost
+       the lead again (flow-44 and flow-46: 0.585 ns at the inputs, -0.269 ns at the outputs): read-bank
+       SRAMs 0 and 1 and deskew SRAM 0 port B sat one buffer stage too deep below the group 3 tap, and
+       a few registers hung on early tree buffers, one on the clock buffer of another SRAM's gate. The
+       SRAM lead stage (flow/eco_sram_lead.tcl, flow-47) moves that branch up a stage, sizes the
+       BIST mask chain into read-bank SRAM 1, and gives five registers a clock delay of their own; on
+       the final database every SRAM leads its input registers by at least 0.965 ns and its output
+       registers by at least 0.947 ns at the slow corner (``make sram-lead``, own-14), an own one-corner
+       STA (an estimate) reads the fast-corner input hold at read-bank SRAMs 0 and 1 up from +0.03 to
+       +0.15 ns, and sign-off's slack check
+       passes all 72 items on its GDS (signoff-30)
    * - R8
      - The SRAM's BIST_EN switch could make a runt clock; MBIST reads of deskew port A were timed only as an
        rl_clk crossing; BIST_EN toggled in shift.

@@ -2,9 +2,9 @@ Aalborg-FMT integration notes
 =============================
 
 What chip integration, the package and the board need from this design, with the figures of the last
-runs on the final database (flow-46, GDS of commit 1d0a410). The behaviour at the pins and registers is
+runs on the final database (flow-47, GDS of commit 2a64320). The behaviour at the pins and registers is
 in the interface note; the plan gives the specification. The design is **not signed off**: the sign-off
-run on this GDS (signoff-29) ends SIGNOFF OPEN, with only the routing check's top-layer row open
+run on this GDS (signoff-30) ends SIGNOFF OPEN, with only the routing check's top-layer row open
 (README, Status).
 
 Hand-over set
@@ -23,7 +23,7 @@ doc/pinout.csv lists every bond pad (``make pinout``, generated from the final d
 Die, pads and package
 ---------------------
 
-- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-46).
+- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-47).
 - 80 pads of the kit's I/O library, each with a 70 um bond pad on TopMetal2; pin centres in
   doc/pinout.csv. West: host port; north: write lanes and wl_clk; south: read lanes and rl_clk; east:
   clocks, resets, SPI, irq and test pins.
@@ -34,7 +34,7 @@ Die, pads and package
   3.6 V), as the kit's corners give them.
 - Keep-out: the core's south-east square, 627.5 um a side, at 2,275.6 to 2,903.0 um by 393.1 to
   1,020.6 um from the die's lower-left corner, holds no cells, macros, routing or grid below TopMetal2,
-  fill aside (check_floorplan on flow-46). It is kept for the next revision's temperature sensor. The
+  fill aside (check_floorplan on flow-47). It is kept for the next revision's temperature sensor. The
   pads that face it are supply and static pins (IOVDD, IOVSS, VDD, VSS, scan_en, test_mode).
 
 Clocks and resets
@@ -71,9 +71,10 @@ pin, so the board's SPI master runs spi_sck at most at core_clk / 12 (9.5 MHz), 
 52.2 ns, and its delay and setup time must fit in the 10 ns left. The timing models carry these pins' arcs; for wl_data the board's
 analysis needs the two multicycle lines of the hand-off views note.
 
-Sign-off's figures on the flow-46 GDS (signoff-29), worst over the ports and corners: setup +0.0216 ns in
-func and MBIST and +0.0108 ns in shift and capture (a scan-out path to wl_data[3]); host outputs have
-2.92 ns of setup in func; hold +0.0290 ns.
+Sign-off's figures on the flow-47 GDS (signoff-30), worst over the ports and corners: setup +0.0252 ns in
+func and MBIST, +0.0049 ns in shift and +0.0047 ns in capture (a scan-out path to wl_data[3]); hold
++0.0574 ns. An own one-corner STA of the SRAM lead stage's database (an estimate) reads 2.92 ns of
+setup at the host outputs in func.
 
 Test
 ----
@@ -82,9 +83,9 @@ Test
   is wl_data[i]; the test clock enters on core_clk. 16 chains of 965 flops (15,440 scan flops,
   32 lockup latches) in four groups; four test clock cycles shift every chain by one bit, and at most a
   quarter of the flops clock on any edge. The scan shift simulation with random fill passes on the final
-  netlist (15,584 output bits, no error, no domain reset during shift; flow-46).
+  netlist (15,584 output bits, no error, no domain reset during shift; flow-47).
 - MBIST runs over SPI on all twelve SRAMs (interface note, MBIST); it passes on the final netlist
-  (sign-off gatesim, 24 of 24 runs, signoff-29).
+  (sign-off gatesim, 24 of 24 runs, signoff-30).
 
 Hold and IR figures by mode
 ---------------------------
@@ -115,8 +116,10 @@ Open items that integration should know
 
 - Not signed off: the routing check counts the 64 signal ports' pins on their TopMetal2 bond pads as
   nets above Metal5 (a tool row; ``make signal-layers`` finds every routed signal wire and via on Metal1
-  to Metal5). The plan's SRAM clock lead of 0.9 ns is missed at the slow corner on flow-46 (0.585 ns
-  at the inputs, -0.269 ns at the outputs), although sign-off's setup and hold pass at those pins.
+  to Metal5).
+- The test-mode setup margin is thin: +0.0047 ns at the scan-out path of chain 3 to wl_data[3]
+  (signoff-30); a tester that needs setup time at wl_data beyond the constraint's 0 ns output delay
+  has none left.
 - At MBIST entry a deskew slot can be marked full with an old word; no effect was found at the pins
   (README, Open).
 - The timing models hold each corner's longest delays only; judge board hold with the fast model.

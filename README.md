@@ -9,9 +9,9 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-46](doc/layout.png)
+![Routed chip, flow run flow-47](doc/layout.png)
 
-The picture is the final database of flow-46 (chain of commit 1d0a410, the RTL of the level-codeword repair), drawn
+The picture is the final database of flow-47 (chain of commit 2a64320, the RTL of the level-codeword repair), drawn
 by scripts/layout_picture.py:
 the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along
 the south edge and the empty south-east keep-out.
@@ -20,11 +20,12 @@ the south edge and the empty south-east keep-out.
 
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
 merged at commit f3964f3) and then so that the read deadline waits for codewords that ended together
-(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-46 (chain of commit
-1d0a410): flow-44's chain (runs/flow-44_level_codewords_layout.rst) with the stages finish, antfinish
-and porthold after it (runs/flow-45_finish_stage.rst). Its full sign-off run, signoff-29, ends
-**SIGNOFF OPEN** with only the routing check's top-layer tool row open (Status).
-Figures marked flow-27 are of the frozen RTL (commit 07f169f) and were not run again on flow-46. Bench throughput figures come from bench-07 (commit
+(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-47 (chain of commit
+2a64320): flow-44's chain (runs/flow-44_level_codewords_layout.rst) with the stages finish, antfinish
+and porthold after it (runs/flow-45_finish_stage.rst) and then sramlead and antlead
+(runs/flow-47_sram_lead.rst). Its full sign-off run, signoff-30, ends **SIGNOFF OPEN** with only the
+routing check's top-layer tool row open (Status).
+Figures marked flow-27 are of the frozen RTL (commit 07f169f) and were not run again on flow-47. Bench throughput figures come from bench-07 (commit
 6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
 Each run has its record in runs/ and its row in runs/runs.csv.
 
@@ -34,24 +35,24 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read; long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
-| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-29 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-29, own-08, own-10, own-11, own-12 |
-| bench run time, twelve runs | 40 s | 30.5 s (sign-off figure rtl_simulation_s, machine shared) | signoff-29 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-29 |
-| setup in func, shift, capture, mbist | met | met: func and mbist +0.0216 ns, shift and capture +0.0108 ns | signoff-29 |
-| hold in every mode and corner | met | met, worst +0.0290 ns | signoff-29 |
-| clock slew and port skew | 150 ps; 0.5 ns | met: 143.1 ps; test_clk port skew 0.371 ns, rl_clk 0.334 ns | signoff-29 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-29 |
-| hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-46 |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | **missed**: least 0.585 ns (inputs) and -0.269 ns (outputs), slow corner, extracted; flow-43 had 0.980 and 0.949 | `make sram-lead` on flow-46 |
+| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-30 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-30, own-08, own-10, own-11, own-12 |
+| bench run time, twelve runs | 40 s | 26.1 s (sign-off figure rtl_simulation_s, machine shared) | signoff-30 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-30 |
+| setup in func, shift, capture, mbist | met | met: func and mbist +0.0252 ns, shift +0.0049 ns, capture +0.0047 ns | signoff-30 |
+| hold in every mode and corner | met | met, worst +0.0574 ns | signoff-30 |
+| clock slew and port skew | 150 ps; 0.5 ns | met: 142.4 ps; test_clk port skew 0.372 ns, rl_clk 0.336 ns | signoff-30 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-30 |
+| hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-47 (own-14) |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | met: least 0.965 ns (inputs) and 0.947 ns (outputs), slow corner, extracted (flow-46 had 0.585 and -0.269) | `make sram-lead` on flow-47 (own-14) |
 | static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: own check at 1.25 x power on flow-46, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59%; sign-off's ir check 1.00% VDD (12.0 mV) at typical power | own-13, signoff-29 |
-| power, write workload | reported | 182.2 mW (typical corner, pads included) | signoff-29 |
+| power, write workload | reported | 182.3 mW (typical corner, pads included) | signoff-30 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The full sign-off run on the flow-46 GDS, signoff-29
-(runs/signoff-29_flow46.rst), ends **SIGNOFF OPEN**:
+The design is **not signed off**. The full sign-off run on the flow-47 GDS, signoff-30
+(runs/signoff-30_flow47.rst), ends **SIGNOFF OPEN**:
 
 | result | checks |
 | --- | --- |
@@ -62,7 +63,7 @@ The design is **not signed off**. The full sign-off run on the flow-46 GDS, sign
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
 so no padded chip meets the locked Metal5 limit so counted; the requirements place signal routing on
-Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-29.
+Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-30.
 `make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
 Metal5.
 
@@ -76,6 +77,14 @@ at the slow corner (0.585 ns at the inputs, -0.269 ns at the outputs, as on flow
 
 ## Closed
 
+- The plan's SRAM clock lead (R7) on the level-codeword layout: the stage `sramlead` moves the SRAM
+  clock branch of read-bank SRAMs 0 and 1 and deskew SRAM 0 port B up one buffer stage, sizes the
+  BIST mask chain into read-bank SRAM 1, and gives five early pin registers a clock delay of their
+  own, each found by query; `antlead` is its antenna round. `make sram-lead`, which now fails under
+  0.9 ns (and fails on the database before the stage), reads at least 0.965 ns at the inputs and
+  0.947 ns at the outputs at the slow corner (flow-46: 0.585 and -0.269 ns), and an own one-corner
+  STA (an estimate) reads the fast-corner input hold at read-bank SRAMs 0 and 1 up from +0.03 to
+  +0.15 ns (runs/flow-47_sram_lead.rst, own-14). signoff-30 passes slack in every mode and corner on its GDS.
 - Sign-off's last misses on the level-codeword layout (signoff-27, signoff-28): the stage `finish`
   sizes the buffers between the host port's direction register and the output pads, gives far groups
   of a clock net's registers a buffer of their own and delays the early lane clock gates of lanes 8 to
@@ -111,11 +120,10 @@ at the slow corner (0.585 ns at the inputs, -0.269 ns at the outputs, as on flow
 
 ## Open
 
-- flow-46 misses the plan's SRAM clock lead (0.585 ns at the inputs and -0.269 ns at the outputs at
-  the slow corner, against 0.9 ns; signoff/pending). The worst output register, write-bank SRAM 2's
-  dout_q[56], hangs on the clock buffer ahead of SRAM 4's clock gate, and no register-tree buffer of
-  its own gate lies within 500 um. Sign-off's setup and hold pass at these pins.
-- The setup margin is thin: +0.0108 ns in shift and capture at a scan-out path, +0.0216 ns in func.
+- The setup margin is thin: +0.0047 ns in capture and +0.0049 ns in shift at chain 3's scan-out path
+  (read-bank SRAM 2's dout_q[9] to wl_data[3], 6 ps less than on flow-46 after the SRAM lead stage's
+  reroute), +0.0252 ns in func (signoff-30). The register lies far from its pad, and a buffer beside
+  it made the path 7 ps slower (a trial stage, not kept; runs/flow-47_sram_lead.rst).
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
@@ -173,7 +181,7 @@ commit 423895f beside a flow run; 22 minutes 4 seconds at commit 8c712c4, before
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
 `paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `antpin`, `finish`, `antfinish`,
-`porthold`, `final`, `gds`. A stage runs again when the
+`porthold`, `sramlead`, `antlead`, `final`, `gds`. A stage runs again when the
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
@@ -182,17 +190,17 @@ named closing stages of flow-43 (flow/eco_close.tcl with its antenna round, run 
 empty build folder on the frozen RTL (flow-41), 3 hours 45 minutes on the RTL of the pin repairs with
 its closing stages (flow-43), and 4 hours 6 minutes on the level-codeword RTL on a shared machine, with
 `antpin` run after it (flow-44); `finish`, `antfinish` and `porthold` then took about 33 minutes (flow-45,
-flow-46). Stages whose results follow the thread count stamp it, so keep THREADS
+flow-46), and `sramlead` and `antlead` 22 minutes (flow-47). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
 and four-state reset simulations on the final netlist, floorplan and scan check, hold-buffer area, IR
-drop, signal layers, hand-off views, pinout and test vectors, each with its planted-fault run); it takes
+drop, signal layers, hand-off views, pinout, test vectors and SRAM clock lead, each with its
+planted-fault run); it takes
 hours and stays out of CI. The IR-drop check's gate-level workload run alone takes 90 to 115 minutes.
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
 `make vectors-rebuilt` compare doc/pinout.csv and tests/cases with their generators' output, which
-sign-off's rebuilt check needs first (`make signoff-run` makes them). Other targets: `make sram-lead`,
-`make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10); `scripts/read_behind_probe.sh` (probe-13); `make read-level`;
+sign-off's rebuilt check needs first (`make signoff-run` makes them). Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10); `scripts/read_behind_probe.sh` (probe-13); `make read-level`;
 `python3 tests/test_model.py`. build/ may be a link to a cache folder; every result is rebuilt from the
 committed files.
 
