@@ -98,18 +98,18 @@ Hold and IR figures by mode
      - static IR drop
      - power
    * - func: the bench's sustained write with read-while-write verify
-     - +0.029 ns (signoff-29)
-     - VDD 1.31%, VSS 1.04% at 1.25 x power (own check, own-13); 1.00% (12.0 mV) on VDD at typical
-       power (sign-off, signoff-29)
-     - 121.2 mW core at the slow corner (own check); 182.2 mW typical, pads included (sign-off power)
+     - +0.057 ns (signoff-30)
+     - VDD 1.31%, VSS 1.04% at 1.25 x power (own check, own-14); 1.00% (12.0 mV) on VDD at typical
+       power (sign-off, signoff-30)
+     - 121.2 mW core at the slow corner (own check); 182.3 mW typical, pads included (sign-off power)
    * - shift: random-fill shift simulation on the final netlist
-     - +0.056 ns in shift, +0.029 ns in capture (signoff-29)
-     - VDD 0.73%, VSS 0.59% at 1.25 x power (own check, own-13)
+     - +0.057 ns in shift and in capture (signoff-30)
+     - VDD 0.73%, VSS 0.59% at 1.25 x power (own check, own-14)
      - 61.4 mW core at the slow corner (own check)
 
 The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.81% of cell area
-(limit 8%; hold_area on flow-46). The own IR-drop check simulates both workloads' activity on the final
-netlist of flow-46 and solves each rail at 1.25 times its power; the pads' own current is left out.
+(limit 8%; hold_area on flow-47). The own IR-drop check simulates both workloads' activity on the final
+netlist of flow-47 and solves each rail at 1.25 times its power; the pads' own current is left out.
 
 Open items that integration should know
 ---------------------------------------

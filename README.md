@@ -45,7 +45,7 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-30 |
 | hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-47 (own-14) |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | met: least 0.965 ns (inputs) and 0.947 ns (outputs), slow corner, extracted (flow-46 had 0.585 and -0.269) | `make sram-lead` on flow-47 (own-14) |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: own check at 1.25 x power on flow-46, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59%; sign-off's ir check 1.00% VDD (12.0 mV) at typical power | own-13, signoff-29 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: own check at 1.25 x power on flow-47, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59%; sign-off's ir check 1.00% VDD (12.0 mV) at typical power | own-14, signoff-30 |
 | power, write workload | reported | 182.3 mW (typical corner, pads included) | signoff-30 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
@@ -67,13 +67,13 @@ Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, la
 `make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
 Metal5.
 
-The project's own checks on the flow-46 final database (`make own-checks` targets, run one by one):
-scan shift simulation with random fill through all 16 chains (15,584 output bits), four-state reset
-simulation, floorplan and scan check, hold-buffer area (0.81%), signal layers (1,729,765 segments),
-pinout (unchanged), test vectors, the hand-off views with their board-level check at every corner and
-the static IR-drop check of both workloads at 1.25 times their power (write VDD 1.31%) pass, each
-planted-fault run failing (runs/own-13_checks_flow46.rst). `make sram-lead` misses its 0.9 ns target
-at the slow corner (0.585 ns at the inputs, -0.269 ns at the outputs, as on flow-44).
+The project's own checks on the flow-47 final database (`make own-checks` targets): scan shift
+simulation with random fill through all 16 chains (15,584 output bits), four-state reset simulation,
+floorplan and scan check, hold-buffer area (0.81%), signal layers (1,730,265 segments), pinout
+(unchanged), test vectors, the hand-off views with their board-level check at every corner, the SRAM
+clock lead (0.965 ns at the inputs, 0.947 ns at the outputs, slow corner) and the static IR-drop check
+of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted-fault run failing
+(runs/own-14_checks_flow47.rst).
 
 ## Closed
 
