@@ -114,3 +114,4 @@ own-13,"level-codeword repair (flow-46 final database; commit 1d0a410)","own che
 flow-47,"level-codeword repair (chain of commit 2a64320)","new stages sramlead (clock_sram_branch_1 moved up one stage; 7 buffers of read-bank SRAM 1's BIST mask chain to buf_8; own clock delays for 5 early pin registers; 18 cells; 26 nets routed again; 0 violations) and antlead (2 diodes on 1 net; 0 left); own make sram-lead script on the stage database 0.965 and 0.947 ns least lead at the slow corner; a trial scan-out buffer stage measured -0.0020 ns and was not kept; final.gds sha256 c5cd1646a35d",,,,,0,,,flow-47_sram_lead.rst
 signoff-30,"level-codeword repair (flow-47 GDS; chain of commit 2a64320)","full sign-off with --record: SIGNOFF OPEN (31 passed); only the routing top-layer tool row open; slack 72 of 72 (setup func +0.0252 ns; shift +0.0049 ns; capture +0.0047 ns; hold +0.0574 ns); clocks 32 of 32 (slew 142.4 ps; test_clk port skew 0.372 ns); electrical 37 of 37; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc 0; ir 1.00% VDD; power 182.26 mW",0.005,,0.057,,0,1937153,59.4,signoff-30_flow47.rst
 own-14,"level-codeword repair (flow-47 final database; commits 2a64320 and 09f38fb)","own checks: scan shift (15;584 bits); reset X; floorplan; hold area 0.81%; signal layers 1;730;265 segments; pinout unchanged; vectors; views and board check pass; SRAM clock lead 0.965 and 0.947 ns at the slow corner (pass; fails on porthold.odb); IR drop at 1.25 x power write VDD 1.308% VSS 1.042% shift VDD 0.734% VSS 0.591%; every planted fault fails",,,,,,,,own-14_checks_flow47.rst
+flow-48,"level-codeword repair (chain of commits 4b92a1a and 279e2a4)","the chain from an empty folder in a fresh clone: every database through porthold; final and final.v equal to flow-46's (4 h 47 min on a shared machine); then sramlead; antlead; final and final.v equal to flow-47's (21 min); GDS files differ only in their date fields",,,,,0,,,flow-48_clean_rebuild.rst

@@ -114,7 +114,8 @@ of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted
   group with the early SRAM clocks (flow-29, flow-38).
 - Routing, the ECO stages on extracted parasitics, antenna repair and the margin stage (flow-31 to
   flow-40), own fill and GDS (flow-32). The chain rebuilds from the committed files with the same
-  databases (flow-37, flow-39a, flow-41).
+  databases (flow-37, flow-39a, flow-41), and again from an empty folder with every stage up to the
+  SRAM lead stage and its GDS (flow-48: every database equal to flow-46's and flow-47's).
 - Hand-off views with a board-level check of the timing models (`make views`, doc/views.rst, own-06),
   integration notes and pinout (doc/integration.rst, doc/pinout.csv, own-07).
 
@@ -174,8 +175,9 @@ databases with a macro planted in the keep-out and with a chain head moved to a 
 must fail), the IR-drop check's log, SAIF and LEF readers on their test cases (`make ir-log-fault`), and
 the proofs of mutants 29, 7, 103 and 104 with their planted faults (`make prove-m29 prove-m29-fault
 prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`) and the bench run
-read_level (`make read-level`). From a clean clone with an empty HOME it passed in 27 minutes
-10 seconds at commit eb634c6, beside the own IR-drop check's gate-level run (35 minutes 28 seconds at
+read_level (`make read-level`). From a clean clone with an empty HOME it passed in 33 minutes
+55 seconds at commit 279e2a4 beside a rebuild of the chain and the own IR-drop check's gate-level run,
+and in 27 minutes 10 seconds at commit eb634c6 beside the own IR-drop check's gate-level run (35 minutes 28 seconds at
 commit 423895f beside a flow run; 22 minutes 4 seconds at commit 8c712c4, before read_level joined it).
 
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
@@ -190,7 +192,9 @@ named closing stages of flow-43 (flow/eco_close.tcl with its antenna round, run 
 empty build folder on the frozen RTL (flow-41), 3 hours 45 minutes on the RTL of the pin repairs with
 its closing stages (flow-43), and 4 hours 6 minutes on the level-codeword RTL on a shared machine, with
 `antpin` run after it (flow-44); `finish`, `antfinish` and `porthold` then took about 33 minutes (flow-45,
-flow-46), and `sramlead` and `antlead` 22 minutes (flow-47). Stages whose results follow the thread count stamp it, so keep THREADS
+flow-46), and `sramlead` and `antlead` 22 minutes (flow-47). From an empty folder on a shared machine
+the chain through `porthold`, `final` and the GDS took 4 hours 47 minutes, and `sramlead` to the GDS
+21 minutes more (flow-48). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
