@@ -115,3 +115,4 @@ flow-47,"level-codeword repair (chain of commit 2a64320)","new stages sramlead (
 signoff-30,"level-codeword repair (flow-47 GDS; chain of commit 2a64320)","full sign-off with --record: SIGNOFF OPEN (31 passed); only the routing top-layer tool row open; slack 72 of 72 (setup func +0.0252 ns; shift +0.0049 ns; capture +0.0047 ns; hold +0.0574 ns); clocks 32 of 32 (slew 142.4 ps; test_clk port skew 0.372 ns); electrical 37 of 37; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc 0; ir 1.00% VDD; power 182.26 mW",0.005,,0.057,,0,1937153,59.4,signoff-30_flow47.rst
 own-14,"level-codeword repair (flow-47 final database; commits 2a64320 and 09f38fb)","own checks: scan shift (15;584 bits); reset X; floorplan; hold area 0.81%; signal layers 1;730;265 segments; pinout unchanged; vectors; views and board check pass; SRAM clock lead 0.965 and 0.947 ns at the slow corner (pass; fails on porthold.odb); IR drop at 1.25 x power write VDD 1.308% VSS 1.042% shift VDD 0.734% VSS 0.591%; every planted fault fails",,,,,,,,own-14_checks_flow47.rst
 flow-48,"level-codeword repair (chain of commits 4b92a1a and 279e2a4)","the chain from an empty folder in a fresh clone: every database through porthold; final and final.v equal to flow-46's (4 h 47 min on a shared machine); then sramlead; antlead; final and final.v equal to flow-47's (21 min); GDS files differ only in their date fields",,,,,0,,,flow-48_clean_rebuild.rst
+bench-14,"level-codeword repair (RTL of commit 33272ee)","read_level also at 30 MHz lanes (make read-level; in CI): passes at all 8 leads at 60 and 30 MHz on the committed RTL; with the level window narrowed to about 2 core cycles (since_full_q counting down in fmt_deskew) the 60 MHz run passes and the 30 MHz run fails at 6 of 8 leads (set 2: 11 erasures and bad); bench 11.8 s at 60 MHz and 19.7 s at 30 MHz; the window is bounded from below only (4 cycles or more pass)",,,,,,,,bench-14_level_window_30mhz.rst

@@ -2027,7 +2027,9 @@ module aalborg_fmt_tb;
   // so it is corrected only if the level row is taken. The second set ends
   // the same way, with eight rows on lost tracks. The tape is read once for
   // each lead (+lead, or 400 to 407 bits), since the lead sets the order of
-  // the level codewords in the deskew's write turns.
+  // the level codewords in the deskew's write turns. The lanes run at
+  // +rl_period_ns, 60 MHz by default. At 30 MHz a write turn is almost four
+  // core cycles, so level codewords are marked full several cycles apart.
   localparam logic [15:0] LEVEL_LOST = 16'h1002;
 
   task automatic read_level_lead(input int set_start, input int sets, input int first_index, input int lead,
@@ -2065,8 +2067,8 @@ module aalborg_fmt_tb;
     // The deskew's write turns follow the lane clock, so the playback starts
     // on a fixed phase of it and the lead alone sets the turn at each end.
     do @(negedge rl_clk); while (rl_edges % 8 != 7);
-    start_playback(first_index - lead, 8.333);
-    $display("lead %0d: playback from tape bit %0d at %0.1f ns", lead, play_start, play_time0);
+    start_playback(first_index - lead, lane_half_option());
+    $display("lead %0d: playback from tape bit %0d at %0.1f ns, lanes at %0.1f MHz", lead, play_start, play_time0, 500.0 / rl_half);
     watch_read_sets(sets - 1, sets - 1, 4 * 8192 + 20000);
 
     // last set
@@ -2215,7 +2217,8 @@ module aalborg_fmt_tb;
       read_level_lead(set_start, sets, first_index, leads[n], passed);
       if (!passed) failed_leads = {failed_leads, $sformatf(" %0d", leads[n])};
     end
-    $display("READ LEVEL summary: %0d leads read, failing:%s", leads.size(), (failed_leads == "") ? " none" : failed_leads);
+    $display("READ LEVEL summary: %0d leads read at %0.0f MHz, failing:%s", leads.size(), 500.0 / lane_half_option(),
+             (failed_leads == "") ? " none" : failed_leads);
   endtask
 
   // Back-to-back sets from a tape the bench writes itself, with two lost
@@ -3352,7 +3355,7 @@ module aalborg_fmt_tb;
       "wl_phase":        watchdog_cycles = 50000;
       "read_resets":     watchdog_cycles = 100000;
       "read_behind":     watchdog_cycles = 300000;
-      "read_level":      watchdog_cycles = 160000 + 90000 * 8;
+      "read_level":      watchdog_cycles = 160000 + $rtoi(90000 * 8 * lane_half_option() / 8.333);
       default:           watchdog_cycles = 100000;
     endcase
     fork
