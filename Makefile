@@ -389,7 +389,7 @@ prove-m104-fault:
 	grep "^FAIL take induction  DONE (UNKNOWN" build/prove/m104_fault.log
 	grep "^FAIL hold induction  DONE (UNKNOWN" build/prove/m104_fault.log
 
-ci: ci-bench read-level report ci-early check-floorplan check-floorplan-fault ir-log-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault
+ci: ci-bench read-level report ci-early check-floorplan check-floorplan-fault ir-log-fault antenna-strict-fault wide-space-fault prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(FLOW)/*.stamp $(FLOW)/*.log $(FLOW)/synth.v
@@ -434,7 +434,7 @@ signoff: $(FLOW)/final.gds
 signoff-run: $(FLOW)/final.gds pinout vectors-rebuilt
 	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
 
-own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault signal-layers signal-layers-fault views views-fault pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault sram-lead sram-lead-fault
+own-checks: scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final hold-area hold-area-fault ir-drop ir-drop-fault ir-log-fault signal-layers signal-layers-fault views views-fault pinout pinout-fault vectors-rebuilt vectors-rebuilt-fault sram-lead sram-lead-fault antenna-strict antenna-strict-fault wide-space wide-space-fault
 
 include scripts/own_checks.mk
 

@@ -153,3 +153,79 @@ vectors-rebuilt-fault:
 	cmp $(REBUILT)_fault/c1_words.hex tests/cases/c1/c1_words.hex
 	sed -i '2y/0123456789abcdef/123456789abcdef0/' $(REBUILT)_fault/c1_words.hex
 	! cmp $(REBUILT)_fault/c1_words.hex tests/cases/c1/c1_words.hex
+
+# ANTENNAS WITH THE MACROS' WIRING
+# A copy of the kit's antenna deck that counts a diode or driver only from the
+# layer that joins it reads the GDS, the SRAMs' and pads' own wiring included.
+# The kit's deck counts a diode joined only over a higher metal as protection,
+# and check_antennas reads only the macros' abstracts.
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_DRC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+ANTENNA_CASES := $(FLOW)/antenna_cases
+
+$(FLOW)/antenna_strict.drc: $(KIT_DRC)/antenna.drc
+	mkdir -p $(FLOW)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DRC)'|" $< > $@.new
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q '{ "d" => diode, var => eval' $@.new
+	grep -q "area(d) > 0.16 ? 0 : area(#{var}) / area" $@.new
+	grep -q "^script_dir = '$(KIT_DRC)'" $@.new
+	mv $@.new $@
+
+# The deck finds a relative report path from the GDS's folder, and klayout
+# ends with status 0 when it cannot write the report, so each report is
+# removed first and named in full.
+antenna-strict: $(FLOW)/final.gds $(FLOW)/antenna_strict.drc
+	rm -f $(FLOW)/antenna_strict.lyrdb
+	klayout -b -r $(FLOW)/antenna_strict.drc -rd input=$(FLOW)/final.gds -rd topcell=aalborg_fmt \
+	  -rd report=$(abspath $(FLOW))/antenna_strict.lyrdb -rd threads=$(THREADS) > $(FLOW)/antenna_strict.log 2>&1
+	grep -q "Executing rule Ant.i" $(FLOW)/antenna_strict.log
+	python3 scripts/antenna_strict.py $(FLOW)/antenna_strict.lyrdb $(KIT_DRC_RULES)
+
+# The check must fail on a gate under a Metal2 plate at a ratio of 400 without
+# a diode, and with a diode joined only over Metal3, which the kit's deck
+# passes; it must pass with the diode joined on Metal1.
+antenna-strict-fault: $(FLOW)/antenna_strict.drc
+	rm -rf $(ANTENNA_CASES)
+	mkdir -p $(ANTENNA_CASES)
+	for diode in none high low; do \
+	  klayout -b -r tests/cases/antenna/gate_wire.py -rd path=$(ANTENNA_CASES)/$$diode.gds -rd diode=$$diode || exit 1; \
+	  klayout -b -r $(FLOW)/antenna_strict.drc -rd input=$(ANTENNA_CASES)/$$diode.gds -rd topcell=gate_wire \
+	    -rd report=$(abspath $(ANTENNA_CASES))/$$diode.lyrdb -rd threads=1 > $(ANTENNA_CASES)/$$diode.log 2>&1 || exit 1; \
+	  grep -q "Executing rule Ant.i" $(ANTENNA_CASES)/$$diode.log || exit 1; done
+	! python3 scripts/antenna_strict.py $(ANTENNA_CASES)/none.lyrdb $(KIT_DRC_RULES) > $(ANTENNA_CASES)/none.txt
+	grep "^ANTENNA STRICT FAIL: 1 gates marked, 1 over" $(ANTENNA_CASES)/none.txt
+	! python3 scripts/antenna_strict.py $(ANTENNA_CASES)/high.lyrdb $(KIT_DRC_RULES) > $(ANTENNA_CASES)/high.txt
+	grep "^ANTENNA STRICT OVER gate at (0.50, 1.00): Ant.b_Metal2 ratio 401.1 against 200" $(ANTENNA_CASES)/high.txt
+	python3 scripts/antenna_strict.py $(ANTENNA_CASES)/low.lyrdb $(KIT_DRC_RULES)
+	klayout -b -r $(KIT_DRC)/antenna.drc -rd input=$(ANTENNA_CASES)/high.gds -rd topcell=gate_wire \
+	  -rd report=$(abspath $(ANTENNA_CASES))/high_kit.lyrdb -rd threads=1 > $(ANTENNA_CASES)/high_kit.log 2>&1
+	python3 scripts/antenna_strict.py $(ANTENNA_CASES)/high_kit.lyrdb $(KIT_DRC_RULES)
+
+.PHONY: antenna-strict antenna-strict-fault
+
+# TOPMETAL2 BESIDE WIDE LINES
+# The kit's recommended rule TM2.bR, measured by scripts/topmetal2_wide_space.drc.
+wide-space: $(FLOW)/final.gds
+	rm -f $(FLOW)/wide_space.lyrdb
+	klayout -b -r scripts/topmetal2_wide_space.drc -rd input=$(FLOW)/final.gds -rd topcell=aalborg_fmt \
+	  -rd report=$(abspath $(FLOW))/wide_space.lyrdb -rd threads=$(THREADS) > $(FLOW)/wide_space.log 2>&1
+	grep "^TM2.bR lines" $(FLOW)/wide_space.log
+	grep -q "^TM2.bR lines [1-9][0-9]* wide [1-9][0-9]* faults 0$$" $(FLOW)/wide_space.log
+
+# The check must fail on two 10 um lines 4 um apart and pass at 5 um, and at
+# 2.5 um between two 3 um lines.
+WIDE_CASES := $(FLOW)/wide_space_cases
+wide-space-fault:
+	rm -rf $(WIDE_CASES)
+	mkdir -p $(WIDE_CASES)
+	for case in 10_4 10_5 3_2.5; do \
+	  klayout -b -r tests/cases/drc/wide_lines.py -rd path=$(WIDE_CASES)/$$case.gds -rd width=$${case%_*} -rd space=$${case#*_} || exit 1; \
+	  klayout -b -r scripts/topmetal2_wide_space.drc -rd input=$(WIDE_CASES)/$$case.gds -rd topcell=wide_lines \
+	    -rd report=$(abspath $(WIDE_CASES))/$$case.lyrdb -rd threads=1 > $(WIDE_CASES)/$$case.log 2>&1 || exit 1; done
+	grep "^TM2.bR lines 2 wide 2 faults 1$$" $(WIDE_CASES)/10_4.log
+	grep "^TM2.bR lines 2 wide 2 faults 0$$" $(WIDE_CASES)/10_5.log
+	grep "^TM2.bR lines 2 wide 0 faults 0$$" $(WIDE_CASES)/3_2.5.log
+
+.PHONY: wide-space wide-space-fault
