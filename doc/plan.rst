@@ -517,7 +517,9 @@ fractions of the core width W (for the planned W of 2.22 mm, in um from the core
 Power grid
 ----------
 
-A core ring on TopMetal1 and TopMetal2 is fed by the 5 + 5 core supply pads. Metal1 follow-pins carry the
+A core ring on TopMetal1 and TopMetal2 is fed by the 5 + 5 core supply pads. Its two 10 um lines stand
+5 um apart on TopMetal2, the space that the kit's recommended rule TM2.bR asks beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um, and 4 um apart on TopMetal1. Metal1 follow-pins carry the
 rows, with TopMetal1 vertical and TopMetal2 horizontal straps over the whole core. The two deskew SRAMs
 have a Metal5 grid whose straps cross their Metal4 power pins and connect up to TopMetal1, and these
 straps stay out of the pin channels. The ten portrait SRAMs have no Metal5 straps, because Metal5 is the

@@ -16,9 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The ring sits in the margin between core and pads and takes the five VDD and
 # five VSS pads. TopMetal1 runs north-south and TopMetal2 east-west over the
 # whole core. The keep-out's obstructions stop every layer below TopMetal2, so
-# only TopMetal2 crosses it.
+# only TopMetal2 crosses it. The TopMetal2 lines of the ring stand 5.0 um
+# apart, as the kit's recommended rule TM2.bR asks beside a TopMetal2 line
+# wider than 5.0 um over a run of more than 50 um. The TopMetal1 lines keep
+# 4.0 um, so that the follow-pins' via stacks, and with them the routes from
+# the pads, stay where they were.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {4.0 5.0} \
   -core_offsets 8.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 60.48 -offset 15.12 -extend_to_core_ring
