@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead antsram final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -92,8 +92,10 @@ $(FLOW)/sramlead.stamp: $(FLOW)/porthold.odb FORCE
 	$(call stamp,$(FLOW)/porthold.odb $(OPENROAD_SETUP) $(FLOW_SDC) flow/extract_signoff.tcl flow/eco_sram_lead.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
 $(FLOW)/antlead.stamp: $(FLOW)/sramlead.odb FORCE
 	$(call stamp,$(FLOW)/sramlead.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antlead.odb FORCE
-	$(call stamp,$(FLOW)/antlead.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/antsram.stamp: $(FLOW)/antlead.odb FORCE
+	$(call stamp,$(FLOW)/antlead.odb $(OPENROAD_SETUP) flow/antenna_macro.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antsram.odb FORCE
+	$(call stamp,$(FLOW)/antsram.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -266,6 +268,12 @@ $(FLOW)/antlead.odb: $(FLOW)/antlead.stamp
 	ECO_IN=sramlead ECO_OUT=antlead $(OPENROAD) flow/antenna_fix.tcl > $(FLOW)/antlead.log 2>&1 || (tail -20 $(FLOW)/antlead.log; exit 1)
 	@grep "^ANTLEAD BEFORE\|^ANTLEAD DIODES\|^ANTLEAD NETS\|^ANTLEAD AFTER\|Number of violations" $(FLOW)/antlead.log | tail -8
 
+# A diode beside every SRAM input pin and every gate that an SRAM output
+# drives, against the macros' own wiring (flow/antenna_macro.tcl).
+$(FLOW)/antsram.odb: $(FLOW)/antsram.stamp
+	ECO_IN=antlead ECO_OUT=antsram $(OPENROAD) flow/antenna_macro.tcl > $(FLOW)/antsram.log 2>&1 || (tail -20 $(FLOW)/antsram.log; exit 1)
+	@grep "^ANTSRAM \(BEFORE\|PINS\|DIODES\|DISTANCE\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsram.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -305,6 +313,7 @@ antfinish: $(FLOW)/antfinish.odb
 porthold: $(FLOW)/porthold.odb
 sramlead: $(FLOW)/sramlead.odb
 antlead: $(FLOW)/antlead.odb
+antsram: $(FLOW)/antsram.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
