@@ -1,0 +1,83 @@
+Core ring space and diodes at the SRAM edges
+============================================
+
+Two faults were read on the flow-47 GDS (commit cddbac1) by checks outside sign-off:
+
+- antennas with the macros' own wiring counted: write-bank SRAM 3's A_BIST_ADDR[1] (net44720, ratio
+  231 on Metal3) and read-bank SRAM 0's A_BIST_ADDR[7] (net39951, 230 on Metal4), against 200;
+- TM2.bR, the kit's recommended space of 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of
+  more than 50 um: 2 markers at (1648.08, 373.12) and (1648.08, 2923.04).
+
+Neither is in sign-off's view. check_antennas reads the SRAMs' abstracts, whose pins carry a gate area
+and a little metal, while the GDS joins each pin to more of the macro's wiring. The kit's antenna deck
+sets one diode flag for a whole net, so a diode that only a higher metal joins counts as protection on
+every layer. The kit's deck states TM2.bR as a separation between TopMetal2 and its own wide part,
+which finds nothing where the two layers' shapes coincide (two 10 um lines 4 um apart pass it).
+
+Checks
+------
+
+Two own checks read the GDS (scripts/own_checks.mk, commit 6855e9e):
+
+- ``make antenna-strict`` runs a copy of the kit's antenna deck, edited at run time, in which a diode
+  counts only from the layer that joins it, and lists each marked gate once at its highest ratio. A
+  ratio up to 1.1 times the limit is listed and stands; above it fails, as does any other marker. It
+  fails on a gate under a 200 um2 Metal2 plate (ratio 401.1) without a diode and with a diode joined
+  only over Metal3, which the kit's deck passes, and passes with the diode joined on Metal1
+  (``make antenna-strict-fault``, in CI).
+- ``make wide-space`` measures TM2.bR on TopMetal2 directly (scripts/topmetal2_wide_space.drc). It fails
+  on two 10 um lines 4 um apart and passes at 5 um and for 3 um lines 2.5 um apart
+  (``make wide-space-fault``, in CI).
+
+On a GDS of the eco2 database (before the chain's antenna rounds, no fill) the stricter deck ran in 21
+minutes at 4 threads and marked 1,604 gates, 1,362 of them over 1.1 times the limit, as expected before
+any antenna repair; the run served to see the deck and the report reader through a whole chip.
+
+Ring
+----
+
+The core ring's two 10 um lines stood 4 um apart on both TopMetal1 and TopMetal2. They now stand 5 um
+apart on TopMetal2 and keep 4 um on TopMetal1 (commit 25b6f34). The first attempt spaced both layers
+at 5 um. That moved the TopMetal1 lines and with them the follow-pins' via stacks at the core's east and
+west edges, and the routes from the pads changed: the sixth ECO round sized 214 cells and routed clean,
+and the ``shorts`` stage, which repairs that round's violations, stopped with ``no violation``. The
+chain's later stages are written against flow-47's route, so that run was stopped.
+
+With the split spacing, pdngen's output differs from the old ring's only in TopMetal1, TopMetal2 and
+TopVia2 shapes (a scratch comparison of every special wire and via: 126, 4 and 152 shapes). The placed
+database holds the same instances, locations, orientations and nets as flow-48's, whose place.odb a
+scratch clone of commit 3d4719e rebuilt with the same hash (b52da715542c). Further on, the chain
+matches flow-44's stage figures: 3 violations after detailed routing, 27 nets over the ratio before the
+antenna session's diodes, 226 cells in the sixth round.
+
+Diodes at the SRAM edges
+------------------------
+
+The new stage ``antsram`` after ``antlead`` (flow/antenna_macro.tcl, commit 347a1d7) puts a
+sg13g2_antennanp beside every SRAM input pin and every gate pin that an SRAM output drives, unless a
+diode of the same net is within 8 um, legalises them with every other cell fixed, and routes again only
+the nets that gained one. A trial on the eco4 database:
+
+==========================  ============================================
+item                        eco4 trial
+==========================  ============================================
+SRAM input pins             3,464
+gates driven by SRAMs       768
+diodes placed               4,115 on 2,013 nets
+distance pin to diode       median 47.1 um, 95% 62.3 um, largest 111.5 um
+detailed route              0 violations, 9.5 minutes at 4 threads
+==========================  ============================================
+
+The macros' 40 um halo holds no cells, so most diodes stand just outside it, on the routes' way to the
+pins. A diode counts from the lowest layer on which the route joins it to the pin, which the router
+chooses; the stricter deck on the GDS is the measure.
+
+Run
+---
+
+``make THREADS=8 build/flow/antlead.odb`` started from ``pdn`` at 21:33 on a machine otherwise idle,
+after the first attempt's build folder. Through ``antfix`` every stage figure so far equals flow-44's
+(ECO6 226 cells, shorts repaired, pins 21 nets, antfix 80 diodes on 31 nets with 1 net left).
+
+Not yet run at this record: the chain's stages from ``antcap`` on, ``antsram`` on the chain's own
+database, the GDS, the two new checks on it, the own checks and sign-off.

@@ -51,7 +51,14 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 
 ## Status
 
-The design is **not signed off**. The full sign-off run on the flow-47 GDS, signoff-30
+The design is **not signed off**. The figures below are of flow-47 (chain of commit 2a64320) and its
+sign-off run signoff-30. Since then the chain has two changes that answer faults read on the flow-47
+GDS by checks outside sign-off (flow-49): the core ring's TopMetal2 lines stand 5 um apart for the
+kit's recommended rule TM2.bR, and the new stage `antsram` puts a diode beside every SRAM input and
+every gate that an SRAM output drives. flow-49's chain has not reached its GDS yet, so neither change
+has been measured on a GDS or through sign-off.
+
+The full sign-off run on the flow-47 GDS, signoff-30
 (runs/signoff-30_flow47.rst), ends **SIGNOFF OPEN**:
 
 | result | checks |
@@ -77,6 +84,10 @@ of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted
 
 ## Closed
 
+- The level window at the low end of the guaranteed lane rates: read_level runs with the lanes at 60 and
+  at 30 MHz (`make read-level`, in CI). A window narrowed to about 2 core cycles passed at 60 MHz, where
+  the level codewords are marked full 1 or 2 cycles apart, and fails at 30 MHz at 6 of 8 leads
+  (bench-14).
 - The plan's SRAM clock lead (R7) on the level-codeword layout: the stage `sramlead` moves the SRAM
   clock branch of read-bank SRAMs 0 and 1 and deskew SRAM 0 port B up one buffer stage, sizes the
   BIST mask chain into read-bank SRAM 1, and gives five early pin registers a clock delay of their
@@ -121,6 +132,18 @@ of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted
 
 ## Open
 
+- Known issues of the flow-47 GDS, read on a clean checkout of commit cddbac1 by checks outside the
+  project's runs, which sign-off does not show; they stay listed until flow-49's GDS is measured:
+  - antenna, with the macros' own wiring counted (`make antenna-strict`): 2 nets over the ratio of 200,
+    write-bank SRAM 3's A_BIST_ADDR[1] (net44720, 231 on Metal3) and read-bank SRAM 0's A_BIST_ADDR[7]
+    (net39951, 230 on Metal4). check_antennas reads the SRAMs' abstracts only, and the kit's deck counts
+    a diode joined only over a higher metal. The stage `antsram` answers it in the chain.
+  - aalborg_fmt:drc:rule/TM2.bR, 2 markers at (1648.08, 373.12) and (1648.08, 2923.04): the core ring's
+    TopMetal2 lines stood 4 um apart. The kit's deck states the rule but finds nothing (`make wide-space`
+    measures it). The ring now has 5 um there.
+- The 30 MHz read_level run bounds the level window from below only: the level codewords of its geometry
+  are marked full one write turn apart, so any window of 4 core cycles or more passes, and the 27 cycles
+  that the plan counts are not built (bench-14).
 - The setup margin is thin: +0.0047 ns in capture and +0.0049 ns in shift at chain 3's scan-out path
   (read-bank SRAM 2's dout_q[9] to wl_data[3], 6 ps less than on flow-46 after the SRAM lead stage's
   reroute), +0.0252 ns in func (signoff-30). The register lies far from its pad, and a buffer beside
@@ -174,8 +197,9 @@ through placement, `signoff run --early` on the placed database, the floorplan a
 databases with a macro planted in the keep-out and with a chain head moved to a core clock, where it
 must fail), the IR-drop check's log, SAIF and LEF readers on their test cases (`make ir-log-fault`), and
 the proofs of mutants 29, 7, 103 and 104 with their planted faults (`make prove-m29 prove-m29-fault
-prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`) and the bench run
-read_level (`make read-level`). From a clean clone with an empty HOME it passed in 33 minutes
+prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault`), the bench run
+read_level with the lanes at 60 and at 30 MHz (`make read-level`), and the planted-fault runs of the
+GDS checks antenna-strict and wide-space (`make antenna-strict-fault wide-space-fault`). From a clean clone with an empty HOME it passed in 33 minutes
 55 seconds at commit 279e2a4 beside a rebuild of the chain and the own IR-drop check's gate-level run,
 and in 27 minutes 10 seconds at commit eb634c6 beside the own IR-drop check's gate-level run (35 minutes 28 seconds at
 commit 423895f beside a flow run; 22 minutes 4 seconds at commit 8c712c4, before read_level joined it).
@@ -183,7 +207,7 @@ commit 423895f beside a flow run; 22 minutes 4 seconds at commit 8c712c4, before
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
 `paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `antpin`, `finish`, `antfinish`,
-`porthold`, `sramlead`, `antlead`, `final`, `gds`. A stage runs again when the
+`porthold`, `sramlead`, `antlead`, `antsram`, `final`, `gds`. A stage runs again when the
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
@@ -199,8 +223,9 @@ fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
 and four-state reset simulations on the final netlist, floorplan and scan check, hold-buffer area, IR
-drop, signal layers, hand-off views, pinout, test vectors and SRAM clock lead, each with its
-planted-fault run); it takes
+drop, signal layers, hand-off views, pinout, test vectors, SRAM clock lead, the GDS's antennas with
+the macros' own wiring counted (`make antenna-strict`, over 20 minutes) and the kit's recommended
+TopMetal2 space beside wide lines (`make wide-space`), each with its planted-fault run); it takes
 hours and stays out of CI. The IR-drop check's gate-level workload run alone takes 90 to 115 minutes.
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
 `make vectors-rebuilt` compare doc/pinout.csv and tests/cases with their generators' output, which
