@@ -75,7 +75,7 @@ chooses; the stricter deck on the GDS is the measure.
 Run
 ---
 
-``make THREADS=8 build/flow/antlead.odb`` started from ``pdn`` at 21:33 on a machine otherwise idle,
+``make THREADS=8 build/flow/antlead.odb`` started from ``pdn`` at 21:18, beside scratch runs of 4 threads,
 after the first attempt's build folder. Through ``antfix`` every stage figure so far equals flow-44's
 (ECO6 226 cells, shorts repaired, pins 21 nets, antfix 80 diodes on 31 nets with 1 net left).
 
