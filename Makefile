@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead antsram final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead antsram antsrampin antsrampin2 final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -94,8 +94,12 @@ $(FLOW)/antlead.stamp: $(FLOW)/sramlead.odb FORCE
 	$(call stamp,$(FLOW)/sramlead.odb $(OPENROAD_SETUP) flow/antenna_fix.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/antsram.stamp: $(FLOW)/antlead.odb FORCE
 	$(call stamp,$(FLOW)/antlead.odb $(OPENROAD_SETUP) flow/antenna_macro.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antsram.odb FORCE
-	$(call stamp,$(FLOW)/antsram.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/antsrampin.stamp: $(FLOW)/antsram.odb FORCE
+	$(call stamp,$(FLOW)/antsram.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/antsrampin2.stamp: $(FLOW)/antsrampin.odb FORCE
+	$(call stamp,$(FLOW)/antsrampin.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antsrampin2.odb FORCE
+	$(call stamp,$(FLOW)/antsrampin2.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -274,6 +278,16 @@ $(FLOW)/antsram.odb: $(FLOW)/antsram.stamp
 	ECO_IN=antlead ECO_OUT=antsram $(OPENROAD) flow/antenna_macro.tcl > $(FLOW)/antsram.log 2>&1 || (tail -20 $(FLOW)/antsram.log; exit 1)
 	@grep "^ANTSRAM \(BEFORE\|PINS\|DIODES\|DISTANCE\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsram.log | tail -8
 
+# The SRAM nets' new routes can join an earlier round's diode above the layer
+# that fails: every input pin of a net still over the ratio gets its own, in
+# two rounds, since a round's own reroute can leave another net just over.
+$(FLOW)/antsrampin.odb: $(FLOW)/antsrampin.stamp
+	ECO_IN=antsram ECO_OUT=antsrampin $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsrampin.log 2>&1 || (tail -20 $(FLOW)/antsrampin.log; exit 1)
+	@grep "^ANTSRAMPIN \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsrampin.log | tail -8
+$(FLOW)/antsrampin2.odb: $(FLOW)/antsrampin2.stamp
+	ECO_IN=antsrampin ECO_OUT=antsrampin2 $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsrampin2.log 2>&1 || (tail -20 $(FLOW)/antsrampin2.log; exit 1)
+	@grep "^ANTSRAMPIN2 \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsrampin2.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -314,6 +328,8 @@ porthold: $(FLOW)/porthold.odb
 sramlead: $(FLOW)/sramlead.odb
 antlead: $(FLOW)/antlead.odb
 antsram: $(FLOW)/antsram.odb
+antsrampin: $(FLOW)/antsrampin.odb
+antsrampin2: $(FLOW)/antsrampin2.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds

@@ -72,12 +72,35 @@ The macros' 40 um halo holds no cells, so most diodes stand just outside it, on 
 pins. A diode counts from the lowest layer on which the route joins it to the pin, which the router
 chooses; the stricter deck on the GDS is the measure.
 
-Run
----
+Trial on the margin database
+----------------------------
 
-``make THREADS=8 build/flow/antlead.odb`` started from ``pdn`` at 21:18, beside scratch runs of 4 threads,
-after the first attempt's build folder. Through ``antfix`` every stage figure so far equals flow-44's
-(ECO6 226 cells, shorts repaired, pins 21 nets, antfix 80 diodes on 31 nets with 1 net left).
+A second trial ran the stage on a copy of the chain's margin.odb, two antenna rounds before the stage's
+own place in the chain, and then built a GDS without fill and read it with the stricter deck (scratch
+scripts, 4 threads):
 
-Not yet run at this record: the chain's stages from ``antcap`` on, ``antsram`` on the chain's own
-database, the GDS, the two new checks on it, the own checks and sign-off.
+==============================  =================================================================
+step                            result
+==============================  =================================================================
+antsram                         4,115 diodes on 2,012 nets, median 47.6 um from the pin, 89 over
+                                80 um; 1 route violation (a Metal5 short between net36366 and
+                                net36262); check_antennas 24 nets over the ratio
+stricter deck on its GDS        72 gates marked, 53 over 1.1 x the limit (highest 1,381.6 on Metal3)
+antenna_pin round               60 diodes on 24 nets; 0 route violations; 1 net over the ratio
+                                (net44676, 202.48 on a buf_4 input, a net that the round rerouted)
+stricter deck on its GDS        18 gates marked, 0 over 1.1 x the limit (highest 203.1 on
+                                Metal4, at 7 cells and one read-bank SRAM 1 pin): passes
+second antenna_pin round        1 diode on 1 net; 0 route violations; 0 nets over the ratio
+==============================  =================================================================
+
+The reroute of 2,012 nets joins some of the earlier rounds' diodes above the layer that fails, which
+check_antennas sees on 24 nets. Of the 72 marked gates, 20 lie inside SRAMs: 5 input pins of deskew
+SRAM 0 and one pin each of write-bank SRAMs 0 to 2 and read-bank SRAMs 1 and 3. check_antennas counts
+each such pin with the gate area and the 1.6 to 3.9 um2 of metal that the SRAM's abstract gives it,
+while the deck reads the macro's own wiring and gates from the GDS. One marked cell is _219117_, the gate that the
+chain's later ``antpin`` stage gives its own diode. So a diode 45 um from an SRAM pin does not protect it
+when the route joins it above the failing layer. The chain therefore runs the antenna_pin round twice
+after ``antsram`` (stages ``antsrampin`` and ``antsrampin2``); that round puts a diode at each input
+pin of a net that check_antennas still fails. After one round the deck marked no gate over 1.1 times
+the limit, and no deskew SRAM pin at all. A pin that check_antennas passes and the deck fails would be
+out of the round's reach; none was left in the trial.
