@@ -104,3 +104,15 @@ after ``antsram`` (stages ``antsrampin`` and ``antsrampin2``); that round puts a
 pin of a net that check_antennas still fails. After one round the deck marked no gate over 1.1 times
 the limit, and no deskew SRAM pin at all. A pin that check_antennas passes and the deck fails would be
 out of the round's reach; none was left in the trial.
+
+Chain run
+---------
+
+``make THREADS=8 build/flow/antlead.odb`` ran from ``pdn`` at 21:18 to 01:36, beside scratch runs of 4
+threads. Every stage figure equals the earlier runs': 3 violations after detailed routing, 27 nets over
+the ratio before the antenna session's diodes, 226 cells in the sixth round, the shorts stage's
+repair, pins 21 nets, antfix 80 diodes on 31 nets, the margin stage's +0.021 ns, finish 23 cells,
+porthold 9 cells, sramlead 18 cells on 26 nets, antlead 2 diodes on 1 net (flow-44, flow-45, flow-47).
+``make THREADS=8 gds`` then ran the new stages. ``antsram`` on the chain's antlead database took 14
+minutes: 4,115 diodes on 2,012 nets, median 47.7 um from the pin, 89 over 80 um; 0 route violations;
+check_antennas 22 nets over the ratio, left to the two pin rounds.
