@@ -116,3 +116,36 @@ porthold 9 cells, sramlead 18 cells on 26 nets, antlead 2 diodes on 1 net (flow-
 ``make THREADS=8 gds`` then ran the new stages. ``antsram`` on the chain's antlead database took 14
 minutes: 4,115 diodes on 2,012 nets, median 47.7 um from the pin, 89 over 80 um; 0 route violations;
 check_antennas 22 nets over the ratio, left to the two pin rounds.
+``antsrampin`` put 52 diodes on the 22 nets and left 0 over the ratio with 0 route violations, and
+``antsrampin2`` found none and wrote its input unchanged. final.gds (sha256 ebae9ab0e3a7; final.odb
+ff199d384e77, final.v 3d1d222a0926) was written at 02:01; the netlist holds 5,425 diodes.
+
+GDS checks and timing
+---------------------
+
+- ``make wide-space`` on final.gds: ``TM2.bR lines 5643 wide 278 faults 0``, a pass.
+- ``make antenna-strict`` on final.gds was still running when this record was written.
+- ``signoff run --only parasitics,slack --out build/signoff/slack31 -j 6`` (signoff-31) ends SIGNOFF FAIL,
+  parasitics 3 of 3, slack 68 of 72::
+
+    fail setup/func/slow_1p08V_125C: -0.74003 ns (at least 0), u_core.u_deskew.mb_din_q[0]$_DFF_PN0_/Q to u_core.u_rbank.sram[3].u_sram.u_macro/A_BIST_DIN[50]; 7 of 34288 endpoints miss, by 5.167 ns in all
+    fail setup/mbist/slow_1p08V_125C: -0.74003 ns (at least 0), ...; 11 of 34288 endpoints miss, by 5.535 ns in all
+    fail output_setup/shift/slow_1p08V_125C: -0.087234 ns (at least 0), u_core.u_rbank.sram[2].dout_q[9]$_DFF_PN0_/Q to wl_data[3]
+    fail output_setup/capture/slow_1p08V_125C: -0.087382 ns (at least 0), same path
+
+  Hold passes at +0.040 ns (flow-47: +0.0574). On the worst path the BIST data tree's buf_4
+  ``place36688`` takes 1.40 ns into 96 fF, and ``wire39720`` (buf_4) drives 640 fF into 14 loads, with
+  0.96 ns of wire to the SRAM pin and a 2.6 ns slew there. The diodes and their wires sit on exactly
+  these broadcast nets. Against flow-47 (signoff-30):
+
+  ======================  ==========  ==========
+  item                    signoff-30  signoff-31
+  ======================  ==========  ==========
+  setup, func and mbist   +0.0252     -0.7400
+  setup, shift, capture   +0.0047     -0.0874
+  hold                    +0.0574     +0.0401
+  ======================  ==========  ==========
+
+Not done: a sizing stage for those paths, the full sign-off run, the own checks other than wide-space
+and antenna-strict, the layout picture and the hand-off views of flow-49. The chain as committed
+builds this GDS, which misses setup.

@@ -117,3 +117,4 @@ own-14,"level-codeword repair (flow-47 final database; commits 2a64320 and 09f38
 flow-48,"level-codeword repair (chain of commits 4b92a1a and 279e2a4)","the chain from an empty folder in a fresh clone: every database through porthold; final and final.v equal to flow-46's (4 h 47 min on a shared machine); then sramlead; antlead; final and final.v equal to flow-47's (21 min); GDS files differ only in their date fields",,,,,0,,,flow-48_clean_rebuild.rst
 bench-14,"level-codeword repair (RTL of commit 33272ee)","read_level also at 30 MHz lanes (make read-level; in CI): passes at all 8 leads at 60 and 30 MHz on the committed RTL; with the level window narrowed to about 2 core cycles (since_full_q counting down in fmt_deskew) the 60 MHz run passes and the 30 MHz run fails at 6 of 8 leads (set 2: 11 erasures and bad); bench 11.8 s at 60 MHz and 19.7 s at 30 MHz; the window is bounded from below only (4 cycles or more pass)",,,,,,,,bench-14_level_window_30mhz.rst
 flow-49,"level-codeword repair (chain of commit 347a1d7)","core ring TopMetal2 lines 5 um apart (TopMetal1 4 um): placed database equal to flow-48 in instances and nets; chain figures equal to flow-44 through antfix (3 route violations; 27 antenna nets; ECO6 226 cells; antfix 80 diodes on 31 nets); new stage antsram tried on eco4 (4,115 diodes on 2,013 nets; 0 route violations); a first attempt with 5 um on both ring layers rerouted the pad connections and stopped at the shorts stage; the chain had not reached antsram and the GDS at this record",,,,,,,,flow-49_ring_and_sram_diodes.rst
+signoff-31,"level-codeword repair (flow-49 GDS; chain of commit 7a6b713)","signoff run --only parasitics,slack: SIGNOFF FAIL; parasitics 3 of 3; slack 68 of 72: setup func and mbist -0.740 ns (mb_din_q[0] to read-bank SRAM 3 A_BIST_DIN[50]; 7 and 11 endpoints); shift and capture -0.087 ns (dout_q[9] to wl_data[3]); hold +0.040 ns; other checks not run",-0.740,,0.040,,,,,flow-49_ring_and_sram_diodes.rst

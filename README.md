@@ -52,11 +52,17 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 ## Status
 
 The design is **not signed off**. The figures below are of flow-47 (chain of commit 2a64320) and its
-sign-off run signoff-30. Since then the chain has two changes that answer faults read on the flow-47
-GDS by checks outside sign-off (flow-49): the core ring's TopMetal2 lines stand 5 um apart for the
-kit's recommended rule TM2.bR, and the new stage `antsram` puts a diode beside every SRAM input and
-every gate that an SRAM output drives. flow-49's chain has not reached its GDS yet, so neither change
-has been measured on a GDS or through sign-off.
+sign-off run signoff-30. Since then the chain has changed to answer two faults read on the flow-47 GDS
+by checks outside sign-off (flow-49, chain of commit 7a6b713): the core ring's TopMetal2 lines stand
+5 um apart for the kit's recommended rule TM2.bR, and the new stages `antsram`, `antsrampin` and
+`antsrampin2` put a diode beside every SRAM input and every gate that an SRAM output drives and then
+at every pin of a net still over the ratio. On flow-49's GDS `make wide-space` finds no TM2.bR fault
+and `make antenna-strict` was still running at this commit. A sign-off run of its parasitics and slack
+only, signoff-31, **fails setup**: the diodes' wires slow the BIST data broadcast into the SRAMs
+(-0.740 ns in func and mbist at the slow corner, mb_din_q[0] to read-bank SRAM 3's A_BIST_DIN[50], 7
+and 11 endpoints), and chain 3's scan-out path misses by 0.087 ns in shift and capture. Hold passes
+(+0.040 ns). The rest of sign-off was not run on flow-49, so the chain as committed builds a GDS that
+misses timing; flow-47's GDS meets it.
 
 The full sign-off run on the flow-47 GDS, signoff-30
 (runs/signoff-30_flow47.rst), ends **SIGNOFF OPEN**:
@@ -132,15 +138,22 @@ of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted
 
 ## Open
 
+- Setup on flow-49 (signoff-31, parasitics and slack only): -0.740 ns in func and mbist at the slow
+  corner on the BIST data broadcast into the SRAMs (mb_din_q[0] to read-bank SRAM 3's A_BIST_DIN[50];
+  buf_4 stages now drive up to 640 fF and the SRAM pin sees a 2.6 ns slew), and -0.087 ns in shift and
+  capture on chain 3's scan-out (read-bank SRAM 2's dout_q[9] to wl_data[3], +0.0047 ns on flow-47).
+  The diode stages add a diode and about 45 um of wire to every SRAM input net. A sizing stage on those
+  paths after the diode stages is the next step; it was not written.
 - Known issues of the flow-47 GDS, read on a clean checkout of commit cddbac1 by checks outside the
-  project's runs, which sign-off does not show; they stay listed until flow-49's GDS is measured:
+  project's runs, which sign-off does not show:
   - antenna, with the macros' own wiring counted (`make antenna-strict`): 2 nets over the ratio of 200,
     write-bank SRAM 3's A_BIST_ADDR[1] (net44720, 231 on Metal3) and read-bank SRAM 0's A_BIST_ADDR[7]
     (net39951, 230 on Metal4). check_antennas reads the SRAMs' abstracts only, and the kit's deck counts
-    a diode joined only over a higher metal. The stage `antsram` answers it in the chain.
+    a diode joined only over a higher metal. The diode stages answer it; on a trial of them the deck
+    marked no gate over 1.1 times the limit (flow-49).
   - aalborg_fmt:drc:rule/TM2.bR, 2 markers at (1648.08, 373.12) and (1648.08, 2923.04): the core ring's
-    TopMetal2 lines stood 4 um apart. The kit's deck states the rule but finds nothing (`make wide-space`
-    measures it). The ring now has 5 um there.
+    TopMetal2 lines stood 4 um apart. The kit's deck states the rule but finds nothing. The ring now has
+    5 um there, and `make wide-space` finds no fault on flow-49's GDS (5,643 TopMetal2 shapes, 278 wide).
 - The 30 MHz read_level run bounds the level window from below only: the level codewords of its geometry
   are marked full one write turn apart, so any window of 4 core cycles or more passes, and the 27 cycles
   that the plan counts are not built (bench-14).
