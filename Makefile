@@ -19,7 +19,7 @@ OPENROAD_SETUP := flow/setup.tcl flow/design_setup.tcl
 # A stage that fails leaves no output behind that could pass for a result.
 .DELETE_ON_ERROR:
 
-.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead antsram antsrampin antsrampin2 final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
+.PHONY: read-level prove-m29 prove-m29-fault prove-m7 prove-m7-fault prove-m103 prove-m103-fault prove-m104 prove-m104-fault all synth floorplan scan pdn place report cts grt route eco eco2 eco3 eco4 antenna eco5 eco6 shorts paths pins antfix antcap sramclk margin antmargin antpin finish antfinish porthold sramlead antlead antsram antsrampin antsrampin2 sramtime antsramtime antsramtime2 sramtime2 antsramtime3 antsramtime4 final gds signoff signoff-run own-checks scan-sim-final scan-sim-fault reset-sim-final check-floorplan-final ci ci-bench ci-early check-floorplan check-floorplan-fault clean-flow scan-sim FORCE
 all: report
 
 # CONTENT STAMPS
@@ -98,8 +98,20 @@ $(FLOW)/antsrampin.stamp: $(FLOW)/antsram.odb FORCE
 	$(call stamp,$(FLOW)/antsram.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
 $(FLOW)/antsrampin2.stamp: $(FLOW)/antsrampin.odb FORCE
 	$(call stamp,$(FLOW)/antsrampin.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
-$(FLOW)/final.stamp: $(FLOW)/antsrampin2.odb FORCE
-	$(call stamp,$(FLOW)/antsrampin2.odb $(OPENROAD_SETUP) flow/final.tcl)
+$(FLOW)/sramtime.stamp: $(FLOW)/antsrampin2.odb FORCE
+	$(call stamp,$(FLOW)/antsrampin2.odb $(OPENROAD_SETUP) $(SDC) flow/extract_signoff.tcl flow/eco_sram_timing.tcl flow/spef_without.py flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/antsramtime.stamp: $(FLOW)/sramtime.odb FORCE
+	$(call stamp,$(FLOW)/sramtime.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/antsramtime2.stamp: $(FLOW)/antsramtime.odb FORCE
+	$(call stamp,$(FLOW)/antsramtime.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/sramtime2.stamp: $(FLOW)/antsramtime2.odb FORCE
+	$(call stamp,$(FLOW)/antsramtime2.odb $(OPENROAD_SETUP) $(SDC) flow/extract_signoff.tcl flow/eco_sram_timing.tcl flow/spef_scale.py flow/clock_tree.tcl,threads)
+$(FLOW)/antsramtime3.stamp: $(FLOW)/sramtime2.odb FORCE
+	$(call stamp,$(FLOW)/sramtime2.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/antsramtime4.stamp: $(FLOW)/antsramtime3.odb FORCE
+	$(call stamp,$(FLOW)/antsramtime3.odb $(OPENROAD_SETUP) flow/antenna_pin.tcl flow/clock_tree.tcl,threads)
+$(FLOW)/final.stamp: $(FLOW)/antsramtime4.odb FORCE
+	$(call stamp,$(FLOW)/antsramtime4.odb $(OPENROAD_SETUP) flow/final.tcl)
 $(FLOW)/gds.stamp: $(FLOW)/final.odb FORCE
 	$(call stamp,$(FLOW)/final.def flow/gds.sh flow/fill.py)
 $(FLOW)/report.stamp: $(FLOW)/place.odb FORCE
@@ -288,6 +300,34 @@ $(FLOW)/antsrampin2.odb: $(FLOW)/antsrampin2.stamp
 	ECO_IN=antsrampin ECO_OUT=antsrampin2 $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsrampin2.log 2>&1 || (tail -20 $(FLOW)/antsrampin2.log; exit 1)
 	@grep "^ANTSRAMPIN2 \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsrampin2.log | tail -8
 
+# Setup, SRAM input slew and SRAM output capacitance after the diode stages,
+# in every mode at the slow corner, on the extraction of their last database
+# (flow/eco_sram_timing.tcl). The new wires can break the antenna ratio: two
+# pin rounds follow.
+$(FLOW)/sramtime.odb: $(FLOW)/sramtime.stamp
+	EXTRACT_DB=$(FLOW)/antsrampin2.odb EXTRACT_SPEF=$(FLOW)/antsrampin2.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/sramtime_extract.log 2>&1 || (tail -20 $(FLOW)/sramtime_extract.log; exit 1)
+	ECO_IN=antsrampin2 ECO_OUT=sramtime $(OPENROAD) flow/eco_sram_timing.tcl > $(FLOW)/sramtime.log 2>&1 || (tail -20 $(FLOW)/sramtime.log; exit 1)
+	@grep "^SRAMTIME \(mbist [ab]\|func [ab]\|shift [ab]\|capture [ab]\|SIZED\|NETS\|ANTENNA\)\|Number of violations" $(FLOW)/sramtime.log | tail -24
+$(FLOW)/antsramtime.odb: $(FLOW)/antsramtime.stamp
+	ECO_IN=sramtime ECO_OUT=antsramtime $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsramtime.log 2>&1 || (tail -20 $(FLOW)/antsramtime.log; exit 1)
+	@grep "^ANTSRAMTIME \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsramtime.log | tail -8
+$(FLOW)/antsramtime2.odb: $(FLOW)/antsramtime2.stamp
+	ECO_IN=antsramtime ECO_OUT=antsramtime2 $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsramtime2.log 2>&1 || (tail -20 $(FLOW)/antsramtime2.log; exit 1)
+	@grep "^ANTSRAMTIME2 \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsramtime2.log | tail -8
+
+# The pin rounds' reroutes can load an SRAM net again: the same stage and two
+# pin rounds once more, on the extraction of the last pin round.
+$(FLOW)/sramtime2.odb: $(FLOW)/sramtime2.stamp
+	EXTRACT_DB=$(FLOW)/antsramtime2.odb EXTRACT_SPEF=$(FLOW)/antsramtime2.spef $(OPENROAD) flow/extract_signoff.tcl > $(FLOW)/sramtime2_extract.log 2>&1 || (tail -20 $(FLOW)/sramtime2_extract.log; exit 1)
+	ECO_IN=antsramtime2 ECO_OUT=sramtime2 $(OPENROAD) flow/eco_sram_timing.tcl > $(FLOW)/sramtime2.log 2>&1 || (tail -20 $(FLOW)/sramtime2.log; exit 1)
+	@grep "^SRAMTIME2 \(mbist [ab]\|func [ab]\|shift [ab]\|capture [ab]\|SIZED\|NETS\|ANTENNA\|NOTHING\)\|Number of violations" $(FLOW)/sramtime2.log | tail -24
+$(FLOW)/antsramtime3.odb: $(FLOW)/antsramtime3.stamp
+	ECO_IN=sramtime2 ECO_OUT=antsramtime3 $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsramtime3.log 2>&1 || (tail -20 $(FLOW)/antsramtime3.log; exit 1)
+	@grep "^ANTSRAMTIME3 \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsramtime3.log | tail -8
+$(FLOW)/antsramtime4.odb: $(FLOW)/antsramtime4.stamp
+	ECO_IN=antsramtime3 ECO_OUT=antsramtime4 $(OPENROAD) flow/antenna_pin.tcl > $(FLOW)/antsramtime4.log 2>&1 || (tail -20 $(FLOW)/antsramtime4.log; exit 1)
+	@grep "^ANTSRAMTIME4 \(BEFORE\|DIODES\|NETS\|AFTER\)\|Number of violations" $(FLOW)/antsramtime4.log | tail -8
+
 $(FLOW)/final.odb: $(FLOW)/final.stamp
 	$(OPENROAD) flow/final.tcl > $(FLOW)/final.log 2>&1 || (tail -20 $(FLOW)/final.log; exit 1)
 
@@ -330,6 +370,12 @@ antlead: $(FLOW)/antlead.odb
 antsram: $(FLOW)/antsram.odb
 antsrampin: $(FLOW)/antsrampin.odb
 antsrampin2: $(FLOW)/antsrampin2.odb
+sramtime: $(FLOW)/sramtime.odb
+antsramtime: $(FLOW)/antsramtime.odb
+antsramtime2: $(FLOW)/antsramtime2.odb
+sramtime2: $(FLOW)/sramtime2.odb
+antsramtime3: $(FLOW)/antsramtime3.odb
+antsramtime4: $(FLOW)/antsramtime4.odb
 antenna: $(FLOW)/antenna.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds

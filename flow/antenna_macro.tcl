@@ -16,7 +16,14 @@ source flow/clock_tree.tcl
 # beside it, unless one is within DIODE_REACH already.
 #
 # The diodes are legalised with every other cell fixed, and only the nets that
-# gain one lose their wires and are routed again.
+# gain one lose their wires and are routed again. Those nets are routed by a
+# global route of their own over the routed design, whose wires count as
+# blockages, and not by an incremental one: on the antlead database the
+# incremental global route gave the 2,012 nets 904 mm of guides and the router
+# 734 mm of wire (513 mm before the diodes), with 129 nets over 0.5 mm longer
+# and 289 SRAM input pins over their 0.595 ns slew limit at the slow corner;
+# this one gave 698 mm of guides and 593 mm of wire, 28 nets over 0.5 mm
+# longer.
 set in build/flow/$::env(ECO_IN)
 set out build/flow/$::env(ECO_OUT)
 set label [string toupper $::env(ECO_OUT)]
@@ -81,7 +88,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 set cells_before [dict create]
 foreach inst [$block getInsts] { dict set cells_before [$inst getName] 1 }
-global_route -start_incremental
 
 # DIODES
 set added 0
@@ -151,7 +157,8 @@ dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "$label NETS [dict size $nets]"
-global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose
+# Only the nets without wires are routed; every other net's wires are blockages.
+global_route -allow_congestion -congestion_iterations 20 -verbose
 
 set route_options [list -output_drc ${out}_drc.rpt -droute_end_iter 20 -verbose 1]
 detailed_route {*}$route_options

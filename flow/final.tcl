@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db build/flow/antsrampin2.odb
+read_db build/flow/antsramtime4.odb
 
 # FILLER CELLS
 # The ECO rounds take the fill out. Plain fill only, since the decap cells
