@@ -2,9 +2,9 @@ Aalborg-FMT integration notes
 =============================
 
 What chip integration, the package and the board need from this design, with the figures of the last
-runs on the final database (flow-47, GDS of commit 2a64320). The behaviour at the pins and registers is
+runs on the final database (flow-50, GDS of commit e46a275). The behaviour at the pins and registers is
 in the interface note; the plan gives the specification. The design is **not signed off**: the sign-off
-run on this GDS (signoff-30) ends SIGNOFF OPEN, with only the routing check's top-layer row open
+run on this GDS (signoff-32) ends SIGNOFF OPEN, with only the routing check's top-layer row open
 (README, Status).
 
 Hand-over set
@@ -23,7 +23,7 @@ doc/pinout.csv lists every bond pad (``make pinout``, generated from the final d
 Die, pads and package
 ---------------------
 
-- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-47).
+- Die 3,296.16 um square; core 2,509.92 um square (floorplan check, flow-50).
 - 80 pads of the kit's I/O library, each with a 70 um bond pad on TopMetal2; pin centres in
   doc/pinout.csv. West: host port; north: write lanes and wl_clk; south: read lanes and rl_clk; east:
   clocks, resets, SPI, irq and test pins.
@@ -34,7 +34,7 @@ Die, pads and package
   3.6 V), as the kit's corners give them.
 - Keep-out: the core's south-east square, 627.5 um a side, at 2,275.6 to 2,903.0 um by 393.1 to
   1,020.6 um from the die's lower-left corner, holds no cells, macros, routing or grid below TopMetal2,
-  fill aside (check_floorplan on flow-47). It is kept for the next revision's temperature sensor. The
+  fill aside (check_floorplan on flow-50). It is kept for the next revision's temperature sensor. The
   pads that face it are supply and static pins (IOVDD, IOVSS, VDD, VSS, scan_en, test_mode).
 
 Clocks and resets
@@ -71,10 +71,9 @@ pin, so the board's SPI master runs spi_sck at most at core_clk / 12 (9.5 MHz), 
 52.2 ns, and its delay and setup time must fit in the 10 ns left. The timing models carry these pins' arcs; for wl_data the board's
 analysis needs the two multicycle lines of the hand-off views note.
 
-Sign-off's figures on the flow-47 GDS (signoff-30), worst over the ports and corners: setup +0.0252 ns in
-func and MBIST, +0.0049 ns in shift and +0.0047 ns in capture (a scan-out path to wl_data[3]); hold
-+0.0574 ns. An own one-corner STA of the SRAM lead stage's database (an estimate) reads 2.92 ns of
-setup at the host outputs in func.
+Sign-off's figures on the flow-50 GDS (signoff-32), worst over the ports and corners: setup +0.1696 ns in
+func and MBIST, +0.1334 ns in shift and +0.1332 ns in capture (a scan-out path to wl_data[3]); hold
++0.0197 ns; 2.922 ns of setup at the host outputs in func.
 
 Test
 ----
@@ -83,9 +82,9 @@ Test
   is wl_data[i]; the test clock enters on core_clk. 16 chains of 965 flops (15,440 scan flops,
   32 lockup latches) in four groups; four test clock cycles shift every chain by one bit, and at most a
   quarter of the flops clock on any edge. The scan shift simulation with random fill passes on the final
-  netlist (15,584 output bits, no error, no domain reset during shift; flow-47).
+  netlist (15,584 output bits, no error, no domain reset during shift; flow-50).
 - MBIST runs over SPI on all twelve SRAMs (interface note, MBIST); it passes on the final netlist
-  (sign-off gatesim, 24 of 24 runs, signoff-30).
+  (sign-off gatesim, 24 of 24 runs, signoff-32).
 
 Hold and IR figures by mode
 ---------------------------
@@ -98,18 +97,20 @@ Hold and IR figures by mode
      - static IR drop
      - power
    * - func: the bench's sustained write with read-while-write verify
-     - +0.057 ns (signoff-30)
-     - VDD 1.31%, VSS 1.04% at 1.25 x power (own check, own-14); 1.00% (12.0 mV) on VDD at typical
-       power (sign-off, signoff-30)
-     - 121.2 mW core at the slow corner (own check); 182.3 mW typical, pads included (sign-off power)
+     - +0.020 ns (signoff-32)
+     - VDD 1.31%, VSS 1.04% at 1.25 x power (own check on flow-47, own-14); 1.00% (12.0 mV) on VDD at
+       typical power (sign-off, signoff-32)
+     - 121.2 mW core at the slow corner (own check, flow-47); 182.4 mW typical, pads included (sign-off
+       power, signoff-32)
    * - shift: random-fill shift simulation on the final netlist
-     - +0.057 ns in shift and in capture (signoff-30)
-     - VDD 0.73%, VSS 0.59% at 1.25 x power (own check, own-14)
-     - 61.4 mW core at the slow corner (own check)
+     - +0.020 ns in shift and in capture (signoff-32)
+     - VDD 0.73%, VSS 0.59% at 1.25 x power (own check on flow-47, own-14)
+     - 61.4 mW core at the slow corner (own check, flow-47)
 
-The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.81% of cell area
-(limit 8%; hold_area on flow-47). The own IR-drop check simulates both workloads' activity on the final
-netlist of flow-47 and solves each rail at 1.25 times its power; the pads' own current is left out.
+The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.80% of cell area
+(limit 8%; hold_area on flow-50). The own IR-drop check simulates both workloads' activity on the final
+netlist and solves each rail at 1.25 times its power; the pads' own current is left out. Its figures
+here are of flow-47's netlist (own-14).
 
 Open items that integration should know
 ---------------------------------------
@@ -117,9 +118,9 @@ Open items that integration should know
 - Not signed off: the routing check counts the 64 signal ports' pins on their TopMetal2 bond pads as
   nets above Metal5 (a tool row; ``make signal-layers`` finds every routed signal wire and via on Metal1
   to Metal5).
-- The test-mode setup margin is thin: +0.0047 ns at the scan-out path of chain 3 to wl_data[3]
-  (signoff-30); a tester that needs setup time at wl_data beyond the constraint's 0 ns output delay
-  has none left.
+- The hold margin is thin: +0.0197 ns at the fast corner inside the read lanes (signoff-32). The
+  test-mode setup margin at the scan-out path of chain 3 to wl_data[3] is +0.133 ns beyond the
+  constraint's 0 ns output delay.
 - At MBIST entry a deskew slot can be marked full with an old word; no effect was found at the pins
   (README, Open).
 - The timing models hold each corner's longest delays only; judge board hold with the fast model.

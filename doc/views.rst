@@ -83,7 +83,7 @@ trial in a scratch folder on the flow-40 database.
 each corner's model, which must give no warning, links the wrapper tests/cases/views/board.v and reads
 tests/cases/views/board.sdc (the interface note's pin timing, a 5 pF load, the two lines above). Every
 host_data, host_valid and host_ready pin must have timed setup and hold paths in and out, every rl_data pin
-in and every wl_data pin out, none with negative slack. On the flow-47 views the worst figures
+in and every wl_data pin out, none with negative slack. On the flow-50 views the worst figures
 were:
 
 .. list-table::
@@ -95,20 +95,20 @@ were:
      - out of the chip, setup
      - out of the chip, hold
    * - slow
-     - +6.461 ns, rl_data[3]
-     - +1.329 ns, rl_data[12]
-     - +3.474 ns, wl_data[15]
-     - +5.502 ns, wl_data[4]
+     - +6.500 ns, rl_data[3]
+     - +1.338 ns, rl_data[12]
+     - +3.486 ns, wl_data[15]
+     - +5.490 ns, wl_data[4]
    * - typical
-     - +7.005 ns, rl_data[3]
-     - +1.331 ns, rl_data[2]
-     - +4.153 ns, wl_data[15]
-     - +4.553 ns, host_data[7]
+     - +7.041 ns, rl_data[0]
+     - +1.280 ns, rl_data[7]
+     - +4.162 ns, wl_data[15]
+     - +4.552 ns, host_data[7]
    * - fast
-     - +7.307 ns, rl_data[3]
-     - +1.285 ns, rl_data[7]
-     - +4.592 ns, wl_data[15]
-     - +3.049 ns, host_data[7]
+     - +7.317 ns, rl_data[0]
+     - +1.230 ns, rl_data[7]
+     - +4.600 ns, wl_data[15]
+     - +3.048 ns, host_data[7]
 
 These are estimates: they rest on the models, which hold each corner's longest delays only, and on ideal board wiring; they
 are not sign-off figures.

@@ -124,7 +124,10 @@ GDS checks and timing
 ---------------------
 
 - ``make wide-space`` on final.gds: ``TM2.bR lines 5643 wide 278 faults 0``, a pass.
-- ``make antenna-strict`` on final.gds was still running when this record was written.
+- ``make antenna-strict``'s deck on final.gds (run after this record in a scratch folder, 100 minutes at
+  4 threads): ``ANTENNA STRICT PASS: 15 gates marked, 0 over 1.1 x the limit``, highest 202.4 on Metal2;
+  none of the 15 marked gates lies within 150 um of the two SRAM pins of flow-47's faults (write-bank
+  SRAM 3's A_BIST_ADDR[1] at 1377.6, 2311.9 um and read-bank SRAM 0's A_BIST_ADDR[7] at 734.4, 1141.3 um).
 - ``signoff run --only parasitics,slack --out build/signoff/slack31 -j 6`` (signoff-31) ends SIGNOFF FAIL,
   parasitics 3 of 3, slack 68 of 72::
 
@@ -146,6 +149,6 @@ GDS checks and timing
   hold                    +0.0574     +0.0401
   ======================  ==========  ==========
 
-Not done: a sizing stage for those paths, the full sign-off run, the own checks other than wide-space
-and antenna-strict, the layout picture and the hand-off views of flow-49. The chain as committed
-builds this GDS, which misses setup.
+Not done on flow-49: a sizing stage for those paths, the full sign-off run, the own checks other than
+wide-space and antenna-strict, the layout picture and the hand-off views. flow-50 follows
+(runs/flow-50_sram_diode_timing.rst).

@@ -118,3 +118,6 @@ flow-48,"level-codeword repair (chain of commits 4b92a1a and 279e2a4)","the chai
 bench-14,"level-codeword repair (RTL of commit 33272ee)","read_level also at 30 MHz lanes (make read-level; in CI): passes at all 8 leads at 60 and 30 MHz on the committed RTL; with the level window narrowed to about 2 core cycles (since_full_q counting down in fmt_deskew) the 60 MHz run passes and the 30 MHz run fails at 6 of 8 leads (set 2: 11 erasures and bad); bench 11.8 s at 60 MHz and 19.7 s at 30 MHz; the window is bounded from below only (4 cycles or more pass)",,,,,,,,bench-14_level_window_30mhz.rst
 flow-49,"level-codeword repair (chain of commit 347a1d7)","core ring TopMetal2 lines 5 um apart (TopMetal1 4 um): placed database equal to flow-48 in instances and nets; chain figures equal to flow-44 through antfix (3 route violations; 27 antenna nets; ECO6 226 cells; antfix 80 diodes on 31 nets); new stage antsram tried on eco4 (4,115 diodes on 2,013 nets; 0 route violations); a first attempt with 5 um on both ring layers rerouted the pad connections and stopped at the shorts stage; the chain had not reached antsram and the GDS at this record",,,,,,,,flow-49_ring_and_sram_diodes.rst
 signoff-31,"level-codeword repair (flow-49 GDS; chain of commit 7a6b713)","signoff run --only parasitics,slack: SIGNOFF FAIL; parasitics 3 of 3; slack 68 of 72: setup func and mbist -0.740 ns (mb_din_q[0] to read-bank SRAM 3 A_BIST_DIN[50]; 7 and 11 endpoints); shift and capture -0.087 ns (dout_q[9] to wl_data[3]); hold +0.040 ns; other checks not run",-0.740,,0.040,,,,,flow-49_ring_and_sram_diodes.rst
+flow-50,level-codeword repair (chain of commit e46a275),antsram routes the diode nets by its own global route over the routed design (4;115 diodes on 2;012 nets; 0 route violations; 14 nets over the ratio; their 2;016 nets 594 mm of wire against 736 mm on flow-49 and 515 mm before the diodes); antsrampin 31 diodes on 14 nets; new stage sramtime (22 buffers sized on 16 paths; 13 slew drivers sized; 22 SRAM input buffers; 8 SRAM output buffers; 106 nets routed again; 0 violations) with antsramtime (14 diodes on 4 nets) and antsramtime2; sramtime2 (1 buffer sized; 2 SRAM output buffers); own one-corner STA on sramtime setup +0.1375 (func) and +0.1206 ns (capture),,,,,0,,,flow-50_sram_diode_timing.rst
+signoff-32,level-codeword repair (flow-50 GDS; chain of commit e46a275),full sign-off with --record: SIGNOFF OPEN (31 passed); only the routing top-layer tool row open; slack 72 of 72 (setup func and mbist +0.1696 ns; shift +0.1334 ns; capture +0.1332 ns; hold +0.0197 ns); clocks 32 of 32 (slew 139.3 ps; test_clk port skew 0.378 ns); electrical; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc 0; ir 1.00%,0.133,,0.020,,0,1961248,60.1,signoff-32_flow50.rst
+own-15,level-codeword repair (flow-50 final database; commit e46a275),own checks: scan shift (15;584 bits); reset X; floorplan; hold area 0.80%; signal layers 1;758;252 segments; pinout unchanged; vectors; views and board check pass; SRAM clock lead 0.969 and 0.949 ns at the slow corner; antenna-strict 15 gates marked and 0 over 1.1 x the limit (highest 202.4); wide-space 0 TM2.bR faults; every planted fault fails; IR drop not finished at this record,,,,,,,,own-15_checks_flow50.rst

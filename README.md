@@ -9,9 +9,9 @@ columns with C2 before the host drains the set. Twelve SRAMs hold three write se
 the deskew buffer. The chip has an 80-pad ring, an SPI register port, MBIST on every SRAM and 16 scan
 chains in four staggered shift groups.
 
-![Routed chip, flow run flow-47](doc/layout.png)
+![Routed chip, flow run flow-50](doc/layout.png)
 
-The picture is the final database of flow-47 (chain of commit 2a64320, the RTL of the level-codeword repair), drawn
+The picture is the final database of flow-50 (chain of commit e46a275, the RTL of the level-codeword repair), drawn
 by scripts/layout_picture.py:
 the 80-pad ring, the six write-bank and four read-bank SRAMs in portrait pairs, the two deskew SRAMs along
 the south edge and the empty south-east keep-out.
@@ -20,12 +20,14 @@ the south edge and the empty south-east keep-out.
 
 The RTL changed after the freeze to repair five faults at the pins (runs/bench-12_pin_repairs.rst,
 merged at commit f3964f3) and then so that the read deadline waits for codewords that ended together
-(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-47 (chain of commit
-2a64320): flow-44's chain (runs/flow-44_level_codewords_layout.rst) with the stages finish, antfinish
-and porthold after it (runs/flow-45_finish_stage.rst) and then sramlead and antlead
-(runs/flow-47_sram_lead.rst). Its full sign-off run, signoff-30, ends **SIGNOFF OPEN** with only the
-routing check's top-layer tool row open (Status).
-Figures marked flow-27 are of the frozen RTL (commit 07f169f) and were not run again on flow-47. Bench throughput figures come from bench-07 (commit
+(runs/bench-13_read_level.rst, commit 33272ee). The layout of that RTL is flow-50 (chain of commit
+e46a275): flow-44's chain (runs/flow-44_level_codewords_layout.rst) with the stages finish, antfinish
+and porthold (runs/flow-45_finish_stage.rst), sramlead and antlead (runs/flow-47_sram_lead.rst), the
+core ring's TopMetal2 lines 5 um apart and the SRAM diode stages antsram, antsrampin and antsrampin2
+(runs/flow-49_ring_and_sram_diodes.rst), and the timing stages sramtime and sramtime2, each with two
+antenna pin rounds (runs/flow-50_sram_diode_timing.rst). Its full sign-off run, signoff-32, ends
+**SIGNOFF OPEN** with only the routing check's top-layer tool row open (Status).
+Figures marked flow-27 are of the frozen RTL (commit 07f169f) and were not run again on flow-50. Bench throughput figures come from bench-07 (commit
 6ac7f3a) and bench-08 (07f169f), and the bench workload gives the same on the repaired RTL (bench-12).
 Each run has its record in runs/ and its row in runs/runs.csv.
 
@@ -35,61 +37,69 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | C2 throughput, c2_set_cycles x c2_columns | 8,400 | 3,209 x 2 = 6,418 | bench read; long run R10 |
 | read-while-write verdict latency, core cycles | 82 | 35 | bench workload |
 | read with two lost tracks and one rewrite a set (R2) | every set corrected | passes (8 to 10 erasures a set) | long run R2, bench-06 |
-| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-30 |
-| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-30, own-08, own-10, own-11, own-12 |
-| bench run time, twelve runs | 40 s | 26.1 s (sign-off figure rtl_simulation_s, machine shared) | signoff-30 |
-| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-30 |
-| setup in func, shift, capture, mbist | met | met: func and mbist +0.0252 ns, shift +0.0049 ns, capture +0.0047 ns | signoff-30 |
-| hold in every mode and corner | met | met, worst +0.0574 ns | signoff-30 |
-| clock slew and port skew | 150 ps; 0.5 ns | met: 142.4 ps; test_clk port skew 0.372 ns, rl_clk 0.336 ns | signoff-30 |
-| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-30 |
-| hold buffers | < 8% of cell area | 0.81% | scripts/hold_area.tcl on flow-47 (own-14) |
-| SRAM clock ahead of its pin registers (R7) | 0.9 ns | met: least 0.965 ns (inputs) and 0.947 ns (outputs), slow corner, extracted (flow-46 had 0.585 and -0.269) | `make sram-lead` on flow-47 (own-14) |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: own check at 1.25 x power on flow-47, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59%; sign-off's ir check 1.00% VDD (12.0 mV) at typical power | own-14, signoff-30 |
-| power, write workload | reported | 182.3 mW (typical corner, pads included) | signoff-30 |
+| coverage, lines and branches | 90% | 99.22% and 98.38% | signoff-32 |
+| mutants caught | 26 of 30, 14 of 20 | 26 of 30 and 17 of 20; survivors 7 and 29 of the first draw and 103 and 104 of the control draw proved equivalent by own proofs | signoff-32, own-08, own-10, own-11, own-12 |
+| bench run time, twelve runs | 40 s | 28.3 s (sign-off figure rtl_simulation_s, machine shared) | signoff-32 |
+| MBIST on every SRAM over SPI | pass | passes on RTL, synthesised and final netlists (gatesim 24 of 24) | signoff-32 |
+| setup in func, shift, capture, mbist | met | met: func and mbist +0.1696 ns, shift +0.1334 ns, capture +0.1332 ns | signoff-32 |
+| hold in every mode and corner | met | met, worst +0.0197 ns | signoff-32 |
+| clock slew and port skew | 150 ps; 0.5 ns | met: 139.3 ps; test_clk port skew 0.378 ns, rl_clk 0.369 ns | signoff-32 |
+| routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-32 |
+| hold buffers | < 8% of cell area | 0.80% | scripts/hold_area.tcl on flow-50 (own-15) |
+| SRAM clock ahead of its pin registers (R7) | 0.9 ns | met: least 0.969 ns (inputs) and 0.949 ns (outputs), slow corner, extracted (flow-46 had 0.585 and -0.269) | `make sram-lead` on flow-50 (own-15) |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: sign-off's ir check 1.00% VDD (12.0 mV) at typical power on flow-50; own check at 1.25 x power on flow-47, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59% (its run on flow-50 had not ended at this commit) | signoff-32, own-14 |
+| power, write workload | reported | 182.4 mW (typical corner, pads included) | signoff-32 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
 ## Status
 
-The design is **not signed off**. The figures below are of flow-47 (chain of commit 2a64320) and its
-sign-off run signoff-30. Since then the chain has changed to answer two faults read on the flow-47 GDS
-by checks outside sign-off (flow-49, chain of commit 7a6b713): the core ring's TopMetal2 lines stand
-5 um apart for the kit's recommended rule TM2.bR, and the new stages `antsram`, `antsrampin` and
-`antsrampin2` put a diode beside every SRAM input and every gate that an SRAM output drives and then
-at every pin of a net still over the ratio. On flow-49's GDS `make wide-space` finds no TM2.bR fault
-and `make antenna-strict` was still running at this commit. A sign-off run of its parasitics and slack
-only, signoff-31, **fails setup**: the diodes' wires slow the BIST data broadcast into the SRAMs
-(-0.740 ns in func and mbist at the slow corner, mb_din_q[0] to read-bank SRAM 3's A_BIST_DIN[50], 7
-and 11 endpoints), and chain 3's scan-out path misses by 0.087 ns in shift and capture. Hold passes
-(+0.040 ns). The rest of sign-off was not run on flow-49, so the chain as committed builds a GDS that
-misses timing; flow-47's GDS meets it.
-
-The full sign-off run on the flow-47 GDS, signoff-30
-(runs/signoff-30_flow47.rst), ends **SIGNOFF OPEN**:
+The design is **not signed off**. The full sign-off run on the flow-50 GDS (chain of commit e46a275),
+signoff-32 (runs/signoff-32_flow50.rst), ends **SIGNOFF OPEN**:
 
 | result | checks |
 | --- | --- |
 | open, tool row | routing top layer (5 of 6 items pass) |
-| pass (31) | lock, rebuilt, design, size, structure, frozen, equiv, placement, antenna, bench (17 of 17), grid, parasitics, corners, electrical (37 of 37), slack (72 of 72), clocks (32 of 32), crossings (18 of 18), coverage, macros, exceptions, sdc, constrained, power, lvs (26 of 26), drc, gatesim (24 of 24), ir, mutants, rtl, goals, faults |
+| pass (31) | lock, rebuilt, design, size, structure, equiv, placement, antenna, frozen, crossings (18 of 18), grid, bench (17 of 17), coverage, parasitics, electrical, corners, slack (72 of 72), power, macros, exceptions, clocks (32 of 32), sdc, constrained, ir, lvs (26 of 26), gatesim (24 of 24), rtl, mutants, drc, goals, faults |
 | not applicable | levels (no hardened block), record (figures written to runs/signoff.csv by `--record`) |
 
 The routing check counts each of the 64 signal ports' pins on its TopMetal2 bond pad as a net above
 Metal5. Its help counts ports for the top layer, and on a padded chip every signal port is a bond pad,
 so no padded chip meets the locked Metal5 limit so counted; the requirements place signal routing on
-Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-30.
+Metal1 to Metal5. The row failed the same way on every GDS with signoff 1.6d, last in signoff-32.
 `make signal-layers` stands in: every routed signal wire and via of the final DEF is on Metal1 to
 Metal5.
 
-The project's own checks on the flow-47 final database (`make own-checks` targets): scan shift
+Two checks outside sign-off read the GDS: the antennas with the SRAMs' own wiring counted
+(`make antenna-strict`) pass with 15 gates marked and none over 1.1 times the limit (highest 202.4 on
+Metal2 against 200), and the kit's recommended space beside wide TopMetal2 lines (`make wide-space`)
+finds no fault on 5,643 TopMetal2 shapes, 278 of them wide (own-15).
+
+The project's own checks on the flow-50 final database (`make own-checks` targets): scan shift
 simulation with random fill through all 16 chains (15,584 output bits), four-state reset simulation,
-floorplan and scan check, hold-buffer area (0.81%), signal layers (1,730,265 segments), pinout
-(unchanged), test vectors, the hand-off views with their board-level check at every corner, the SRAM
-clock lead (0.965 ns at the inputs, 0.947 ns at the outputs, slow corner) and the static IR-drop check
-of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted-fault run failing
-(runs/own-14_checks_flow47.rst).
+floorplan and scan check, hold-buffer area (0.80%), signal layers (1,758,252 segments), pinout
+(unchanged), test vectors, the hand-off views with their board-level check at every corner and the SRAM
+clock lead (0.969 ns at the inputs, 0.949 ns at the outputs, slow corner) pass, each planted-fault run
+failing (runs/own-15_checks_flow50.rst). The own static IR-drop check's gate-level workload run on
+flow-50's netlist had not ended at this commit; its last figures are flow-47's (own-14).
 
 ## Closed
 
+- The diode stages' load on the SRAM nets, which made flow-49 miss setup by 0.740 ns in func and mbist
+  and by 0.087 ns in shift and capture (signoff-31): `antsram` now routes the nets that gain a diode by
+  a global route of their own over the routed design (594 mm of wire on those 2,016 nets, against
+  736 mm on flow-49 and 515 mm before the diodes), and the stages `sramtime` and `sramtime2`
+  (flow/eco_sram_timing.tcl), each with two antenna pin rounds, size the buffers of every path under
+  0.15 ns of setup slack in each of the four modes at the slow corner, buffer the SRAM inputs over their
+  slew limit and the SRAM outputs over their capacitance limit, and keep each diode beside its pin.
+  signoff-32 passes slack (72 of 72) and electrical on the flow-50 GDS (runs/flow-50_sram_diode_timing.rst).
+- Two faults read on the flow-47 GDS by checks outside sign-off: antennas with the SRAMs' own wiring
+  counted, 2 nets over the ratio of 200 (write-bank SRAM 3's A_BIST_ADDR[1], net44720, 231 on Metal3;
+  read-bank SRAM 0's A_BIST_ADDR[7], net39951, 230 on Metal4), and aalborg_fmt:drc:rule/TM2.bR, 2
+  markers where the core ring's TopMetal2 lines stood 4 um apart. A diode now stands beside every SRAM
+  input pin and every gate that an SRAM output drives (`antsram` and its pin rounds), and the ring's
+  TopMetal2 lines stand 5 um apart. On flow-50's GDS `make antenna-strict` marks 15 gates, none over 1.1
+  times the limit (highest 202.4) and none within 150 um of the two pins, and `make wide-space` finds no
+  fault; both checks fail on their planted faults (own-15, runs/flow-49_ring_and_sram_diodes.rst).
 - The level window at the low end of the guaranteed lane rates: read_level runs with the lanes at 60 and
   at 30 MHz (`make read-level`, in CI). A window narrowed to about 2 core cycles passed at 60 MHz, where
   the level codewords are marked full 1 or 2 cycles apart, and fails at 30 MHz at 6 of 8 leads
@@ -138,29 +148,16 @@ of both workloads at 1.25 times their power (write VDD 1.31%) pass, each planted
 
 ## Open
 
-- Setup on flow-49 (signoff-31, parasitics and slack only): -0.740 ns in func and mbist at the slow
-  corner on the BIST data broadcast into the SRAMs (mb_din_q[0] to read-bank SRAM 3's A_BIST_DIN[50];
-  buf_4 stages now drive up to 640 fF and the SRAM pin sees a 2.6 ns slew), and -0.087 ns in shift and
-  capture on chain 3's scan-out (read-bank SRAM 2's dout_q[9] to wl_data[3], +0.0047 ns on flow-47).
-  The diode stages add a diode and about 45 um of wire to every SRAM input net. A sizing stage on those
-  paths after the diode stages is the next step; it was not written.
-- Known issues of the flow-47 GDS, read on a clean checkout of commit cddbac1 by checks outside the
-  project's runs, which sign-off does not show:
-  - antenna, with the macros' own wiring counted (`make antenna-strict`): 2 nets over the ratio of 200,
-    write-bank SRAM 3's A_BIST_ADDR[1] (net44720, 231 on Metal3) and read-bank SRAM 0's A_BIST_ADDR[7]
-    (net39951, 230 on Metal4). check_antennas reads the SRAMs' abstracts only, and the kit's deck counts
-    a diode joined only over a higher metal. The diode stages answer it; on a trial of them the deck
-    marked no gate over 1.1 times the limit (flow-49).
-  - aalborg_fmt:drc:rule/TM2.bR, 2 markers at (1648.08, 373.12) and (1648.08, 2923.04): the core ring's
-    TopMetal2 lines stood 4 um apart. The kit's deck states the rule but finds nothing. The ring now has
-    5 um there, and `make wide-space` finds no fault on flow-49's GDS (5,643 TopMetal2 shapes, 278 wide).
 - The 30 MHz read_level run bounds the level window from below only: the level codewords of its geometry
   are marked full one write turn apart, so any window of 4 core cycles or more passes, and the 27 cycles
   that the plan counts are not built (bench-14).
-- The setup margin is thin: +0.0047 ns in capture and +0.0049 ns in shift at chain 3's scan-out path
-  (read-bank SRAM 2's dout_q[9] to wl_data[3], 6 ps less than on flow-46 after the SRAM lead stage's
-  reroute), +0.0252 ns in func (signoff-30). The register lies far from its pad, and a buffer beside
-  it made the path 7 ps slower (a trial stage, not kept; runs/flow-47_sram_lead.rst).
+- The hold margin is thin: +0.0197 ns at the fast corner in every mode (lane 1's shift_q[19] to
+  wr_data[20]), down from +0.0574 ns on flow-47; the diode stages' reroute set it (own one-corner STA:
+  +0.0193 ns before the timing stages), and the path was not traced further (signoff-32).
+- The diodes of the SRAM input pins stand about 45 um from the pins, outside the macros' 40 um halo, and
+  are put in after routing, so their nets are routed again: 27 of the 2,016 nets still run over 0.5 mm
+  longer than before the diodes (flow-50), and the timing stages buffer or size what that costs.
+  Diodes placed before global routing would need the chain run again from there; not done.
 - Weaknesses of the repairs, found by reasoning and probes (bench-12): a host reset between about 1.8
   and 2.8 host_clk cycles after a set's last word (at 50 MHz) may keep or restart the set, and no
   register tells which until the set is released or sent again; the read guarantee at exactly eleven
@@ -220,7 +217,8 @@ commit 423895f beside a flow run; 22 minutes 4 seconds at commit 8c712c4, before
 Flow stages, each a make target that writes a checkpoint in build/flow: `synth`, `floorplan`, `scan`,
 `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `eco2`, `eco3`, `eco4`, `antenna`, `eco6`, `shorts`,
 `paths`, `pins`, `antfix`, `antcap`, `sramclk`, `margin`, `antmargin`, `antpin`, `finish`, `antfinish`,
-`porthold`, `sramlead`, `antlead`, `antsram`, `final`, `gds`. A stage runs again when the
+`porthold`, `sramlead`, `antlead`, `antsram`, `antsrampin`, `antsrampin2`, `sramtime`, `antsramtime`,
+`antsramtime2`, `sramtime2`, `antsramtime3`, `antsramtime4`, `final`, `gds`. A stage runs again when the
 content of its inputs changes (stamp files of sha256 sums). The ECO rounds after the first read the
 extraction of the round before (flow/eco_round.tcl); from `eco6` on each stage reads the kit's extraction
 with sign-off's capacitance factors (flow/extract_signoff.tcl). What each stage does is in its script's
@@ -231,13 +229,13 @@ its closing stages (flow-43), and 4 hours 6 minutes on the level-codeword RTL on
 `antpin` run after it (flow-44); `finish`, `antfinish` and `porthold` then took about 33 minutes (flow-45,
 flow-46), and `sramlead` and `antlead` 22 minutes (flow-47). From an empty folder on a shared machine
 the chain through `porthold`, `final` and the GDS took 4 hours 47 minutes, and `sramlead` to the GDS
-21 minutes more (flow-48). Stages whose results follow the thread count stamp it, so keep THREADS
+21 minutes more (flow-48); `antsram` to the GDS takes about 80 minutes of stage time (flow-50). Stages whose results follow the thread count stamp it, so keep THREADS
 fixed (8), and run one make at a time on the chain's targets.
 
 `make signoff` builds the GDS, runs the full sign-off and the own checks (`make own-checks`: scan shift
 and four-state reset simulations on the final netlist, floorplan and scan check, hold-buffer area, IR
 drop, signal layers, hand-off views, pinout, test vectors, SRAM clock lead, the GDS's antennas with
-the macros' own wiring counted (`make antenna-strict`, over 20 minutes) and the kit's recommended
+the macros' own wiring counted (`make antenna-strict`, 109 minutes at 8 threads on flow-50) and the kit's recommended
 TopMetal2 space beside wide lines (`make wide-space`), each with its planted-fault run); it takes
 hours and stays out of CI. The IR-drop check's gate-level workload run alone takes 90 to 115 minutes.
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
