@@ -153,7 +153,9 @@ flow-50's netlist had not ended at this commit; its last figures are flow-47's (
   that the plan counts are not built (bench-14).
 - The hold margin is thin: +0.0197 ns at the fast corner in every mode (lane 1's shift_q[19] to
   wr_data[20]), down from +0.0574 ns on flow-47; the diode stages' reroute set it (own one-corner STA:
-  +0.0193 ns before the timing stages), and the path was not traced further (signoff-32).
+  +0.0193 ns before the timing stages). The register pair spans two lane clock groups, and the
+  capturing group's branch arrives 0.31 ns after the launching one's; which rerouted net moved it was
+  not traced (signoff-32).
 - The diodes of the SRAM input pins stand about 45 um from the pins, outside the macros' 40 um halo, and
   are put in after routing, so their nets are routed again: 27 of the 2,016 nets still run over 0.5 mm
   longer than before the diodes (flow-50), and the timing stages buffer or size what that costs.
