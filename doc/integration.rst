@@ -98,19 +98,18 @@ Hold and IR figures by mode
      - power
    * - func: the bench's sustained write with read-while-write verify
      - +0.020 ns (signoff-32)
-     - VDD 1.31%, VSS 1.04% at 1.25 x power (own check on flow-47, own-14); 1.00% (12.0 mV) on VDD at
-       typical power (sign-off, signoff-32)
-     - 121.2 mW core at the slow corner (own check, flow-47); 182.4 mW typical, pads included (sign-off
-       power, signoff-32)
+     - VDD 1.31%, VSS 1.05% at 1.25 x power (own check, own-15); 1.00% (12.0 mV) on VDD at typical
+       power (sign-off, signoff-32)
+     - 121.3 mW core at the slow corner (own check); 182.4 mW typical, pads included (sign-off power,
+       signoff-32)
    * - shift: random-fill shift simulation on the final netlist
      - +0.020 ns in shift and in capture (signoff-32)
-     - VDD 0.73%, VSS 0.59% at 1.25 x power (own check on flow-47, own-14)
-     - 61.4 mW core at the slow corner (own check, flow-47)
+     - VDD 0.74%, VSS 0.60% at 1.25 x power (own check, own-15)
+     - 61.6 mW core at the slow corner (own check)
 
 The limit is 2% per rail at 1.25 times each workload's power. Hold-buffer area is 0.80% of cell area
 (limit 8%; hold_area on flow-50). The own IR-drop check simulates both workloads' activity on the final
-netlist and solves each rail at 1.25 times its power; the pads' own current is left out. Its figures
-here are of flow-47's netlist (own-14).
+netlist of flow-50 and solves each rail at 1.25 times its power; the pads' own current is left out.
 
 Open items that integration should know
 ---------------------------------------

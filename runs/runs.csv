@@ -120,4 +120,4 @@ flow-49,"level-codeword repair (chain of commit 347a1d7)","core ring TopMetal2 l
 signoff-31,"level-codeword repair (flow-49 GDS; chain of commit 7a6b713)","signoff run --only parasitics,slack: SIGNOFF FAIL; parasitics 3 of 3; slack 68 of 72: setup func and mbist -0.740 ns (mb_din_q[0] to read-bank SRAM 3 A_BIST_DIN[50]; 7 and 11 endpoints); shift and capture -0.087 ns (dout_q[9] to wl_data[3]); hold +0.040 ns; other checks not run",-0.740,,0.040,,,,,flow-49_ring_and_sram_diodes.rst
 flow-50,level-codeword repair (chain of commit e46a275),antsram routes the diode nets by its own global route over the routed design (4;115 diodes on 2;012 nets; 0 route violations; 14 nets over the ratio; their 2;016 nets 594 mm of wire against 736 mm on flow-49 and 515 mm before the diodes); antsrampin 31 diodes on 14 nets; new stage sramtime (22 buffers sized on 16 paths; 13 slew drivers sized; 22 SRAM input buffers; 8 SRAM output buffers; 106 nets routed again; 0 violations) with antsramtime (14 diodes on 4 nets) and antsramtime2; sramtime2 (1 buffer sized; 2 SRAM output buffers); own one-corner STA on sramtime setup +0.1375 (func) and +0.1206 ns (capture),,,,,0,,,flow-50_sram_diode_timing.rst
 signoff-32,level-codeword repair (flow-50 GDS; chain of commit e46a275),full sign-off with --record: SIGNOFF OPEN (31 passed); only the routing top-layer tool row open; slack 72 of 72 (setup func and mbist +0.1696 ns; shift +0.1334 ns; capture +0.1332 ns; hold +0.0197 ns); clocks 32 of 32 (slew 139.3 ps; test_clk port skew 0.378 ns); electrical; crossings 18 of 18; gatesim 24 of 24; lvs 26 of 26; drc 0; ir 1.00%,0.133,,0.020,,0,1961248,60.1,signoff-32_flow50.rst
-own-15,level-codeword repair (flow-50 final database; commit e46a275),own checks: scan shift (15;584 bits); reset X; floorplan; hold area 0.80%; signal layers 1;758;252 segments; pinout unchanged; vectors; views and board check pass; SRAM clock lead 0.969 and 0.949 ns at the slow corner; antenna-strict 15 gates marked and 0 over 1.1 x the limit (highest 202.4); wide-space 0 TM2.bR faults; every planted fault fails; IR drop not finished at this record,,,,,,,,own-15_checks_flow50.rst
+own-15,level-codeword repair (flow-50 final database; commit e46a275),own checks: scan shift (15;584 bits); reset X; floorplan; hold area 0.80%; signal layers 1;758;252 segments; pinout unchanged; vectors; views and board check pass; SRAM clock lead 0.969 and 0.949 ns at the slow corner; antenna-strict 15 gates marked and 0 over 1.1 x the limit (highest 202.4); wide-space 0 TM2.bR faults; IR drop at 1.25 x power write VDD 1.308% VSS 1.050% shift VDD 0.736% VSS 0.598%; every planted fault fails,,,,,,,,own-15_checks_flow50.rst

@@ -47,7 +47,7 @@ Each run has its record in runs/ and its row in runs/runs.csv.
 | routing | Metal1 to Metal5, no violation | 0 violations, no net over the antenna ratio, LVS 26 of 26, DRC clean; top-layer row open (Status) | signoff-32 |
 | hold buffers | < 8% of cell area | 0.80% | scripts/hold_area.tcl on flow-50 (own-15) |
 | SRAM clock ahead of its pin registers (R7) | 0.9 ns | met: least 0.969 ns (inputs) and 0.949 ns (outputs), slow corner, extracted (flow-46 had 0.585 and -0.269) | `make sram-lead` on flow-50 (own-15) |
-| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: sign-off's ir check 1.00% VDD (12.0 mV) at typical power on flow-50; own check at 1.25 x power on flow-47, write VDD 1.31%, VSS 1.04%, shift VDD 0.73%, VSS 0.59% (its run on flow-50 had not ended at this commit) | signoff-32, own-14 |
+| static IR drop per rail | 2% at 1.25 x power (1.6% at power) | met: sign-off's ir check 1.00% VDD (12.0 mV) at typical power on flow-50; own check at 1.25 x power on flow-50, write VDD 1.31%, VSS 1.05%, shift VDD 0.74%, VSS 0.60% | signoff-32, own-15 |
 | power, write workload | reported | 182.4 mW (typical corner, pads included) | signoff-32 |
 | planned size (logic cells, buffers aside) | 62,000 (x1.5 allowed) | 69,231 placed and 12,940 buffers | flow-27 |
 
@@ -79,8 +79,8 @@ simulation with random fill through all 16 chains (15,584 output bits), four-sta
 floorplan and scan check, hold-buffer area (0.80%), signal layers (1,758,252 segments), pinout
 (unchanged), test vectors, the hand-off views with their board-level check at every corner and the SRAM
 clock lead (0.969 ns at the inputs, 0.949 ns at the outputs, slow corner) pass, each planted-fault run
-failing (runs/own-15_checks_flow50.rst). The own static IR-drop check's gate-level workload run on
-flow-50's netlist had not ended at this commit; its last figures are flow-47's (own-14).
+failing (runs/own-15_checks_flow50.rst). So does the static IR-drop check of both workloads at 1.25
+times their power (write VDD 1.31%).
 
 ## Closed
 
@@ -239,7 +239,7 @@ and four-state reset simulations on the final netlist, floorplan and scan check,
 drop, signal layers, hand-off views, pinout, test vectors, SRAM clock lead, the GDS's antennas with
 the macros' own wiring counted (`make antenna-strict`, 109 minutes at 8 threads on flow-50) and the kit's recommended
 TopMetal2 space beside wide lines (`make wide-space`), each with its planted-fault run); it takes
-hours and stays out of CI. The IR-drop check's gate-level workload run alone takes 90 to 115 minutes.
+hours and stays out of CI. The IR-drop check's gate-level workload run alone takes 90 to 160 minutes (160 on flow-50).
 `make views` writes the hand-off set to build/views (doc/views.rst); `make pinout` and
 `make vectors-rebuilt` compare doc/pinout.csv and tests/cases with their generators' output, which
 sign-off's rebuilt check needs first (`make signoff-run` makes them). Other targets: `make unit`, `make model`, `make scan-sim`; `scripts/long_runs.sh` (R2 and R10); `scripts/read_behind_probe.sh` (probe-13); `make read-level`;
